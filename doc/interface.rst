@@ -324,7 +324,7 @@ the header word has ``first`` set to 1 and every payload word has it 0.
    * - 9
      - out
      - status reply
-     - 16
+     - 13
      - 0
 
 Handover payload
@@ -365,9 +365,10 @@ channel's NCO step.
    * - 2 to 7
      - updated state r, v, a, I, b2, b5 (FP32)
    * - 8
-     - rate correction d of the set, m/s (FP32)
+     - applied rate correction dp of the set, m/s (FP32)
 
-The status reply carries status registers 0 to 15 in order.
+The status reply carries status registers 0 to 12 in order, so that it fits
+the 16-word outbound FIFO with its header.
 
 Inbound outcomes
 ~~~~~~~~~~~~~~~~
@@ -519,10 +520,7 @@ Counters are 32 bits, saturate at all ones and clear on a core reset.
      - report and status packets dropped
    * - 12
      - ``absent_count``
-     - measurements marked absent, for any reason
-   * - 13 to 15
-     - reserved
-     - 0
+     - signals of tracked channels marked absent, for any reason
 
 Resets
 ------
