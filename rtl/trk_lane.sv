@@ -1,0 +1,454 @@
+// FP32 fused multiply-add lane in four register stages.
+module trk_lane (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+    input  logic        issue_valid,
+    input  logic [31:0] operand_a,
+    input  logic [31:0] operand_b,
+    input  logic [31:0] operand_c,
+    input  logic        negate_product,
+    input  logic        negate_addend,
+    output logic [31:0] result,
+    output logic        result_valid
+);
+
+    // The sum is formed in a window of 74 bits. The product occupies bits 47:0
+    // and an addend that is not smaller than the product is placed with its
+    // leading bit at 73, so the sum in the window is exact.
+    localparam int WIDE = 75;                   // window plus sign
+    localparam int WINDOW = 74;
+
+    function automatic logic [WIDE-1:0] carries(
+        input logic [WIDE-1:0] x,
+        input logic [WIDE-1:0] y,
+        input logic [WIDE-1:0] z
+    );
+        return ((x & y) | (x & z) | (y & z)) << 1;
+    endfunction
+
+    // CLOCK GATES
+    logic stage1_valid;
+    logic stage2_valid;
+    logic stage3_valid;
+    logic stage1_clk;
+    logic stage2_clk;
+    logic stage3_clk;
+    logic result_clk;
+
+    trk_clock_gate u_stage1_gate (
+        .clk        (clk),
+        .enable     (issue_valid),
+        .test_enable(scan_en),
+        .gated_clk  (stage1_clk)
+    );
+
+    trk_clock_gate u_stage2_gate (
+        .clk        (clk),
+        .enable     (stage1_valid),
+        .test_enable(scan_en),
+        .gated_clk  (stage2_clk)
+    );
+
+    trk_clock_gate u_stage3_gate (
+        .clk        (clk),
+        .enable     (stage2_valid),
+        .test_enable(scan_en),
+        .gated_clk  (stage3_clk)
+    );
+
+    trk_clock_gate u_result_gate (
+        .clk        (clk),
+        .enable     (stage3_valid),
+        .test_enable(scan_en),
+        .gated_clk  (result_clk)
+    );
+
+    // VALID PIPELINE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stage1_valid <= 1'b0;
+            stage2_valid <= 1'b0;
+            stage3_valid <= 1'b0;
+            result_valid <= 1'b0;
+        end else begin
+            stage1_valid <= issue_valid;
+            stage2_valid <= stage1_valid;
+            stage3_valid <= stage2_valid;
+            result_valid <= stage3_valid;
+        end
+    end
+
+    // ---------------------------------------------------------------- STAGE 1
+
+    // UNPACK
+    logic [7:0]  exponent_a;
+    logic [7:0]  exponent_b;
+    logic [7:0]  exponent_c;
+    logic        zero_a;
+    logic        zero_b;
+    logic        zero_c;
+    logic        infinite_a;
+    logic        infinite_b;
+    logic        infinite_c;
+    logic        nan_a;
+    logic        nan_b;
+    logic        nan_c;
+    logic [23:0] significand_a;
+    logic [23:0] significand_b;
+    logic [23:0] significand_c;
+
+    assign exponent_a = operand_a[30:23];
+    assign exponent_b = operand_b[30:23];
+    assign exponent_c = operand_c[30:23];
+    assign zero_a = exponent_a == 8'd0;
+    assign zero_b = exponent_b == 8'd0;
+    assign zero_c = exponent_c == 8'd0;
+    assign infinite_a = exponent_a == 8'd255 && operand_a[22:0] == 23'd0;
+    assign infinite_b = exponent_b == 8'd255 && operand_b[22:0] == 23'd0;
+    assign infinite_c = exponent_c == 8'd255 && operand_c[22:0] == 23'd0;
+    assign nan_a = exponent_a == 8'd255 && operand_a[22:0] != 23'd0;
+    assign nan_b = exponent_b == 8'd255 && operand_b[22:0] != 23'd0;
+    assign nan_c = exponent_c == 8'd255 && operand_c[22:0] != 23'd0;
+
+    // subnormal inputs read as zeros
+    assign significand_a = zero_a ? 24'd0 : {1'b1, operand_a[22:0]};
+    assign significand_b = zero_b ? 24'd0 : {1'b1, operand_b[22:0]};
+    assign significand_c = zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
+
+    // SIGNS AND SPECIAL OPERANDS
+    logic product_sign;
+    logic addend_sign;
+    logic effective_subtract;
+    logic product_infinite;
+    logic invalid;
+    logic infinite;
+    logic infinite_sign;
+
+    assign product_sign = operand_a[31] ^ operand_b[31] ^ negate_product;
+    assign addend_sign = operand_c[31] ^ negate_addend;
+    assign effective_subtract = product_sign ^ addend_sign;
+    assign product_infinite = infinite_a | infinite_b;
+    assign invalid = nan_a | nan_b | nan_c
+                   | (infinite_a & zero_b)
+                   | (infinite_b & zero_a)
+                   | (product_infinite & infinite_c & effective_subtract);
+    assign infinite = product_infinite | infinite_c;
+    assign infinite_sign = product_infinite ? product_sign : addend_sign;
+
+    // EXPONENTS AND ALIGNMENT
+    // The addend is shifted right from the top of the window by
+    // exponent_a + exponent_b - exponent_c - 100. A negative amount means the
+    // addend dominates, so it stays at the top and the exponent is taken from it.
+    logic [10:0] product_exponent;              // two's complement
+    logic [10:0] exponent_difference;
+    logic        addend_on_top;
+    logic [10:0] top_exponent;
+    logic [6:0]  alignment_shift;
+
+    assign product_exponent = {3'd0, exponent_a} + {3'd0, exponent_b} - 11'd100;
+    assign exponent_difference = product_exponent - {3'd0, exponent_c};
+    assign addend_on_top = zero_a | zero_b | exponent_difference[10];
+    assign top_exponent = (addend_on_top && !zero_c) ? {3'd0, exponent_c} : product_exponent;
+    assign alignment_shift = addend_on_top ? 7'd0
+                           : (exponent_difference[9:7] != 3'd0) ? 7'd127
+                           : exponent_difference[6:0];
+
+    // BOOTH PARTIAL PRODUCTS
+    // Radix-4 digits of significand_b select 0, 1 or 2 times significand_a. A
+    // negative row is inverted and its +1 is carried in the next row. The
+    // sign extensions are replaced by the inverted sign and constant ones,
+    // which makes the row sum exact modulo 2^75.
+    logic [26:0]     multiplier_bits;
+    logic [12:0]     booth_negative;
+    logic [24:0]     booth_magnitude [13];
+    logic [24:0]     booth_row [13];
+    logic [WIDE-1:0] partial [13];
+
+    assign multiplier_bits = {2'b0, significand_b, 1'b0};
+
+    for (genvar i = 0; i < 13; i++) begin : g_booth
+        logic high;
+        logic middle;
+        logic low;
+        logic select_one;
+        logic select_two;
+
+        assign high = multiplier_bits[2 * i + 2];
+        assign middle = multiplier_bits[2 * i + 1];
+        assign low = multiplier_bits[2 * i];
+        assign select_one = middle ^ low;
+        assign select_two = (high & !middle & !low) | (!high & middle & low);
+        assign booth_negative[i] = high & !(middle & low);
+        assign booth_magnitude[i] = ({25{select_one}} & {1'b0, significand_a})
+                                  | ({25{select_two}} & {significand_a, 1'b0});
+        assign booth_row[i] = booth_magnitude[i] ^ {25{booth_negative[i]}};
+    end
+
+    assign partial[0] = WIDE'({!booth_negative[0], booth_negative[0], booth_negative[0], booth_row[0]});
+    for (genvar i = 1; i < 12; i++) begin : g_row
+        assign partial[i] = (WIDE'({1'b1, !booth_negative[i], booth_row[i], 1'b0, booth_negative[i - 1]}) << (2 * i - 2));
+    end
+    assign partial[12] = {{(WIDE - 50){1'b1}}, !booth_negative[12], booth_row[12], 1'b0, booth_negative[11], 22'd0};
+
+    // CARRY-SAVE LEVELS 1 TO 3
+    logic [WIDE-1:0] level1 [9];
+    logic [WIDE-1:0] level2 [6];
+    logic [WIDE-1:0] level3 [4];
+
+    for (genvar g = 0; g < 4; g++) begin : g_level1
+        assign level1[2 * g] = partial[3 * g] ^ partial[3 * g + 1] ^ partial[3 * g + 2];
+        assign level1[2 * g + 1] = carries(partial[3 * g], partial[3 * g + 1], partial[3 * g + 2]);
+    end
+    assign level1[8] = partial[12];
+
+    for (genvar g = 0; g < 3; g++) begin : g_level2
+        assign level2[2 * g] = level1[3 * g] ^ level1[3 * g + 1] ^ level1[3 * g + 2];
+        assign level2[2 * g + 1] = carries(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_level3
+        assign level3[2 * g] = level2[3 * g] ^ level2[3 * g + 1] ^ level2[3 * g + 2];
+        assign level3[2 * g + 1] = carries(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
+    end
+
+    // STAGE 1 REGISTERS
+    logic [WIDE-1:0] stage1_rows [4];
+    logic [23:0]     stage1_addend;
+    logic [6:0]      stage1_shift;
+    logic [10:0]     stage1_exponent;
+    logic            stage1_subtract;
+    logic            stage1_product_sign;
+    logic            stage1_addend_sign;
+    logic            stage1_both_zero;
+    logic            stage1_invalid;
+    logic            stage1_infinite;
+    logic            stage1_infinite_sign;
+
+    always_ff @(posedge stage1_clk) begin
+        stage1_rows <= level3;
+        stage1_addend <= significand_c;
+        stage1_shift <= alignment_shift;
+        stage1_exponent <= top_exponent;
+        stage1_subtract <= effective_subtract;
+        stage1_product_sign <= product_sign;
+        stage1_addend_sign <= addend_sign;
+        stage1_both_zero <= (zero_a | zero_b) & zero_c;
+        stage1_invalid <= invalid;
+        stage1_infinite <= infinite;
+        stage1_infinite_sign <= infinite_sign;
+    end
+
+    // ---------------------------------------------------------------- STAGE 2
+
+    // CARRY-SAVE LEVELS 4 AND 5
+    logic [WIDE-1:0] level4 [3];
+    logic [WIDE-1:0] product_sum;
+    logic [WIDE-1:0] product_carry;
+
+    assign level4[0] = stage1_rows[0] ^ stage1_rows[1] ^ stage1_rows[2];
+    assign level4[1] = carries(stage1_rows[0], stage1_rows[1], stage1_rows[2]);
+    assign level4[2] = stage1_rows[3];
+    assign product_sum = level4[0] ^ level4[1] ^ level4[2];
+    assign product_carry = carries(level4[0], level4[1], level4[2]);
+
+    // ADDEND ALIGNMENT
+    // Addend bits that fall below the window only set the sticky bit. For an
+    // effective subtraction the addend is inverted without the +1, so the
+    // window sum is one less than the difference and is corrected in stage 3.
+    logic [WINDOW-1:0] aligned_addend;
+    logic [WIDE-1:0]   addend_term;
+    logic [4:0]        addend_trailing_zeros;
+    logic              addend_sticky;
+
+    assign aligned_addend = {stage1_addend, 50'd0} >> stage1_shift;
+    assign addend_term = {1'b0, aligned_addend} ^ {WIDE{stage1_subtract}};
+
+    always_comb begin
+        addend_trailing_zeros = 5'd23;
+        for (int i = 22; i >= 0; i--) begin
+            if (stage1_addend[i]) begin
+                addend_trailing_zeros = 5'(i);
+            end
+        end
+    end
+
+    assign addend_sticky = stage1_addend != 24'd0 && {1'b0, stage1_shift} > 8'd50 + {3'd0, addend_trailing_zeros};
+
+    // STAGE 2 REGISTERS
+    logic [WIDE-1:0] stage2_sum;
+    logic [WIDE-1:0] stage2_carry;
+    logic [10:0]     stage2_exponent;
+    logic            stage2_sticky;
+    logic            stage2_subtract;
+    logic            stage2_product_sign;
+    logic            stage2_addend_sign;
+    logic            stage2_both_zero;
+    logic            stage2_invalid;
+    logic            stage2_infinite;
+    logic            stage2_infinite_sign;
+
+    always_ff @(posedge stage2_clk) begin
+        stage2_sum <= product_sum ^ product_carry ^ addend_term;
+        stage2_carry <= carries(product_sum, product_carry, addend_term);
+        stage2_exponent <= stage1_exponent;
+        stage2_sticky <= addend_sticky;
+        stage2_subtract <= stage1_subtract;
+        stage2_product_sign <= stage1_product_sign;
+        stage2_addend_sign <= stage1_addend_sign;
+        stage2_both_zero <= stage1_both_zero;
+        stage2_invalid <= stage1_invalid;
+        stage2_infinite <= stage1_infinite;
+        stage2_infinite_sign <= stage1_infinite_sign;
+    end
+
+    // ---------------------------------------------------------------- STAGE 3
+
+    // CARRY-PROPAGATE ADD
+    // The window sum is one less than the difference. A non-negative sum takes
+    // the +1, and a negative sum is complemented. With addend sticky bits the
+    // sum itself is the floor of the exact difference.
+    logic [WIDE-1:0]   window_sum;
+    logic [WIDE-1:0]   window_sum_plus_one;
+    logic              difference_negative;
+    logic [WINDOW-1:0] magnitude;
+    logic              magnitude_sign;
+
+    assign window_sum = stage2_sum + stage2_carry;
+    assign window_sum_plus_one = stage2_sum + stage2_carry + WIDE'(1);
+    assign difference_negative = window_sum[WIDE-1];
+
+    always_comb begin
+        magnitude = window_sum[WINDOW-1:0];
+        magnitude_sign = stage2_product_sign;
+        if (stage2_subtract && !stage2_sticky) begin
+            if (difference_negative) begin
+                magnitude = ~window_sum[WINDOW-1:0];
+                magnitude_sign = stage2_addend_sign;
+            end else begin
+                magnitude = window_sum_plus_one[WINDOW-1:0];
+            end
+        end
+    end
+
+    // LEADING-ZERO COUNT
+    // A one is appended below the window so that a zero magnitude counts 74.
+    logic [127:0] count_input;
+    logic [63:0]  count_any1;
+    logic [63:0]  count_value1;
+    logic [31:0]  count_any2;
+    logic [1:0]   count_value2 [32];
+    logic [15:0]  count_any3;
+    logic [2:0]   count_value3 [16];
+    logic [7:0]   count_any4;
+    logic [3:0]   count_value4 [8];
+    logic [3:0]   count_any5;
+    logic [4:0]   count_value5 [4];
+    logic [1:0]   count_any6;
+    logic [5:0]   count_value6 [2];
+    logic [6:0]   leading_zeros;
+
+    assign count_input = {magnitude, 1'b1, 53'd0};
+
+    for (genvar g = 0; g < 64; g++) begin : g_count1
+        assign count_any1[g] = count_input[2 * g + 1] | count_input[2 * g];
+        assign count_value1[g] = !count_input[2 * g + 1];
+    end
+    for (genvar g = 0; g < 32; g++) begin : g_count2
+        assign count_any2[g] = count_any1[2 * g + 1] | count_any1[2 * g];
+        assign count_value2[g] = count_any1[2 * g + 1] ? {1'b0, count_value1[2 * g + 1]} : {1'b1, count_value1[2 * g]};
+    end
+    for (genvar g = 0; g < 16; g++) begin : g_count3
+        assign count_any3[g] = count_any2[2 * g + 1] | count_any2[2 * g];
+        assign count_value3[g] = count_any2[2 * g + 1] ? {1'b0, count_value2[2 * g + 1]} : {1'b1, count_value2[2 * g]};
+    end
+    for (genvar g = 0; g < 8; g++) begin : g_count4
+        assign count_any4[g] = count_any3[2 * g + 1] | count_any3[2 * g];
+        assign count_value4[g] = count_any3[2 * g + 1] ? {1'b0, count_value3[2 * g + 1]} : {1'b1, count_value3[2 * g]};
+    end
+    for (genvar g = 0; g < 4; g++) begin : g_count5
+        assign count_any5[g] = count_any4[2 * g + 1] | count_any4[2 * g];
+        assign count_value5[g] = count_any4[2 * g + 1] ? {1'b0, count_value4[2 * g + 1]} : {1'b1, count_value4[2 * g]};
+    end
+    for (genvar g = 0; g < 2; g++) begin : g_count6
+        assign count_any6[g] = count_any5[2 * g + 1] | count_any5[2 * g];
+        assign count_value6[g] = count_any5[2 * g + 1] ? {1'b0, count_value5[2 * g + 1]} : {1'b1, count_value5[2 * g]};
+    end
+    assign leading_zeros = count_any6[1] ? {1'b0, count_value6[1]} : {1'b1, count_value6[0]};
+
+    // STAGE 3 REGISTERS
+    logic [WINDOW-1:0] stage3_magnitude;
+    logic [6:0]        stage3_leading_zeros;
+    logic [10:0]       stage3_exponent;
+    logic              stage3_sticky;
+    logic              stage3_sign;
+    logic              stage3_zero_sign;
+    logic              stage3_invalid;
+    logic              stage3_infinite;
+    logic              stage3_infinite_sign;
+
+    always_ff @(posedge stage3_clk) begin
+        stage3_magnitude <= magnitude;
+        stage3_leading_zeros <= leading_zeros;
+        stage3_exponent <= stage2_exponent;
+        stage3_sticky <= stage2_sticky;
+        stage3_sign <= magnitude_sign;
+        stage3_zero_sign <= stage2_both_zero & stage2_product_sign & stage2_addend_sign;
+        stage3_invalid <= stage2_invalid;
+        stage3_infinite <= stage2_infinite;
+        stage3_infinite_sign <= stage2_infinite_sign;
+    end
+
+    // ---------------------------------------------------------------- STAGE 4
+
+    // NORMALIZE
+    logic [WINDOW-1:0] normalized;
+    logic [23:0]       kept;
+    logic              round_bit;
+    logic              sticky;
+
+    assign normalized = stage3_magnitude << stage3_leading_zeros;
+    assign kept = normalized[73:50];
+    assign round_bit = normalized[49];
+    assign sticky = stage3_sticky | (normalized[48:0] != 49'd0);
+
+    // ROUND TO NEAREST EVEN
+    // The exponent is rounded as if unbounded, then checked against both ends
+    // of the FP32 range.
+    logic               round_up;
+    logic [24:0]        rounded;
+    logic [10:0]        exponent;              // two's complement
+    logic               exact_zero;
+    logic               tiny;
+    logic               huge;
+    logic [31:0]        packed_result;
+
+    assign round_up = round_bit & (sticky | kept[0]);
+    assign rounded = {1'b0, kept} + {24'd0, round_up};
+    assign exponent = stage3_exponent - {4'd0, stage3_leading_zeros} + {10'd0, rounded[24]};
+    assign exact_zero = stage3_leading_zeros == 7'd74;
+    assign tiny = exponent[10] || exponent == 11'd0;
+    assign huge = !exponent[10] && exponent[9:0] > 10'd254;
+
+    always_comb begin
+        if (stage3_invalid) begin
+            packed_result = 32'h7FC0_0000;
+        end else if (stage3_infinite) begin
+            packed_result = {stage3_infinite_sign, 31'h7F80_0000};
+        end else if (exact_zero) begin
+            packed_result = {stage3_zero_sign, 31'd0};
+        end else if (tiny) begin
+            packed_result = {stage3_sign, 31'd0};
+        end else if (huge) begin
+            packed_result = {stage3_sign, 31'h7F80_0000};
+        end else begin
+            packed_result = {stage3_sign, exponent[7:0], rounded[22:0]};
+        end
+    end
+
+    // RESULT REGISTER
+    always_ff @(posedge result_clk) begin
+        result <= packed_result;
+    end
+
+endmodule
