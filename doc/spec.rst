@@ -1,8 +1,275 @@
 Niihau-TRK specification
 ========================
 
-.. The sections below fix the arithmetic that the RTL and the reference model
-.. share bit for bit. The rest of the specification is built around them.
+``trk`` is the tracking filter of a triple-band (L1/E1, L2, L5/E5a) GNSS
+receiver that serves 36 satellites. Every 1 ms the correlator bank dumps
+early, prompt and late I/Q for every channel and band. The block turns each
+dump into six scalar measurements per channel, runs one six-state Kalman
+filter per channel on FP32 fused multiply-add lanes, and sends tagged carrier
+and code NCO words back to the correlator bank within 100 us of the dump. A
+processor on the fabric clock configures the block, hands satellites over and
+reads one report per channel and epoch.
+
+The block is one flat level on IHP SG13G2, about 33,000 placed cells and six
+SRAM macros. What is seen at its ports and registers is specified in
+*Niihau-TRK interface*, which the testbench is written from. This document
+holds the arithmetic that the RTL and the reference model share bit for bit,
+the units, the schedule, the memories, the timing budgets and the physical
+design. Figures marked as estimates are derived here and are replaced by
+measured ones as the flow produces them.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``core_clk``
+     - 6.982 ns (143.22 MHz, 14 x 10.23 MHz)
+     - every unit except the fabric halves of the packet FIFOs
+   * - ``fab_clk``
+     - 10.0 ns (100 MHz), asynchronous to ``core_clk``
+     - packet ports and the fabric halves of the two packet FIFOs
+
+* The correlator bank shares ``core_clk`` with us at a balanced insertion
+  delay, so the dump and command ports are synchronous to it.
+* There are two modes, ``func`` and ``shift``. In ``shift`` both clock ports
+  carry the 25 MHz (40 ns) test clock, ``scan_en`` and ``scan_mode`` are 1,
+  and ``scan_mode`` bypasses the two reset synchronizers so that the tester
+  holds both resets inactive. SDC clock names equal the port names in both
+  modes.
+* Timing is closed at the slow corner (1.08 V, 125 C) and the fast corner
+  (1.32 V, -40 C), with a setup uncertainty of 0.21 ns on ``core_clk`` and
+  0.30 ns on ``fab_clk`` and a hold uncertainty of 50 ps.
+
+Epoch
+-----
+
+An epoch is the processing of one dump. For dump N it runs as follows.
+
+* The correlator bank writes its words into the free bank of the dump RAMs,
+  one word per cycle, and closes the dump with the end-of-dump marker
+  carrying N.
+* The sequencer takes the bank. Ingest works one channel ahead of the filter,
+  channel 0 to 35, and hands over each channel's six measurements.
+* The sequencer runs one fixed table per channel: prediction, six scalar
+  updates, the command values and the state writes. Every channel takes its
+  slot. The RAM accesses and NCO strobes of an untracked channel are
+  suppressed, so the epoch length does not depend on how many channels are
+  tracked.
+* The NCO unit rounds each command value, adds it to the NCO word in force and
+  writes the new word to the state RAM. The command sender reads the words
+  back, sends them and closes set N with its marker.
+* After each channel's state is written, the packet engine reads it and
+  queues the channel's report on the outbound FIFO.
+* After the last channel's NCO words and report are written, the boundary
+  step commits pending configuration writes, handovers, releases and the
+  tracked bits.
+
+The time from the acceptance of the end-of-dump marker to the acceptance of
+the command-set marker must stay within the 100 us (14,322 cycles) in which
+the correlator bank accepts commands. The workload run of the testbench
+measures it as ``FIGURE epoch_cycles`` with epochs back to back.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instance
+   * - dump buffer
+     - ``trk_dump_buffer``
+     - ``u_dump_buffer``
+   * - ingest
+     - ``trk_ingest``
+     - ``u_ingest``
+   * - sequencer with register file, reciprocal seed and lanes
+     - ``trk_sequencer``, ``trk_datapath``, ``trk_regfile``,
+       ``trk_recip_seed``, ``trk_lane``
+     - ``u_sequencer``
+   * - NCO unit and command sender
+     - ``trk_nco``
+     - ``u_nco``
+   * - packet engine
+     - ``trk_packet``
+     - ``u_packet``
+   * - fabric interface
+     - ``trk_fabric_if``
+     - ``u_fabric_if``
+   * - state RAM port
+     - ``trk_state_port``
+     - ``u_state_port``
+   * - reset synchronizers
+     - ``trk_reset_sync``
+     - ``u_core_reset``, ``u_fab_reset``
+   * - RAMs
+     - ``trk_sram_2p``, ``trk_sram_1p``
+     - ``u_dump_ram_lo``, ``u_dump_ram_hi``, ``u_cov_ram_0`` to
+       ``u_cov_ram_2``, ``u_state_ram``
+
+Kit cells and macros appear only in the wrappers ``trk_sram_2p``,
+``trk_sram_1p`` and ``trk_clock_gate``. Every register group with an enable
+is clocked through ``trk_clock_gate`` (``sg13g2_slgcp_1``, test enable from
+``scan_en``). The only sizing parameter is ``LANES`` (2 or 3, planned 3), on
+``trk`` and on the sequencer and datapath. It is set once, after the first
+placement with scan, tree estimate and repair, to bring the block nearest
+33,000 placed cells.
+
+Dump buffer
+~~~~~~~~~~~
+
+* Takes one dump word per cycle while ``dump_ready`` is 1 and writes its low
+  and high halves through port B of ``u_dump_ram_lo`` and ``u_dump_ram_hi``.
+  The write address and data come straight from registers.
+* Keeps a presence bit per signal and bank (2 x 108) and, at the end-of-dump
+  marker, records the epoch number, flips the bank and offers the complete
+  bank to the sequencer.
+* Records, for each bank, the echo that the dump must carry, by the rule of
+  "Echo check" in *Niihau-TRK interface*. The number of the last set whose
+  marker was taken comes from the command sender.
+* Counts bad tags and duplicates as "Dump outcomes" in *Niihau-TRK interface*
+  states.
+
+Ingest unit
+~~~~~~~~~~~
+
+* Reads both halves of each signal's word through port A of the dump RAMs
+  and computes the code discriminator, the carrier phase and the prompt power
+  exactly as section "Ingest" below fixes them. The divider and the CORDIC
+  are iterative.
+* Decides presence per signal (tracked, stored, echo, power threshold ``PTH``)
+  and counts echo mismatches and absent signals.
+* Hands the six measurements of one channel at a time to the sequencer
+  through a double buffer. The values stay stable from one ``meas_take`` to
+  the next, and ingest then works on the following channel.
+
+The code discriminator is the normalized early-minus-late power of *GNSS Code
+Tracking in Presence of Data*, section IV, equation 12. The carrier
+discriminator is the two-quadrant arctangent of the Costas loops in section
+III of the same paper.
+
+Sequencer, register file and seed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The schedule table is a ROM generated by ``tools/gen_schedule.py``, one
+  table per lane count (``tests/cases/schedule_lanes2.txt`` and
+  ``tests/cases/schedule_lanes3.txt``). It fixes, per cycle, every lane
+  issue, operand source, register write, covariance and state RAM access,
+  seed lookup and NCO strobe of one channel.
+* The register file holds 16 x 32 bits in flops, with the read ports that
+  the table needs (at most three per lane, plus two for state writes) and one
+  write port per lane.
+* The configuration registers reach the lanes through two read ports
+  addressed by the table.
+* The reciprocal seed takes S from a lane result or a register and delivers
+  ``y0`` two cycles later (table in section "Arithmetic").
+* Writes of x and P for a band whose measurements are absent are suppressed
+  per band.
+* The bank-to-lane mapping is a parameter of the generator and of the RTL.
+  Each covariance RAM's write port has a data multiplexer from every lane's
+  result register, so any lane can write any bank. With ``LANES`` = 2 this
+  gives bank 2 a write path.
+* The sequencer also grants the covariance handover port of the packet
+  engine in every cycle in which the table does not write that bank.
+
+Lanes
+~~~~~
+
+Each lane computes ``fma(a, b, c, na, nc)`` of section "Arithmetic" in four
+stages and accepts one operation per cycle.
+
+* An operation issues in cycle c, when the operand multiplexers at the head
+  of stage 1 select from the register file, the covariance operand registers,
+  the configuration ports, the measurements, the seed register, the
+  constants and the result register of every lane. Its result is in the
+  lane's result register in cycle c+4.
+* Every lane's result register feeds stage 1 of every lane. A dependent
+  operation therefore issues exactly four cycles after its producer, also
+  across lanes.
+* The four stages split the significand multiply and the wide add,
+  normalize and round so that each stage's worst delay lies within 0.7 ns of
+  the others at the slow corner. Stage 1 carries the bypass multiplexer in
+  that balance.
+
+NCO unit and command sender
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The lanes compute the scaled and extrapolated values ``SC(k) * d`` and
+  ``SP(k) * d`` (section "Filter"). The sequencer strobes them, six per
+  tracked channel, in index order.
+* The NCO unit rounds each value to a signed 32-bit integer (nearest, ties to
+  even, saturating), reads the old word through the state RAM port, adds
+  modulo 2^32 and writes the new word back.
+* The sender reads the written words back through its own client of the state
+  RAM port and presents them on the command port in channel and band order,
+  followed by the command-set marker. Its read slots are twice the rate that
+  the words need, so it catches up after a stall.
+* The sequencer never waits on ``cmd_ready``. How a presented word is held,
+  when unsent words are dropped and what the marker then carries is fixed in
+  "Command sender outcomes" of *Niihau-TRK interface*.
+
+Packet engine
+~~~~~~~~~~~~~
+
+* Holds the core halves of both packet FIFOs, the parser, the configuration
+  registers with their four-entry pending table, the tracked and echo-skip
+  bits, the pending handovers and releases, the status counters and the
+  report builder.
+* Packets are framed by the first-word bit on both ports. Packet formats and
+  every inbound and outbound outcome are in "Packets", "Inbound outcomes" and
+  "Outbound outcomes" of *Niihau-TRK interface*.
+* A handover is written into the untracked channel's words as it arrives:
+  state, NCO words and ``dp`` = 0 through the state RAM port, covariance
+  through the covariance handover port. The channel is tracked from the next
+  boundary step only if the packet arrived whole.
+* A report reads the channel's state words and ``dp`` through the state RAM
+  port after the sequencer signals that they are written.
+
+Fabric interface
+~~~~~~~~~~~~~~~~
+
+* Holds the fabric halves of the inbound and outbound packet FIFOs, 16 words
+  of 33 bits (first bit and data) each, with Gray-coded pointers crossing
+  through ``trk_sync`` two-flop synchronizers.
+* Drives ``pkt_in_ready`` and ``pkt_out_valid`` and handles ``fab_rst_n``.
+  The rule for resetting the two halves of a FIFO is in "Resets" of
+  *Niihau-TRK interface*.
+
+State RAM port
+~~~~~~~~~~~~~~
+
+The single-port state RAM has one port with a fixed-priority, combinational
+grant and one register stage before the macro. Read data of a request
+granted in cycle n is on ``state_rd_data`` in cycle n+3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - client
+     - unit
+     - accesses per tracked channel and epoch
+   * - 0
+     - sequencer, never waits
+     - 3 state reads, 1 ``dp`` read, 3 state writes, 1 ``dp`` write
+   * - 1
+     - NCO unit
+     - 3 NCO word reads, 3 NCO word writes
+   * - 2
+     - command sender
+     - 3 NCO word reads (6 slots reserved)
+   * - 3
+     - packet engine
+     - 4 report reads, and 7 writes per handover
+
+About 24 of the 330 cycles of a channel's table use the port (7%), so the
+lower clients wait only a few cycles. 36 handovers in one epoch add 252
+writes to an epoch of about 12,000 cycles.
 
 Arithmetic
 ----------
@@ -118,6 +385,203 @@ Command. After the updates
 The exact order of the operations, and so every rounding, is the operation
 list of the schedule generator, which the reference model evaluates.
 
+Schedule
+--------
+
+One channel is in flight at a time. The sequencer runs the same table for
+channel 0 to 35, back to back, and nothing of one channel is live in the
+next. Four latency rules hold in the table and in the RTL.
+
+* Lane latency is exactly four cycles, issue in cycle c and result in cycle
+  c+4, and every lane's result reaches stage 1 of every lane.
+* A covariance read whose address is at the macro in cycle n has its word in
+  the capture register at n+2 and in the operand register of the lane cluster
+  at n+3, where it issues. The result is written back at the edge ending
+  n+7, so read to write-back takes at most 7 cycles.
+* A state RAM read granted in cycle n is loaded in cycle n+3.
+* The seed of S presented in cycle s is in the seed register from s+2.
+
+Each update waits on its own reciprocal, and the 16 registers hold the state,
+``u`` and the scalars of one channel only, so the table is bound by latency
+rather than by issue. The critical chain, in dependent operations of four
+cycles each, is:
+
+.. list-table:: Critical chain per channel (estimate)
+   :header-rows: 1
+
+   * - step
+     - chain
+     - LANES 3
+     - LANES 2
+   * - prediction
+     - reads, four levels of F P F' + Q, write-back
+     - 24
+     - 28
+   * - update: reads to issue
+     - from the edge that launches the read
+     - 2
+     - 2
+   * - update: ``u = P h'``
+     - two levels
+     - 8
+     - 8
+   * - update: S
+     - two levels
+     - 8
+     - 8
+   * - update: seed
+     - table and register
+     - 2
+     - 2
+   * - update: Newton
+     - two steps of two levels
+     - 16
+     - 16
+   * - update: K
+     - one level of six operations
+     - 4
+     - 5
+   * - update: covariance pass and next reads
+     - words the next row needs first, then write and read back
+     - 10
+     - 12 to 13
+   * - six updates
+     -
+     - 300
+     - about 322
+   * - command values and state writes
+     - the rest overlaps the next channel
+     - 6
+     - 6
+   * - per channel
+     -
+     - about 330
+     - about 356
+
+The lane count matters only where more operations become ready at once than
+the lanes issue in four cycles (12 with three lanes, 8 with two).
+
+* After K, the pass has 27 operations (21 covariance words and 6 state
+  values). The next update needs 11 of the words (rows of L1, columns r and
+  I) or 15 (rows of L2 and L5, columns r, I and the band's bias) before it
+  can start. Three lanes issue 15 in 5 cycles and two lanes in 8. The rest of
+  the pass fills idle lane cycles during the next update's reciprocal.
+* K is six operations, 2 issue cycles with three lanes and 3 with two.
+* The reads of ``u = P h'`` are bound by the RAMs, not the lanes. The 15
+  words of an L2 or L5 row lie at most 6 in one bank (elements 0, 3, 9, 12,
+  15 and 18 in bank 0 for L2, elements 2, 5, 8, 14, 17 and 20 in bank 2 for
+  L5), so they arrive in 6 cycles with either lane count.
+* Prediction has about 36 operations, most of them in its first two levels.
+* The L1 rows have no bias term, so their ``u`` takes one level and their
+  updates can be 4 cycles shorter. The estimate does not count this.
+
+The issue bound is far below the chain in both cases. A channel has about
+390 arithmetic operations (prediction about 41, each update about 56, command
+about 12) before the register moves that the generator adds, so 130 issue
+cycles on three lanes and 195 on two. The requirement's figure of about 170
+cycles per satellite is this issue bound with the moves. One channel in
+flight is bound by latency at about 330, and the binding figure is the
+100 us window.
+
+.. list-table:: Epoch budget with 36 tracked channels (estimate)
+   :header-rows: 1
+
+   * - term
+     - LANES 3
+     - LANES 2
+   * - ingest of channel 0 after the end-of-dump marker
+     - 60
+     - 60
+   * - 36 channel tables
+     - 11,880
+     - 12,816
+   * - last NCO words, sender and marker
+     - 15
+     - 15
+   * - boundary step
+     - 100
+     - 100
+   * - epoch
+     - about 12,060 (84.2 us)
+     - about 12,990 (90.7 us)
+
+* Ingest of channel 0 is exposed once per epoch. A 16-bit restoring division
+  and 14 CORDIC steps take about 20 cycles per signal with the RAM read and
+  the conversion, and the three signals of a channel about 60 with one
+  divider. Later channels are hidden behind the filter.
+* In the back-to-back workload the boundary step runs while the next dump
+  arrives (at least 109 cycles for 108 words and its marker). We keep it in
+  the budget so that the figure holds for any dump timing.
+* The schedule generator fails any schedule whose epoch exceeds 12,900
+  cycles (90% of the 14,322-cycle window), for ``LANES`` 2 and 3. With three
+  lanes the estimate leaves about 840 cycles to that limit and 2,260 (16%)
+  to the window.
+* With two lanes the estimate lies at the generator's limit. The window
+  still holds (91%), but only the generated table can show whether two lanes
+  are accepted.
+* With five cycles between dependent operations instead of four, each update
+  grows by about 10 cycles (ten levels), a channel by about 64 and the epoch
+  to about 14,400 cycles, at the window. The four-cycle bypass is therefore
+  a requirement of the schedule, not an optimization.
+
+``tools/gen_schedule.py`` prints ``FIGURE per_satellite_cycles`` and
+``FIGURE epoch_cycles`` for each lane count. It also checks, per cycle, every
+lane, register-file port and RAM port, and that no word of a two-port RAM is
+read and written in one cycle. Its figures replace the estimates above once
+it is in the repository.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size, um
+     - use
+   * - ``u_dump_ram_lo``, ``u_dump_ram_hi``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - low and high halves of the dump words, two banks of 108 signals,
+       read by ingest and written by the dump buffer
+   * - ``u_cov_ram_0`` to ``u_cov_ram_2``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 7 covariance words per channel in each bank, read by the sequencer
+       and written by the lanes or a handover
+   * - ``u_state_ram``
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - state, NCO words and ``dp`` of every channel, bit-masked writes,
+       shared through the state RAM port
+
+On every two-port RAM, port A reads and port B writes. The six macros cover
+5 x 96,266.6 + 93,180.5 = 574,514 um2. The kit's views give the facts that
+shape the RAM paths.
+
+* Read clock-to-output is 5.25 ns at the slow corner and 1.91 ns at the fast
+  one. Out of 6.982 ns this leaves 6.982 - 5.25 - 0.21 = 1.52 ns for the
+  wire, the capturing register's setup and the skew between the macro's
+  clock pin and that register. Every read port is therefore captured by the
+  wrapper's register, placed at the data-out pins with no logic in between,
+  and the next cycle carries the word to its user.
+* Input setup is negative. Hold is up to 0.85 ns on address and 1.03 ns on
+  data and mask at the slow corner with sharp input slews, and it grows with
+  slew. Less the launching flip-flop's clock-to-output (about 0.29 ns for
+  ``sg13g2_dfrbp_1`` at the slow corner), each input path needs about 0.8 ns
+  of minimum delay. The inputs come straight from registers, so delay cells
+  in the channel under the pins are the only cells on these paths, and their
+  setup side keeps more than 5 ns of slack.
+* The two-port macro has no conflict handling. No word is read and written
+  in one cycle ("Two-port RAM access" in *Niihau-TRK interface*), and each
+  wrapper asserts it.
+* ``A_DLY`` and ``B_DLY`` are tied to 1 and the BIST inputs are tied
+  inactive, as the datasheet requires. With the unused write half of port A
+  and read half of port B, the wrappers tie 1,412 macro inputs (254 per
+  two-port macro, 142 on the single-port one), which the area budget counts
+  as tie cells.
+
 Memory maps
 -----------
 
@@ -153,3 +617,298 @@ Addresses 252 to 255 are unused. A handover writes dp = 0.
 
 Dump RAMs: the low and high halves of the dump word of signal s in bank b lie
 at address ``b * 128 + s`` of the low and high dump RAM.
+
+Port timing
+-----------
+
+Port delays count from the mean clock arrival at the registers. Every dump,
+command and packet port is registered next to its pin, so no path runs from
+an input port to an output port. The time left inside is the period less the
+outside delay and the setup uncertainty. ``scan_en`` is the exception. It
+fans out to every scan flip-flop and clock gate unregistered, which the
+29.8 ns of a shift cycle covers, and it is held at 0 in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - clock
+     - side
+     - outside delay, in / out
+     - left inside, in / out
+     - driver, load
+   * - dump
+     - ``core_clk``
+     - west, south half
+     - 2.5 / 2.8 ns
+     - 4.27 / 3.97 ns
+     - ``sg13g2_buf_2``, 10 fF
+   * - command
+     - ``core_clk``
+     - west, north half
+     - 2.5 / 2.8 ns
+     - 4.27 / 3.97 ns
+     - ``sg13g2_buf_2``, 10 fF
+   * - packet in, packet out
+     - ``fab_clk``
+     - north
+     - 5.0 / 5.0 ns
+     - 4.70 / 4.70 ns
+     - ``sg13g2_buf_2``, 20 fF
+   * - scan
+     - test clock, 40 ns
+     - south
+     - 10 / 10 ns
+     - 29.8 / 29.8 ns
+     - ``sg13g2_buf_2``, 20 fF
+
+The dump and command budgets are short because the correlator bank is
+adjacent and shares our clock. The packet budgets are long because the
+processor is across the die.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-flop ``trk_reset_sync`` in its own
+domain. What the ports show during and after a reset of one domain alone is
+fixed in "Resets" of *Niihau-TRK interface*. Inside the block it works as
+follows.
+
+``core_rst_n`` alone:
+
+* The sequencer, ingest, the NCO unit and the sender stop at once, also in
+  the middle of a channel. A RAM write cut by the reset can leave one word
+  undefined. This is harmless because every channel becomes untracked and a
+  handover rewrites all of a channel's words before it is tracked again.
+* The tracked and echo-skip bits, the pending table, pending handovers and
+  releases, the configuration registers and the status counters clear. Both
+  dump banks become free with their presence bits clear, and the echo check is
+  off for the next two epochs.
+* The core halves of both packet FIFOs clear asynchronously. The fabric
+  halves clear synchronously when the reset reaches ``fab_clk`` through a
+  synchronizer, and the packet ports stay closed until both halves are clear
+  and both resets are released.
+
+``fab_rst_n`` alone:
+
+* The fabric halves of both FIFOs clear asynchronously, and the core halves
+  clear synchronously through a synchronizer into ``core_clk``.
+* The packet engine discards a partly received packet and counts it as
+  truncated. A partly written handover leaves its channel untracked.
+  Reports produced while the outbound FIFO is closed are dropped and counted.
+* Tracking, commands and the configuration registers go on unchanged.
+
+The testbench resets each domain alone in mid-traffic at several clock phases
+and makes an access in the first cycle after each reset ends.
+
+Floorplan
+---------
+
+Utilization is counted as standard cells plus macros over the core area, on
+the routed block (fill, decap and tap cells aside). The outline is sized as
+follows and fixed at RTL freeze from the measured area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area, um2
+     - note
+   * - standard cells with scan, at synthesis
+     - 650,000
+     - estimate, about 33,000 placed cells
+   * - clock tree, hold buffers, tie cells and repair
+     - 130,000
+     - 20% of the cells
+   * - macros
+     - 574,514
+     - from the LEF views
+   * - total
+     - 1,354,514
+     -
+   * - core at 54%
+     - 2,508,359
+     -
+
+* The die is 1.5:1 with its long side west. With a 20 um inset on each side,
+  ``(W - 40) x (1.5 W - 40)`` = 2,508,359 um2 gives W = 1,327 um, so the die
+  is 1,327 x 1,990 um and the core 1,287 x 1,950 um (2,509,650 um2, 54.0%).
+* Sized from the cells at synthesis alone, the core would read 54% before
+  the tree and repair and 58 to 60% after them. We therefore size with the
+  20% in and measure on the routed block.
+
+Macros
+~~~~~~
+
+The six macros stand in one column flush with the east core edge, unrotated
+(R0), with their pins on their south edge. South to north: ``u_dump_ram_lo``,
+``u_dump_ram_hi``, ``u_cov_ram_0``, ``u_cov_ram_1``, ``u_cov_ram_2``,
+``u_state_ram``. This follows the data flow. The dump RAMs face ingest in the
+south of the west strip, the covariance RAMs face the lane cluster in the
+middle, and the state RAM sits under the packet band, next to the NCO unit
+and the packet engine.
+
+* The column is 5 x 136.97 + 118.78 = 803.6 um tall, which leaves 1,146 um of
+  core height for the gaps under each macro and the north band.
+* The gap under each macro holds the read-capture registers under the
+  data-out pins and the hold buffers of the inputs. Under a dump RAM this
+  needs about 40 um. The gaps under the covariance RAMs and the state RAM are
+  logic regions, not routing channels only.
+* A keep-out of 20 um runs along the west side of the column. The west strip
+  is then about 564 um wide beside the two-port macros and 482 um beside the
+  state RAM.
+
+.. list-table:: First cut in core coordinates (origin at the south-west core corner)
+   :header-rows: 1
+
+   * - item
+     - x, um
+     - y, um
+   * - ``u_dump_ram_lo``
+     - 584.2
+     - 40.0
+   * - ``u_dump_ram_hi``
+     - 584.2
+     - 217.0
+   * - ``u_cov_ram_0``
+     - 584.2
+     - 558.0
+   * - ``u_cov_ram_1``
+     - 584.2
+     - 899.1
+   * - ``u_cov_ram_2``
+     - 584.2
+     - 1,240.2
+   * - ``u_state_ram``
+     - 502.5
+     - 1,581.3
+   * - north band
+     - 0 to 1,287
+     - 1,700 to 1,950
+
+The four logic gaps are 204 um tall each and the north band is 250 um. These
+heights are split again at the first placement from the measured area of
+each region.
+
+Logic regions
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - area, um2
+     - holds
+   * - west strip, x 0 to 564 um (482 beside the state RAM), y 0 to 1,700 um
+     - about 949,000
+     - port registers along the west edge, ingest in the south near the dump
+       RAMs, the west half of the lane cluster in the middle, the NCO unit and
+       sender in the north near the command pins, the configuration
+       registers between the north band and the cluster
+   * - gaps under ``u_cov_ram_0`` to ``u_cov_ram_2`` and ``u_state_ram``
+     - about 606,000
+     - the east half of the lane cluster (lanes, register file, sequencer),
+       covariance capture and operand registers, the state RAM port
+   * - gaps under the dump RAMs
+     - about 58,000
+     - dump RAM capture registers and hold buffers, the dump buffer's write
+       registers
+   * - north band
+     - about 322,000
+     - parser, counters and report builder of the packet engine, both
+       packet FIFOs, the fabric interface and every ``fab_clk`` flip-flop
+
+Every region is held to a placed density of at most 65% by
+``scripts/check_floorplan``. The 780,000 um2 of cells over about 1,935,000
+um2 of free core give 40% on average. With all logic in the west strip its
+density would be 68% at synthesis and 82% after the tree and repair, so part
+of the lane cluster must lie in the gaps. The lanes, register file and
+sequencer form one cluster across the west strip and the covariance gaps, so
+that the bypass wires between lanes stay short. The extra cycle after each
+capture register covers the distance from the RAMs to the cluster.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+   * - west, south half
+     - ``dump_valid``, ``dump_ready``, ``dump_tag[7:0]``, ``dump_data[63:0]``
+     - 74
+   * - west, middle
+     - ``core_clk``, ``core_rst_n``
+     - 2
+   * - west, north half (south of the north band)
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_tag[7:0]``, ``cmd_data[63:0]``
+     - 74
+   * - north
+     - ``pkt_in_*`` and ``pkt_out_*`` (valid, ready, first, 32 data bits
+       each), ``fab_clk``, ``fab_rst_n``
+     - 72
+   * - south, west of the column
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 18
+   * - east
+     - none (macro column)
+     - 0
+
+The 240 pins sit at pitches of about 10 um or more, so pin access is not a
+constraint. Signals route on Metal1 to Metal5. The power grid uses Metal5 and
+TopMetal1, and TopMetal2 is left to the top level.
+
+Clock tree
+----------
+
+* ``core_clk`` enters at the middle of the west edge. Its insertion delay is
+  at most 2.7 ns and its skew at most 0.6 ns at every corner, so that it
+  balances with the correlator bank, which shares the clock.
+* No useful skew is planned. The insertion cap leaves no room for it, and the
+  port budgets assume the registers at the mean arrival.
+* The clock pins of the six SRAMs hang on the register tree, on the same
+  branch as their capture registers, so the 1.52 ns left on the read paths
+  is not spent on skew between a macro and its capture register.
+* Clock gates (``trk_clock_gate``) sit on the tree in front of every enabled
+  register group: lane stages, register-file entries, FIFO entries and RAM
+  capture registers. Their test enable is ``scan_en``.
+* ``fab_clk`` enters on the north edge and only reaches the north band. It is
+  asynchronous to ``core_clk`` and needs no balance with it in ``func``. In
+  ``shift`` both ports carry the test clock, and the lockup latch of the scan
+  chain takes up the difference between the two trees.
+
+Power grid
+----------
+
+* Standard-cell rails on Metal1, horizontal straps on Metal5 and vertical
+  straps on TopMetal1. The TopMetal1 straps are the block's ``VDD`` and
+  ``VSS`` pins. TopMetal2 belongs to the top level.
+* The macros' power pins are vertical Metal4 stripes (``VDD!``, ``VSS!`` and
+  ``VDDARRAY!``), crossed by the Metal5 straps. ``VDDARRAY!`` covers only the
+  upper part of each macro (y 53.4 to 137.0 um on the two-port macro, 45.5 to
+  118.8 um on the single-port one), so the Metal5 pairs run at a pitch of at
+  most 70 um to put a ``VDD`` strap across that band on every macro.
+  ``VDDARRAY!`` is joined to ``VDD``.
+* The static IR drop is at most 3% on ``VDD`` and on ``VSS``, measured from
+  the TopMetal1 pins. At the 1.2 V typical supply this is 36 mV. Strap width
+  and pitch are set by the IR-drop run with the workload's activity. The
+  top level's drop up to our pins adds to ours, so it is budgeted there
+  (*Niihau-TRK integration notes*, "Power").
+
+Scan
+----
+
+* Full scan in eight chains, balanced in length, on ``scan_in[7:0]`` and
+  ``scan_out[7:0]``. With about 7,000 flip-flops (estimate) a chain holds
+  about 875, and a load takes 35 us at 25 MHz.
+* Chains are stitched by location after global placement, so that a chain
+  follows placed neighbours rather than the netlist order.
+* All ``fab_clk`` flip-flops (about 600, estimate) lie at the head of one
+  chain, which passes into ``core_clk`` flip-flops through a lockup latch.
+* No chain ends on the first stage of a synchronizer. A first stage drives
+  only its second stage, close by, so that it keeps its full settling time.
+* ``scan_en`` is the test enable of every clock gate, and ``scan_mode``
+  bypasses the two reset synchronizers. In ``func`` both are 0.
