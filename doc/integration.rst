@@ -1,0 +1,222 @@
+Niihau-TRK integration notes
+============================
+
+``trk`` is a hard block that sits beside the correlator bank. It takes the
+bank's dumps and returns NCO commands on ``core_clk``, which it shares with
+the bank, and it talks to the processor over two packet ports on
+``fab_clk``. The outline is 1,327 x 1,990 um with the long side west, facing
+the correlator bank. The figures in these notes come from the specification.
+
+.. note::
+
+   No layout has been built yet. Every view listed under "Hand-off views" is
+   still to be produced, and the outline, insertion delay and power figures
+   below are estimates until the first routed run replaces them.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - clock
+     - count
+   * - west, south half
+     - ``dump_valid``, ``dump_ready``, ``dump_tag[7:0]``, ``dump_data[63:0]``
+     - ``core_clk``
+     - 74
+   * - west, middle
+     - ``core_clk``, ``core_rst_n``
+     -
+     - 2
+   * - west, north half
+     - ``cmd_valid``, ``cmd_ready``, ``cmd_tag[7:0]``, ``cmd_data[63:0]``
+     - ``core_clk``
+     - 74
+   * - north
+     - ``pkt_in_valid``, ``pkt_in_ready``, ``pkt_in_first``,
+       ``pkt_in_data[31:0]``, ``pkt_out_valid``, ``pkt_out_ready``,
+       ``pkt_out_first``, ``pkt_out_data[31:0]``, ``fab_clk``, ``fab_rst_n``
+     - ``fab_clk``
+     - 72
+   * - south, west part
+     - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - test clock
+     - 18
+   * - east
+     - none, the macro column stands there
+     -
+     - 0
+
+* Signal pins and all block routing use Metal1 to Metal5. The power grid
+  uses Metal5 and TopMetal1. TopMetal2 is free over the whole block for the
+  top level's grid and signals.
+* Field formats, handshakes and outcomes at every port are in *Niihau-TRK
+  interface*.
+
+Clocks
+------
+
+* ``core_clk`` (6.982 ns, 143.22 MHz) enters at the middle of the west edge.
+  Our insertion delay from the pin to the registers is at most 2.7 ns, with
+  at most 0.6 ns of skew, at every corner.
+* The correlator bank's registers that face our dump and command ports must
+  see ``core_clk`` at the same mean arrival as ours. The top therefore
+  balances the bank's tree against our pin arrival plus our insertion
+  delay. Any imbalance comes straight out of the 2.5 ns and 2.8 ns outside
+  budgets below, on one side or the other.
+* ``fab_clk`` (10.0 ns, 100 MHz) enters on the north edge and is
+  asynchronous to ``core_clk``. It needs no balance with anything outside
+  the packet path.
+* We plan no useful skew, so the insertion delay in our Liberty model applies
+  to every port register alike.
+
+Port budgets
+------------
+
+Each budget is the share of the clock period that the top level may use
+outside our pins, counted from the mean clock arrival at the registers. We
+keep the rest inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - outside, input / output
+     - our side assumes
+   * - dump
+     - ``core_clk``
+     - 2.5 / 2.8 ns
+     - ``sg13g2_buf_2`` driving, 10 fF load
+   * - command
+     - ``core_clk``
+     - 2.5 / 2.8 ns
+     - ``sg13g2_buf_2`` driving, 10 fF load
+   * - packet in, packet out
+     - ``fab_clk``
+     - 5.0 / 5.0 ns
+     - ``sg13g2_buf_2`` driving, 20 fF load
+   * - scan
+     - test clock, 40 ns
+     - 10 / 10 ns
+     - ``sg13g2_buf_2`` driving, 20 fF load
+
+The dump and command budgets assume the correlator bank next to our west
+edge. The packet budgets assume a processor across the die.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are active low, asserted asynchronously and
+released inside the block through a synchronizer in their own domain.
+
+* Either reset may be asserted alone at any time, also in mid-traffic. What
+  each does at the ports is in "Resets" of *Niihau-TRK interface*.
+* Both clocks must run while a reset is asserted and released. The other
+  domain's half of each packet FIFO clears through a synchronizer, and the
+  packet ports reopen only when both halves are clear.
+* Hold each reset asserted for at least four cycles of the slower clock
+  (40 ns), so that the other domain's synchronizer sees it.
+* At power-up, assert both resets together and release them in either order.
+  ``dump_ready``, ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` stay
+  low until both are released.
+
+Start-up after a core reset:
+
+* Every channel is untracked and every configuration register is 0.
+* The correlator bank dumps as usual. Words of untracked channels are stored
+  and not used, and every set marker is still sent.
+* The processor writes the 33 configuration registers. The pending table
+  holds four writes and commits them at each epoch boundary, so a full
+  configuration takes nine epochs. A refused write shows in
+  ``config_refused_count``, and status register 0 counts the epochs.
+* Satellites are handed over after that. A channel is tracked from the
+  boundary after its whole handover has arrived.
+
+Power
+-----
+
+* The block's ``VDD`` and ``VSS`` pins are its vertical TopMetal1 straps,
+  which run across the block. The top level connects them from its
+  horizontal TopMetal2 grid.
+* The SRAMs' ``VDDARRAY!`` is joined to ``VDD`` inside the block, so the
+  block has one supply pair.
+* Our share of the static IR drop is 3% on each rail (36 mV at 1.2 V),
+  counted from our TopMetal1 pins to the cells. The top level's drop up to
+  those pins adds to ours, so the chip's IR limit less our 3% is what the top
+  level's grid may drop. The block's power at the workload's activity is not
+  measured yet.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``scan_mode``
+     - ``scan_en``
+     - clocks
+     - resets
+   * - ``func``
+     - 0
+     - 0
+     - ``core_clk`` 143.22 MHz, ``fab_clk`` 100 MHz
+     - as above
+   * - ``shift``
+     - 1
+     - 1
+     - both clock ports carry the 25 MHz test clock
+     - held inactive by the tester, the synchronizers are bypassed
+
+* Eight chains, balanced in length, from ``scan_in[7:0]`` to
+  ``scan_out[7:0]``. Each holds about 875 flip-flops (estimate), so a load
+  takes 35 us at 25 MHz.
+* One chain starts with the ``fab_clk`` flip-flops and passes into
+  ``core_clk`` flip-flops through a lockup latch, so the two clock trees need
+  not be balanced with each other in ``shift``.
+* In functional use, tie ``scan_en``, ``scan_mode`` and ``scan_in`` low.
+  ``scan_out`` is driven low until scan insertion rewires it.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+     - state
+   * - GDS
+     - full layout, TopMetal2 left empty
+     - not built yet
+   * - LEF abstract
+     - outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1,
+       obstructions on Metal1 to TopMetal1
+     - not built yet
+   * - Liberty
+     - one file per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
+       1.32 V -40 C)
+     - not built yet
+   * - netlist
+     - Verilog after scan insertion and routing
+     - not built yet
+   * - SPEF
+     - one file per corner
+     - not built yet
+   * - SDC
+     - ``func`` and ``shift``, clocks named as their ports
+     - not built yet
+   * - stage-delay figures and clone record
+     - worst delay of each lane stage, each cloned driver's fanout and slack
+       before and after
+     - not built yet
+
+Each Liberty file is written in a session that loads only its own corner,
+from an SDC without ``set_driving_cell``. With several corners loaded, every
+view would get the slow clock-to-output. With a driving cell on the clock
+port, that cell's delay would be counted into every arc, and the top level
+would see our ports off from flat timing by that much.
