@@ -245,20 +245,32 @@ Command sender outcomes
 * When the filter writes the first NCO words of set N+1 while words of set N
   are still unsent, the presented word (if any) is still sent. The other unsent
   words of set N are dropped and counted in ``cmd_dropped_count``, and the
-  marker of set N follows with their number.
+  marker of set N follows with their number. A set N+1 without a tracked
+  channel drops them in the same way when it ends.
+* At most one marker waits behind the presented word or marker. When a newer
+  marker is due while one is still waiting, the newer one replaces it and its
+  dropped count adds the waiting one's (saturating). The number of a replaced
+  marker is never sent. With ``cmd_ready`` low across two dumps the port
+  therefore shows, once it rises, the word that was presented, the marker of
+  the newest set that was superseded, and then the words of the set in
+  progress.
 * ``cmd_valid`` is low while ``core_rst_n`` is asserted and until the reset has
   been released in both domains.
 
 Echo check
 ~~~~~~~~~~
 
-The correlator bank applies each set from the start of the integration that
-follows the set's marker. Set N is sent after dump N, so the words of dump
-N+1 were integrated under set N-1 and carry echo N-1. The block therefore
-expects, in the dump of epoch M, the echo E(M), the number of the last set
-whose marker had been taken before the end-of-dump marker of the previous dump
-was taken. A set whose marker was taken later counts from one dump later, so
-a late set is allowed for.
+The correlator bank's rule, stated in events at our ports, is: a set is in
+force for the integration that dump M reports when its marker was taken
+before the end-of-dump marker of dump M-1 was taken, and it is the newest such
+set. Set N is sent after dump N, so the words of dump N+1 were integrated under
+set N-1 and carry echo N-1. The block therefore expects, in the dump of epoch
+M, the echo E(M), the number of the last set whose marker had been taken
+before the end-of-dump marker of the previous dump was taken. A set whose
+marker was taken later counts from one dump later, so a late set is allowed
+for. The echo belongs to the set, not to the word: a signal whose word of set
+N was dropped still reports echo N once marker N is in force. The filter then
+treats set N as applied for that signal, a transient of one epoch.
 
 * A word whose echo differs from E(M) has both measurements of its signal
   marked absent for epoch M, and ``echo_mismatch_count`` counts it.
@@ -398,9 +410,11 @@ Inbound outcomes
 * A status read is answered by a status reply. Requests of any kind are handled
   in arrival order.
 * Work that a packet asks for takes effect at the boundary step of the epoch
-  in progress when its last word is taken by the packet engine, or of the next
-  epoch when none is in progress. A packet whose last word is taken in the
-  cycle where the boundary step starts, or later, waits for the next one.
+  in progress when its last word is taken by the packet engine. A packet whose
+  last word is taken in the cycle where the boundary step starts, or later,
+  waits for the next one. With no epoch in progress the commit is made at once,
+  within two core cycles of the last word, so that configuration and handovers
+  sent before the first dump are in force for it.
 
 Outbound outcomes
 ~~~~~~~~~~~~~~~~~
@@ -537,7 +551,14 @@ Resets
 * Each half of a packet FIFO is reset asynchronously only by the reset of its
   own port. The other domain's reset reaches it through a synchronizer as a
   synchronous clear, and the packet ports stay closed until both halves are
-  clear.
+  clear. The Gray pointer that a half exposes to the other is never cleared
+  asynchronously. It is cleared synchronously in the reset handshake, only
+  while the other half ignores it, so that no sampled pointer jumps.
+* ``pkt_in_ready`` and ``pkt_out_valid`` fall at most three ``fab_clk`` edges
+  after ``core_rst_n`` is asserted. A word taken in those cycles is discarded
+  with the FIFO's contents, and its packet counts as truncated.
+* Each reset must be asserted for at least four cycles of the slower clock
+  (40 ns), with both clocks running.
 
 Two-port RAM access
 -------------------
