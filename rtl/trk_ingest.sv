@@ -1,0 +1,498 @@
+// Code and carrier discriminators, prompt power and presence of each channel's signals.
+module trk_ingest (
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic            scan_en,
+
+    // bank of the epoch
+    input  logic            epoch_start,
+    input  logic            bank_id,
+    input  logic [107:0]    bank_present,
+    input  logic [7:0]      bank_expected_echo,
+    input  logic            bank_echo_check,
+
+    // channel state and configuration
+    input  logic [35:0]     tracked,
+    input  logic [35:0]     echo_skip,
+    input  logic [31:0]     power_threshold,
+
+    // port A of the dump RAMs
+    output logic            ram_rd_en,
+    output logic [7:0]      ram_rd_addr,
+    input  logic [31:0]     ram_rd_lo,
+    input  logic [31:0]     ram_rd_hi,
+
+    // hand-off to the sequencer
+    output logic            meas_valid,
+    input  logic            meas_take,
+    output logic [2:0][31:0] meas_code,
+    output logic [2:0][31:0] meas_phase,
+    output logic [2:0]      meas_present,
+
+    // status
+    output logic            count_echo_mismatch,
+    output logic            count_absent
+);
+
+    localparam int CHANNELS = 36;
+    localparam int BANDS = 3;
+    localparam int CORDIC_ITERATIONS = 14;
+
+    typedef enum logic [3:0] {
+        IDLE,
+        SELECT,
+        READ,
+        WAIT,
+        CAPTURE,
+        SQUARE,
+        PREPARE,
+        ITERATE,
+        NORMALIZE,
+        PACK,
+        DECIDE,
+        HOLD
+    } state_t;
+
+    state_t         state;
+    logic [5:0]     channel;
+    logic [1:0]     band;
+    logic [6:0]     signal;
+    logic           channel_tracked;
+    logic           signal_used;
+    logic           skip_signal;
+    logic           last_band;
+    logic           slot_write;
+    logic           channel_done;
+    logic           slot_present;
+    logic [3:0]     iteration;
+
+    logic           epoch_clk;
+    logic           epoch_bank;
+    logic [107:0]   epoch_present;
+    logic [7:0]     epoch_expected_echo;
+    logic           epoch_echo_check;
+
+    logic           read_clk;
+    logic           word_clk;
+    logic [31:0]    word_lo;
+    logic [15:0]    word_late;
+    logic [3:0]     word_scale;
+    logic [7:0]     word_echo;
+
+    logic           square_clk;
+    logic signed [7:0] early_i;
+    logic signed [7:0] early_q;
+    logic signed [7:0] prompt_i;
+    logic signed [7:0] prompt_q;
+    logic signed [7:0] late_i;
+    logic signed [7:0] late_q;
+    logic           rotate_half;
+    logic signed [8:0] start_x;
+    logic signed [8:0] start_y;
+    logic [15:0]    early_power;
+    logic [15:0]    late_power;
+    logic [15:0]    prompt_power;
+    logic [3:0]     scale;
+    logic           echo_mismatch;
+    logic           phase_zero;
+
+    logic           divide_clk;
+    logic [16:0]    power_sum;
+    logic signed [16:0] power_difference;
+    logic [17:0]    remainder;
+    logic [17:0]    remainder_trial;
+    logic [16:0]    divisor;
+    logic [15:0]    quotient;
+    logic           code_negative;
+    logic           code_zero;
+    logic           quotient_bit;
+
+    logic signed [17:0] cordic_x;
+    logic signed [17:0] cordic_y;
+    logic signed [17:0] cordic_z;
+    logic signed [17:0] shifted_x;
+    logic signed [17:0] shifted_y;
+    logic [17:0]    angle;
+    logic           cordic_active;
+
+    logic           normalize_clk;
+    logic [15:0]    code_magnitude;
+    logic           code_sign;
+    logic [15:0]    phase_magnitude;
+    logic           phase_sign;
+    logic [15:0]    power_magnitude;
+    logic [7:0]     power_bias;
+
+    logic           pack_clk;
+    logic [31:0]    code_value;
+    logic [31:0]    phase_value;
+    logic [31:0]    power_value;
+
+    logic [2:0]     slot_clk;
+    logic           back_full;
+    logic           take;
+    logic           front_clk;
+
+    // FP32 OF A 16-BIT MAGNITUDE
+    // The value is magnitude * 2^(bias - 127), which is exact for 16 bits.
+    function automatic logic [31:0] to_fp32(input logic sign, input logic [15:0] magnitude,
+                                            input logic [7:0] bias);
+        logic [3:0]  leading;
+        logic [14:0] normalized;
+        leading = '0;
+        for (int position = 0; position < 16; position++) begin
+            if (magnitude[position]) begin
+                leading = 4'(position);
+            end
+        end
+        normalized = 15'(magnitude << (4'd15 - leading));
+        if (magnitude == '0) begin
+            to_fp32 = '0;
+        end else begin
+            to_fp32 = {sign, bias + 8'(leading), normalized, 8'b0};
+        end
+    endfunction
+
+    // P >= PTH FOR A NON-NEGATIVE FINITE P
+    function automatic logic at_least(input logic [30:0] power, input logic [31:0] threshold);
+        logic threshold_nan;
+        threshold_nan = (threshold[30:23] == 8'hFF) && (threshold[22:0] != '0);
+        if (threshold_nan) begin
+            at_least = 1'b0;
+        end else if (threshold[31]) begin
+            at_least = 1'b1;
+        end else begin
+            at_least = power >= threshold[30:0];
+        end
+    endfunction
+
+    function automatic logic [17:0] atan_step(input logic [3:0] index);
+        case (index)
+            4'd0:    atan_step = 18'd8192;
+            4'd1:    atan_step = 18'd4836;
+            4'd2:    atan_step = 18'd2555;
+            4'd3:    atan_step = 18'd1297;
+            4'd4:    atan_step = 18'd651;
+            4'd5:    atan_step = 18'd326;
+            4'd6:    atan_step = 18'd163;
+            4'd7:    atan_step = 18'd81;
+            4'd8:    atan_step = 18'd41;
+            4'd9:    atan_step = 18'd20;
+            4'd10:   atan_step = 18'd10;
+            4'd11:   atan_step = 18'd5;
+            4'd12:   atan_step = 18'd3;
+            4'd13:   atan_step = 18'd1;
+            default: atan_step = 18'd0;
+        endcase
+    endfunction
+
+    // EPOCH REGISTERS
+    trk_clock_gate u_epoch_gate (
+        .clk        (clk),
+        .enable     (epoch_start),
+        .test_enable(scan_en),
+        .gated_clk  (epoch_clk)
+    );
+
+    always_ff @(posedge epoch_clk) begin
+        epoch_bank          <= bank_id;
+        epoch_present       <= bank_present;
+        epoch_expected_echo <= bank_expected_echo;
+        epoch_echo_check    <= bank_echo_check;
+    end
+
+    // SIGNAL SELECT
+    assign signal = 7'(band) * 7'(CHANNELS) + 7'(channel);
+    assign channel_tracked = tracked[channel];
+    assign signal_used = channel_tracked && epoch_present[signal];
+    assign skip_signal = (state == SELECT) && !signal_used;
+    assign last_band = (band == 2'(BANDS - 1));
+    assign slot_write = skip_signal || (state == DECIDE);
+    assign channel_done = slot_write && last_band;
+    assign slot_present = (state == DECIDE) && !echo_mismatch && at_least(power_value[30:0], power_threshold);
+    assign take = meas_take && back_full;
+
+    // CONTROL
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state     <= IDLE;
+            channel   <= '0;
+            band      <= '0;
+            iteration <= '0;
+            ram_rd_en <= 1'b0;
+        end else begin
+            ram_rd_en <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (epoch_start) begin
+                        channel <= '0;
+                        band    <= '0;
+                        state   <= SELECT;
+                    end
+                end
+                SELECT: begin
+                    if (signal_used) begin
+                        ram_rd_en <= 1'b1;
+                        state     <= READ;
+                    end else if (!last_band) begin
+                        band <= band + 2'd1;
+                    end else begin
+                        state <= HOLD;
+                    end
+                end
+                READ: begin
+                    state <= WAIT;
+                end
+                WAIT: begin
+                    state <= CAPTURE;
+                end
+                CAPTURE: begin
+                    state <= SQUARE;
+                end
+                SQUARE: begin
+                    state <= PREPARE;
+                end
+                PREPARE: begin
+                    iteration <= '0;
+                    state     <= ITERATE;
+                end
+                ITERATE: begin
+                    iteration <= iteration + 4'd1;
+                    if (iteration == 4'd15) begin
+                        state <= NORMALIZE;
+                    end
+                end
+                NORMALIZE: begin
+                    state <= PACK;
+                end
+                PACK: begin
+                    state <= DECIDE;
+                end
+                DECIDE: begin
+                    if (!last_band) begin
+                        band  <= band + 2'd1;
+                        state <= SELECT;
+                    end else begin
+                        state <= HOLD;
+                    end
+                end
+                HOLD: begin
+                    // The finished channel waits in the back buffer until the
+                    // sequencer takes it, because the next one overwrites it.
+                    if (!back_full) begin
+                        band <= '0;
+                        if (channel == 6'(CHANNELS - 1)) begin
+                            state <= IDLE;
+                        end else begin
+                            channel <= channel + 6'd1;
+                            state   <= SELECT;
+                        end
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    // DUMP RAM READ
+    trk_clock_gate u_read_gate (
+        .clk        (clk),
+        .enable     ((state == SELECT) && signal_used),
+        .test_enable(scan_en),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+        ram_rd_addr <= {epoch_bank, signal};
+    end
+
+    trk_clock_gate u_word_gate (
+        .clk        (clk),
+        .enable     (state == CAPTURE),
+        .test_enable(scan_en),
+        .gated_clk  (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+        word_lo    <= ram_rd_lo;
+        word_late  <= ram_rd_hi[15:0];
+        word_scale <= ram_rd_hi[19:16];
+        word_echo  <= ram_rd_hi[31:24];
+    end
+
+    // SQUARES
+    assign early_i = word_lo[7:0];
+    assign early_q = word_lo[15:8];
+    assign prompt_i = word_lo[23:16];
+    assign prompt_q = word_lo[31:24];
+    assign late_i = word_late[7:0];
+    assign late_q = word_late[15:8];
+
+    // The phase rotates by half a cycle when ip < 0, or ip = 0 and qp < 0.
+    assign rotate_half = (prompt_i < 0) || ((prompt_i == 0) && (prompt_q < 0));
+    assign start_x = rotate_half ? -9'(prompt_i) : 9'(prompt_i);
+    assign start_y = rotate_half ? -9'(prompt_q) : 9'(prompt_q);
+
+    trk_clock_gate u_square_gate (
+        .clk        (clk),
+        .enable     (state == SQUARE),
+        .test_enable(scan_en),
+        .gated_clk  (square_clk)
+    );
+
+    always_ff @(posedge square_clk) begin
+        early_power   <= 16'(early_i * early_i) + 16'(early_q * early_q);
+        late_power    <= 16'(late_i * late_i) + 16'(late_q * late_q);
+        prompt_power  <= 16'(prompt_i * prompt_i) + 16'(prompt_q * prompt_q);
+        scale         <= word_scale;
+        echo_mismatch <= epoch_echo_check && !echo_skip[channel]
+            && (word_echo != epoch_expected_echo);
+        phase_zero    <= (prompt_i == 0) && (prompt_q == 0);
+    end
+
+    // DIVIDER AND CORDIC
+    // The restoring divider produces quotient bits 15 down to 0 of
+    // |E - L| * 2^15 / (E + L), so the remainder starts at |E - L| itself.
+    assign power_sum = 17'(early_power) + 17'(late_power);
+    assign power_difference = 17'(early_power) - 17'(late_power);
+    assign remainder_trial = remainder - 18'(divisor);
+    assign quotient_bit = !remainder_trial[17];
+    assign shifted_x = cordic_x >>> iteration;
+    assign shifted_y = cordic_y >>> iteration;
+    assign angle = atan_step(iteration);
+    assign cordic_active = (iteration < 4'(CORDIC_ITERATIONS));
+
+    trk_clock_gate u_divide_gate (
+        .clk        (clk),
+        .enable     ((state == SQUARE) || (state == PREPARE) || (state == ITERATE)),
+        .test_enable(scan_en),
+        .gated_clk  (divide_clk)
+    );
+
+    always_ff @(posedge divide_clk) begin
+        if (state == SQUARE) begin
+            cordic_x <= 18'(start_x) <<< 6;
+            cordic_y <= 18'(start_y) <<< 6;
+            cordic_z <= '0;
+        end else if (state == PREPARE) begin
+            remainder     <= 18'(power_difference[16] ? -power_difference : power_difference);
+            divisor       <= power_sum;
+            quotient      <= '0;
+            code_negative <= power_difference[16];
+            code_zero     <= (power_sum == '0);
+        end else begin
+            remainder <= (quotient_bit ? remainder_trial : remainder) << 1;
+            quotient  <= {quotient[14:0], quotient_bit};
+            if (cordic_active) begin
+                if (!cordic_y[17]) begin
+                    cordic_x <= cordic_x + shifted_y;
+                    cordic_y <= cordic_y - shifted_x;
+                    cordic_z <= cordic_z + angle;
+                end else begin
+                    cordic_x <= cordic_x - shifted_y;
+                    cordic_y <= cordic_y + shifted_x;
+                    cordic_z <= cordic_z - angle;
+                end
+            end
+        end
+    end
+
+    // FP32 CONVERSION
+    trk_clock_gate u_normalize_gate (
+        .clk        (clk),
+        .enable     (state == NORMALIZE),
+        .test_enable(scan_en),
+        .gated_clk  (normalize_clk)
+    );
+
+    always_ff @(posedge normalize_clk) begin
+        code_magnitude  <= code_zero ? '0 : quotient;
+        code_sign       <= code_negative;
+        phase_magnitude <= phase_zero ? '0 : 16'(cordic_z[17] ? -cordic_z : cordic_z);
+        phase_sign      <= cordic_z[17];
+        power_magnitude <= prompt_power;
+        power_bias      <= 8'd127 + {3'b0, scale, 1'b0};
+    end
+
+    trk_clock_gate u_pack_gate (
+        .clk        (clk),
+        .enable     (state == PACK),
+        .test_enable(scan_en),
+        .gated_clk  (pack_clk)
+    );
+
+    // Code is q * 2^-15 and phase z * 2^-16.
+    always_ff @(posedge pack_clk) begin
+        code_value  <= to_fp32(code_sign, code_magnitude, 8'd112);
+        phase_value <= to_fp32(phase_sign, phase_magnitude, 8'd111);
+        power_value <= to_fp32(1'b0, power_magnitude, power_bias);
+    end
+
+    // BACK BUFFER
+    genvar slot;
+    generate
+        for (slot = 0; slot < BANDS; slot++) begin : g_slot
+            logic [31:0] code;
+            logic [31:0] phase;
+            logic        present;
+
+            trk_clock_gate u_slot_gate (
+                .clk        (clk),
+                .enable     (slot_write && (band == 2'(slot))),
+                .test_enable(scan_en),
+                .gated_clk  (slot_clk[slot])
+            );
+
+            always_ff @(posedge slot_clk[slot]) begin
+                code    <= skip_signal ? '0 : code_value;
+                phase   <= skip_signal ? '0 : phase_value;
+                present <= slot_present;
+            end
+        end
+    endgenerate
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_full           <= 1'b0;
+            count_echo_mismatch <= 1'b0;
+            count_absent        <= 1'b0;
+        end else begin
+            if (channel_done) begin
+                back_full <= 1'b1;
+            end else if (take) begin
+                back_full <= 1'b0;
+            end
+            count_echo_mismatch <= (state == DECIDE) && echo_mismatch;
+            count_absent        <= (skip_signal && channel_tracked) || ((state == DECIDE) && !slot_present);
+        end
+    end
+
+    assign meas_valid = back_full;
+
+    // PROTOCOL
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!epoch_start || (state == IDLE))
+                else $error("trk_ingest: epoch_start before the last channel was taken");
+            assert (!meas_take || back_full)
+                else $error("trk_ingest: meas_take without measurements");
+        end
+    end
+
+    // FRONT BUFFER
+    trk_clock_gate u_front_gate (
+        .clk        (clk),
+        .enable     (take),
+        .test_enable(scan_en),
+        .gated_clk  (front_clk)
+    );
+
+    always_ff @(posedge front_clk) begin
+        meas_code    <= {g_slot[2].code, g_slot[1].code, g_slot[0].code};
+        meas_phase   <= {g_slot[2].phase, g_slot[1].phase, g_slot[0].phase};
+        meas_present <= {g_slot[2].present, g_slot[1].present, g_slot[0].present};
+    end
+
+endmodule
