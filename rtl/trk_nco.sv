@@ -1,0 +1,783 @@
+// NCO word update from the filter's corrections, and the command sender that reads the words back.
+module trk_nco (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        scan_en,
+
+    // corrections from the sequencer
+    input  logic        nco_valid,
+    input  logic [5:0]  nco_channel,
+    input  logic [2:0]  nco_index,
+    input  logic [31:0] nco_value,
+    input  logic        set_begin,
+    input  logic [7:0]  set_number,
+    input  logic        set_end,
+    input  logic [35:0] epoch_tracked,
+    output logic        nco_busy,
+
+    // state RAM client 1, word update
+    output logic        update_req,
+    output logic        update_we,
+    output logic [7:0]  update_addr,
+    output logic [63:0] update_wdata,
+    output logic [63:0] update_wmask,
+    input  logic        update_gnt,
+
+    // state RAM client 2, command sender, reads only
+    output logic        sender_req,
+    output logic [7:0]  sender_addr,
+    input  logic        sender_gnt,
+
+    input  logic [63:0] state_rd_data,
+
+    // command port
+    output logic        cmd_valid,
+    input  logic        cmd_ready,
+    output logic [7:0]  cmd_tag,
+    output logic [63:0] cmd_data,
+
+    output logic        set_marker_taken,
+    output logic [7:0]  set_marker_number,
+    output logic        count_cmd_dropped
+);
+
+    localparam int CHANNELS = 36;
+    localparam int SETS = 4;
+    localparam int QUEUE = 4;
+    localparam logic [7:0] MARKER_TAG = 8'hFF;
+
+    typedef enum logic [2:0] {
+        UPDATE_IDLE,
+        UPDATE_READ,
+        UPDATE_WAIT_1,
+        UPDATE_WAIT_2,
+        UPDATE_CAPTURE,
+        UPDATE_ADD,
+        UPDATE_WRITE
+    } update_state_t;
+
+    // input registers
+    logic        value_clk;
+    logic        in_valid;
+    logic [5:0]  in_channel;
+    logic [2:0]  in_index;
+    logic [31:0] in_value;
+    logic        begin_clk;
+    logic        begin_pending;
+    logic        end_pending;
+    logic [7:0]  begin_number;
+    logic [35:0] begin_tracked;
+
+    // rounding
+    logic [7:0]  exponent;
+    logic [4:0]  align_shift;
+    logic [62:0] aligned;
+    logic        align_clk;
+    logic        align_valid;
+    logic [5:0]  align_channel;
+    logic [2:0]  align_index;
+    logic        align_sign;
+    logic [30:0] align_magnitude;
+    logic        align_round;
+    logic        align_sticky;
+    logic        align_nan;
+    logic        align_large;
+    logic        align_small;
+    logic        round_up;
+    logic [31:0] rounded;
+    logic [31:0] round_result;
+    logic        result_clk;
+    logic        result_valid;
+    logic [5:0]  result_channel;
+    logic [2:0]  result_index;
+    logic [31:0] result_value;
+
+    // band pairs and queue
+    logic        carrier_clk;
+    logic        carrier_pending;
+    logic [31:0] carrier_value;
+    logic        push;
+    logic        pop;
+    logic [1:0]  queue_write;
+    logic [1:0]  queue_read;
+    logic [2:0]  queue_count;
+    logic [QUEUE-1:0] entry_clk;
+
+    // word update
+    update_state_t update_state;
+    logic        work_clk;
+    logic [1:0]  work_slot;
+    logic        work_slot_ok;
+    logic [5:0]  work_channel;
+    logic [1:0]  work_band;
+    logic [31:0] work_carrier;
+    logic [31:0] work_code;
+    logic        old_clk;
+    logic [63:0] old_word;
+    logic        sum_clk;
+    logic        word_written;
+
+    // sets
+    logic [1:0]  head;
+    logic [1:0]  tail;
+    logic [2:0]  set_count;
+    logic [1:0]  newest_slot;
+    logic        newest_ok;
+    logic        set_push;
+    logic        set_refused;
+    logic        set_pop;
+    logic [6:0]  begin_total;
+    logic [SETS-1:0] set_clk;
+    logic [SETS-1:0] set_ended;
+    logic [SETS-1:0] set_written;
+    logic [SETS-1:0] set_superseded;
+    logic [SETS-1:0] supersede;
+    logic [SETS-1:0] ended_next;
+    logic [SETS-1:0] written_next;
+    logic [SETS-1:0] superseded_next;
+    logic [1:0]  written_age;
+    logic        written_clk;
+    logic        last_write_valid;
+    logic [1:0]  last_write_slot;
+    logic [7:0]  last_write_position;
+
+    // sender
+    logic        head_valid;
+    logic [7:0]  head_number;
+    logic [35:0] head_tracked;
+    logic [6:0]  head_total;
+    logic        head_ended;
+    logic        head_superseded;
+    logic        loaded;
+    logic        marker_loaded;
+    logic        remaining_clk;
+    logic [35:0] remaining;
+    logic [5:0]  next_channel;
+    logic [1:0]  send_band;
+    logic [6:0]  presented;
+    logic        word_ready;
+    logic        sender_idle;
+    logic        read_granted;
+    logic [2:0]  read_stage;
+    logic        read_arrives;
+    logic        tag_clk;
+    logic [7:0]  read_tag;
+    logic        load_word;
+    logic        load_marker;
+    logic [6:0]  dropped;
+    logic        cmd_clk;
+    logic        cmd_marker;
+    logic        cmd_taken;
+    logic        number_clk;
+    logic [8:0]  drop_pending;
+    logic [8:0]  drop_added;
+
+    function automatic logic [7:0] nco_address(input logic [5:0] channel, input logic [1:0] band);
+        nco_address = 8'(channel) * 8'd6 + 8'd3 + 8'(band);
+    endfunction
+
+    function automatic logic [6:0] word_total(input logic [35:0] channels);
+        logic [5:0] count;
+        count = '0;
+        for (int channel = 0; channel < CHANNELS; channel++) begin
+            count = count + 6'(channels[channel]);
+        end
+        word_total = 7'(count) * 7'd3;
+    endfunction
+
+    function automatic logic [5:0] first_channel(input logic [35:0] channels);
+        first_channel = '0;
+        for (int channel = CHANNELS - 1; channel >= 0; channel--) begin
+            if (channels[channel]) begin
+                first_channel = 6'(channel);
+            end
+        end
+    endfunction
+
+    // INPUT REGISTERS
+    trk_clock_gate u_value_gate (
+        .clk        (clk),
+        .enable     (nco_valid),
+        .test_enable(scan_en),
+        .gated_clk  (value_clk)
+    );
+
+    always_ff @(posedge value_clk) begin
+        in_channel <= nco_channel;
+        in_index   <= nco_index;
+        in_value   <= nco_value;
+    end
+
+    trk_clock_gate u_begin_gate (
+        .clk        (clk),
+        .enable     (set_begin),
+        .test_enable(scan_en),
+        .gated_clk  (begin_clk)
+    );
+
+    always_ff @(posedge begin_clk) begin
+        begin_number  <= set_number;
+        begin_tracked <= epoch_tracked;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            in_valid      <= 1'b0;
+            begin_pending <= 1'b0;
+            end_pending   <= 1'b0;
+        end else begin
+            in_valid      <= nco_valid;
+            begin_pending <= set_begin;
+            end_pending   <= set_end;
+        end
+    end
+
+    // ROUNDING, ALIGN STEP
+    // The significand is placed so that a right shift of 157 - exponent leaves
+    // the integer part on top and the rounding bits below it.
+    assign exponent = in_value[30:23];
+    assign align_shift = 5'(8'd157 - exponent);
+    assign aligned = {1'b1, in_value[22:0], 39'b0} >> align_shift;
+
+    trk_clock_gate u_align_gate (
+        .clk        (clk),
+        .enable     (in_valid),
+        .test_enable(scan_en),
+        .gated_clk  (align_clk)
+    );
+
+    always_ff @(posedge align_clk) begin
+        align_channel   <= in_channel;
+        align_index     <= in_index;
+        align_sign      <= in_value[31];
+        align_magnitude <= aligned[62:32];
+        align_round     <= aligned[31];
+        align_sticky    <= aligned[30:0] != '0;
+        align_nan       <= (exponent == 8'hFF) && (in_value[22:0] != '0);
+        align_large     <= exponent >= 8'd158;
+        align_small     <= exponent < 8'd126;
+    end
+
+    // ROUNDING, RESULT STEP
+    // Nearest with ties to even. Magnitudes of 2^31 and above saturate, and a
+    // NaN of either sign gives 2^31 - 1.
+    assign round_up = align_round && (align_sticky || align_magnitude[0]);
+    assign rounded = 32'(align_magnitude) + 32'(round_up);
+
+    always_comb begin
+        if (align_nan) begin
+            round_result = 32'h7FFF_FFFF;
+        end else if (align_large) begin
+            round_result = align_sign ? 32'h8000_0000 : 32'h7FFF_FFFF;
+        end else if (align_small) begin
+            round_result = '0;
+        end else begin
+            round_result = align_sign ? -rounded : rounded;
+        end
+    end
+
+    trk_clock_gate u_result_gate (
+        .clk        (clk),
+        .enable     (align_valid),
+        .test_enable(scan_en),
+        .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+        result_channel <= align_channel;
+        result_index   <= align_index;
+        result_value   <= round_result;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            align_valid  <= 1'b0;
+            result_valid <= 1'b0;
+        end else begin
+            align_valid  <= in_valid;
+            result_valid <= align_valid;
+        end
+    end
+
+    // BAND PAIRS
+    // The carrier value of a band waits here for the code value behind it.
+    trk_clock_gate u_carrier_gate (
+        .clk        (clk),
+        .enable     (result_valid && !result_index[0]),
+        .test_enable(scan_en),
+        .gated_clk  (carrier_clk)
+    );
+
+    always_ff @(posedge carrier_clk) begin
+        carrier_value <= result_value;
+    end
+
+    assign push = result_valid && result_index[0];
+
+    // UPDATE QUEUE
+    genvar entry;
+    generate
+        for (entry = 0; entry < QUEUE; entry++) begin : g_entry
+            logic [1:0]  slot;
+            logic        slot_ok;
+            logic [5:0]  channel;
+            logic [1:0]  band;
+            logic [31:0] carrier;
+            logic [31:0] code;
+
+            trk_clock_gate u_entry_gate (
+                .clk        (clk),
+                .enable     (push && (queue_write == 2'(entry))),
+                .test_enable(scan_en),
+                .gated_clk  (entry_clk[entry])
+            );
+
+            always_ff @(posedge entry_clk[entry]) begin
+                slot    <= newest_slot;
+                slot_ok <= newest_ok;
+                channel <= result_channel;
+                band    <= result_index[2:1];
+                carrier <= carrier_value;
+                code    <= result_value;
+            end
+        end
+    endgenerate
+
+    assign pop = (update_state == UPDATE_IDLE) && (queue_count != '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write     <= '0;
+            queue_read      <= '0;
+            queue_count     <= '0;
+            carrier_pending <= 1'b0;
+        end else begin
+            if (push) begin
+                queue_write <= queue_write + 2'd1;
+            end
+            if (pop) begin
+                queue_read <= queue_read + 2'd1;
+            end
+            queue_count <= queue_count + 3'(push) - 3'(pop);
+            if (result_valid) begin
+                carrier_pending <= !result_index[0];
+            end
+        end
+    end
+
+    // WORD UPDATE
+    trk_clock_gate u_work_gate (
+        .clk        (clk),
+        .enable     (pop),
+        .test_enable(scan_en),
+        .gated_clk  (work_clk)
+    );
+
+    always_ff @(posedge work_clk) begin
+        case (queue_read)
+            2'd0: begin
+                work_slot    <= g_entry[0].slot;
+                work_slot_ok <= g_entry[0].slot_ok;
+                work_channel <= g_entry[0].channel;
+                work_band    <= g_entry[0].band;
+                work_carrier <= g_entry[0].carrier;
+                work_code    <= g_entry[0].code;
+                update_addr  <= nco_address(g_entry[0].channel, g_entry[0].band);
+            end
+            2'd1: begin
+                work_slot    <= g_entry[1].slot;
+                work_slot_ok <= g_entry[1].slot_ok;
+                work_channel <= g_entry[1].channel;
+                work_band    <= g_entry[1].band;
+                work_carrier <= g_entry[1].carrier;
+                work_code    <= g_entry[1].code;
+                update_addr  <= nco_address(g_entry[1].channel, g_entry[1].band);
+            end
+            2'd2: begin
+                work_slot    <= g_entry[2].slot;
+                work_slot_ok <= g_entry[2].slot_ok;
+                work_channel <= g_entry[2].channel;
+                work_band    <= g_entry[2].band;
+                work_carrier <= g_entry[2].carrier;
+                work_code    <= g_entry[2].code;
+                update_addr  <= nco_address(g_entry[2].channel, g_entry[2].band);
+            end
+            default: begin
+                work_slot    <= g_entry[3].slot;
+                work_slot_ok <= g_entry[3].slot_ok;
+                work_channel <= g_entry[3].channel;
+                work_band    <= g_entry[3].band;
+                work_carrier <= g_entry[3].carrier;
+                work_code    <= g_entry[3].code;
+                update_addr  <= nco_address(g_entry[3].channel, g_entry[3].band);
+            end
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            update_state <= UPDATE_IDLE;
+            update_req   <= 1'b0;
+            update_we    <= 1'b0;
+        end else begin
+            case (update_state)
+                UPDATE_IDLE: begin
+                    if (pop) begin
+                        update_req   <= 1'b1;
+                        update_we    <= 1'b0;
+                        update_state <= UPDATE_READ;
+                    end
+                end
+                UPDATE_READ: begin
+                    if (update_gnt) begin
+                        update_req   <= 1'b0;
+                        update_state <= UPDATE_WAIT_1;
+                    end
+                end
+                UPDATE_WAIT_1: begin
+                    update_state <= UPDATE_WAIT_2;
+                end
+                UPDATE_WAIT_2: begin
+                    update_state <= UPDATE_CAPTURE;
+                end
+                UPDATE_CAPTURE: begin
+                    update_state <= UPDATE_ADD;
+                end
+                UPDATE_ADD: begin
+                    update_req   <= 1'b1;
+                    update_we    <= 1'b1;
+                    update_state <= UPDATE_WRITE;
+                end
+                UPDATE_WRITE: begin
+                    if (update_gnt) begin
+                        update_req   <= 1'b0;
+                        update_we    <= 1'b0;
+                        update_state <= UPDATE_IDLE;
+                    end
+                end
+                default: begin
+                    update_state <= UPDATE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    trk_clock_gate u_old_gate (
+        .clk        (clk),
+        .enable     (update_state == UPDATE_CAPTURE),
+        .test_enable(scan_en),
+        .gated_clk  (old_clk)
+    );
+
+    always_ff @(posedge old_clk) begin
+        old_word <= state_rd_data;
+    end
+
+    trk_clock_gate u_sum_gate (
+        .clk        (clk),
+        .enable     (update_state == UPDATE_ADD),
+        .test_enable(scan_en),
+        .gated_clk  (sum_clk)
+    );
+
+    // Both halves wrap modulo 2^32.
+    always_ff @(posedge sum_clk) begin
+        update_wdata <= {old_word[63:32] + work_code, old_word[31:0] + work_carrier};
+    end
+
+    assign update_wmask = '1;
+    assign word_written = (update_state == UPDATE_WRITE) && update_gnt;
+
+    // SETS
+    // A set holds a slot from set_begin until its marker is taken. The first
+    // word written for a set supersedes every older set, whose unsent words
+    // the RAM no longer holds.
+    assign set_push = begin_pending && (set_count != 3'(SETS));
+    assign set_refused = begin_pending && (set_count == 3'(SETS));
+    assign set_pop = cmd_taken && cmd_marker;
+    assign begin_total = word_total(begin_tracked);
+    assign written_age = work_slot - head;
+
+    always_comb begin
+        for (int slot = 0; slot < SETS; slot++) begin
+            if (!word_written || (work_slot_ok && set_written[work_slot])) begin
+                supersede[slot] = 1'b0;
+            end else if (!work_slot_ok) begin
+                supersede[slot] = 1'b1;
+            end else begin
+                supersede[slot] = (2'(slot) - head) < written_age;
+            end
+        end
+    end
+
+    generate
+        for (genvar slot = 0; slot < SETS; slot++) begin : g_set
+            logic [7:0]  number;
+            logic [35:0] tracked;
+            logic [6:0]  total;
+
+            trk_clock_gate u_set_gate (
+                .clk        (clk),
+                .enable     (set_push && (tail == 2'(slot))),
+                .test_enable(scan_en),
+                .gated_clk  (set_clk[slot])
+            );
+
+            always_ff @(posedge set_clk[slot]) begin
+                number  <= begin_number;
+                tracked <= begin_tracked;
+                total   <= begin_total;
+            end
+        end
+    endgenerate
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head           <= '0;
+            tail           <= '0;
+            set_count      <= '0;
+            newest_slot    <= '0;
+            newest_ok      <= 1'b0;
+            set_ended      <= '0;
+            set_written    <= '0;
+            set_superseded <= '0;
+        end else begin
+            if (set_push) begin
+                tail        <= tail + 2'd1;
+                newest_slot <= tail;
+                newest_ok   <= 1'b1;
+            end else if (set_refused) begin
+                newest_ok <= 1'b0;
+            end
+            if (set_pop) begin
+                head <= head + 2'd1;
+            end
+            set_count      <= set_count + 3'(set_push) - 3'(set_pop);
+            set_ended      <= ended_next;
+            set_written    <= written_next;
+            set_superseded <= superseded_next;
+        end
+    end
+
+    // A pushed slot starts clear; no write or end can name it in that cycle.
+    always_comb begin
+        for (int slot = 0; slot < SETS; slot++) begin
+            if (set_push && (tail == 2'(slot))) begin
+                ended_next[slot]      = 1'b0;
+                written_next[slot]    = 1'b0;
+                superseded_next[slot] = 1'b0;
+            end else begin
+                ended_next[slot] = set_ended[slot] || (end_pending && newest_ok && (newest_slot == 2'(slot)));
+                written_next[slot] = set_written[slot] || (word_written && work_slot_ok && (work_slot == 2'(slot)));
+                superseded_next[slot] = set_superseded[slot] || supersede[slot];
+            end
+        end
+    end
+
+    // A slot taken by a new set forgets the writes of the set that held it
+    // before, so those words never look written for the new one.
+    trk_clock_gate u_written_gate (
+        .clk        (clk),
+        .enable     (word_written),
+        .test_enable(scan_en),
+        .gated_clk  (written_clk)
+    );
+
+    always_ff @(posedge written_clk) begin
+        last_write_slot     <= work_slot;
+        last_write_position <= {work_channel, work_band};
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            last_write_valid <= 1'b0;
+        end else if (word_written) begin
+            last_write_valid <= work_slot_ok;
+        end else if (set_push && (tail == last_write_slot)) begin
+            last_write_valid <= 1'b0;
+        end
+    end
+
+    // SENDER HEAD
+    assign head_valid = set_count != '0;
+
+    always_comb begin
+        case (head)
+            2'd0: begin
+                head_number  = g_set[0].number;
+                head_tracked = g_set[0].tracked;
+                head_total   = g_set[0].total;
+            end
+            2'd1: begin
+                head_number  = g_set[1].number;
+                head_tracked = g_set[1].tracked;
+                head_total   = g_set[1].total;
+            end
+            2'd2: begin
+                head_number  = g_set[2].number;
+                head_tracked = g_set[2].tracked;
+                head_total   = g_set[2].total;
+            end
+            default: begin
+                head_number  = g_set[3].number;
+                head_tracked = g_set[3].tracked;
+                head_total   = g_set[3].total;
+            end
+        endcase
+    end
+
+    assign head_ended = set_ended[head];
+    assign head_superseded = set_superseded[head];
+    assign next_channel = first_channel(remaining);
+
+    // SENDER READS
+    // One read is in flight at a time and only while the command register is
+    // empty, so the returning word always has a place to go.
+    assign sender_idle = !cmd_valid && !sender_req && (read_stage == '0);
+    assign word_ready = loaded && !head_superseded && (remaining != '0) && last_write_valid
+        && (last_write_slot == head) && ({next_channel, send_band} <= last_write_position);
+    assign read_granted = sender_req && sender_gnt;
+    assign read_arrives = read_stage[2];
+
+    trk_clock_gate u_remaining_gate (
+        .clk        (clk),
+        .enable     ((!loaded && head_valid) || read_granted),
+        .test_enable(scan_en),
+        .gated_clk  (remaining_clk)
+    );
+
+    always_ff @(posedge remaining_clk) begin
+        if (!loaded) begin
+            remaining <= head_tracked;
+            send_band <= '0;
+        end else if (send_band == 2'd2) begin
+            remaining[next_channel] <= 1'b0;
+            send_band               <= '0;
+        end else begin
+            send_band <= send_band + 2'd1;
+        end
+    end
+
+    trk_clock_gate u_tag_gate (
+        .clk        (clk),
+        .enable     (sender_idle && word_ready),
+        .test_enable(scan_en),
+        .gated_clk  (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+        sender_addr <= nco_address(next_channel, send_band);
+        read_tag    <= {send_band, next_channel};
+    end
+
+    // A superseded set withdraws its request. A read granted meanwhile still
+    // returns, and its word is discarded.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sender_req <= 1'b0;
+            read_stage <= '0;
+        end else begin
+            if (sender_idle && word_ready) begin
+                sender_req <= 1'b1;
+            end else if (read_granted || head_superseded) begin
+                sender_req <= 1'b0;
+            end
+            read_stage <= {read_stage[1:0], read_granted};
+        end
+    end
+
+    // COMMAND REGISTER
+    assign load_word = read_arrives && !head_superseded;
+    assign load_marker = loaded && !marker_loaded && sender_idle
+        && (head_superseded || ((remaining == '0) && head_ended));
+    assign dropped = head_total - presented;
+    assign cmd_taken = cmd_valid && cmd_ready;
+
+    trk_clock_gate u_cmd_gate (
+        .clk        (clk),
+        .enable     (load_word || load_marker),
+        .test_enable(scan_en),
+        .gated_clk  (cmd_clk)
+    );
+
+    always_ff @(posedge cmd_clk) begin
+        if (load_marker) begin
+            cmd_tag  <= MARKER_TAG;
+            cmd_data <= {48'b0, 1'b0, dropped, head_number};
+        end else begin
+            cmd_tag  <= read_tag;
+            cmd_data <= state_rd_data;
+        end
+        cmd_marker <= load_marker;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_valid        <= 1'b0;
+            loaded           <= 1'b0;
+            marker_loaded    <= 1'b0;
+            presented        <= '0;
+            set_marker_taken <= 1'b0;
+        end else begin
+            if (load_word || load_marker) begin
+                cmd_valid <= 1'b1;
+            end else if (cmd_taken) begin
+                cmd_valid <= 1'b0;
+            end
+            if (set_pop) begin
+                loaded        <= 1'b0;
+                marker_loaded <= 1'b0;
+            end else if (!loaded && head_valid) begin
+                loaded    <= 1'b1;
+                presented <= '0;
+            end else begin
+                if (load_marker) begin
+                    marker_loaded <= 1'b1;
+                end
+                if (load_word) begin
+                    presented <= presented + 7'd1;
+                end
+            end
+            set_marker_taken <= set_pop;
+        end
+    end
+
+    trk_clock_gate u_number_gate (
+        .clk        (clk),
+        .enable     (set_pop),
+        .test_enable(scan_en),
+        .gated_clk  (number_clk)
+    );
+
+    always_ff @(posedge number_clk) begin
+        set_marker_number <= cmd_data[7:0];
+    end
+
+    // DROP COUNT
+    // Dropped words leave as one pulse each, after the fact.
+    assign drop_added = (load_marker ? 9'(dropped) : '0) + (set_refused ? 9'(begin_total) : '0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drop_pending      <= '0;
+            count_cmd_dropped <= 1'b0;
+        end else begin
+            drop_pending      <= drop_pending + drop_added - 9'(drop_pending != '0);
+            count_cmd_dropped <= drop_pending != '0;
+        end
+    end
+
+    assign nco_busy = in_valid || align_valid || result_valid || carrier_pending
+        || (queue_count != '0) || (update_state != UPDATE_IDLE);
+
+    // PROTOCOL
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            assert (!push || (queue_count != 3'(QUEUE)))
+                else $error("trk_nco: update queue overflow");
+            assert (!push || carrier_pending)
+                else $error("trk_nco: code value without its carrier value");
+        end
+    end
+
+endmodule
