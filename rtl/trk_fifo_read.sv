@@ -1,0 +1,97 @@
+// Read half of a 16-word packet FIFO with its head register in the reader's clock domain.
+module trk_fifo_read (
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          scan_en,
+    input  logic          clear,
+    input  logic [527:0]  words,
+    input  logic [4:0]    write_pointer_gray,
+    output logic [4:0]    read_pointer_gray,
+    input  logic          pop,
+    output logic          head_valid,
+    output logic [32:0]   head_word
+);
+
+    logic [4:0]  write_pointer_sync;
+    logic [4:0]  write_pointer_late;
+    logic [4:0]  write_pointer;
+    logic [4:0]  read_pointer;
+    logic [4:0]  read_pointer_next;
+    logic        available;
+    logic        load;
+    logic        head_clk;
+
+    // WRITE POINTER VIEW
+    trk_sync #(
+        .WIDTH(5)
+    ) u_write_pointer_sync (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .async_in(write_pointer_gray),
+        .sync_out(write_pointer_sync)
+    );
+
+    // The pointer view lags the clear handshake by one more stage. When the
+    // other side's reset jumps its pointer, the clear is seen no later than
+    // the jump, so a stale word is never loaded.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer_late <= '0;
+        end else begin
+            write_pointer_late <= write_pointer_sync;
+        end
+    end
+
+    always_comb begin
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            write_pointer[bit_index] = ^(write_pointer_late >> bit_index);
+        end
+    end
+
+    // READ POINTER
+    assign available         = read_pointer != write_pointer;
+    assign load              = !clear && available && (!head_valid || pop);
+    assign read_pointer_next = read_pointer + 5'd1;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer      <= '0;
+            read_pointer_gray <= '0;
+        end else if (clear) begin
+            read_pointer      <= '0;
+            read_pointer_gray <= '0;
+        end else if (load) begin
+            read_pointer      <= read_pointer_next;
+            read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+        end
+    end
+
+    // HEAD REGISTER
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_valid <= 1'b0;
+        end else if (clear) begin
+            head_valid <= 1'b0;
+        end else if (load) begin
+            head_valid <= 1'b1;
+        end else if (pop) begin
+            head_valid <= 1'b0;
+        end
+    end
+
+    trk_clock_gate u_head_gate (
+        .clk        (clk),
+        .enable     (load),
+        .test_enable(scan_en),
+        .gated_clk  (head_clk)
+    );
+
+    always_ff @(posedge head_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_word <= '0;
+        end else begin
+            head_word <= words[read_pointer[3:0]*33+:33];
+        end
+    end
+
+endmodule

@@ -1,0 +1,170 @@
+// Tracked channels, pending handovers, releases and configuration writes, committed at the epoch boundary.
+module trk_packet_commit (
+    input  logic           clk,
+    input  logic           rst_n,
+    input  logic           scan_en,
+    input  logic           boundary,
+
+    input  logic           handover_open,
+    input  logic           handover_done,
+    input  logic           release_request,
+    input  logic [5:0]     effect_channel,
+    input  logic           config_write,
+    input  logic [5:0]     config_address,
+    input  logic [31:0]    config_data,
+
+    output logic [35:0]    tracked,
+    output logic [35:0]    echo_skip,
+    output logic [1055:0]  configuration,
+    output logic           config_refused
+);
+
+    // CHANNELS
+    logic [35:0] pending_track;
+    logic [35:0] pending_release;
+    logic [35:0] skip_first;
+    logic [35:0] skip_second;
+    logic [35:0] channel_select;
+    logic        channel_clk;
+    logic        pending_clk;
+
+    assign channel_select = 36'd1 << effect_channel;
+
+    trk_clock_gate u_channel_gate (
+        .clk        (clk),
+        .enable     (boundary),
+        .test_enable(scan_en),
+        .gated_clk  (channel_clk)
+    );
+
+    always_ff @(posedge channel_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tracked     <= '0;
+            skip_first  <= '0;
+            skip_second <= '0;
+        end else begin
+            tracked     <= (tracked | pending_track) & ~pending_release;
+            skip_first  <= pending_track;
+            skip_second <= skip_first & ~pending_release;
+        end
+    end
+
+    assign echo_skip = skip_first | skip_second;
+
+    // The parser never completes a packet in the boundary cycle, so the
+    // commit and the pending updates never meet.
+    trk_clock_gate u_pending_gate (
+        .clk        (clk),
+        .enable     (boundary || handover_open || handover_done || release_request),
+        .test_enable(scan_en),
+        .gated_clk  (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pending_track   <= '0;
+            pending_release <= '0;
+        end else if (boundary) begin
+            pending_track   <= '0;
+            pending_release <= '0;
+        end else if (handover_done) begin
+            pending_track <= pending_track | channel_select;
+        end else if (handover_open) begin
+            pending_track <= pending_track & ~channel_select;
+        end else if (release_request && (tracked & channel_select) != 36'd0) begin
+            pending_release <= pending_release | channel_select;
+        end else if (release_request) begin
+            pending_track <= pending_track & ~channel_select;
+        end
+    end
+
+    // CONFIGURATION TABLE
+    logic [5:0]  entry_address [4];
+    logic [31:0] entry_data    [4];
+    logic [1:0]  table_head;
+    logic [2:0]  table_count;
+    logic [2:0]  commit_count;
+    logic [1:0]  table_tail;
+    logic        enqueue;
+    logic        dequeue;
+    logic [5:0]  commit_address;
+    logic [31:0] commit_data;
+
+    assign table_tail     = table_head + table_count[1:0];
+    assign enqueue        = config_write && table_count != 3'd4;
+    assign config_refused = config_write && table_count == 3'd4;
+    assign dequeue        = commit_count != 3'd0;
+    assign commit_address = entry_address[table_head];
+    assign commit_data    = entry_data[table_head];
+
+    for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+        logic        entry_clk;
+        logic [5:0]  address;
+        logic [31:0] data;
+
+        trk_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (enqueue && table_tail == entry),
+            .test_enable(scan_en),
+            .gated_clk  (entry_clk)
+        );
+
+        always_ff @(posedge entry_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                address <= '0;
+                data    <= '0;
+            end else begin
+                address <= config_address;
+                data    <= config_data;
+            end
+        end
+
+        assign entry_address[entry] = address;
+        assign entry_data[entry]    = data;
+    end
+
+    // Writes pending at the boundary are committed one per cycle in the
+    // cycles that follow it. Later writes queue behind them and wait for
+    // the next boundary.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            table_head   <= '0;
+            table_count  <= '0;
+            commit_count <= '0;
+        end else begin
+            if (dequeue) begin
+                table_head <= table_head + 2'd1;
+            end
+            table_count <= table_count + {2'd0, enqueue} - {2'd0, dequeue};
+            if (boundary) begin
+                commit_count <= table_count - {2'd0, dequeue};
+            end else if (dequeue) begin
+                commit_count <= commit_count - 3'd1;
+            end
+        end
+    end
+
+    // CONFIGURATION REGISTERS
+    for (genvar register = 0; register < 33; register++) begin : g_config
+        logic        register_clk;
+        logic [31:0] value;
+
+        trk_clock_gate u_gate (
+            .clk        (clk),
+            .enable     (dequeue && commit_address == register),
+            .test_enable(scan_en),
+            .gated_clk  (register_clk)
+        );
+
+        always_ff @(posedge register_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else begin
+                value <= commit_data;
+            end
+        end
+
+        assign configuration[register*32+:32] = value;
+    end
+
+endmodule
