@@ -20,6 +20,7 @@ outbound FIFO full.
 """
 
 from model import filter as trk_filter
+from model import fp32
 from model import ingest_ref
 from model.filter import CONFIG_ADDRESS, CONFIG_NAMES
 
@@ -75,7 +76,6 @@ def split_tag(tag):
 
 def round_to_int32(bits):
     """Round an FP32 pattern to a signed 32-bit integer: nearest even, saturating."""
-    from model import fp32
     if fp32.is_nan(bits):
         raise ScenarioError("NaN NCO value: the interface gives no integer for it")
     sign, mantissa, exponent = fp32.unpack(bits)
@@ -169,8 +169,6 @@ class TrkModel:
         if self.current["kind"] == "malformed":
             return
         self.current["payload"].append(word)
-        if self.current["kind"] == "handover":
-            self._handover_word(self.current)
         if len(self.current["payload"]) == self.current["length"]:
             packet, self.current = self.current, None
             self._complete(packet)
@@ -198,11 +196,6 @@ class TrkModel:
             self._complete(packet)
         else:
             self.current = packet
-
-    def _handover_word(self, packet):
-        # Words land in the channel's RAM as they arrive; an untracked
-        # channel's RAM is never read, so only the complete packet matters.
-        pass
 
     def _complete(self, packet):
         kind = packet["kind"]
@@ -259,8 +252,8 @@ class TrkModel:
         self.status_in_epoch = False
 
     # EPOCH PROCESSING AND BOUNDARY
-    def process(self, options=None):
-        options = options or {}
+    def process(self, options=None, **more):
+        options = dict(options or {}, **more)
         if self.dumped is None:
             raise ScenarioError("process without a dump")
         epoch, stored = self.dumped
