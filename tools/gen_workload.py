@@ -511,6 +511,13 @@ def in_epoch_wait(run):
     return run.cmd_line()
 
 
+def final_status(run, log):
+    """Status read once the last epoch's boundary is surely over."""
+    run.fab_wait(CMD_INDEX, run.after_marker(log))
+    run.fab_delay(1500)
+    run.send_status()
+
+
 def check_first_word(run, line, log):
     item = run.model.commands[line]
     if item[0] != "word" or line < log["cmd_first"] or line >= log["cmd_marker"]:
@@ -593,6 +600,7 @@ def build_cmdstall(config):
     run.cmd_ready(READY_LOW)
 
     run.dump(1)
+    run.fab_wait(REP_INDEX, run.rep_line() + 9)
     run.send_config("RP1")
     log1 = run.process(sent=1)
     run.dump(2)
@@ -607,9 +615,7 @@ def build_cmdstall(config):
     run.dump(4)
     log4 = run.process()
     back_to_back_wait(run, log4)
-    run.fab_wait(CMD_INDEX, run.after_marker(log4))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log4)
     run.notes.append("sets 1 and 2 dropped %d and %d words" % (log1["dropped"], log2["dropped"]))
     return run
 
@@ -650,7 +656,7 @@ def build_handover(config):
     # epoch 3: nothing tracked, 36 handovers of new satellites on used channels
     run.core_wait(CMD_INDEX, run.after_marker(log))
     run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(20)
+    run.fab_delay(1500)
     for channel in range(36):
         run.send_handover(channel, run.commit_time())
     run.fence()
@@ -661,9 +667,7 @@ def build_handover(config):
         back_to_back_wait(run, log)
         run.dump(epoch)
         log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
@@ -709,9 +713,7 @@ def build_boundary35(config):
         back_to_back_wait(run, log)
         run.dump(epoch)
         log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
@@ -751,9 +753,7 @@ def build_echo(config):
     back_to_back_wait(run, log)
     run.dump(8, deltas={(20, 0): 2})
     log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     del log5
     return run
 
@@ -807,9 +807,7 @@ def build_errors(config):
     back_to_back_wait(run, log)
     run.dump(4, channels=range(0, 36, 3))
     log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
@@ -830,37 +828,33 @@ def build_backpressure(config):
                 run.send_config(name)
         log = run.process()
 
-    # epoch 3: outbound held low from the start of the epoch until channel 10 is done
+    # epoch 3: outbound held low for the whole epoch, so only channel 0's report fits
     back_to_back_wait(run, log)
     run.ctl_wait(EOD_COUNT, run.eods + 1)
     run.ctl_delay(50)
     run.out_ready(READY_LOW)
     run.dump(3)
-    last_of_10 = run.cmd_line() + 11 * 3
-    run.ctl_wait(CMD_INDEX, last_of_10)
-    run.ctl_delay(160)
+    run.ctl_wait(EOD_COUNT, run.eods + 1)
     run.out_ready(READY_RANDOM, 140)
-    log = run.process(report_drop=range(1, 11))
+    log = run.process(report_drop=range(1, 36))
     back_to_back_wait(run, log)
     run.dump(4)
     log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
 def build_fabreset(config):
     """fab_rst_n alone at three phases: between epochs, in mid-handover and in mid-traffic."""
     run = Run("fabreset", seed=81, config=config)
-    log = short_setup(run, channels=range(0, 24))
+    log = short_setup(run, channels=list(range(0, 23)) + [35])
     back_to_back_wait(run, log)
     run.dump(1)
     log = run.process()
 
     # reset A between epochs: a handover half sent, a status reply half read
     run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(20)
+    run.fab_delay(300)
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.out_ready(READY_RANDOM, 32)
     out_before = run.out_words()
@@ -914,9 +908,7 @@ def build_fabreset(config):
     back_to_back_wait(run, log)
     run.dump(4)
     log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
@@ -974,7 +966,7 @@ def build_corereset(config):
 
     # reset 2 between epochs: a status reply half read, a configuration header taken
     run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(20)
+    run.fab_delay(300)
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.out_ready(READY_RANDOM, 32)
     out_before = run.out_words()
@@ -1002,9 +994,7 @@ def build_corereset(config):
     run.core_wait(CORE_RESETS, 2)
     run.dump(4, before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)])
     log = run.process()
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(300)
-    run.send_status()
+    final_status(run, log)
     return run
 
 
