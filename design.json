@@ -33,7 +33,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=overlap", "+test=cmdstall", "+test=handover", "+test=boundary35", "+test=echo", "+test=errors", "+test=backpressure", "+test=fabreset", "+test=corereset"]
   },
   "spec": "doc/spec.rst",
   "model": "model/trk_model.py",
