@@ -19,10 +19,6 @@ CONSTANTS = {
     "zero": 0x00000000,
 }
 
-STATE_NAMES = ("r", "v", "a", "I", "b2", "b5")
-BAND_NAMES = ("L1", "L2", "L5")
-NCO_NAMES = ("carrier L1", "code L1", "carrier L2", "code L2", "carrier L5", "code L5")
-
 # kind is "fma" or "seed". band is the suppression class of a state or
 # covariance write (None when always written), keep the value that stands
 # when that band is absent, target ("x", i) or ("P", e) for state writes.
@@ -48,10 +44,6 @@ def config(name):
 
 def is_config(value):
     return value.startswith("cfg:")
-
-
-def measurement_names():
-    return ["D%d" % k for k in range(3)] + ["PH%d" % k for k in range(3)]
 
 
 class _Builder:

@@ -24,7 +24,6 @@ SATELLITES = 36
 BOUNDARY_CYCLES = 100
 INGEST_CYCLES = 60
 EPOCH_LIMIT = 12900
-PACE = 0
 
 STATE_WORDS = ("x0", "x1", "x2", "dp")
 WORD_HALVES = {"x0": (1, 0), "x1": (3, 2), "x2": (5, 4)}   # (high, low) state index
@@ -116,7 +115,7 @@ def in_pass(step):
         or step.target is not None and step.band is not None
 
 
-def build_steps():
+def build_steps(seed=0):
     """Model operations in placement order, with operand sources, moves and shadows."""
     operations = model.OPERATIONS
     producer = {op.name: op for op in operations}
@@ -166,11 +165,17 @@ def build_steps():
         steps.append(step)
     for step in steps:
         step.shadow = step.name in shadowed
-    return order_steps(steps)
+    return order_steps(steps, seed)
 
 
-def order_steps(steps):
-    """Placement order by phase: S path and chains by height, late work, the pass."""
+def order_steps(steps, seed=0):
+    """Placement order by phase: S path and chains by height, late work, the pass.
+
+    Operations of equal height in the prediction are ordered by a seeded
+    shuffle, which the caller searches.
+    """
+    shuffle = random.Random(seed)
+    tie = {step.name: shuffle.random() if seed else 0.0 for step in steps}
     consumers = {}
     for step in steps:
         for value, source in step.operands:
@@ -197,7 +202,7 @@ def order_steps(steps):
 
     # the next update's S path goes ahead of the rest of the current pass,
     # which would otherwise take the bank read slots that it needs
-    ordered = sorted(groups[0][0], key=lambda step: -height[step.name])
+    ordered = sorted(groups[0][0], key=lambda step: (-height[step.name], tie[step.name]))
     remainder = []
     for index in range(6):
         main, late, sweep = groups[index + 1]
@@ -209,8 +214,10 @@ def order_steps(steps):
         ordered.extend(sorted(late, key=lambda step: -height[step.name]))
         first, remainder = pass_order(sweep, index)
         ordered.extend(first)
-    ordered.extend(remainder)
+
+    # the command waits for r, v and a only, so it goes ahead of the last rows
     ordered.extend(sorted(groups[7][0], key=lambda step: -height[step.name]))
+    ordered.extend(remainder)
     return ordered
 
 
@@ -279,6 +286,7 @@ class Placement:
         self.home_reads = {}         # version -> register read rows
         self.write_row = {}          # P or x version -> row of its write
         self.last_nco = -1
+        self.readers = {}
 
     def version_ready(self, value):
         """Row in which a version is written to its RAM word or home register."""
@@ -318,7 +326,7 @@ class Placement:
         if step.shadow:
             bound = max(bound, RAM_READ_LATENCY + 1)
         for other in step.after:
-            bound = max(bound, other.time + PACE)
+            bound = max(bound, other.time)
         if step.nco is not None:
             bound = max(bound, self.last_nco + 1)
         return bound
@@ -334,11 +342,34 @@ class Placement:
         write = self.bank_write[row][bank]
         return write is None or write[0] != e
 
+    def holder(self, lane, t):
+        """Operation whose result lane holds when an issue in cycle t lands."""
+        for issue in range(t - 1, max(-1, t - 400), -1):
+            use = self.lane_use[issue][lane]
+            if use is not None:
+                return use
+        return None
+
+    def harm(self, lane, t):
+        """Readers of the result that an issue on lane in cycle t would displace."""
+        use = self.holder(lane, t)
+        if not isinstance(use, Step):
+            return 0
+        count = 0
+        for reader in self.readers.get(use.name, []):
+            if reader.time is None or reader.time >= t + LANE_LATENCY:
+                count += 1
+        return count
+
     def free_lane(self, t, claimed):
+        """Free lane in cycle t, preferring one whose result nobody still waits for."""
+        best = None
         for lane in range(self.lanes):
             if self.lane_use[t][lane] is None and (t, lane) not in claimed:
-                return lane
-        return None
+                cost = self.harm(lane, t)
+                if best is None or cost < best[0]:
+                    best = (cost, lane)
+        return None if best is None else best[1]
 
     def plan(self, step, t):
         """Resources that step needs when issued in cycle t, or None."""
@@ -426,9 +457,20 @@ class Placement:
             self.last_nco = t
 
 
-def schedule(lanes):
-    steps = build_steps()
+ORDER_SEEDS = 16
+
+
+def schedule(lanes, seed=0):
+    return place_all(lanes, seed)
+
+
+def place_all(lanes, seed):
+    steps = build_steps(seed)
     placement = Placement(lanes)
+    for step in steps:
+        for value, source in step.operands:
+            if source in ("value", "seed"):
+                placement.readers.setdefault(value, []).append(step)
 
     # state words in, (high, low) halves into the home registers
     loads = {}
@@ -479,7 +521,25 @@ def held(placement, step, t):
 
 
 def build_table(lanes):
-    placement, steps, loads, stores, done = schedule(lanes)
+    """Shortest table over the prediction orders tried."""
+    best = None
+    problem = None
+    for seed in range(ORDER_SEEDS):
+        try:
+            rows, flags, info = emit_table(lanes, place_all(lanes, seed))
+        except ScheduleError as error:
+            problem = problem or error
+            continue
+        info["seed"] = seed
+        if best is None or len(rows) < len(best[0]):
+            best = (rows, flags, info)
+    if best is None:
+        raise problem
+    return best
+
+
+def emit_table(lanes, placed):
+    placement, steps, loads, stores, done = placed
     length = done + 1
     for t in range(placement.horizon):
         if any(use is not None for use in placement.lane_use[t]):
