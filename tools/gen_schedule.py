@@ -687,6 +687,7 @@ def emit_table(lanes, placed):
         "peak_registers": peak + HOMES,
         "operations": sum(1 for step in steps if step.kind == "fma") + moves,
         "moves": moves,
+        "state_rows": sum(1 for access in placement.state if access is not None),
         "placement": placement,
     }
     return rows, flags, info
@@ -865,6 +866,7 @@ class Simulation:
         bank_operand = [None] * 3
         bank_origin = [None] * 3
         seed_register = None
+        state_data = None
         pending = {}
         ram = list(P)
         state = {"x0": (x[1] << 32) | x[0], "x1": (x[3] << 32) | x[2],
@@ -922,13 +924,12 @@ class Simulation:
             for kind, index, value in pending.pop(t, []):
                 if kind == "lane":
                     lane_result[index] = value
-                    issued[index] = issued.get(index)
                 elif kind == "bank":
                     bank_operand[index], bank_origin[index] = value
                 elif kind == "seed":
                     seed_register = value
                 elif kind == "state":
-                    self.state_data = value
+                    state_data = value
 
             # ISSUE
             for lane in range(self.lanes):
@@ -980,11 +981,11 @@ class Simulation:
                     if band is None or present[band]:
                         register_writes.append((register, value))
             if "ld" in row:
-                if not hasattr(self, "state_data") or self.state_data is None:
+                if state_data is None:
                     self.error(t, "load without state read data")
                     data = garbage() | garbage() << 32
                 else:
-                    data = self.state_data
+                    data = state_data
                 high, low = row["ld"]
                 for register, value in ((high, data >> 32), (low, data & 0xFFFFFFFF)):
                     if register is not None:
@@ -1004,7 +1005,7 @@ class Simulation:
                 low_value = 0 if low[0] == "zero" else read(low, t, row)
                 stored[word] = (high_value << 32) | low_value
                 store_rows.append(t)
-            self.state_data = None if "ld" in row else getattr(self, "state_data", None)
+            state_data = None
 
             if "nco" in row:
                 lane, index = row["nco"]
@@ -1120,8 +1121,9 @@ def main(argv=None):
             finally:
                 LANE_LATENCY, RAM_READ_LATENCY = saved
             text = format_table(lanes, rows, flags)
-            print("lanes %d: %d operations (%d moves), peak %d registers"
-                  % (lanes, info["operations"], info["moves"], info["peak_registers"]))
+            print("lanes %d: %d operations (%d moves), peak %d registers, %d state RAM rows"
+                  % (lanes, info["operations"], info["moves"], info["peak_registers"],
+                     info["state_rows"]))
             jobs.append((lanes, text))
 
     for lanes, text in jobs:
