@@ -116,10 +116,11 @@ released inside the block through a synchronizer in their own domain.
 * Either reset may be asserted alone at any time, also in mid-traffic. What
   each does at the ports is in "Resets" of *Niihau-TRK interface*.
 * Both clocks must run while a reset is asserted and released. The other
-  domain's half of each packet FIFO clears through a synchronizer, and the
-  packet ports reopen only when both halves are clear.
-* Hold each reset asserted for at least four cycles of the slower clock
-  (40 ns), so that the other domain's synchronizer sees it.
+  domain's half of each packet FIFO clears through a request and
+  acknowledge handshake across the synchronizers, and the packet ports
+  reopen only when both halves are clear.
+* A reset pulse of any length takes effect in both domains, because the
+  request is held until the other domain has answered.
 * At power-up, assert both resets together and release them in either order.
   ``dump_ready``, ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` stay
   low until both are released.
