@@ -267,8 +267,9 @@ granted in cycle n is on ``state_rd_data`` in cycle n+3.
      - packet engine
      - 4 report reads, and 7 writes per handover
 
-About 24 of the 336 cycles of a channel's table use the port (7%), so the
-lower clients wait only a few cycles. 36 handovers in one epoch add 252
+About 24 of the 336 cycles of a channel's table use the port (7%), 8 of
+them the sequencer's rows as the generator reports, so the lower clients
+wait only a few cycles. 36 handovers in one epoch add 252
 writes to an epoch of about 12,300 cycles.
 
 Arithmetic
@@ -515,12 +516,13 @@ The hand estimate charges the two-lane penalties in full on every update.
 The generator hides most of them behind the RAM-bound reads and the
 reciprocal, so two lanes cost only 5 cycles per channel.
 
-The issue bound is far below the chain in both cases. A channel has about
-390 arithmetic operations (prediction about 41, each update about 56, command
-about 12) before the register moves that the generator adds, so 130 issue
-cycles on three lanes and 195 on two. The requirement's figure of about 170
-cycles per satellite is this issue bound with the moves. One channel in
-flight is bound by latency, and the binding figure is the 100 us window.
+The issue bound is far below the chain in both cases. By hand a channel has
+about 390 operations (prediction about 41, each update about 56, command
+about 12). The generator reports 374 at three lanes, 13 of them register
+moves, so the lanes are busy in 125 of the 336 cycles. The requirement's
+figure of about 170 cycles per satellite is an issue bound of this kind. One
+channel in flight is bound by latency, and the binding figure is the 100 us
+window.
 
 .. list-table:: Epoch budget with 36 tracked channels
    :header-rows: 1
