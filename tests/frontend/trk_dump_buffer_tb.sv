@@ -338,6 +338,17 @@ module trk_dump_buffer_tb;
         else $display("RESULT %s FAIL (%0d errors)", name, errors);
     endtask
 
+    task automatic report_all();
+        $display("dump_buffer: %0d epochs taken, %0d stalled cycles, %0d bad and %0d duplicate words, %0d echo checks",
+                 epochs_taken, stall_cycles, bad_expected, duplicate_expected, echo_checked_epochs);
+        report("dump_bad_tags", bad_errors + (bad_seen != bad_expected), bad_expected > 0);
+        report("dump_duplicates", duplicate_errors + (duplicate_seen != duplicate_expected), duplicate_expected > 0);
+        report("dump_bank_flip", flip_errors + write_errors + (expected_writes.size() != 0), epochs_taken > 30);
+        report("dump_ready_held", ready_errors, stall_cycles > 100);
+        report("dump_echo_expectation", echo_errors, echo_checked_epochs > 10);
+        report("dump_reset", reset_errors, 1'b1);
+    endtask
+
     initial begin
         model_reset();
         repeat (3) @(negedge clk);
@@ -374,20 +385,14 @@ module trk_dump_buffer_tb;
         end
         repeat (2000) @(negedge clk);
 
-        $display("dump_buffer: %0d epochs taken, %0d stalled cycles, %0d bad and %0d duplicate words, %0d echo checks",
-                 epochs_taken, stall_cycles, bad_expected, duplicate_expected, echo_checked_epochs);
-        report("dump_bad_tags", bad_errors + (bad_seen != bad_expected), bad_expected > 0);
-        report("dump_duplicates", duplicate_errors + (duplicate_seen != duplicate_expected), duplicate_expected > 0);
-        report("dump_bank_flip", flip_errors + write_errors + (expected_writes.size() != 0), epochs_taken > 30);
-        report("dump_ready_held", ready_errors, stall_cycles > 100);
-        report("dump_echo_expectation", echo_errors, echo_checked_epochs > 10);
-        report("dump_reset", reset_errors, 1'b1);
+        report_all();
         $finish;
     end
 
     initial begin
         #20_000_000;
         $display("RESULT dump_buffer_timeout FAIL");
+        report_all();
         $finish;
     end
 

@@ -263,6 +263,16 @@ module trk_ingest_tb;
         else $display("RESULT %s FAIL (%0d errors)", name, errors);
     endtask
 
+    task automatic report_all();
+        $display("ingest: %0d epochs, %0d signals checked, %0d corner signals, first channel after %0d cycles",
+                 epochs_run, values_checked, corner_checked, first_latency);
+        report("ingest_random_values", values_errors, values_checked > 0);
+        report("ingest_corner_values", corner_errors, corner_checked > 0);
+        report("ingest_presence", presence_errors, epochs_run > 0);
+        report("ingest_counts", count_errors, epochs_run > 0);
+        report("ingest_handoff", handoff_errors + read_errors, epochs_run > 0);
+    endtask
+
     initial begin
         string path;
         bit finished;
@@ -283,19 +293,14 @@ module trk_ingest_tb;
             if (finished) break;
             run_epoch(epoch);
         end
-        $display("ingest: %0d epochs, %0d signals checked, %0d corner signals, first channel after %0d cycles",
-                 epochs_run, values_checked, corner_checked, first_latency);
-        report("ingest_random_values", values_errors, values_checked > 0);
-        report("ingest_corner_values", corner_errors, corner_checked > 0);
-        report("ingest_presence", presence_errors, epochs_run > 0);
-        report("ingest_counts", count_errors, epochs_run > 0);
-        report("ingest_handoff", handoff_errors + read_errors, epochs_run > 0);
+        report_all();
         $finish;
     end
 
     initial begin
         #50_000_000;
         $display("RESULT ingest_timeout FAIL");
+        report_all();
         $finish;
     end
 

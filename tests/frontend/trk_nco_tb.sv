@@ -431,6 +431,23 @@ module trk_nco_tb;
         else $display("RESULT %s FAIL (%0d errors)", name, errors);
     endtask
 
+    task automatic report_traffic();
+        $display("nco: %0d sets, %0d words checked, %0d wrapped, %0d holds, %0d markers, %0d dropped",
+                 sets_begun, rounding_checked, wraps_checked, holds_seen, markers_seen, dropped_in_markers);
+        report("nco_rounding", rounding_errors, rounding_checked > 1000 && vectors_used >= vector_value.size());
+        report("nco_wrap", wrap_errors, wraps_checked > 20);
+        report("nco_sender_hold", hold_errors + order_errors, holds_seen > 100);
+        report("nco_sender_drop", drop_errors, drops_seen >= 2);
+        report("nco_marker_count", marker_errors + (markers_seen != sets_begun)
+               + (dropped_pulses != dropped_in_markers), markers_seen > 10);
+    endtask
+
+    bit reset_done = 1'b0;
+
+    task automatic report_reset();
+        report("nco_reset", reset_errors + rounding_errors + order_errors + marker_errors, reset_done && send_set == 1);
+    endtask
+
     initial begin
         string path;
         int fd;
@@ -512,14 +529,7 @@ module trk_nco_tb;
         check_ram();
         repeat (200) @(negedge clk);
 
-        $display("nco: %0d sets, %0d words checked, %0d wrapped, %0d holds, %0d markers, %0d dropped",
-                 sets_begun, rounding_checked, wraps_checked, holds_seen, markers_seen, dropped_in_markers);
-        report("nco_rounding", rounding_errors, rounding_checked > 1000 && vectors_used >= vector_value.size());
-        report("nco_wrap", wrap_errors, wraps_checked > 20);
-        report("nco_sender_hold", hold_errors + order_errors, holds_seen > 100);
-        report("nco_sender_drop", drop_errors, drops_seen >= 2);
-        report("nco_marker_count", marker_errors + (markers_seen != sets_begun)
-               + (dropped_pulses != dropped_in_markers), markers_seen > 10);
+        report_traffic();
 
         // RESET IN MID-TRAFFIC
         reset_countdown = 300 + $urandom % 100;
@@ -546,13 +556,16 @@ module trk_nco_tb;
         deliver_set(random_tracked(60), 20);
         wait_idle(20000);
         check_ram();
-        report("nco_reset", reset_errors + rounding_errors + order_errors + marker_errors, send_set == 1);
+        reset_done = 1'b1;
+        report_reset();
         $finish;
     end
 
     initial begin
         #50_000_000;
         $display("RESULT nco_timeout FAIL");
+        report_traffic();
+        report_reset();
         $finish;
     end
 
