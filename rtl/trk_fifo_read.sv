@@ -13,13 +13,14 @@ module trk_fifo_read (
 );
 
     logic [4:0]  write_pointer_sync;
-    logic [4:0]  write_pointer_late;
+    logic [4:0]  write_pointer_binary;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
     logic [4:0]  read_pointer_next;
     logic        available;
     logic        load;
     logic        head_clk;
+    logic        pointer_clk;
 
     // WRITE POINTER VIEW
     trk_sync #(
@@ -34,33 +35,37 @@ module trk_fifo_read (
     // The pointer view lags the clear handshake by one more stage. When the
     // other side's reset jumps its pointer, the clear is seen no later than
     // the jump, so a stale word is never loaded.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            write_pointer_late <= '0;
-        end else begin
-            write_pointer_late <= write_pointer_sync;
+    always_comb begin
+        for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            write_pointer_binary[bit_index] = ^(write_pointer_sync >> bit_index);
         end
     end
 
-    always_comb begin
-        for (int bit_index = 0; bit_index < 5; bit_index++) begin
-            write_pointer[bit_index] = ^(write_pointer_late >> bit_index);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_pointer <= '0;
+        end else begin
+            write_pointer <= write_pointer_binary;
         end
     end
 
     // READ POINTER
     assign available         = read_pointer != write_pointer;
     assign load              = !clear && available && (!head_valid || pop);
-    assign read_pointer_next = read_pointer + 5'd1;
+    assign read_pointer_next = clear ? 5'd0 : read_pointer + 5'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    trk_clock_gate u_pointer_gate (
+        .clk        (clk),
+        .enable     (clear || load),
+        .test_enable(scan_en),
+        .gated_clk  (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer      <= '0;
             read_pointer_gray <= '0;
-        end else if (clear) begin
-            read_pointer      <= '0;
-            read_pointer_gray <= '0;
-        end else if (load) begin
+        end else begin
             read_pointer      <= read_pointer_next;
             read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         end

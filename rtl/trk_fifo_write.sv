@@ -15,20 +15,26 @@ module trk_fifo_write (
     logic [4:0] write_pointer;
     logic [4:0] write_pointer_next;
     logic [4:0] read_pointer_sync;
+    logic [4:0] read_pointer_binary;
     logic [4:0] read_pointer;
     logic [4:0] used;
+    logic       pointer_clk;
 
     // POINTERS
-    assign write_pointer_next = write_pointer + 5'd1;
+    assign write_pointer_next = clear ? 5'd0 : write_pointer + 5'd1;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    trk_clock_gate u_pointer_gate (
+        .clk        (clk),
+        .enable     (clear || push),
+        .test_enable(scan_en),
+        .gated_clk  (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer      <= '0;
             write_pointer_gray <= '0;
-        end else if (clear) begin
-            write_pointer      <= '0;
-            write_pointer_gray <= '0;
-        end else if (push) begin
+        end else begin
             write_pointer      <= write_pointer_next;
             write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
@@ -45,7 +51,17 @@ module trk_fifo_write (
 
     always_comb begin
         for (int bit_index = 0; bit_index < 5; bit_index++) begin
-            read_pointer[bit_index] = ^(read_pointer_sync >> bit_index);
+            read_pointer_binary[bit_index] = ^(read_pointer_sync >> bit_index);
+        end
+    end
+
+    // The view of the read pointer is one cycle late, which only
+    // understates the free room.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= read_pointer_binary;
         end
     end
 

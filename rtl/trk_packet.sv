@@ -81,6 +81,17 @@ module trk_packet (
 
     assign cut_by_reset = clear_end && fab_cut_sync;
 
+    // BOUNDARY
+    logic boundary_late;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            boundary_late <= 1'b0;
+        end else begin
+            boundary_late <= boundary;
+        end
+    end
+
     // INBOUND
     logic        head_valid;
     logic [32:0] head_word;
@@ -100,7 +111,7 @@ module trk_packet (
     );
 
     // PARSER
-    logic        status_busy;
+    logic        status_done;
     logic        parser_write_req;
     logic [7:0]  parser_write_addr;
     logic [31:0] parser_write_data;
@@ -126,9 +137,9 @@ module trk_packet (
         .head_valid            (head_valid),
         .head_word             (head_word),
         .head_pop              (head_pop),
-        .boundary              (boundary),
+        .hold                  (boundary || boundary_late),
         .tracked               (tracked),
-        .status_busy           (status_busy),
+        .status_done           (status_done),
         .state_write_req       (parser_write_req),
         .state_write_addr      (parser_write_addr),
         .state_write_data      (parser_write_data),
@@ -159,7 +170,7 @@ module trk_packet (
         .clk            (clk),
         .rst_n          (rst_n),
         .scan_en        (scan_en),
-        .boundary       (boundary),
+        .boundary       (boundary_late),
         .handover_open  (handover_open),
         .handover_done  (handover_done),
         .release_request(release_request),
@@ -193,7 +204,7 @@ module trk_packet (
         .sat_present   (sat_present),
         .epoch_number  (epoch_number),
         .status_request(status_request),
-        .status_busy   (status_busy),
+        .status_done   (status_done),
         .fifo_free     (out_free),
         .push          (push),
         .push_word     (push_word),

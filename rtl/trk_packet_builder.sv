@@ -10,7 +10,7 @@ module trk_packet_builder (
     input  logic [2:0]   sat_present,
     input  logic [7:0]   epoch_number,
     input  logic         status_request,
-    output logic         status_busy,
+    output logic         status_done,
 
     input  logic [4:0]   fifo_free,
     output logic         push,
@@ -42,13 +42,14 @@ module trk_packet_builder (
 
     build_state_t state;
     build_state_t state_next;
+    logic [1:0]   read_number;
+    logic [3:0]   step;
 
     // REQUESTS
     logic        report_waiting;
     logic [5:0]  waiting_channel;
     logic [2:0]  waiting_present;
     logic [7:0]  waiting_epoch;
-    logic        status_waiting;
     logic        take_report;
     logic        take_status;
     logic        start_report;
@@ -57,27 +58,18 @@ module trk_packet_builder (
     logic        waiting_clk;
 
     assign take_report   = state == IDLE && report_waiting;
-    assign take_status   = state == IDLE && !report_waiting && status_waiting;
+    assign take_status   = state == IDLE && !report_waiting && status_request;
     assign start_report  = take_report && !closed && fifo_free >= 5'd9;
     assign start_status  = take_status && !closed && fifo_free >= 5'd14;
     assign accept_report = sat_done && (!report_waiting || take_report);
-    assign status_busy   = status_waiting;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             report_waiting <= 1'b0;
-            status_waiting <= 1'b0;
-        end else begin
-            if (accept_report) begin
-                report_waiting <= 1'b1;
-            end else if (take_report) begin
-                report_waiting <= 1'b0;
-            end
-            if (status_request) begin
-                status_waiting <= 1'b1;
-            end else if (take_status) begin
-                status_waiting <= 1'b0;
-            end
+        end else if (accept_report) begin
+            report_waiting <= 1'b1;
+        end else if (take_report) begin
+            report_waiting <= 1'b0;
         end
     end
 
@@ -111,6 +103,12 @@ module trk_packet_builder (
     assign drop_new      = sat_done && !accept_report;
     assign count_dropped = {1'b0, drop_waiting} + {1'b0, drop_active} + {1'b0, drop_new};
 
+    // The status read stays pending in the parser until its reply is written
+    // or dropped, so that no later packet changes the registers it returns.
+    assign status_done = (take_status && !start_status)
+                      || ((state == STATUS_HEADER || state == STATUS_WORD) && closed)
+                      || (state == STATUS_WORD && step == 4'd12);
+
     // REPORT FIELDS
     logic [5:0]  channel;
     logic [2:0]  present;
@@ -137,8 +135,6 @@ module trk_packet_builder (
     end
 
     // SEQUENCE
-    logic [1:0] read_number;
-    logic [3:0] step;
     logic       progress_clk;
     logic       progress;
 

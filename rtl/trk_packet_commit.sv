@@ -51,8 +51,9 @@ module trk_packet_commit (
 
     assign echo_skip = skip_first | skip_second;
 
-    // The parser never completes a packet in the boundary cycle, so the
-    // commit and the pending updates never meet.
+    // The boundary input is the sequencer's pulse delayed by one cycle. The
+    // parser completes no packet in the pulse's cycle nor in the next, so
+    // the commit and the pending updates never meet.
     trk_clock_gate u_pending_gate (
         .clk        (clk),
         .enable     (boundary || handover_open || handover_done || release_request),
@@ -67,14 +68,11 @@ module trk_packet_commit (
         end else if (boundary) begin
             pending_track   <= '0;
             pending_release <= '0;
-        end else if (handover_done) begin
-            pending_track <= pending_track | channel_select;
-        end else if (handover_open) begin
-            pending_track <= pending_track & ~channel_select;
-        end else if (release_request && (tracked & channel_select) != 36'd0) begin
-            pending_release <= pending_release | channel_select;
-        end else if (release_request) begin
-            pending_track <= pending_track & ~channel_select;
+        end else begin
+            pending_track   <= (pending_track & ~(channel_select & {36{handover_open}})
+                                              & ~(channel_select & ~tracked & {36{release_request}}))
+                             | (channel_select & {36{handover_done}});
+            pending_release <= pending_release | (channel_select & tracked & {36{release_request}});
         end
     end
 

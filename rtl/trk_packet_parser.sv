@@ -9,9 +9,9 @@ module trk_packet_parser (
     input  logic [32:0]   head_word,
     output logic          head_pop,
 
-    input  logic          boundary,
+    input  logic          hold,
     input  logic [35:0]   tracked,
-    input  logic          status_busy,
+    input  logic          status_done,
 
     output logic          state_write_req,
     output logic [7:0]    state_write_addr,
@@ -121,10 +121,10 @@ module trk_packet_parser (
     assign in_packet  = remaining != 6'd0;
     assign cov_region = payload_count >= 6'd6 && payload_count < 6'd27;
 
-    // A handover header decides acceptance when it completes, so the next
-    // word waits one cycle to be decoded with that decision.
-    assign decode = head_valid && !clear
-                 && (!action_valid || (action_done && action_kind != ACTION_HEADER));
+    // A word is decoded only once the action before it has completed. The
+    // handover header then decides acceptance before its payload is decoded,
+    // and the grants of the RAM ports stay off the decode path.
+    assign decode = head_valid && !clear && !action_valid;
     assign head_pop       = decode;
     assign decode_header  = decode && word_first;
     assign decode_payload = decode && !word_first;
@@ -253,12 +253,12 @@ module trk_packet_parser (
 
     always_comb begin
         action_done = 1'b0;
-        if (action_valid && !boundary) begin
+        if (action_valid && !hold) begin
             case (action_kind)
                 ACTION_HEADER: action_done = header_tracked || state_write_gnt;
                 ACTION_STATE:  action_done = state_write_gnt;
                 ACTION_COV:    action_done = ho_cov_gnt;
-                ACTION_STATUS: action_done = !status_busy;
+                ACTION_STATUS: action_done = status_done;
                 default:       action_done = 1'b1;
             endcase
         end
@@ -267,10 +267,10 @@ module trk_packet_parser (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             action_valid <= 1'b0;
-        end else if (load_action) begin
-            action_valid <= 1'b1;
         end else if (action_done) begin
             action_valid <= 1'b0;
+        end else if (load_action) begin
+            action_valid <= 1'b1;
         end
     end
 
@@ -310,27 +310,42 @@ module trk_packet_parser (
     end
 
     // REQUESTS AND EFFECTS
-    assign state_write_req    = action_valid && !boundary
+    assign state_write_req    = action_valid && !hold
                              && (action_kind == ACTION_STATE
                                  || (action_kind == ACTION_HEADER && !header_tracked));
     assign state_write_addr   = action_addr;
     assign state_write_data   = action_data;
     assign state_write_halves = action_halves;
 
-    assign ho_cov_req  = action_valid && !boundary && action_kind == ACTION_COV;
+    assign ho_cov_req  = action_valid && !hold && action_kind == ACTION_COV;
     assign ho_cov_bank = action_bank;
     assign ho_cov_addr = action_addr;
     assign ho_cov_data = action_data;
 
-    assign handover_open          = action_done && action_kind == ACTION_HEADER && !header_tracked;
     assign count_handover_refused = action_done && action_kind == ACTION_HEADER && header_tracked;
-    assign handover_done          = action_done && action_last
-                                 && (action_kind == ACTION_STATE || action_kind == ACTION_COV);
-    assign release_request        = action_done && action_kind == ACTION_RELEASE;
-    assign status_request         = action_done && action_kind == ACTION_STATUS;
-    assign config_write           = action_done && action_kind == ACTION_CONFIG;
-    assign effect_channel         = action_channel;
-    assign config_address         = action_addr[5:0];
-    assign config_data            = action_data;
+    assign status_request         = action_valid && action_kind == ACTION_STATUS;
+
+    // Effects act one cycle after the completion, which keeps the RAM grants
+    // off the pending-state logic. The action register still holds the
+    // channel and data then, because the next word is decoded only in that
+    // cycle.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            handover_open   <= 1'b0;
+            handover_done   <= 1'b0;
+            release_request <= 1'b0;
+            config_write    <= 1'b0;
+        end else begin
+            handover_open   <= action_done && action_kind == ACTION_HEADER && !header_tracked;
+            handover_done   <= action_done && action_last
+                            && (action_kind == ACTION_STATE || action_kind == ACTION_COV);
+            release_request <= action_done && action_kind == ACTION_RELEASE;
+            config_write    <= action_done && action_kind == ACTION_CONFIG;
+        end
+    end
+
+    assign effect_channel = action_channel;
+    assign config_address = action_addr[5:0];
+    assign config_data    = action_data;
 
 endmodule

@@ -40,28 +40,36 @@ module trk_packet_status (
             last_epoch       <= '0;
             epochs_completed <= '0;
         end else begin
-            last_epoch <= epoch_number;
-            if (epochs_completed != 24'hFF_FFFF) begin
-                epochs_completed <= epochs_completed + 24'd1;
-            end
+            last_epoch       <= epoch_number;
+            epochs_completed <= epochs_completed + {23'd0, epochs_completed != 24'hFF_FFFF};
         end
     end
 
     // COUNTERS
     // Index 3 to 12 of the status registers, in that order.
+    // The event pulses are registered first, so a counter moves one cycle
+    // after its event.
     logic [1:0]  increment [10];
     logic [31:0] counter   [10];
 
-    assign increment[0] = {1'b0, count_bad_tag};
-    assign increment[1] = {1'b0, count_duplicate};
-    assign increment[2] = {1'b0, count_echo_mismatch};
-    assign increment[3] = {1'b0, count_cmd_dropped};
-    assign increment[4] = {1'b0, count_malformed};
-    assign increment[5] = count_truncated;
-    assign increment[6] = {1'b0, count_handover_refused};
-    assign increment[7] = {1'b0, count_config_refused};
-    assign increment[8] = count_report_dropped;
-    assign increment[9] = {1'b0, count_absent};
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int index = 0; index < 10; index++) begin
+                increment[index] <= '0;
+            end
+        end else begin
+            increment[0] <= {1'b0, count_bad_tag};
+            increment[1] <= {1'b0, count_duplicate};
+            increment[2] <= {1'b0, count_echo_mismatch};
+            increment[3] <= {1'b0, count_cmd_dropped};
+            increment[4] <= {1'b0, count_malformed};
+            increment[5] <= count_truncated;
+            increment[6] <= {1'b0, count_handover_refused};
+            increment[7] <= {1'b0, count_config_refused};
+            increment[8] <= count_report_dropped;
+            increment[9] <= {1'b0, count_absent};
+        end
+    end
 
     for (genvar index = 0; index < 10; index++) begin : g_counter
         logic        counter_clk;

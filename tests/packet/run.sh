@@ -15,6 +15,12 @@ sources="$rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_clock_gate.sv $rtl/trk
     $rtl/trk_packet_commit.sv $rtl/trk_packet_status.sv $rtl/trk_packet_builder.sv $rtl/trk_packet.sv"
 
 mkdir -p "$build"
+if ! yosys -q -l "$build/slang.log" -p "read_slang --top trk_packet --top trk_fabric_if tests/packet/sg13g2_slgcp_1.sv $(echo $sources)" \
+        > /dev/null 2>&1; then
+    cat "$build/slang.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 for top in trk_packet trk_fabric_if; do
     if ! verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module $top \
             tests/packet/sg13g2_slgcp_1.sv $sources > "$build/lint_$top.log" 2>&1; then
