@@ -111,9 +111,11 @@ module trk_lane (
     assign nan_b = exponent_b == 8'd255 && operand_b[22:0] != 23'd0;
     assign nan_c = exponent_c == 8'd255 && operand_c[22:0] != 23'd0;
 
-    // subnormal inputs read as zeros
-    assign significand_a = zero_a ? 24'd0 : {1'b1, operand_a[22:0]};
-    assign significand_b = zero_b ? 24'd0 : {1'b1, operand_b[22:0]};
+    // Subnormal inputs read as zeros. The multiplier operands keep their
+    // fraction, and a zero product is cleared in stage 2 instead, to keep the
+    // zero test out of the Booth select path.
+    assign significand_a = {1'b1, operand_a[22:0]};
+    assign significand_b = {1'b1, operand_b[22:0]};
     assign significand_c = zero_c ? 24'd0 : {1'b1, operand_c[22:0]};
 
     // SIGNS AND SPECIAL OPERANDS
@@ -191,10 +193,13 @@ module trk_lane (
     end
     assign partial[12] = {{(WIDE - 50){1'b1}}, !booth_negative[12], booth_row[12], 1'b0, booth_negative[11], 22'd0};
 
-    // CARRY-SAVE LEVELS 1 TO 3
+    // CARRY-SAVE TREE
     logic [WIDE-1:0] level1 [9];
     logic [WIDE-1:0] level2 [6];
     logic [WIDE-1:0] level3 [4];
+    logic [WIDE-1:0] level4 [3];
+    logic [WIDE-1:0] product_sum;
+    logic [WIDE-1:0] product_carry;
 
     for (genvar g = 0; g < 4; g++) begin : g_level1
         assign level1[2 * g] = partial[3 * g] ^ partial[3 * g + 1] ^ partial[3 * g + 2];
@@ -212,27 +217,37 @@ module trk_lane (
         assign level3[2 * g + 1] = carries(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
     end
 
+    assign level4[0] = level3[0] ^ level3[1] ^ level3[2];
+    assign level4[1] = carries(level3[0], level3[1], level3[2]);
+    assign level4[2] = level3[3];
+    assign product_sum = level4[0] ^ level4[1] ^ level4[2];
+    assign product_carry = carries(level4[0], level4[1], level4[2]);
+
     // STAGE 1 REGISTERS
-    logic [WIDE-1:0] stage1_rows [4];
+    logic [WIDE-1:0] stage1_sum;
+    logic [WIDE-1:0] stage1_carry;
     logic [23:0]     stage1_addend;
     logic [6:0]      stage1_shift;
     logic [10:0]     stage1_exponent;
     logic            stage1_subtract;
     logic            stage1_product_sign;
     logic            stage1_addend_sign;
+    logic            stage1_product_zero;
     logic            stage1_both_zero;
     logic            stage1_invalid;
     logic            stage1_infinite;
     logic            stage1_infinite_sign;
 
     always_ff @(posedge stage1_clk) begin
-        stage1_rows <= level3;
+        stage1_sum <= product_sum;
+        stage1_carry <= product_carry;
         stage1_addend <= significand_c;
         stage1_shift <= alignment_shift;
         stage1_exponent <= top_exponent;
         stage1_subtract <= effective_subtract;
         stage1_product_sign <= product_sign;
         stage1_addend_sign <= addend_sign;
+        stage1_product_zero <= zero_a | zero_b;
         stage1_both_zero <= (zero_a | zero_b) & zero_c;
         stage1_invalid <= invalid;
         stage1_infinite <= infinite;
@@ -240,17 +255,6 @@ module trk_lane (
     end
 
     // ---------------------------------------------------------------- STAGE 2
-
-    // CARRY-SAVE LEVELS 4 AND 5
-    logic [WIDE-1:0] level4 [3];
-    logic [WIDE-1:0] product_sum;
-    logic [WIDE-1:0] product_carry;
-
-    assign level4[0] = stage1_rows[0] ^ stage1_rows[1] ^ stage1_rows[2];
-    assign level4[1] = carries(stage1_rows[0], stage1_rows[1], stage1_rows[2]);
-    assign level4[2] = stage1_rows[3];
-    assign product_sum = level4[0] ^ level4[1] ^ level4[2];
-    assign product_carry = carries(level4[0], level4[1], level4[2]);
 
     // ADDEND ALIGNMENT
     // Addend bits that fall below the window only set the sticky bit. For an
@@ -275,22 +279,80 @@ module trk_lane (
 
     assign addend_sticky = stage1_addend != 24'd0 && {1'b0, stage1_shift} > 8'd50 + {3'd0, addend_trailing_zeros};
 
+    // PRODUCT AND ADDEND MERGE
+    logic [WIDE-1:0] kept_sum;
+    logic [WIDE-1:0] kept_carry;
+    logic [WIDE-1:0] merged_sum;
+    logic [WIDE-1:0] merged_carry;
+
+    assign kept_sum = stage1_sum & {WIDE{!stage1_product_zero}};
+    assign kept_carry = stage1_carry & {WIDE{!stage1_product_zero}};
+    assign merged_sum = kept_sum ^ kept_carry ^ addend_term;
+    assign merged_carry = carries(kept_sum, kept_carry, addend_term);
+
+    // CONDITIONAL BLOCK SUMS
+    // Each block of the window adds with carry-in 0 and 1 through its own
+    // Kogge-Stone prefix. Stage 3 selects between them once the block carries
+    // are known.
+    localparam int BLOCK = 25;
+    localparam int BLOCKS = WIDE / BLOCK;
+    localparam int BLOCK_LEVELS = 5;
+
+    logic [WIDE-1:0]   half_sum;
+    logic [WIDE-1:0]   group_generate [BLOCK_LEVELS + 1];
+    logic [WIDE-1:0]   group_propagate [BLOCK_LEVELS + 1];
+    logic [WIDE-1:0]   carry_in_zero;
+    logic [WIDE-1:0]   carry_in_one;
+
+    assign half_sum = merged_sum ^ merged_carry;
+    assign group_generate[0] = merged_sum & merged_carry;
+    assign group_propagate[0] = half_sum;
+
+    for (genvar level = 1; level <= BLOCK_LEVELS; level++) begin : g_prefix
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar i = 0; i < WIDE; i++) begin : g_bit
+            if (i % BLOCK >= SPAN) begin : g_merge
+                assign group_generate[level][i] = group_generate[level - 1][i] | (group_propagate[level - 1][i] & group_generate[level - 1][i - SPAN]);
+                assign group_propagate[level][i] = group_propagate[level - 1][i] & group_propagate[level - 1][i - SPAN];
+            end else begin : g_keep
+                assign group_generate[level][i] = group_generate[level - 1][i];
+                assign group_propagate[level][i] = group_propagate[level - 1][i];
+            end
+        end
+    end
+
+    for (genvar i = 0; i < WIDE; i++) begin : g_block_carry
+        if (i % BLOCK == 0) begin : g_first
+            assign carry_in_zero[i] = 1'b0;
+            assign carry_in_one[i] = 1'b1;
+        end else begin : g_next
+            assign carry_in_zero[i] = group_generate[BLOCK_LEVELS][i - 1];
+            assign carry_in_one[i] = group_generate[BLOCK_LEVELS][i - 1] | group_propagate[BLOCK_LEVELS][i - 1];
+        end
+    end
+
     // STAGE 2 REGISTERS
-    logic [WIDE-1:0] stage2_sum;
-    logic [WIDE-1:0] stage2_carry;
-    logic [10:0]     stage2_exponent;
-    logic            stage2_sticky;
-    logic            stage2_subtract;
-    logic            stage2_product_sign;
-    logic            stage2_addend_sign;
-    logic            stage2_both_zero;
-    logic            stage2_invalid;
-    logic            stage2_infinite;
-    logic            stage2_infinite_sign;
+    logic [WIDE-1:0]   stage2_sum_zero;
+    logic [WIDE-1:0]   stage2_sum_one;
+    logic [BLOCKS-2:0] stage2_block_generate;  // the top block's carry-out is not needed
+    logic [BLOCKS-2:0] stage2_block_propagate;
+    logic [10:0]       stage2_exponent;
+    logic              stage2_sticky;
+    logic              stage2_subtract;
+    logic              stage2_product_sign;
+    logic              stage2_addend_sign;
+    logic              stage2_both_zero;
+    logic              stage2_invalid;
+    logic              stage2_infinite;
+    logic              stage2_infinite_sign;
 
     always_ff @(posedge stage2_clk) begin
-        stage2_sum <= product_sum ^ product_carry ^ addend_term;
-        stage2_carry <= carries(product_sum, product_carry, addend_term);
+        stage2_sum_zero <= half_sum ^ carry_in_zero;
+        stage2_sum_one <= half_sum ^ carry_in_one;
+        for (int k = 0; k < BLOCKS - 1; k++) begin
+            stage2_block_generate[k] <= group_generate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
+            stage2_block_propagate[k] <= group_propagate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
+        end
         stage2_exponent <= stage1_exponent;
         stage2_sticky <= addend_sticky;
         stage2_subtract <= stage1_subtract;
@@ -304,25 +366,35 @@ module trk_lane (
 
     // ---------------------------------------------------------------- STAGE 3
 
-    // CARRY-PROPAGATE ADD
+    // BLOCK CARRIES
+    logic [BLOCKS-1:0] block_carry_zero;
+    logic [BLOCKS-1:0] block_carry_one;
+    logic [WIDE-1:0]   window_sum;
+    logic [WIDE-1:0]   window_sum_plus_one;
+
+    assign block_carry_zero[0] = 1'b0;
+    assign block_carry_one[0] = 1'b1;
+    for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+        if (k > 0) begin : g_carry
+            assign block_carry_zero[k] = stage2_block_generate[k - 1] | (stage2_block_propagate[k - 1] & block_carry_zero[k - 1]);
+            assign block_carry_one[k] = stage2_block_generate[k - 1] | (stage2_block_propagate[k - 1] & block_carry_one[k - 1]);
+        end
+        assign window_sum[BLOCK * k +: BLOCK] = block_carry_zero[k] ? stage2_sum_one[BLOCK * k +: BLOCK] : stage2_sum_zero[BLOCK * k +: BLOCK];
+        assign window_sum_plus_one[BLOCK * k +: BLOCK] = block_carry_one[k] ? stage2_sum_one[BLOCK * k +: BLOCK] : stage2_sum_zero[BLOCK * k +: BLOCK];
+    end
+
+    // MAGNITUDE
     // The window sum is one less than the difference. A non-negative sum takes
     // the +1, and a negative sum is complemented. With addend sticky bits the
     // sum itself is the floor of the exact difference.
-    logic [WIDE-1:0]   window_sum;
-    logic [WIDE-1:0]   window_sum_plus_one;
-    logic              difference_negative;
     logic [WINDOW-1:0] magnitude;
     logic              magnitude_sign;
-
-    assign window_sum = stage2_sum + stage2_carry;
-    assign window_sum_plus_one = stage2_sum + stage2_carry + WIDE'(1);
-    assign difference_negative = window_sum[WIDE-1];
 
     always_comb begin
         magnitude = window_sum[WINDOW-1:0];
         magnitude_sign = stage2_product_sign;
         if (stage2_subtract && !stage2_sticky) begin
-            if (difference_negative) begin
+            if (window_sum[WIDE-1]) begin
                 magnitude = ~window_sum[WINDOW-1:0];
                 magnitude_sign = stage2_addend_sign;
             end else begin
@@ -376,22 +448,47 @@ module trk_lane (
     end
     assign leading_zeros = count_any6[1] ? {1'b0, count_value6[1]} : {1'b1, count_value6[0]};
 
+    // COARSE NORMALIZE
+    // Stage 3 shifts by the multiples of 4 in the count and stage 4 by the
+    // rest. Bits that stay below the round position for every fine shift are
+    // reduced to one sticky bit, taken from the unshifted magnitude in parallel
+    // with the count.
+    localparam int FINE_BITS = 2;
+    localparam int FINE = 1 << FINE_BITS;
+    localparam int KEEP = 24 + 1 + FINE;    // significand, round bit, fine range
+    localparam int LOW = WINDOW - KEEP;     // bits below the kept range
+
+    logic [WINDOW-1:0]     coarse;
+    logic [(128/FINE)-1:0] low_part_any;
+    logic                  coarse_sticky;
+
+    assign coarse = magnitude << {leading_zeros[6:FINE_BITS], FINE_BITS'(0)};
+
+    for (genvar k = 0; k < 128 / FINE; k++) begin : g_low_part
+        if (FINE * k < LOW) begin : g_bits
+            assign low_part_any[k] = magnitude[LOW-1-FINE*k:0] != '0;
+        end else begin : g_none
+            assign low_part_any[k] = 1'b0;
+        end
+    end
+    assign coarse_sticky = stage2_sticky | low_part_any[leading_zeros[6:FINE_BITS]];
+
     // STAGE 3 REGISTERS
-    logic [WINDOW-1:0] stage3_magnitude;
-    logic [6:0]        stage3_leading_zeros;
-    logic [10:0]       stage3_exponent;
-    logic              stage3_sticky;
-    logic              stage3_sign;
-    logic              stage3_zero_sign;
-    logic              stage3_invalid;
-    logic              stage3_infinite;
-    logic              stage3_infinite_sign;
+    logic [KEEP-1:0] stage3_coarse;
+    logic [6:0]      stage3_leading_zeros;
+    logic [10:0]     stage3_exponent;
+    logic            stage3_sticky;
+    logic            stage3_sign;
+    logic            stage3_zero_sign;
+    logic            stage3_invalid;
+    logic            stage3_infinite;
+    logic            stage3_infinite_sign;
 
     always_ff @(posedge stage3_clk) begin
-        stage3_magnitude <= magnitude;
+        stage3_coarse <= coarse[WINDOW-1 -: KEEP];
         stage3_leading_zeros <= leading_zeros;
         stage3_exponent <= stage2_exponent;
-        stage3_sticky <= stage2_sticky;
+        stage3_sticky <= coarse_sticky;
         stage3_sign <= magnitude_sign;
         stage3_zero_sign <= stage2_both_zero & stage2_product_sign & stage2_addend_sign;
         stage3_invalid <= stage2_invalid;
@@ -401,34 +498,78 @@ module trk_lane (
 
     // ---------------------------------------------------------------- STAGE 4
 
-    // NORMALIZE
-    logic [WINDOW-1:0] normalized;
-    logic [23:0]       kept;
-    logic              round_bit;
-    logic              sticky;
+    // FINE NORMALIZE
+    // The sticky bit is taken from a prefix OR of the low bits, selected by
+    // the same shift amount, so it is ready together with the round bit.
+    logic [KEEP-1:0] normalized;
+    logic [23:0]     kept;
+    logic            round_bit;
+    logic [FINE-1:0] low_any;
+    logic            sticky;
 
-    assign normalized = stage3_magnitude << stage3_leading_zeros;
-    assign kept = normalized[73:50];
-    assign round_bit = normalized[49];
-    assign sticky = stage3_sticky | (normalized[48:0] != 49'd0);
+    assign normalized = stage3_coarse << stage3_leading_zeros[FINE_BITS-1:0];
+    assign kept = normalized[KEEP-1 -: 24];
+    assign round_bit = normalized[KEEP-25];
+
+    for (genvar i = 0; i < FINE; i++) begin : g_low_any
+        assign low_any[i] = stage3_coarse[FINE-1-i:0] != '0;
+    end
+    assign sticky = stage3_sticky | low_any[stage3_leading_zeros[FINE_BITS-1:0]];
 
     // ROUND TO NEAREST EVEN
+    // Both exponent candidates are formed while the significand is shifted.
     // The exponent is rounded as if unbounded, then checked against both ends
     // of the FP32 range.
-    logic               round_up;
-    logic [24:0]        rounded;
-    logic [10:0]        exponent;              // two's complement
-    logic               exact_zero;
-    logic               tiny;
-    logic               huge;
-    logic [31:0]        packed_result;
+    logic        round_up;
+    logic [22:0] kept_plus_one;
+    logic        kept_all_ones;
+    logic        carry_out;
+    logic [22:0] fraction;
+    logic [10:0] exponent_base;              // two's complement
+    logic [10:0] exponent_next;
+    logic [7:0]  exponent;
+    logic        tiny_base;
+    logic        tiny_next;
+    logic        huge_base;
+    logic        huge_next;
+    logic        tiny;
+    logic        huge;
+    logic        exact_zero;
+    logic [31:0] packed_result;
 
     assign round_up = round_bit & (sticky | kept[0]);
-    assign rounded = {1'b0, kept} + {24'd0, round_up};
-    assign exponent = stage3_exponent - {4'd0, stage3_leading_zeros} + {10'd0, rounded[24]};
+
+    // Kogge-Stone prefix AND for the increment
+    logic [23:0] ones_below [6];
+
+    assign ones_below[0] = kept;
+    for (genvar level = 1; level <= 5; level++) begin : g_ones
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar i = 0; i < 24; i++) begin : g_bit
+            if (i >= SPAN) begin : g_merge
+                assign ones_below[level][i] = ones_below[level - 1][i] & ones_below[level - 1][i - SPAN];
+            end else begin : g_keep
+                assign ones_below[level][i] = ones_below[level - 1][i];
+            end
+        end
+    end
+
+    assign kept_plus_one = kept[22:0] ^ {ones_below[5][21:0], 1'b1};
+    assign kept_all_ones = ones_below[5][23];
+    assign fraction = round_up ? kept_plus_one : kept[22:0];
+    assign carry_out = round_up & kept_all_ones;
+
+    assign exponent_base = stage3_exponent - {4'd0, stage3_leading_zeros};
+    assign exponent_next = stage3_exponent - {4'd0, stage3_leading_zeros} + 11'd1;
+    assign tiny_base = exponent_base[10] || exponent_base == 11'd0;
+    assign tiny_next = exponent_next[10] || exponent_next == 11'd0;
+    assign huge_base = !exponent_base[10] && exponent_base[9:0] > 10'd254;
+    assign huge_next = !exponent_next[10] && exponent_next[9:0] > 10'd254;
+
+    assign exponent = carry_out ? exponent_next[7:0] : exponent_base[7:0];
+    assign tiny = carry_out ? tiny_next : tiny_base;
+    assign huge = carry_out ? huge_next : huge_base;
     assign exact_zero = stage3_leading_zeros == 7'd74;
-    assign tiny = exponent[10] || exponent == 11'd0;
-    assign huge = !exponent[10] && exponent[9:0] > 10'd254;
 
     always_comb begin
         if (stage3_invalid) begin
@@ -442,7 +583,7 @@ module trk_lane (
         end else if (huge) begin
             packed_result = {stage3_sign, 31'h7F80_0000};
         end else begin
-            packed_result = {stage3_sign, exponent[7:0], rounded[22:0]};
+            packed_result = {stage3_sign, exponent, fraction};
         end
     end
 

@@ -6,7 +6,7 @@ ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"
 BUILD="${ROOT}/build/lane"
 RTL="${LANE_RTL:-${ROOT}/rtl/trk_lane.sv}"
 CELLS="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog"
-COUNT="${LANE_VECTORS:-100000}"
+COUNT="${LANE_VECTORS:-200000}"
 
 mkdir -p "${BUILD}"
 
