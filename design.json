@@ -71,7 +71,6 @@
       "+test=boundary35",
       "+test=echo",
       "+test=errors",
-      "+test=backpressure",
       "+test=fabreset",
       "+test=corereset"
     ]

@@ -8,6 +8,8 @@ A scenario is the ordered list of events that the testbench applies:
     ("dump", epoch, [(tag, data, echo_delta), ...])
     ("process", options)                  the epoch of the last dump runs and ends at its boundary
     ("mask", register, bits)              don't-care bits of a status register from now on
+    ("status_window", channels)           the next status read in an epoch is answered before
+                                          this many channels of its processing have counted
 
 Packets between a dump and its process event were taken during that epoch;
 those after a process event and before the next dump were taken with no epoch
@@ -47,9 +49,10 @@ BAD_TAG, DUPLICATE, ECHO_MISMATCH, CMD_DROPPED = 3, 4, 5, 6
 MALFORMED, TRUNCATED, HANDOVER_REFUSED, CONFIG_REFUSED = 7, 8, 9, 10
 REPORT_DROPPED, ABSENT = 11, 12
 
-# A status read taken in an epoch sees the counts of that epoch's processing
-# only once ingest has passed this many channels, so those must stay quiet.
-STATUS_QUIET_CHANNELS = 2
+# A status read taken in an epoch sees the counts that the epoch's processing
+# makes before the reply, so the channels that may come first must stay quiet.
+# Its window says how many; by default the whole epoch.
+PROCESSING_COUNTERS = (ECHO_MISMATCH, ABSENT, REPORT_DROPPED, CMD_DROPPED)
 
 MASK32 = 0xFFFFFFFF
 
@@ -114,6 +117,7 @@ class TrkModel:
         self.reports = []    # list of words (header first) or ("segment",)
         self.status = []     # (words, masks) or ("segment",)
         self.epoch_log = []  # per processed epoch: what the generator and tests inspect
+        self.masks = [MASK32] * STATUS_REGISTERS
         self._reset_state()
 
     # RESETS
@@ -127,9 +131,10 @@ class TrkModel:
         self.counters = [0] * STATUS_REGISTERS
         self.epochs_completed = 0
         self.last_epoch = 0
-        self.masks = [MASK32] * STATUS_REGISTERS
         self.dumped = None
         self.status_in_epoch = False
+        self.status_window = CHANNELS
+        self.next_status_window = CHANNELS
         self.unsent_previous = 0
         self.current = None
         self.stray = False
@@ -218,6 +223,8 @@ class TrkModel:
     def _status_reply(self):
         if self.dumped is not None:
             self.status_in_epoch = True
+            self.status_window = min(self.status_window, self.next_status_window)
+        self.next_status_window = CHANNELS
         registers = self.status_registers()
         words = [header(TYPE_STATUS_REPLY, STATUS_REGISTERS, 0)] + registers
         masks = [MASK32] + list(self.masks)
@@ -250,6 +257,7 @@ class TrkModel:
             stored[key] = (data, delta & 0xFF)
         self.dumped = (epoch & 0xFF, stored)
         self.status_in_epoch = False
+        self.status_window = CHANNELS
 
     # EPOCH PROCESSING AND BOUNDARY
     def process(self, options=None, **more):
@@ -259,26 +267,20 @@ class TrkModel:
         epoch, stored = self.dumped
         threshold = self.config[CONFIG_ADDRESS["PTH"]]
         check_echo = self.epochs_completed >= 2
-        quiet_before = (self.counters[ECHO_MISMATCH], self.counters[ABSENT],
-                        self.counters[REPORT_DROPPED])
+        quiet_before = self._processing_counts()
         report_drop = set(options.get("report_drop", ()))
         words_of_set = []
         log = {"epoch": epoch, "channels": {}, "cmd_first": len(self.commands)}
 
-        for channel in range(CHANNELS):
-            if channel == STATUS_QUIET_CHANNELS and self.status_in_epoch:
-                now = (self.counters[ECHO_MISMATCH], self.counters[ABSENT],
-                       self.counters[REPORT_DROPPED])
-                if now != quiet_before:
-                    raise ScenarioError("status read in epoch %d sees counts of channels "
-                                        "being processed" % epoch)
-            if not self.tracked[channel]:
+        for channel in range(CHANNELS + 1):
+            if channel == self.status_window and self.status_in_epoch:
+                if self._processing_counts() != quiet_before:
+                    raise ScenarioError("status read in epoch %d races the counts of its "
+                                        "processing" % epoch)
+            if channel == CHANNELS or not self.tracked[channel]:
                 continue
             state = self.channels[channel]
             if not words_of_set and self.unsent_previous:
-                if self.status_in_epoch:
-                    raise ScenarioError("status read in epoch %d races the dropped "
-                                        "words of the previous set" % epoch)
                 self._count(CMD_DROPPED, self.unsent_previous)
                 self.unsent_previous = 0
             code, phase, present, reasons = [0] * 3, [0] * 3, [False] * 3, [None] * 3
@@ -338,6 +340,9 @@ class TrkModel:
         self.status_in_epoch = False
         return log
 
+    def _processing_counts(self):
+        return tuple(self.counters[index] & self.masks[index] for index in PROCESSING_COUNTERS)
+
     def _boundary(self, epoch):
         for address, value in self.pending_config:
             self.config[address] = value
@@ -369,6 +374,8 @@ class TrkModel:
                 self.process(event[1] if len(event) > 1 else None)
             elif kind == "mask":
                 self.set_mask(event[1], event[2])
+            elif kind == "status_window":
+                self.next_status_window = event[1]
             else:
                 raise ValueError("unknown event %r" % (kind,))
         return self

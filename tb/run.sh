@@ -12,6 +12,12 @@ cd "${ROOT}"
 mkdir -p "${BUILD}"
 
 mapfile -t RTL < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# TB_RTL_DIR supplies RTL files that are not in the tree yet, by name
+if [[ -n "${TB_RTL_DIR:-}" ]]; then
+    for i in "${!RTL[@]}"; do
+        [[ -f "${RTL[$i]}" ]] || RTL[$i]="${TB_RTL_DIR}/$(basename "${RTL[$i]}")"
+    done
+fi
 mapfile -t TESTS < <(python3 -c '
 import json, sys
 for entry in json.load(open("design.json"))["bench"]["plusargs"]:
@@ -34,10 +40,10 @@ for test in "${TESTS[@]}"; do
     start=$(date +%s.%N)
     "${BUILD}/obj/trk_tb" "+test=${test}" +period_ns=6.982 > "${BUILD}/${test}.log" 2>&1 || true
     seconds=$(echo "$(date +%s.%N) - ${start}" | bc)
-    verdict="$(tail -n 1 "${BUILD}/${test}.log")"
+    verdict="$(grep -v "^- " "${BUILD}/${test}.log" | tail -n 1)"
     printf '%-14s %6.1f s  %s\n' "${test}" "${seconds}" "${verdict}"
     if [[ "${verdict}" != "BENCH PASS" ]]; then
-        grep -v '^BENCH' "${BUILD}/${test}.log" | tail -n 3 | sed 's/^/    /'
+        grep -v -e '^BENCH' -e '^- ' "${BUILD}/${test}.log" | tail -n 3 | sed 's/^/    /'
         failed=$((failed + 1))
     fi
 done

@@ -38,6 +38,7 @@ module trk_tb;
     localparam int REPORT_LENGTH = 9;
     localparam int SKIP_WINDOW   = 3000;     // fab cycles after a fab reset in which reports may be missing
     localparam int STALL_LIMIT   = 60000;    // core cycles without any transfer
+    localparam int SYNC_EDGES    = 3;        // fab edges for the core reset to close the packet ports
 
     logic [95:0] core_prog [CORE_LINES];
     logic [71:0] fab_prog  [FAB_LINES];
@@ -329,6 +330,8 @@ module trk_tb;
                 last_marker = cmd_data[7:0];
                 marker_seen = 1'b1;
                 if (eod_cycle_valid[cmd_data[7:0]]) begin
+                    $display("set %0d: marker %0d cycles after its end-of-dump marker, %0d words dropped",
+                             cmd_data[7:0], core_cycles - eod_cycle[cmd_data[7:0]], cmd_data[15:8]);
                     if (core_cycles - eod_cycle[cmd_data[7:0]] > epoch_cycles_max)
                         epoch_cycles_max = core_cycles - eod_cycle[cmd_data[7:0]];
                     eod_cycle_valid[cmd_data[7:0]] = 1'b0;
@@ -414,6 +417,7 @@ module trk_tb;
     int          out_mode = READY_HIGH;
     int unsigned out_probability = 128;
     logic        fab_saw_core_reset = 1'b1;
+    int unsigned core_reset_edges = 0;
     logic        fab_in_reset = 1'b1;
     int unsigned skip_until = 0;
     logic        out_held = 1'b0;
@@ -501,12 +505,16 @@ module trk_tb;
 
         fab_cycles = fab_cycles + 1;
 
-        // no packet port transfers while either side is in reset
-        if (!fab_rst_n || !core_rst_n) begin
+        // no packet port transfers while either side is in reset; the core
+        // reset reaches the fab halves through a synchronizer
+        core_reset_edges = core_rst_n ? 0 : core_reset_edges + 1;
+        if (!fab_rst_n || core_reset_edges > SYNC_EDGES) begin
             if (pkt_in_ready === 1'b1)
-                fail("pkt_in_ready high while a reset is asserted");
+                fail($sformatf("pkt_in_ready high while a reset is asserted (fab_rst_n %b, core_rst_n low for %0d fab edges)",
+                               fab_rst_n, core_reset_edges));
             if (pkt_out_valid === 1'b1)
-                fail("pkt_out_valid high while a reset is asserted");
+                fail($sformatf("pkt_out_valid high while a reset is asserted (fab_rst_n %b, core_rst_n low for %0d fab edges)",
+                               fab_rst_n, core_reset_edges));
         end
         if (!core_rst_n) begin
             if (!fab_saw_core_reset && started) begin

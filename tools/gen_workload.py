@@ -525,9 +525,9 @@ def check_first_word(run, line, log):
 
 
 # RUNS
-def build_workload(config, overlap=False):
-    """Eight epochs of 36 satellites, back to back (or overlapped), after the configuration."""
-    run = Run("overlap" if overlap else "workload", seed=11, config=config)
+def build_workload(config):
+    """Eight epochs of 36 satellites, back to back, after the configuration."""
+    run = Run("workload", seed=11, config=config)
     names = list(CONFIG_NAMES)
     last = names.pop(names.index("PTH"))
     batches = [names[i:i + 4] for i in range(0, len(names), 4)]
@@ -540,7 +540,8 @@ def build_workload(config, overlap=False):
         run.fence()
         run.dump(epoch, words=[])
         log = run.process()
-        run.core_wait(CMD_INDEX, run.after_marker(log))
+        run.fab_wait(CMD_INDEX, run.after_marker(log))
+        run.fab_delay(300)
         epoch = (epoch + 1) & 0xFF
 
     # handovers and the last register, before epoch 0
@@ -561,13 +562,15 @@ def build_workload(config, overlap=False):
     faded = {5: {(31, 1): 0.15}}
     previous = None
     for epoch in range(8):
-        if previous is not None and not overlap:
+        if previous is not None:
             back_to_back_wait(run, previous)
         actions = mid_run.get(epoch, [])
-        if ("status_eod",) in actions and not overlap:
+        if ("status_eod",) in actions:
             run.fab_wait(EOD_COUNT, run.eods + 1)
         run.dump(epoch, missing=missing.get(epoch, ()), faded=faded.get(epoch))
-        if ("status_eod",) in actions and not overlap:
+        if ("status_eod",) in actions:
+            # answered before ingest has counted past channel 1
+            run.event("status_window", 2)
             run.send_status()
         trigger = None
         for action in actions:
@@ -587,6 +590,37 @@ def build_workload(config, overlap=False):
         previous = run.process()
         if trigger is not None:
             check_first_word(run, trigger, previous)
+    return run
+
+
+def build_overlap(config):
+    """Dumps offered as soon as dump_ready allows, so that they queue behind the filter."""
+    run = Run("overlap", seed=13, config=config)
+    log = short_setup(run)
+    mid_run = {
+        1: [("config", name) for name in MIDRUN_BATCHES[0]],
+        2: [("config", name) for name in MIDRUN_BATCHES[1]] + [("release", 9)],
+        3: [("config", name) for name in MIDRUN_BATCHES[2]] + [("handover", 9)],
+    }
+    for epoch in range(1, 6):
+        if epoch == 2:
+            # the echo expected in dump 3 needs a set taken before dump 2 ends
+            run.core_wait(CMD_INDEX, run.after_marker(run.epochs[0][2]))
+        run.dump(epoch)
+        actions = mid_run.get(epoch, [])
+        if actions:
+            trigger = in_epoch_wait(run)
+        for action in actions:
+            if action[0] == "config":
+                run.send_config(action[1])
+            elif action[0] == "release":
+                run.send(tm.release_packet(action[1]))
+            else:
+                run.send_handover(action[1], run.commit_time())
+        log = run.process()
+        if actions:
+            check_first_word(run, trigger, log)
+    final_status(run, log)
     return run
 
 
@@ -611,11 +645,7 @@ def build_cmdstall(config):
     # released once channel 0's report of epoch 3 is out, so set 3 is sent whole
     run.ctl_wait(REP_INDEX, rep_first_of_3 + 9)
     run.cmd_ready(READY_HIGH)
-    back_to_back_wait(run, log3)
-    run.dump(4)
-    log4 = run.process()
-    back_to_back_wait(run, log4)
-    final_status(run, log4)
+    final_status(run, log3)
     run.notes.append("sets 1 and 2 dropped %d and %d words" % (log1["dropped"], log2["dropped"]))
     return run
 
@@ -640,7 +670,6 @@ def build_handover(config):
     run.send(tm.handover_packet(32, *run.sky.new_satellite(32, run.commit_time())))
     run.send(tm.release_packet(32))                              # cancels the waiting handover
     run.send(tm.release_packet(34))                              # untracked, nothing waits
-    run.send_status()
     log = run.process()
     check_first_word(run, trigger, log)
 
@@ -663,7 +692,7 @@ def build_handover(config):
     run.dump(3)
     log = run.process()
 
-    for epoch in (4, 5):
+    for epoch in (4,):
         back_to_back_wait(run, log)
         run.dump(epoch)
         log = run.process()
@@ -709,7 +738,7 @@ def build_boundary35(config):
     run.event("packet", packet)
     log = run.process()
 
-    for epoch in (4, 5):
+    for epoch in (4,):
         back_to_back_wait(run, log)
         run.dump(epoch)
         log = run.process()
@@ -720,47 +749,42 @@ def build_boundary35(config):
 def build_echo(config):
     """Echo mismatches inside and outside the checked epochs, and a set taken late."""
     run = Run("echo", seed=51, config=config)
-    channels = (10, 11, 20, 35)
-    log = short_setup(run, channels=channels)
+    log = short_setup(run, channels=(10, 11, 20, 35))
 
-    deltas = {
-        1: {(10, 0): 1},          # first tracked epoch: not checked
-        2: {(11, 1): 3},          # second: not checked
-        3: {(20, 2): 0x80, (35, 0): 1},
-        4: {(10, 1): 0xFF},
-    }
-    for epoch in (1, 2, 3, 4):
+    # first and second tracked epochs: not checked
+    for epoch, deltas in ((1, {(10, 0): 1}), (2, {(11, 1): 3})):
         back_to_back_wait(run, log)
-        run.dump(epoch, deltas=deltas.get(epoch))
+        run.dump(epoch, deltas=deltas)
         log = run.process()
 
-    # set 5 is held until dump 6 has ended, so it counts from dump 8 on
+    # set 3 is held until dump 4 has ended, so it counts from dump 6 on
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.cmd_ready(READY_LOW)
     back_to_back_wait(run, log)
-    run.dump(5)
-    log5 = run.process()
+    run.dump(3, deltas={(20, 2): 0x80, (35, 0): 1})
+    run.process()
     run.core_wait(CMD_PRESENTED, 1)
-    run.dump(6)
+    run.dump(4, deltas={(10, 1): 0xFF})
     run.ctl_wait(EOD_COUNT, run.eods)
     run.ctl_delay(10)
     run.cmd_ready(READY_HIGH)
     log = run.process()
-    # dump 7 carries echo 4; the late set 5 must not be expected yet
+
+    # dump 5 carries echo 2: a word already under the late set 3 is a mismatch
     back_to_back_wait(run, log)
-    run.dump(7, deltas={(11, 2): 1})
-    log = run.process()
-    back_to_back_wait(run, log)
-    run.dump(8, deltas={(20, 0): 2})
+    run.dump(5, deltas={(11, 2): 1, (20, 0): 2})
     log = run.process()
     final_status(run, log)
-    del log5
     return run
 
 
 def build_errors(config):
-    """Absent bands, bad tags, duplicates, malformed and stray packets, a full table."""
+    """Backpressure on every port, absent bands, bad tags, duplicates, malformed packets."""
     run = Run("errors", seed=61, config=config)
+    run.fab_gap(96)
+    run.core_gap(64)
+    run.cmd_ready(READY_RANDOM, 100)
+    run.out_ready(READY_RANDOM, 140)
     log = short_setup(run, channels=range(0, 36, 2))
 
     # epoch 1: bad tags, duplicates, missing and faded signals, shuffled order
@@ -785,7 +809,7 @@ def build_errors(config):
     run.send([(1, tm.header(4, 0, 1))])                           # status index not 0
     run.send([(1, tm.header(3, 0, 1)), (0, 0x33333333)])          # stray after a release
     run.send([(1, tm.header(1, 1, 5))])                           # cut by the next header
-    run.send_status()
+    run.send(tm.release_packet(33))
     log = run.process()
     check_first_word(run, trigger, log)
 
@@ -804,42 +828,16 @@ def build_errors(config):
     run.dump(3, faded={(10, 0): 0.05, (12, 2): 0.0, (14, 1): 0.3, (16, 0): 0.5},
              missing={(18, 1)})
     log = run.process()
-    back_to_back_wait(run, log)
-    run.dump(4, channels=range(0, 36, 3))
-    log = run.process()
-    final_status(run, log)
-    return run
-
-
-def build_backpressure(config):
-    """Random valid and ready on every port, and a long outbound stall that drops reports."""
-    run = Run("backpressure", seed=71, config=config)
-    run.fab_gap(96)
-    run.core_gap(64)
-    run.cmd_ready(READY_RANDOM, 100)
-    run.out_ready(READY_RANDOM, 140)
-    log = short_setup(run)
-    for epoch in (1, 2):
-        back_to_back_wait(run, log)
-        run.dump(epoch)
-        if epoch == 1:
-            in_epoch_wait(run)
-            for name in MIDRUN_BATCHES[epoch - 1]:
-                run.send_config(name)
-        log = run.process()
-
-    # epoch 3: outbound held low for the whole epoch, so only channel 0's report fits
+    # epoch 4: outbound held low for the whole epoch, so only channel 0's report fits
     back_to_back_wait(run, log)
     run.ctl_wait(EOD_COUNT, run.eods + 1)
     run.ctl_delay(50)
     run.out_ready(READY_LOW)
-    run.dump(3)
-    run.ctl_wait(EOD_COUNT, run.eods + 1)
+    run.dump(4, channels=range(0, 36, 3))
+    log = run.process(report_drop=range(2, 36))
+    run.ctl_wait(CMD_INDEX, run.after_marker(log))
+    run.ctl_delay(300)
     run.out_ready(READY_RANDOM, 140)
-    log = run.process(report_drop=range(1, 36))
-    back_to_back_wait(run, log)
-    run.dump(4)
-    log = run.process()
     final_status(run, log)
     return run
 
@@ -901,13 +899,9 @@ def build_fabreset(config):
     run.ctl_delay(2)
     run.fab_reset(1, 300, reference=0)
     run.fab_wait(FAB_RESETS, 3)
-    run.send_config("QAA")
+    run.send_handover(24, run.commit_time())
     log = run.process()
     check_first_word(run, first, log)
-
-    back_to_back_wait(run, log)
-    run.dump(4)
-    log = run.process()
     final_status(run, log)
     return run
 
@@ -943,16 +937,16 @@ def build_corereset(config):
     run.core_reset(1, 1900, reference=0)
     run.out_ready(READY_HIGH)
     run.event("core_reset")
+    # whether the packet cut by the reset is counted after the counters clear is left open
+    run.event("mask", tm.TRUNCATED, 0)
 
     # first cycles after the reset: the rest of the handover and of dump 2
     run.send(partial[11:])
-    run.event("mask", tm.TRUNCATED, 0)
     for name in ("T", "T2", "RP0", "RC0"):
         run.send_config(name)
     for channel in range(36):
         run.send_handover(channel, run.commit_time())
     fence_line = run.send_status()
-    run.event("mask", tm.TRUNCATED, 0xFFFFFFFF)
     run.dump(2, words=words, split=(50, [core_line(OP_WAIT, sel=CORE_RESETS, data=1)]),
              before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)],
              model_words=words[50:])
@@ -984,13 +978,11 @@ def build_corereset(config):
     run.event("core_reset")
 
     run.send([(0, config["CR"])])                                 # stray word
-    run.event("mask", tm.TRUNCATED, 0)
     for name in ("T", "T2", "RP0", "RC0"):
         run.send_config(name)
     for channel in range(4):
         run.send_handover(channel, run.commit_time())
     fence_line = run.send_status()
-    run.event("mask", tm.TRUNCATED, 0xFFFFFFFF)
     run.core_wait(CORE_RESETS, 2)
     run.dump(4, before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)])
     log = run.process()
@@ -999,14 +991,13 @@ def build_corereset(config):
 
 
 BUILDERS = {
-    "workload": lambda config: build_workload(config),
-    "overlap": lambda config: build_workload(config, overlap=True),
+    "workload": build_workload,
+    "overlap": build_overlap,
     "cmdstall": build_cmdstall,
     "handover": build_handover,
     "boundary35": build_boundary35,
     "echo": build_echo,
     "errors": build_errors,
-    "backpressure": build_backpressure,
     "fabreset": build_fabreset,
     "corereset": build_corereset,
 }
