@@ -794,7 +794,13 @@ def build_errors(config):
     duplicate_source = run.sky.word(4, 1, run.slot, 0)
     duplicates = [(tm.tag_of(1, 4), duplicate_source ^ 0x00FF00FF00FF, 0),
                   (tm.tag_of(0, 6), 0x7F7F7F7F7F7F, 0)]
-    run.dump(1, missing={(2, 0), (8, 1), (8, 2)}, extra=bad + duplicates, shuffle=True)
+    # corner words: full-scale values at the largest scale, all zeros, a pure quadrature prompt
+    corners = [(tm.tag_of(0, 20), 0x00FF7F7F80808080, 0),
+               (tm.tag_of(1, 22), 0x0000000000000000, 0),
+               (tm.tag_of(2, 24), 0x0003000081000000, 0),
+               (tm.tag_of(0, 26), 0x0007000000800000 | (5 << 24), 0)]
+    run.dump(1, missing={(2, 0), (8, 1), (8, 2), (20, 0), (22, 1), (24, 2), (26, 0)},
+             extra=bad + duplicates + corners, shuffle=True)
     trigger = in_epoch_wait(run)
     for name in MIDRUN_BATCHES[0]:
         run.send_config(name)
@@ -826,7 +832,7 @@ def build_errors(config):
 
     back_to_back_wait(run, log)
     run.dump(3, faded={(10, 0): 0.05, (12, 2): 0.0, (14, 1): 0.3, (16, 0): 0.5},
-             missing={(18, 1)})
+             missing={(18, 1), (20, 0), (22, 1)}, extra=corners[:2])
     log = run.process()
     # epoch 4: outbound held low for the whole epoch, so only channel 0's report fits
     back_to_back_wait(run, log)
