@@ -74,6 +74,31 @@ def family_alignment(rng):
     return a, b, c
 
 
+def family_sticky_edge(rng):
+    """A tiny subtracted addend whose lowest set bit lands at, just above or
+    just below the bottom of the sum window, with the difference of the
+    window parts an exact tie or one unit off it."""
+    trailing = rng.randint(0, 20)
+    offset = rng.choice([-1, 0, 1])
+    addend = (rng.getrandbits(23 - trailing) << 1 | 1) | (1 << (23 - trailing))
+    in_window = addend << 1 if offset < 0 else addend >> offset
+    target = (in_window + (1 << 23) + rng.choice([-1, 0, 0, 1])) % (1 << 24)
+    while True:
+        significand_b = rng.getrandbits(23) | (1 << 23) | 1
+        significand_a = target * pow(significand_b, -1, 1 << 24) % (1 << 24)
+        if significand_a >> 23 and significand_a * significand_b >= 1 << 47:
+            break
+    field_a = rng.randint(100, 150)
+    field_b = rng.randint(100, 150)
+    field_c = field_a + field_b - 150 - trailing - offset
+    sign_a = rng.getrandbits(1)
+    sign_b = rng.getrandbits(1)
+    a = pack(sign_a, field_a, significand_a & 0x7FFFFF)
+    b = pack(sign_b, field_b, significand_b & 0x7FFFFF)
+    c = pack(sign_a ^ sign_b ^ 1, field_c, (addend << trailing) & 0x7FFFFF)
+    return a, b, c
+
+
 def family_tie(rng):
     """Products with exactly 25 significant bits are exact ties."""
     while True:
@@ -132,11 +157,12 @@ def family_special(rng):
 
 
 FAMILIES = [
-    (family_random, 30),
+    (family_random, 25),
     (family_near, 15),
     (family_cancel, 15),
     (family_alignment, 15),
     (family_tie, 10),
+    (family_sticky_edge, 10),
     (family_range_ends, 10),
     (family_special, 5),
 ]
