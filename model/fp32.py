@@ -1,14 +1,14 @@
-"""Exact FP32 fused multiply-add of the lanes, on 32-bit patterns."""
-
 import struct
 
 QUIET_NAN = 0x7FC00000
 POSITIVE_INFINITY = 0x7F800000
-SIGN_BIT = 0x80000000
 
 
 def to_bits(value):
-    """Round a Python float to FP32 (nearest even) and return its pattern."""
+    """Round a Python float to FP32 (nearest even) and return its pattern.
+
+    A value that rounds past the FP32 range raises OverflowError.
+    """
     return struct.unpack("<I", struct.pack("<f", value))[0]
 
 

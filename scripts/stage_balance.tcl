@@ -1,4 +1,4 @@
-# Run with: sta -no_init -no_splash -exit scripts/stage_balance.tcl
+#!/usr/bin/env -S sta -no_init -no_splash -exit
 
 set root [file normalize [file join [file dirname [info script]] ..]]
 set build [file join $root build lane balance]

@@ -1,5 +1,3 @@
-"""Write lane test vectors with expected results from model/fp32.py."""
-
 import argparse
 import os
 import random

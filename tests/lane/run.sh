@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Lane test: model vectors through the RTL lane under Verilator.
 set -euo pipefail
 
 ROOT="$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)"

@@ -1,13 +1,8 @@
-"""Check model/fp32.py against float64 arithmetic and directed cases."""
-
 import math
 import os
 import random
 import sys
-import warnings
 from fractions import Fraction
-
-import numpy
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
 from model import fp32  # noqa: E402
@@ -48,10 +43,11 @@ def float64_reference(a, b, c, negate_product, negate_addend):
         if abs(total) >= ROUND_UP_TO_MIN_NORMAL:
             return sign | 0x00800000
         return sign
-    with warnings.catch_warnings():
-        warnings.simplefilter("ignore")
-        single = numpy.float32(total)
-    return int(single.view(numpy.uint32))
+    # struct rounds to nearest even and refuses what rounds past the range
+    try:
+        return fp32.to_bits(total)
+    except OverflowError:
+        return 0xFF800000 if total < 0 else 0x7F800000
 
 
 def fraction_reference(a, b, c, negate_product, negate_addend):

@@ -1,4 +1,3 @@
-// Lane testbench comparing every result with the model, four cycles after issue.
 `timescale 1ns / 1ps
 
 module trk_lane_tb;
