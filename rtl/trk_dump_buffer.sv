@@ -228,10 +228,16 @@ module trk_dump_buffer (
                 .gated_clk  (bank_clk[bank])
             );
 
-            always_ff @(posedge bank_clk[bank]) begin
-                epoch_number  <= in_data[7:0];
-                expected_echo <= echo_at_marker;
-                echo_check    <= dumps_seen[1];
+            always_ff @(posedge bank_clk[bank] or negedge rst_n) begin
+                if (!rst_n) begin
+                    epoch_number  <= '0;
+                    expected_echo <= '0;
+                    echo_check    <= 1'b0;
+                end else begin
+                    epoch_number  <= in_data[7:0];
+                    expected_echo <= echo_at_marker;
+                    echo_check    <= dumps_seen[1];
+                end
             end
         end
     endgenerate

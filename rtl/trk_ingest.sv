@@ -37,6 +37,8 @@ module trk_ingest (
     localparam int CHANNELS = 36;
     localparam int BANDS = 3;
     localparam int CORDIC_ITERATIONS = 14;
+    localparam int DIVIDER_STEPS = 16;
+    localparam int ITERATE_CYCLES = 2 * CORDIC_ITERATIONS;
 
     typedef enum logic [3:0] {
         IDLE,
@@ -45,6 +47,7 @@ module trk_ingest (
         WAIT,
         CAPTURE,
         SQUARE,
+        SUM,
         PREPARE,
         ITERATE,
         NORMALIZE,
@@ -64,7 +67,10 @@ module trk_ingest (
     logic           slot_write;
     logic           channel_done;
     logic           slot_present;
-    logic [3:0]     iteration;
+    logic [4:0]     iteration;
+    logic [3:0]     cordic_step;
+    logic           cordic_add;
+    logic           divider_active;
 
     logic           epoch_clk;
     logic           epoch_bank;
@@ -86,6 +92,15 @@ module trk_ingest (
     logic signed [7:0] prompt_q;
     logic signed [7:0] late_i;
     logic signed [7:0] late_q;
+    logic [7:0]     early_i_size;
+    logic [7:0]     early_q_size;
+    logic [7:0]     prompt_i_size;
+    logic [7:0]     prompt_q_size;
+    logic [7:0]     late_i_size;
+    logic [7:0]     late_q_size;
+    logic [14:0]    early_q_square;
+    logic [14:0]    late_q_square;
+    logic [14:0]    prompt_q_square;
     logic           rotate_half;
     logic signed [8:0] start_x;
     logic signed [8:0] start_y;
@@ -113,7 +128,8 @@ module trk_ingest (
     logic signed [17:0] shifted_x;
     logic signed [17:0] shifted_y;
     logic [17:0]    angle;
-    logic           cordic_active;
+    logic           shift_clk;
+    logic           cordic_down;
 
     logic           normalize_clk;
     logic [15:0]    code_magnitude;
@@ -250,6 +266,9 @@ module trk_ingest (
                     state <= SQUARE;
                 end
                 SQUARE: begin
+                    state <= SUM;
+                end
+                SUM: begin
                     state <= PREPARE;
                 end
                 PREPARE: begin
@@ -257,8 +276,8 @@ module trk_ingest (
                     state     <= ITERATE;
                 end
                 ITERATE: begin
-                    iteration <= iteration + 4'd1;
-                    if (iteration == 4'd15) begin
+                    iteration <= iteration + 5'd1;
+                    if (iteration == 5'(ITERATE_CYCLES - 1)) begin
                         state <= NORMALIZE;
                     end
                 end
@@ -335,34 +354,66 @@ module trk_ingest (
     assign start_x = rotate_half ? -9'(prompt_i) : 9'(prompt_i);
     assign start_y = rotate_half ? -9'(prompt_q) : 9'(prompt_q);
 
+    // Squares of magnitudes up to 128, then the sums in the next cycle.
+    assign early_i_size = early_i[7] ? 8'(-early_i) : 8'(early_i);
+    assign early_q_size = early_q[7] ? 8'(-early_q) : 8'(early_q);
+    assign prompt_i_size = prompt_i[7] ? 8'(-prompt_i) : 8'(prompt_i);
+    assign prompt_q_size = prompt_q[7] ? 8'(-prompt_q) : 8'(prompt_q);
+    assign late_i_size = late_i[7] ? 8'(-late_i) : 8'(late_i);
+    assign late_q_size = late_q[7] ? 8'(-late_q) : 8'(late_q);
+
     trk_clock_gate u_square_gate (
         .clk        (clk),
-        .enable     (state == SQUARE),
+        .enable     ((state == SQUARE) || (state == SUM)),
         .test_enable(scan_en),
         .gated_clk  (square_clk)
     );
 
     always_ff @(posedge square_clk) begin
-        early_power   <= 16'(early_i * early_i) + 16'(early_q * early_q);
-        late_power    <= 16'(late_i * late_i) + 16'(late_q * late_q);
-        prompt_power  <= 16'(prompt_i * prompt_i) + 16'(prompt_q * prompt_q);
-        scale         <= word_scale;
-        echo_mismatch <= epoch_echo_check && !echo_skip[channel]
-            && (word_echo != epoch_expected_echo);
-        phase_zero    <= (prompt_i == 0) && (prompt_q == 0);
+        if (state == SQUARE) begin
+            early_power     <= 16'(early_i_size * early_i_size);
+            late_power      <= 16'(late_i_size * late_i_size);
+            prompt_power    <= 16'(prompt_i_size * prompt_i_size);
+            early_q_square  <= 15'(early_q_size * early_q_size);
+            late_q_square   <= 15'(late_q_size * late_q_size);
+            prompt_q_square <= 15'(prompt_q_size * prompt_q_size);
+            scale           <= word_scale;
+            echo_mismatch   <= epoch_echo_check && !echo_skip[channel]
+                && (word_echo != epoch_expected_echo);
+            phase_zero      <= (prompt_i == 0) && (prompt_q == 0);
+        end else begin
+            early_power  <= early_power + 16'(early_q_square);
+            late_power   <= late_power + 16'(late_q_square);
+            prompt_power <= prompt_power + 16'(prompt_q_square);
+        end
     end
 
     // DIVIDER AND CORDIC
     // The restoring divider produces quotient bits 15 down to 0 of
     // |E - L| * 2^15 / (E + L), so the remainder starts at |E - L| itself.
+    // A CORDIC step takes two cycles, the shift and then the add, to keep the
+    // barrel shifter and the 18-bit adder out of one cycle.
     assign power_sum = 17'(early_power) + 17'(late_power);
     assign power_difference = 17'(early_power) - 17'(late_power);
     assign remainder_trial = remainder - 18'(divisor);
     assign quotient_bit = !remainder_trial[17];
-    assign shifted_x = cordic_x >>> iteration;
-    assign shifted_y = cordic_y >>> iteration;
-    assign angle = atan_step(iteration);
-    assign cordic_active = (iteration < 4'(CORDIC_ITERATIONS));
+    assign divider_active = (iteration < 5'(DIVIDER_STEPS));
+    assign cordic_step = iteration[4:1];
+    assign cordic_add = iteration[0];
+
+    trk_clock_gate u_shift_gate (
+        .clk        (clk),
+        .enable     ((state == ITERATE) && !cordic_add),
+        .test_enable(scan_en),
+        .gated_clk  (shift_clk)
+    );
+
+    always_ff @(posedge shift_clk) begin
+        shifted_x   <= cordic_x >>> cordic_step;
+        shifted_y   <= cordic_y >>> cordic_step;
+        angle       <= atan_step(cordic_step);
+        cordic_down <= cordic_y[17];
+    end
 
     trk_clock_gate u_divide_gate (
         .clk        (clk),
@@ -383,10 +434,12 @@ module trk_ingest (
             code_negative <= power_difference[16];
             code_zero     <= (power_sum == '0);
         end else begin
-            remainder <= (quotient_bit ? remainder_trial : remainder) << 1;
-            quotient  <= {quotient[14:0], quotient_bit};
-            if (cordic_active) begin
-                if (!cordic_y[17]) begin
+            if (divider_active) begin
+                remainder <= (quotient_bit ? remainder_trial : remainder) << 1;
+                quotient  <= {quotient[14:0], quotient_bit};
+            end
+            if (cordic_add) begin
+                if (!cordic_down) begin
                     cordic_x <= cordic_x + shifted_y;
                     cordic_y <= cordic_y - shifted_x;
                     cordic_z <= cordic_z + angle;
@@ -446,9 +499,16 @@ module trk_ingest (
             );
 
             always_ff @(posedge slot_clk[slot]) begin
-                code    <= skip_signal ? '0 : code_value;
-                phase   <= skip_signal ? '0 : phase_value;
-                present <= slot_present;
+                code  <= skip_signal ? '0 : code_value;
+                phase <= skip_signal ? '0 : phase_value;
+            end
+
+            always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+                if (!rst_n) begin
+                    present <= 1'b0;
+                end else begin
+                    present <= slot_present;
+                end
             end
         end
     endgenerate
@@ -490,9 +550,16 @@ module trk_ingest (
     );
 
     always_ff @(posedge front_clk) begin
-        meas_code    <= {g_slot[2].code, g_slot[1].code, g_slot[0].code};
-        meas_phase   <= {g_slot[2].phase, g_slot[1].phase, g_slot[0].phase};
-        meas_present <= {g_slot[2].present, g_slot[1].present, g_slot[0].present};
+        meas_code  <= {g_slot[2].code, g_slot[1].code, g_slot[0].code};
+        meas_phase <= {g_slot[2].phase, g_slot[1].phase, g_slot[0].phase};
+    end
+
+    always_ff @(posedge front_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            meas_present <= '0;
+        end else begin
+            meas_present <= {g_slot[2].present, g_slot[1].present, g_slot[0].present};
+        end
     end
 
 endmodule

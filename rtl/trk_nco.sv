@@ -45,6 +45,10 @@ module trk_nco (
     localparam int SETS = 4;
     localparam int QUEUE = 4;
     localparam logic [7:0] MARKER_TAG = 8'hFF;
+    localparam logic [1:0] SPECIAL_NONE = 2'd0;
+    localparam logic [1:0] SPECIAL_MAX = 2'd1;
+    localparam logic [1:0] SPECIAL_MIN = 2'd2;
+    localparam logic [1:0] SPECIAL_ZERO = 2'd3;
 
     typedef enum logic [2:0] {
         UPDATE_IDLE,
@@ -52,7 +56,8 @@ module trk_nco (
         UPDATE_WAIT_1,
         UPDATE_WAIT_2,
         UPDATE_CAPTURE,
-        UPDATE_ADD,
+        UPDATE_ADD_LOW,
+        UPDATE_ADD_HIGH,
         UPDATE_WRITE
     } update_state_t;
 
@@ -64,7 +69,10 @@ module trk_nco (
     logic [31:0] in_value;
     logic        begin_clk;
     logic        begin_pending;
+    logic        begin_ready;
     logic        end_pending;
+    logic        end_ready;
+    logic        total_clk;
     logic [7:0]  begin_number;
     logic [35:0] begin_tracked;
 
@@ -84,6 +92,18 @@ module trk_nco (
     logic        align_large;
     logic        align_small;
     logic        round_up;
+    logic [31:0] signed_magnitude;
+    logic [16:0] rounded_low;
+    logic [1:0]  special;
+    logic        low_clk;
+    logic        low_valid;
+    logic [5:0]  low_channel;
+    logic [2:0]  low_index;
+    logic [1:0]  low_special;
+    logic        low_carry;
+    logic [15:0] low_value;
+    logic [15:0] low_high;
+    logic [15:0] high_next;
     logic [31:0] rounded;
     logic [31:0] round_result;
     logic        result_clk;
@@ -115,6 +135,8 @@ module trk_nco (
     logic        old_clk;
     logic [63:0] old_word;
     logic        sum_clk;
+    logic        carrier_carry;
+    logic        code_carry;
     logic        word_written;
 
     // sets
@@ -169,6 +191,7 @@ module trk_nco (
     logic        cmd_marker;
     logic        cmd_taken;
     logic        number_clk;
+    logic        marker_new;
     logic [8:0]  drop_pending;
     logic [8:0]  drop_added;
 
@@ -176,12 +199,15 @@ module trk_nco (
         nco_address = 8'(channel) * 8'd6 + 8'd3 + 8'(band);
     endfunction
 
+    // Popcount as a tree of six-channel groups.
     function automatic logic [6:0] word_total(input logic [35:0] channels);
+        logic [2:0] group [6];
         logic [5:0] count;
-        count = '0;
-        for (int channel = 0; channel < CHANNELS; channel++) begin
-            count = count + 6'(channels[channel]);
+        for (int index = 0; index < 6; index++) begin
+            group[index] = 3'(channels[6 * index]) + 3'(channels[6 * index + 1]) + 3'(channels[6 * index + 2])
+                + 3'(channels[6 * index + 3]) + 3'(channels[6 * index + 4]) + 3'(channels[6 * index + 5]);
         end
+        count = (6'(group[0]) + 6'(group[1])) + (6'(group[2]) + 6'(group[3])) + (6'(group[4]) + 6'(group[5]));
         word_total = 7'(count) * 7'd3;
     endfunction
 
@@ -220,15 +246,31 @@ module trk_nco (
         begin_tracked <= epoch_tracked;
     end
 
+    // The word total of the set is counted one cycle before the push.
+    trk_clock_gate u_total_gate (
+        .clk        (clk),
+        .enable     (begin_pending),
+        .test_enable(scan_en),
+        .gated_clk  (total_clk)
+    );
+
+    always_ff @(posedge total_clk) begin
+        begin_total <= word_total(begin_tracked);
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             in_valid      <= 1'b0;
             begin_pending <= 1'b0;
+            begin_ready   <= 1'b0;
             end_pending   <= 1'b0;
+            end_ready     <= 1'b0;
         end else begin
             in_valid      <= nco_valid;
             begin_pending <= set_begin;
+            begin_ready   <= begin_pending;
             end_pending   <= set_end;
+            end_ready     <= end_pending;
         end
     end
 
@@ -258,44 +300,79 @@ module trk_nco (
         align_small     <= exponent < 8'd126;
     end
 
-    // ROUNDING, RESULT STEP
-    // Nearest with ties to even. Magnitudes of 2^31 and above saturate, and a
-    // NaN of either sign gives 2^31 - 1.
+    // ROUNDING, LOW HALF STEP
+    // Nearest with ties to even. A negative value is ~m + (1 - up), which is
+    // -(m + up) with a single incrementer. Its low half is added here and its
+    // high half takes the carry in the next step.
     assign round_up = align_round && (align_sticky || align_magnitude[0]);
-    assign rounded = 32'(align_magnitude) + 32'(round_up);
+    assign signed_magnitude = align_sign ? ~32'(align_magnitude) : 32'(align_magnitude);
+    assign rounded_low = 17'(signed_magnitude[15:0]) + 17'(align_sign ^ round_up);
 
+    // Magnitudes of 2^31 and above saturate, and a NaN of either sign gives
+    // 2^31 - 1.
     always_comb begin
         if (align_nan) begin
-            round_result = 32'h7FFF_FFFF;
+            special = SPECIAL_MAX;
         end else if (align_large) begin
-            round_result = align_sign ? 32'h8000_0000 : 32'h7FFF_FFFF;
+            special = align_sign ? SPECIAL_MIN : SPECIAL_MAX;
         end else if (align_small) begin
-            round_result = '0;
+            special = SPECIAL_ZERO;
         end else begin
-            round_result = align_sign ? -rounded : rounded;
+            special = SPECIAL_NONE;
         end
+    end
+
+    trk_clock_gate u_low_gate (
+        .clk        (clk),
+        .enable     (align_valid),
+        .test_enable(scan_en),
+        .gated_clk  (low_clk)
+    );
+
+    always_ff @(posedge low_clk) begin
+        low_channel <= align_channel;
+        low_index   <= align_index;
+        low_special <= special;
+        low_carry   <= rounded_low[16];
+        low_value   <= rounded_low[15:0];
+        low_high    <= signed_magnitude[31:16];
+    end
+
+    // ROUNDING, RESULT STEP
+    assign high_next = low_high + 16'd1;
+    assign rounded = {low_carry ? high_next : low_high, low_value};
+
+    always_comb begin
+        case (low_special)
+            SPECIAL_MAX:  round_result = 32'h7FFF_FFFF;
+            SPECIAL_MIN:  round_result = 32'h8000_0000;
+            SPECIAL_ZERO: round_result = '0;
+            default:      round_result = rounded;
+        endcase
     end
 
     trk_clock_gate u_result_gate (
         .clk        (clk),
-        .enable     (align_valid),
+        .enable     (low_valid),
         .test_enable(scan_en),
         .gated_clk  (result_clk)
     );
 
     always_ff @(posedge result_clk) begin
-        result_channel <= align_channel;
-        result_index   <= align_index;
+        result_channel <= low_channel;
+        result_index   <= low_index;
         result_value   <= round_result;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             align_valid  <= 1'b0;
+            low_valid    <= 1'b0;
             result_valid <= 1'b0;
         end else begin
             align_valid  <= in_valid;
-            result_valid <= align_valid;
+            low_valid    <= align_valid;
+            result_valid <= low_valid;
         end
     end
 
@@ -441,9 +518,12 @@ module trk_nco (
                     update_state <= UPDATE_CAPTURE;
                 end
                 UPDATE_CAPTURE: begin
-                    update_state <= UPDATE_ADD;
+                    update_state <= UPDATE_ADD_LOW;
                 end
-                UPDATE_ADD: begin
+                UPDATE_ADD_LOW: begin
+                    update_state <= UPDATE_ADD_HIGH;
+                end
+                UPDATE_ADD_HIGH: begin
                     update_req   <= 1'b1;
                     update_we    <= 1'b1;
                     update_state <= UPDATE_WRITE;
@@ -475,14 +555,22 @@ module trk_nco (
 
     trk_clock_gate u_sum_gate (
         .clk        (clk),
-        .enable     (update_state == UPDATE_ADD),
+        .enable     ((update_state == UPDATE_ADD_LOW) || (update_state == UPDATE_ADD_HIGH)),
         .test_enable(scan_en),
         .gated_clk  (sum_clk)
     );
 
-    // Both halves wrap modulo 2^32.
+    // Both halves wrap modulo 2^32. Each half adds its low 16 bits first and
+    // its high 16 bits with the carry one cycle later, to keep a 32-bit carry
+    // chain out of one cycle.
     always_ff @(posedge sum_clk) begin
-        update_wdata <= {old_word[63:32] + work_code, old_word[31:0] + work_carrier};
+        if (update_state == UPDATE_ADD_LOW) begin
+            {carrier_carry, update_wdata[15:0]} <= 17'(old_word[15:0]) + 17'(work_carrier[15:0]);
+            {code_carry, update_wdata[47:32]}   <= 17'(old_word[47:32]) + 17'(work_code[15:0]);
+        end else begin
+            update_wdata[31:16] <= old_word[31:16] + work_carrier[31:16] + 16'(carrier_carry);
+            update_wdata[63:48] <= old_word[63:48] + work_code[31:16] + 16'(code_carry);
+        end
     end
 
     assign update_wmask = '1;
@@ -492,10 +580,9 @@ module trk_nco (
     // A set holds a slot from set_begin until its marker is taken. The first
     // word written for a set supersedes every older set, whose unsent words
     // the RAM no longer holds.
-    assign set_push = begin_pending && (set_count != 3'(SETS));
-    assign set_refused = begin_pending && (set_count == 3'(SETS));
+    assign set_push = begin_ready && (set_count != 3'(SETS));
+    assign set_refused = begin_ready && (set_count == 3'(SETS));
     assign set_pop = cmd_taken && cmd_marker;
-    assign begin_total = word_total(begin_tracked);
     assign written_age = work_slot - head;
 
     always_comb begin
@@ -567,7 +654,7 @@ module trk_nco (
                 written_next[slot]    = 1'b0;
                 superseded_next[slot] = 1'b0;
             end else begin
-                ended_next[slot] = set_ended[slot] || (end_pending && newest_ok && (newest_slot == 2'(slot)));
+                ended_next[slot] = set_ended[slot] || (end_ready && newest_ok && (newest_slot == 2'(slot)));
                 written_next[slot] = set_written[slot] || (word_written && work_slot_ok && (work_slot == 2'(slot)));
                 superseded_next[slot] = set_superseded[slot] || supersede[slot];
             end
@@ -700,15 +787,20 @@ module trk_nco (
         .gated_clk  (cmd_clk)
     );
 
-    always_ff @(posedge cmd_clk) begin
-        if (load_marker) begin
-            cmd_tag  <= MARKER_TAG;
-            cmd_data <= {48'b0, 1'b0, dropped, head_number};
+    always_ff @(posedge cmd_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cmd_tag    <= '0;
+            cmd_data   <= '0;
+            cmd_marker <= 1'b0;
+        end else if (load_marker) begin
+            cmd_tag    <= MARKER_TAG;
+            cmd_data   <= {48'b0, 1'b0, dropped, head_number};
+            cmd_marker <= 1'b1;
         end else begin
-            cmd_tag  <= read_tag;
-            cmd_data <= state_rd_data;
+            cmd_tag    <= read_tag;
+            cmd_data   <= state_rd_data;
+            cmd_marker <= 1'b0;
         end
-        cmd_marker <= load_marker;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -749,25 +841,32 @@ module trk_nco (
         .gated_clk  (number_clk)
     );
 
-    always_ff @(posedge number_clk) begin
-        set_marker_number <= cmd_data[7:0];
+    always_ff @(posedge number_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_marker_number <= '0;
+        end else begin
+            set_marker_number <= cmd_data[7:0];
+        end
     end
 
     // DROP COUNT
-    // Dropped words leave as one pulse each, after the fact.
-    assign drop_added = (load_marker ? 9'(dropped) : '0) + (set_refused ? 9'(begin_total) : '0);
+    // Dropped words leave as one pulse each, after the fact. The count of a
+    // marker is taken from the command register in the cycle after its load.
+    assign drop_added = (marker_new ? 9'(cmd_data[15:8]) : '0) + (set_refused ? 9'(begin_total) : '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            marker_new        <= 1'b0;
             drop_pending      <= '0;
             count_cmd_dropped <= 1'b0;
         end else begin
+            marker_new        <= load_marker;
             drop_pending      <= drop_pending + drop_added - 9'(drop_pending != '0);
             count_cmd_dropped <= drop_pending != '0;
         end
     end
 
-    assign nco_busy = in_valid || align_valid || result_valid || carrier_pending
+    assign nco_busy = in_valid || align_valid || low_valid || result_valid || carrier_pending
         || (queue_count != '0) || (update_state != UPDATE_IDLE);
 
     // PROTOCOL
