@@ -413,8 +413,11 @@ Inbound outcomes
   in progress when its last word is taken by the packet engine. A packet whose
   last word is taken in the cycle where the boundary step starts, or later,
   waits for the next one. With no epoch in progress the commit is made at once,
-  within two core cycles of the last word, so that configuration and handovers
-  sent before the first dump are in force for it.
+  within 12 core cycles of the last word, so that configuration and handovers
+  sent before the first dump are in force for it. For a packet whose last word
+  is taken within 12 core cycles before the end-of-dump marker that starts an
+  epoch, the order is free: it commits at that epoch's start or at its
+  boundary step.
 
 Outbound outcomes
 ~~~~~~~~~~~~~~~~~

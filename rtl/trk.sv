@@ -165,6 +165,25 @@ module trk #(
     logic         fab_clear_acknowledge;
     logic         fab_cut;
 
+    // IDLE COMMITS
+    // With no epoch in progress the sequencer holds boundary high. The packet
+    // engine holds its parser for two cycles around each commit, so it gets a
+    // commit strobe every eighth idle cycle instead of a level.
+    logic [2:0] idle_count;
+    logic       packet_boundary;
+
+    always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+            idle_count <= '0;
+        end else if (epoch_busy) begin
+            idle_count <= '0;
+        end else begin
+            idle_count <= idle_count + 3'd1;
+        end
+    end
+
+    assign packet_boundary = boundary && (epoch_busy || idle_count == 3'd7);
+
     // DUMP PATH
     trk_dump_buffer u_dump_buffer (
         .clk               (core_clk),
@@ -433,7 +452,7 @@ module trk #(
         .fab_clear_request     (fab_clear_request),
         .fab_clear_acknowledge (fab_clear_acknowledge),
         .fab_cut               (fab_cut),
-        .boundary              (boundary),
+        .boundary              (packet_boundary),
         .epoch_done            (epoch_done),
         .epoch_number          (epoch_number),
         .sat_done              (sat_done),
