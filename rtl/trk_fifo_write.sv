@@ -70,6 +70,8 @@ module trk_fifo_write (
 
     // STORAGE
     for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+        localparam int BASE = entry * 33;
+
         logic        entry_clk;
         logic [32:0] entry_word;
 
@@ -84,7 +86,7 @@ module trk_fifo_write (
             entry_word <= push_word;
         end
 
-        assign words[entry*33+:33] = entry_word;
+        assign words[BASE+:33] = entry_word;
     end
 
 endmodule

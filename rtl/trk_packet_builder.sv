@@ -160,10 +160,20 @@ module trk_packet_builder (
                     state_next = PUSH_LOW;
                 end
             end
-            PUSH_LOW:      state_next = read_number == 2'd3 ? IDLE : PUSH_HIGH;
+            PUSH_LOW: begin
+                if (read_number == 2'd3) begin
+                    state_next = IDLE;
+                end else begin
+                    state_next = PUSH_HIGH;
+                end
+            end
             PUSH_HIGH:     state_next = READ;
             STATUS_HEADER: state_next = STATUS_WORD;
-            STATUS_WORD:   state_next = step == 4'd12 ? IDLE : STATUS_WORD;
+            STATUS_WORD: begin
+                if (step == 4'd12) begin
+                    state_next = IDLE;
+                end
+            end
             default:       state_next = IDLE;
         endcase
         if (closed) begin

@@ -96,6 +96,8 @@ module trk_packet_commit (
     assign commit_data    = entry_data[table_head];
 
     for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+        localparam int INDEX = entry;
+
         logic        entry_clk;
         logic [5:0]  address;
         logic [31:0] data;
@@ -117,8 +119,8 @@ module trk_packet_commit (
             end
         end
 
-        assign entry_address[entry] = address;
-        assign entry_data[entry]    = data;
+        assign entry_address[INDEX] = address;
+        assign entry_data[INDEX]    = data;
     end
 
     // Writes pending at the boundary are committed one per cycle in the
@@ -144,6 +146,8 @@ module trk_packet_commit (
 
     // CONFIGURATION REGISTERS
     for (genvar register = 0; register < 33; register++) begin : g_config
+        localparam int BASE = register * 32;
+
         logic        register_clk;
         logic [31:0] value;
 
@@ -162,7 +166,7 @@ module trk_packet_commit (
             end
         end
 
-        assign configuration[register*32+:32] = value;
+        assign configuration[BASE+:32] = value;
     end
 
 endmodule

@@ -21,6 +21,12 @@ if ! yosys -q -l "$build/slang.log" -p "read_slang --top trk_packet --top trk_fa
     echo "0 passed, 1 failed"
     exit 1
 fi
+if ! iverilog -g2012 -o "$build/icarus.vvp" tests/packet/sg13g2_slgcp_1.sv $sources \
+        > "$build/icarus.log" 2>&1; then
+    cat "$build/icarus.log"
+    echo "0 passed, 1 failed"
+    exit 1
+fi
 for top in trk_packet trk_fabric_if; do
     if ! verilator --lint-only -Wall -Wno-PINCONNECTEMPTY --top-module $top \
             tests/packet/sg13g2_slgcp_1.sv $sources > "$build/lint_$top.log" 2>&1; then
