@@ -46,7 +46,7 @@ run_bench() {
         return
     fi
     timeout 600 "${work}/obj/${top}" +vectors_dir="${BUILD}" +vectors="${BUILD}/${VECTORS}" \
-        +seed="${SEED}" > "${work}/sim.log" 2>&1
+        +verilator+seed+"${SEED}" > "${work}/sim.log" 2>&1
     local status=$?
     grep -E '^(RESULT|[a-z_]+:)' "${work}/sim.log"
     if [ "${status}" -ne 0 ]; then

@@ -100,6 +100,7 @@ module trk_dump_buffer_tb;
     int echo_checked_epochs = 0;
     int free_offered_cycles = 0;
     bit in_reset = 1'b1;
+    bit reset_held = 1'b0;
 
     task automatic model_reset();
         for (int bank = 0; bank < 2; bank++) begin
@@ -175,10 +176,13 @@ module trk_dump_buffer_tb;
         end
         if (count_bad_tag) bad_seen++;
         if (count_duplicate) duplicate_seen++;
-        if (!rst_n && dump_ready) begin
+        // Checked from the edge after the one that lowered rst_n, so the
+        // asynchronous clear has settled.
+        if (!rst_n && reset_held && dump_ready) begin
             reset_errors++;
             $display("dump_ready high in reset");
         end
+        reset_held = !rst_n;
     end
 
     // DUMP PORT DRIVER

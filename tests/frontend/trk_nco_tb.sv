@@ -198,6 +198,7 @@ module trk_nco_tb;
     int          send_count = 0;
     longint      marker_presented = -1;
     bit          previous_stalled = 1'b0;
+    bit          reset_held = 1'b0;
     logic [7:0]  previous_tag;
     logic [63:0] previous_data;
     bit          marker_pulse_due = 1'b0;
@@ -223,13 +224,16 @@ module trk_nco_tb;
         int band;
         int dropped;
         if (!rst_n) begin
-            if (cmd_valid) begin
+            // Checked from the edge after the one that lowered rst_n.
+            if (reset_held && cmd_valid) begin
                 reset_errors++;
                 $display("cmd_valid high in reset");
             end
+            reset_held = 1'b1;
             previous_stalled = 1'b0;
             marker_pulse_due = 1'b0;
         end else begin
+            reset_held = 1'b0;
             if (marker_pulse_due != set_marker_taken || (marker_pulse_due && set_marker_number != marker_pulse_number)) begin
                 marker_errors++;
                 $display("set_marker_taken %0d number %0d, expected %0d number %0d", set_marker_taken,
