@@ -1,0 +1,70 @@
+export DESIGN_NAME = trk
+export DESIGN_NICKNAME = trk
+export PLATFORM = ihp-sg13g2
+
+TRK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export TRK_ROOT
+
+# SOURCES
+TRK_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TRK_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(TRK_ROOT)/,$(TRK_FILES))
+export SDC_FILE = $(TRK_ROOT)/constraints/trk_func.sdc
+export TRK_SDC = $(SDC_FILE)
+LANES ?= 3
+export VERILOG_TOP_PARAMS = LANES $(LANES)
+
+# MACROS
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(SRAM_2P).lef $(SRAM_HOME)/lef/$(SRAM_1P).lef
+export ADDITIONAL_GDS = $(SRAM_HOME)/gds/$(SRAM_2P).gds $(SRAM_HOME)/gds/$(SRAM_1P).gds
+export ADDITIONAL_LIBS = $(SRAM_HOME)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_HOME)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+
+# CORNERS
+# Synthesis maps against the slow corner, where the 6.982 ns period has to close.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_HOME)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib \
+                        $(SRAM_HOME)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 0
+# abc -fast inside Yosys's own synth script stalls on the Kogge-Stone adders
+# of the platform's extra map, so only the final ABC mapping runs.
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6982
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Die 1.5:1 with the long side west. The core is inset by 42 sites and 5 rows,
+# so that rows start on the die's row grid and tracks fall on cell pins.
+export DIE_AREA = 0 0 1327.20 1992.06
+export CORE_AREA = 20.16 18.90 1307.04 1973.16
+export MAKE_TRACKS = $(TRK_ROOT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(TRK_ROOT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export IO_CONSTRAINTS = $(TRK_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TRK_ROOT)/flow/macros.tcl
+export TAPCELL_TCL = $(TRK_ROOT)/flow/rows.tcl
+export PDN_TCL = $(TRK_ROOT)/flow/pdn.tcl
+export HOLD_SLACK_MARGIN = 0.03
+
+# PLACEMENT
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(TRK_ROOT)/flow/placed.tcl
+
+# SCAN
+# Chains are stitched by location after the first placement; the stitching
+# script joins the flow here once it exists.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(TRK_ROOT)/flow/scan_stitch.tcl)

@@ -1,0 +1,2 @@
+set_routing_layers -signal Metal2-Metal5 -clock Metal3-Metal5
+set_global_routing_layer_adjustment Metal2-Metal5 0.3

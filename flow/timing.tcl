@@ -1,0 +1,47 @@
+# Setup at the slow corner on a placed database, with placement parasitics:
+# WNS, TNS and the worst endpoints with their start points and RTL units.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TRK_ODB)
+read_sdc $::env(TRK_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+proc unit_of {name} {
+  if {[regexp {^\\?([A-Za-z0-9_]+(\[[0-9]+\])?)\.} $name -> unit]} {
+    return $unit
+  }
+  return top
+}
+
+puts "TIMING [file tail $::env(TRK_ODB)]"
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "%-5s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+    [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+
+set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
+puts "Worst setup endpoints (slow corner)"
+puts [format "%8s  %-28s %-28s %s" slack start_unit end_unit "start -> end"]
+set shown 0
+foreach path $paths {
+  if {$shown == 30} break
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  puts [format "%8.3f  %-28s %-28s %s -> %s" [get_property $path slack] [unit_of $start] [unit_of $end] $start $end]
+  incr shown
+}
+
+set count {}
+foreach path $paths {
+  if {[get_property $path slack] >= 0} break
+  dict incr count "[unit_of [get_full_name [get_property $path startpoint]]] -> [unit_of [get_full_name [get_property $path endpoint]]]"
+}
+puts "Failing endpoints by unit pair (of the worst 400)"
+dict for {pair number} $count {
+  puts [format "%6d  %s" $number $pair]
+}
+report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3
