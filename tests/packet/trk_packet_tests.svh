@@ -623,6 +623,49 @@ task automatic test_fab_reset_outbound();
     end
 endtask
 
+// One reset arrives while the clear of the other is still in progress. The
+// ports must reopen and carry packets afterwards.
+task automatic test_overlapping_resets();
+    real gaps [4] = '{0.0, 7.3, 21.0, 45.0};
+    for (int core_first = 0; core_first < 2; core_first++) begin
+        foreach (gaps[index]) begin
+            logic [31:0] words [$];
+            logic [31:0] registers [13];
+            reset_all();
+            handover_packet(8, 5, words);
+            send_packet(words);
+            repeat (30) @(posedge fab_clk);
+            if (core_first != 0) begin
+                core_rst_raw_n = 1'b0;
+            end else begin
+                fab_rst_raw_n = 1'b0;
+            end
+            #(gaps[index]);
+            core_rst_raw_n = 1'b0;
+            fab_rst_raw_n  = 1'b0;
+            send_queue.delete();
+            #(17.0 + gaps[index]);
+            if (core_first != 0) begin
+                core_rst_raw_n = 1'b1;
+            end else begin
+                fab_rst_raw_n = 1'b1;
+            end
+            #(gaps[index]);
+            core_rst_raw_n = 1'b1;
+            fab_rst_raw_n  = 1'b1;
+            wait_open();
+            read_status(registers);
+            expect_equal("tracked after overlapping resets", registers[1], 0);
+            expect_equal("malformed_count after overlapping resets", registers[7], 0);
+            expect_equal("configuration after overlapping resets", configuration == '0, 1);
+            send_handover(8);
+            settle();
+            boundary_step();
+            expect_equal("tracked after a handover", tracked[8], 1);
+        end
+    end
+endtask
+
 // Inputs of the core side act in the first cycle after the core reset ends.
 task automatic test_core_first_cycle();
     logic [31:0] registers [13];
@@ -673,6 +716,7 @@ task automatic run_test();
         "fab_reset_outbound": test_fab_reset_outbound();
         "core_reset_outbound": test_core_reset_outbound();
         "core_first_cycle":   test_core_first_cycle();
+        "overlapping_resets": test_overlapping_resets();
         default:              fail("unknown test");
     endcase
 endtask
