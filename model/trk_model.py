@@ -11,14 +11,15 @@ A scenario is the ordered list of events that the testbench applies:
     ("status_window", channels)           the next status read in an epoch is answered before
                                           this many channels of its processing have counted
 
-Packets between a dump and its process event were taken during that epoch;
-those after a process event and before the next dump were taken with no epoch
-in progress. Both commit at the boundary of the next process event. A dump
-word's echo is given as its difference from the echo the block expects, so a
-delta of 0 always passes the echo check. Options of a process event: "sent",
-the number of command words of the set that leave the port before the rest is
-dropped (None for all), and "report_drop", the channels whose report finds the
-outbound FIFO full.
+Packets between a dump and its process event were taken during that epoch and
+commit at its boundary; those after a process event and before the next dump
+were taken with no epoch in progress and commit at once. A dump word's echo is
+given as its difference from the echo the block expects, so a delta of 0
+always passes the echo check. Options of a process event: "sent", the number
+of command words of the set that leave the port before the rest is dropped
+(None for all); "marker_replaced", the set's marker still waits when the next
+one is due and is replaced by it; "report_drop", the channels whose report
+finds the outbound FIFO full.
 """
 
 from model import filter as trk_filter
@@ -50,8 +51,10 @@ MALFORMED, TRUNCATED, HANDOVER_REFUSED, CONFIG_REFUSED = 7, 8, 9, 10
 REPORT_DROPPED, ABSENT = 11, 12
 
 # A status read taken in an epoch sees the counts that the epoch's processing
-# makes before the reply, so the channels that may come first must stay quiet.
-# Its window says how many; by default the whole epoch.
+# makes before the reply. Its window is the number of channels that ingest may
+# have counted by then, and the NCO steps, which drop words and reports, come
+# later; without a window the whole epoch must stay quiet.
+INGEST_COUNTERS = (ECHO_MISMATCH, ABSENT)
 PROCESSING_COUNTERS = (ECHO_MISMATCH, ABSENT, REPORT_DROPPED, CMD_DROPPED)
 
 MASK32 = 0xFFFFFFFF
@@ -136,11 +139,16 @@ class TrkModel:
         self.status_window = CHANNELS
         self.next_status_window = CHANNELS
         self.unsent_previous = 0
+        self.waiting_marker_drops = None
         self.current = None
         self.stray = False
 
     def core_reset(self):
+        # a packet cut by the reset is counted after the counters clear
+        cut = self.current is not None and self.current["kind"] != "malformed"
         self._reset_state()
+        if cut:
+            self._count(TRUNCATED)
         for stream in (self.commands, self.reports, self.status):
             stream.append(("segment",))
 
@@ -219,6 +227,8 @@ class TrkModel:
                 self.pending_handover.pop(channel, None)
         elif kind == "status":
             self._status_reply()
+        if self.dumped is None:
+            self._commit()
 
     def _status_reply(self):
         if self.dumped is not None:
@@ -267,14 +277,19 @@ class TrkModel:
         epoch, stored = self.dumped
         threshold = self.config[CONFIG_ADDRESS["PTH"]]
         check_echo = self.epochs_completed >= 2
-        quiet_before = self._processing_counts()
+        quiet_before = (self._processing_counts(INGEST_COUNTERS),
+                        self._processing_counts(PROCESSING_COUNTERS))
         report_drop = set(options.get("report_drop", ()))
         words_of_set = []
         log = {"epoch": epoch, "channels": {}, "cmd_first": len(self.commands)}
 
         for channel in range(CHANNELS + 1):
             if channel == self.status_window and self.status_in_epoch:
-                if self._processing_counts() != quiet_before:
+                if self.status_window < CHANNELS:
+                    now, before = self._processing_counts(INGEST_COUNTERS), quiet_before[0]
+                else:
+                    now, before = self._processing_counts(PROCESSING_COUNTERS), quiet_before[1]
+                if now != before:
                     raise ScenarioError("status read in epoch %d races the counts of its "
                                         "processing" % epoch)
             if channel == CHANNELS or not self.tracked[channel]:
@@ -324,6 +339,10 @@ class TrkModel:
                                         "steps": steps, "d": result["d"],
                                         "x": list(state.x), "dp": state.dp}
 
+        # a set without a tracked channel drops the previous set's unsent words when it ends
+        if not words_of_set and self.unsent_previous:
+            self._count(CMD_DROPPED, self.unsent_previous)
+            self.unsent_previous = 0
         sent = options.get("sent")
         if sent is None:
             sent = len(words_of_set)
@@ -331,19 +350,31 @@ class TrkModel:
         dropped = len(words_of_set) - sent
         self.unsent_previous = dropped
         self.commands.extend(words_of_set[:sent])
-        log["cmd_marker"] = len(self.commands)
-        self.commands.append(("marker", MARKER_TAG, (epoch & 0xFF) | (min(dropped, 255) << 8)))
         log["dropped"] = dropped
+        if self.waiting_marker_drops is not None:
+            dropped = min(255, dropped + self.waiting_marker_drops)
+            self.waiting_marker_drops = None
+        if options.get("marker_replaced"):
+            self.waiting_marker_drops = min(255, dropped)
+            log["cmd_marker"] = None
+        else:
+            log["cmd_marker"] = len(self.commands)
+            self.commands.append(("marker", MARKER_TAG, (epoch & 0xFF) | (min(dropped, 255) << 8)))
         self._boundary(epoch)
         self.epoch_log.append(log)
         self.dumped = None
         self.status_in_epoch = False
         return log
 
-    def _processing_counts(self):
-        return tuple(self.counters[index] & self.masks[index] for index in PROCESSING_COUNTERS)
+    def _processing_counts(self, registers):
+        return tuple(self.counters[index] & self.masks[index] for index in registers)
 
     def _boundary(self, epoch):
+        self._commit()
+        self.epochs_completed += 1
+        self.last_epoch = epoch & 0xFF
+
+    def _commit(self):
         for address, value in self.pending_config:
             self.config[address] = value
         self.pending_config = []
@@ -355,8 +386,6 @@ class TrkModel:
             self.tracked[channel] = True
             self.channels[channel] = Channel(payload[0:6], payload[6:27], payload[27:33])
         self.pending_handover = {}
-        self.epochs_completed += 1
-        self.last_epoch = epoch & 0xFF
 
     # SCENARIO
     def run(self, scenario):

@@ -33,6 +33,7 @@ module trk_tb;
     localparam int READY_LOW    = 0;
     localparam int READY_HIGH   = 1;
     localparam int READY_RANDOM = 2;
+    localparam int READY_COUNT  = 3;        // ready for a given number of transfers, then low
 
     localparam int STATUS_LENGTH = 14;
     localparam int REPORT_LENGTH = 9;
@@ -50,8 +51,8 @@ module trk_tb;
     // CLOCKS AND RESETS
     logic core_clk   = 1'b0;
     logic fab_clk    = 1'b0;
-    logic core_rst_n = 1'b0;
-    logic fab_rst_n  = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic fab_rst_n  = 1'b1;
     real  core_half_ns = 3.491;
     logic started = 1'b0;
 
@@ -141,6 +142,7 @@ module trk_tb;
     int unsigned limit_cycles = 400000;
     int unsigned last_progress = 0;
     logic        finished = 1'b0;
+    int          ctl_pc = 0;
 
     task automatic fail(input string message);
         if (!finished) begin
@@ -416,6 +418,7 @@ module trk_tb;
     logic [31:0] fab_random = 32'h8765_4321;
     int          out_mode = READY_HIGH;
     int unsigned out_probability = 128;
+    int unsigned out_budget = 0;
     logic        fab_saw_core_reset = 1'b1;
     int unsigned core_reset_edges = 0;
     logic        fab_in_reset = 1'b1;
@@ -555,6 +558,8 @@ module trk_tb;
         if (pkt_out_valid === 1'b1 && pkt_out_ready && fab_rst_n && core_rst_n) begin
             last_progress = core_cycles;
             pkt_out_count = pkt_out_count + 1;
+            if (out_budget != 0)
+                out_budget = out_budget - 1;
             if (pkt_out_first) begin
                 if (rx_active) begin
                     if (!rx_cut)
@@ -588,9 +593,10 @@ module trk_tb;
 
         fab_random = xorshift(fab_random);
         case (out_mode)
-            READY_LOW:  pkt_out_ready <= 1'b0;
-            READY_HIGH: pkt_out_ready <= 1'b1;
-            default:    pkt_out_ready <= (fab_random[7:0] < out_probability[7:0]);
+            READY_LOW:   pkt_out_ready <= 1'b0;
+            READY_HIGH:  pkt_out_ready <= 1'b1;
+            READY_COUNT: pkt_out_ready <= (out_budget != 0);
+            default:     pkt_out_ready <= (fab_random[7:0] < out_probability[7:0]);
         endcase
 
         // packet driver
@@ -653,12 +659,14 @@ module trk_tb;
     endtask
 
     initial begin
-        int          ctl_pc;
         logic [71:0] line;
         logic        level;
-        ctl_pc = 0;
 
-        // power-on: both resets, fab released first, then core
+        // power-on: both resets fall before the first clock edge, so that the
+        // asynchronous resets act on flops of any start value; fab is released first
+        #0.5;
+        core_rst_n = 1'b0;
+        fab_rst_n = 1'b0;
         repeat (8) @(posedge fab_clk);
         fab_rst_n = 1'b1;
         repeat (12) @(posedge core_clk);
@@ -683,6 +691,7 @@ module trk_tb;
                 OP_OUT_READY: begin
                     out_mode = int'(line[1:0]);
                     out_probability = line[15:8];
+                    out_budget = line[15:8];
                 end
                 OP_CORE_RST: begin
                     reset_edge(line, level);
@@ -731,11 +740,11 @@ module trk_tb;
     // WATCHDOG
     always @(posedge core_clk) begin
         if (core_cycles > limit_cycles)
-            fail($sformatf("watchdog: run limit of %0d core cycles reached (cmd line %0d, rep line %0d, sta line %0d, core.hex %0d, fab.hex %0d)",
-                           limit_cycles, cmd_index, rep_index, sta_index, core_pc, fab_pc));
+            fail($sformatf("watchdog: run limit of %0d core cycles reached (cmd line %0d, rep line %0d, sta line %0d, core.hex %0d, fab.hex %0d, ctl.hex %0d)",
+                           limit_cycles, cmd_index, rep_index, sta_index, core_pc, fab_pc, ctl_pc));
         if (started && core_cycles - last_progress > STALL_LIMIT)
-            fail($sformatf("watchdog: no transfer for %0d core cycles (cmd line %0d, rep line %0d, sta line %0d, core.hex %0d, fab.hex %0d)",
-                           STALL_LIMIT, cmd_index, rep_index, sta_index, core_pc, fab_pc));
+            fail($sformatf("watchdog: no transfer for %0d core cycles (cmd line %0d, rep line %0d, sta line %0d, core.hex %0d, fab.hex %0d, ctl.hex %0d)",
+                           STALL_LIMIT, cmd_index, rep_index, sta_index, core_pc, fab_pc, ctl_pc));
     end
 
 endmodule

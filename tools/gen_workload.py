@@ -219,7 +219,7 @@ DUMP_COUNT, PKT_OUT_COUNT = 11, 12
 
 OP_END, OP_WORD, OP_EOD, OP_WAIT, OP_DELAY, OP_GAP = 0, 1, 2, 3, 4, 5
 OP_CMD_READY, OP_OUT_READY, OP_CORE_RESET, OP_FAB_RESET, OP_FIGURE, OP_LIMIT = 6, 7, 8, 9, 10, 11
-READY_LOW, READY_HIGH, READY_RANDOM = 0, 1, 2
+READY_LOW, READY_HIGH, READY_RANDOM, READY_COUNT = 0, 1, 2, 3
 KIND_END, KIND_WORD, KIND_MARKER, KIND_SEGMENT = 0, 1, 2, 3
 KIND_HEADER, KIND_PAYLOAD = 1, 2
 
@@ -259,9 +259,12 @@ class Run:
         self.open_epoch = False   # a dump is in the model and its epoch not yet processed
 
     def commit_time(self, later=False):
-        """Time of the boundary at which a packet sent now commits."""
-        boundary = self.slot - 1 if self.open_epoch else self.slot
-        return (boundary + (1 if later else 0)) * EPOCH_S
+        """Start of the first integration that a handover sent now is tracked in.
+
+        A handover taken in an epoch commits at its boundary, one taken between
+        epochs at once; either way the next dump is the first it is tracked in.
+        """
+        return (self.slot - 1 + (1 if later else 0)) * EPOCH_S
 
     # model
     def event(self, *event):
@@ -300,6 +303,10 @@ class Run:
         if value is None:
             value = self.config[name]
         self.send(tm.config_packet(CONFIG_ADDRESS[name], value))
+        if not self.open_epoch:
+            # between epochs each write commits within 12 core cycles; the
+            # gap keeps the four-entry table from filling before that
+            self.fab_delay(2)
 
     def send_handover(self, channel, start_s, strength=None, no_l5=False, pace=0):
         x, P, words = self.sky.new_satellite(channel, start_s, strength, no_l5)
@@ -311,7 +318,12 @@ class Run:
         return self.sta_line()
 
     def fence(self):
-        """Status read that the dump side waits for: every packet before it has been taken."""
+        """Status read that the dump side waits for: every packet before it has committed.
+
+        The last packet commits within 12 core cycles of its last word being
+        taken, which can be later than the port took it, so the read waits.
+        """
+        self.fab_delay(100)
         line = self.send_status()
         self.core_wait(STA_INDEX, line)
 
@@ -476,29 +488,22 @@ class Run:
 
 
 # SETUP SHARED BY THE RUNS
-def short_setup(run, channels=range(36), first_epoch=0, strengths=None, no_l5=()):
-    """Four configuration writes and the handovers before the first dump.
+def setup(run, channels=range(36), strengths=None, no_l5=()):
+    """Every configuration register and the handovers before the first dump.
 
-    They commit at the first boundary, so the first epoch sends only its marker.
+    With no epoch in progress they commit at once, so the first epoch tracks
+    the channels.
     """
-    for name in ("T", "T2", "RP0", "RC0"):
+    strengths = strengths or {}
+    for name in CONFIG_NAMES:
         run.send_config(name)
     for channel in channels:
-        strength = strengths.get(channel) if strengths else None
-        run.send_handover(channel, run.commit_time(), strength, channel in no_l5)
+        run.send_handover(channel, run.commit_time(), strengths.get(channel), channel in no_l5)
     run.fence()
-    run.dump(first_epoch)
-    return run.process()
 
 
-MIDRUN_BATCHES = [
-    ("RP1", "RC1", "RP2", "RC2"),
-    ("CR", "SC0", "SP0", "ISC0"),
-    ("GP0", "GC0", "SC1", "SP1"),
-    ("GP1", "GC1", "SC2", "SP2"),
-    ("GP2", "GC2", "G2", "G5"),
-    ("QAA", "QVA", "QVV", "PTH"),
-]
+def scaled(config, name, factor):
+    return bits(value_of(config[name]) * factor)
 
 
 def back_to_back_wait(run, previous_log):
@@ -520,43 +525,23 @@ def final_status(run, log):
 
 def check_first_word(run, line, log):
     item = run.model.commands[line]
-    if item[0] != "word" or line < log["cmd_first"] or line >= log["cmd_marker"]:
+    if item[0] != "word" or line < log["cmd_first"]:
         raise SystemExit("%s: trigger line %d is not a word of set %d" % (run.name, line, log["epoch"]))
 
 
 # RUNS
 def build_workload(config):
-    """Eight epochs of 36 satellites, back to back, after the configuration."""
+    """Eight epochs of 36 satellites, back to back, after the configuration and handovers."""
     run = Run("workload", seed=11, config=config)
-    names = list(CONFIG_NAMES)
-    last = names.pop(names.index("PTH"))
-    batches = [names[i:i + 4] for i in range(0, len(names), 4)]
-
-    # configuration, four writes per boundary
-    epoch = 256 - len(batches)
-    for batch in batches:
-        for name in batch:
-            run.send_config(name)
-        run.fence()
-        run.dump(epoch, words=[])
-        log = run.process()
-        run.fab_wait(CMD_INDEX, run.after_marker(log))
-        run.fab_delay(300)
-        epoch = (epoch + 1) & 0xFF
-
-    # handovers and the last register, before epoch 0
     no_l5 = {25, 26, 27}
     strengths = {0: 49.0, 1: 48.0, 5: 57.0, 17: 58.0, 22: 56.0, 31: 44.0}
-    run.send_config(last)
-    for channel in range(36):
-        run.send_handover(channel, run.commit_time(), strengths.get(channel), channel in no_l5)
-    run.fence()
+    setup(run, strengths=strengths, no_l5=no_l5)
 
     mid_run = {
-        2: [("release", 7), ("config", "QI", bits(2e-10)), ("config", "RP2", bits(6.0))],
+        2: [("release", 7), ("config", "QI", bits(2e-10)), ("config", "RP2", scaled(config, "RP2", 1.5))],
         3: [("handover", 7, 47.0), ("handover_tracked", 12)],
-        5: [("release", 33), ("config", "CR", bits(25.0))],
-        6: [("status_eod",), ("handover", 33, 43.0)],
+        5: [("release", 33), ("config", "CR", scaled(config, "CR", 1.25))],
+        6: [("handover", 33, 43.0)],
     }
     missing = {4: {(30, 2)}}
     faded = {5: {(31, 1): 0.15}}
@@ -565,17 +550,9 @@ def build_workload(config):
         if previous is not None:
             back_to_back_wait(run, previous)
         actions = mid_run.get(epoch, [])
-        if ("status_eod",) in actions:
-            run.fab_wait(EOD_COUNT, run.eods + 1)
         run.dump(epoch, missing=missing.get(epoch, ()), faded=faded.get(epoch))
-        if ("status_eod",) in actions:
-            # answered before ingest has counted past channel 1
-            run.event("status_window", 2)
-            run.send_status()
         trigger = None
         for action in actions:
-            if action[0] == "status_eod":
-                continue
             if trigger is None:
                 trigger = in_epoch_wait(run)
             if action[0] == "release":
@@ -583,40 +560,41 @@ def build_workload(config):
             elif action[0] == "config":
                 run.send_config(action[1], action[2])
             elif action[0] == "handover":
-                run.send_handover(action[1], run.commit_time(), action[2])
+                run.send_handover(action[1], run.commit_time(later=True), action[2])
             elif action[0] == "handover_tracked":
                 x, P, words = run.sky.satellites[action[1]].handover(run.rng)
                 run.send(tm.handover_packet(action[1], x, P, words))
         previous = run.process()
         if trigger is not None:
             check_first_word(run, trigger, previous)
+    final_status(run, previous)
     return run
 
 
 def build_overlap(config):
     """Dumps offered as soon as dump_ready allows, so that they queue behind the filter."""
     run = Run("overlap", seed=13, config=config)
-    log = short_setup(run)
+    setup(run)
     mid_run = {
-        1: [("config", name) for name in MIDRUN_BATCHES[0]],
-        2: [("config", name) for name in MIDRUN_BATCHES[1]] + [("release", 9)],
-        3: [("config", name) for name in MIDRUN_BATCHES[2]] + [("handover", 9)],
+        1: [("config", "CR", scaled(config, "CR", 0.8)), ("release", 9)],
+        2: [("config", "RP0", scaled(config, "RP0", 2.0)), ("handover", 9)],
+        3: [("config", "QAA", scaled(config, "QAA", 3.0))],
     }
-    for epoch in range(1, 6):
-        if epoch == 2:
-            # the echo expected in dump 3 needs a set taken before dump 2 ends
-            run.core_wait(CMD_INDEX, run.after_marker(run.epochs[0][2]))
+    for epoch in range(6):
+        if epoch == 1:
+            # the echo checked from dump 2 on needs a set taken before dump 1 ends
+            back_to_back_wait(run, run.epochs[0][2])
         run.dump(epoch)
         actions = mid_run.get(epoch, [])
         if actions:
             trigger = in_epoch_wait(run)
         for action in actions:
             if action[0] == "config":
-                run.send_config(action[1])
+                run.send_config(action[1], action[2])
             elif action[0] == "release":
                 run.send(tm.release_packet(action[1]))
             else:
-                run.send_handover(action[1], run.commit_time())
+                run.send_handover(action[1], run.commit_time(later=True))
         log = run.process()
         if actions:
             check_first_word(run, trigger, log)
@@ -627,16 +605,18 @@ def build_overlap(config):
 def build_cmdstall(config):
     """cmd_ready held low across two dumps, then released."""
     run = Run("cmdstall", seed=21, config=config)
-    log0 = short_setup(run)
-    # dumps go as soon as dump_ready allows
-    run.cmd_ready(READY_HIGH)
+    setup(run)
+    run.dump(0)
+    log0 = run.process()
     run.ctl_wait(CMD_INDEX, run.after_marker(log0))
     run.cmd_ready(READY_LOW)
 
+    # dump 1 after marker 0, so that a set is in force for the echo; then as fast as allowed
+    back_to_back_wait(run, log0)
     run.dump(1)
     run.fab_wait(REP_INDEX, run.rep_line() + 9)
-    run.send_config("RP1")
-    log1 = run.process(sent=1)
+    run.send_config("CR", scaled(config, "CR", 0.5))
+    log1 = run.process(sent=1, marker_replaced=True)
     run.dump(2)
     log2 = run.process(sent=0)
     rep_first_of_3 = run.rep_line()
@@ -651,29 +631,29 @@ def build_cmdstall(config):
 
 
 def build_handover(config):
-    """Truncated handovers, refusals, 36 handovers in one epoch and reused channels."""
+    """Refused, cut and cancelled handovers, 36 handovers in one epoch on used channels."""
     run = Run("handover", seed=31, config=config)
-    log = short_setup(run, channels=range(0, 30))
+    setup(run, channels=range(0, 30))
+    run.dump(0)
+    log = run.process()
 
     # epoch 1: refused, truncated, re-sent and cancelled handovers
     back_to_back_wait(run, log)
     run.dump(1)
     trigger = in_epoch_wait(run)
-    for name in MIDRUN_BATCHES[0]:
-        run.send_config(name)
     x, P, words = run.sky.satellites[3].handover(run.rng)
     run.send(tm.handover_packet(3, x, P, words))                 # tracked: refused
-    partial = run.sky.new_satellite(30, run.commit_time())
+    partial = run.sky.new_satellite(30, run.commit_time(later=True))
     run.send(tm.handover_packet(30, *partial)[:12])               # cut by the next header
-    run.send(tm.handover_packet(31, *run.sky.new_satellite(31, run.commit_time())))
-    run.send(tm.handover_packet(31, *run.sky.new_satellite(31, run.commit_time())))
-    run.send(tm.handover_packet(32, *run.sky.new_satellite(32, run.commit_time())))
+    run.send(tm.handover_packet(31, *run.sky.new_satellite(31, run.commit_time(later=True))))
+    run.send(tm.handover_packet(31, *run.sky.new_satellite(31, run.commit_time(later=True))))
+    run.send(tm.handover_packet(32, *run.sky.new_satellite(32, run.commit_time(later=True))))
     run.send(tm.release_packet(32))                              # cancels the waiting handover
     run.send(tm.release_packet(34))                              # untracked, nothing waits
     log = run.process()
     check_first_word(run, trigger, log)
 
-    # epoch 2: release every tracked channel
+    # epoch 2: release every channel
     back_to_back_wait(run, log)
     run.dump(2)
     trigger = in_epoch_wait(run)
@@ -682,20 +662,18 @@ def build_handover(config):
     log = run.process()
     check_first_word(run, trigger, log)
 
-    # epoch 3: nothing tracked, 36 handovers of new satellites on used channels
-    run.core_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_wait(CMD_INDEX, run.after_marker(log))
-    run.fab_delay(1500)
-    for channel in range(36):
-        run.send_handover(channel, run.commit_time())
-    run.fence()
+    # epoch 3: nothing tracked; 36 handovers of new satellites on used channels
+    back_to_back_wait(run, log)
+    run.fab_wait(EOD_COUNT, run.eods + 1)
+    run.fab_delay(30)
     run.dump(3)
+    for channel in range(36):
+        run.send_handover(channel, run.commit_time(later=True))
     log = run.process()
 
-    for epoch in (4,):
-        back_to_back_wait(run, log)
-        run.dump(epoch)
-        log = run.process()
+    back_to_back_wait(run, log)
+    run.dump(4)
+    log = run.process()
     final_status(run, log)
     return run
 
@@ -703,18 +681,20 @@ def build_handover(config):
 def build_boundary35(config):
     """A configuration write and a handover for satellite 35 at the epoch boundary."""
     run = Run("boundary35", seed=41, config=config)
-    log = short_setup(run)
+    setup(run)
+    run.dump(0)
+    log = run.process()
 
     # epoch 1: release 35 early, change SC0 while satellite 35 is processed
     back_to_back_wait(run, log)
     run.dump(1)
     trigger = in_epoch_wait(run)
     run.send(tm.release_packet(35))
-    for name in ("CR", "SP0", "ISC0"):
-        run.send_config(name)
+    run.send_config("CR", scaled(config, "CR", 0.75))
     last_of_34 = run.cmd_line() + 35 * 3
     run.fab_wait(CMD_INDEX, last_of_34)
-    run.send_config("SC0")
+    run.send_config("SC0", scaled(config, "SC0", 1.001))
+    run.send_config("ISC0", bits(1.0 / value_of(scaled(config, "SC0", 1.001))))
     log = run.process()
     check_first_word(run, trigger, log)
     if run.model.commands[last_of_34 - 1][1] != tm.tag_of(2, 34):
@@ -725,7 +705,7 @@ def build_boundary35(config):
     run.dump(2)
     last_of_34 = run.cmd_line() + 35 * 3
     run.fab_wait(CMD_INDEX, last_of_34)
-    run.send_config("SC1")
+    run.send_config("SC1", scaled(config, "SC1", 0.999))
     packet = tm.handover_packet(35, *run.sky.new_satellite(35, run.commit_time(later=True)))
     run.send(packet[:-1], pace=24, model=False)
     log = run.process()
@@ -738,10 +718,9 @@ def build_boundary35(config):
     run.event("packet", packet)
     log = run.process()
 
-    for epoch in (4,):
-        back_to_back_wait(run, log)
-        run.dump(epoch)
-        log = run.process()
+    back_to_back_wait(run, log)
+    run.dump(4)
+    log = run.process()
     final_status(run, log)
     return run
 
@@ -749,22 +728,28 @@ def build_boundary35(config):
 def build_echo(config):
     """Echo mismatches inside and outside the checked epochs, and a set taken late."""
     run = Run("echo", seed=51, config=config)
-    log = short_setup(run, channels=(10, 11, 20, 35))
+    setup(run, channels=(10, 11, 20, 35))
+    run.dump(0)
+    log = run.process()
 
-    # first and second tracked epochs: not checked
-    for epoch, deltas in ((1, {(10, 0): 1}), (2, {(11, 1): 3})):
-        back_to_back_wait(run, log)
-        run.dump(epoch, deltas=deltas)
-        log = run.process()
+    # epoch 1 is not checked; channel 5 joins and is not checked in epochs 2 and 3
+    back_to_back_wait(run, log)
+    run.dump(1, deltas={(10, 0): 1})
+    in_epoch_wait(run)
+    run.send_handover(5, run.commit_time(later=True))
+    log = run.process()
+    back_to_back_wait(run, log)
+    run.dump(2, deltas={(11, 1): 3, (5, 0): 7})
+    log = run.process()
 
     # set 3 is held until dump 4 has ended, so it counts from dump 6 on
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.cmd_ready(READY_LOW)
     back_to_back_wait(run, log)
-    run.dump(3, deltas={(20, 2): 0x80, (35, 0): 1})
+    run.dump(3, deltas={(20, 2): 0x80, (35, 0): 1, (5, 2): 1})
     run.process()
     run.core_wait(CMD_PRESENTED, 1)
-    run.dump(4, deltas={(10, 1): 0xFF})
+    run.dump(4, deltas={(10, 1): 0xFF, (5, 1): 2})
     run.ctl_wait(EOD_COUNT, run.eods)
     run.ctl_delay(10)
     run.cmd_ready(READY_HIGH)
@@ -785,16 +770,18 @@ def build_errors(config):
     run.core_gap(64)
     run.cmd_ready(READY_RANDOM, 100)
     run.out_ready(READY_RANDOM, 140)
-    log = short_setup(run, channels=range(0, 36, 2))
+    setup(run, channels=range(0, 36, 2))
+    run.dump(0)
+    log = run.process()
 
-    # epoch 1: bad tags, duplicates, missing and faded signals, shuffled order
+    # epoch 1: bad tags, duplicates, missing signals and corner words, shuffled
     back_to_back_wait(run, log)
     bad = [(0xC5, 0x0123456789ABCDEF, 0), (0x24, 0x1, 0), (0x3F, 0x2, 0), (0xFE, 0x3, 0),
            (0x64, 0x4, 0), (0xA5, 0x5, 0)]
     duplicate_source = run.sky.word(4, 1, run.slot, 0)
     duplicates = [(tm.tag_of(1, 4), duplicate_source ^ 0x00FF00FF00FF, 0),
                   (tm.tag_of(0, 6), 0x7F7F7F7F7F7F, 0)]
-    # corner words: full-scale values at the largest scale, all zeros, a pure quadrature prompt
+    # full-scale values at the largest scale, all zeros, quadrature prompts
     corners = [(tm.tag_of(0, 20), 0x00FF7F7F80808080, 0),
                (tm.tag_of(1, 22), 0x0000000000000000, 0),
                (tm.tag_of(2, 24), 0x0003000081000000, 0),
@@ -802,9 +789,9 @@ def build_errors(config):
     run.dump(1, missing={(2, 0), (8, 1), (8, 2), (20, 0), (22, 1), (24, 2), (26, 0)},
              extra=bad + duplicates + corners, shuffle=True)
     trigger = in_epoch_wait(run)
-    for name in MIDRUN_BATCHES[0]:
-        run.send_config(name)
-    run.send_config("PTH")                                        # table full: refused
+    for name in ("RP1", "RC1", "RP2", "RC2"):
+        run.send_config(name, scaled(config, name, 1.5))
+    run.send_config("PTH", scaled(config, "PTH", 2.0))           # table full: refused
     run.send([(0, 0x11111111), (0, 0x22222222)])                  # stray words, one run
     run.send([(1, tm.header(5, 0, 0))])                           # unknown type
     run.send([(1, tm.header(1, 2, 3)), (0, 1), (0, 2)])           # wrong length
@@ -819,27 +806,33 @@ def build_errors(config):
     log = run.process()
     check_first_word(run, trigger, log)
 
-    # epoch 2: the threshold marks faded signals absent
+    # epochs 2 and 3: the threshold marks faded signals absent
     back_to_back_wait(run, log)
     run.dump(2, faded={(10, 0): 0.05, (12, 2): 0.0, (14, 1): 0.3})
     trigger = in_epoch_wait(run)
-    run.send_config("PTH")
-    run.send_config("CR")
-    run.send_config("SC0")
-    run.send_config("ISC0")
+    run.send_config("PTH", scaled(config, "PTH", 4.0))
+    run.send_config("CR", scaled(config, "CR", 0.5))
     log = run.process()
     check_first_word(run, trigger, log)
-
     back_to_back_wait(run, log)
     run.dump(3, faded={(10, 0): 0.05, (12, 2): 0.0, (14, 1): 0.3, (16, 0): 0.5},
              missing={(18, 1), (20, 0), (22, 1)}, extra=corners[:2])
     log = run.process()
-    # epoch 4: outbound held low for the whole epoch, so only channel 0's report fits
+
+    # epoch 4: a status reply read half way leaves seven words, so channel 0's
+    # report fills the outbound FIFO exactly and every later one is dropped.
+    # Dump 4 waits until boundary 3 is surely over, because the reply reports it.
     back_to_back_wait(run, log)
+    run.core_delay(400)
+    read_before = run.out_words() + 7
+    if read_before % 2 == 0:
+        raise SystemExit("errors: the outbound read pointer must be odd at the exact fit")
     run.ctl_wait(EOD_COUNT, run.eods + 1)
-    run.ctl_delay(50)
-    run.out_ready(READY_LOW)
-    run.dump(4, channels=range(0, 36, 3))
+    run.out_ready(READY_COUNT, 7)
+    run.fab_wait(EOD_COUNT, run.eods + 1)
+    run.dump(4, channels=range(0, 36, 2))
+    run.event("status_window", 3)
+    run.send_status()
     log = run.process(report_drop=range(2, 36))
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.ctl_delay(300)
@@ -851,7 +844,9 @@ def build_errors(config):
 def build_fabreset(config):
     """fab_rst_n alone at three phases: between epochs, in mid-handover and in mid-traffic."""
     run = Run("fabreset", seed=81, config=config)
-    log = short_setup(run, channels=list(range(0, 23)) + [35])
+    setup(run, channels=list(range(0, 23)) + [35])
+    run.dump(0)
+    log = run.process()
     back_to_back_wait(run, log)
     run.dump(1)
     log = run.process()
@@ -871,7 +866,7 @@ def build_fabreset(config):
     run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
     run.ctl_delay(2000)
     run.fab_reset(0, 1500, reference=1)
-    run.ctl_delay(6)
+    run.ctl_delay(8)
     run.fab_reset(1, 2200, reference=0)
     run.out_ready(READY_HIGH)
     run.event("fab_reset")
@@ -898,14 +893,14 @@ def build_fabreset(config):
     check_first_word(run, first, log)
     run.dump(3, split=(40, [core_line(OP_WAIT, sel=FAB_RESETS, data=2)]))
 
-    # reset C in epoch 3: a configuration write in the first cycle after it
+    # reset C in epoch 3: a handover in the first cycle after it
     first = run.cmd_line()
     run.ctl_wait(CMD_INDEX, first + 30)
     run.fab_reset(0, 6000, reference=1)
-    run.ctl_delay(2)
+    run.ctl_delay(8)
     run.fab_reset(1, 300, reference=0)
     run.fab_wait(FAB_RESETS, 3)
-    run.send_handover(24, run.commit_time())
+    run.send_handover(24, run.commit_time(later=True))
     log = run.process()
     check_first_word(run, first, log)
     final_status(run, log)
@@ -915,20 +910,24 @@ def build_fabreset(config):
 def build_corereset(config):
     """core_rst_n alone in mid-traffic and between epochs, with the packet port stalled mid-packet."""
     run = Run("corereset", seed=91, config=config)
-    log = short_setup(run, channels=range(0, 34))
+    setup(run, channels=range(0, 34))
+    run.dump(0)
+    log = run.process()
 
-    # reset 1 in epoch 1: a handover half sent, a report half read, dump 2 half offered
+    # reset 1 in epoch 1: a handover half sent, a report half read, dump 2 half
+    # offered, and the command sender draining words held back until then
+    run.ctl_wait(CMD_INDEX, run.after_marker(log))
+    run.cmd_ready(READY_LOW)
     back_to_back_wait(run, log)
     run.dump(1)
-    first = in_epoch_wait(run)
-    partial = tm.handover_packet(34, *run.sky.new_satellite(34, run.commit_time()))
+    run.fab_wait(REP_INDEX, run.rep_line() + 9)
+    partial = tm.handover_packet(34, *run.sky.new_satellite(34, run.commit_time(later=True)))
     run.send(partial[:11])
     run.fab_wait(CORE_RESETS, 1)
     out_before = run.out_words()
     log = run.process()
-    check_first_word(run, first, log)
-    run.core_wait(CMD_INDEX, first + 6)
-    words = run.dump(2, model=False, before_eod=[])
+    run.core_wait(CMD_PRESENTED, 1)
+    words = run.dump(2, model=False)
     del run.core[-len(words) - 1:]
     run.dump_words -= len(words) + 1
     run.eods -= 1
@@ -938,40 +937,35 @@ def build_corereset(config):
     run.ctl_wait(DUMP_COUNT, run.dump_words + 50)
     run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
     run.ctl_delay(100)
+    run.cmd_ready(READY_HIGH)
+    run.ctl_delay(5)
     run.core_reset(0, 3300, reference=1)
     run.ctl_delay(10)
     run.core_reset(1, 1900, reference=0)
     run.out_ready(READY_HIGH)
     run.event("core_reset")
-    # whether the packet cut by the reset is counted after the counters clear is left open
-    run.event("mask", tm.TRUNCATED, 0)
 
     # first cycles after the reset: the rest of the handover and of dump 2
     run.send(partial[11:])
-    for name in ("T", "T2", "RP0", "RC0"):
+    for name in CONFIG_NAMES:
         run.send_config(name)
     for channel in range(36):
         run.send_handover(channel, run.commit_time())
+    run.fab_delay(100)
     fence_line = run.send_status()
     run.dump(2, words=words, split=(50, [core_line(OP_WAIT, sel=CORE_RESETS, data=1)]),
              before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)],
              model_words=words[50:])
     log = run.process()
-    back_to_back_wait(run, log)
-    run.dump(3)
-    first = in_epoch_wait(run)
-    run.send_config("RP1")
-    log = run.process()
-    check_first_word(run, first, log)
 
-    # reset 2 between epochs: a status reply half read, a configuration header taken
+    # reset 2 between epochs: a status reply half read, the last packet whole
     run.fab_wait(CMD_INDEX, run.after_marker(log))
     run.fab_delay(300)
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.out_ready(READY_RANDOM, 32)
     out_before = run.out_words()
     run.send_status()
-    run.send([(1, tm.header(tm.TYPE_CONFIG, 1, CONFIG_ADDRESS["CR"]))])
+    run.send_config("CR", scaled(config, "CR", 2.0))
     run.fab_wait(CORE_RESETS, 2)
     run.ctl_wait(PKT_OUT_COUNT, out_before + 3)
     run.out_ready(READY_LOW)
@@ -983,14 +977,14 @@ def build_corereset(config):
     run.out_ready(READY_HIGH)
     run.event("core_reset")
 
-    run.send([(0, config["CR"])])                                 # stray word
-    for name in ("T", "T2", "RP0", "RC0"):
+    for name in CONFIG_NAMES:
         run.send_config(name)
     for channel in range(4):
         run.send_handover(channel, run.commit_time())
+    run.fab_delay(100)
     fence_line = run.send_status()
     run.core_wait(CORE_RESETS, 2)
-    run.dump(4, before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)])
+    run.dump(3, before_eod=[core_line(OP_WAIT, sel=STA_INDEX, data=fence_line)])
     log = run.process()
     final_status(run, log)
     return run

@@ -135,18 +135,36 @@ def signal_words(channels, epoch_echo=0, power=100):
 
 
 def started_model(channels=(0,), words=(0, 0, 0, 0, 0, 0)):
+    """Handovers between epochs, which commit at once."""
     model = tm.TrkModel(fake_filter)
     for channel in channels:
         model.packet_words(handover(channel, words))
-    model.dump(0, [])
-    model.process()
     return model
 
 
-def test_first_epoch_sends_only_its_marker():
+def test_handover_between_epochs_commits_at_once():
     model = started_model()
-    assert model.commands == [("marker", 0xFF, 0)]
     assert model.tracked[0] and not model.tracked[1]
+    model.dump(0, [])
+    model.process()
+    assert [item[0] for item in model.commands] == ["word"] * 3 + ["marker"]
+    assert model.commands[-1] == ("marker", 0xFF, 0)
+
+
+def test_handover_in_an_epoch_commits_at_its_boundary():
+    model = started_model()
+    model.dump(0, [])
+    model.packet_words(handover(1))
+    assert not model.tracked[1]
+    model.process()
+    assert model.tracked[1]
+
+
+def test_empty_set_still_sends_its_marker():
+    model = tm.TrkModel(fake_filter)
+    model.dump(9, [])
+    model.process()
+    assert model.commands == [("marker", 0xFF, 9)]
 
 
 def test_command_words_round_and_wrap():
@@ -157,8 +175,8 @@ def test_command_words_round_and_wrap():
     carrier = [(0xFFFFFFFF + 2) & 0xFFFFFFFF, (5 + 2 ** 31 - 1) & 0xFFFFFFFF, 1]
     code = [(0x7FFFFFFF - 2) & 0xFFFFFFFF, (0x80000000 - 2 ** 31) & 0xFFFFFFFF, 4]
     expected = [("word", tm.tag_of(band, 0), (code[band] << 32) | carrier[band]) for band in range(3)]
-    assert model.commands[1:4] == expected
-    assert model.commands[4] == ("marker", 0xFF, 1)
+    assert model.commands[0:3] == expected
+    assert model.commands[3] == ("marker", 0xFF, 1)
 
 
 def test_report_carries_state_flags_and_dp():
@@ -175,23 +193,19 @@ def test_report_carries_state_flags_and_dp():
 def test_presence_needs_power_above_threshold():
     model = started_model()
     model.packet_words(tm.config_packet(CONFIG_ADDRESS["PTH"], fp32.to_bits(10001.0)))
-    model.dump(1, [])
-    model.process()
-    model.dump(2, signal_words([0], power=100))
+    model.dump(1, signal_words([0], power=100))
     model.process()
     assert model.reports[-1][1] >> 8 == 0x3F
     model.packet_words(tm.config_packet(CONFIG_ADDRESS["PTH"], fp32.to_bits(10000.0)))
-    model.dump(3, [])
-    model.process()
-    model.dump(4, signal_words([0], power=100))
+    model.dump(2, signal_words([0], power=100))
     model.process()
     assert model.reports[-1][1] >> 8 == 0
-    assert model.counters[tm.ABSENT] == 3 + 3 + 3
+    assert model.counters[tm.ABSENT] == 3
 
 
-def test_echo_not_checked_in_first_two_epochs():
+def test_echo_not_checked_in_first_two_epochs_after_reset():
     model = started_model()
-    for epoch in (1, 2, 3):
+    for epoch in (0, 1, 2):
         words = [(tag, data, 5) for tag, data, _ in signal_words([0])]
         model.dump(epoch, words)
         model.process()
@@ -200,16 +214,25 @@ def test_echo_not_checked_in_first_two_epochs():
     assert model.counters[tm.ECHO_MISMATCH] == 3
 
 
-def test_echo_not_checked_after_core_reset():
-    model = tm.TrkModel(fake_filter)
+def test_echo_not_checked_in_a_channels_first_two_epochs():
+    model = started_model()
     model.dump(0, [])
     model.process()
-    model.packet_words(handover(0))
     model.dump(1, [])
+    model.packet_words(handover(1))
     model.process()
-    model.dump(2, [(tag, data, 1) for tag, data, _ in signal_words([0])])
+    for epoch in (2, 3, 4):
+        model.dump(epoch, [(tag, data, 1) for tag, data, _ in signal_words([0, 1])])
+        model.process()
+    flags = {(report[0] & 0xFF, report[1] & 0xFF): report[1] >> 8 for report in model.reports}
+    assert flags[(0, 2)] == 0x3F and flags[(1, 2)] == 0
+    assert flags[(1, 3)] == 0 and flags[(1, 4)] == 0x3F
+
+
+def test_core_reset_clears_and_starts_a_segment():
+    model = started_model()
+    model.dump(0, [])
     model.process()
-    assert model.counters[tm.ECHO_MISMATCH] == 0
     model.core_reset()
     assert model.counters == [0] * 13 and not any(model.tracked)
     assert model.commands[-1] == ("segment",)
@@ -244,17 +267,21 @@ def test_packet_errors():
 
 def test_config_table_and_commit_order():
     model = tm.TrkModel(fake_filter)
+    model.dump(0, [])
     for value in (1, 2, 3, 4, 5):
         model.packet_words(tm.config_packet(0, value))
     assert model.counters[tm.CONFIG_REFUSED] == 1
     assert model.config[0] == 0
-    model.dump(0, [])
     model.process()
     assert model.config[0] == 4
+    for value in (6, 7, 8, 9, 10):
+        model.packet_words(tm.config_packet(0, value))
+    assert model.config[0] == 10 and model.counters[tm.CONFIG_REFUSED] == 1
 
 
 def test_handover_rules():
     model = started_model(channels=(0,))
+    model.dump(0, [])
     model.packet_words(handover(0))
     assert model.counters[tm.HANDOVER_REFUSED] == 1
     model.packet_words(handover(1)[:10])
@@ -264,17 +291,18 @@ def test_handover_rules():
     model.packet_words(handover(5) + tm.release_packet(5))
     model.packet_words(tm.release_packet(0))
     assert model.counters[tm.TRUNCATED] == 2
-    model.dump(1, [])
     model.process()
     assert [c for c in range(36) if model.tracked[c]] == [2]
 
 
 def test_status_reply_registers():
     model = started_model(channels=(0, 33))
+    model.dump(4, [])
+    model.process()
     model.packet_words(tm.status_packet())
     words, masks = model.status[-1]
     assert words[0] == 0x900D0000
-    assert words[1] == (1 << 8) | 0
+    assert words[1] == (1 << 8) | 4
     assert words[2] == 1 and words[3] == 2
     assert len(words) == 14 and masks == [0xFFFFFFFF] * 14
 
@@ -283,12 +311,35 @@ def test_dropped_words_and_marker():
     model = started_model(channels=(0, 1))
     model.dump(1, [])
     model.process(sent=1)
-    assert model.commands[-2:] == [("word", 0, model.commands[-2][2]), ("marker", 0xFF, 1 | (5 << 8))]
+    assert model.commands[-2][0] == "word"
+    assert model.commands[-1] == ("marker", 0xFF, 1 | (5 << 8))
     assert model.counters[tm.CMD_DROPPED] == 0
     model.dump(2, [])
     model.process(sent=0)
     assert model.counters[tm.CMD_DROPPED] == 5
     assert model.commands[-1] == ("marker", 0xFF, 2 | (6 << 8))
+
+
+def test_replaced_marker_passes_its_count_on():
+    model = started_model(channels=(0, 1))
+    model.dump(1, [])
+    model.process(sent=1, marker_replaced=True)
+    model.dump(2, [])
+    model.process(sent=0)
+    markers = [item for item in model.commands if item[0] == "marker"]
+    assert markers == [("marker", 0xFF, 2 | (11 << 8))]
+    assert model.counters[tm.CMD_DROPPED] == 5
+
+
+def test_set_without_tracked_channel_drops_at_its_end():
+    model = started_model(channels=(0,))
+    model.dump(1, [])
+    model.packet_words(tm.release_packet(0))
+    model.process(sent=0)
+    model.dump(2, [])
+    model.process()
+    assert model.counters[tm.CMD_DROPPED] == 3
+    assert model.commands[-1] == ("marker", 0xFF, 2)
 
 
 def test_status_in_epoch_must_not_race_processing():
@@ -323,7 +374,7 @@ def test_workload_is_realistic():
     import gen_workload
     run = gen_workload.build_workload(gen_workload.load_config())
     logs = [log for _, _, log in run.epochs if log["channels"]]
-    assert len(logs) == 7
+    assert len(logs) == 8
     assert all(len(log["channels"]) >= 34 for log in logs)
     absent = sum(1 for log in logs for entry in log["channels"].values()
                  for present in entry["present"] if not present)
