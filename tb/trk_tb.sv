@@ -368,7 +368,7 @@ module trk_tb;
                         blocked = 1'b1;
                     end else begin
                         word = line[63:0];
-                        if (line[95:92] == OP_WORD && !line[88])
+                        if (line[95:92] == OP_WORD)
                             word[63:56] = echo_base + line[79:72];
                         drv_valid = 1'b1;
                         drv_eod = (line[95:92] == OP_EOD);

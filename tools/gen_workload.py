@@ -224,8 +224,8 @@ KIND_END, KIND_WORD, KIND_MARKER, KIND_SEGMENT = 0, 1, 2, 3
 KIND_HEADER, KIND_PAYLOAD = 1, 2
 
 
-def core_line(op, tag=0, delta=0, sel=0, data=0, raw=0):
-    return "%024x" % ((op << 92) | (raw << 88) | ((tag & 0xFF) << 80) | ((delta & 0xFF) << 72)
+def core_line(op, tag=0, delta=0, sel=0, data=0):
+    return "%024x" % ((op << 92) | ((tag & 0xFF) << 80) | ((delta & 0xFF) << 72)
                       | ((sel & 0xFF) << 64) | (data & ((1 << 64) - 1)))
 
 
@@ -252,8 +252,6 @@ class Run:
         self.eods = 0
         self.dump_words = 0
         self.pkt_in_words = 0
-        self.core_resets = 0
-        self.fab_resets = 0
         self.epochs = []          # (epoch number, slot, log)
         self.notes = []
         self.open_epoch = False   # a dump is in the model and its epoch not yet processed
