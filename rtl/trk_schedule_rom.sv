@@ -6,8139 +6,9946 @@ module trk_schedule_rom #(
     input  logic rst_n,
     input  logic fetch_valid,
     input  logic [8:0] fetch_row,
-    input  logic fetch_prologue,
     output logic last_row,
     output logic [LANES-1:0] issue,
     output logic [LANES-1:0] negate_product,
     output logic [LANES-1:0] negate_addend,
-    output logic [3*LANES-1:0][3:0] operand_source,
-    output logic [3*LANES-1:0][4:0] port_source,
-    output logic [3*LANES-1:0][3:0] port_fallback,
-    output logic [3*LANES-1:0][1:0] port_band,
-    output logic [LANES-1:0] reg_write,
-    output logic [LANES-1:0][3:0] reg_write_index,
-    output logic [LANES-1:0][1:0] reg_write_band,
-    output logic [2-1:0][5:0] cfg_code,
+    output logic [3*LANES-1:0][LANES+10-1:0] operand_select,
+    output logic [3*LANES-1:0][LANES+24-1:0] port_select,
+    output logic [3*LANES-1:0][16-1:0] port_fallback_select,
+    output logic [3*LANES-1:0][2-1:0] port_band,
+    output logic [16-1:0][LANES+2-1:0] write_select,
+    output logic [LANES-1:0][2-1:0] write_band,
+    output logic [2-1:0][33-1:0] config_select,
     output logic [3-1:0] cov_read,
-    output logic [3-1:0][2:0] cov_read_offset,
+    output logic [3-1:0][3-1:0] cov_read_offset,
     output logic [3-1:0] cov_write,
-    output logic [3-1:0][2:0] cov_write_offset,
-    output logic [3-1:0][1:0] cov_write_lane,
-    output logic [3-1:0][1:0] cov_write_band,
-    output logic load_high,
-    output logic [3:0] load_high_index,
-    output logic load_low,
-    output logic [3:0] load_low_index,
-    output logic [4:0] seed_source,
+    output logic [3-1:0][3-1:0] cov_write_offset,
+    output logic [3-1:0][LANES-1:0] cov_write_select,
+    output logic [3-1:0][2-1:0] cov_write_band,
+    output logic [LANES+16-1:0] seed_select,
     output logic state_read,
     output logic state_write,
-    output logic [1:0] state_word,
-    output logic [4:0] store_high_source,
-    output logic [4:0] store_low_source,
+    output logic [2-1:0] state_word,
+    output logic [2-1:0][LANES+16-1:0] store_select,
     output logic nco,
-    output logic [1:0] nco_lane,
-    output logic [2:0] nco_index,
+    output logic [LANES-1:0] nco_select,
+    output logic [3-1:0] nco_index,
     output logic done
 );
 
-    logic [LANES-1:0] issue_next;
-    logic [LANES-1:0] negate_product_next;
-    logic [LANES-1:0] negate_addend_next;
-    logic [3*LANES-1:0][3:0] operand_source_next;
-    logic [3*LANES-1:0][4:0] port_source_next;
-    logic [3*LANES-1:0][3:0] port_fallback_next;
-    logic [3*LANES-1:0][1:0] port_band_next;
-    logic [LANES-1:0] reg_write_next;
-    logic [LANES-1:0][3:0] reg_write_index_next;
-    logic [LANES-1:0][1:0] reg_write_band_next;
-    logic [2-1:0][5:0] cfg_code_next;
-    logic [3-1:0] cov_read_next;
-    logic [3-1:0][2:0] cov_read_offset_next;
-    logic [3-1:0] cov_write_next;
-    logic [3-1:0][2:0] cov_write_offset_next;
-    logic [3-1:0][1:0] cov_write_lane_next;
-    logic [3-1:0][1:0] cov_write_band_next;
-    logic load_high_next;
-    logic [3:0] load_high_index_next;
-    logic load_low_next;
-    logic [3:0] load_low_index_next;
-    logic [4:0] seed_source_next;
-    logic state_read_next;
-    logic state_write_next;
-    logic [1:0] state_word_next;
-    logic [4:0] store_high_source_next;
-    logic [4:0] store_low_source_next;
-    logic nco_next;
-    logic [1:0] nco_lane_next;
-    logic [2:0] nco_index_next;
-    logic done_next;
-
     // TABLE FOR 2 LANES, 341 ROWS
     if (LANES == 2) begin : g_lanes2
+        logic [4:0] config_0_code;
+        logic [4:0] config_0_code_next;
+        logic [2:0] config_1_code;
+        logic [2:0] config_1_code_next;
+        logic [2:0] cov_read_0_code;
+        logic [2:0] cov_read_0_code_next;
+        logic [2:0] cov_read_1_code;
+        logic [2:0] cov_read_1_code_next;
+        logic [2:0] cov_read_2_code;
+        logic [2:0] cov_read_2_code_next;
+        logic [5:0] cov_write_0_code;
+        logic [5:0] cov_write_0_code_next;
+        logic [5:0] cov_write_1_code;
+        logic [5:0] cov_write_1_code_next;
+        logic [5:0] cov_write_2_code;
+        logic [5:0] cov_write_2_code_next;
+        logic [0:0] done_code;
+        logic [0:0] done_code_next;
+        logic [1:0] lane_0_code;
+        logic [1:0] lane_0_code_next;
+        logic [1:0] lane_1_code;
+        logic [1:0] lane_1_code_next;
+        logic [2:0] load_code;
+        logic [2:0] load_code_next;
+        logic [2:0] nco_code;
+        logic [2:0] nco_code_next;
+        logic [3:0] operand_0_code;
+        logic [3:0] operand_0_code_next;
+        logic [3:0] operand_1_code;
+        logic [3:0] operand_1_code_next;
+        logic [3:0] operand_2_code;
+        logic [3:0] operand_2_code_next;
+        logic [3:0] operand_3_code;
+        logic [3:0] operand_3_code_next;
+        logic [3:0] operand_4_code;
+        logic [3:0] operand_4_code_next;
+        logic [3:0] operand_5_code;
+        logic [3:0] operand_5_code_next;
+        logic [3:0] port_0_code;
+        logic [3:0] port_0_code_next;
+        logic [4:0] port_1_code;
+        logic [4:0] port_1_code_next;
+        logic [3:0] port_2_code;
+        logic [3:0] port_2_code_next;
+        logic [3:0] port_3_code;
+        logic [3:0] port_3_code_next;
+        logic [3:0] port_4_code;
+        logic [3:0] port_4_code_next;
+        logic [3:0] port_5_code;
+        logic [3:0] port_5_code_next;
+        logic [1:0] seed_code;
+        logic [1:0] seed_code_next;
+        logic [3:0] state_code;
+        logic [3:0] state_code_next;
+        logic [4:0] write_0_code;
+        logic [4:0] write_0_code_next;
+        logic [4:0] write_1_code;
+        logic [4:0] write_1_code_next;
+
         assign last_row = fetch_row == 9'd340;
 
         always_comb begin
-            issue_next = '0;
-            negate_product_next = '0;
-            negate_addend_next = '0;
-            operand_source_next = '0;
-            port_source_next = '0;
-            port_fallback_next = '0;
-            port_band_next = '0;
-            reg_write_next = '0;
-            reg_write_index_next = '0;
-            reg_write_band_next = '0;
-            cfg_code_next = '0;
-            cov_read_next = '0;
-            cov_read_offset_next = '0;
-            cov_write_next = '0;
-            cov_write_offset_next = '0;
-            cov_write_lane_next = '0;
-            cov_write_band_next = '0;
-            load_high_next = '0;
-            load_high_index_next = '0;
-            load_low_next = '0;
-            load_low_index_next = '0;
-            seed_source_next = '0;
-            state_read_next = '0;
-            state_write_next = '0;
-            state_word_next = '0;
-            store_high_source_next = '0;
-            store_low_source_next = '0;
-            nco_next = '0;
-            nco_lane_next = '0;
-            nco_index_next = '0;
-            done_next = '0;
+            config_0_code_next = '0;
+            config_1_code_next = '0;
+            cov_read_0_code_next = '0;
+            cov_read_1_code_next = '0;
+            cov_read_2_code_next = '0;
+            cov_write_0_code_next = '0;
+            cov_write_1_code_next = '0;
+            cov_write_2_code_next = '0;
+            done_code_next = '0;
+            lane_0_code_next = '0;
+            lane_1_code_next = '0;
+            load_code_next = '0;
+            nco_code_next = '0;
+            operand_0_code_next = '0;
+            operand_1_code_next = '0;
+            operand_2_code_next = '0;
+            operand_3_code_next = '0;
+            operand_4_code_next = '0;
+            operand_5_code_next = '0;
+            port_0_code_next = '0;
+            port_1_code_next = '0;
+            port_2_code_next = '0;
+            port_3_code_next = '0;
+            port_4_code_next = '0;
+            port_5_code_next = '0;
+            seed_code_next = '0;
+            state_code_next = '0;
+            write_0_code_next = '0;
+            write_1_code_next = '0;
             if (fetch_valid) begin
                 case (fetch_row)
                     9'd0: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
-                        state_read_next = 1'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd1;
+                        state_code_next = 4'd1;
                     end
                     9'd1: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd1;
+                        state_code_next = 4'd2;
                     end
                     9'd2: begin
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd18;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd2;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd2;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd2;
+                        state_code_next = 4'd3;
                     end
                     9'd3: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd20;
-                        port_source_next[2] = 5'd21;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd2;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd1;
-                        load_low_next = 1'd1;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd3;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd1;
+                        state_code_next = 4'd4;
                     end
                     9'd4: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd6;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd17;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd1;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd3;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd2;
+                        config_0_code_next = 5'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd1;
+                        port_2_code_next = 4'd1;
                     end
                     9'd5: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[4] = 5'd3;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd2;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd5;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd4;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd2;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
                     end
                     9'd6: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd6;
+                        config_0_code_next = 5'd1;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd4;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd1;
+                        port_5_code_next = 4'd1;
                     end
                     9'd7: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd6;
-                        cfg_code_next[0] = 6'd2;
-                        cfg_code_next[1] = 6'd18;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd5;
+                        cov_write_2_code_next = 6'd1;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd2;
                     end
                     9'd8: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd3;
-                        port_source_next[2] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cfg_code_next[0] = 6'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
+                        config_0_code_next = 5'd2;
+                        config_1_code_next = 3'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        write_0_code_next = 5'd1;
                     end
                     9'd9: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
+                        config_0_code_next = 5'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd1;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_1_code_next = 5'd2;
+                        port_2_code_next = 4'd2;
+                        write_1_code_next = 5'd1;
                     end
                     9'd10: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd7;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd1;
+                        write_1_code_next = 5'd2;
                     end
                     9'd11: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[2] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd1;
+                        write_0_code_next = 5'd2;
                     end
                     9'd12: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[5] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cfg_code_next[0] = 6'd2;
-                        cfg_code_next[1] = 6'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd3;
+                        port_2_code_next = 4'd2;
+                        write_0_code_next = 5'd2;
                     end
                     9'd13: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd9;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[4] = 5'd18;
-                        port_source_next[5] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_read_offset_next[2] = 3'd3;
+                        config_0_code_next = 5'd2;
+                        config_1_code_next = 3'd4;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_3_code_next = 4'd1;
+                        port_5_code_next = 4'd2;
+                        write_0_code_next = 5'd3;
+                        write_1_code_next = 5'd3;
                     end
                     9'd14: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[2] = 5'd7;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd13;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd2;
+                        port_5_code_next = 4'd3;
+                        write_0_code_next = 5'd4;
                     end
                     9'd15: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd6;
-                        cfg_code_next[0] = 6'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[2] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd1;
+                        cov_write_2_code_next = 6'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd2;
+                        port_2_code_next = 4'd3;
                     end
                     9'd16: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cfg_code_next[0] = 6'd16;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_lane_next[0] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        cov_write_0_code_next = 6'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd2;
+                        write_0_code_next = 5'd5;
                     end
                     9'd17: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[5] = 5'd9;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd1;
-                        cfg_code_next[0] = 6'd12;
+                        config_0_code_next = 5'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd1;
+                        write_1_code_next = 5'd4;
                     end
                     9'd18: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
+                        config_0_code_next = 5'd4;
+                        cov_write_2_code_next = 6'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd3;
+                        port_5_code_next = 4'd2;
                     end
                     9'd19: begin
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd15;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
+                        cov_write_1_code_next = 6'd2;
+                        cov_write_2_code_next = 6'd4;
                     end
                     9'd20: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[1] = 5'd9;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd21: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[2] = 2'd1;
+                        cov_write_0_code_next = 6'd5;
+                        cov_write_2_code_next = 6'd5;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd3;
                     end
                     9'd22: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_1_code_next = 6'd3;
+                        write_1_code_next = 5'd3;
                     end
                     9'd23: begin
-                        cfg_code_next[0] = 6'd14;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd24: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        port_source_next[1] = 5'd7;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
+                        config_0_code_next = 5'd5;
+                        cov_write_1_code_next = 6'd4;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
                     end
                     9'd25: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd1;
+                        port_1_code_next = 5'd4;
+                        write_0_code_next = 5'd1;
                     end
                     9'd26: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
+                        cov_read_1_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd7;
                     end
                     9'd27: begin
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
                     end
                     9'd28: begin
-                        cfg_code_next[0] = 6'd19;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd6;
                     end
                     9'd29: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd12;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[5] = 4'd8;
-                        port_source_next[1] = 5'd4;
-                        port_source_next[2] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        config_0_code_next = 5'd6;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd6;
+                        operand_5_code_next = 4'd7;
                     end
                     9'd30: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_1_code_next = 5'd5;
+                        port_2_code_next = 4'd4;
                     end
                     9'd31: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd6;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd7;
                     end
                     9'd32: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd7;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
                     end
                     9'd33: begin
-                        port_source_next[1] = 5'd22;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        reg_write_index_next[1] = 4'd8;
-                        cfg_code_next[0] = 6'd25;
-                        seed_source_next = 5'd18;
+                        seed_code_next = 2'd1;
+                        write_0_code_next = 5'd2;
+                        write_1_code_next = 5'd2;
                     end
                     9'd34: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        port_source_next[3] = 5'd9;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd10;
+                        config_0_code_next = 5'd7;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd6;
+                        write_1_code_next = 5'd5;
                     end
                     9'd35: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd10;
-                        operand_source_next[5] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd7;
+                        operand_5_code_next = 4'd8;
+                        port_3_code_next = 4'd2;
+                        write_0_code_next = 5'd6;
                     end
                     9'd36: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd12;
+                        write_0_code_next = 5'd7;
                     end
                     9'd38: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd13;
+                        write_0_code_next = 5'd8;
                     end
                     9'd39: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd10;
-                        operand_source_next[4] = 4'd3;
-                        operand_source_next[5] = 4'd10;
-                    end
-                    9'd42: begin
-                        port_source_next[0] = 5'd9;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd8;
+                        operand_5_code_next = 4'd9;
                     end
                     9'd43: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd11;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd2;
                     end
                     9'd47: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd3;
-                    end
-                    9'd50: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd8;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd51: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd3;
+                        write_0_code_next = 5'd4;
                     end
                     9'd52: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
                     end
                     9'd53: begin
-                        cov_read_next[0] = 1'd1;
+                        cov_read_0_code_next = 3'd1;
                     end
                     9'd54: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd5;
-                        operand_source_next[1] = 4'd11;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd1;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd7;
                     end
                     9'd55: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd15;
-                        reg_write_index_next[1] = 4'd14;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd4;
+                        write_0_code_next = 5'd9;
+                        write_1_code_next = 5'd6;
                     end
                     9'd56: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd7;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd5;
                     end
                     9'd57: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd10;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd5;
                     end
                     9'd58: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd13;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd6;
+                        write_0_code_next = 5'd5;
                     end
                     9'd59: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_band_next[0] = 2'd1;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_write_0_code_next = 6'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd7;
+                        write_0_code_next = 5'd10;
+                        write_1_code_next = 5'd7;
                     end
                     9'd60: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd9;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_write_0_code_next = 6'd8;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd6;
+                        write_1_code_next = 5'd8;
                     end
                     9'd61: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd9;
+                        cov_write_1_code_next = 6'd5;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd2;
+                        port_4_code_next = 4'd5;
                     end
                     9'd62: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_1_code_next = 6'd6;
+                        cov_write_2_code_next = 6'd6;
                     end
                     9'd63: begin
-                        port_source_next[1] = 5'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd10;
+                        cov_write_2_code_next = 6'd7;
                     end
                     9'd64: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd2;
-                        port_source_next[5] = 5'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd7;
+                        cov_write_2_code_next = 6'd8;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        port_1_code_next = 5'd4;
                     end
                     9'd65: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_2_code_next = 6'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd5;
+                        port_5_code_next = 4'd6;
                     end
                     9'd66: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd11;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd10;
+                        port_4_code_next = 4'd7;
                     end
                     9'd67: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd9;
-                        port_source_next[1] = 5'd13;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_4_code_next = 4'd8;
                     end
                     9'd68: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        port_source_next[2] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd2;
+                        port_1_code_next = 5'd8;
+                        write_0_code_next = 5'd5;
                     end
                     9'd69: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        reg_write_band_next[0] = 2'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd2;
+                        port_2_code_next = 4'd2;
+                        write_0_code_next = 5'd11;
+                        write_1_code_next = 5'd1;
                     end
                     9'd70: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd11;
+                        cov_write_1_code_next = 6'd8;
                     end
                     9'd71: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd12;
+                        cov_write_1_code_next = 6'd9;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd72: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[3] = 5'd17;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        cfg_code_next[0] = 6'd22;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd7;
+                        write_0_code_next = 5'd6;
                     end
                     9'd73: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd12;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd8;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd9;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[3] = 5'd12;
-                        port_source_next[4] = 5'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        config_0_code_next = 5'd8;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd9;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_3_code_next = 4'd4;
+                        port_4_code_next = 4'd6;
                     end
                     9'd74: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_3_code_next = 4'd5;
+                        port_4_code_next = 4'd8;
                     end
                     9'd75: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[4] = 5'd4;
-                        port_source_next[5] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
+                        cov_read_0_code_next = 3'd6;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd76: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_2_code_next = 6'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd9;
+                        port_5_code_next = 4'd4;
+                        write_1_code_next = 5'd9;
                     end
                     9'd77: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        seed_source_next = 5'd17;
+                        cov_write_1_code_next = 6'd10;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd1;
+                        seed_code_next = 2'd2;
+                        write_0_code_next = 5'd6;
                     end
                     9'd78: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd12;
-                        port_source_next[3] = 5'd17;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_2_code_next = 6'd11;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd6;
+                        port_4_code_next = 4'd6;
+                        write_0_code_next = 5'd2;
                     end
                     9'd79: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd9;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd25;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd12;
-                        reg_write_index_next[1] = 4'd9;
-                        cfg_code_next[0] = 6'd28;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd5;
+                        port_3_code_next = 4'd4;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd7;
+                        write_1_code_next = 5'd10;
                     end
                     9'd80: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
+                        config_0_code_next = 5'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        port_0_code_next = 4'd2;
+                        port_1_code_next = 5'd9;
+                        port_4_code_next = 4'd10;
+                        write_0_code_next = 5'd4;
                     end
                     9'd81: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd14;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_2_code_next = 3'd1;
+                        write_1_code_next = 5'd6;
                     end
                     9'd82: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_write_0_code_next = 6'd13;
+                        write_0_code_next = 5'd12;
                     end
                     9'd83: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd6;
-                        port_source_next[4] = 5'd11;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_1_code_next = 6'd11;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd10;
                     end
                     9'd84: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd10;
-                    end
-                    9'd86: begin
-                        port_source_next[0] = 5'd12;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd7;
+                        port_4_code_next = 4'd8;
+                        write_1_code_next = 5'd5;
                     end
                     9'd87: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd5;
+                        write_0_code_next = 5'd6;
                     end
                     9'd88: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd5;
-                        reg_write_band_next[0] = 2'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
-                    end
-                    9'd90: begin
-                        port_source_next[0] = 5'd12;
-                        port_source_next[2] = 5'd12;
+                        cov_write_2_code_next = 6'd12;
+                        write_0_code_next = 5'd13;
                     end
                     9'd91: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                    end
-                    9'd94: begin
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd7;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_0_code_next = 4'd5;
+                        port_2_code_next = 4'd8;
                     end
                     9'd95: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd7;
+                        port_4_code_next = 4'd11;
+                        write_0_code_next = 5'd6;
                     end
                     9'd96: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
                     end
                     9'd97: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd5;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd98: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd10;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
                     end
                     9'd99: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[3] = 5'd17;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd13;
-                        reg_write_index_next[1] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd6;
+                        write_0_code_next = 5'd8;
+                        write_1_code_next = 5'd3;
                     end
                     9'd100: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[5] = 5'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cov_read_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd1;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_3_code_next = 4'd4;
+                        port_4_code_next = 4'd6;
+                        write_0_code_next = 5'd2;
                     end
                     9'd101: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd14;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[3] = 5'd14;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[5] = 5'd4;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd7;
+                        port_4_code_next = 4'd8;
+                        port_5_code_next = 4'd4;
                     end
                     9'd102: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd9;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 5'd7;
+                        port_3_code_next = 4'd6;
+                        port_4_code_next = 4'd8;
+                        port_5_code_next = 4'd5;
                     end
                     9'd103: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd15;
-                        port_source_next[3] = 5'd14;
-                        port_source_next[4] = 5'd15;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd8;
+                        cov_write_1_code_next = 6'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd7;
+                        port_1_code_next = 5'd9;
+                        port_2_code_next = 4'd6;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd12;
                     end
                     9'd104: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd9;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd14;
+                        cov_write_1_code_next = 6'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd13;
+                        port_3_code_next = 4'd6;
+                        port_4_code_next = 4'd13;
                     end
                     9'd105: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd14;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd15;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd12;
+                        write_1_code_next = 5'd7;
                     end
                     9'd106: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd14;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd9;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 5'd3;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd13;
+                        write_1_code_next = 5'd8;
                     end
                     9'd107: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[3] = 5'd12;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_1_code_next = 6'd5;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd7;
+                        write_0_code_next = 5'd12;
                     end
                     9'd108: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_0_code_next = 6'd10;
+                        cov_write_2_code_next = 6'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_3_code_next = 4'd5;
+                        port_4_code_next = 4'd12;
                     end
                     9'd109: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd5;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd15;
+                        cov_write_2_code_next = 6'd7;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd11;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd2;
                     end
                     9'd110: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_1_code_next = 6'd10;
+                        cov_write_2_code_next = 6'd8;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd111: begin
-                        port_source_next[4] = 5'd11;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_1_code_next = 6'd11;
+                        cov_write_2_code_next = 6'd9;
                     end
                     9'd112: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd18;
-                        port_source_next[1] = 5'd9;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
+                        config_0_code_next = 5'd10;
+                        cov_read_1_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd8;
+                        port_5_code_next = 4'd1;
+                        write_1_code_next = 5'd3;
                     end
                     9'd113: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd15;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd6;
+                        port_0_code_next = 4'd9;
+                        port_1_code_next = 5'd3;
                     end
                     9'd114: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd12;
-                        port_source_next[1] = 5'd15;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd13;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd13;
                     end
                     9'd115: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd5;
+                        port_1_code_next = 5'd13;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd7;
                     end
                     9'd116: begin
-                        port_source_next[2] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd11;
                     end
                     9'd117: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd11;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd2;
+                        port_2_code_next = 4'd2;
+                        write_1_code_next = 5'd1;
                     end
                     9'd118: begin
-                        port_source_next[1] = 5'd15;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[5] = 5'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_1_code_next = 6'd8;
+                        write_0_code_next = 5'd4;
                     end
                     9'd119: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_1_code_next = 6'd9;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd13;
+                        port_4_code_next = 4'd8;
+                        port_5_code_next = 4'd7;
                     end
                     9'd120: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        cfg_code_next[0] = 6'd31;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd5;
+                        port_4_code_next = 4'd7;
                     end
                     9'd121: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd1;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd3;
                     end
                     9'd122: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd123: begin
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[5] = 5'd6;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd10;
+                        write_1_code_next = 5'd9;
                     end
                     9'd124: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        cfg_code_next[0] = 6'd20;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd2;
+                        cov_write_2_code_next = 6'd13;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd8;
+                        port_5_code_next = 4'd8;
                     end
                     9'd125: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd12;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd8;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[3] = 5'd5;
-                        port_source_next[5] = 5'd1;
+                        config_0_code_next = 5'd11;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd9;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd1;
                     end
                     9'd126: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd5;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_3_code_next = 4'd8;
+                        port_5_code_next = 4'd4;
                     end
                     9'd127: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd3;
                     end
                     9'd128: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd5;
-                        reg_write_band_next[1] = 2'd1;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_write_2_code_next = 6'd14;
+                        write_1_code_next = 5'd12;
                     end
                     9'd129: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[1] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cfg_code_next[0] = 6'd31;
-                        seed_source_next = 5'd17;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd6;
+                        seed_code_next = 2'd2;
+                        write_0_code_next = 5'd2;
                     end
                     9'd130: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[0] = 5'd10;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_1_code_next = 5'd5;
                     end
                     9'd131: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd5;
+                        port_0_code_next = 4'd7;
                     end
                     9'd133: begin
-                        port_source_next[1] = 5'd23;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd10;
-                        cfg_code_next[0] = 6'd26;
+                        write_1_code_next = 5'd5;
                     end
                     9'd134: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd11;
+                        config_0_code_next = 5'd12;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd14;
+                        write_1_code_next = 5'd13;
                     end
                     9'd135: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd12;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd10;
+                        write_1_code_next = 5'd14;
                     end
                     9'd138: begin
-                        port_source_next[0] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd13;
+                        write_0_code_next = 5'd8;
                     end
                     9'd139: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                    end
-                    9'd142: begin
-                        port_source_next[0] = 5'd10;
-                        port_source_next[2] = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd7;
+                        write_0_code_next = 5'd2;
                     end
                     9'd143: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                    end
-                    9'd146: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd9;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_0_code_next = 4'd7;
+                        port_2_code_next = 4'd9;
                     end
                     9'd147: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[4] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd12;
+                        write_0_code_next = 5'd2;
                     end
                     9'd148: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 4'd3;
                     end
                     9'd149: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd5;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd150: begin
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
                     end
                     9'd151: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd18;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_index_next[1] = 4'd14;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd7;
+                        port_4_code_next = 4'd11;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd6;
                     end
                     9'd152: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        cov_read_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd1;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd9;
+                        port_1_code_next = 5'd7;
+                        port_4_code_next = 4'd3;
+                        write_1_code_next = 5'd1;
                     end
                     9'd153: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd4;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd3;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd4;
                     end
                     9'd154: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd8;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd3;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd5;
                     end
                     9'd155: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd16;
+                        cov_write_1_code_next = 6'd12;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd6;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd5;
                     end
                     9'd156: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd17;
+                        cov_write_1_code_next = 6'd13;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd7;
                     end
                     9'd157: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd18;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd5;
+                        write_1_code_next = 5'd15;
                     end
                     9'd158: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd19;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd7;
+                        write_1_code_next = 5'd16;
                     end
                     9'd159: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_1_code_next = 6'd14;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd14;
                     end
                     9'd160: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_write_0_code_next = 6'd20;
+                        cov_write_2_code_next = 6'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd5;
                     end
                     9'd161: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd5;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd21;
+                        cov_write_2_code_next = 6'd16;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd11;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd2;
                     end
                     9'd162: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_1_code_next = 6'd15;
+                        cov_write_2_code_next = 6'd17;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd163: begin
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_1_code_next = 6'd16;
+                        cov_write_2_code_next = 6'd18;
                     end
                     9'd164: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd18;
-                        port_source_next[1] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
+                        config_0_code_next = 5'd10;
+                        cov_read_1_code_next = 3'd4;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd1;
+                        write_1_code_next = 5'd3;
                     end
                     9'd165: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd13;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd6;
+                        port_0_code_next = 4'd9;
+                        port_1_code_next = 5'd10;
                     end
                     9'd166: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd11;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd7;
                     end
                     9'd167: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd7;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd8;
                     end
                     9'd168: begin
-                        port_source_next[2] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd17;
                     end
                     9'd169: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd22;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd2;
+                        port_2_code_next = 4'd2;
+                        write_1_code_next = 5'd1;
                     end
                     9'd170: begin
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_1_code_next = 6'd17;
+                        write_0_code_next = 5'd4;
                     end
                     9'd171: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd11;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_1_code_next = 6'd18;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd7;
                     end
                     9'd172: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        cfg_code_next[0] = 6'd31;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd8;
                     end
                     9'd173: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd1;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd3;
                     end
                     9'd174: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd175: begin
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd6;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd19;
+                        write_1_code_next = 5'd18;
                     end
                     9'd176: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        cfg_code_next[0] = 6'd23;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd2;
+                        cov_write_2_code_next = 6'd20;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd9;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd8;
                     end
                     9'd177: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd12;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd8;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[3] = 5'd5;
-                        port_source_next[5] = 5'd1;
+                        config_0_code_next = 5'd13;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd9;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd1;
                     end
                     9'd178: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd5;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_3_code_next = 4'd8;
+                        port_5_code_next = 4'd4;
                     end
                     9'd179: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd3;
                     end
                     9'd180: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd5;
-                        reg_write_band_next[1] = 2'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd7;
+                        cov_write_2_code_next = 6'd21;
+                        write_1_code_next = 5'd19;
                     end
                     9'd181: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[1] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cfg_code_next[0] = 6'd31;
-                        seed_source_next = 5'd17;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd6;
+                        seed_code_next = 2'd2;
+                        write_0_code_next = 5'd2;
                     end
                     9'd182: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[0] = 5'd10;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_1_code_next = 5'd5;
                     end
                     9'd183: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd5;
+                        port_0_code_next = 4'd7;
                     end
                     9'd185: begin
-                        port_source_next[1] = 5'd26;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd10;
-                        cfg_code_next[0] = 6'd29;
+                        write_1_code_next = 5'd5;
                     end
                     9'd186: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd11;
+                        config_0_code_next = 5'd14;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        port_1_code_next = 5'd15;
+                        write_1_code_next = 5'd13;
                     end
                     9'd187: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd12;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd10;
+                        write_1_code_next = 5'd14;
                     end
                     9'd190: begin
-                        port_source_next[0] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd13;
+                        write_0_code_next = 5'd8;
                     end
                     9'd191: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                    end
-                    9'd194: begin
-                        port_source_next[0] = 5'd10;
-                        port_source_next[2] = 5'd10;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd7;
+                        write_0_code_next = 5'd2;
                     end
                     9'd195: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                    end
-                    9'd198: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd9;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_0_code_next = 4'd7;
+                        port_2_code_next = 4'd9;
                     end
                     9'd199: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd12;
+                        write_0_code_next = 5'd2;
                     end
                     9'd200: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 4'd8;
                     end
                     9'd201: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd1;
                     end
                     9'd202: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd7;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd203: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_index_next[1] = 4'd14;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd6;
                     end
                     9'd204: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd15;
-                        cov_read_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd1;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd9;
+                        port_4_code_next = 4'd12;
+                        write_1_code_next = 5'd20;
                     end
                     9'd205: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd1;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd4;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd9;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd12;
                     end
                     9'd206: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd6;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd4;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd5;
+                        write_1_code_next = 5'd2;
                     end
                     9'd207: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd8;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd23;
+                        cov_write_2_code_next = 6'd22;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd7;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd5;
+                        write_1_code_next = 5'd21;
                     end
                     9'd208: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd24;
+                        cov_write_2_code_next = 6'd21;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd3;
                     end
                     9'd209: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd25;
+                        cov_write_2_code_next = 6'd18;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd7;
                     end
                     9'd210: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_band_next[0] = 2'd2;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd7;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd7;
+                        write_0_code_next = 5'd15;
+                        write_1_code_next = 5'd16;
                     end
                     9'd211: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[5] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd5;
-                        reg_write_band_next[0] = 2'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_1_code_next = 6'd14;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd2;
+                        write_0_code_next = 5'd16;
                     end
                     9'd212: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd19;
+                        cov_write_2_code_next = 6'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd7;
+                        port_5_code_next = 4'd2;
                     end
                     9'd213: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd20;
+                        cov_write_2_code_next = 6'd17;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd5;
                     end
                     9'd214: begin
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_1_code_next = 6'd13;
+                        cov_write_2_code_next = 6'd23;
                     end
                     9'd215: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd3;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd2;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_1_code_next = 6'd20;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd216: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_band_next[1] = 2'd2;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd21;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd217: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd1;
                     end
                     9'd218: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[3] = 5'd10;
-                        port_source_next[4] = 5'd13;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd10;
+                        port_4_code_next = 4'd7;
                     end
                     9'd219: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd7;
+                        port_3_code_next = 4'd7;
+                        port_4_code_next = 4'd7;
+                        write_0_code_next = 5'd5;
                     end
                     9'd220: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
+                        write_1_code_next = 5'd2;
                     end
                     9'd221: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd10;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_1_code_next = 3'd5;
+                        write_0_code_next = 5'd17;
+                        write_1_code_next = 5'd17;
                     end
                     9'd222: begin
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_0_code_next = 6'd22;
+                        cov_write_1_code_next = 6'd17;
                     end
                     9'd223: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd8;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd26;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd7;
                     end
                     9'd224: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd8;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        config_0_code_next = 5'd15;
+                        cov_read_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd9;
+                        port_4_code_next = 4'd3;
                     end
                     9'd225: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd7;
+                        port_1_code_next = 5'd7;
                     end
                     9'd226: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
+                        cov_read_0_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd227: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        port_source_next[3] = 5'd6;
-                        port_source_next[5] = 5'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd2;
-                        cfg_code_next[0] = 6'd21;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_2_code_next = 6'd19;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        write_1_code_next = 5'd18;
                     end
                     9'd228: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd12;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd8;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[4] = 5'd8;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
+                        config_0_code_next = 5'd16;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd9;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_3_code_next = 4'd11;
+                        port_5_code_next = 4'd4;
                     end
                     9'd229: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd6;
+                        port_4_code_next = 4'd3;
                     end
                     9'd230: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd231: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        port_source_next[4] = 5'd4;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
                     end
                     9'd232: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                        seed_source_next = 5'd17;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        port_4_code_next = 4'd9;
+                        seed_code_next = 2'd2;
+                        write_0_code_next = 5'd1;
                     end
                     9'd233: begin
-                        port_source_next[0] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd2;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_write_0_code_next = 6'd17;
+                        write_0_code_next = 5'd14;
                     end
                     9'd234: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
-                        cfg_code_next[0] = 6'd32;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_0_code_next = 4'd10;
                     end
                     9'd235: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[1] = 5'd24;
-                        cfg_code_next[0] = 6'd27;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd236: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd3;
+                        config_0_code_next = 5'd17;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        port_1_code_next = 5'd16;
                     end
                     9'd238: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd9;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd10;
+                        write_1_code_next = 5'd10;
                     end
                     9'd239: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        reg_write_index_next[1] = 4'd12;
+                        write_0_code_next = 5'd6;
+                        write_1_code_next = 5'd14;
                     end
                     9'd240: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd13;
-                    end
-                    9'd241: begin
-                        port_source_next[0] = 5'd8;
+                        write_0_code_next = 5'd8;
                     end
                     9'd242: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                    end
-                    9'd245: begin
-                        port_source_next[0] = 5'd8;
-                        port_source_next[2] = 5'd8;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd10;
+                        write_0_code_next = 5'd1;
                     end
                     9'd246: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                    end
-                    9'd249: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_2_code_next = 4'd10;
                     end
                     9'd250: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd1;
                     end
                     9'd251: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 4'd12;
                     end
                     9'd252: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd1;
                     end
                     9'd253: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd9;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd7;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd254: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        reg_write_index_next[1] = 4'd14;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd12;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd6;
                     end
                     9'd255: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd15;
-                        cov_read_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd1;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd3;
+                        port_4_code_next = 4'd8;
+                        write_1_code_next = 5'd20;
                     end
                     9'd256: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd1;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd4;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd3;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd8;
                     end
                     9'd257: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd6;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd4;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd5;
+                        write_1_code_next = 5'd2;
                     end
                     9'd258: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd27;
+                        cov_write_2_code_next = 6'd24;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd7;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd6;
+                        write_1_code_next = 5'd22;
                     end
                     9'd259: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd28;
+                        cov_write_2_code_next = 6'd25;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd7;
                     end
                     9'd260: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd12;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd29;
+                        cov_write_2_code_next = 6'd26;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd12;
+                        port_3_code_next = 4'd9;
+                        port_4_code_next = 4'd5;
                     end
                     9'd261: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[3] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_band_next[0] = 2'd3;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd5;
+                        write_0_code_next = 5'd18;
+                        write_1_code_next = 5'd23;
                     end
                     9'd262: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[5] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd5;
-                        reg_write_band_next[0] = 2'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_write_1_code_next = 6'd22;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd12;
+                        port_3_code_next = 4'd2;
+                        write_0_code_next = 5'd19;
                     end
                     9'd263: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd10;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd23;
+                        cov_write_2_code_next = 6'd27;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_5_code_next = 4'd2;
                     end
                     9'd264: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd30;
+                        cov_write_2_code_next = 6'd28;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd6;
                     end
                     9'd265: begin
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_1_code_next = 6'd24;
+                        cov_write_2_code_next = 6'd29;
                     end
                     9'd266: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd3;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_1_code_next = 6'd25;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd267: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd3;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_band_next[1] = 2'd3;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd26;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd268: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd12;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd1;
                     end
                     9'd269: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd12;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_4_code_next = 4'd5;
                     end
                     9'd270: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd5;
+                        write_0_code_next = 5'd5;
                     end
                     9'd271: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
+                        write_1_code_next = 5'd2;
                     end
                     9'd272: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_1_code_next = 3'd5;
+                        write_0_code_next = 5'd2;
+                        write_1_code_next = 5'd24;
                     end
                     9'd273: begin
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_write_0_code_next = 6'd31;
+                        cov_write_1_code_next = 6'd27;
                     end
                     9'd274: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd13;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_band_next[0] = 2'd3;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd32;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd10;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd7;
                     end
                     9'd275: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd8;
-                        port_source_next[1] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        config_0_code_next = 5'd15;
+                        cov_read_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_4_code_next = 4'd7;
                     end
                     9'd276: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_1_code_next = 5'd8;
                     end
                     9'd277: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
+                        cov_read_0_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd278: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        port_source_next[3] = 5'd6;
-                        port_source_next[5] = 5'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd3;
-                        cfg_code_next[0] = 6'd24;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_2_code_next = 6'd30;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        write_1_code_next = 5'd25;
                     end
                     9'd279: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd12;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd8;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
+                        config_0_code_next = 5'd18;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd28;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd9;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        port_3_code_next = 4'd11;
+                        port_5_code_next = 4'd4;
                     end
                     9'd280: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd6;
+                        port_4_code_next = 4'd7;
                     end
                     9'd281: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd282: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        port_source_next[4] = 5'd4;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd4;
                     end
                     9'd283: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                        seed_source_next = 5'd17;
+                        config_0_code_next = 5'd15;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        port_4_code_next = 4'd9;
+                        seed_code_next = 2'd2;
+                        write_0_code_next = 5'd1;
                     end
                     9'd284: begin
-                        port_source_next[0] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd3;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
+                        cov_write_0_code_next = 6'd33;
+                        write_0_code_next = 5'd20;
                     end
                     9'd285: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd2;
-                        cfg_code_next[0] = 6'd32;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        port_0_code_next = 4'd10;
                     end
                     9'd286: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[4] = 5'd27;
-                        cfg_code_next[0] = 6'd30;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd287: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
+                        config_0_code_next = 5'd19;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        port_4_code_next = 4'd14;
                     end
                     9'd289: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd10;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd10;
+                        write_1_code_next = 5'd5;
                     end
                     9'd290: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        reg_write_index_next[1] = 4'd12;
+                        write_0_code_next = 5'd6;
+                        write_1_code_next = 5'd14;
                     end
                     9'd291: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd13;
-                    end
-                    9'd292: begin
-                        port_source_next[0] = 5'd8;
+                        write_1_code_next = 5'd26;
                     end
                     9'd293: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                    end
-                    9'd296: begin
-                        port_source_next[0] = 5'd8;
-                        port_source_next[2] = 5'd8;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd8;
+                        port_0_code_next = 4'd10;
+                        write_0_code_next = 5'd1;
                     end
                     9'd297: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd1;
-                    end
-                    9'd300: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_2_code_next = 4'd10;
                     end
                     9'd301: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 5'd4;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd1;
                     end
                     9'd302: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 4'd5;
                     end
                     9'd303: begin
-                        cov_read_next[0] = 1'd1;
+                        cov_read_0_code_next = 3'd1;
                     end
                     9'd304: begin
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd2;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd305: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd3;
-                        port_source_next[4] = 5'd7;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd14;
-                        reg_write_index_next[1] = 4'd15;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd5;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd4;
+                        write_0_code_next = 5'd21;
+                        write_1_code_next = 5'd20;
                     end
                     9'd306: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd11;
+                        port_4_code_next = 4'd11;
+                        write_1_code_next = 5'd3;
                     end
                     9'd307: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_1_code_next = 5'd9;
+                        port_4_code_next = 4'd5;
                     end
                     9'd308: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd3;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd4;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        port_4_code_next = 4'd7;
                     end
                     9'd309: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_band_next[0] = 2'd3;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 5'd3;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd8;
+                        write_0_code_next = 5'd22;
+                        write_1_code_next = 5'd27;
                     end
                     9'd310: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd2;
-                        reg_write_band_next[0] = 2'd3;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        state_write_next = 1'd1;
-                        store_high_source_next = 5'd2;
-                        store_low_source_next = 5'd1;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd34;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd6;
+                        state_code_next = 4'd5;
+                        write_0_code_next = 5'd23;
                     end
                     9'd311: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd10;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_write_1_code_next = 6'd29;
+                        cov_write_2_code_next = 6'd31;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd3;
+                        port_4_code_next = 4'd12;
                     end
                     9'd312: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd9;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_write_0_code_next = 6'd35;
+                        cov_write_1_code_next = 6'd23;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd10;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd6;
                     end
                     9'd313: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd2;
-                        port_source_next[2] = 5'd1;
-                        port_source_next[4] = 5'd3;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_write_0_code_next = 6'd36;
+                        cov_write_2_code_next = 6'd32;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd8;
+                        port_1_code_next = 5'd8;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd12;
                     end
                     9'd314: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[0] = 5'd8;
-                        port_source_next[1] = 5'd10;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        config_0_code_next = 5'd1;
+                        cov_write_1_code_next = 6'd30;
+                        cov_write_2_code_next = 6'd33;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd17;
+                        port_2_code_next = 4'd4;
+                        port_4_code_next = 4'd1;
+                        port_5_code_next = 4'd1;
                     end
                     9'd315: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_write_0_code_next = 6'd32;
+                        cov_write_1_code_next = 6'd31;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_1_code_next = 5'd12;
                     end
                     9'd316: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd30;
+                        cov_write_2_code_next = 6'd30;
                     end
                     9'd317: begin
-                        port_source_next[4] = 5'd3;
-                        cfg_code_next[0] = 6'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd32;
+                        cov_write_2_code_next = 6'd29;
                     end
                     9'd318: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd4;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
+                        config_0_code_next = 5'd2;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd5;
+                        port_4_code_next = 4'd1;
+                        write_1_code_next = 5'd3;
                     end
                     9'd319: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd12;
+                        port_4_code_next = 4'd6;
                     end
                     9'd320: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd8;
-                        port_source_next[1] = 5'd13;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd7;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_1_code_next = 5'd8;
+                        port_4_code_next = 4'd12;
                     end
                     9'd321: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        port_source_next[2] = 5'd7;
-                        cfg_code_next[0] = 6'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd10;
+                        port_1_code_next = 5'd8;
                     end
                     9'd322: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
+                        config_0_code_next = 5'd20;
+                        cov_read_0_code_next = 3'd6;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd2;
+                        port_2_code_next = 4'd3;
                     end
                     9'd323: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd3;
-                        reg_write_band_next[0] = 2'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
+                        cov_write_0_code_next = 6'd29;
+                        write_0_code_next = 5'd24;
                     end
                     9'd324: begin
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[4] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd1;
-                        store_high_source_next = 5'd4;
-                        store_low_source_next = 5'd3;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd24;
+                        cov_write_2_code_next = 6'd34;
+                        state_code_next = 4'd6;
                     end
                     9'd325: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cfg_code_next[0] = 6'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        port_1_code_next = 5'd11;
+                        port_2_code_next = 4'd6;
+                        port_4_code_next = 4'd7;
+                        write_0_code_next = 5'd5;
                     end
                     9'd326: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[5] = 4'd13;
-                        port_source_next[3] = 5'd7;
-                        port_source_next[4] = 5'd9;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd9;
-                        cfg_code_next[0] = 6'd7;
+                        config_0_code_next = 5'd21;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd6;
+                        operand_5_code_next = 4'd10;
+                        write_0_code_next = 5'd2;
                     end
                     9'd327: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[3] = 5'd8;
-                        port_source_next[4] = 5'd9;
-                        cfg_code_next[0] = 6'd5;
+                        config_0_code_next = 5'd22;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        port_3_code_next = 4'd1;
+                        port_4_code_next = 4'd12;
                     end
                     9'd328: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        cfg_code_next[0] = 6'd8;
+                        config_0_code_next = 5'd23;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        port_3_code_next = 4'd10;
+                        port_4_code_next = 4'd12;
                     end
                     9'd329: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd3;
-                        cfg_code_next[0] = 6'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
+                        config_0_code_next = 5'd24;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd33;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
+                        write_0_code_next = 5'd20;
                     end
                     9'd330: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd13;
-                        port_source_next[1] = 5'd10;
-                        cfg_code_next[0] = 6'd9;
-                        nco_next = 1'd1;
+                        config_0_code_next = 5'd25;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd3;
+                        nco_code_next = 3'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd10;
+                        port_1_code_next = 5'd12;
                     end
                     9'd331: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        nco_next = 1'd1;
-                        nco_index_next = 3'd1;
+                        config_0_code_next = 5'd26;
+                        cov_write_1_code_next = 6'd33;
+                        lane_0_code_next = 2'd1;
+                        nco_code_next = 3'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        port_1_code_next = 5'd12;
                     end
                     9'd332: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        nco_next = 1'd1;
-                        nco_index_next = 3'd2;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        nco_code_next = 3'd3;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        port_1_code_next = 5'd3;
+                        port_4_code_next = 4'd4;
+                        port_5_code_next = 4'd8;
                     end
                     9'd333: begin
-                        cfg_code_next[0] = 6'd10;
-                        nco_next = 1'd1;
-                        nco_index_next = 3'd3;
+                        nco_code_next = 3'd4;
                     end
                     9'd334: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd8;
-                        nco_next = 1'd1;
-                        nco_index_next = 3'd4;
+                        config_0_code_next = 5'd27;
+                        lane_0_code_next = 2'd1;
+                        nco_code_next = 3'd5;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd9;
                     end
                     9'd335: begin
-                        nco_next = 1'd1;
-                        nco_index_next = 3'd5;
+                        nco_code_next = 3'd6;
                     end
                     9'd336: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd5;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_write_2_code_next = 6'd25;
+                        write_1_code_next = 5'd28;
                     end
                     9'd337: begin
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd2;
-                        store_high_source_next = 5'd6;
-                        store_low_source_next = 5'd5;
+                        state_code_next = 4'd7;
                     end
                     9'd338: begin
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd3;
-                        store_low_source_next = 5'd17;
+                        state_code_next = 4'd8;
                     end
                     9'd340: begin
-                        done_next = 1'd1;
+                        done_code_next = 1'd1;
                     end
                     default: begin
                     end
                 endcase
             end
-            if (fetch_prologue) begin
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                config_0_code <= '0;
+                config_1_code <= '0;
+                cov_read_0_code <= '0;
+                cov_read_1_code <= '0;
+                cov_read_2_code <= '0;
+                cov_write_0_code <= '0;
+                cov_write_1_code <= '0;
+                cov_write_2_code <= '0;
+                done_code <= '0;
+                lane_0_code <= '0;
+                lane_1_code <= '0;
+                load_code <= '0;
+                nco_code <= '0;
+                operand_0_code <= '0;
+                operand_1_code <= '0;
+                operand_2_code <= '0;
+                operand_3_code <= '0;
+                operand_4_code <= '0;
+                operand_5_code <= '0;
+                port_0_code <= '0;
+                port_1_code <= '0;
+                port_2_code <= '0;
+                port_3_code <= '0;
+                port_4_code <= '0;
+                port_5_code <= '0;
+                seed_code <= '0;
+                state_code <= '0;
+                write_0_code <= '0;
+                write_1_code <= '0;
+            end else begin
+                config_0_code <= config_0_code_next;
+                config_1_code <= config_1_code_next;
+                cov_read_0_code <= cov_read_0_code_next;
+                cov_read_1_code <= cov_read_1_code_next;
+                cov_read_2_code <= cov_read_2_code_next;
+                cov_write_0_code <= cov_write_0_code_next;
+                cov_write_1_code <= cov_write_1_code_next;
+                cov_write_2_code <= cov_write_2_code_next;
+                done_code <= done_code_next;
+                lane_0_code <= lane_0_code_next;
+                lane_1_code <= lane_1_code_next;
+                load_code <= load_code_next;
+                nco_code <= nco_code_next;
+                operand_0_code <= operand_0_code_next;
+                operand_1_code <= operand_1_code_next;
+                operand_2_code <= operand_2_code_next;
+                operand_3_code <= operand_3_code_next;
+                operand_4_code <= operand_4_code_next;
+                operand_5_code <= operand_5_code_next;
+                port_0_code <= port_0_code_next;
+                port_1_code <= port_1_code_next;
+                port_2_code <= port_2_code_next;
+                port_3_code <= port_3_code_next;
+                port_4_code <= port_4_code_next;
+                port_5_code <= port_5_code_next;
+                seed_code <= seed_code_next;
+                state_code <= state_code_next;
+                write_0_code <= write_0_code_next;
+                write_1_code <= write_1_code_next;
             end
         end
 
+        always_comb begin
+            issue = '0;
+            negate_product = '0;
+            negate_addend = '0;
+            operand_select = '0;
+            port_select = '0;
+            port_fallback_select = '0;
+            port_band = '0;
+            write_select = '0;
+            write_band = '0;
+            config_select = '0;
+            cov_read = '0;
+            cov_read_offset = '0;
+            cov_write = '0;
+            cov_write_offset = '0;
+            cov_write_select = '0;
+            cov_write_band = '0;
+            seed_select = '0;
+            state_read = '0;
+            state_write = '0;
+            state_word = '0;
+            store_select = '0;
+            nco = '0;
+            nco_select = '0;
+            nco_index = '0;
+            done = '0;
+            case (config_0_code)
+                5'd1: begin
+                    config_select[0][0] = 1'b1;
+                end
+                5'd2: begin
+                    config_select[0][1] = 1'b1;
+                end
+                5'd3: begin
+                    config_select[0][15] = 1'b1;
+                end
+                5'd4: begin
+                    config_select[0][11] = 1'b1;
+                end
+                5'd5: begin
+                    config_select[0][13] = 1'b1;
+                end
+                5'd6: begin
+                    config_select[0][18] = 1'b1;
+                end
+                5'd7: begin
+                    config_select[0][24] = 1'b1;
+                end
+                5'd8: begin
+                    config_select[0][21] = 1'b1;
+                end
+                5'd9: begin
+                    config_select[0][27] = 1'b1;
+                end
+                5'd10: begin
+                    config_select[0][30] = 1'b1;
+                end
+                5'd11: begin
+                    config_select[0][19] = 1'b1;
+                end
+                5'd12: begin
+                    config_select[0][25] = 1'b1;
+                end
+                5'd13: begin
+                    config_select[0][22] = 1'b1;
+                end
+                5'd14: begin
+                    config_select[0][28] = 1'b1;
+                end
+                5'd15: begin
+                    config_select[0][31] = 1'b1;
+                end
+                5'd16: begin
+                    config_select[0][20] = 1'b1;
+                end
+                5'd17: begin
+                    config_select[0][26] = 1'b1;
+                end
+                5'd18: begin
+                    config_select[0][23] = 1'b1;
+                end
+                5'd19: begin
+                    config_select[0][29] = 1'b1;
+                end
+                5'd20: begin
+                    config_select[0][2] = 1'b1;
+                end
+                5'd21: begin
+                    config_select[0][3] = 1'b1;
+                end
+                5'd22: begin
+                    config_select[0][6] = 1'b1;
+                end
+                5'd23: begin
+                    config_select[0][4] = 1'b1;
+                end
+                5'd24: begin
+                    config_select[0][7] = 1'b1;
+                end
+                5'd25: begin
+                    config_select[0][5] = 1'b1;
+                end
+                5'd26: begin
+                    config_select[0][8] = 1'b1;
+                end
+                5'd27: begin
+                    config_select[0][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (config_1_code)
+                3'd1: begin
+                    config_select[1][17] = 1'b1;
+                end
+                3'd2: begin
+                    config_select[1][16] = 1'b1;
+                end
+                3'd3: begin
+                    config_select[1][1] = 1'b1;
+                end
+                3'd4: begin
+                    config_select[1][10] = 1'b1;
+                end
+                3'd5: begin
+                    config_select[1][12] = 1'b1;
+                end
+                3'd6: begin
+                    config_select[1][14] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_0_code)
+                3'd1: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd0;
+                end
+                3'd2: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd2;
+                end
+                3'd3: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd5;
+                end
+                3'd4: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd1;
+                end
+                3'd5: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd3;
+                end
+                3'd6: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd6;
+                end
+                3'd7: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd4;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_1_code)
+                3'd1: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd0;
+                end
+                3'd2: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd2;
+                end
+                3'd3: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd1;
+                end
+                3'd4: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd3;
+                end
+                3'd5: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd4;
+                end
+                3'd6: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd5;
+                end
+                3'd7: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd6;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_2_code)
+                3'd1: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd6;
+                end
+                3'd2: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd0;
+                end
+                3'd3: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd2;
+                end
+                3'd4: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd3;
+                end
+                3'd5: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd1;
+                end
+                3'd6: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd4;
+                end
+                3'd7: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd5;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_0_code)
+                6'd1: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][1] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][1] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                end
+                6'd6: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                end
+                6'd7: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd13: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd14: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd15: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd16: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd17: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd18: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd19: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd23: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd24: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd25: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd26: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd27: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd28: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd29: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd30: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd31: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd34: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd35: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd36: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_1_code)
+                6'd1: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd6: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd7: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd13: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd14: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd15: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd16: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd17: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd18: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd19: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd23: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd24: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd25: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd26: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd27: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd28: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd29: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd30: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd31: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_2_code)
+                6'd1: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][1] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][1] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][0] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][1] = 1'b1;
+                end
+                6'd6: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd7: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd13: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd14: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd15: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd16: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd17: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd18: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd19: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd23: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd24: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd25: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd26: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd27: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd28: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd29: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd30: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd31: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd34: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (done_code)
+                1'd1: begin
+                    done = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (lane_0_code)
+                2'd1: begin
+                    issue[0] = 1'b1;
+                end
+                2'd2: begin
+                    issue[0] = 1'b1;
+                    negate_addend[0] = 1'b1;
+                end
+                2'd3: begin
+                    issue[0] = 1'b1;
+                    negate_product[0] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (lane_1_code)
+                2'd1: begin
+                    issue[1] = 1'b1;
+                end
+                2'd2: begin
+                    issue[1] = 1'b1;
+                    negate_product[1] = 1'b1;
+                end
+                2'd3: begin
+                    issue[1] = 1'b1;
+                    negate_addend[1] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (load_code)
+                3'd1: begin
+                    write_select[1][2] = 1'b1;
+                    write_select[0][3] = 1'b1;
+                end
+                3'd2: begin
+                    write_select[3][2] = 1'b1;
+                    write_select[2][3] = 1'b1;
+                end
+                3'd3: begin
+                    write_select[5][2] = 1'b1;
+                    write_select[4][3] = 1'b1;
+                end
+                3'd4: begin
+                    write_select[6][3] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (nco_code)
+                3'd1: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd0;
+                end
+                3'd2: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd1;
+                end
+                3'd3: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd2;
+                end
+                3'd4: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd3;
+                end
+                3'd5: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd4;
+                end
+                3'd6: begin
+                    nco = 1'b1;
+                    nco_select[0] = 1'b1;
+                    nco_index = 3'd5;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_0_code)
+                4'd1: begin
+                    operand_select[0][6] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[0][7] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[0][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[0][9] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[0][5] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[0][2] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[0][1] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[0][3] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[0][4] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[0][10] = 1'b1;
+                end
+                4'd11: begin
+                    operand_select[0][8] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_1_code)
+                4'd1: begin
+                    operand_select[1][4] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[1][0] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[1][5] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[1][3] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[1][1] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[1][2] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[1][9] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[1][8] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[1][6] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_2_code)
+                4'd1: begin
+                    operand_select[2][3] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[2][0] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[2][5] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[2][1] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[2][2] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[2][7] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[2][4] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[2][9] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[2][6] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[2][8] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_3_code)
+                4'd1: begin
+                    operand_select[3][7] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[3][6] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[3][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[3][9] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[3][4] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[3][10] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[3][8] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[3][1] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[3][2] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[3][5] = 1'b1;
+                end
+                4'd11: begin
+                    operand_select[3][3] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_4_code)
+                4'd1: begin
+                    operand_select[4][9] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[4][3] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[4][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[4][5] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[4][4] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[4][1] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[4][8] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[4][2] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_5_code)
+                4'd1: begin
+                    operand_select[5][5] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[5][4] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[5][3] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[5][0] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[5][1] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[5][2] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[5][6] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[5][9] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[5][8] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[5][11] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_0_code)
+                4'd1: begin
+                    port_select[0][16] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[0][8] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[0][14] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[0][15] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[0][11] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[0][13] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[0][9] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[0][6] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[0][17] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[0][7] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_1_code)
+                5'd1: begin
+                    port_select[1][18] = 1'b1;
+                end
+                5'd2: begin
+                    port_select[1][2] = 1'b1;
+                end
+                5'd3: begin
+                    port_select[1][8] = 1'b1;
+                end
+                5'd4: begin
+                    port_select[1][6] = 1'b1;
+                end
+                5'd5: begin
+                    port_select[1][3] = 1'b1;
+                end
+                5'd6: begin
+                    port_select[1][20] = 1'b1;
+                end
+                5'd7: begin
+                    port_select[1][7] = 1'b1;
+                end
+                5'd8: begin
+                    port_select[1][12] = 1'b1;
+                end
+                5'd9: begin
+                    port_select[1][10] = 1'b1;
+                end
+                5'd10: begin
+                    port_select[1][11] = 1'b1;
+                end
+                5'd11: begin
+                    port_select[1][13] = 1'b1;
+                end
+                5'd12: begin
+                    port_select[1][9] = 1'b1;
+                end
+                5'd13: begin
+                    port_select[1][14] = 1'b1;
+                end
+                5'd14: begin
+                    port_select[1][21] = 1'b1;
+                end
+                5'd15: begin
+                    port_select[1][24] = 1'b1;
+                end
+                5'd16: begin
+                    port_select[1][22] = 1'b1;
+                end
+                5'd17: begin
+                    port_select[1][1] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_2_code)
+                4'd1: begin
+                    port_select[2][19] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[2][16] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[2][6] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[2][0] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[2][1] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[2][4] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[2][5] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[2][11] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[2][9] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[2][7] = 1'b1;
+                end
+                4'd11: begin
+                    port_select[2][2] = 1'b1;
+                end
+                4'd12: begin
+                    port_select[2][3] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_3_code)
+                4'd1: begin
+                    port_select[3][6] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[3][8] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[3][15] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[3][16] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[3][11] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[3][13] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[3][9] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[3][4] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[3][14] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[3][7] = 1'b1;
+                end
+                4'd11: begin
+                    port_select[3][5] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_4_code)
+                4'd1: begin
+                    port_select[4][2] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[4][17] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[4][7] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[4][13] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[4][11] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[4][9] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[4][12] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[4][10] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[4][3] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[4][23] = 1'b1;
+                end
+                4'd11: begin
+                    port_select[4][6] = 1'b1;
+                end
+                4'd12: begin
+                    port_select[4][8] = 1'b1;
+                end
+                4'd13: begin
+                    port_select[4][14] = 1'b1;
+                end
+                4'd14: begin
+                    port_select[4][25] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_5_code)
+                4'd1: begin
+                    port_select[5][1] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[5][8] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[5][9] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[5][0] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[5][3] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[5][6] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[5][2] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[5][5] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (seed_code)
+                2'd1: begin
+                    seed_select[17] = 1'b1;
+                end
+                2'd2: begin
+                    seed_select[16] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (state_code)
+                4'd1: begin
+                    state_read = 1'b1;
+                    state_word = 2'd0;
+                end
+                4'd2: begin
+                    state_read = 1'b1;
+                    state_word = 2'd1;
+                end
+                4'd3: begin
+                    state_read = 1'b1;
+                    state_word = 2'd2;
+                end
+                4'd4: begin
+                    state_read = 1'b1;
+                    state_word = 2'd3;
+                end
+                4'd5: begin
+                    state_write = 1'b1;
+                    state_word = 2'd0;
+                    store_select[1][1] = 1'b1;
+                    store_select[0][0] = 1'b1;
+                end
+                4'd6: begin
+                    state_write = 1'b1;
+                    state_word = 2'd1;
+                    store_select[1][3] = 1'b1;
+                    store_select[0][2] = 1'b1;
+                end
+                4'd7: begin
+                    state_write = 1'b1;
+                    state_word = 2'd2;
+                    store_select[1][5] = 1'b1;
+                    store_select[0][4] = 1'b1;
+                end
+                4'd8: begin
+                    state_write = 1'b1;
+                    state_word = 2'd3;
+                    store_select[0][16] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (write_0_code)
+                5'd1: begin
+                    write_select[7][0] = 1'b1;
+                end
+                5'd2: begin
+                    write_select[9][0] = 1'b1;
+                end
+                5'd3: begin
+                    write_select[0][0] = 1'b1;
+                end
+                5'd4: begin
+                    write_select[8][0] = 1'b1;
+                end
+                5'd5: begin
+                    write_select[6][0] = 1'b1;
+                end
+                5'd6: begin
+                    write_select[11][0] = 1'b1;
+                end
+                5'd7: begin
+                    write_select[12][0] = 1'b1;
+                end
+                5'd8: begin
+                    write_select[13][0] = 1'b1;
+                end
+                5'd9: begin
+                    write_select[15][0] = 1'b1;
+                end
+                5'd10: begin
+                    write_select[6][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd11: begin
+                    write_select[1][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd12: begin
+                    write_select[4][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd13: begin
+                    write_select[5][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd14: begin
+                    write_select[4][0] = 1'b1;
+                    write_band[0] = 2'd2;
+                end
+                5'd15: begin
+                    write_select[0][0] = 1'b1;
+                    write_band[0] = 2'd2;
+                end
+                5'd16: begin
+                    write_select[5][0] = 1'b1;
+                    write_band[0] = 2'd2;
+                end
+                5'd17: begin
+                    write_select[10][0] = 1'b1;
+                end
+                5'd18: begin
+                    write_select[0][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd19: begin
+                    write_select[5][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd20: begin
+                    write_select[4][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd21: begin
+                    write_select[14][0] = 1'b1;
+                end
+                5'd22: begin
+                    write_select[1][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd23: begin
+                    write_select[2][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd24: begin
+                    write_select[3][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (write_1_code)
+                5'd1: begin
+                    write_select[7][1] = 1'b1;
+                end
+                5'd2: begin
+                    write_select[8][1] = 1'b1;
+                end
+                5'd3: begin
+                    write_select[6][1] = 1'b1;
+                end
+                5'd4: begin
+                    write_select[1][1] = 1'b1;
+                end
+                5'd5: begin
+                    write_select[10][1] = 1'b1;
+                end
+                5'd6: begin
+                    write_select[14][1] = 1'b1;
+                end
+                5'd7: begin
+                    write_select[0][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd8: begin
+                    write_select[3][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd9: begin
+                    write_select[2][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd10: begin
+                    write_select[9][1] = 1'b1;
+                end
+                5'd11: begin
+                    write_select[1][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd12: begin
+                    write_select[5][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd13: begin
+                    write_select[11][1] = 1'b1;
+                end
+                5'd14: begin
+                    write_select[12][1] = 1'b1;
+                end
+                5'd15: begin
+                    write_select[0][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd16: begin
+                    write_select[3][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd17: begin
+                    write_select[1][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd18: begin
+                    write_select[2][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd19: begin
+                    write_select[5][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd20: begin
+                    write_select[15][1] = 1'b1;
+                end
+                5'd21: begin
+                    write_select[8][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd22: begin
+                    write_select[8][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd23: begin
+                    write_select[3][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd24: begin
+                    write_select[1][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd25: begin
+                    write_select[2][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd26: begin
+                    write_select[13][1] = 1'b1;
+                end
+                5'd27: begin
+                    write_select[0][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd28: begin
+                    write_select[5][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+        end
     // TABLE FOR 3 LANES, 336 ROWS
     end else if (LANES == 3) begin : g_lanes3
+        logic [4:0] config_0_code;
+        logic [4:0] config_0_code_next;
+        logic [2:0] config_1_code;
+        logic [2:0] config_1_code_next;
+        logic [2:0] cov_read_0_code;
+        logic [2:0] cov_read_0_code_next;
+        logic [2:0] cov_read_1_code;
+        logic [2:0] cov_read_1_code_next;
+        logic [2:0] cov_read_2_code;
+        logic [2:0] cov_read_2_code_next;
+        logic [5:0] cov_write_0_code;
+        logic [5:0] cov_write_0_code_next;
+        logic [5:0] cov_write_1_code;
+        logic [5:0] cov_write_1_code_next;
+        logic [5:0] cov_write_2_code;
+        logic [5:0] cov_write_2_code_next;
+        logic [0:0] done_code;
+        logic [0:0] done_code_next;
+        logic [1:0] lane_0_code;
+        logic [1:0] lane_0_code_next;
+        logic [1:0] lane_1_code;
+        logic [1:0] lane_1_code_next;
+        logic [1:0] lane_2_code;
+        logic [1:0] lane_2_code_next;
+        logic [2:0] load_code;
+        logic [2:0] load_code_next;
+        logic [2:0] nco_code;
+        logic [2:0] nco_code_next;
+        logic [3:0] operand_0_code;
+        logic [3:0] operand_0_code_next;
+        logic [3:0] operand_1_code;
+        logic [3:0] operand_1_code_next;
+        logic [3:0] operand_2_code;
+        logic [3:0] operand_2_code_next;
+        logic [3:0] operand_3_code;
+        logic [3:0] operand_3_code_next;
+        logic [3:0] operand_4_code;
+        logic [3:0] operand_4_code_next;
+        logic [3:0] operand_5_code;
+        logic [3:0] operand_5_code_next;
+        logic [3:0] operand_6_code;
+        logic [3:0] operand_6_code_next;
+        logic [3:0] operand_7_code;
+        logic [3:0] operand_7_code_next;
+        logic [3:0] operand_8_code;
+        logic [3:0] operand_8_code_next;
+        logic [3:0] port_0_code;
+        logic [3:0] port_0_code_next;
+        logic [3:0] port_1_code;
+        logic [3:0] port_1_code_next;
+        logic [3:0] port_2_code;
+        logic [3:0] port_2_code_next;
+        logic [2:0] port_3_code;
+        logic [2:0] port_3_code_next;
+        logic [4:0] port_4_code;
+        logic [4:0] port_4_code_next;
+        logic [3:0] port_5_code;
+        logic [3:0] port_5_code_next;
+        logic [1:0] port_6_code;
+        logic [1:0] port_6_code_next;
+        logic [3:0] port_7_code;
+        logic [3:0] port_7_code_next;
+        logic [3:0] port_8_code;
+        logic [3:0] port_8_code_next;
+        logic [0:0] seed_code;
+        logic [0:0] seed_code_next;
+        logic [3:0] state_code;
+        logic [3:0] state_code_next;
+        logic [4:0] write_0_code;
+        logic [4:0] write_0_code_next;
+        logic [4:0] write_1_code;
+        logic [4:0] write_1_code_next;
+        logic [4:0] write_2_code;
+        logic [4:0] write_2_code_next;
+
         assign last_row = fetch_row == 9'd335;
 
         always_comb begin
-            issue_next = '0;
-            negate_product_next = '0;
-            negate_addend_next = '0;
-            operand_source_next = '0;
-            port_source_next = '0;
-            port_fallback_next = '0;
-            port_band_next = '0;
-            reg_write_next = '0;
-            reg_write_index_next = '0;
-            reg_write_band_next = '0;
-            cfg_code_next = '0;
-            cov_read_next = '0;
-            cov_read_offset_next = '0;
-            cov_write_next = '0;
-            cov_write_offset_next = '0;
-            cov_write_lane_next = '0;
-            cov_write_band_next = '0;
-            load_high_next = '0;
-            load_high_index_next = '0;
-            load_low_next = '0;
-            load_low_index_next = '0;
-            seed_source_next = '0;
-            state_read_next = '0;
-            state_write_next = '0;
-            state_word_next = '0;
-            store_high_source_next = '0;
-            store_low_source_next = '0;
-            nco_next = '0;
-            nco_lane_next = '0;
-            nco_index_next = '0;
-            done_next = '0;
+            config_0_code_next = '0;
+            config_1_code_next = '0;
+            cov_read_0_code_next = '0;
+            cov_read_1_code_next = '0;
+            cov_read_2_code_next = '0;
+            cov_write_0_code_next = '0;
+            cov_write_1_code_next = '0;
+            cov_write_2_code_next = '0;
+            done_code_next = '0;
+            lane_0_code_next = '0;
+            lane_1_code_next = '0;
+            lane_2_code_next = '0;
+            load_code_next = '0;
+            nco_code_next = '0;
+            operand_0_code_next = '0;
+            operand_1_code_next = '0;
+            operand_2_code_next = '0;
+            operand_3_code_next = '0;
+            operand_4_code_next = '0;
+            operand_5_code_next = '0;
+            operand_6_code_next = '0;
+            operand_7_code_next = '0;
+            operand_8_code_next = '0;
+            port_0_code_next = '0;
+            port_1_code_next = '0;
+            port_2_code_next = '0;
+            port_3_code_next = '0;
+            port_4_code_next = '0;
+            port_5_code_next = '0;
+            port_6_code_next = '0;
+            port_7_code_next = '0;
+            port_8_code_next = '0;
+            seed_code_next = '0;
+            state_code_next = '0;
+            write_0_code_next = '0;
+            write_1_code_next = '0;
+            write_2_code_next = '0;
             if (fetch_valid) begin
                 case (fetch_row)
                     9'd0: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
-                        state_read_next = 1'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd1;
+                        state_code_next = 4'd1;
                     end
                     9'd1: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd1;
+                        state_code_next = 4'd2;
                     end
                     9'd2: begin
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd18;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd2;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd2;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd2;
+                        state_code_next = 4'd3;
                     end
                     9'd3: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[1] = 5'd20;
-                        port_source_next[2] = 5'd21;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd2;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd1;
-                        load_low_next = 1'd1;
-                        state_read_next = 1'd1;
-                        state_word_next = 2'd3;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd1;
+                        state_code_next = 4'd4;
                     end
                     9'd4: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[4] = 5'd21;
-                        port_source_next[5] = 5'd2;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd17;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd1;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd3;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd2;
+                        config_0_code_next = 5'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        load_code_next = 3'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 4'd1;
+                        port_2_code_next = 4'd1;
                     end
                     9'd5: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd6;
-                        operand_source_next[8] = 4'd7;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd2;
-                        load_high_next = 1'd1;
-                        load_high_index_next = 4'd5;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd4;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd2;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        load_code_next = 3'd3;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd1;
+                        operand_8_code_next = 4'd1;
+                        port_4_code_next = 5'd1;
+                        port_5_code_next = 4'd1;
                     end
                     9'd6: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd5;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd3;
-                        load_low_next = 1'd1;
-                        load_low_index_next = 4'd6;
+                        config_0_code_next = 5'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        load_code_next = 3'd4;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd7: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd6;
-                        port_source_next[7] = 5'd3;
-                        cfg_code_next[0] = 6'd2;
-                        cfg_code_next[1] = 6'd18;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd5;
+                        cov_write_2_code_next = 6'd1;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd2;
                     end
                     9'd8: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd2;
-                        port_source_next[0] = 5'd7;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd2;
+                        config_0_code_next = 5'd2;
+                        config_1_code_next = 3'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd2;
+                        port_7_code_next = 4'd1;
                     end
                     9'd9: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd4;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd6;
-                        operand_source_next[8] = 4'd5;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd4;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd1;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd5;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd1;
+                        operand_8_code_next = 4'd3;
+                        port_0_code_next = 4'd1;
+                        write_0_code_next = 5'd1;
                     end
                     9'd10: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[6] = 4'd9;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd2;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd5;
+                        operand_6_code_next = 4'd2;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd2;
                     end
                     9'd11: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[8] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cfg_code_next[0] = 6'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_read_offset_next[2] = 3'd4;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd1;
+                        write_0_code_next = 5'd2;
                     end
                     9'd12: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd2;
-                        operand_source_next[8] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cfg_code_next[0] = 6'd2;
-                        cfg_code_next[1] = 6'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_read_offset_next[2] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd6;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd4;
+                        operand_8_code_next = 4'd4;
+                        port_8_code_next = 4'd1;
+                        write_0_code_next = 5'd2;
+                        write_2_code_next = 5'd1;
                     end
                     9'd13: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd9;
-                        port_source_next[8] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd2;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_lane_next[0] = 2'd2;
+                        config_0_code_next = 5'd2;
+                        config_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd4;
+                        cov_write_0_code_next = 6'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd7;
+                        write_0_code_next = 5'd3;
+                        write_1_code_next = 5'd1;
                     end
                     9'd14: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[2] = 5'd9;
-                        port_source_next[4] = 5'd7;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd7;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd13;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_lane_next[0] = 2'd2;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd4;
+                        port_8_code_next = 4'd2;
+                        write_2_code_next = 5'd2;
                     end
                     9'd15: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd9;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd4;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd7;
-                        operand_source_next[8] = 4'd6;
-                        cfg_code_next[0] = 6'd16;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[2] = 2'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd1;
+                        cov_write_2_code_next = 6'd2;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd2;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd5;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd6;
+                        operand_8_code_next = 4'd5;
+                        port_2_code_next = 4'd2;
+                        port_4_code_next = 5'd2;
                     end
                     9'd16: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
+                        config_0_code_next = 5'd3;
+                        cov_write_1_code_next = 6'd2;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd17: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        cfg_code_next[0] = 6'd12;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd3;
                     end
                     9'd18: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd4;
-                        port_source_next[2] = 5'd18;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cfg_code_next[0] = 6'd1;
-                        cfg_code_next[1] = 6'd15;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
+                        config_0_code_next = 5'd4;
+                        cov_write_2_code_next = 6'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd8;
+                        write_1_code_next = 5'd2;
                     end
                     9'd19: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd4;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd9;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd4;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
-                        cov_write_next[2] = 1'd1;
+                        config_0_code_next = 5'd1;
+                        config_1_code_next = 3'd6;
+                        cov_write_2_code_next = 6'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd1;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd5;
+                        port_2_code_next = 4'd3;
+                        write_1_code_next = 5'd2;
                     end
                     9'd20: begin
-                        port_source_next[1] = 5'd8;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
+                        cov_write_2_code_next = 6'd5;
                     end
                     9'd21: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        cov_write_next[0] = 1'd1;
+                        cov_write_0_code_next = 6'd5;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        port_1_code_next = 4'd2;
                     end
                     9'd22: begin
-                        cfg_code_next[0] = 6'd14;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd1;
-                        cov_write_next[1] = 1'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd3;
                     end
                     9'd23: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                    end
-                    9'd24: begin
-                        port_source_next[4] = 5'd7;
+                        config_0_code_next = 5'd5;
+                        cov_write_1_code_next = 6'd4;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd25: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd6;
-                        operand_source_next[7] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
+                        lane_0_code_next = 2'd3;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd3;
+                        operand_7_code_next = 4'd7;
+                        port_4_code_next = 5'd2;
+                        write_0_code_next = 5'd2;
                     end
                     9'd26: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd7;
                     end
                     9'd27: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd6;
                     end
                     9'd28: begin
-                        cfg_code_next[0] = 6'd19;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd29: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd4;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd8;
-                        port_source_next[7] = 5'd4;
-                        port_source_next[8] = 5'd1;
+                        config_0_code_next = 5'd6;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd5;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd6;
                     end
                     9'd30: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd11;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd5;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_7_code_next = 4'd2;
+                        port_8_code_next = 4'd3;
                     end
                     9'd31: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd11;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd7;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd5;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd1;
                     end
                     9'd33: begin
-                        port_source_next[7] = 5'd22;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd10;
-                        reg_write_index_next[1] = 4'd9;
-                        reg_write_index_next[2] = 4'd8;
-                        cfg_code_next[0] = 6'd25;
-                        seed_source_next = 5'd19;
+                        seed_code_next = 1'd1;
+                        write_0_code_next = 5'd4;
+                        write_1_code_next = 5'd3;
+                        write_2_code_next = 5'd3;
                     end
                     9'd34: begin
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd4;
-                        port_source_next[0] = 5'd9;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd11;
+                        config_0_code_next = 5'd7;
+                        lane_2_code_next = 2'd2;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd7;
+                        port_7_code_next = 4'd3;
+                        write_1_code_next = 5'd4;
                     end
                     9'd35: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd10;
-                        operand_source_next[2] = 4'd11;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd12;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd7;
+                        operand_2_code_next = 4'd9;
+                        port_0_code_next = 4'd2;
+                        write_2_code_next = 5'd4;
                     end
                     9'd38: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd13;
+                        write_2_code_next = 5'd5;
                     end
                     9'd39: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd10;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd10;
-                    end
-                    9'd42: begin
-                        port_source_next[3] = 5'd9;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd7;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd10;
                     end
                     9'd43: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[5] = 4'd11;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd6;
+                        operand_5_code_next = 4'd7;
+                        port_3_code_next = 3'd1;
                     end
                     9'd47: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd2;
-                    end
-                    9'd50: begin
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd7;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd2;
                     end
                     9'd51: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd8;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd2;
+                        write_2_code_next = 5'd3;
                     end
                     9'd52: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
                     end
                     9'd53: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd54: begin
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd5;
-                        operand_source_next[7] = 4'd11;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd1;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd4;
-                        port_source_next[7] = 5'd7;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd5;
+                        lane_2_code_next = 2'd2;
+                        operand_6_code_next = 4'd7;
+                        operand_7_code_next = 4'd7;
                     end
                     9'd55: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd8;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd14;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd4;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd2;
+                        port_7_code_next = 4'd4;
+                        write_1_code_next = 5'd5;
                     end
                     9'd56: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[7] = 5'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd5;
                     end
                     9'd57: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd10;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd5;
+                        port_4_code_next = 5'd5;
+                        port_7_code_next = 4'd4;
                     end
                     9'd58: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd9;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd6;
+                        write_2_code_next = 5'd6;
                     end
                     9'd59: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[1] = 4'd3;
-                        reg_write_index_next[2] = 4'd6;
-                        reg_write_band_next[0] = 2'd1;
-                        reg_write_band_next[1] = 2'd1;
-                        reg_write_band_next[2] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_write_0_code_next = 6'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd6;
+                        port_3_code_next = 3'd1;
+                        port_4_code_next = 5'd6;
+                        write_0_code_next = 5'd5;
+                        write_1_code_next = 5'd6;
+                        write_2_code_next = 5'd7;
                     end
                     9'd60: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd8;
+                        cov_write_1_code_next = 6'd5;
+                        cov_write_2_code_next = 6'd6;
                     end
                     9'd61: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd9;
+                        cov_write_1_code_next = 6'd6;
+                        cov_write_2_code_next = 6'd7;
                     end
                     9'd62: begin
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd10;
+                        cov_write_1_code_next = 6'd7;
+                        cov_write_2_code_next = 6'd8;
                     end
                     9'd63: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[6] = 5'd9;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_write_2_code_next = 6'd9;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd4;
                     end
                     9'd64: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[5] = 5'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd7;
+                        port_4_code_next = 5'd5;
+                        port_6_code_next = 2'd1;
+                        port_7_code_next = 4'd8;
                     end
                     9'd65: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd1;
-                        port_source_next[7] = 5'd10;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd4;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd3;
+                        port_5_code_next = 4'd3;
                     end
                     9'd66: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
+                        cov_read_2_code_next = 3'd6;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_7_code_next = 4'd6;
                     end
                     9'd67: begin
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd3;
-                        port_source_next[4] = 5'd10;
-                        port_source_next[7] = 5'd13;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd1;
-                        reg_write_band_next[2] = 2'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_2_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd11;
+                        cov_write_1_code_next = 6'd8;
+                        write_2_code_next = 5'd8;
                     end
                     9'd68: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd9;
-                        port_source_next[4] = 5'd10;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_1_code_next = 6'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd5;
+                        port_4_code_next = 5'd7;
+                        port_7_code_next = 4'd8;
+                        write_0_code_next = 5'd1;
                     end
                     9'd69: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd11;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd2;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd5;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd2;
+                        port_1_code_next = 4'd6;
+                        port_3_code_next = 3'd1;
+                        port_4_code_next = 5'd7;
+                        write_1_code_next = 5'd7;
                     end
                     9'd70: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_band_next[0] = 2'd1;
+                        cov_read_0_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd12;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
                     end
                     9'd71: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
                     end
                     9'd72: begin
-                        port_source_next[1] = 5'd10;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd5;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd2;
-                        reg_write_band_next[0] = 2'd1;
-                        cfg_code_next[0] = 6'd22;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd2;
+                        cov_write_1_code_next = 6'd10;
+                        cov_write_2_code_next = 6'd10;
+                        write_0_code_next = 5'd6;
                     end
                     9'd73: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd8;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd9;
-                        port_source_next[4] = 5'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_band_next[2] = 2'd1;
+                        config_0_code_next = 5'd8;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd3;
+                        cov_write_2_code_next = 6'd11;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd6;
+                        port_1_code_next = 4'd5;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd4;
                     end
                     9'd74: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd11;
-                        operand_source_next[7] = 4'd7;
-                        operand_source_next[8] = 4'd2;
-                        port_source_next[4] = 5'd4;
-                        port_source_next[5] = 5'd1;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd5;
+                        operand_7_code_next = 4'd6;
+                        operand_8_code_next = 4'd2;
+                        port_1_code_next = 4'd6;
+                        port_3_code_next = 3'd1;
+                        port_4_code_next = 5'd5;
                     end
                     9'd75: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd11;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd11;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_2_code_next = 3'd1;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd5;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd5;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd1;
+                        port_4_code_next = 5'd8;
+                        port_5_code_next = 4'd5;
                     end
                     9'd76: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd11;
-                        operand_source_next[4] = 4'd7;
-                        operand_source_next[5] = 4'd6;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd3;
+                        operand_4_code_next = 4'd4;
+                        operand_5_code_next = 4'd2;
                     end
                     9'd77: begin
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd6;
-                        port_source_next[7] = 5'd11;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[1] = 4'd4;
-                        reg_write_index_next[2] = 4'd8;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_band_next[0] = 2'd1;
-                        seed_source_next = 5'd19;
+                        cov_write_0_code_next = 6'd13;
+                        seed_code_next = 1'd1;
+                        write_1_code_next = 5'd8;
+                        write_2_code_next = 5'd3;
                     end
                     9'd78: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[4] = 5'd25;
-                        port_source_next[6] = 5'd9;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                        cfg_code_next[0] = 6'd28;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_1_code_next = 6'd11;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd6;
+                        port_7_code_next = 4'd9;
+                        write_2_code_next = 5'd9;
                     end
                     9'd79: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd10;
-                        operand_source_next[8] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        reg_write_index_next[2] = 4'd10;
+                        config_0_code_next = 5'd9;
+                        lane_1_code_next = 2'd3;
+                        lane_2_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd8;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd9;
+                        operand_8_code_next = 4'd8;
+                        port_4_code_next = 5'd9;
+                        port_6_code_next = 2'd1;
+                        write_0_code_next = 5'd7;
+                        write_2_code_next = 5'd10;
                     end
                     9'd80: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd12;
+                        write_1_code_next = 5'd9;
                     end
                     9'd82: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd5;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_2_code_next = 6'd12;
+                        write_1_code_next = 5'd10;
                     end
                     9'd83: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd10;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd13;
-                    end
-                    9'd86: begin
-                        port_source_next[0] = 5'd9;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd11;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd9;
+                        write_1_code_next = 5'd11;
                     end
                     9'd87: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd4;
-                        operand_source_next[2] = 4'd11;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd6;
+                        operand_2_code_next = 4'd9;
+                        port_0_code_next = 4'd2;
                     end
                     9'd91: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd2;
-                        operand_source_next[2] = 4'd4;
-                    end
-                    9'd94: begin
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[7] = 5'd7;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd8;
+                        operand_2_code_next = 4'd8;
                     end
                     9'd95: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd6;
+                        port_7_code_next = 4'd4;
+                        write_0_code_next = 5'd8;
                     end
                     9'd96: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
                     end
                     9'd97: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd5;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd98: begin
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd7;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd1;
                     end
                     9'd99: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd14;
-                        reg_write_index_next[1] = 4'd15;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd2;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd3;
+                        write_0_code_next = 5'd9;
+                        write_1_code_next = 5'd12;
+                        write_2_code_next = 5'd6;
                     end
                     9'd100: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd5;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd6;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd5;
                     end
                     9'd101: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[7] = 5'd11;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd4;
+                        port_7_code_next = 4'd8;
                     end
                     9'd102: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd10;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[6] = 5'd16;
-                        port_source_next[7] = 5'd10;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd5;
+                        port_7_code_next = 4'd9;
                     end
                     9'd103: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[6] = 5'd9;
-                        port_source_next[7] = 5'd13;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_band_next[2] = 2'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_0_code_next = 6'd14;
+                        cov_write_1_code_next = 6'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_0_code_next = 4'd1;
+                        port_1_code_next = 4'd5;
+                        port_3_code_next = 3'd2;
+                        port_4_code_next = 5'd5;
+                        port_6_code_next = 2'd2;
+                        port_7_code_next = 4'd6;
+                        write_2_code_next = 5'd11;
                     end
                     9'd104: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd10;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd3;
-                        reg_write_band_next[2] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd15;
+                        cov_write_1_code_next = 6'd12;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd8;
+                        port_3_code_next = 3'd3;
+                        port_4_code_next = 5'd4;
+                        port_6_code_next = 2'd1;
+                        port_7_code_next = 4'd8;
+                        write_2_code_next = 5'd12;
                     end
                     9'd105: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd4;
-                        reg_write_band_next[1] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd16;
+                        cov_write_1_code_next = 6'd13;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd5;
+                        write_1_code_next = 5'd8;
                     end
                     9'd106: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd17;
+                        cov_write_1_code_next = 6'd14;
+                        cov_write_2_code_next = 6'd6;
                     end
                     9'd107: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd10;
+                        cov_write_1_code_next = 6'd15;
+                        cov_write_2_code_next = 6'd13;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd108: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd5;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd18;
+                        cov_write_2_code_next = 6'd8;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd6;
                     end
                     9'd109: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[6] = 5'd9;
-                        port_source_next[7] = 5'd11;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_2_code_next = 6'd9;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd110: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[1] = 5'd10;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd8;
+                        port_4_code_next = 5'd5;
+                        port_6_code_next = 2'd1;
+                        port_7_code_next = 4'd9;
                     end
                     9'd111: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd2;
+                        port_1_code_next = 4'd5;
                     end
                     9'd112: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_band_next[0] = 2'd1;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd4;
+                        write_0_code_next = 5'd10;
                     end
                     9'd113: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd3;
-                        port_source_next[3] = 5'd9;
-                        port_source_next[4] = 5'd10;
-                        port_source_next[7] = 5'd11;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd114: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[0] = 5'd19;
-                        port_source_next[1] = 5'd10;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd1;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_write_0_code_next = 6'd11;
+                        cov_write_1_code_next = 6'd8;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd5;
+                        port_3_code_next = 3'd1;
+                        port_4_code_next = 5'd7;
+                        port_7_code_next = 4'd9;
+                        write_2_code_next = 5'd6;
                     end
                     9'd115: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd1;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_1_code_next = 6'd16;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        port_0_code_next = 4'd4;
+                        port_1_code_next = 4'd5;
+                        write_2_code_next = 5'd6;
                     end
                     9'd116: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd11;
-                        operand_source_next[8] = 4'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd7;
+                        operand_8_code_next = 4'd7;
+                        write_0_code_next = 5'd2;
                     end
                     9'd117: begin
-                        port_source_next[1] = 5'd10;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd6;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
+                        write_1_code_next = 5'd1;
                     end
                     9'd118: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd2;
-                        reg_write_band_next[0] = 2'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_2_code_next = 6'd10;
+                        lane_0_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd5;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd6;
+                        write_0_code_next = 5'd6;
                     end
                     9'd119: begin
-                        port_source_next[7] = 5'd9;
-                        cfg_code_next[0] = 6'd31;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_write_2_code_next = 6'd11;
                     end
                     9'd120: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd4;
+                        config_0_code_next = 5'd10;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd7;
+                        port_7_code_next = 4'd10;
                     end
                     9'd121: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd122: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd5;
-                        reg_write_band_next[2] = 2'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_band_next[2] = 2'd1;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd14;
+                        write_2_code_next = 5'd13;
                     end
                     9'd123: begin
-                        port_source_next[3] = 5'd5;
-                        port_source_next[5] = 5'd1;
-                        cfg_code_next[0] = 6'd20;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd124: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd8;
+                        config_0_code_next = 5'd11;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd6;
+                        port_3_code_next = 3'd4;
+                        port_5_code_next = 4'd5;
                     end
                     9'd125: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd5;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd6;
                     end
                     9'd126: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd127: begin
-                        port_source_next[7] = 5'd4;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
                     end
                     9'd128: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd3;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                        cfg_code_next[0] = 6'd31;
-                        seed_source_next = 5'd19;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd10;
+                        port_7_code_next = 4'd2;
+                        seed_code_next = 1'd1;
+                        write_2_code_next = 5'd9;
                     end
                     9'd129: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd7;
-                        operand_source_next[8] = 4'd2;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd6;
+                        operand_8_code_next = 4'd2;
                     end
                     9'd130: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd10;
-                        operand_source_next[8] = 4'd11;
-                    end
-                    9'd131: begin
-                        port_source_next[4] = 5'd23;
-                        cfg_code_next[0] = 6'd26;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd9;
+                        operand_8_code_next = 4'd8;
                     end
                     9'd132: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd10;
+                        config_0_code_next = 5'd12;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd5;
+                        port_4_code_next = 5'd10;
+                        write_0_code_next = 5'd4;
                     end
                     9'd133: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd11;
+                        write_2_code_next = 5'd14;
                     end
                     9'd134: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd10;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd12;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd11;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd9;
+                        write_1_code_next = 5'd9;
                     end
                     9'd136: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd13;
-                    end
-                    9'd137: begin
-                        port_source_next[3] = 5'd10;
+                        write_1_code_next = 5'd11;
                     end
                     9'd138: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd4;
-                        operand_source_next[5] = 4'd11;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd7;
+                        operand_5_code_next = 4'd7;
+                        port_3_code_next = 3'd5;
                     end
                     9'd142: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd3;
-                        operand_source_next[5] = 4'd4;
-                    end
-                    9'd145: begin
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd9;
-                        port_source_next[7] = 5'd7;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd8;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd146: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd11;
+                        port_7_code_next = 4'd4;
+                        write_1_code_next = 5'd3;
                     end
                     9'd147: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
                     end
                     9'd148: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd5;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd149: begin
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd1;
                     end
                     9'd150: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd15;
-                        reg_write_index_next[1] = 4'd14;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd7;
+                        port_4_code_next = 5'd12;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd3;
+                        write_0_code_next = 5'd11;
+                        write_1_code_next = 5'd5;
+                        write_2_code_next = 5'd6;
                     end
                     9'd151: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd5;
-                        port_source_next[7] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd12;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd5;
                     end
                     9'd152: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd4;
+                        port_7_code_next = 4'd11;
                     end
                     9'd153: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[6] = 5'd16;
-                        port_source_next[7] = 5'd11;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd8;
                     end
                     9'd154: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd12;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_0_code_next = 6'd19;
+                        cov_write_1_code_next = 6'd17;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_0_code_next = 4'd1;
+                        port_1_code_next = 4'd6;
+                        port_3_code_next = 3'd2;
+                        port_4_code_next = 5'd4;
+                        port_6_code_next = 2'd2;
+                        port_7_code_next = 4'd9;
+                        write_2_code_next = 5'd15;
                     end
                     9'd155: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd11;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd3;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd20;
+                        cov_write_1_code_next = 6'd18;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd4;
+                        port_3_code_next = 3'd3;
+                        port_4_code_next = 5'd6;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd11;
+                        write_2_code_next = 5'd16;
                     end
                     9'd156: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd4;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd21;
+                        cov_write_1_code_next = 6'd19;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd6;
+                        write_1_code_next = 5'd13;
                     end
                     9'd157: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd22;
+                        cov_write_1_code_next = 6'd20;
+                        cov_write_2_code_next = 6'd15;
                     end
                     9'd158: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd23;
+                        cov_write_1_code_next = 6'd21;
+                        cov_write_2_code_next = 6'd16;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd159: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd5;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd24;
+                        cov_write_2_code_next = 6'd17;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd8;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd2;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd6;
                     end
                     9'd160: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd6;
+                        cov_write_2_code_next = 6'd18;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd161: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd4;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd8;
                     end
                     9'd162: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd3;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd2;
+                        port_1_code_next = 4'd6;
                     end
                     9'd163: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd6;
-                        operand_source_next[2] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_band_next[0] = 2'd2;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd4;
+                        config_0_code_next = 5'd10;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd1;
+                        operand_2_code_next = 4'd4;
+                        write_0_code_next = 5'd12;
                     end
                     9'd164: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        port_source_next[7] = 5'd13;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
                     end
                     9'd165: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[3] = 5'd19;
-                        port_source_next[4] = 5'd11;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_0_code_next = 6'd25;
+                        cov_write_1_code_next = 6'd22;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_0_code_next = 4'd5;
+                        port_1_code_next = 4'd6;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd7;
+                        port_7_code_next = 4'd8;
+                        write_2_code_next = 5'd6;
                     end
                     9'd166: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_1_code_next = 6'd23;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_3_code_next = 3'd6;
+                        port_4_code_next = 5'd5;
+                        write_2_code_next = 5'd6;
                     end
                     9'd167: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd11;
-                        operand_source_next[8] = 4'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd7;
+                        operand_8_code_next = 4'd7;
+                        write_0_code_next = 5'd2;
                     end
                     9'd168: begin
-                        port_source_next[4] = 5'd11;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd6;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
+                        write_1_code_next = 5'd1;
                     end
                     9'd169: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_write_2_code_next = 6'd19;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_4_code_next = 5'd5;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd6;
+                        write_1_code_next = 5'd14;
                     end
                     9'd170: begin
-                        port_source_next[7] = 5'd9;
-                        cfg_code_next[0] = 6'd31;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_write_2_code_next = 6'd20;
                     end
                     9'd171: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd4;
+                        config_0_code_next = 5'd10;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd7;
+                        port_7_code_next = 4'd10;
                     end
                     9'd172: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd173: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd5;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd21;
+                        write_2_code_next = 5'd17;
                     end
                     9'd174: begin
-                        port_source_next[3] = 5'd5;
-                        port_source_next[5] = 5'd1;
-                        cfg_code_next[0] = 6'd23;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd175: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd8;
+                        config_0_code_next = 5'd13;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd6;
+                        port_3_code_next = 3'd4;
+                        port_5_code_next = 4'd5;
                     end
                     9'd176: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd5;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd6;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd11;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd6;
                     end
                     9'd177: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd7;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd5;
                     end
                     9'd178: begin
-                        port_source_next[7] = 5'd4;
-                        cfg_code_next[0] = 6'd31;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
                     end
                     9'd179: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd3;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                        cfg_code_next[0] = 6'd31;
-                        seed_source_next = 5'd19;
+                        config_0_code_next = 5'd10;
+                        lane_0_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd10;
+                        port_7_code_next = 4'd2;
+                        seed_code_next = 1'd1;
+                        write_2_code_next = 5'd9;
                     end
                     9'd180: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd7;
-                        operand_source_next[8] = 4'd2;
-                        cfg_code_next[0] = 6'd31;
+                        config_0_code_next = 5'd10;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd6;
+                        operand_8_code_next = 4'd2;
                     end
                     9'd181: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd10;
-                        operand_source_next[8] = 4'd11;
-                    end
-                    9'd182: begin
-                        port_source_next[4] = 5'd26;
-                        cfg_code_next[0] = 6'd29;
+                        config_0_code_next = 5'd10;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd9;
+                        operand_8_code_next = 4'd8;
                     end
                     9'd183: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd10;
+                        config_0_code_next = 5'd14;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd5;
+                        port_4_code_next = 5'd13;
+                        write_0_code_next = 5'd4;
                     end
                     9'd184: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd11;
+                        write_2_code_next = 5'd14;
                     end
                     9'd185: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd10;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd10;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd12;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd11;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd9;
+                        write_1_code_next = 5'd9;
                     end
                     9'd187: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd13;
-                    end
-                    9'd188: begin
-                        port_source_next[3] = 5'd10;
+                        write_1_code_next = 5'd11;
                     end
                     9'd189: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd4;
-                        operand_source_next[5] = 4'd11;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd7;
+                        operand_5_code_next = 4'd7;
+                        port_3_code_next = 3'd5;
                     end
                     9'd193: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd3;
-                        operand_source_next[5] = 4'd4;
-                    end
-                    9'd196: begin
-                        port_source_next[1] = 5'd9;
-                        port_source_next[7] = 5'd7;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd8;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd197: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd9;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd6;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd9;
+                        port_7_code_next = 4'd4;
+                        write_1_code_next = 5'd3;
                     end
                     9'd198: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd199: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd1;
                     end
                     9'd200: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd7;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd1;
                     end
                     9'd201: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd9;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd14;
-                        reg_write_index_next[1] = 4'd15;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd7;
+                        port_4_code_next = 5'd5;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd3;
+                        write_0_code_next = 5'd9;
+                        write_1_code_next = 5'd12;
+                        write_2_code_next = 5'd6;
                     end
                     9'd202: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd9;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd6;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd6;
+                        port_4_code_next = 5'd11;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd5;
                     end
                     9'd203: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd6;
+                        port_4_code_next = 5'd11;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd6;
                     end
                     9'd204: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
+                        cov_read_1_code_next = 3'd5;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd4;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd8;
+                        write_1_code_next = 5'd1;
                     end
                     9'd205: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        reg_write_band_next[1] = 2'd2;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd19;
+                        cov_write_2_code_next = 6'd22;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_0_code_next = 4'd1;
+                        port_1_code_next = 4'd2;
+                        port_3_code_next = 3'd2;
+                        port_4_code_next = 5'd6;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd11;
+                        write_1_code_next = 5'd15;
+                        write_2_code_next = 5'd15;
                     end
                     9'd206: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd12;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd3;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd26;
+                        cov_write_2_code_next = 6'd23;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd2;
+                        port_3_code_next = 3'd3;
+                        port_4_code_next = 5'd4;
+                        write_2_code_next = 5'd16;
                     end
                     9'd207: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd8;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd5;
-                        reg_write_band_next[2] = 2'd2;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd27;
+                        cov_write_2_code_next = 6'd18;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 4'd4;
+                        write_2_code_next = 5'd17;
                     end
                     9'd208: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        port_source_next[0] = 5'd9;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd2;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd28;
+                        cov_write_1_code_next = 6'd24;
+                        cov_write_2_code_next = 6'd15;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 4'd2;
                     end
                     9'd209: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[1] = 5'd12;
-                        port_source_next[5] = 5'd9;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd13;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd25;
+                        cov_write_2_code_next = 6'd24;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_0_code_next = 4'd2;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd1;
+                        port_7_code_next = 4'd8;
                     end
                     9'd210: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd26;
+                        cov_write_2_code_next = 6'd20;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd4;
+                        port_5_code_next = 4'd8;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd8;
                     end
                     9'd211: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd8;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd23;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd212: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd27;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        port_1_code_next = 4'd2;
                     end
                     9'd213: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd2;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        port_source_next[7] = 5'd8;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd2;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        config_0_code_next = 5'd15;
+                        cov_write_1_code_next = 6'd28;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd2;
+                        write_1_code_next = 5'd16;
                     end
                     9'd214: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[7] = 5'd13;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_band_next[0] = 2'd2;
+                        config_0_code_next = 5'd15;
+                        cov_write_0_code_next = 6'd25;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd7;
+                        port_7_code_next = 4'd5;
                     end
                     9'd215: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_0_code_next = 4'd5;
+                        port_1_code_next = 4'd2;
+                        port_7_code_next = 4'd8;
                     end
                     9'd216: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_0_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd29;
                     end
                     9'd217: begin
-                        port_source_next[8] = 5'd19;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
+                        write_2_code_next = 5'd6;
                     end
                     9'd218: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd11;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[7] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd8;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd2;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[1] = 2'd2;
+                        cov_write_1_code_next = 6'd20;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd7;
+                        operand_8_code_next = 4'd4;
+                        port_8_code_next = 4'd7;
+                        write_0_code_next = 5'd8;
+                        write_1_code_next = 5'd14;
                     end
                     9'd219: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd7;
-                        cov_read_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd2;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd19;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd7;
+                        port_7_code_next = 4'd5;
+                        write_1_code_next = 5'd7;
                     end
                     9'd220: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                    end
-                    9'd221: begin
-                        cfg_code_next[0] = 6'd32;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd222: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd4;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd7;
                     end
                     9'd223: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[6] = 4'd6;
-                        operand_source_next[7] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd2;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_band_next[0] = 2'd2;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd30;
+                        lane_0_code_next = 2'd3;
+                        lane_2_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_6_code_next = 4'd3;
+                        operand_7_code_next = 4'd7;
+                        write_0_code_next = 5'd13;
                     end
                     9'd224: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd4;
-                    end
-                    9'd225: begin
-                        port_source_next[0] = 5'd6;
-                        port_source_next[2] = 5'd1;
-                        cfg_code_next[0] = 6'd21;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd6;
                     end
                     9'd226: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd8;
+                        config_0_code_next = 5'd16;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd6;
+                        port_0_code_next = 4'd7;
+                        port_2_code_next = 4'd4;
                     end
                     9'd227: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd4;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd228: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                    end
-                    9'd229: begin
-                        port_source_next[1] = 5'd4;
-                        cfg_code_next[0] = 6'd32;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd230: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd7;
-                        operand_source_next[8] = 4'd3;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                        cfg_code_next[0] = 6'd32;
-                        seed_source_next = 5'd19;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd6;
+                        operand_8_code_next = 4'd10;
+                        port_1_code_next = 4'd10;
+                        seed_code_next = 1'd1;
+                        write_2_code_next = 5'd9;
                     end
                     9'd231: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd5;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd6;
-                        operand_source_next[5] = 4'd3;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd9;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd5;
+                        operand_5_code_next = 4'd8;
                     end
                     9'd232: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd10;
-                        operand_source_next[8] = 4'd11;
-                    end
-                    9'd233: begin
-                        port_source_next[4] = 5'd24;
-                        cfg_code_next[0] = 6'd27;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd9;
+                        operand_8_code_next = 4'd8;
                     end
                     9'd234: begin
-                        issue_next[1] = 1'd1;
-                        negate_addend_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd2;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd10;
+                        config_0_code_next = 5'd17;
+                        lane_1_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        port_4_code_next = 5'd14;
+                        write_2_code_next = 5'd10;
                     end
                     9'd235: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd11;
-                        reg_write_index_next[1] = 4'd12;
+                        write_0_code_next = 5'd7;
+                        write_1_code_next = 5'd9;
                     end
                     9'd236: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd10;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd10;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd11;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd9;
                     end
                     9'd238: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd13;
-                    end
-                    9'd239: begin
-                        port_source_next[3] = 5'd10;
+                        write_1_code_next = 5'd11;
                     end
                     9'd240: begin
-                        issue_next[1] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd4;
-                        operand_source_next[5] = 4'd11;
+                        lane_1_code_next = 2'd2;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd7;
+                        operand_5_code_next = 4'd7;
+                        port_3_code_next = 3'd5;
                     end
                     9'd244: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd3;
-                        operand_source_next[5] = 4'd4;
-                    end
-                    9'd247: begin
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[7] = 5'd7;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd8;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd248: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd9;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_2_code_next = 3'd5;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd12;
+                        port_7_code_next = 4'd4;
+                        write_1_code_next = 5'd3;
                     end
                     9'd249: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd250: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd1;
                     end
                     9'd251: begin
-                        issue_next[0] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd7;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd7;
+                        lane_0_code_next = 2'd3;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
                     end
                     9'd252: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd4;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd15;
-                        reg_write_index_next[1] = 4'd14;
-                        reg_write_index_next[2] = 4'd6;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd2;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd3;
+                        write_0_code_next = 5'd11;
+                        write_1_code_next = 5'd5;
+                        write_2_code_next = 5'd6;
                     end
                     9'd253: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd6;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd12;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd5;
                     end
                     9'd254: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd7;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[7] = 5'd12;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd4;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd5;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd12;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd6;
                     end
                     9'd255: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        port_source_next[0] = 5'd7;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
+                        cov_read_1_code_next = 3'd5;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd6;
+                        port_4_code_next = 5'd6;
+                        port_7_code_next = 4'd11;
+                        write_0_code_next = 5'd2;
                     end
                     9'd256: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd12;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        reg_write_band_next[0] = 2'd3;
-                        reg_write_band_next[2] = 2'd3;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd31;
+                        cov_write_2_code_next = 6'd25;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_0_code_next = 4'd1;
+                        port_1_code_next = 4'd8;
+                        port_3_code_next = 3'd2;
+                        port_4_code_next = 5'd5;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd9;
+                        write_0_code_next = 5'd14;
+                        write_2_code_next = 5'd18;
                     end
                     9'd257: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd11;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd3;
-                        reg_write_band_next[2] = 2'd3;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd2;
+                        cov_write_0_code_next = 6'd32;
+                        cov_write_2_code_next = 6'd26;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd8;
+                        port_3_code_next = 3'd3;
+                        port_4_code_next = 5'd6;
+                        write_2_code_next = 5'd19;
                     end
                     9'd258: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd13;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd5;
-                        reg_write_band_next[2] = 2'd3;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[2] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd1;
+                        cov_write_0_code_next = 6'd33;
+                        cov_write_2_code_next = 6'd27;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 4'd6;
+                        write_2_code_next = 5'd20;
                     end
                     9'd259: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        port_source_next[0] = 5'd8;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd2;
-                        port_source_next[7] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd34;
+                        cov_write_1_code_next = 6'd29;
+                        cov_write_2_code_next = 6'd28;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 4'd8;
                     end
                     9'd260: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[5] = 5'd8;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd12;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd5;
+                        cov_write_1_code_next = 6'd30;
+                        cov_write_2_code_next = 6'd29;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_0_code_next = 4'd8;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd1;
+                        port_7_code_next = 4'd11;
                     end
                     9'd261: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd7;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd31;
+                        cov_write_2_code_next = 6'd30;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd9;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd6;
+                        port_5_code_next = 4'd9;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd11;
                     end
                     9'd262: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd5;
-                        port_source_next[1] = 5'd13;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_1_code_next = 6'd32;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd1;
                     end
                     9'd263: begin
-                        issue_next[0] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        cfg_code_next[0] = 6'd32;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_read_offset_next[2] = 3'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_read_0_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd4;
+                        cov_write_1_code_next = 6'd33;
+                        lane_0_code_next = 2'd2;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        port_1_code_next = 4'd8;
                     end
                     9'd264: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd5;
-                        operand_source_next[8] = 4'd2;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        port_source_next[7] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd1;
-                        reg_write_band_next[1] = 2'd3;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[1] = 2'd3;
+                        config_0_code_next = 5'd15;
+                        cov_write_1_code_next = 6'd34;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd3;
+                        operand_8_code_next = 4'd2;
+                        write_1_code_next = 5'd17;
                     end
                     9'd265: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd3;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd6;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[7] = 5'd12;
-                        cfg_code_next[0] = 6'd32;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_band_next[0] = 2'd3;
+                        config_0_code_next = 5'd15;
+                        cov_write_0_code_next = 6'd35;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd4;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd5;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd7;
+                        port_7_code_next = 4'd8;
                     end
                     9'd266: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_0_code_next = 4'd5;
+                        port_1_code_next = 4'd8;
+                        port_7_code_next = 4'd11;
                     end
                     9'd267: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_band_next[0] = 2'd3;
+                        cov_read_0_code_next = 3'd6;
+                        cov_write_0_code_next = 6'd36;
                     end
                     9'd268: begin
-                        port_source_next[8] = 5'd19;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd6;
+                        write_2_code_next = 5'd6;
                     end
                     9'd269: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd11;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd5;
-                        port_source_next[7] = 5'd13;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[0] = 4'd7;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[1] = 2'd3;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_lane_next[1] = 2'd2;
-                        cov_write_band_next[1] = 2'd3;
+                        cov_write_1_code_next = 6'd35;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd7;
+                        operand_8_code_next = 4'd4;
+                        port_8_code_next = 4'd7;
+                        write_0_code_next = 5'd2;
+                        write_1_code_next = 5'd18;
                     end
                     9'd270: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd5;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd8;
-                        cov_read_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd1;
+                        cov_write_2_code_next = 6'd31;
+                        lane_0_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd3;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd7;
+                        port_7_code_next = 4'd8;
+                        write_1_code_next = 5'd1;
                     end
                     9'd271: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                    end
-                    9'd272: begin
-                        cfg_code_next[0] = 6'd32;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd273: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd3;
-                        operand_source_next[8] = 4'd4;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd3;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd5;
+                        operand_8_code_next = 4'd7;
                     end
                     9'd274: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[0] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[6] = 4'd6;
-                        operand_source_next[7] = 4'd11;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd4;
-                        reg_write_band_next[0] = 2'd3;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_lane_next[0] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
+                        cov_read_1_code_next = 3'd5;
+                        cov_write_0_code_next = 6'd37;
+                        lane_0_code_next = 2'd3;
+                        lane_2_code_next = 2'd2;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_6_code_next = 4'd3;
+                        operand_7_code_next = 4'd7;
+                        write_0_code_next = 5'd15;
                     end
                     9'd275: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd6;
-                        cov_read_offset_next[2] = 3'd4;
-                    end
-                    9'd276: begin
-                        port_source_next[3] = 5'd6;
-                        port_source_next[5] = 5'd1;
-                        cfg_code_next[0] = 6'd24;
+                        cov_read_1_code_next = 3'd7;
+                        cov_read_2_code_next = 3'd6;
                     end
                     9'd277: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd6;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd12;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd8;
+                        config_0_code_next = 5'd18;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd10;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd4;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd6;
+                        port_3_code_next = 3'd7;
+                        port_5_code_next = 4'd5;
                     end
                     9'd278: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd7;
-                        operand_source_next[1] = 4'd11;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd6;
-                        operand_source_next[4] = 4'd11;
-                        operand_source_next[5] = 4'd4;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        operand_0_code_next = 4'd6;
+                        operand_1_code_next = 4'd3;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd10;
+                        operand_4_code_next = 4'd1;
+                        operand_5_code_next = 4'd5;
                     end
                     9'd279: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd5;
-                    end
-                    9'd280: begin
-                        port_source_next[4] = 5'd4;
-                        cfg_code_next[0] = 6'd32;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd6;
                     end
                     9'd281: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd7;
-                        operand_source_next[2] = 4'd2;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd3;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                        cfg_code_next[0] = 6'd32;
-                        seed_source_next = 5'd19;
+                        config_0_code_next = 5'd15;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd4;
+                        operand_2_code_next = 4'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd8;
+                        port_4_code_next = 5'd8;
+                        seed_code_next = 1'd1;
+                        write_2_code_next = 5'd9;
                     end
                     9'd282: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd5;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd6;
-                        operand_source_next[8] = 4'd3;
+                        config_0_code_next = 5'd15;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd2;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd1;
+                        operand_8_code_next = 4'd10;
                     end
                     9'd283: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd10;
-                        operand_source_next[8] = 4'd11;
-                    end
-                    9'd284: begin
-                        port_source_next[7] = 5'd27;
-                        cfg_code_next[0] = 6'd30;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd9;
+                        operand_8_code_next = 4'd8;
                     end
                     9'd285: begin
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd3;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd10;
+                        config_0_code_next = 5'd19;
+                        lane_2_code_next = 2'd2;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd10;
+                        port_7_code_next = 4'd12;
+                        write_0_code_next = 5'd4;
                     end
                     9'd286: begin
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[1] = 4'd11;
-                        reg_write_index_next[2] = 4'd12;
+                        write_1_code_next = 5'd4;
+                        write_2_code_next = 5'd4;
                     end
                     9'd287: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd10;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd10;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd11;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd9;
                     end
                     9'd289: begin
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd13;
-                    end
-                    9'd290: begin
-                        port_source_next[6] = 5'd10;
+                        write_2_code_next = 5'd5;
                     end
                     9'd291: begin
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd11;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
-                    end
-                    9'd294: begin
-                        port_source_next[6] = 5'd10;
-                        port_source_next[8] = 5'd10;
+                        lane_2_code_next = 2'd3;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd8;
+                        port_6_code_next = 2'd3;
+                        write_2_code_next = 5'd9;
                     end
                     9'd295: begin
-                        issue_next[2] = 1'd1;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd4;
-                        operand_source_next[8] = 4'd1;
-                    end
-                    9'd298: begin
-                        port_source_next[1] = 5'd7;
+                        lane_2_code_next = 2'd1;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd8;
+                        operand_8_code_next = 4'd4;
+                        port_6_code_next = 2'd3;
+                        port_8_code_next = 4'd8;
                     end
                     9'd299: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd3;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd9;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd5;
+                        port_1_code_next = 4'd7;
+                        write_2_code_next = 5'd9;
                     end
                     9'd301: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
+                        cov_read_0_code_next = 3'd1;
+                        cov_read_1_code_next = 3'd1;
+                        cov_read_2_code_next = 3'd2;
                     end
                     9'd302: begin
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd2;
-                        port_source_next[4] = 5'd14;
-                        port_source_next[5] = 5'd3;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd1;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd1;
-                        cov_read_offset_next[1] = 3'd1;
-                        cov_read_offset_next[2] = 3'd1;
+                        cov_read_0_code_next = 3'd4;
+                        cov_read_1_code_next = 3'd3;
+                        cov_read_2_code_next = 3'd5;
                     end
                     9'd303: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd7;
-                        port_source_next[4] = 5'd11;
-                        port_source_next[7] = 5'd12;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[1] = 4'd14;
-                        reg_write_index_next[2] = 4'd15;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd2;
-                        cov_read_offset_next[1] = 3'd2;
-                        cov_read_offset_next[2] = 3'd2;
+                        cov_read_0_code_next = 3'd2;
+                        cov_read_1_code_next = 3'd2;
+                        cov_read_2_code_next = 3'd3;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd6;
+                        port_4_code_next = 5'd3;
+                        port_5_code_next = 4'd7;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd3;
+                        write_1_code_next = 5'd5;
+                        write_2_code_next = 5'd21;
                     end
                     9'd304: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd8;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd3;
-                        cov_read_offset_next[1] = 3'd3;
-                        cov_read_offset_next[2] = 3'd3;
+                        cov_read_0_code_next = 3'd5;
+                        cov_read_1_code_next = 3'd5;
+                        cov_read_2_code_next = 3'd4;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd7;
+                        port_4_code_next = 5'd5;
+                        port_7_code_next = 4'd11;
                     end
                     9'd305: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd2;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[1] = 5'd11;
-                        port_source_next[4] = 5'd12;
-                        port_source_next[7] = 5'd9;
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[0] = 3'd4;
-                        cov_read_offset_next[1] = 3'd4;
-                        cov_read_offset_next[2] = 3'd4;
+                        cov_read_0_code_next = 3'd7;
+                        cov_read_1_code_next = 3'd4;
+                        cov_read_2_code_next = 3'd6;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd7;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd5;
                     end
                     9'd306: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd3;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd3;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[0] = 5'd15;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[3] = 5'd15;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[6] = 5'd16;
-                        port_source_next[7] = 5'd12;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd9;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd6;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd6;
+                        port_4_code_next = 5'd6;
+                        port_7_code_next = 4'd10;
                     end
                     9'd307: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[0] = 5'd16;
-                        port_source_next[1] = 5'd9;
-                        port_source_next[3] = 5'd16;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[6] = 5'd16;
-                        port_source_next[7] = 5'd8;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[0] = 4'd1;
-                        reg_write_index_next[1] = 4'd2;
-                        reg_write_band_next[0] = 2'd3;
-                        reg_write_band_next[1] = 2'd3;
-                        reg_write_band_next[2] = 2'd3;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_0_code_next = 4'd3;
+                        port_1_code_next = 4'd8;
+                        port_3_code_next = 3'd2;
+                        port_4_code_next = 5'd12;
+                        port_6_code_next = 2'd2;
+                        port_7_code_next = 4'd11;
+                        write_0_code_next = 5'd16;
+                        write_1_code_next = 5'd18;
+                        write_2_code_next = 5'd18;
                     end
                     9'd308: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd1;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd6;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[1] = 5'd2;
-                        port_source_next[2] = 5'd1;
-                        port_source_next[4] = 5'd3;
-                        port_source_next[5] = 5'd2;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd9;
-                        cfg_code_next[0] = 6'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
-                        state_write_next = 1'd1;
-                        store_high_source_next = 5'd2;
-                        store_low_source_next = 5'd1;
+                        cov_write_0_code_next = 6'd38;
+                        cov_write_1_code_next = 6'd36;
+                        cov_write_2_code_next = 6'd32;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd4;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd2;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_0_code_next = 4'd6;
+                        port_1_code_next = 4'd9;
+                        port_3_code_next = 3'd3;
+                        port_4_code_next = 5'd4;
+                        port_6_code_next = 2'd2;
+                        port_7_code_next = 4'd5;
+                        state_code_next = 4'd5;
                     end
                     9'd309: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd1;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd1;
-                        cov_write_offset_next[1] = 3'd1;
-                        cov_write_offset_next[2] = 3'd1;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        config_0_code_next = 5'd1;
+                        cov_write_0_code_next = 6'd39;
+                        cov_write_1_code_next = 6'd37;
+                        cov_write_2_code_next = 6'd33;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd3;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd11;
+                        port_2_code_next = 4'd4;
+                        port_4_code_next = 5'd15;
+                        port_5_code_next = 4'd1;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd10;
                     end
                     9'd310: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_offset_next[0] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd2;
-                        cov_write_offset_next[1] = 3'd2;
-                        cov_write_offset_next[2] = 3'd2;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_0_code_next = 3'd3;
+                        cov_write_0_code_next = 6'd35;
+                        cov_write_1_code_next = 6'd38;
+                        cov_write_2_code_next = 6'd34;
                     end
                     9'd311: begin
-                        cov_read_next[1] = 1'd1;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[1] = 3'd5;
-                        cov_read_offset_next[2] = 3'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd3;
-                        cov_write_offset_next[1] = 3'd3;
-                        cov_write_offset_next[2] = 3'd3;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_read_1_code_next = 3'd6;
+                        cov_read_2_code_next = 3'd7;
+                        cov_write_0_code_next = 6'd36;
+                        cov_write_1_code_next = 6'd39;
+                        cov_write_2_code_next = 6'd31;
                     end
                     9'd312: begin
-                        port_source_next[1] = 5'd9;
-                        port_source_next[4] = 5'd3;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd4;
-                        cfg_code_next[0] = 6'd2;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[0] = 3'd4;
-                        cov_write_offset_next[1] = 3'd4;
-                        cov_write_offset_next[2] = 3'd4;
-                        cov_write_lane_next[1] = 2'd1;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
+                        cov_write_0_code_next = 6'd40;
+                        cov_write_1_code_next = 6'd40;
+                        cov_write_2_code_next = 6'd35;
                     end
                     9'd313: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd5;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd2;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[1] = 5'd13;
-                        port_source_next[4] = 5'd8;
-                        port_source_next[6] = 5'd10;
-                        port_source_next[7] = 5'd13;
-                        reg_write_next[1] = 1'd1;
-                        reg_write_index_next[1] = 4'd6;
+                        config_0_code_next = 5'd2;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd6;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd9;
+                        port_4_code_next = 5'd15;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd5;
+                        write_1_code_next = 5'd2;
                     end
                     9'd314: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd7;
-                        operand_source_next[6] = 4'd1;
-                        operand_source_next[7] = 4'd1;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd1;
+                        operand_6_code_next = 4'd9;
+                        operand_7_code_next = 4'd2;
+                        port_1_code_next = 4'd8;
+                        port_4_code_next = 5'd12;
+                        port_6_code_next = 2'd3;
+                        port_7_code_next = 4'd8;
                     end
                     9'd315: begin
-                        cov_read_next[0] = 1'd1;
-                        cov_read_next[1] = 1'd1;
-                        cov_read_offset_next[0] = 3'd6;
-                        cov_read_offset_next[1] = 3'd6;
-                    end
-                    9'd316: begin
-                        port_source_next[2] = 5'd7;
-                        cfg_code_next[0] = 6'd3;
+                        cov_read_0_code_next = 3'd6;
+                        cov_read_1_code_next = 3'd7;
                     end
                     9'd317: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd8;
-                        operand_source_next[1] = 4'd3;
-                        operand_source_next[2] = 4'd1;
-                        port_source_next[1] = 5'd8;
-                        port_source_next[4] = 5'd13;
-                        port_source_next[7] = 5'd14;
-                        port_source_next[8] = 5'd5;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd3;
-                        reg_write_band_next[2] = 2'd3;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_offset_next[0] = 3'd5;
-                        cov_write_band_next[0] = 2'd3;
+                        config_0_code_next = 5'd20;
+                        cov_write_0_code_next = 6'd41;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd1;
+                        operand_1_code_next = 4'd5;
+                        operand_2_code_next = 4'd2;
+                        port_2_code_next = 4'd8;
+                        write_2_code_next = 5'd19;
                     end
                     9'd318: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[0] = 1'd1;
-                        negate_product_next[1] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd6;
-                        operand_source_next[3] = 4'd4;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[5] = 4'd5;
-                        operand_source_next[6] = 4'd4;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd1;
-                        port_source_next[0] = 5'd10;
-                        port_source_next[1] = 5'd8;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[1] = 3'd5;
-                        cov_write_offset_next[2] = 3'd5;
-                        cov_write_lane_next[2] = 2'd1;
-                        cov_write_band_next[1] = 2'd3;
-                        cov_write_band_next[2] = 2'd3;
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd1;
-                        store_high_source_next = 5'd4;
-                        store_low_source_next = 5'd3;
+                        cov_write_1_code_next = 6'd31;
+                        cov_write_2_code_next = 6'd36;
+                        lane_0_code_next = 2'd2;
+                        lane_1_code_next = 2'd2;
+                        lane_2_code_next = 2'd1;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd6;
+                        operand_3_code_next = 4'd5;
+                        operand_4_code_next = 4'd3;
+                        operand_5_code_next = 4'd4;
+                        operand_6_code_next = 4'd10;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd4;
+                        port_1_code_next = 4'd2;
+                        port_4_code_next = 5'd4;
+                        port_7_code_next = 4'd7;
+                        port_8_code_next = 4'd9;
+                        state_code_next = 4'd6;
                     end
                     9'd319: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd1;
-                        operand_source_next[1] = 4'd1;
+                        lane_0_code_next = 2'd1;
+                        operand_0_code_next = 4'd3;
+                        operand_1_code_next = 4'd2;
+                        port_0_code_next = 4'd5;
+                        port_1_code_next = 4'd2;
                     end
                     9'd320: begin
-                        cfg_code_next[0] = 6'd4;
-                        cov_read_next[2] = 1'd1;
-                        cov_read_offset_next[2] = 3'd6;
+                        cov_read_2_code_next = 3'd1;
                     end
                     9'd321: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd2;
-                        operand_source_next[5] = 4'd13;
-                        operand_source_next[6] = 4'd8;
-                        operand_source_next[7] = 4'd2;
-                        port_source_next[4] = 5'd17;
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd6;
-                        cfg_code_next[0] = 6'd7;
+                        config_0_code_next = 5'd21;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd6;
+                        operand_5_code_next = 4'd9;
+                        operand_6_code_next = 4'd1;
+                        operand_7_code_next = 4'd4;
+                        write_0_code_next = 5'd1;
                     end
                     9'd322: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[1] = 5'd14;
-                        port_source_next[2] = 5'd6;
-                        port_source_next[4] = 5'd7;
-                        port_source_next[7] = 5'd8;
-                        reg_write_next[2] = 1'd1;
-                        reg_write_index_next[2] = 4'd4;
-                        reg_write_band_next[2] = 2'd3;
-                        cfg_code_next[0] = 6'd5;
-                        cov_write_next[0] = 1'd1;
-                        cov_write_next[1] = 1'd1;
-                        cov_write_offset_next[0] = 3'd6;
-                        cov_write_offset_next[1] = 3'd6;
-                        cov_write_lane_next[0] = 2'd1;
-                        cov_write_band_next[0] = 2'd3;
-                        cov_write_band_next[1] = 2'd3;
+                        config_0_code_next = 5'd22;
+                        cov_write_0_code_next = 6'd42;
+                        cov_write_1_code_next = 6'd33;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 5'd16;
+                        write_2_code_next = 5'd22;
                     end
                     9'd323: begin
-                        issue_next[0] = 1'd1;
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_product_next[2] = 1'd1;
-                        operand_source_next[0] = 4'd2;
-                        operand_source_next[1] = 4'd1;
-                        operand_source_next[2] = 4'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd2;
-                        operand_source_next[7] = 4'd1;
-                        operand_source_next[8] = 4'd7;
-                        port_source_next[4] = 5'd7;
-                        cfg_code_next[0] = 6'd8;
+                        config_0_code_next = 5'd23;
+                        lane_0_code_next = 2'd1;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd3;
+                        operand_0_code_next = 4'd8;
+                        operand_1_code_next = 4'd2;
+                        operand_2_code_next = 4'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd6;
+                        operand_7_code_next = 4'd2;
+                        operand_8_code_next = 4'd1;
+                        port_1_code_next = 4'd3;
+                        port_2_code_next = 4'd9;
+                        port_4_code_next = 5'd2;
+                        port_7_code_next = 4'd5;
                     end
                     9'd324: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        port_source_next[4] = 5'd7;
-                        cfg_code_next[0] = 6'd6;
+                        config_0_code_next = 5'd24;
+                        lane_1_code_next = 2'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 5'd2;
                     end
                     9'd325: begin
-                        issue_next[1] = 1'd1;
-                        issue_next[2] = 1'd1;
-                        negate_addend_next[2] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        operand_source_next[6] = 4'd3;
-                        operand_source_next[7] = 4'd11;
-                        operand_source_next[8] = 4'd13;
-                        port_source_next[4] = 5'd7;
-                        cfg_code_next[0] = 6'd9;
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd2;
+                        config_0_code_next = 5'd25;
+                        lane_1_code_next = 2'd1;
+                        lane_2_code_next = 2'd2;
+                        nco_code_next = 3'd1;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        operand_6_code_next = 4'd8;
+                        operand_7_code_next = 4'd7;
+                        operand_8_code_next = 4'd11;
+                        port_4_code_next = 5'd2;
                     end
                     9'd326: begin
-                        issue_next[1] = 1'd1;
-                        operand_source_next[3] = 4'd8;
-                        operand_source_next[4] = 4'd1;
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd1;
-                        nco_index_next = 3'd1;
+                        config_0_code_next = 5'd26;
+                        lane_1_code_next = 2'd1;
+                        nco_code_next = 3'd2;
+                        operand_3_code_next = 4'd2;
+                        operand_4_code_next = 4'd3;
+                        port_4_code_next = 5'd2;
                     end
                     9'd327: begin
-                        reg_write_next[0] = 1'd1;
-                        reg_write_index_next[0] = 4'd5;
-                        reg_write_band_next[0] = 2'd3;
-                        cov_write_next[2] = 1'd1;
-                        cov_write_offset_next[2] = 3'd6;
-                        cov_write_lane_next[2] = 2'd2;
-                        cov_write_band_next[2] = 2'd3;
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd1;
-                        nco_index_next = 3'd2;
+                        cov_write_2_code_next = 6'd37;
+                        nco_code_next = 3'd3;
+                        write_0_code_next = 5'd17;
                     end
                     9'd328: begin
-                        cfg_code_next[0] = 6'd10;
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd2;
-                        store_high_source_next = 5'd6;
-                        store_low_source_next = 5'd5;
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd1;
-                        nco_index_next = 3'd3;
+                        nco_code_next = 3'd4;
+                        state_code_next = 4'd7;
                     end
                     9'd329: begin
-                        issue_next[0] = 1'd1;
-                        operand_source_next[0] = 4'd4;
-                        operand_source_next[1] = 4'd8;
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd1;
-                        nco_index_next = 3'd4;
+                        config_0_code_next = 5'd27;
+                        lane_0_code_next = 2'd1;
+                        nco_code_next = 3'd5;
+                        operand_0_code_next = 4'd4;
+                        operand_1_code_next = 4'd10;
                     end
                     9'd330: begin
-                        nco_next = 1'd1;
-                        nco_lane_next = 2'd1;
-                        nco_index_next = 3'd5;
+                        nco_code_next = 3'd6;
                     end
                     9'd333: begin
-                        state_write_next = 1'd1;
-                        state_word_next = 2'd3;
-                        store_low_source_next = 5'd17;
+                        state_code_next = 4'd8;
                     end
                     9'd335: begin
-                        done_next = 1'd1;
+                        done_code_next = 1'd1;
                     end
                     default: begin
                     end
                 endcase
             end
-            if (fetch_prologue) begin
+        end
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                config_0_code <= '0;
+                config_1_code <= '0;
+                cov_read_0_code <= '0;
+                cov_read_1_code <= '0;
+                cov_read_2_code <= '0;
+                cov_write_0_code <= '0;
+                cov_write_1_code <= '0;
+                cov_write_2_code <= '0;
+                done_code <= '0;
+                lane_0_code <= '0;
+                lane_1_code <= '0;
+                lane_2_code <= '0;
+                load_code <= '0;
+                nco_code <= '0;
+                operand_0_code <= '0;
+                operand_1_code <= '0;
+                operand_2_code <= '0;
+                operand_3_code <= '0;
+                operand_4_code <= '0;
+                operand_5_code <= '0;
+                operand_6_code <= '0;
+                operand_7_code <= '0;
+                operand_8_code <= '0;
+                port_0_code <= '0;
+                port_1_code <= '0;
+                port_2_code <= '0;
+                port_3_code <= '0;
+                port_4_code <= '0;
+                port_5_code <= '0;
+                port_6_code <= '0;
+                port_7_code <= '0;
+                port_8_code <= '0;
+                seed_code <= '0;
+                state_code <= '0;
+                write_0_code <= '0;
+                write_1_code <= '0;
+                write_2_code <= '0;
+            end else begin
+                config_0_code <= config_0_code_next;
+                config_1_code <= config_1_code_next;
+                cov_read_0_code <= cov_read_0_code_next;
+                cov_read_1_code <= cov_read_1_code_next;
+                cov_read_2_code <= cov_read_2_code_next;
+                cov_write_0_code <= cov_write_0_code_next;
+                cov_write_1_code <= cov_write_1_code_next;
+                cov_write_2_code <= cov_write_2_code_next;
+                done_code <= done_code_next;
+                lane_0_code <= lane_0_code_next;
+                lane_1_code <= lane_1_code_next;
+                lane_2_code <= lane_2_code_next;
+                load_code <= load_code_next;
+                nco_code <= nco_code_next;
+                operand_0_code <= operand_0_code_next;
+                operand_1_code <= operand_1_code_next;
+                operand_2_code <= operand_2_code_next;
+                operand_3_code <= operand_3_code_next;
+                operand_4_code <= operand_4_code_next;
+                operand_5_code <= operand_5_code_next;
+                operand_6_code <= operand_6_code_next;
+                operand_7_code <= operand_7_code_next;
+                operand_8_code <= operand_8_code_next;
+                port_0_code <= port_0_code_next;
+                port_1_code <= port_1_code_next;
+                port_2_code <= port_2_code_next;
+                port_3_code <= port_3_code_next;
+                port_4_code <= port_4_code_next;
+                port_5_code <= port_5_code_next;
+                port_6_code <= port_6_code_next;
+                port_7_code <= port_7_code_next;
+                port_8_code <= port_8_code_next;
+                seed_code <= seed_code_next;
+                state_code <= state_code_next;
+                write_0_code <= write_0_code_next;
+                write_1_code <= write_1_code_next;
+                write_2_code <= write_2_code_next;
             end
         end
 
+        always_comb begin
+            issue = '0;
+            negate_product = '0;
+            negate_addend = '0;
+            operand_select = '0;
+            port_select = '0;
+            port_fallback_select = '0;
+            port_band = '0;
+            write_select = '0;
+            write_band = '0;
+            config_select = '0;
+            cov_read = '0;
+            cov_read_offset = '0;
+            cov_write = '0;
+            cov_write_offset = '0;
+            cov_write_select = '0;
+            cov_write_band = '0;
+            seed_select = '0;
+            state_read = '0;
+            state_write = '0;
+            state_word = '0;
+            store_select = '0;
+            nco = '0;
+            nco_select = '0;
+            nco_index = '0;
+            done = '0;
+            case (config_0_code)
+                5'd1: begin
+                    config_select[0][0] = 1'b1;
+                end
+                5'd2: begin
+                    config_select[0][1] = 1'b1;
+                end
+                5'd3: begin
+                    config_select[0][15] = 1'b1;
+                end
+                5'd4: begin
+                    config_select[0][11] = 1'b1;
+                end
+                5'd5: begin
+                    config_select[0][13] = 1'b1;
+                end
+                5'd6: begin
+                    config_select[0][18] = 1'b1;
+                end
+                5'd7: begin
+                    config_select[0][24] = 1'b1;
+                end
+                5'd8: begin
+                    config_select[0][21] = 1'b1;
+                end
+                5'd9: begin
+                    config_select[0][27] = 1'b1;
+                end
+                5'd10: begin
+                    config_select[0][30] = 1'b1;
+                end
+                5'd11: begin
+                    config_select[0][19] = 1'b1;
+                end
+                5'd12: begin
+                    config_select[0][25] = 1'b1;
+                end
+                5'd13: begin
+                    config_select[0][22] = 1'b1;
+                end
+                5'd14: begin
+                    config_select[0][28] = 1'b1;
+                end
+                5'd15: begin
+                    config_select[0][31] = 1'b1;
+                end
+                5'd16: begin
+                    config_select[0][20] = 1'b1;
+                end
+                5'd17: begin
+                    config_select[0][26] = 1'b1;
+                end
+                5'd18: begin
+                    config_select[0][23] = 1'b1;
+                end
+                5'd19: begin
+                    config_select[0][29] = 1'b1;
+                end
+                5'd20: begin
+                    config_select[0][2] = 1'b1;
+                end
+                5'd21: begin
+                    config_select[0][3] = 1'b1;
+                end
+                5'd22: begin
+                    config_select[0][6] = 1'b1;
+                end
+                5'd23: begin
+                    config_select[0][4] = 1'b1;
+                end
+                5'd24: begin
+                    config_select[0][7] = 1'b1;
+                end
+                5'd25: begin
+                    config_select[0][5] = 1'b1;
+                end
+                5'd26: begin
+                    config_select[0][8] = 1'b1;
+                end
+                5'd27: begin
+                    config_select[0][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (config_1_code)
+                3'd1: begin
+                    config_select[1][17] = 1'b1;
+                end
+                3'd2: begin
+                    config_select[1][16] = 1'b1;
+                end
+                3'd3: begin
+                    config_select[1][1] = 1'b1;
+                end
+                3'd4: begin
+                    config_select[1][10] = 1'b1;
+                end
+                3'd5: begin
+                    config_select[1][12] = 1'b1;
+                end
+                3'd6: begin
+                    config_select[1][14] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_0_code)
+                3'd1: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd0;
+                end
+                3'd2: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd2;
+                end
+                3'd3: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd5;
+                end
+                3'd4: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd1;
+                end
+                3'd5: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd3;
+                end
+                3'd6: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd6;
+                end
+                3'd7: begin
+                    cov_read[0] = 1'b1;
+                    cov_read_offset[0] = 3'd4;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_1_code)
+                3'd1: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd0;
+                end
+                3'd2: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd2;
+                end
+                3'd3: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd1;
+                end
+                3'd4: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd4;
+                end
+                3'd5: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd3;
+                end
+                3'd6: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd5;
+                end
+                3'd7: begin
+                    cov_read[1] = 1'b1;
+                    cov_read_offset[1] = 3'd6;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_read_2_code)
+                3'd1: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd6;
+                end
+                3'd2: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd0;
+                end
+                3'd3: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd2;
+                end
+                3'd4: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd3;
+                end
+                3'd5: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd1;
+                end
+                3'd6: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd4;
+                end
+                3'd7: begin
+                    cov_read[2] = 1'b1;
+                    cov_read_offset[2] = 3'd5;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_0_code)
+                6'd1: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][2] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][2] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                end
+                6'd6: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][1] = 1'b1;
+                end
+                6'd7: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd13: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd14: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd15: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd16: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd17: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd18: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd1;
+                end
+                6'd19: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd23: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd24: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd25: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd26: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd27: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd28: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd29: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd30: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd2;
+                end
+                6'd31: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd34: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd35: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd2;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd36: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd3;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd37: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][2] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd38: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd0;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd39: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd1;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd40: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd4;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd41: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd5;
+                    cov_write_select[0][0] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                6'd42: begin
+                    cov_write[0] = 1'b1;
+                    cov_write_offset[0] = 3'd6;
+                    cov_write_select[0][1] = 1'b1;
+                    cov_write_band[0] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_1_code)
+                6'd1: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd6: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd7: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd13: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd14: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd15: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd16: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd1;
+                end
+                6'd17: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd18: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd19: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd23: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd24: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd25: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd26: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd27: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd28: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd2;
+                end
+                6'd29: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd30: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd31: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd5;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd6;
+                    cov_write_select[1][0] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd34: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd35: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][2] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd36: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd0;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd37: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd1;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd38: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd2;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd39: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd3;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                6'd40: begin
+                    cov_write[1] = 1'b1;
+                    cov_write_offset[1] = 3'd4;
+                    cov_write_select[1][1] = 1'b1;
+                    cov_write_band[1] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (cov_write_2_code)
+                6'd1: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][1] = 1'b1;
+                end
+                6'd2: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][1] = 1'b1;
+                end
+                6'd3: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                end
+                6'd4: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][0] = 1'b1;
+                end
+                6'd5: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][0] = 1'b1;
+                end
+                6'd6: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd7: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd8: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd9: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd10: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd11: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd12: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd13: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd14: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd1;
+                end
+                6'd15: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd16: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd17: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd18: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd19: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd20: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd21: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd22: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd23: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd24: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd2;
+                end
+                6'd25: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd26: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd27: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][0] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd28: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd29: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd30: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd31: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd3;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd32: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd0;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd33: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd1;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd34: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd2;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd35: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd4;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd36: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd5;
+                    cov_write_select[2][1] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                6'd37: begin
+                    cov_write[2] = 1'b1;
+                    cov_write_offset[2] = 3'd6;
+                    cov_write_select[2][2] = 1'b1;
+                    cov_write_band[2] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (done_code)
+                1'd1: begin
+                    done = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (lane_0_code)
+                2'd1: begin
+                    issue[0] = 1'b1;
+                end
+                2'd2: begin
+                    issue[0] = 1'b1;
+                    negate_product[0] = 1'b1;
+                end
+                2'd3: begin
+                    issue[0] = 1'b1;
+                    negate_addend[0] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (lane_1_code)
+                2'd1: begin
+                    issue[1] = 1'b1;
+                end
+                2'd2: begin
+                    issue[1] = 1'b1;
+                    negate_product[1] = 1'b1;
+                end
+                2'd3: begin
+                    issue[1] = 1'b1;
+                    negate_addend[1] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (lane_2_code)
+                2'd1: begin
+                    issue[2] = 1'b1;
+                end
+                2'd2: begin
+                    issue[2] = 1'b1;
+                    negate_addend[2] = 1'b1;
+                end
+                2'd3: begin
+                    issue[2] = 1'b1;
+                    negate_product[2] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (load_code)
+                3'd1: begin
+                    write_select[1][3] = 1'b1;
+                    write_select[0][4] = 1'b1;
+                end
+                3'd2: begin
+                    write_select[3][3] = 1'b1;
+                    write_select[2][4] = 1'b1;
+                end
+                3'd3: begin
+                    write_select[5][3] = 1'b1;
+                    write_select[4][4] = 1'b1;
+                end
+                3'd4: begin
+                    write_select[6][4] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (nco_code)
+                3'd1: begin
+                    nco = 1'b1;
+                    nco_select[2] = 1'b1;
+                    nco_index = 3'd0;
+                end
+                3'd2: begin
+                    nco = 1'b1;
+                    nco_select[1] = 1'b1;
+                    nco_index = 3'd1;
+                end
+                3'd3: begin
+                    nco = 1'b1;
+                    nco_select[1] = 1'b1;
+                    nco_index = 3'd2;
+                end
+                3'd4: begin
+                    nco = 1'b1;
+                    nco_select[1] = 1'b1;
+                    nco_index = 3'd3;
+                end
+                3'd5: begin
+                    nco = 1'b1;
+                    nco_select[1] = 1'b1;
+                    nco_index = 3'd4;
+                end
+                3'd6: begin
+                    nco = 1'b1;
+                    nco_select[1] = 1'b1;
+                    nco_index = 3'd5;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_0_code)
+                4'd1: begin
+                    operand_select[0][7] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[0][8] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[0][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[0][3] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[0][10] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[0][6] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[0][9] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[0][1] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[0][2] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[0][5] = 1'b1;
+                end
+                4'd11: begin
+                    operand_select[0][4] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_1_code)
+                4'd1: begin
+                    operand_select[1][5] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[1][0] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[1][10] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[1][6] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[1][2] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[1][3] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[1][9] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[1][1] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[1][4] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[1][7] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_2_code)
+                4'd1: begin
+                    operand_select[2][4] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[2][0] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[2][1] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[2][2] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[2][6] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[2][5] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[2][8] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[2][3] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[2][10] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[2][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_3_code)
+                4'd1: begin
+                    operand_select[3][8] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[3][7] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[3][10] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[3][0] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[3][3] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[3][2] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[3][1] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[3][4] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[3][6] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[3][5] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_4_code)
+                4'd1: begin
+                    operand_select[4][10] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[4][4] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[4][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[4][6] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[4][5] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[4][1] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[4][3] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[4][2] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_5_code)
+                4'd1: begin
+                    operand_select[5][6] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[5][5] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[5][0] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[5][4] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[5][3] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[5][1] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[5][10] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[5][2] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[5][12] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_6_code)
+                4'd1: begin
+                    operand_select[6][7] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[6][8] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[6][5] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[6][11] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[6][10] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[6][1] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[6][4] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[6][2] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[6][0] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[6][3] = 1'b1;
+                end
+                4'd11: begin
+                    operand_select[6][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_7_code)
+                4'd1: begin
+                    operand_select[7][5] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[7][0] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[7][4] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[7][1] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[7][2] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[7][6] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[7][10] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[7][3] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[7][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (operand_8_code)
+                4'd1: begin
+                    operand_select[8][6] = 1'b1;
+                end
+                4'd2: begin
+                    operand_select[8][1] = 1'b1;
+                end
+                4'd3: begin
+                    operand_select[8][4] = 1'b1;
+                end
+                4'd4: begin
+                    operand_select[8][0] = 1'b1;
+                end
+                4'd5: begin
+                    operand_select[8][5] = 1'b1;
+                end
+                4'd6: begin
+                    operand_select[8][7] = 1'b1;
+                end
+                4'd7: begin
+                    operand_select[8][3] = 1'b1;
+                end
+                4'd8: begin
+                    operand_select[8][10] = 1'b1;
+                end
+                4'd9: begin
+                    operand_select[8][9] = 1'b1;
+                end
+                4'd10: begin
+                    operand_select[8][2] = 1'b1;
+                end
+                4'd11: begin
+                    operand_select[8][12] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_0_code)
+                4'd1: begin
+                    port_select[0][6] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[0][8] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[0][14] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[0][18] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[0][9] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[0][15] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[0][5] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[0][7] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_1_code)
+                4'd1: begin
+                    port_select[1][19] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[1][7] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[1][13] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[1][11] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[1][9] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[1][10] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[1][6] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[1][12] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[1][8] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[1][3] = 1'b1;
+                end
+                4'd11: begin
+                    port_select[1][1] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_2_code)
+                4'd1: begin
+                    port_select[2][20] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[2][8] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[2][17] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[2][0] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[2][2] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[2][1] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[2][4] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[2][6] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[2][5] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_3_code)
+                3'd1: begin
+                    port_select[3][8] = 1'b1;
+                end
+                3'd2: begin
+                    port_select[3][14] = 1'b1;
+                end
+                3'd3: begin
+                    port_select[3][15] = 1'b1;
+                end
+                3'd4: begin
+                    port_select[3][4] = 1'b1;
+                end
+                3'd5: begin
+                    port_select[3][9] = 1'b1;
+                end
+                3'd6: begin
+                    port_select[3][18] = 1'b1;
+                end
+                3'd7: begin
+                    port_select[3][5] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_4_code)
+                5'd1: begin
+                    port_select[4][20] = 1'b1;
+                end
+                5'd2: begin
+                    port_select[4][6] = 1'b1;
+                end
+                5'd3: begin
+                    port_select[4][13] = 1'b1;
+                end
+                5'd4: begin
+                    port_select[4][12] = 1'b1;
+                end
+                5'd5: begin
+                    port_select[4][10] = 1'b1;
+                end
+                5'd6: begin
+                    port_select[4][11] = 1'b1;
+                end
+                5'd7: begin
+                    port_select[4][9] = 1'b1;
+                end
+                5'd8: begin
+                    port_select[4][3] = 1'b1;
+                end
+                5'd9: begin
+                    port_select[4][24] = 1'b1;
+                end
+                5'd10: begin
+                    port_select[4][22] = 1'b1;
+                end
+                5'd11: begin
+                    port_select[4][8] = 1'b1;
+                end
+                5'd12: begin
+                    port_select[4][7] = 1'b1;
+                end
+                5'd13: begin
+                    port_select[4][25] = 1'b1;
+                end
+                5'd14: begin
+                    port_select[4][23] = 1'b1;
+                end
+                5'd15: begin
+                    port_select[4][2] = 1'b1;
+                end
+                5'd16: begin
+                    port_select[4][16] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_5_code)
+                4'd1: begin
+                    port_select[5][1] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[5][3] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[5][6] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[5][4] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[5][0] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[5][5] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[5][2] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[5][8] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[5][7] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_6_code)
+                2'd1: begin
+                    port_select[6][8] = 1'b1;
+                end
+                2'd2: begin
+                    port_select[6][15] = 1'b1;
+                end
+                2'd3: begin
+                    port_select[6][9] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_7_code)
+                4'd1: begin
+                    port_select[7][2] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[7][3] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[7][21] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[7][6] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[7][7] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[7][9] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[7][13] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[7][12] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[7][10] = 1'b1;
+                end
+                4'd10: begin
+                    port_select[7][8] = 1'b1;
+                end
+                4'd11: begin
+                    port_select[7][11] = 1'b1;
+                end
+                4'd12: begin
+                    port_select[7][26] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (port_8_code)
+                4'd1: begin
+                    port_select[8][16] = 1'b1;
+                end
+                4'd2: begin
+                    port_select[8][7] = 1'b1;
+                end
+                4'd3: begin
+                    port_select[8][0] = 1'b1;
+                end
+                4'd4: begin
+                    port_select[8][1] = 1'b1;
+                end
+                4'd5: begin
+                    port_select[8][3] = 1'b1;
+                end
+                4'd6: begin
+                    port_select[8][5] = 1'b1;
+                end
+                4'd7: begin
+                    port_select[8][18] = 1'b1;
+                end
+                4'd8: begin
+                    port_select[8][9] = 1'b1;
+                end
+                4'd9: begin
+                    port_select[8][4] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (seed_code)
+                1'd1: begin
+                    seed_select[18] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (state_code)
+                4'd1: begin
+                    state_read = 1'b1;
+                    state_word = 2'd0;
+                end
+                4'd2: begin
+                    state_read = 1'b1;
+                    state_word = 2'd1;
+                end
+                4'd3: begin
+                    state_read = 1'b1;
+                    state_word = 2'd2;
+                end
+                4'd4: begin
+                    state_read = 1'b1;
+                    state_word = 2'd3;
+                end
+                4'd5: begin
+                    state_write = 1'b1;
+                    state_word = 2'd0;
+                    store_select[1][1] = 1'b1;
+                    store_select[0][0] = 1'b1;
+                end
+                4'd6: begin
+                    state_write = 1'b1;
+                    state_word = 2'd1;
+                    store_select[1][3] = 1'b1;
+                    store_select[0][2] = 1'b1;
+                end
+                4'd7: begin
+                    state_write = 1'b1;
+                    state_word = 2'd2;
+                    store_select[1][5] = 1'b1;
+                    store_select[0][4] = 1'b1;
+                end
+                4'd8: begin
+                    state_write = 1'b1;
+                    state_word = 2'd3;
+                    store_select[0][16] = 1'b1;
+                end
+                default: begin
+                end
+            endcase
+            case (write_0_code)
+                5'd1: begin
+                    write_select[6][0] = 1'b1;
+                end
+                5'd2: begin
+                    write_select[7][0] = 1'b1;
+                end
+                5'd3: begin
+                    write_select[1][0] = 1'b1;
+                end
+                5'd4: begin
+                    write_select[10][0] = 1'b1;
+                end
+                5'd5: begin
+                    write_select[0][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd6: begin
+                    write_select[2][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd7: begin
+                    write_select[11][0] = 1'b1;
+                end
+                5'd8: begin
+                    write_select[8][0] = 1'b1;
+                end
+                5'd9: begin
+                    write_select[14][0] = 1'b1;
+                end
+                5'd10: begin
+                    write_select[1][0] = 1'b1;
+                    write_band[0] = 2'd1;
+                end
+                5'd11: begin
+                    write_select[15][0] = 1'b1;
+                end
+                5'd12: begin
+                    write_select[1][0] = 1'b1;
+                    write_band[0] = 2'd2;
+                end
+                5'd13: begin
+                    write_select[4][0] = 1'b1;
+                    write_band[0] = 2'd2;
+                end
+                5'd14: begin
+                    write_select[7][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd15: begin
+                    write_select[4][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd16: begin
+                    write_select[1][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                5'd17: begin
+                    write_select[5][0] = 1'b1;
+                    write_band[0] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (write_1_code)
+                5'd1: begin
+                    write_select[8][1] = 1'b1;
+                end
+                5'd2: begin
+                    write_select[6][1] = 1'b1;
+                end
+                5'd3: begin
+                    write_select[9][1] = 1'b1;
+                end
+                5'd4: begin
+                    write_select[11][1] = 1'b1;
+                end
+                5'd5: begin
+                    write_select[14][1] = 1'b1;
+                end
+                5'd6: begin
+                    write_select[3][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd7: begin
+                    write_select[7][1] = 1'b1;
+                end
+                5'd8: begin
+                    write_select[4][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd9: begin
+                    write_select[12][1] = 1'b1;
+                end
+                5'd10: begin
+                    write_select[5][1] = 1'b1;
+                    write_band[1] = 2'd1;
+                end
+                5'd11: begin
+                    write_select[13][1] = 1'b1;
+                end
+                5'd12: begin
+                    write_select[15][1] = 1'b1;
+                end
+                5'd13: begin
+                    write_select[4][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd14: begin
+                    write_select[2][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd15: begin
+                    write_select[8][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd16: begin
+                    write_select[1][1] = 1'b1;
+                    write_band[1] = 2'd2;
+                end
+                5'd17: begin
+                    write_select[1][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                5'd18: begin
+                    write_select[2][1] = 1'b1;
+                    write_band[1] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+            case (write_2_code)
+                5'd1: begin
+                    write_select[0][2] = 1'b1;
+                end
+                5'd2: begin
+                    write_select[7][2] = 1'b1;
+                end
+                5'd3: begin
+                    write_select[8][2] = 1'b1;
+                end
+                5'd4: begin
+                    write_select[12][2] = 1'b1;
+                end
+                5'd5: begin
+                    write_select[13][2] = 1'b1;
+                end
+                5'd6: begin
+                    write_select[6][2] = 1'b1;
+                end
+                5'd7: begin
+                    write_select[6][2] = 1'b1;
+                    write_band[2] = 2'd1;
+                end
+                5'd8: begin
+                    write_select[1][2] = 1'b1;
+                    write_band[2] = 2'd1;
+                end
+                5'd9: begin
+                    write_select[9][2] = 1'b1;
+                end
+                5'd10: begin
+                    write_select[10][2] = 1'b1;
+                end
+                5'd11: begin
+                    write_select[0][2] = 1'b1;
+                    write_band[2] = 2'd1;
+                end
+                5'd12: begin
+                    write_select[3][2] = 1'b1;
+                    write_band[2] = 2'd1;
+                end
+                5'd13: begin
+                    write_select[5][2] = 1'b1;
+                    write_band[2] = 2'd1;
+                end
+                5'd14: begin
+                    write_select[11][2] = 1'b1;
+                end
+                5'd15: begin
+                    write_select[0][2] = 1'b1;
+                    write_band[2] = 2'd2;
+                end
+                5'd16: begin
+                    write_select[3][2] = 1'b1;
+                    write_band[2] = 2'd2;
+                end
+                5'd17: begin
+                    write_select[5][2] = 1'b1;
+                    write_band[2] = 2'd2;
+                end
+                5'd18: begin
+                    write_select[0][2] = 1'b1;
+                    write_band[2] = 2'd3;
+                end
+                5'd19: begin
+                    write_select[3][2] = 1'b1;
+                    write_band[2] = 2'd3;
+                end
+                5'd20: begin
+                    write_select[5][2] = 1'b1;
+                    write_band[2] = 2'd3;
+                end
+                5'd21: begin
+                    write_select[15][2] = 1'b1;
+                end
+                5'd22: begin
+                    write_select[4][2] = 1'b1;
+                    write_band[2] = 2'd3;
+                end
+                default: begin
+                end
+            endcase
+        end
     end else begin : g_unsupported
         assign last_row = 1'b1;
 
         always_comb begin
-            issue_next = '0;
-            negate_product_next = '0;
-            negate_addend_next = '0;
-            operand_source_next = '0;
-            port_source_next = '0;
-            port_fallback_next = '0;
-            port_band_next = '0;
-            reg_write_next = '0;
-            reg_write_index_next = '0;
-            reg_write_band_next = '0;
-            cfg_code_next = '0;
-            cov_read_next = '0;
-            cov_read_offset_next = '0;
-            cov_write_next = '0;
-            cov_write_offset_next = '0;
-            cov_write_lane_next = '0;
-            cov_write_band_next = '0;
-            load_high_next = '0;
-            load_high_index_next = '0;
-            load_low_next = '0;
-            load_low_index_next = '0;
-            seed_source_next = '0;
-            state_read_next = '0;
-            state_write_next = '0;
-            state_word_next = '0;
-            store_high_source_next = '0;
-            store_low_source_next = '0;
-            nco_next = '0;
-            nco_lane_next = '0;
-            nco_index_next = '0;
-            done_next = '0;
-        end
-    end
-
-    // WORD REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            issue <= '0;
-            negate_product <= '0;
-            negate_addend <= '0;
-            operand_source <= '0;
-            port_source <= '0;
-            port_fallback <= '0;
-            port_band <= '0;
-            reg_write <= '0;
-            reg_write_index <= '0;
-            reg_write_band <= '0;
-            cfg_code <= '0;
-            cov_read <= '0;
-            cov_read_offset <= '0;
-            cov_write <= '0;
-            cov_write_offset <= '0;
-            cov_write_lane <= '0;
-            cov_write_band <= '0;
-            load_high <= '0;
-            load_high_index <= '0;
-            load_low <= '0;
-            load_low_index <= '0;
-            seed_source <= '0;
-            state_read <= '0;
-            state_write <= '0;
-            state_word <= '0;
-            store_high_source <= '0;
-            store_low_source <= '0;
-            nco <= '0;
-            nco_lane <= '0;
-            nco_index <= '0;
-            done <= '0;
-        end else begin
-            issue <= issue_next;
-            negate_product <= negate_product_next;
-            negate_addend <= negate_addend_next;
-            operand_source <= operand_source_next;
-            port_source <= port_source_next;
-            port_fallback <= port_fallback_next;
-            port_band <= port_band_next;
-            reg_write <= reg_write_next;
-            reg_write_index <= reg_write_index_next;
-            reg_write_band <= reg_write_band_next;
-            cfg_code <= cfg_code_next;
-            cov_read <= cov_read_next;
-            cov_read_offset <= cov_read_offset_next;
-            cov_write <= cov_write_next;
-            cov_write_offset <= cov_write_offset_next;
-            cov_write_lane <= cov_write_lane_next;
-            cov_write_band <= cov_write_band_next;
-            load_high <= load_high_next;
-            load_high_index <= load_high_index_next;
-            load_low <= load_low_next;
-            load_low_index <= load_low_index_next;
-            seed_source <= seed_source_next;
-            state_read <= state_read_next;
-            state_write <= state_write_next;
-            state_word <= state_word_next;
-            store_high_source <= store_high_source_next;
-            store_low_source <= store_low_source_next;
-            nco <= nco_next;
-            nco_lane <= nco_lane_next;
-            nco_index <= nco_index_next;
-            done <= done_next;
+            issue = '0;
+            negate_product = '0;
+            negate_addend = '0;
+            operand_select = '0;
+            port_select = '0;
+            port_fallback_select = '0;
+            port_band = '0;
+            write_select = '0;
+            write_band = '0;
+            config_select = '0;
+            cov_read = '0;
+            cov_read_offset = '0;
+            cov_write = '0;
+            cov_write_offset = '0;
+            cov_write_select = '0;
+            cov_write_band = '0;
+            seed_select = '0;
+            state_read = '0;
+            state_write = '0;
+            state_word = '0;
+            store_select = '0;
+            nco = '0;
+            nco_select = '0;
+            nco_index = '0;
+            done = '0;
         end
     end
 

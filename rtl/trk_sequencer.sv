@@ -96,6 +96,7 @@ module trk_sequencer #(
     logic       advance;
     logic       drain_end;
     logic       boundary_end;
+    logic       boundary_first;
 
     logic [5:0] fetch_channel;
     logic [7:0] fetch_cov_base;
@@ -205,105 +206,96 @@ module trk_sequencer #(
 
     assign set_number = epoch_number;
 
+    // Pending packet work also commits whenever no epoch is in progress. The
+    // cycle in which an epoch starts is excluded, so that a commit is seen in
+    // the tracked bits taken with the bank.
+    assign boundary = boundary_first || (phase == IDLE && !bank_ready);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            epoch_start   <= 1'b0;
-            set_begin     <= 1'b0;
-            boundary      <= 1'b0;
-            set_end       <= 1'b0;
-            epoch_done    <= 1'b0;
-            epoch_release <= 1'b0;
+            epoch_start    <= 1'b0;
+            set_begin      <= 1'b0;
+            boundary_first <= 1'b0;
+            set_end        <= 1'b0;
+            epoch_done     <= 1'b0;
+            epoch_release  <= 1'b0;
         end else begin
-            epoch_start   <= start;
-            set_begin     <= start;
-            boundary      <= drain_end;
-            set_end       <= drain_end;
-            epoch_done    <= phase == BOUNDARY && step_count == 7'(BOUNDARY_CYCLES - 2);
-            epoch_release <= phase == BOUNDARY && step_count == 7'(BOUNDARY_CYCLES - 2);
+            epoch_start    <= start;
+            set_begin      <= start;
+            boundary_first <= drain_end;
+            set_end        <= drain_end;
+            epoch_done     <= phase == BOUNDARY && step_count == 7'(BOUNDARY_CYCLES - 2);
+            epoch_release  <= phase == BOUNDARY && step_count == 7'(BOUNDARY_CYCLES - 2);
         end
     end
 
     // SCHEDULE ROM
-    // The word of row n is fetched in cycle n-2, registered for cycle n-1 and
-    // decoded into the select registers of cycle n. The prologue word carries
-    // the read-port and configuration selects of row 0, so it is fetched with
-    // the take of the satellite's measurements, together with the previous
-    // satellite's last row when satellites run back to back.
-    logic [LANES-1:0]            rom_issue;
-    logic [LANES-1:0]            rom_negate_product;
-    logic [LANES-1:0]            rom_negate_addend;
-    logic [SLOTS-1:0][3:0]       rom_operand_source;
-    logic [SLOTS-1:0][4:0]       rom_port_source;
-    logic [SLOTS-1:0][3:0]       rom_port_fallback;
-    logic [SLOTS-1:0][1:0]       rom_port_band;
-    logic [LANES-1:0]            rom_reg_write;
-    logic [LANES-1:0][3:0]       rom_reg_write_index;
-    logic [LANES-1:0][1:0]       rom_reg_write_band;
-    logic [1:0][5:0]             rom_cfg_code;
-    logic [2:0]                  rom_cov_read;
-    logic [2:0][2:0]             rom_cov_read_offset;
-    logic [2:0]                  rom_cov_write;
-    logic [2:0][2:0]             rom_cov_write_offset;
-    logic [2:0][1:0]             rom_cov_write_lane;
-    logic [2:0][1:0]             rom_cov_write_band;
-    logic                        rom_load_high;
-    logic [3:0]                  rom_load_high_index;
-    logic                        rom_load_low;
-    logic [3:0]                  rom_load_low_index;
-    logic [4:0]                  rom_seed_source;
-    logic                        rom_state_read;
-    logic                        rom_state_write;
-    logic [1:0]                  rom_state_word;
-    logic [4:0]                  rom_store_high_source;
-    logic [4:0]                  rom_store_low_source;
-    logic                        rom_nco;
-    logic [1:0]                  rom_nco_lane;
-    logic [2:0]                  rom_nco_index;
-    logic                        rom_done;
+    // The word of row n is fetched in cycle n-2 and held in the ROM's code
+    // register in cycle n-1. Read-port and configuration selects are decoded
+    // from it directly and load their registers at the end of cycle n-1; all
+    // other selects are registered once more and act in cycle n.
+    logic [LANES-1:0]                      rom_issue;
+    logic [LANES-1:0]                      rom_negate_product;
+    logic [LANES-1:0]                      rom_negate_addend;
+    logic [SLOTS-1:0][OPERAND_SOURCES-1:0] rom_operand_select;
+    logic [SLOTS-1:0][PORT_SOURCES-1:0]    rom_port_select;
+    logic [SLOTS-1:0][15:0]                rom_port_fallback_select;
+    logic [SLOTS-1:0][1:0]                 rom_port_band;
+    logic [15:0][LANES+1:0]                rom_write_select;
+    logic [LANES-1:0][1:0]                 rom_write_band;
+    logic [1:0][32:0]                      rom_config_select;
+    logic [2:0]                            rom_cov_read;
+    logic [2:0][2:0]                       rom_cov_read_offset;
+    logic [2:0]                            rom_cov_write;
+    logic [2:0][2:0]                       rom_cov_write_offset;
+    logic [2:0][LANES-1:0]                 rom_cov_write_select;
+    logic [2:0][1:0]                       rom_cov_write_band;
+    logic [READ_SOURCES-1:0]               rom_seed_select;
+    logic                                  rom_state_read;
+    logic                                  rom_state_write;
+    logic [1:0]                            rom_state_word;
+    logic [1:0][READ_SOURCES-1:0]          rom_store_select;
+    logic                                  rom_nco;
+    logic [LANES-1:0]                      rom_nco_select;
+    logic [2:0]                            rom_nco_index;
+    logic                                  rom_done;
 
     trk_schedule_rom #(
         .LANES(LANES)
     ) u_rom (
-        .clk              (clk),
-        .rst_n            (rst_n),
-        .fetch_valid      (phase == PLAY),
-        .fetch_row        (fetch_row),
-        .fetch_prologue   (take),
-        .last_row         (last_row),
-        .issue            (rom_issue),
-        .negate_product   (rom_negate_product),
-        .negate_addend    (rom_negate_addend),
-        .operand_source   (rom_operand_source),
-        .port_source      (rom_port_source),
-        .port_fallback    (rom_port_fallback),
-        .port_band        (rom_port_band),
-        .reg_write        (rom_reg_write),
-        .reg_write_index  (rom_reg_write_index),
-        .reg_write_band   (rom_reg_write_band),
-        .cfg_code         (rom_cfg_code),
-        .cov_read         (rom_cov_read),
-        .cov_read_offset  (rom_cov_read_offset),
-        .cov_write        (rom_cov_write),
-        .cov_write_offset (rom_cov_write_offset),
-        .cov_write_lane   (rom_cov_write_lane),
-        .cov_write_band   (rom_cov_write_band),
-        .load_high        (rom_load_high),
-        .load_high_index  (rom_load_high_index),
-        .load_low         (rom_load_low),
-        .load_low_index   (rom_load_low_index),
-        .seed_source      (rom_seed_source),
-        .state_read       (rom_state_read),
-        .state_write      (rom_state_write),
-        .state_word       (rom_state_word),
-        .store_high_source(rom_store_high_source),
-        .store_low_source (rom_store_low_source),
-        .nco              (rom_nco),
-        .nco_lane         (rom_nco_lane),
-        .nco_index        (rom_nco_index),
-        .done             (rom_done)
+        .clk                 (clk),
+        .rst_n               (rst_n),
+        .fetch_valid         (phase == PLAY),
+        .fetch_row           (fetch_row),
+        .last_row            (last_row),
+        .issue               (rom_issue),
+        .negate_product      (rom_negate_product),
+        .negate_addend       (rom_negate_addend),
+        .operand_select      (rom_operand_select),
+        .port_select         (rom_port_select),
+        .port_fallback_select(rom_port_fallback_select),
+        .port_band           (rom_port_band),
+        .write_select        (rom_write_select),
+        .write_band          (rom_write_band),
+        .config_select       (rom_config_select),
+        .cov_read            (rom_cov_read),
+        .cov_read_offset     (rom_cov_read_offset),
+        .cov_write           (rom_cov_write),
+        .cov_write_offset    (rom_cov_write_offset),
+        .cov_write_select    (rom_cov_write_select),
+        .cov_write_band      (rom_cov_write_band),
+        .seed_select         (rom_seed_select),
+        .state_read          (rom_state_read),
+        .state_write         (rom_state_write),
+        .state_word          (rom_state_word),
+        .store_select        (rom_store_select),
+        .nco                 (rom_nco),
+        .nco_select          (rom_nco_select),
+        .nco_index           (rom_nco_index),
+        .done                (rom_done)
     );
 
-    // Satellite context of the registered word.
+    // Satellite context of the ROM word.
     logic [5:0] word_channel;
     logic [7:0] word_cov_base;
     logic [7:0] word_state_base;
@@ -331,72 +323,27 @@ module trk_sequencer #(
         return band == 2'd0 || present[band - 2'd1];
     endfunction
 
-    function automatic logic [READ_SOURCES-1:0] read_onehot(input logic [4:0] code);
-        logic [READ_SOURCES-1:0] select;
-        select = '0;
-        for (int s = 0; s < READ_SOURCES; s++) begin
-            select[s] = code == 5'(s + 1);
-        end
-        return select;
-    endfunction
+    logic [SLOTS-1:0][PORT_SOURCES-1:0] port_select;
+    logic [15:0][LANES+1:0]             write_select_next;
+    logic [LANES-1:0]                   nco_select_next;
+    logic [2:0]                         cov_read_next;
+    logic [2:0][7:0]                    cov_read_addr_next;
+    logic [2:0]                         scheduled_write;
+    logic [2:0]                         cov_write_next;
+    logic [2:0][7:0]                    cov_write_addr_next;
+    logic [2:0][LANES:0]                cov_write_select_next;
+    logic                               handover_grant;
+    logic                               state_req_next;
+    logic [7:0]                         state_addr_next;
 
-    logic [LANES-1:0]                      issue_next;
-    logic [SLOTS-1:0][OPERAND_SOURCES-1:0] operand_select_next;
-    logic [SLOTS-1:0][PORT_SOURCES-1:0]    port_select_next;
-    logic [1:0][32:0]                      config_select_next;
-    logic [15:0][LANES+1:0]                write_select_next;
-    logic [READ_SOURCES-1:0]               seed_select_next;
-    logic [1:0][READ_SOURCES-1:0]          store_select_next;
-    logic [LANES-1:0]                      nco_select_next;
-    logic [2:0]                            cov_read_next;
-    logic [2:0][7:0]                       cov_read_addr_next;
-    logic [2:0]                            scheduled_write;
-    logic [2:0]                            cov_write_next;
-    logic [2:0][7:0]                       cov_write_addr_next;
-    logic [2:0][LANES:0]                   cov_write_select_next;
-    logic                                  handover_grant;
-    logic                                  state_req_next;
-    logic [7:0]                            state_addr_next;
-
-    assign issue_next = rom_issue;
-
+    // A read that a conditional write forwards falls back to the register
+    // when the write is suppressed.
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            logic [4:0] code;
-
-            // stage-1 operand selects
-            operand_select_next[slot] = '0;
-            operand_select_next[slot][0] = rom_operand_source[slot] == 4'd1;
-            for (int l = 0; l < LANES; l++) begin
-                operand_select_next[slot][1 + l] = rom_operand_source[slot] == 4'(2 + l);
-            end
-            for (int s = 0; s < 9; s++) begin
-                operand_select_next[slot][LANES + 1 + s] = rom_operand_source[slot] == 4'(5 + s);
-            end
-
-            // read-port selects; a conditional forward falls back to the register
             if (band_kept(rom_port_band[slot], word_present)) begin
-                code = rom_port_source[slot];
+                port_select[slot] = rom_port_select[slot];
             end else begin
-                code = {1'b0, rom_port_fallback[slot]} + 5'd1;
-            end
-            port_select_next[slot] = '0;
-            for (int n = 0; n < 16; n++) begin
-                port_select_next[slot][n] = code == 5'(n + 1);
-            end
-            for (int l = 0; l < LANES; l++) begin
-                port_select_next[slot][16 + l] = code == 5'(17 + l);
-            end
-            for (int x = 0; x < 8; x++) begin
-                port_select_next[slot][16 + LANES + x] = code == 5'(20 + x);
-            end
-        end
-    end
-
-    always_comb begin
-        for (int k = 0; k < 2; k++) begin
-            for (int a = 0; a < 33; a++) begin
-                config_select_next[k][a] = rom_cfg_code[k] == 6'(a + 1);
+                port_select[slot] = {{(PORT_SOURCES - 16){1'b0}}, rom_port_fallback_select[slot]};
             end
         end
     end
@@ -404,24 +351,15 @@ module trk_sequencer #(
     always_comb begin
         for (int n = 0; n < 16; n++) begin
             for (int l = 0; l < LANES; l++) begin
-                write_select_next[n][l] = rom_reg_write[l]
-                                          && rom_reg_write_index[l] == 4'(n)
-                                          && band_kept(rom_reg_write_band[l], word_present);
+                write_select_next[n][l] = rom_write_select[n][l]
+                                          && band_kept(rom_write_band[l], word_present);
             end
-            write_select_next[n][LANES]     = rom_load_high && rom_load_high_index == 4'(n);
-            write_select_next[n][LANES + 1] = rom_load_low && rom_load_low_index == 4'(n);
+            write_select_next[n][LANES]     = rom_write_select[n][LANES];
+            write_select_next[n][LANES + 1] = rom_write_select[n][LANES + 1];
         end
     end
 
-    assign seed_select_next     = read_onehot(rom_seed_source);
-    assign store_select_next[1] = read_onehot(rom_store_high_source);
-    assign store_select_next[0] = read_onehot(rom_store_low_source);
-
-    always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-            nco_select_next[l] = rom_nco && word_tracked && rom_nco_lane == 2'(l);
-        end
-    end
+    assign nco_select_next = rom_nco_select & {LANES{word_tracked}};
 
     // Covariance addresses; every RAM access of an untracked channel is
     // suppressed, and the writes of an absent band as well.
@@ -450,10 +388,7 @@ module trk_sequencer #(
             end else begin
                 cov_write_addr_next[b] = ho_cov_addr;
             end
-            for (int l = 0; l < LANES; l++) begin
-                cov_write_select_next[b][l] = scheduled_write[b] && rom_cov_write_lane[b] == 2'(l);
-            end
-            cov_write_select_next[b][LANES] = handover_here;
+            cov_write_select_next[b] = {handover_here, rom_cov_write_select[b] & {LANES{scheduled_write[b]}}};
         end
     end
 
@@ -472,8 +407,6 @@ module trk_sequencer #(
     logic [LANES-1:0]                      negate_product;
     logic [LANES-1:0]                      negate_addend;
     logic [SLOTS-1:0][OPERAND_SOURCES-1:0] operand_select;
-    logic [SLOTS-1:0][PORT_SOURCES-1:0]    port_select;
-    logic [1:0][32:0]                      config_select;
     logic [15:0][LANES+1:0]                write_select;
     logic [READ_SOURCES-1:0]               seed_select;
     logic [1:0][READ_SOURCES-1:0]          store_select;
@@ -489,8 +422,6 @@ module trk_sequencer #(
             negate_product     <= '0;
             negate_addend      <= '0;
             operand_select     <= '0;
-            port_select        <= '0;
-            config_select      <= '0;
             write_select       <= '0;
             seed_select        <= '0;
             store_select       <= '0;
@@ -510,15 +441,13 @@ module trk_sequencer #(
             sat_channel        <= '0;
             sat_present        <= '0;
         end else begin
-            issue              <= issue_next;
+            issue              <= rom_issue;
             negate_product     <= rom_negate_product;
             negate_addend      <= rom_negate_addend;
-            operand_select     <= operand_select_next;
-            port_select        <= port_select_next;
-            config_select      <= config_select_next;
+            operand_select     <= rom_operand_select;
             write_select       <= write_select_next;
-            seed_select        <= seed_select_next;
-            store_select       <= store_select_next;
+            seed_select        <= rom_seed_select;
+            store_select       <= rom_store_select;
             nco_select         <= nco_select_next;
             cov_write_select   <= cov_write_select_next;
             cov_rd_en          <= cov_read_next;
@@ -564,7 +493,7 @@ module trk_sequencer #(
         .negate_addend   (negate_addend),
         .operand_select  (operand_select),
         .port_select     (port_select),
-        .config_select   (config_select),
+        .config_select   (rom_config_select),
         .write_select    (write_select),
         .seed_select     (seed_select),
         .store_select    (store_select),

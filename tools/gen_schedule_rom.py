@@ -12,28 +12,46 @@ ROW_BITS = 9
 REGISTERS = 16
 CONFIG_REGISTERS = 33
 
-# Stage-1 operand select codes (operand_source).
-OPERAND_CODES = {"zero": 0, "port": 1, "l0": 2, "l1": 3, "l2": 4, "m0": 5, "m1": 6, "m2": 7,
-                 "cfg0": 8, "cfg1": 9, "seed": 10, "one": 11, "onep": 12, "magic": 13}
-
-# Read-port codes (port_source): registers, forwarded writes, measurements.
-PORT_CODES = {"r%d" % n: 1 + n for n in range(REGISTERS)}
-PORT_CODES.update({"l%d" % lane: 17 + lane for lane in range(3)})
-PORT_CODES.update({"ldh": 20, "ldl": 21})
-PORT_CODES.update({"d%d" % k: 22 + k for k in range(3)})
-PORT_CODES.update({"ph%d" % k: 25 + k for k in range(3)})
-
-# Store and seed read codes: 0 is zero (or none), then registers, then lanes.
-READ_CODES = {"zero": 0}
-READ_CODES.update({"r%d" % n: 1 + n for n in range(REGISTERS)})
-READ_CODES.update({"l%d" % lane: 17 + lane for lane in range(3)})
-
 STATE_WORDS = {"x0": 0, "x1": 1, "x2": 2, "dp": 3}
 MEASUREMENTS = ["d0", "d1", "d2", "ph0", "ph1", "ph2"]
+CONSTANTS = ["one", "onep", "magic"]
 
 # Meas_take for the next satellite is pulsed while the last rows of the current
 # one are fetched, so the last rows must not load a measurement.
 MEASUREMENT_GUARD_ROWS = 3
+
+
+def operand_position(token, lanes):
+    """Bit of a stage-1 operand select: port, lanes, RAM operands, configuration ports, seed, constants."""
+    if token == "port":
+        return 0
+    if token in CONSTANTS:
+        return lanes + 7 + CONSTANTS.index(token)
+    if token[0] == "l":
+        return 1 + int(token[1:])
+    if token[0] == "m":
+        return lanes + 1 + int(token[1:])
+    if token.startswith("cfg"):
+        return lanes + 4 + int(token[3:])
+    return lanes + 6
+
+
+def port_position(token, lanes):
+    """Bit of a read-port select: registers, forwarded lane results and load halves, measurements."""
+    if token in ("ldh", "ldl"):
+        return 16 + lanes + ("ldh", "ldl").index(token)
+    if token[0] == "r":
+        return int(token[1:])
+    if token[0] == "l":
+        return 16 + int(token[1:])
+    return 16 + lanes + 2 + MEASUREMENTS.index(token)
+
+
+def read_position(token):
+    """Bit of a store or seed select: registers, then lane results."""
+    if token[0] == "r":
+        return int(token[1:])
+    return 16 + int(token[1:])
 
 
 class TableError(Exception):
@@ -110,27 +128,34 @@ def element_place(token, bank, where):
 
 
 class Rom:
-    """ROM words by row; word -1 is the prologue fetched before row 0."""
+    """ROM fields by row. A field holds one value tuple per row, or none."""
 
     def __init__(self, lanes, length):
         self.lanes = lanes
         self.length = length
-        self.words = {}
+        self.words = [dict() for _ in range(length)]
         self.slot_sources = {}
 
-    def set(self, word, field, value, where):
-        if value == 0:
-            return
-        entry = self.words.setdefault(word, {})
+    def set(self, row, field, value, where):
+        entry = self.words[row]
         if field in entry and entry[field] != value:
-            raise TableError("%s: field %s of word %d set twice" % (where, field, word))
+            raise TableError("%s: field %s set twice" % (where, field))
         entry[field] = value
+
+    def merge(self, row, field, index, value, width, where):
+        """Set one part of a field whose value is assembled from several keys."""
+        entry = self.words[row]
+        parts = list(entry.get(field, (None,) * width))
+        if parts[index] is not None:
+            raise TableError("%s: field %s set twice" % (where, field))
+        parts[index] = value
+        entry[field] = tuple(parts)
 
 
 def build_rom(lanes, rows):
     length = len(rows)
     rom = Rom(lanes, length)
-    writes = {}      # row -> {register: (port code, band)}
+    writes = {}      # row -> {register: (port token, band)}
     state_reads = set()
 
     # WRITES THAT A READ PORT MAY HAVE TO FORWARD
@@ -142,14 +167,13 @@ def build_rom(lanes, rows):
             if value is None:
                 continue
             value, band = split_band(value, where)
-            register = register_number(value, where)
-            targets[register] = (PORT_CODES["l%d" % lane], band)
+            targets[register_number(value, where)] = ("l%d" % lane, band)
         if "ld" in fields:
             high, low = fields["ld"].split(",")
             if high != "-":
-                targets[register_number(high, where)] = (PORT_CODES["ldh"], 0)
+                targets[register_number(high, where)] = ("ldh", 0)
             if low != "-":
-                targets[register_number(low, where)] = (PORT_CODES["ldl"], 0)
+                targets[register_number(low, where)] = ("ldl", 0)
         writes[row] = targets
 
     for row, fields in enumerate(rows):
@@ -164,9 +188,7 @@ def build_rom(lanes, rows):
                 parts = value.split(",")
                 if len(parts) != 5 or parts[3] not in ("0", "1") or parts[4] not in ("0", "1"):
                     raise TableError("%s: bad issue %r" % (where, value))
-                rom.set(row, "issue[%d]" % lane, 1, where)
-                rom.set(row, "negate_product[%d]" % lane, int(parts[3]), where)
-                rom.set(row, "negate_addend[%d]" % lane, int(parts[4]), where)
+                rom.set(row, "lane_%d" % lane, (int(parts[3]), int(parts[4])), where)
                 for operand, token in enumerate(parts[:3]):
                     slot = 3 * lane + operand
                     rom.slot_sources.setdefault(slot, set()).add(token)
@@ -174,27 +196,28 @@ def build_rom(lanes, rows):
                         raise TableError("%s: %s without its address" % (where, token))
                     if token.startswith("r") or token in MEASUREMENTS:
                         if token in MEASUREMENTS:
-                            code, fallback, band = PORT_CODES[token], 0, 0
+                            source, fallback, band = token, None, 0
                             if row >= length - MEASUREMENT_GUARD_ROWS:
                                 raise TableError("%s: measurement %s read after the next "
                                                  "satellite's hand-off" % (where, token))
                         else:
                             register = register_number(token, where)
-                            code, fallback, band = PORT_CODES[token], 0, 0
+                            if row == 0:
+                                raise TableError("%s: register read in the first row" % where)
+                            source, fallback, band = token, None, 0
                             forward = writes.get(row - 1, {}).get(register)
                             if forward is not None:
-                                code, band = forward
-                                fallback = register if band else 0
-                        if row == 0 and token.startswith("r"):
-                            raise TableError("%s: register read in the first row" % where)
-                        rom.set(row - 1, "port_source[%d]" % slot, code, where)
-                        rom.set(row - 1, "port_fallback[%d]" % slot, fallback, where)
-                        rom.set(row - 1, "port_band[%d]" % slot, band, where)
-                        rom.set(row, "operand_source[%d]" % slot, OPERAND_CODES["port"], where)
-                    elif token in OPERAND_CODES:
-                        if token.startswith("l") and int(token[1:]) >= lanes:
-                            raise TableError("%s: no lane %s" % (where, token))
-                        rom.set(row, "operand_source[%d]" % slot, OPERAND_CODES[token], where)
+                                source, band = forward
+                                fallback = token if band else None
+                        rom.set(row, "port_%d" % slot, (source, fallback, band), where)
+                        rom.set(row, "operand_%d" % slot, "port", where)
+                    elif token in ("zero", "seed", "cfg0", "cfg1") or token in CONSTANTS \
+                            or token in ("m0", "m1", "m2"):
+                        if token != "zero":
+                            rom.set(row, "operand_%d" % slot, token, where)
+                    elif token.startswith("l"):
+                        lane_number(token, lanes, where)
+                        rom.set(row, "operand_%d" % slot, token, where)
                     else:
                         raise TableError("%s: bad operand %r" % (where, token))
 
@@ -203,7 +226,7 @@ def build_rom(lanes, rows):
                 address = int(value)
                 if not 0 <= address < CONFIG_REGISTERS:
                     raise TableError("%s: bad configuration address %d" % (where, address))
-                rom.set(row - 1, "cfg_code[%s]" % key[3], address + 1, where)
+                rom.set(row, "config_%s" % key[3], address, where)
 
             # REGISTER WRITES AND LOADS
             elif key.startswith("wr"):
@@ -211,149 +234,246 @@ def build_rom(lanes, rows):
                 if lane >= lanes:
                     raise TableError("%s: no lane %d" % (where, lane))
                 register, band = split_band(value, where)
-                rom.set(row, "reg_write[%d]" % lane, 1, where)
-                rom.set(row, "reg_write_index[%d]" % lane, register_number(register, where), where)
-                rom.set(row, "reg_write_band[%d]" % lane, band, where)
+                rom.set(row, "write_%d" % lane, (register_number(register, where), band), where)
             elif key == "ld":
                 if row - 3 not in state_reads:
                     raise TableError("%s: load without a state read three rows before" % where)
                 high, low = value.split(",")
-                if high != "-":
-                    rom.set(row, "load_high", 1, where)
-                    rom.set(row, "load_high_index", register_number(high, where), where)
-                if low != "-":
-                    rom.set(row, "load_low", 1, where)
-                    rom.set(row, "load_low_index", register_number(low, where), where)
+                rom.set(row, "load", (None if high == "-" else register_number(high, where),
+                                      None if low == "-" else register_number(low, where)), where)
 
             # COVARIANCE RAMS
             elif key.startswith("cr"):
                 bank = int(key[2:])
-                rom.set(row, "cov_read[%d]" % bank, 1, where)
-                rom.set(row, "cov_read_offset[%d]" % bank, element_place(value, bank, where), where)
+                rom.set(row, "cov_read_%d" % bank, element_place(value, bank, where), where)
             elif key.startswith("cw"):
                 bank = int(key[2:])
                 value, band = split_band(value, where)
                 source, element = value.split(":")
-                rom.set(row, "cov_write[%d]" % bank, 1, where)
-                rom.set(row, "cov_write_offset[%d]" % bank, element_place(element, bank, where),
-                        where)
-                rom.set(row, "cov_write_lane[%d]" % bank, lane_number(source, lanes, where), where)
-                rom.set(row, "cov_write_band[%d]" % bank, band, where)
+                rom.set(row, "cov_write_%d" % bank,
+                        (element_place(element, bank, where), lane_number(source, lanes, where),
+                         band), where)
 
             # SEED, STATE RAM, NCO
             elif key == "seed":
                 if value.startswith("l"):
                     lane_number(value, lanes, where)
-                elif not value.startswith("r"):
-                    raise TableError("%s: bad seed source %r" % (where, value))
-                rom.set(row, "seed_source", READ_CODES[value], where)
+                else:
+                    register_number(value, where)
+                rom.set(row, "seed", value, where)
             elif key == "sr":
                 if value not in STATE_WORDS or "sw" in fields:
                     raise TableError("%s: bad state read %r" % (where, value))
                 state_reads.add(row)
-                rom.set(row, "state_read", 1, where)
-                rom.set(row, "state_word", STATE_WORDS[value], where)
+                rom.set(row, "state", ("read", STATE_WORDS[value], "zero", "zero"), where)
             elif key == "sw":
                 word, high, low = value.split(",")
                 if word not in STATE_WORDS:
                     raise TableError("%s: bad state word %r" % (where, word))
                 for token in (high, low):
-                    if token not in READ_CODES:
-                        raise TableError("%s: bad store source %r" % (where, token))
                     if token.startswith("l"):
                         lane_number(token, lanes, where)
-                rom.set(row, "state_write", 1, where)
-                rom.set(row, "state_word", STATE_WORDS[word], where)
-                rom.set(row, "store_high_source", READ_CODES[high], where)
-                rom.set(row, "store_low_source", READ_CODES[low], where)
+                    elif token != "zero":
+                        register_number(token, where)
+                rom.set(row, "state", ("write", STATE_WORDS[word], high, low), where)
             elif key == "nco":
                 source, index = value.split(":")
                 if not 0 <= int(index) <= 5:
                     raise TableError("%s: bad NCO index %r" % (where, index))
-                rom.set(row, "nco", 1, where)
-                rom.set(row, "nco_lane", lane_number(source, lanes, where), where)
-                rom.set(row, "nco_index", int(index), where)
+                rom.set(row, "nco", (lane_number(source, lanes, where), int(index)), where)
             elif key == "done":
                 rom.set(row, "done", 1, where)
             else:
                 raise TableError("%s: unknown key %r" % (where, key))
 
-    # Row -1 of the next satellite shares its fetch with the last row of this
-    # one, so the prologue may hold only what the last row leaves free.
-    last = rom.words.get(length - 1, {})
-    for field in rom.words.get(-1, {}):
-        if field in last:
-            raise TableError("prologue field %s collides with the last row" % field)
-    if not any("done" in rom.words.get(row, {}) for row in range(length)):
+    if not any("done" in word for word in rom.words):
         raise TableError("no done row")
     return rom
 
 
-FIELD_WIDTHS = [
-    ("issue", "LANES", 1), ("negate_product", "LANES", 1), ("negate_addend", "LANES", 1),
-    ("operand_source", "3*LANES", 4),
-    ("port_source", "3*LANES", 5), ("port_fallback", "3*LANES", 4), ("port_band", "3*LANES", 2),
-    ("reg_write", "LANES", 1), ("reg_write_index", "LANES", 4), ("reg_write_band", "LANES", 2),
-    ("cfg_code", "2", 6),
-    ("cov_read", "3", 1), ("cov_read_offset", "3", 3),
-    ("cov_write", "3", 1), ("cov_write_offset", "3", 3), ("cov_write_lane", "3", 2),
-    ("cov_write_band", "3", 2),
-    ("load_high", None, 1), ("load_high_index", None, 4),
-    ("load_low", None, 1), ("load_low_index", None, 4),
-    ("seed_source", None, 5),
-    ("state_read", None, 1), ("state_write", None, 1), ("state_word", None, 2),
-    ("store_high_source", None, 5), ("store_low_source", None, 5),
-    ("nco", None, 1), ("nco_lane", None, 2), ("nco_index", None, 3),
-    ("done", None, 1),
+# MODULE TEXT
+# Output ports: name, count (SV expression or None) and width (SV expression).
+OUTPUTS = [
+    ("issue", None, "LANES"),
+    ("negate_product", None, "LANES"),
+    ("negate_addend", None, "LANES"),
+    ("operand_select", "3*LANES", "LANES+10"),
+    ("port_select", "3*LANES", "LANES+24"),
+    ("port_fallback_select", "3*LANES", "16"),
+    ("port_band", "3*LANES", "2"),
+    ("write_select", "16", "LANES+2"),
+    ("write_band", "LANES", "2"),
+    ("config_select", "2", "33"),
+    ("cov_read", None, "3"),
+    ("cov_read_offset", "3", "3"),
+    ("cov_write", None, "3"),
+    ("cov_write_offset", "3", "3"),
+    ("cov_write_select", "3", "LANES"),
+    ("cov_write_band", "3", "2"),
+    ("seed_select", None, "LANES+16"),
+    ("state_read", None, "1"),
+    ("state_write", None, "1"),
+    ("state_word", None, "2"),
+    ("store_select", "2", "LANES+16"),
+    ("nco", None, "1"),
+    ("nco_select", None, "LANES"),
+    ("nco_index", None, "3"),
+    ("done", None, "1"),
 ]
 
 
-def declaration(name, count, width, suffix):
-    if count is None:
-        shape = "" if width == 1 else "[%d:0] " % (width - 1)
-    elif width == 1:
-        shape = "[%s-1:0] " % count
+def declaration(name, count, width):
+    shape = "" if width == "1" else "[%s-1:0]" % width
+    if count is not None:
+        shape = "[%s-1:0]%s" % (count, shape)
+    return "logic %s %s" % (shape, name) if shape else "logic %s" % name
+
+
+def decode_lines(field, value, lanes):
+    """Output assignments for one value of one field."""
+    kind, _, index = field.rpartition("_")
+    if field in ("load", "seed", "state", "nco", "done"):
+        kind, index = field, None
     else:
-        shape = "[%s-1:0][%d:0] " % (count, width - 1)
-    return "logic %s%s%s" % (shape, name, suffix)
+        index = int(index)
+    if kind == "lane":
+        negate_product, negate_addend = value
+        lines = ["issue[%d] = 1'b1;" % index]
+        if negate_product:
+            lines.append("negate_product[%d] = 1'b1;" % index)
+        if negate_addend:
+            lines.append("negate_addend[%d] = 1'b1;" % index)
+        return lines
+    if kind == "operand":
+        return ["operand_select[%d][%d] = 1'b1;" % (index, operand_position(value, lanes))]
+    if kind == "port":
+        source, fallback, band = value
+        lines = ["port_select[%d][%d] = 1'b1;" % (index, port_position(source, lanes))]
+        if band:
+            lines.append("port_fallback_select[%d][%d] = 1'b1;" % (index, int(fallback[1:])))
+            lines.append("port_band[%d] = 2'd%d;" % (index, band))
+        return lines
+    if kind == "write":
+        register, band = value
+        lines = ["write_select[%d][%d] = 1'b1;" % (register, index)]
+        if band:
+            lines.append("write_band[%d] = 2'd%d;" % (index, band))
+        return lines
+    if kind == "load":
+        high, low = value
+        lines = []
+        if high is not None:
+            lines.append("write_select[%d][%d] = 1'b1;" % (high, lanes))
+        if low is not None:
+            lines.append("write_select[%d][%d] = 1'b1;" % (low, lanes + 1))
+        return lines
+    if kind == "config":
+        return ["config_select[%d][%d] = 1'b1;" % (index, value)]
+    if field.startswith("cov_read"):
+        return ["cov_read[%d] = 1'b1;" % index,
+                "cov_read_offset[%d] = 3'd%d;" % (index, value)]
+    if field.startswith("cov_write"):
+        offset, lane, band = value
+        lines = ["cov_write[%d] = 1'b1;" % index,
+                 "cov_write_offset[%d] = 3'd%d;" % (index, offset),
+                 "cov_write_select[%d][%d] = 1'b1;" % (index, lane)]
+        if band:
+            lines.append("cov_write_band[%d] = 2'd%d;" % (index, band))
+        return lines
+    if kind == "seed":
+        return ["seed_select[%d] = 1'b1;" % read_position(value)]
+    if kind == "state":
+        access, word, high, low = value
+        lines = ["state_%s = 1'b1;" % access, "state_word = 2'd%d;" % word]
+        if high != "zero":
+            lines.append("store_select[1][%d] = 1'b1;" % read_position(high))
+        if low != "zero":
+            lines.append("store_select[0][%d] = 1'b1;" % read_position(low))
+        return lines
+    if kind == "nco":
+        lane, nco_index = value
+        return ["nco = 1'b1;", "nco_select[%d] = 1'b1;" % lane, "nco_index = 3'd%d;" % nco_index]
+    if kind == "done":
+        return ["done = 1'b1;"]
+    raise TableError("no decode for field %s" % field)
 
 
-def literal(field, value):
-    name = field.split("[")[0]
-    width = dict((n, w) for n, _, w in FIELD_WIDTHS)[name]
-    return "%s_next%s = %d'd%d;" % (name, field[len(name):], width, value)
+def field_key(field):
+    kind, _, index = field.rpartition("_")
+    return (kind, int(index)) if index.isdigit() else (field, 0)
 
 
-def emit_words(rom, indent):
-    lines = []
-    pad = " " * indent
-    lines.append(pad + "if (fetch_valid) begin")
-    lines.append(pad + "    case (fetch_row)")
-    for row in range(rom.length):
-        entry = rom.words.get(row)
-        if not entry:
+def emit_table(rom, lines):
+    """The generate branch of one table: ROM, code register and decode."""
+    # Every field gets a local code: 0 for no action, then one code per
+    # value the table uses, so a select that is never used is constant.
+    fields = sorted({f for word in rom.words for f in word}, key=field_key)
+    codes = {}
+    for field in fields:
+        values = []
+        for word in rom.words:
+            if field in word and word[field] not in values:
+                values.append(word[field])
+        codes[field] = {value: number + 1 for number, value in enumerate(values)}
+    width = {f: max(1, len(codes[f]).bit_length()) for f in fields}
+
+    pad = " " * 8
+    for field in fields:
+        lines.append(pad + "logic [%d:0] %s_code;" % (width[field] - 1, field))
+        lines.append(pad + "logic [%d:0] %s_code_next;" % (width[field] - 1, field))
+    lines.append("")
+    lines.append(pad + "assign last_row = fetch_row == %d'd%d;" % (ROW_BITS, rom.length - 1))
+    lines.append("")
+
+    # ROM
+    lines.append(pad + "always_comb begin")
+    for field in fields:
+        lines.append(pad + "    %s_code_next = '0;" % field)
+    lines.append(pad + "    if (fetch_valid) begin")
+    lines.append(pad + "        case (fetch_row)")
+    for row, word in enumerate(rom.words):
+        if not word:
             continue
-        lines.append(pad + "        %d'd%d: begin" % (ROW_BITS, row))
-        for field in sorted(entry, key=field_order):
-            lines.append(pad + "            " + literal(field, entry[field]))
+        lines.append(pad + "            %d'd%d: begin" % (ROW_BITS, row))
+        for field in sorted(word, key=field_key):
+            lines.append(pad + "                %s_code_next = %d'd%d;"
+                         % (field, width[field], codes[field][word[field]]))
+        lines.append(pad + "            end")
+    lines.append(pad + "            default: begin")
+    lines.append(pad + "            end")
+    lines.append(pad + "        endcase")
+    lines.append(pad + "    end")
+    lines.append(pad + "end")
+    lines.append("")
+
+    # WORD REGISTER
+    lines.append(pad + "always_ff @(posedge clk or negedge rst_n) begin")
+    lines.append(pad + "    if (!rst_n) begin")
+    for field in fields:
+        lines.append(pad + "        %s_code <= '0;" % field)
+    lines.append(pad + "    end else begin")
+    for field in fields:
+        lines.append(pad + "        %s_code <= %s_code_next;" % (field, field))
+    lines.append(pad + "    end")
+    lines.append(pad + "end")
+    lines.append("")
+
+    # DECODE
+    lines.append(pad + "always_comb begin")
+    for name, _, _ in OUTPUTS:
+        lines.append(pad + "    %s = '0;" % name)
+    for field in fields:
+        lines.append(pad + "    case (%s_code)" % field)
+        for value, number in codes[field].items():
+            lines.append(pad + "        %d'd%d: begin" % (width[field], number))
+            for statement in decode_lines(field, value, rom.lanes):
+                lines.append(pad + "            " + statement)
+            lines.append(pad + "        end")
+        lines.append(pad + "        default: begin")
         lines.append(pad + "        end")
-    lines.append(pad + "        default: begin")
-    lines.append(pad + "        end")
-    lines.append(pad + "    endcase")
+        lines.append(pad + "    endcase")
     lines.append(pad + "end")
-    prologue = rom.words.get(-1, {})
-    lines.append(pad + "if (fetch_prologue) begin")
-    for field in sorted(prologue, key=field_order):
-        lines.append(pad + "    " + literal(field, prologue[field]))
-    lines.append(pad + "end")
-    return lines
-
-
-def field_order(field):
-    name = field.split("[")[0]
-    names = [n for n, _, _ in FIELD_WIDTHS]
-    index = field[len(name) + 1:-1] if "[" in field else ""
-    return (names.index(name), int(index) if index else 0)
+    return sum(width.values())
 
 
 def emit_module(roms, sources):
@@ -363,64 +483,38 @@ def emit_module(roms, sources):
     out.append("module trk_schedule_rom #(")
     out.append("    parameter int LANES = 3")
     out.append(") (")
-    out.append("    input  logic clk,")
-    out.append("    input  logic rst_n,")
-    out.append("    input  logic fetch_valid,")
-    out.append("    input  logic [%d:0] fetch_row," % (ROW_BITS - 1))
-    out.append("    input  logic fetch_prologue,")
-    out.append("    output logic last_row,")
-    ports = []
-    for name, count, width in FIELD_WIDTHS:
-        ports.append("    output " + declaration(name, count, width, ""))
+    ports = ["    input  logic clk", "    input  logic rst_n", "    input  logic fetch_valid",
+             "    input  logic [%d:0] fetch_row" % (ROW_BITS - 1), "    output logic last_row"]
+    for name, count, width in OUTPUTS:
+        ports.append("    output " + declaration(name, count, width))
     out.append(",\n".join(ports))
     out.append(");")
     out.append("")
-    for name, count, width in FIELD_WIDTHS:
-        out.append("    " + declaration(name + "_next", count, width, ";"))
-    out.append("")
+    register_bits = {}
     first = True
     for lanes in sorted(roms):
         rom = roms[lanes]
         keyword = "if" if first else "end else if"
         out.append("    // TABLE FOR %d LANES, %d ROWS" % (lanes, rom.length))
         out.append("    %s (LANES == %d) begin : g_lanes%d" % (keyword, lanes, lanes))
-        out.append("        assign last_row = fetch_row == %d'd%d;" % (ROW_BITS, rom.length - 1))
-        out.append("")
-        out.append("        always_comb begin")
-        for name, _, _ in FIELD_WIDTHS:
-            out.append("            %s_next = '0;" % name)
-        out.extend(emit_words(rom, 12))
-        out.append("        end")
-        out.append("")
+        register_bits[lanes] = emit_table(rom, out)
         first = False
     out.append("    end else begin : g_unsupported")
     out.append("        assign last_row = 1'b1;")
     out.append("")
     out.append("        always_comb begin")
-    for name, _, _ in FIELD_WIDTHS:
-        out.append("            %s_next = '0;" % name)
-    out.append("        end")
-    out.append("    end")
-    out.append("")
-    out.append("    // WORD REGISTER")
-    out.append("    always_ff @(posedge clk or negedge rst_n) begin")
-    out.append("        if (!rst_n) begin")
-    for name, _, _ in FIELD_WIDTHS:
-        out.append("            %s <= '0;" % name)
-    out.append("        end else begin")
-    for name, _, _ in FIELD_WIDTHS:
-        out.append("            %s <= %s_next;" % (name, name))
+    for name, _, _ in OUTPUTS:
+        out.append("            %s = '0;" % name)
     out.append("        end")
     out.append("    end")
     out.append("")
     out.append("endmodule")
-    return "\n".join(out) + "\n"
+    return "\n".join(out) + "\n", register_bits
 
 
-def summary(lanes, rom):
-    lines = ["LANES %d: %d rows, %d ROM words with content, prologue fields %d"
-             % (lanes, rom.length, sum(1 for w in rom.words if w >= 0 and rom.words[w]),
-                len(rom.words.get(-1, {})))]
+def summary(lanes, rom, register_bits):
+    lines = ["LANES %d: %d rows, %d with content, %d code register bits"
+             % (lanes, rom.length, sum(1 for word in rom.words if word), register_bits)]
     for slot in sorted(rom.slot_sources):
         sources = rom.slot_sources[slot]
         direct = sorted(s for s in sources if not s.startswith("r") and s not in MEASUREMENTS)
@@ -457,9 +551,9 @@ def main(argv=None):
         print("FAIL")
         return 1
 
+    text, register_bits = emit_module(roms, sources)
     for lanes in sorted(roms):
-        print("\n".join(summary(lanes, roms[lanes])))
-    text = emit_module(roms, sources)
+        print("\n".join(summary(lanes, roms[lanes], register_bits[lanes])))
     if arguments.check:
         try:
             with open(arguments.output) as handle:

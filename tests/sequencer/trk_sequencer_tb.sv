@@ -330,8 +330,11 @@ module trk_sequencer_tb;
             last_done_channel <= int'(sat_channel);
             done_count <= done_count + 1;
         end
-        if (boundary) begin
+        if (boundary && epoch_busy) begin
             boundary_count <= boundary_count + 1;
+        end
+        if (rst_n && !epoch_busy && !bank_ready && !boundary) begin
+            check(1'b0, "boundary low with no epoch in progress");
         end
         if (set_end) begin
             set_end_count <= set_end_count + 1;
