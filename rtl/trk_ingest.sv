@@ -142,9 +142,9 @@ module trk_ingest (
     logic           pack_clk;
     logic [31:0]    code_value;
     logic [31:0]    phase_value;
-    logic [31:0]    power_value;
+    logic [31:0]    power_pattern;
+    logic [30:0]    power_value;
 
-    logic [2:0]     slot_clk;
     logic           back_full;
     logic           take;
     logic           front_clk;
@@ -225,7 +225,7 @@ module trk_ingest (
     assign last_band = (band == 2'(BANDS - 1));
     assign slot_write = skip_signal || (state == DECIDE);
     assign channel_done = slot_write && last_band;
-    assign slot_present = (state == DECIDE) && !echo_mismatch && at_least(power_value[30:0], power_threshold);
+    assign slot_present = (state == DECIDE) && !echo_mismatch && at_least(power_value, power_threshold);
     assign take = meas_take && back_full;
 
     // CONTROL
@@ -469,6 +469,12 @@ module trk_ingest (
         power_bias      <= 8'd127 + {3'b0, scale, 1'b0};
     end
 
+    // Code is q * 2^-15 and phase z * 2^-16. Both go straight into the back
+    // buffer, and the power waits one cycle for the threshold compare.
+    assign code_value = to_fp32(code_sign, code_magnitude, 8'd112);
+    assign phase_value = to_fp32(phase_sign, phase_magnitude, 8'd111);
+    assign power_pattern = to_fp32(1'b0, power_magnitude, power_bias);
+
     trk_clock_gate u_pack_gate (
         .clk        (clk),
         .enable     (state == PACK),
@@ -476,11 +482,8 @@ module trk_ingest (
         .gated_clk  (pack_clk)
     );
 
-    // Code is q * 2^-15 and phase z * 2^-16.
     always_ff @(posedge pack_clk) begin
-        code_value  <= to_fp32(code_sign, code_magnitude, 8'd112);
-        phase_value <= to_fp32(phase_sign, phase_magnitude, 8'd111);
-        power_value <= to_fp32(1'b0, power_magnitude, power_bias);
+        power_value <= power_pattern[30:0];
     end
 
     // BACK BUFFER
@@ -490,20 +493,29 @@ module trk_ingest (
             logic [31:0] code;
             logic [31:0] phase;
             logic        present;
+            logic        value_clk;
+            logic        present_clk;
 
-            trk_clock_gate u_slot_gate (
+            trk_clock_gate u_value_gate (
                 .clk        (clk),
-                .enable     (slot_write && (band == 2'(slot))),
+                .enable     ((skip_signal || (state == PACK)) && (band == 2'(slot))),
                 .test_enable(scan_en),
-                .gated_clk  (slot_clk[slot])
+                .gated_clk  (value_clk)
             );
 
-            always_ff @(posedge slot_clk[slot]) begin
+            always_ff @(posedge value_clk) begin
                 code  <= skip_signal ? '0 : code_value;
                 phase <= skip_signal ? '0 : phase_value;
             end
 
-            always_ff @(posedge slot_clk[slot] or negedge rst_n) begin
+            trk_clock_gate u_present_gate (
+                .clk        (clk),
+                .enable     (slot_write && (band == 2'(slot))),
+                .test_enable(scan_en),
+                .gated_clk  (present_clk)
+            );
+
+            always_ff @(posedge present_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     present <= 1'b0;
                 end else begin

@@ -43,7 +43,7 @@ module trk_nco (
 
     localparam int CHANNELS = 36;
     localparam int SETS = 4;
-    localparam int QUEUE = 4;
+    localparam int QUEUE = 2;
     localparam logic [7:0] MARKER_TAG = 8'hFF;
     localparam logic [1:0] SPECIAL_NONE = 2'd0;
     localparam logic [1:0] SPECIAL_MAX = 2'd1;
@@ -118,9 +118,9 @@ module trk_nco (
     logic [31:0] carrier_value;
     logic        push;
     logic        pop;
-    logic [1:0]  queue_write;
-    logic [1:0]  queue_read;
-    logic [2:0]  queue_count;
+    logic        queue_write;
+    logic        queue_read;
+    logic [1:0]  queue_count;
     logic [QUEUE-1:0] entry_clk;
 
     // word update
@@ -132,9 +132,7 @@ module trk_nco (
     logic [1:0]  work_band;
     logic [31:0] work_carrier;
     logic [31:0] work_code;
-    logic        old_clk;
-    logic [63:0] old_word;
-    logic        sum_clk;
+    logic        word_clk;
     logic        carrier_carry;
     logic        code_carry;
     logic        word_written;
@@ -404,7 +402,7 @@ module trk_nco (
 
             trk_clock_gate u_entry_gate (
                 .clk        (clk),
-                .enable     (push && (queue_write == 2'(entry))),
+                .enable     (push && (queue_write == 1'(entry))),
                 .test_enable(scan_en),
                 .gated_clk  (entry_clk[entry])
             );
@@ -430,12 +428,12 @@ module trk_nco (
             carrier_pending <= 1'b0;
         end else begin
             if (push) begin
-                queue_write <= queue_write + 2'd1;
+                queue_write <= !queue_write;
             end
             if (pop) begin
-                queue_read <= queue_read + 2'd1;
+                queue_read <= !queue_read;
             end
-            queue_count <= queue_count + 3'(push) - 3'(pop);
+            queue_count <= queue_count + 2'(push) - 2'(pop);
             if (result_valid) begin
                 carrier_pending <= !result_index[0];
             end
@@ -450,45 +448,26 @@ module trk_nco (
         .gated_clk  (work_clk)
     );
 
+    // The queue holds the second and third band of a channel while the first
+    // is updated, which the sequencer's pace between satellites allows.
     always_ff @(posedge work_clk) begin
-        case (queue_read)
-            2'd0: begin
-                work_slot    <= g_entry[0].slot;
-                work_slot_ok <= g_entry[0].slot_ok;
-                work_channel <= g_entry[0].channel;
-                work_band    <= g_entry[0].band;
-                work_carrier <= g_entry[0].carrier;
-                work_code    <= g_entry[0].code;
-                update_addr  <= nco_address(g_entry[0].channel, g_entry[0].band);
-            end
-            2'd1: begin
-                work_slot    <= g_entry[1].slot;
-                work_slot_ok <= g_entry[1].slot_ok;
-                work_channel <= g_entry[1].channel;
-                work_band    <= g_entry[1].band;
-                work_carrier <= g_entry[1].carrier;
-                work_code    <= g_entry[1].code;
-                update_addr  <= nco_address(g_entry[1].channel, g_entry[1].band);
-            end
-            2'd2: begin
-                work_slot    <= g_entry[2].slot;
-                work_slot_ok <= g_entry[2].slot_ok;
-                work_channel <= g_entry[2].channel;
-                work_band    <= g_entry[2].band;
-                work_carrier <= g_entry[2].carrier;
-                work_code    <= g_entry[2].code;
-                update_addr  <= nco_address(g_entry[2].channel, g_entry[2].band);
-            end
-            default: begin
-                work_slot    <= g_entry[3].slot;
-                work_slot_ok <= g_entry[3].slot_ok;
-                work_channel <= g_entry[3].channel;
-                work_band    <= g_entry[3].band;
-                work_carrier <= g_entry[3].carrier;
-                work_code    <= g_entry[3].code;
-                update_addr  <= nco_address(g_entry[3].channel, g_entry[3].band);
-            end
-        endcase
+        if (!queue_read) begin
+            work_slot    <= g_entry[0].slot;
+            work_slot_ok <= g_entry[0].slot_ok;
+            work_channel <= g_entry[0].channel;
+            work_band    <= g_entry[0].band;
+            work_carrier <= g_entry[0].carrier;
+            work_code    <= g_entry[0].code;
+            update_addr  <= nco_address(g_entry[0].channel, g_entry[0].band);
+        end else begin
+            work_slot    <= g_entry[1].slot;
+            work_slot_ok <= g_entry[1].slot_ok;
+            work_channel <= g_entry[1].channel;
+            work_band    <= g_entry[1].band;
+            work_carrier <= g_entry[1].carrier;
+            work_code    <= g_entry[1].code;
+            update_addr  <= nco_address(g_entry[1].channel, g_entry[1].band);
+        end
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -542,34 +521,27 @@ module trk_nco (
         end
     end
 
-    trk_clock_gate u_old_gate (
+    // The old word is captured and then summed in place, and that register
+    // drives the write data. Each half adds its low 16 bits first and its high
+    // 16 bits with the carry one cycle later, to keep a 32-bit carry chain out
+    // of one cycle. Both halves wrap modulo 2^32.
+    trk_clock_gate u_word_gate (
         .clk        (clk),
-        .enable     (update_state == UPDATE_CAPTURE),
+        .enable     ((update_state == UPDATE_CAPTURE) || (update_state == UPDATE_ADD_LOW)
+            || (update_state == UPDATE_ADD_HIGH)),
         .test_enable(scan_en),
-        .gated_clk  (old_clk)
+        .gated_clk  (word_clk)
     );
 
-    always_ff @(posedge old_clk) begin
-        old_word <= state_rd_data;
-    end
-
-    trk_clock_gate u_sum_gate (
-        .clk        (clk),
-        .enable     ((update_state == UPDATE_ADD_LOW) || (update_state == UPDATE_ADD_HIGH)),
-        .test_enable(scan_en),
-        .gated_clk  (sum_clk)
-    );
-
-    // Both halves wrap modulo 2^32. Each half adds its low 16 bits first and
-    // its high 16 bits with the carry one cycle later, to keep a 32-bit carry
-    // chain out of one cycle.
-    always_ff @(posedge sum_clk) begin
-        if (update_state == UPDATE_ADD_LOW) begin
-            {carrier_carry, update_wdata[15:0]} <= 17'(old_word[15:0]) + 17'(work_carrier[15:0]);
-            {code_carry, update_wdata[47:32]}   <= 17'(old_word[47:32]) + 17'(work_code[15:0]);
+    always_ff @(posedge word_clk) begin
+        if (update_state == UPDATE_CAPTURE) begin
+            update_wdata <= state_rd_data;
+        end else if (update_state == UPDATE_ADD_LOW) begin
+            {carrier_carry, update_wdata[15:0]} <= 17'(update_wdata[15:0]) + 17'(work_carrier[15:0]);
+            {code_carry, update_wdata[47:32]}   <= 17'(update_wdata[47:32]) + 17'(work_code[15:0]);
         end else begin
-            update_wdata[31:16] <= old_word[31:16] + work_carrier[31:16] + 16'(carrier_carry);
-            update_wdata[63:48] <= old_word[63:48] + work_code[31:16] + 16'(code_carry);
+            update_wdata[31:16] <= update_wdata[31:16] + work_carrier[31:16] + 16'(carrier_carry);
+            update_wdata[63:48] <= update_wdata[63:48] + work_code[31:16] + 16'(code_carry);
         end
     end
 
@@ -872,7 +844,7 @@ module trk_nco (
     // PROTOCOL
     always_ff @(posedge clk) begin
         if (rst_n) begin
-            assert (!push || (queue_count != 3'(QUEUE)))
+            assert (!push || (queue_count != 2'(QUEUE)))
                 else $error("trk_nco: update queue overflow");
             assert (!push || carrier_pending)
                 else $error("trk_nco: code value without its carrier value");

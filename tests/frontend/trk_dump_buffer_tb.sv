@@ -235,9 +235,12 @@ module trk_dump_buffer_tb;
                 duplicate_words--;
             end
             if (bad_words > 0 && $urandom % 8 == 0) begin
-                case ($urandom % 3)
+                // Channel 36 and band 3 sit next to good tags.
+                case ($urandom % 5)
                     0: tag = {2'd3, 6'($urandom % 63)};
                     1: tag = {2'($urandom % 3), 6'(36 + $urandom % 28)};
+                    2: tag = {2'($urandom % 3), 6'd36};
+                    3: tag = {2'd3, 6'(($urandom % 2) * 35)};
                     default: tag = 8'hFE;
                 endcase
                 send(tag, {$urandom, $urandom});
