@@ -111,7 +111,10 @@ module trk_ingest (
     logic           echo_mismatch;
     logic           phase_zero;
 
+    logic           power_clk;
+    logic           prepare_clk;
     logic           divide_clk;
+    logic           cordic_clk;
     logic [16:0]    power_sum;
     logic signed [16:0] power_difference;
     logic [17:0]    remainder;
@@ -364,23 +367,32 @@ module trk_ingest (
 
     trk_clock_gate u_square_gate (
         .clk        (clk),
-        .enable     ((state == SQUARE) || (state == SUM)),
+        .enable     (state == SQUARE),
         .test_enable(scan_en),
         .gated_clk  (square_clk)
     );
 
     always_ff @(posedge square_clk) begin
+        early_q_square  <= 15'(early_q_size * early_q_size);
+        late_q_square   <= 15'(late_q_size * late_q_size);
+        prompt_q_square <= 15'(prompt_q_size * prompt_q_size);
+        scale           <= word_scale;
+        echo_mismatch   <= epoch_echo_check && !echo_skip[channel] && (word_echo != epoch_expected_echo);
+        phase_zero      <= (prompt_i == 0) && (prompt_q == 0);
+    end
+
+    trk_clock_gate u_power_gate (
+        .clk        (clk),
+        .enable     ((state == SQUARE) || (state == SUM)),
+        .test_enable(scan_en),
+        .gated_clk  (power_clk)
+    );
+
+    always_ff @(posedge power_clk) begin
         if (state == SQUARE) begin
-            early_power     <= 16'(early_i_size * early_i_size);
-            late_power      <= 16'(late_i_size * late_i_size);
-            prompt_power    <= 16'(prompt_i_size * prompt_i_size);
-            early_q_square  <= 15'(early_q_size * early_q_size);
-            late_q_square   <= 15'(late_q_size * late_q_size);
-            prompt_q_square <= 15'(prompt_q_size * prompt_q_size);
-            scale           <= word_scale;
-            echo_mismatch   <= epoch_echo_check && !echo_skip[channel]
-                && (word_echo != epoch_expected_echo);
-            phase_zero      <= (prompt_i == 0) && (prompt_q == 0);
+            early_power  <= 16'(early_i_size * early_i_size);
+            late_power   <= 16'(late_i_size * late_i_size);
+            prompt_power <= 16'(prompt_i_size * prompt_i_size);
         end else begin
             early_power  <= early_power + 16'(early_q_square);
             late_power   <= late_power + 16'(late_q_square);
@@ -415,40 +427,56 @@ module trk_ingest (
         cordic_down <= cordic_y[17];
     end
 
+    trk_clock_gate u_prepare_gate (
+        .clk        (clk),
+        .enable     (state == PREPARE),
+        .test_enable(scan_en),
+        .gated_clk  (prepare_clk)
+    );
+
+    always_ff @(posedge prepare_clk) begin
+        divisor       <= power_sum;
+        code_negative <= power_difference[16];
+        code_zero     <= (power_sum == '0);
+    end
+
     trk_clock_gate u_divide_gate (
         .clk        (clk),
-        .enable     ((state == SQUARE) || (state == PREPARE) || (state == ITERATE)),
+        .enable     ((state == PREPARE) || ((state == ITERATE) && divider_active)),
         .test_enable(scan_en),
         .gated_clk  (divide_clk)
     );
 
     always_ff @(posedge divide_clk) begin
+        if (state == PREPARE) begin
+            remainder <= 18'(power_difference[16] ? -power_difference : power_difference);
+            quotient  <= '0;
+        end else begin
+            remainder <= (quotient_bit ? remainder_trial : remainder) << 1;
+            quotient  <= {quotient[14:0], quotient_bit};
+        end
+    end
+
+    trk_clock_gate u_cordic_gate (
+        .clk        (clk),
+        .enable     ((state == SQUARE) || ((state == ITERATE) && cordic_add)),
+        .test_enable(scan_en),
+        .gated_clk  (cordic_clk)
+    );
+
+    always_ff @(posedge cordic_clk) begin
         if (state == SQUARE) begin
             cordic_x <= 18'(start_x) <<< 6;
             cordic_y <= 18'(start_y) <<< 6;
             cordic_z <= '0;
-        end else if (state == PREPARE) begin
-            remainder     <= 18'(power_difference[16] ? -power_difference : power_difference);
-            divisor       <= power_sum;
-            quotient      <= '0;
-            code_negative <= power_difference[16];
-            code_zero     <= (power_sum == '0);
+        end else if (!cordic_down) begin
+            cordic_x <= cordic_x + shifted_y;
+            cordic_y <= cordic_y - shifted_x;
+            cordic_z <= cordic_z + angle;
         end else begin
-            if (divider_active) begin
-                remainder <= (quotient_bit ? remainder_trial : remainder) << 1;
-                quotient  <= {quotient[14:0], quotient_bit};
-            end
-            if (cordic_add) begin
-                if (!cordic_down) begin
-                    cordic_x <= cordic_x + shifted_y;
-                    cordic_y <= cordic_y - shifted_x;
-                    cordic_z <= cordic_z + angle;
-                end else begin
-                    cordic_x <= cordic_x - shifted_y;
-                    cordic_y <= cordic_y + shifted_x;
-                    cordic_z <= cordic_z - angle;
-                end
-            end
+            cordic_x <= cordic_x - shifted_y;
+            cordic_y <= cordic_y + shifted_x;
+            cordic_z <= cordic_z - angle;
         end
     end
 

@@ -132,9 +132,14 @@ module trk_nco (
     logic [1:0]  work_band;
     logic [31:0] work_carrier;
     logic [31:0] work_code;
-    logic        word_clk;
+    logic        low_word_clk;
+    logic        high_word_clk;
     logic        carrier_carry;
     logic        code_carry;
+    logic [15:0] carrier_low;
+    logic [15:0] carrier_high;
+    logic [15:0] code_low;
+    logic [15:0] code_high;
     logic        word_written;
 
     // sets
@@ -171,6 +176,7 @@ module trk_nco (
     logic        loaded;
     logic        marker_loaded;
     logic        remaining_clk;
+    logic        band_clk;
     logic [35:0] remaining;
     logic [5:0]  next_channel;
     logic [1:0]  send_band;
@@ -525,25 +531,41 @@ module trk_nco (
     // drives the write data. Each half adds its low 16 bits first and its high
     // 16 bits with the carry one cycle later, to keep a 32-bit carry chain out
     // of one cycle. Both halves wrap modulo 2^32.
-    trk_clock_gate u_word_gate (
+    trk_clock_gate u_low_word_gate (
         .clk        (clk),
-        .enable     ((update_state == UPDATE_CAPTURE) || (update_state == UPDATE_ADD_LOW)
-            || (update_state == UPDATE_ADD_HIGH)),
+        .enable     ((update_state == UPDATE_CAPTURE) || (update_state == UPDATE_ADD_LOW)),
         .test_enable(scan_en),
-        .gated_clk  (word_clk)
+        .gated_clk  (low_word_clk)
     );
 
-    always_ff @(posedge word_clk) begin
+    always_ff @(posedge low_word_clk) begin
         if (update_state == UPDATE_CAPTURE) begin
-            update_wdata <= state_rd_data;
-        end else if (update_state == UPDATE_ADD_LOW) begin
-            {carrier_carry, update_wdata[15:0]} <= 17'(update_wdata[15:0]) + 17'(work_carrier[15:0]);
-            {code_carry, update_wdata[47:32]}   <= 17'(update_wdata[47:32]) + 17'(work_code[15:0]);
+            {carrier_carry, carrier_low} <= {1'b0, state_rd_data[15:0]};
+            {code_carry, code_low}       <= {1'b0, state_rd_data[47:32]};
         end else begin
-            update_wdata[31:16] <= update_wdata[31:16] + work_carrier[31:16] + 16'(carrier_carry);
-            update_wdata[63:48] <= update_wdata[63:48] + work_code[31:16] + 16'(code_carry);
+            {carrier_carry, carrier_low} <= 17'(carrier_low) + 17'(work_carrier[15:0]);
+            {code_carry, code_low}       <= 17'(code_low) + 17'(work_code[15:0]);
         end
     end
+
+    trk_clock_gate u_high_word_gate (
+        .clk        (clk),
+        .enable     ((update_state == UPDATE_CAPTURE) || (update_state == UPDATE_ADD_HIGH)),
+        .test_enable(scan_en),
+        .gated_clk  (high_word_clk)
+    );
+
+    always_ff @(posedge high_word_clk) begin
+        if (update_state == UPDATE_CAPTURE) begin
+            carrier_high <= state_rd_data[31:16];
+            code_high    <= state_rd_data[63:48];
+        end else begin
+            carrier_high <= carrier_high + work_carrier[31:16] + 16'(carrier_carry);
+            code_high    <= code_high + work_code[31:16] + 16'(code_carry);
+        end
+    end
+
+    assign update_wdata = {code_high, code_low, carrier_high, carrier_low};
 
     assign update_wmask = '1;
     assign word_written = (update_state == UPDATE_WRITE) && update_gnt;
@@ -700,7 +722,7 @@ module trk_nco (
 
     trk_clock_gate u_remaining_gate (
         .clk        (clk),
-        .enable     ((!loaded && head_valid) || read_granted),
+        .enable     ((!loaded && head_valid) || (read_granted && (send_band == 2'd2))),
         .test_enable(scan_en),
         .gated_clk  (remaining_clk)
     );
@@ -708,10 +730,21 @@ module trk_nco (
     always_ff @(posedge remaining_clk) begin
         if (!loaded) begin
             remaining <= head_tracked;
+        end else begin
+            remaining <= remaining & ~(36'b1 << next_channel);
+        end
+    end
+
+    trk_clock_gate u_band_gate (
+        .clk        (clk),
+        .enable     ((!loaded && head_valid) || read_granted),
+        .test_enable(scan_en),
+        .gated_clk  (band_clk)
+    );
+
+    always_ff @(posedge band_clk) begin
+        if (!loaded || (send_band == 2'd2)) begin
             send_band <= '0;
-        end else if (send_band == 2'd2) begin
-            remaining[next_channel] <= 1'b0;
-            send_band               <= '0;
         end else begin
             send_band <= send_band + 2'd1;
         end
