@@ -137,6 +137,7 @@ module trk_tb;
 
     // RESULT
     string       test = "workload";
+    logic        verbose = 1'b0;
     logic        figure_on = 1'b0;
     int unsigned epoch_cycles_max = 0;
     int unsigned limit_cycles = 400000;
@@ -208,6 +209,7 @@ module trk_tb;
         for (int i = 0; i < STA_LINES; i++)  sta_exp[i]   = '0;
         if (!$value$plusargs("test=%s", test))
             test = "workload";
+        verbose = $test$plusargs("verbose");
         if ($value$plusargs("period_ns=%f", period_ns))
             core_half_ns = period_ns / 2.0;
         directory = {"tests/cases/", test, "/"};
@@ -571,6 +573,8 @@ module trk_tb;
                         sta_index = sta_index + STATUS_LENGTH;
                     end
                 end
+                if (verbose)
+                    $display("outbound header %08x at %0t, core cycle %0d", pkt_out_data, $time, core_cycles);
                 rx_active = 1'b1;
                 rx_cut = 1'b0;
                 rx_count = 1;
@@ -691,7 +695,7 @@ module trk_tb;
                 OP_OUT_READY: begin
                     out_mode = int'(line[1:0]);
                     out_probability = line[15:8];
-                    out_budget = line[15:8];
+                    out_budget = (line[1:0] == 2'(READY_COUNT)) ? line[15:8] : 0;
                 end
                 OP_CORE_RST: begin
                     reset_edge(line, level);

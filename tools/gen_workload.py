@@ -818,13 +818,11 @@ def build_errors(config):
     log = run.process()
 
     # epoch 4: a status reply read half way leaves seven words, so channel 0's
-    # report fills the outbound FIFO exactly and every later one is dropped.
-    # Dump 4 waits until boundary 3 is surely over, because the reply reports it.
+    # report still fits and every later one is dropped. The interface gives no
+    # capacity to the word, so no report is sent to the exact limit. Dump 4
+    # waits until boundary 3 is surely over, because the reply reports it.
     back_to_back_wait(run, log)
     run.core_delay(400)
-    read_before = run.out_words() + 7
-    if read_before % 2 == 0:
-        raise SystemExit("errors: the outbound read pointer must be odd at the exact fit")
     run.ctl_wait(EOD_COUNT, run.eods + 1)
     run.out_ready(READY_COUNT, 7)
     run.fab_wait(EOD_COUNT, run.eods + 1)
