@@ -753,9 +753,13 @@ def build_echo(config):
     run.cmd_ready(READY_HIGH)
     log = run.process()
 
-    # dump 5 carries echo 2: a word already under the late set 3 is a mismatch
-    back_to_back_wait(run, log)
-    run.dump(5, deltas={(11, 2): 1, (20, 0): 2})
+    # channel 6 joins between epochs, so dump 5 is its first and not checked;
+    # dump 5 carries echo 2, and a word already under the late set 3 is a mismatch
+    run.fab_wait(CMD_INDEX, run.after_marker(log))
+    run.fab_delay(300)
+    run.send_handover(6, run.commit_time())
+    run.fence()
+    run.dump(5, deltas={(11, 2): 1, (20, 0): 2, (6, 0): 4})
     log = run.process()
     final_status(run, log)
     return run
