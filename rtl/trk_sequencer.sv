@@ -348,15 +348,12 @@ module trk_sequencer #(
         end
     end
 
-    always_comb begin
-        for (int n = 0; n < 16; n++) begin
-            for (int l = 0; l < LANES; l++) begin
-                write_select_next[n][l] = rom_write_select[n][l]
-                                          && band_kept(rom_write_band[l], word_present);
-            end
-            write_select_next[n][LANES]     = rom_write_select[n][LANES];
-            write_select_next[n][LANES + 1] = rom_write_select[n][LANES + 1];
+    for (genvar n = 0; n < 16; n++) begin : g_write_select
+        for (genvar l = 0; l < LANES; l++) begin : g_lane
+            assign write_select_next[n][l] = rom_write_select[n][l]
+                                             && band_kept(rom_write_band[l], word_present);
         end
+        assign write_select_next[n][LANES+1:LANES] = rom_write_select[n][LANES+1:LANES];
     end
 
     assign nco_select_next = rom_nco_select & {LANES{word_tracked}};
@@ -372,21 +369,51 @@ module trk_sequencer #(
         end
     end
 
-    // A handover write takes a bank's write port in a cycle the schedule
-    // leaves free; its data register drives the port in the next cycle,
-    // together with the address and enable registers.
-    assign handover_grant = ho_cov_req && ho_cov_bank != 2'd3 && !scheduled_write[ho_cov_bank];
+    // HANDOVER WRITES
+    // A granted handover word waits in a holding register until the schedule
+    // leaves its bank's write port free, so the grant depends on no schedule
+    // decode. The schedule never blocks a bank for more than a few cycles.
+    logic       holding_valid;
+    logic       holding_drain;
+    logic [1:0] holding_bank;
+    logic [7:0] holding_addr;
+    logic       holding_clk;
+
+    assign handover_grant = ho_cov_req && !holding_valid;
     assign ho_cov_gnt = handover_grant;
+    assign holding_drain = holding_valid && (holding_bank == 2'd3 || !scheduled_write[holding_bank]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            holding_valid <= 1'b0;
+        end else if (handover_grant) begin
+            holding_valid <= 1'b1;
+        end else if (holding_drain) begin
+            holding_valid <= 1'b0;
+        end
+    end
+
+    trk_clock_gate u_holding_gate (
+        .clk        (clk),
+        .enable     (handover_grant),
+        .test_enable(scan_en),
+        .gated_clk  (holding_clk)
+    );
+
+    always_ff @(posedge holding_clk) begin
+        holding_bank <= ho_cov_bank;
+        holding_addr <= ho_cov_addr;
+    end
 
     always_comb begin
         for (int b = 0; b < 3; b++) begin
             logic handover_here;
-            handover_here = handover_grant && ho_cov_bank == 2'(b);
+            handover_here = holding_drain && holding_bank == 2'(b);
             cov_write_next[b] = scheduled_write[b] || handover_here;
             if (scheduled_write[b]) begin
                 cov_write_addr_next[b] = word_cov_base + {5'd0, rom_cov_write_offset[b]};
             end else begin
-                cov_write_addr_next[b] = ho_cov_addr;
+                cov_write_addr_next[b] = holding_addr;
             end
             cov_write_select_next[b] = {handover_here, rom_cov_write_select[b] & {LANES{scheduled_write[b]}}};
         end

@@ -513,8 +513,17 @@ def emit_module(roms, sources):
 
 
 def summary(lanes, rom, register_bits):
-    lines = ["LANES %d: %d rows, %d with content, %d code register bits"
-             % (lanes, rom.length, sum(1 for word in rom.words if word), register_bits)]
+    runs = []
+    for bank in range(3):
+        longest = run = 0
+        for word in rom.words:
+            run = run + 1 if "cov_write_%d" % bank in word else 0
+            longest = max(longest, run)
+        runs.append(longest)
+    lines = ["LANES %d: %d rows, %d with content, %d code register bits, "
+             "longest covariance write run per bank %s"
+             % (lanes, rom.length, sum(1 for word in rom.words if word), register_bits,
+                "/".join(str(run) for run in runs))]
     for slot in sorted(rom.slot_sources):
         sources = rom.slot_sources[slot]
         direct = sorted(s for s in sources if not s.startswith("r") and s not in MEASUREMENTS)

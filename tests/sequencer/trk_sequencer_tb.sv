@@ -350,6 +350,7 @@ module trk_sequencer_tb;
     int handover_element;
     bit traffic = 1'b0;
     bit handover_owned = 1'b0;
+    int handover_writes = 0;
 
     always @(posedge clk) begin
         other_req    <= traffic && $urandom_range(0, 3) == 0;
@@ -357,6 +358,7 @@ module trk_sequencer_tb;
         other_addr   <= 8'($urandom_range(0, 255));
         if (handover_owned && ho_cov_req && ho_cov_gnt) begin
             shadow_cov[handover_channel][handover_element] = ho_cov_data;
+            handover_writes++;
         end
         if (handover_owned && (!ho_cov_req || ho_cov_gnt)) begin
             if (traffic && tracked_mask != {36{1'b1}} && $urandom_range(0, 2) == 0) begin
@@ -535,8 +537,9 @@ module trk_sequencer_tb;
             check(boundary_count == 1 && set_end_count == 1 && release_count == 1,
                   "one boundary, set_end and release per epoch");
             check_epoch_end(epoch);
-            $display("epoch %0d: %0d tracked channels, %0d cycles from epoch_start to epoch_done",
-                     epoch, tracked_count, epoch_cycles);
+            $display("epoch %0d: %0d tracked channels, %0d cycles from epoch_start to epoch_done, %0d handover writes",
+                     epoch, tracked_count, epoch_cycles, handover_writes);
+            handover_writes = 0;
         end
 
         $display("%0d passed, %0d failed", passed, failed);
