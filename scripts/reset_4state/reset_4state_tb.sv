@@ -27,8 +27,7 @@ module reset_4state_tb;
     bit          checking = 1'b0;
     bit          unknown [OUTPUTS];
     realtime     first_unknown [OUTPUTS];
-    string       name [OUTPUTS] = '{"dump_ready", "cmd_valid", "cmd_tag", "pkt_in_ready",
-                                    "pkt_out_valid", "pkt_out_first", "scan_out"};
+    string       name [OUTPUTS];
     int          passed = 0;
     int          failed = 0;
 
@@ -104,6 +103,13 @@ module reset_4state_tb;
     endtask
 
     initial begin
+        name[0] = "dump_ready";
+        name[1] = "cmd_valid";
+        name[2] = "cmd_tag";
+        name[3] = "pkt_in_ready";
+        name[4] = "pkt_out_valid";
+        name[5] = "pkt_out_first";
+        name[6] = "scan_out";
         for (int index = 0; index < OUTPUTS; index++) begin
             unknown[index] = 1'b0;
         end
