@@ -30,7 +30,7 @@ total_failed=0
 for lanes in ${LANE_COUNTS}; do
     obj="${BUILD}/obj_lanes${lanes}"
     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-        --build-jobs 2 -O2 +define+FUNCTIONAL -GLANES="${lanes}" \
+        --build-jobs 2 -O2 --assert +define+FUNCTIONAL -GLANES="${lanes}" \
         --Mdir "${obj}" --top-module trk_sequencer_tb -o trk_sequencer_tb \
         "${ROOT}/tests/sequencer/trk_sequencer_tb.sv" \
         "${ROOT}/rtl/trk_sequencer.sv" "${ROOT}/rtl/trk_datapath.sv" "${ROOT}/rtl/trk_regfile.sv" \
