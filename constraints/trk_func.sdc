@@ -36,6 +36,17 @@ set_input_delay {*}$outside -min 0.0 $core_inputs
 set_output_delay {*}$outside -max 2.8 $core_outputs
 set_output_delay {*}$outside -min 0.0 $core_outputs
 
+# SCAN PORTS (core_clk)
+# With scan_en at 0 no scan flop selects SCD, so the scan ports carry no data
+# in functional mode. They keep the shift budget as a bound.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$outside 0.0 $scan_inputs
+set_max_delay 10.0 -ignore_clock_latency -from $scan_inputs
+set_false_path -hold -from $scan_inputs
+set_max_delay 10.0 -ignore_clock_latency -to $scan_outputs
+set_false_path -hold -to $scan_outputs
+
 # PACKET PORTS (fab_clk)
 set fab_inputs [get_ports {pkt_in_valid pkt_in_first pkt_in_data[*] pkt_out_ready}]
 set fab_outputs [get_ports {pkt_in_ready pkt_out_valid pkt_out_first pkt_out_data[*]}]
@@ -46,9 +57,9 @@ set_output_delay {*}$outside -max 5.0 $fab_outputs
 set_output_delay {*}$outside -min 0.0 $fab_outputs
 
 # RESETS
-# Both resets are asynchronous. Assertion clears the flops directly and
-# release passes a synchronizer in each domain, so only a bound on the wire
-# to the synchronizers is kept: one core period.
+# Both resets are asynchronous. Each one reaches only its own reset
+# synchronizer, which asserts at once and releases on the clock, so only a
+# bound of one core period on the wire to it is kept.
 set resets [get_ports {core_rst_n fab_rst_n}]
 set_max_delay 6.982 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
@@ -72,3 +83,11 @@ set_false_path -hold -from $inbound_words -to [get_clocks core_clk]
 set outbound_words [get_cells {*.u_out_write.g_entry*.entry_word*}]
 set_max_delay 6.982 -ignore_clock_latency -from $outbound_words -to [get_clocks fab_clk]
 set_false_path -hold -from $outbound_words -to [get_clocks fab_clk]
+
+# The chain that starts in the fab_clk domain passes to core_clk flops
+# through a lockup latch. In functional mode that hop is an unused crossing
+# and keeps the same bound; paths launched by fab_clk into SCD are the fab
+# part of that chain and the hop.
+set scan_data [get_pins -hierarchical {*/SCD}]
+set_max_delay 6.982 -ignore_clock_latency -from [get_clocks fab_clk] -to $scan_data
+set_false_path -hold -from [get_clocks fab_clk] -to $scan_data

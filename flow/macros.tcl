@@ -5,12 +5,12 @@
 # covariance RAMs also take part of the lane cluster. The space left above
 # the state RAM is the band for the packet engine and the fab_clk domain.
 set column {
-  u_dump_ram_lo 100
-  u_dump_ram_hi 100
-  u_cov_ram_0   180
-  u_cov_ram_1   200
-  u_cov_ram_2   200
-  u_state_ram   180
+  u_dump_ram_lo 120
+  u_dump_ram_hi 120
+  u_cov_ram_0   240
+  u_cov_ram_1   250
+  u_cov_ram_2   250
+  u_state_ram   240
 }
 set halo_pins 8.0
 set halo 10.0

@@ -7,11 +7,13 @@ read_sdc $::env(TRK_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
+# The instance path of a register, from its flattened name.
 proc unit_of {name} {
-  if {[regexp {^\\?([A-Za-z0-9_]+(\[[0-9]+\])?)\.} $name -> unit]} {
-    return $unit
+  set path [lrange [split [lindex [split $name /] 0] .] 0 end-1]
+  if {![llength $path]} {
+    return trk
   }
-  return top
+  return [join $path .]
 }
 
 puts "TIMING [file tail $::env(TRK_ODB)]"
@@ -25,13 +27,13 @@ foreach corner {slow fast} {
 
 set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 400 -endpoint_path_count 1 -sort_by_slack]
 puts "Worst setup endpoints (slow corner)"
-puts [format "%8s  %-28s %-28s %s" slack start_unit end_unit "start -> end"]
+puts [format "%8s  %-40s %s" slack "start unit -> end unit" "start -> end"]
 set shown 0
 foreach path $paths {
   if {$shown == 30} break
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  puts [format "%8.3f  %-28s %-28s %s -> %s" [get_property $path slack] [unit_of $start] [unit_of $end] $start $end]
+  puts [format "%8.3f  %-40s %s -> %s" [get_property $path slack] "[unit_of $start] -> [unit_of $end]" $start $end]
   incr shown
 }
 
