@@ -453,6 +453,7 @@ module trk #(
         .fab_clear_acknowledge (fab_clear_acknowledge),
         .fab_cut               (fab_cut),
         .boundary              (packet_boundary),
+        .epoch_busy            (epoch_busy),
         .epoch_done            (epoch_done),
         .epoch_number          (epoch_number),
         .sat_done              (sat_done),

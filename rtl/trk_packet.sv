@@ -18,6 +18,7 @@ module trk_packet (
     input  logic           fab_cut,
 
     input  logic           boundary,
+    input  logic           epoch_busy,
     input  logic           epoch_done,
     input  logic [7:0]     epoch_number,
     input  logic           sat_done,
@@ -83,12 +84,15 @@ module trk_packet (
 
     // BOUNDARY
     logic boundary_late;
+    logic epoch_step_late;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            boundary_late <= 1'b0;
+            boundary_late   <= 1'b0;
+            epoch_step_late <= 1'b0;
         end else begin
-            boundary_late <= boundary;
+            boundary_late   <= boundary;
+            epoch_step_late <= boundary && epoch_busy;
         end
     end
 
@@ -171,6 +175,7 @@ module trk_packet (
         .rst_n          (rst_n),
         .scan_en        (scan_en),
         .boundary       (boundary_late),
+        .epoch_step     (epoch_step_late),
         .handover_open  (handover_open),
         .handover_done  (handover_done),
         .release_request(release_request),

@@ -4,6 +4,7 @@ module trk_packet_commit (
     input  logic           rst_n,
     input  logic           scan_en,
     input  logic           boundary,
+    input  logic           epoch_step,
 
     input  logic           handover_open,
     input  logic           handover_done,
@@ -42,12 +43,20 @@ module trk_packet_commit (
             tracked     <= '0;
             skip_first  <= '0;
             skip_second <= '0;
-        end else begin
+        end else if (epoch_step) begin
             tracked     <= (tracked | pending_track) & ~pending_release;
             skip_first  <= pending_track;
             skip_second <= skip_first & ~pending_release;
+        end else begin
+            tracked     <= (tracked | pending_track) & ~pending_release;
+            skip_first  <= (skip_first | pending_track) & ~pending_release;
+            skip_second <= skip_second & ~pending_release;
         end
     end
+
+    // Only the boundary step that ends an epoch ages the echo skips, so that
+    // the commits made between epochs leave a channel's first two epochs
+    // unchecked.
 
     assign echo_skip = skip_first | skip_second;
 

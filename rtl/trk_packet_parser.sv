@@ -251,14 +251,18 @@ module trk_packet_parser (
     // ACTION
     assign header_tracked = tracked[action_channel];
 
+    // A status read completes whenever its reply is done, also under hold,
+    // because the builder answers it only once and a lost completion would
+    // start a second reply.
     always_comb begin
         action_done = 1'b0;
-        if (action_valid && !hold) begin
+        if (action_valid && action_kind == ACTION_STATUS) begin
+            action_done = status_done;
+        end else if (action_valid && !hold) begin
             case (action_kind)
                 ACTION_HEADER: action_done = header_tracked || state_write_gnt;
                 ACTION_STATE:  action_done = state_write_gnt;
                 ACTION_COV:    action_done = ho_cov_gnt;
-                ACTION_STATUS: action_done = status_done;
                 default:       action_done = 1'b1;
             endcase
         end
