@@ -39,7 +39,7 @@ delayed=$(grep -c 'buf #0.1 (Q, int_fwire_IQ)' "$work/sg13g2_stdcell.v")
 tclsh "$here/chains.tcl" "$chains" "$netlist" "$work/chain_table.svh" "$work/chain_order.svh" \
     > "$work/chains.log" 2>&1 || fail "chain listing unreadable: $(tail -n 3 "$work/chains.log")"
 
-iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb -I "$work" \
+iverilog -g2012 -DFUNCTIONAL -o "$work/scan_shift.vvp" -s scan_shift_tb -I "$work" \
     "$here/scan_shift_tb.sv" "$netlist" \
     "$cells/sg13g2_udp.v" "$work/sg13g2_stdcell.v" \
     "$srams/RM_IHPSG13_2P_256x32_c2_bm_bist.v" "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
@@ -50,6 +50,9 @@ timeout 3600 vvp -n "$work/scan_shift.vvp" > "$work/scan_shift.log" 2>&1
 status=$?
 grep -E '^(PASS|FAIL|chain|membership)' "$work/scan_shift.log"
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$work/scan_shift.log" | tail -n 1)
+
+# vvp reports some run-time faults on the log and still exits with 0
+grep -q 'VVP ERROR' "$work/scan_shift.log" && fail "vvp fault: $(grep -m 1 'VVP ERROR' "$work/scan_shift.log")"
 [[ $status -eq 0 && -n $summary ]] || fail "simulation ended without a result (status $status, log $work/scan_shift.log)"
 echo "scan shift: $(( $(date +%s) - start )) s, log $work/scan_shift.log"
 echo "$summary"

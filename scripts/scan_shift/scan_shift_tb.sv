@@ -6,6 +6,7 @@ module scan_shift_tb;
 
     localparam real PERIOD = 40.0;
     localparam int CYCLES = 2 * LONGEST + 8;
+    localparam int SNAPSHOTS = 16;
 
     logic             clock = 1'b0;
     logic [CHAINS-1:0] scan_in = '0;
@@ -15,6 +16,7 @@ module scan_shift_tb;
     int               order_errors [CHAINS];
     int               seed = 1;
     int               errors;
+    int               unknowns;
     int               passed = 0;
     int               failed = 0;
 
@@ -48,10 +50,10 @@ module scan_shift_tb;
         .scan_out     (scan_out)
     );
 
-    task automatic order_mismatch(input int chain, input int position, input string name);
+    task automatic order_mismatch(input int chain, input int position, input int shift, input string name);
         if (order_errors[chain] < 3) begin
-            $display("chain %0d flop %0d (%s) does not hold the bit shifted in %0d cycles earlier",
-                     chain, position, name, length_of(chain) - 1 - position);
+            $display("chain %0d flop %0d (%s) does not hold the bit driven in cycle %0d",
+                     chain, position, name, length_of(chain) - 1 - position + shift);
         end
         order_errors[chain]++;
     endtask
@@ -97,8 +99,9 @@ module scan_shift_tb;
             @(negedge clock);
             for (int chain = 0; chain < CHAINS; chain++) begin
                 observed[chain][cycle] = scan_out[chain];
-                if (cycle == length_of(chain)) begin
-                    check_order(chain);
+                // A single snapshot misses two swapped flops that hold equal bits
+                if (cycle >= length_of(chain) && cycle < length_of(chain) + SNAPSHOTS) begin
+                    check_order(chain, cycle - length_of(chain));
                 end
                 scan_in[chain] = pattern[chain][cycle];
             end
@@ -110,16 +113,21 @@ module scan_shift_tb;
         end
         for (int chain = 0; chain < CHAINS; chain++) begin
             errors = 0;
+            unknowns = 0;
             for (int cycle = length_of(chain); cycle < CYCLES; cycle++) begin
                 errors += (observed[chain][cycle] !== pattern[chain][cycle - length_of(chain)]) ? 1 : 0;
+                unknowns += (observed[chain][cycle] === 1'bx || observed[chain][cycle] === 1'bz) ? 1 : 0;
             end
             if (errors == 0) begin
                 verdict(1, $sformatf("chain %0d shift: scan_out repeats scan_in after %0d cycles", chain, length_of(chain)));
+            end else if (unknowns == CYCLES - length_of(chain)) begin
+                verdict(0, $sformatf("chain %0d shift: scan_out stays unknown", chain));
             end else begin
-                verdict(0, $sformatf("chain %0d shift: %0d of %0d bits wrong after %0d cycles, best match at %0d",
-                                     chain, errors, CYCLES - length_of(chain), length_of(chain), best_delay(chain)));
+                verdict(0, $sformatf("chain %0d shift: %0d of %0d bits wrong after %0d cycles (%0d unknown), best match after %0d",
+                                     chain, errors, CYCLES - length_of(chain), length_of(chain), unknowns, best_delay(chain)));
             end
-            verdict(order_errors[chain] == 0, $sformatf("chain %0d order: %0d flops off their listed place", chain, order_errors[chain]));
+            verdict(order_errors[chain] == 0, $sformatf("chain %0d order: %0d flop samples off their listed place in %0d snapshots",
+                                                         chain, order_errors[chain], SNAPSHOTS));
         end
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
