@@ -191,6 +191,13 @@ module trk_nco (
     logic        load_word;
     logic        load_marker;
     logic [6:0]  dropped;
+    logic [7:0]  marker_dropped;
+    logic [7:0]  carried;
+    logic        marker_taken;
+    logic        skip_marker;
+    logic [1:0]  next_slot;
+    logic        next_due;
+    logic [6:0]  next_total;
     logic        cmd_clk;
     logic        cmd_marker;
     logic        cmd_taken;
@@ -576,7 +583,8 @@ module trk_nco (
     // the RAM no longer holds.
     assign set_push = begin_ready && (set_count != 3'(SETS));
     assign set_refused = begin_ready && (set_count == 3'(SETS));
-    assign set_pop = cmd_taken && cmd_marker;
+    assign marker_taken = cmd_taken && cmd_marker;
+    assign set_pop = marker_taken || skip_marker;
     assign written_age = work_slot - head;
 
     always_comb begin
@@ -708,6 +716,26 @@ module trk_nco (
     end
 
     assign head_ended = set_ended[head];
+
+    // MARKER REPLACEMENT
+    // A marker that still waits is replaced when the next set's marker is
+    // due too. The waiting set leaves without a marker and its dropped words
+    // are carried into the next one, so at most one marker ever waits.
+    assign next_slot = head + 2'd1;
+
+    always_comb begin
+        case (next_slot)
+            2'd0:    next_total = g_set[0].total;
+            2'd1:    next_total = g_set[1].total;
+            2'd2:    next_total = g_set[2].total;
+            default: next_total = g_set[3].total;
+        endcase
+    end
+
+    assign next_due = set_superseded[next_slot] || (set_ended[next_slot] && (next_total == '0));
+    assign skip_marker = loaded && !marker_loaded && (set_count > 3'd1) && next_due
+        && !sender_req && (read_stage == '0)
+        && (head_superseded || ((remaining == '0) && head_ended));
     assign head_superseded = set_superseded[head];
     assign next_channel = first_channel(remaining);
 
@@ -783,6 +811,7 @@ module trk_nco (
     assign load_marker = loaded && !marker_loaded && sender_idle
         && (head_superseded || ((remaining == '0) && head_ended));
     assign dropped = head_total - presented;
+    assign marker_dropped = (9'(dropped) + 9'(carried) > 9'd255) ? 8'd255 : 8'(dropped) + carried;
     assign cmd_taken = cmd_valid && cmd_ready;
 
     trk_clock_gate u_cmd_gate (
@@ -799,7 +828,7 @@ module trk_nco (
             cmd_marker <= 1'b0;
         end else if (load_marker) begin
             cmd_tag    <= MARKER_TAG;
-            cmd_data   <= {48'b0, 1'b0, dropped, head_number};
+            cmd_data   <= {48'b0, marker_dropped, head_number};
             cmd_marker <= 1'b1;
         end else begin
             cmd_tag    <= read_tag;
@@ -835,13 +864,13 @@ module trk_nco (
                     presented <= presented + 7'd1;
                 end
             end
-            set_marker_taken <= set_pop;
+            set_marker_taken <= marker_taken;
         end
     end
 
     trk_clock_gate u_number_gate (
         .clk        (clk),
-        .enable     (set_pop),
+        .enable     (marker_taken),
         .test_enable(scan_en),
         .gated_clk  (number_clk)
     );
@@ -851,6 +880,16 @@ module trk_nco (
             set_marker_number <= '0;
         end else begin
             set_marker_number <= cmd_data[7:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            carried <= '0;
+        end else if (skip_marker) begin
+            carried <= marker_dropped;
+        end else if (load_marker) begin
+            carried <= '0;
         end
     end
 
