@@ -4,7 +4,6 @@ module trk_schedule_rom #(
 ) (
     input  logic clk,
     input  logic rst_n,
-    input  logic fetch_valid,
     input  logic [8:0] fetch_row,
     output logic last_row,
     output logic [LANES-1:0] issue,
@@ -127,3068 +126,3066 @@ module trk_schedule_rom #(
             state_code_next = '0;
             write_0_code_next = '0;
             write_1_code_next = '0;
-            if (fetch_valid) begin
-                case (fetch_row)
-                    9'd0: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd1;
-                        state_code_next = 4'd1;
-                    end
-                    9'd1: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd1;
-                        state_code_next = 4'd2;
-                    end
-                    9'd2: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd2;
-                        state_code_next = 4'd3;
-                    end
-                    9'd3: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd1;
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd1;
-                        state_code_next = 4'd4;
-                    end
-                    9'd4: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd1;
-                        port_2_code_next = 4'd1;
-                    end
-                    9'd5: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd2;
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                    end
-                    9'd6: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd4;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd1;
-                        port_5_code_next = 4'd1;
-                    end
-                    9'd7: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd5;
-                        cov_write_2_code_next = 6'd1;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd2;
-                    end
-                    9'd8: begin
-                        config_0_code_next = 5'd2;
-                        config_1_code_next = 3'd1;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd9: begin
-                        config_0_code_next = 5'd2;
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd1;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_1_code_next = 5'd2;
-                        port_2_code_next = 4'd2;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd10: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd1;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd11: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd1;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd12: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd3;
-                        port_2_code_next = 4'd2;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd13: begin
-                        config_0_code_next = 5'd2;
-                        config_1_code_next = 3'd4;
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_3_code_next = 4'd1;
-                        port_5_code_next = 4'd2;
-                        write_0_code_next = 5'd3;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd14: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd2;
-                        port_5_code_next = 4'd3;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd15: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd1;
-                        cov_write_2_code_next = 6'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd2;
-                        port_2_code_next = 4'd3;
-                    end
-                    9'd16: begin
-                        config_0_code_next = 5'd1;
-                        cov_write_0_code_next = 6'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd2;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd17: begin
-                        config_0_code_next = 5'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd1;
-                        write_1_code_next = 5'd4;
-                    end
-                    9'd18: begin
-                        config_0_code_next = 5'd4;
-                        cov_write_2_code_next = 6'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd3;
-                        port_5_code_next = 4'd2;
-                    end
-                    9'd19: begin
-                        cov_write_1_code_next = 6'd2;
-                        cov_write_2_code_next = 6'd4;
-                    end
-                    9'd20: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd21: begin
-                        cov_write_0_code_next = 6'd5;
-                        cov_write_2_code_next = 6'd5;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd3;
-                    end
-                    9'd22: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_1_code_next = 6'd3;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd23: begin
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd24: begin
-                        config_0_code_next = 5'd5;
-                        cov_write_1_code_next = 6'd4;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                    end
-                    9'd25: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd1;
-                        port_1_code_next = 5'd4;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd26: begin
-                        cov_read_1_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd7;
-                    end
-                    9'd27: begin
-                        cov_read_2_code_next = 3'd7;
-                    end
-                    9'd28: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd6;
-                    end
-                    9'd29: begin
-                        config_0_code_next = 5'd6;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd6;
-                        operand_5_code_next = 4'd7;
-                    end
-                    9'd30: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_1_code_next = 5'd5;
-                        port_2_code_next = 4'd4;
-                    end
-                    9'd31: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd7;
-                    end
-                    9'd32: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                    end
-                    9'd33: begin
-                        seed_code_next = 2'd1;
-                        write_0_code_next = 5'd2;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd34: begin
-                        config_0_code_next = 5'd7;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd6;
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd35: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd7;
-                        operand_5_code_next = 4'd8;
-                        port_3_code_next = 4'd2;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd36: begin
-                        write_0_code_next = 5'd7;
-                    end
-                    9'd38: begin
-                        write_0_code_next = 5'd8;
-                    end
-                    9'd39: begin
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd8;
-                        operand_5_code_next = 4'd9;
-                    end
-                    9'd43: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd2;
-                    end
-                    9'd47: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd51: begin
-                        cov_read_0_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd3;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd52: begin
-                        cov_read_0_code_next = 3'd4;
-                    end
-                    9'd53: begin
-                        cov_read_0_code_next = 3'd1;
-                    end
-                    9'd54: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd1;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd7;
-                    end
-                    9'd55: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd4;
-                        write_0_code_next = 5'd9;
-                        write_1_code_next = 5'd6;
-                    end
-                    9'd56: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd7;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd57: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd58: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd6;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd59: begin
-                        cov_write_0_code_next = 6'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd7;
-                        write_0_code_next = 5'd10;
-                        write_1_code_next = 5'd7;
-                    end
-                    9'd60: begin
-                        cov_write_0_code_next = 6'd8;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd6;
-                        write_1_code_next = 5'd8;
-                    end
-                    9'd61: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd9;
-                        cov_write_1_code_next = 6'd5;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd2;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd62: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_1_code_next = 6'd6;
-                        cov_write_2_code_next = 6'd6;
-                    end
-                    9'd63: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd10;
-                        cov_write_2_code_next = 6'd7;
-                    end
-                    9'd64: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd7;
-                        cov_write_2_code_next = 6'd8;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        port_1_code_next = 5'd4;
-                    end
-                    9'd65: begin
-                        cov_write_2_code_next = 6'd9;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd5;
-                        port_5_code_next = 4'd6;
-                    end
-                    9'd66: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd10;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd67: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd68: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd2;
-                        port_1_code_next = 5'd8;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd69: begin
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd2;
-                        port_2_code_next = 4'd2;
-                        write_0_code_next = 5'd11;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd70: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd11;
-                        cov_write_1_code_next = 6'd8;
-                    end
-                    9'd71: begin
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd12;
-                        cov_write_1_code_next = 6'd9;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd72: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd7;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd73: begin
-                        config_0_code_next = 5'd8;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd9;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_3_code_next = 4'd4;
-                        port_4_code_next = 4'd6;
-                    end
-                    9'd74: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_3_code_next = 4'd5;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd75: begin
-                        cov_read_0_code_next = 3'd6;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd76: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_2_code_next = 6'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd9;
-                        port_5_code_next = 4'd4;
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd77: begin
-                        cov_write_1_code_next = 6'd10;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd1;
-                        seed_code_next = 2'd2;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd78: begin
-                        cov_write_2_code_next = 6'd11;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd6;
-                        port_4_code_next = 4'd6;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd79: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd5;
-                        port_3_code_next = 4'd4;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd7;
-                        write_1_code_next = 5'd10;
-                    end
-                    9'd80: begin
-                        config_0_code_next = 5'd9;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        port_0_code_next = 4'd2;
-                        port_1_code_next = 5'd9;
-                        port_4_code_next = 4'd10;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd81: begin
-                        cov_read_2_code_next = 3'd1;
-                        write_1_code_next = 5'd6;
-                    end
-                    9'd82: begin
-                        cov_write_0_code_next = 6'd13;
-                        write_0_code_next = 5'd12;
-                    end
-                    9'd83: begin
-                        cov_write_1_code_next = 6'd11;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd10;
-                    end
-                    9'd84: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd7;
-                        port_4_code_next = 4'd8;
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd87: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd5;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd88: begin
-                        cov_write_2_code_next = 6'd12;
-                        write_0_code_next = 5'd13;
-                    end
-                    9'd91: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_0_code_next = 4'd5;
-                        port_2_code_next = 4'd8;
-                    end
-                    9'd95: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd7;
-                        port_4_code_next = 4'd11;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd96: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                    end
-                    9'd97: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd98: begin
-                        cov_read_0_code_next = 3'd4;
-                    end
-                    9'd99: begin
-                        cov_read_0_code_next = 3'd3;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd6;
-                        write_0_code_next = 5'd8;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd100: begin
-                        cov_read_1_code_next = 3'd1;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_3_code_next = 4'd4;
-                        port_4_code_next = 4'd6;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd101: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd7;
-                        port_4_code_next = 4'd8;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd102: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 5'd7;
-                        port_3_code_next = 4'd6;
-                        port_4_code_next = 4'd8;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd103: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd8;
-                        cov_write_1_code_next = 6'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd7;
-                        port_1_code_next = 5'd9;
-                        port_2_code_next = 4'd6;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd104: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd14;
-                        cov_write_1_code_next = 6'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd13;
-                        port_3_code_next = 4'd6;
-                        port_4_code_next = 4'd13;
-                    end
-                    9'd105: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd12;
-                        write_1_code_next = 5'd7;
-                    end
-                    9'd106: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd9;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 5'd3;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd13;
-                        write_1_code_next = 5'd8;
-                    end
-                    9'd107: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_1_code_next = 6'd5;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd7;
-                        write_0_code_next = 5'd12;
-                    end
-                    9'd108: begin
-                        cov_write_0_code_next = 6'd10;
-                        cov_write_2_code_next = 6'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_3_code_next = 4'd5;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd109: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd15;
-                        cov_write_2_code_next = 6'd7;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd11;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd2;
-                    end
-                    9'd110: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_1_code_next = 6'd10;
-                        cov_write_2_code_next = 6'd8;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd111: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_1_code_next = 6'd11;
-                        cov_write_2_code_next = 6'd9;
-                    end
-                    9'd112: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_1_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd8;
-                        port_5_code_next = 4'd1;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd113: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd6;
-                        port_0_code_next = 4'd9;
-                        port_1_code_next = 5'd3;
-                    end
-                    9'd114: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd13;
-                    end
-                    9'd115: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd5;
-                        port_1_code_next = 5'd13;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd116: begin
-                        cov_read_2_code_next = 3'd4;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd11;
-                    end
-                    9'd117: begin
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd11;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd2;
-                        port_2_code_next = 4'd2;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd118: begin
-                        cov_write_1_code_next = 6'd8;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd119: begin
-                        cov_write_1_code_next = 6'd9;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd13;
-                        port_4_code_next = 4'd8;
-                        port_5_code_next = 4'd7;
-                    end
-                    9'd120: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd5;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd121: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd1;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd3;
-                    end
-                    9'd122: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd123: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd10;
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd124: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd2;
-                        cov_write_2_code_next = 6'd13;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd8;
-                        port_5_code_next = 4'd8;
-                    end
-                    9'd125: begin
-                        config_0_code_next = 5'd11;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd9;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd1;
-                    end
-                    9'd126: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_3_code_next = 4'd8;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd127: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd3;
-                    end
-                    9'd128: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_write_2_code_next = 6'd14;
-                        write_1_code_next = 5'd12;
-                    end
-                    9'd129: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd6;
-                        seed_code_next = 2'd2;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd130: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_1_code_next = 5'd5;
-                    end
-                    9'd131: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd5;
-                        port_0_code_next = 4'd7;
-                    end
-                    9'd133: begin
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd134: begin
-                        config_0_code_next = 5'd12;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd14;
-                        write_1_code_next = 5'd13;
-                    end
-                    9'd135: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd10;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd138: begin
-                        write_0_code_next = 5'd8;
-                    end
-                    9'd139: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd7;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd143: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_0_code_next = 4'd7;
-                        port_2_code_next = 4'd9;
-                    end
-                    9'd147: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd12;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd148: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 4'd3;
-                    end
-                    9'd149: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd150: begin
-                        cov_read_0_code_next = 3'd4;
-                    end
-                    9'd151: begin
-                        cov_read_0_code_next = 3'd3;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd7;
-                        port_4_code_next = 4'd11;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd6;
-                    end
-                    9'd152: begin
-                        cov_read_1_code_next = 3'd1;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd9;
-                        port_1_code_next = 5'd7;
-                        port_4_code_next = 4'd3;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd153: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd3;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd154: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd3;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd155: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd16;
-                        cov_write_1_code_next = 6'd12;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd6;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd156: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd17;
-                        cov_write_1_code_next = 6'd13;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd157: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd18;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd5;
-                        write_1_code_next = 5'd15;
-                    end
-                    9'd158: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd19;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd7;
-                        write_1_code_next = 5'd16;
-                    end
-                    9'd159: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_1_code_next = 6'd14;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd14;
-                    end
-                    9'd160: begin
-                        cov_write_0_code_next = 6'd20;
-                        cov_write_2_code_next = 6'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd161: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd21;
-                        cov_write_2_code_next = 6'd16;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd11;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd2;
-                    end
-                    9'd162: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_1_code_next = 6'd15;
-                        cov_write_2_code_next = 6'd17;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd163: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_1_code_next = 6'd16;
-                        cov_write_2_code_next = 6'd18;
-                    end
-                    9'd164: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_1_code_next = 3'd4;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd1;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd165: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd6;
-                        port_0_code_next = 4'd9;
-                        port_1_code_next = 5'd10;
-                    end
-                    9'd166: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd167: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd7;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd168: begin
-                        cov_read_2_code_next = 3'd4;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd17;
-                    end
-                    9'd169: begin
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd22;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd2;
-                        port_2_code_next = 4'd2;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd170: begin
-                        cov_write_1_code_next = 6'd17;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd171: begin
-                        cov_write_1_code_next = 6'd18;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd7;
-                    end
-                    9'd172: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd173: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd1;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd3;
-                    end
-                    9'd174: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd175: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd19;
-                        write_1_code_next = 5'd18;
-                    end
-                    9'd176: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd2;
-                        cov_write_2_code_next = 6'd20;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd9;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd8;
-                    end
-                    9'd177: begin
-                        config_0_code_next = 5'd13;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd9;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd1;
-                    end
-                    9'd178: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_3_code_next = 4'd8;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd179: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd3;
-                    end
-                    9'd180: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_write_2_code_next = 6'd21;
-                        write_1_code_next = 5'd19;
-                    end
-                    9'd181: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd6;
-                        seed_code_next = 2'd2;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd182: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_1_code_next = 5'd5;
-                    end
-                    9'd183: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd5;
-                        port_0_code_next = 4'd7;
-                    end
-                    9'd185: begin
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd186: begin
-                        config_0_code_next = 5'd14;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        port_1_code_next = 5'd15;
-                        write_1_code_next = 5'd13;
-                    end
-                    9'd187: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd10;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd190: begin
-                        write_0_code_next = 5'd8;
-                    end
-                    9'd191: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd7;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd195: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_0_code_next = 4'd7;
-                        port_2_code_next = 4'd9;
-                    end
-                    9'd199: begin
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd12;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd200: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd5;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd201: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd1;
-                    end
-                    9'd202: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd7;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd203: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd6;
-                    end
-                    9'd204: begin
-                        cov_read_1_code_next = 3'd1;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd9;
-                        port_4_code_next = 4'd12;
-                        write_1_code_next = 5'd20;
-                    end
-                    9'd205: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd9;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd206: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd4;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd5;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd207: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd23;
-                        cov_write_2_code_next = 6'd22;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd7;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd5;
-                        write_1_code_next = 5'd21;
-                    end
-                    9'd208: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd24;
-                        cov_write_2_code_next = 6'd21;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd3;
-                    end
-                    9'd209: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd25;
-                        cov_write_2_code_next = 6'd18;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd210: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd7;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd7;
-                        write_0_code_next = 5'd15;
-                        write_1_code_next = 5'd16;
-                    end
-                    9'd211: begin
-                        cov_write_1_code_next = 6'd14;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd2;
-                        write_0_code_next = 5'd16;
-                    end
-                    9'd212: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd19;
-                        cov_write_2_code_next = 6'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd7;
-                        port_5_code_next = 4'd2;
-                    end
-                    9'd213: begin
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd20;
-                        cov_write_2_code_next = 6'd17;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd214: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_1_code_next = 6'd13;
-                        cov_write_2_code_next = 6'd23;
-                    end
-                    9'd215: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_1_code_next = 6'd20;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd216: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd21;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd217: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd1;
-                    end
-                    9'd218: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd10;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd219: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd7;
-                        port_3_code_next = 4'd7;
-                        port_4_code_next = 4'd7;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd220: begin
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd221: begin
-                        cov_read_1_code_next = 3'd5;
-                        write_0_code_next = 5'd17;
-                        write_1_code_next = 5'd17;
-                    end
-                    9'd222: begin
-                        cov_write_0_code_next = 6'd22;
-                        cov_write_1_code_next = 6'd17;
-                    end
-                    9'd223: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd26;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd7;
-                    end
-                    9'd224: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd9;
-                        port_4_code_next = 4'd3;
-                    end
-                    9'd225: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd7;
-                        port_1_code_next = 5'd7;
-                    end
-                    9'd226: begin
-                        cov_read_0_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd227: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_2_code_next = 6'd19;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        write_1_code_next = 5'd18;
-                    end
-                    9'd228: begin
-                        config_0_code_next = 5'd16;
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd9;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_3_code_next = 4'd11;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd229: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd6;
-                        port_4_code_next = 4'd3;
-                    end
-                    9'd230: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd231: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                    end
-                    9'd232: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        port_4_code_next = 4'd9;
-                        seed_code_next = 2'd2;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd233: begin
-                        cov_write_0_code_next = 6'd17;
-                        write_0_code_next = 5'd14;
-                    end
-                    9'd234: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_0_code_next = 4'd10;
-                    end
-                    9'd235: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd236: begin
-                        config_0_code_next = 5'd17;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        port_1_code_next = 5'd16;
-                    end
-                    9'd238: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd10;
-                        write_1_code_next = 5'd10;
-                    end
-                    9'd239: begin
-                        write_0_code_next = 5'd6;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd240: begin
-                        write_0_code_next = 5'd8;
-                    end
-                    9'd242: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd10;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd246: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_2_code_next = 4'd10;
-                    end
-                    9'd250: begin
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd251: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd5;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd252: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd1;
-                    end
-                    9'd253: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd7;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd254: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd12;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd6;
-                    end
-                    9'd255: begin
-                        cov_read_1_code_next = 3'd1;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd3;
-                        port_4_code_next = 4'd8;
-                        write_1_code_next = 5'd20;
-                    end
-                    9'd256: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd3;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd8;
-                    end
-                    9'd257: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd4;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd5;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd258: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd27;
-                        cov_write_2_code_next = 6'd24;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd7;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd6;
-                        write_1_code_next = 5'd22;
-                    end
-                    9'd259: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd28;
-                        cov_write_2_code_next = 6'd25;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd260: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd29;
-                        cov_write_2_code_next = 6'd26;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd12;
-                        port_3_code_next = 4'd9;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd261: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd5;
-                        write_0_code_next = 5'd18;
-                        write_1_code_next = 5'd23;
-                    end
-                    9'd262: begin
-                        cov_write_1_code_next = 6'd22;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd12;
-                        port_3_code_next = 4'd2;
-                        write_0_code_next = 5'd19;
-                    end
-                    9'd263: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd23;
-                        cov_write_2_code_next = 6'd27;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_5_code_next = 4'd2;
-                    end
-                    9'd264: begin
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd30;
-                        cov_write_2_code_next = 6'd28;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd6;
-                    end
-                    9'd265: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_1_code_next = 6'd24;
-                        cov_write_2_code_next = 6'd29;
-                    end
-                    9'd266: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_1_code_next = 6'd25;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd267: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd26;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd268: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd1;
-                    end
-                    9'd269: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd270: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd5;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd271: begin
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd272: begin
-                        cov_read_1_code_next = 3'd5;
-                        write_0_code_next = 5'd2;
-                        write_1_code_next = 5'd24;
-                    end
-                    9'd273: begin
-                        cov_write_0_code_next = 6'd31;
-                        cov_write_1_code_next = 6'd27;
-                    end
-                    9'd274: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd32;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd10;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd7;
-                    end
-                    9'd275: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd276: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_1_code_next = 5'd8;
-                    end
-                    9'd277: begin
-                        cov_read_0_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd278: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_2_code_next = 6'd30;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        write_1_code_next = 5'd25;
-                    end
-                    9'd279: begin
-                        config_0_code_next = 5'd18;
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd28;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd9;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        port_3_code_next = 4'd11;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd280: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd6;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd281: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd282: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd4;
-                    end
-                    9'd283: begin
-                        config_0_code_next = 5'd15;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        port_4_code_next = 4'd9;
-                        seed_code_next = 2'd2;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd284: begin
-                        cov_write_0_code_next = 6'd33;
-                        write_0_code_next = 5'd20;
-                    end
-                    9'd285: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        port_0_code_next = 4'd10;
-                    end
-                    9'd286: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd287: begin
-                        config_0_code_next = 5'd19;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        port_4_code_next = 4'd14;
-                    end
-                    9'd289: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd10;
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd290: begin
-                        write_0_code_next = 5'd6;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd291: begin
-                        write_1_code_next = 5'd26;
-                    end
-                    9'd293: begin
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd8;
-                        port_0_code_next = 4'd10;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd297: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_2_code_next = 4'd10;
-                    end
-                    9'd301: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 5'd4;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd302: begin
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd303: begin
-                        cov_read_0_code_next = 3'd1;
-                    end
-                    9'd304: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd305: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd5;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd4;
-                        write_0_code_next = 5'd21;
-                        write_1_code_next = 5'd20;
-                    end
-                    9'd306: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd11;
-                        port_4_code_next = 4'd11;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd307: begin
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_1_code_next = 5'd9;
-                        port_4_code_next = 4'd5;
-                    end
-                    9'd308: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd4;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        port_4_code_next = 4'd7;
-                    end
-                    9'd309: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 5'd3;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd8;
-                        write_0_code_next = 5'd22;
-                        write_1_code_next = 5'd27;
-                    end
-                    9'd310: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd34;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd6;
-                        state_code_next = 4'd5;
-                        write_0_code_next = 5'd23;
-                    end
-                    9'd311: begin
-                        cov_write_1_code_next = 6'd29;
-                        cov_write_2_code_next = 6'd31;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd3;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd312: begin
-                        cov_write_0_code_next = 6'd35;
-                        cov_write_1_code_next = 6'd23;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd10;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd6;
-                    end
-                    9'd313: begin
-                        cov_write_0_code_next = 6'd36;
-                        cov_write_2_code_next = 6'd32;
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd8;
-                        port_1_code_next = 5'd8;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd314: begin
-                        config_0_code_next = 5'd1;
-                        cov_write_1_code_next = 6'd30;
-                        cov_write_2_code_next = 6'd33;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd17;
-                        port_2_code_next = 4'd4;
-                        port_4_code_next = 4'd1;
-                        port_5_code_next = 4'd1;
-                    end
-                    9'd315: begin
-                        cov_write_0_code_next = 6'd32;
-                        cov_write_1_code_next = 6'd31;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_1_code_next = 5'd12;
-                    end
-                    9'd316: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd30;
-                        cov_write_2_code_next = 6'd30;
-                    end
-                    9'd317: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd32;
-                        cov_write_2_code_next = 6'd29;
-                    end
-                    9'd318: begin
-                        config_0_code_next = 5'd2;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd5;
-                        port_4_code_next = 4'd1;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd319: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd12;
-                        port_4_code_next = 4'd6;
-                    end
-                    9'd320: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd7;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_1_code_next = 5'd8;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd321: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd10;
-                        port_1_code_next = 5'd8;
-                    end
-                    9'd322: begin
-                        config_0_code_next = 5'd20;
-                        cov_read_0_code_next = 3'd6;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd2;
-                        port_2_code_next = 4'd3;
-                    end
-                    9'd323: begin
-                        cov_write_0_code_next = 6'd29;
-                        write_0_code_next = 5'd24;
-                    end
-                    9'd324: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd24;
-                        cov_write_2_code_next = 6'd34;
-                        state_code_next = 4'd6;
-                    end
-                    9'd325: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        port_1_code_next = 5'd11;
-                        port_2_code_next = 4'd6;
-                        port_4_code_next = 4'd7;
-                        write_0_code_next = 5'd5;
-                    end
-                    9'd326: begin
-                        config_0_code_next = 5'd21;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd6;
-                        operand_5_code_next = 4'd10;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd327: begin
-                        config_0_code_next = 5'd22;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        port_3_code_next = 4'd1;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd328: begin
-                        config_0_code_next = 5'd23;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        port_3_code_next = 4'd10;
-                        port_4_code_next = 4'd12;
-                    end
-                    9'd329: begin
-                        config_0_code_next = 5'd24;
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd33;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                        write_0_code_next = 5'd20;
-                    end
-                    9'd330: begin
-                        config_0_code_next = 5'd25;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd3;
-                        nco_code_next = 3'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd10;
-                        port_1_code_next = 5'd12;
-                    end
-                    9'd331: begin
-                        config_0_code_next = 5'd26;
-                        cov_write_1_code_next = 6'd33;
-                        lane_0_code_next = 2'd1;
-                        nco_code_next = 3'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        port_1_code_next = 5'd12;
-                    end
-                    9'd332: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        nco_code_next = 3'd3;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        port_1_code_next = 5'd3;
-                        port_4_code_next = 4'd4;
-                        port_5_code_next = 4'd8;
-                    end
-                    9'd333: begin
-                        nco_code_next = 3'd4;
-                    end
-                    9'd334: begin
-                        config_0_code_next = 5'd27;
-                        lane_0_code_next = 2'd1;
-                        nco_code_next = 3'd5;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd9;
-                    end
-                    9'd335: begin
-                        nco_code_next = 3'd6;
-                    end
-                    9'd336: begin
-                        cov_write_2_code_next = 6'd25;
-                        write_1_code_next = 5'd28;
-                    end
-                    9'd337: begin
-                        state_code_next = 4'd7;
-                    end
-                    9'd338: begin
-                        state_code_next = 4'd8;
-                    end
-                    9'd340: begin
-                        done_code_next = 1'd1;
-                    end
-                    default: begin
-                    end
-                endcase
-            end
+            case (fetch_row)
+                9'd0: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd1;
+                    state_code_next = 4'd1;
+                end
+                9'd1: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd1;
+                    state_code_next = 4'd2;
+                end
+                9'd2: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd2;
+                    state_code_next = 4'd3;
+                end
+                9'd3: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd1;
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd1;
+                    state_code_next = 4'd4;
+                end
+                9'd4: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd1;
+                    port_2_code_next = 4'd1;
+                end
+                9'd5: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd2;
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                end
+                9'd6: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd4;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd1;
+                    port_5_code_next = 4'd1;
+                end
+                9'd7: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd5;
+                    cov_write_2_code_next = 6'd1;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd2;
+                end
+                9'd8: begin
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd1;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    write_0_code_next = 5'd1;
+                end
+                9'd9: begin
+                    config_0_code_next = 5'd2;
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd1;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_1_code_next = 5'd2;
+                    port_2_code_next = 4'd2;
+                    write_1_code_next = 5'd1;
+                end
+                9'd10: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd1;
+                    write_1_code_next = 5'd2;
+                end
+                9'd11: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd1;
+                    write_0_code_next = 5'd2;
+                end
+                9'd12: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd3;
+                    port_2_code_next = 4'd2;
+                    write_0_code_next = 5'd2;
+                end
+                9'd13: begin
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd4;
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_3_code_next = 4'd1;
+                    port_5_code_next = 4'd2;
+                    write_0_code_next = 5'd3;
+                    write_1_code_next = 5'd3;
+                end
+                9'd14: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd2;
+                    port_5_code_next = 4'd3;
+                    write_0_code_next = 5'd4;
+                end
+                9'd15: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd1;
+                    cov_write_2_code_next = 6'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd2;
+                    port_2_code_next = 4'd3;
+                end
+                9'd16: begin
+                    config_0_code_next = 5'd1;
+                    cov_write_0_code_next = 6'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd2;
+                    write_0_code_next = 5'd5;
+                end
+                9'd17: begin
+                    config_0_code_next = 5'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd1;
+                    write_1_code_next = 5'd4;
+                end
+                9'd18: begin
+                    config_0_code_next = 5'd4;
+                    cov_write_2_code_next = 6'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd3;
+                    port_5_code_next = 4'd2;
+                end
+                9'd19: begin
+                    cov_write_1_code_next = 6'd2;
+                    cov_write_2_code_next = 6'd4;
+                end
+                9'd20: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd21: begin
+                    cov_write_0_code_next = 6'd5;
+                    cov_write_2_code_next = 6'd5;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd3;
+                end
+                9'd22: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_1_code_next = 6'd3;
+                    write_1_code_next = 5'd3;
+                end
+                9'd23: begin
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd24: begin
+                    config_0_code_next = 5'd5;
+                    cov_write_1_code_next = 6'd4;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                end
+                9'd25: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                    write_0_code_next = 5'd1;
+                end
+                9'd26: begin
+                    cov_read_1_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd7;
+                end
+                9'd27: begin
+                    cov_read_2_code_next = 3'd7;
+                end
+                9'd28: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd6;
+                end
+                9'd29: begin
+                    config_0_code_next = 5'd6;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd6;
+                    operand_5_code_next = 4'd7;
+                end
+                9'd30: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_1_code_next = 5'd5;
+                    port_2_code_next = 4'd4;
+                end
+                9'd31: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd7;
+                end
+                9'd32: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                end
+                9'd33: begin
+                    seed_code_next = 2'd1;
+                    write_0_code_next = 5'd2;
+                    write_1_code_next = 5'd2;
+                end
+                9'd34: begin
+                    config_0_code_next = 5'd7;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd6;
+                    write_1_code_next = 5'd5;
+                end
+                9'd35: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd7;
+                    operand_5_code_next = 4'd8;
+                    port_3_code_next = 4'd2;
+                    write_0_code_next = 5'd6;
+                end
+                9'd36: begin
+                    write_0_code_next = 5'd7;
+                end
+                9'd38: begin
+                    write_0_code_next = 5'd8;
+                end
+                9'd39: begin
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd8;
+                    operand_5_code_next = 4'd9;
+                end
+                9'd43: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd2;
+                end
+                9'd47: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd51: begin
+                    cov_read_0_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd3;
+                    write_0_code_next = 5'd4;
+                end
+                9'd52: begin
+                    cov_read_0_code_next = 3'd4;
+                end
+                9'd53: begin
+                    cov_read_0_code_next = 3'd1;
+                end
+                9'd54: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd1;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd7;
+                end
+                9'd55: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
+                    write_0_code_next = 5'd9;
+                    write_1_code_next = 5'd6;
+                end
+                9'd56: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
+                end
+                9'd57: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd5;
+                end
+                9'd58: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd6;
+                    write_0_code_next = 5'd5;
+                end
+                9'd59: begin
+                    cov_write_0_code_next = 6'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd7;
+                    write_0_code_next = 5'd10;
+                    write_1_code_next = 5'd7;
+                end
+                9'd60: begin
+                    cov_write_0_code_next = 6'd8;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd6;
+                    write_1_code_next = 5'd8;
+                end
+                9'd61: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd9;
+                    cov_write_1_code_next = 6'd5;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd2;
+                    port_4_code_next = 4'd5;
+                end
+                9'd62: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_1_code_next = 6'd6;
+                    cov_write_2_code_next = 6'd6;
+                end
+                9'd63: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd10;
+                    cov_write_2_code_next = 6'd7;
+                end
+                9'd64: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd7;
+                    cov_write_2_code_next = 6'd8;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                end
+                9'd65: begin
+                    cov_write_2_code_next = 6'd9;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd5;
+                    port_5_code_next = 4'd6;
+                end
+                9'd66: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd10;
+                    port_4_code_next = 4'd7;
+                end
+                9'd67: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd8;
+                end
+                9'd68: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd8;
+                    write_0_code_next = 5'd5;
+                end
+                9'd69: begin
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd2;
+                    port_2_code_next = 4'd2;
+                    write_0_code_next = 5'd11;
+                    write_1_code_next = 5'd1;
+                end
+                9'd70: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd11;
+                    cov_write_1_code_next = 6'd8;
+                end
+                9'd71: begin
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd12;
+                    cov_write_1_code_next = 6'd9;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd72: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
+                    write_0_code_next = 5'd6;
+                end
+                9'd73: begin
+                    config_0_code_next = 5'd8;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd9;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_3_code_next = 4'd4;
+                    port_4_code_next = 4'd6;
+                end
+                9'd74: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd8;
+                end
+                9'd75: begin
+                    cov_read_0_code_next = 3'd6;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd76: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_2_code_next = 6'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd9;
+                    port_5_code_next = 4'd4;
+                    write_1_code_next = 5'd9;
+                end
+                9'd77: begin
+                    cov_write_1_code_next = 6'd10;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd1;
+                    seed_code_next = 2'd2;
+                    write_0_code_next = 5'd6;
+                end
+                9'd78: begin
+                    cov_write_2_code_next = 6'd11;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd6;
+                    write_0_code_next = 5'd2;
+                end
+                9'd79: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd5;
+                    port_3_code_next = 4'd4;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd7;
+                    write_1_code_next = 5'd10;
+                end
+                9'd80: begin
+                    config_0_code_next = 5'd9;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd10;
+                    write_0_code_next = 5'd4;
+                end
+                9'd81: begin
+                    cov_read_2_code_next = 3'd1;
+                    write_1_code_next = 5'd6;
+                end
+                9'd82: begin
+                    cov_write_0_code_next = 6'd13;
+                    write_0_code_next = 5'd12;
+                end
+                9'd83: begin
+                    cov_write_1_code_next = 6'd11;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd10;
+                end
+                9'd84: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
+                    write_1_code_next = 5'd5;
+                end
+                9'd87: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd5;
+                    write_0_code_next = 5'd6;
+                end
+                9'd88: begin
+                    cov_write_2_code_next = 6'd12;
+                    write_0_code_next = 5'd13;
+                end
+                9'd91: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_0_code_next = 4'd5;
+                    port_2_code_next = 4'd8;
+                end
+                9'd95: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd11;
+                    write_0_code_next = 5'd6;
+                end
+                9'd96: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                end
+                9'd97: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd98: begin
+                    cov_read_0_code_next = 3'd4;
+                end
+                9'd99: begin
+                    cov_read_0_code_next = 3'd3;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd6;
+                    write_0_code_next = 5'd8;
+                    write_1_code_next = 5'd3;
+                end
+                9'd100: begin
+                    cov_read_1_code_next = 3'd1;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd4;
+                    port_4_code_next = 4'd6;
+                    write_0_code_next = 5'd2;
+                end
+                9'd101: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
+                end
+                9'd102: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd6;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd5;
+                end
+                9'd103: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd8;
+                    cov_write_1_code_next = 6'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd9;
+                    port_2_code_next = 4'd6;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd12;
+                end
+                9'd104: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd14;
+                    cov_write_1_code_next = 6'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd13;
+                    port_3_code_next = 4'd6;
+                    port_4_code_next = 4'd13;
+                end
+                9'd105: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd12;
+                    write_1_code_next = 5'd7;
+                end
+                9'd106: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd9;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd13;
+                    write_1_code_next = 5'd8;
+                end
+                9'd107: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_1_code_next = 6'd5;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd7;
+                    write_0_code_next = 5'd12;
+                end
+                9'd108: begin
+                    cov_write_0_code_next = 6'd10;
+                    cov_write_2_code_next = 6'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd12;
+                end
+                9'd109: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd15;
+                    cov_write_2_code_next = 6'd7;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd11;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd2;
+                end
+                9'd110: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_1_code_next = 6'd10;
+                    cov_write_2_code_next = 6'd8;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd111: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_1_code_next = 6'd11;
+                    cov_write_2_code_next = 6'd9;
+                end
+                9'd112: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_1_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd1;
+                    write_1_code_next = 5'd3;
+                end
+                9'd113: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd6;
+                    port_0_code_next = 4'd9;
+                    port_1_code_next = 5'd3;
+                end
+                9'd114: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd13;
+                end
+                9'd115: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 5'd13;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd7;
+                end
+                9'd116: begin
+                    cov_read_2_code_next = 3'd4;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd11;
+                end
+                9'd117: begin
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd11;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd2;
+                    port_2_code_next = 4'd2;
+                    write_1_code_next = 5'd1;
+                end
+                9'd118: begin
+                    cov_write_1_code_next = 6'd8;
+                    write_0_code_next = 5'd4;
+                end
+                9'd119: begin
+                    cov_write_1_code_next = 6'd9;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd13;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd7;
+                end
+                9'd120: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd7;
+                end
+                9'd121: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd1;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd3;
+                end
+                9'd122: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd123: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd10;
+                    write_1_code_next = 5'd9;
+                end
+                9'd124: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd2;
+                    cov_write_2_code_next = 6'd13;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd8;
+                end
+                9'd125: begin
+                    config_0_code_next = 5'd11;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd9;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd1;
+                end
+                9'd126: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_3_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
+                end
+                9'd127: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd3;
+                end
+                9'd128: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_write_2_code_next = 6'd14;
+                    write_1_code_next = 5'd12;
+                end
+                9'd129: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd6;
+                    seed_code_next = 2'd2;
+                    write_0_code_next = 5'd2;
+                end
+                9'd130: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_1_code_next = 5'd5;
+                end
+                9'd131: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd5;
+                    port_0_code_next = 4'd7;
+                end
+                9'd133: begin
+                    write_1_code_next = 5'd5;
+                end
+                9'd134: begin
+                    config_0_code_next = 5'd12;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd14;
+                    write_1_code_next = 5'd13;
+                end
+                9'd135: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd10;
+                    write_1_code_next = 5'd14;
+                end
+                9'd138: begin
+                    write_0_code_next = 5'd8;
+                end
+                9'd139: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd7;
+                    write_0_code_next = 5'd2;
+                end
+                9'd143: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd9;
+                end
+                9'd147: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
+                    write_0_code_next = 5'd2;
+                end
+                9'd148: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 4'd3;
+                end
+                9'd149: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd150: begin
+                    cov_read_0_code_next = 3'd4;
+                end
+                9'd151: begin
+                    cov_read_0_code_next = 3'd3;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd11;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd6;
+                end
+                9'd152: begin
+                    cov_read_1_code_next = 3'd1;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd9;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd3;
+                    write_1_code_next = 5'd1;
+                end
+                9'd153: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
+                end
+                9'd154: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
+                end
+                9'd155: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd16;
+                    cov_write_1_code_next = 6'd12;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd5;
+                end
+                9'd156: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd17;
+                    cov_write_1_code_next = 6'd13;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd7;
+                end
+                9'd157: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd18;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd5;
+                    write_1_code_next = 5'd15;
+                end
+                9'd158: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd19;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd7;
+                    write_1_code_next = 5'd16;
+                end
+                9'd159: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_1_code_next = 6'd14;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd14;
+                end
+                9'd160: begin
+                    cov_write_0_code_next = 6'd20;
+                    cov_write_2_code_next = 6'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd5;
+                end
+                9'd161: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd21;
+                    cov_write_2_code_next = 6'd16;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd11;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd2;
+                end
+                9'd162: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_1_code_next = 6'd15;
+                    cov_write_2_code_next = 6'd17;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd163: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_1_code_next = 6'd16;
+                    cov_write_2_code_next = 6'd18;
+                end
+                9'd164: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_1_code_next = 3'd4;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
+                    write_1_code_next = 5'd3;
+                end
+                9'd165: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd6;
+                    port_0_code_next = 4'd9;
+                    port_1_code_next = 5'd10;
+                end
+                9'd166: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd7;
+                end
+                9'd167: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd8;
+                end
+                9'd168: begin
+                    cov_read_2_code_next = 3'd4;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd17;
+                end
+                9'd169: begin
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd22;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd2;
+                    port_2_code_next = 4'd2;
+                    write_1_code_next = 5'd1;
+                end
+                9'd170: begin
+                    cov_write_1_code_next = 6'd17;
+                    write_0_code_next = 5'd4;
+                end
+                9'd171: begin
+                    cov_write_1_code_next = 6'd18;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
+                end
+                9'd172: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
+                end
+                9'd173: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd1;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd3;
+                end
+                9'd174: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd175: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd19;
+                    write_1_code_next = 5'd18;
+                end
+                9'd176: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd2;
+                    cov_write_2_code_next = 6'd20;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
+                end
+                9'd177: begin
+                    config_0_code_next = 5'd13;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd9;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd1;
+                end
+                9'd178: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_3_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
+                end
+                9'd179: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd3;
+                end
+                9'd180: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_write_2_code_next = 6'd21;
+                    write_1_code_next = 5'd19;
+                end
+                9'd181: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd6;
+                    seed_code_next = 2'd2;
+                    write_0_code_next = 5'd2;
+                end
+                9'd182: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_1_code_next = 5'd5;
+                end
+                9'd183: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd5;
+                    port_0_code_next = 4'd7;
+                end
+                9'd185: begin
+                    write_1_code_next = 5'd5;
+                end
+                9'd186: begin
+                    config_0_code_next = 5'd14;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd15;
+                    write_1_code_next = 5'd13;
+                end
+                9'd187: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd10;
+                    write_1_code_next = 5'd14;
+                end
+                9'd190: begin
+                    write_0_code_next = 5'd8;
+                end
+                9'd191: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd7;
+                    write_0_code_next = 5'd2;
+                end
+                9'd195: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd9;
+                end
+                9'd199: begin
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
+                    write_0_code_next = 5'd2;
+                end
+                9'd200: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd5;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 4'd8;
+                end
+                9'd201: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd1;
+                end
+                9'd202: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd7;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd203: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd6;
+                end
+                9'd204: begin
+                    cov_read_1_code_next = 3'd1;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd12;
+                    write_1_code_next = 5'd20;
+                end
+                9'd205: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd12;
+                end
+                9'd206: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd4;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
+                    write_1_code_next = 5'd2;
+                end
+                9'd207: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd23;
+                    cov_write_2_code_next = 6'd22;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd7;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd5;
+                    write_1_code_next = 5'd21;
+                end
+                9'd208: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd24;
+                    cov_write_2_code_next = 6'd21;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd3;
+                end
+                9'd209: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd25;
+                    cov_write_2_code_next = 6'd18;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd7;
+                end
+                9'd210: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd7;
+                    write_0_code_next = 5'd15;
+                    write_1_code_next = 5'd16;
+                end
+                9'd211: begin
+                    cov_write_1_code_next = 6'd14;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd2;
+                    write_0_code_next = 5'd16;
+                end
+                9'd212: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd19;
+                    cov_write_2_code_next = 6'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd7;
+                    port_5_code_next = 4'd2;
+                end
+                9'd213: begin
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd20;
+                    cov_write_2_code_next = 6'd17;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd5;
+                end
+                9'd214: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_1_code_next = 6'd13;
+                    cov_write_2_code_next = 6'd23;
+                end
+                9'd215: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_1_code_next = 6'd20;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd216: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd21;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd217: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
+                end
+                9'd218: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd10;
+                    port_4_code_next = 4'd7;
+                end
+                9'd219: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd7;
+                    write_0_code_next = 5'd5;
+                end
+                9'd220: begin
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                    write_1_code_next = 5'd2;
+                end
+                9'd221: begin
+                    cov_read_1_code_next = 3'd5;
+                    write_0_code_next = 5'd17;
+                    write_1_code_next = 5'd17;
+                end
+                9'd222: begin
+                    cov_write_0_code_next = 6'd22;
+                    cov_write_1_code_next = 6'd17;
+                end
+                9'd223: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd26;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
+                end
+                9'd224: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd3;
+                end
+                9'd225: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd7;
+                end
+                9'd226: begin
+                    cov_read_0_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd227: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_2_code_next = 6'd19;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    write_1_code_next = 5'd18;
+                end
+                9'd228: begin
+                    config_0_code_next = 5'd16;
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd9;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_3_code_next = 4'd11;
+                    port_5_code_next = 4'd4;
+                end
+                9'd229: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd3;
+                end
+                9'd230: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd231: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                end
+                9'd232: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    port_4_code_next = 4'd9;
+                    seed_code_next = 2'd2;
+                    write_0_code_next = 5'd1;
+                end
+                9'd233: begin
+                    cov_write_0_code_next = 6'd17;
+                    write_0_code_next = 5'd14;
+                end
+                9'd234: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_0_code_next = 4'd10;
+                end
+                9'd235: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd236: begin
+                    config_0_code_next = 5'd17;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    port_1_code_next = 5'd16;
+                end
+                9'd238: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd10;
+                    write_1_code_next = 5'd10;
+                end
+                9'd239: begin
+                    write_0_code_next = 5'd6;
+                    write_1_code_next = 5'd14;
+                end
+                9'd240: begin
+                    write_0_code_next = 5'd8;
+                end
+                9'd242: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd10;
+                    write_0_code_next = 5'd1;
+                end
+                9'd246: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_2_code_next = 4'd10;
+                end
+                9'd250: begin
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd1;
+                end
+                9'd251: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd5;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 4'd12;
+                end
+                9'd252: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd1;
+                end
+                9'd253: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd7;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd254: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd6;
+                end
+                9'd255: begin
+                    cov_read_1_code_next = 3'd1;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd8;
+                    write_1_code_next = 5'd20;
+                end
+                9'd256: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd8;
+                end
+                9'd257: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd4;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
+                    write_1_code_next = 5'd2;
+                end
+                9'd258: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd27;
+                    cov_write_2_code_next = 6'd24;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd7;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd6;
+                    write_1_code_next = 5'd22;
+                end
+                9'd259: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd28;
+                    cov_write_2_code_next = 6'd25;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd7;
+                end
+                9'd260: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd29;
+                    cov_write_2_code_next = 6'd26;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd5;
+                end
+                9'd261: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd5;
+                    write_0_code_next = 5'd18;
+                    write_1_code_next = 5'd23;
+                end
+                9'd262: begin
+                    cov_write_1_code_next = 6'd22;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd2;
+                    write_0_code_next = 5'd19;
+                end
+                9'd263: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd23;
+                    cov_write_2_code_next = 6'd27;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_5_code_next = 4'd2;
+                end
+                9'd264: begin
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd30;
+                    cov_write_2_code_next = 6'd28;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd6;
+                end
+                9'd265: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_1_code_next = 6'd24;
+                    cov_write_2_code_next = 6'd29;
+                end
+                9'd266: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_1_code_next = 6'd25;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd267: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd26;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd268: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
+                end
+                9'd269: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd5;
+                end
+                9'd270: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd5;
+                    write_0_code_next = 5'd5;
+                end
+                9'd271: begin
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                    write_1_code_next = 5'd2;
+                end
+                9'd272: begin
+                    cov_read_1_code_next = 3'd5;
+                    write_0_code_next = 5'd2;
+                    write_1_code_next = 5'd24;
+                end
+                9'd273: begin
+                    cov_write_0_code_next = 6'd31;
+                    cov_write_1_code_next = 6'd27;
+                end
+                9'd274: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd32;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
+                end
+                9'd275: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd7;
+                end
+                9'd276: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd8;
+                end
+                9'd277: begin
+                    cov_read_0_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd278: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_2_code_next = 6'd30;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    write_1_code_next = 5'd25;
+                end
+                9'd279: begin
+                    config_0_code_next = 5'd18;
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd28;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd9;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    port_3_code_next = 4'd11;
+                    port_5_code_next = 4'd4;
+                end
+                9'd280: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd7;
+                end
+                9'd281: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd282: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd4;
+                end
+                9'd283: begin
+                    config_0_code_next = 5'd15;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    port_4_code_next = 4'd9;
+                    seed_code_next = 2'd2;
+                    write_0_code_next = 5'd1;
+                end
+                9'd284: begin
+                    cov_write_0_code_next = 6'd33;
+                    write_0_code_next = 5'd20;
+                end
+                9'd285: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    port_0_code_next = 4'd10;
+                end
+                9'd286: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd287: begin
+                    config_0_code_next = 5'd19;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    port_4_code_next = 4'd14;
+                end
+                9'd289: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd10;
+                    write_1_code_next = 5'd5;
+                end
+                9'd290: begin
+                    write_0_code_next = 5'd6;
+                    write_1_code_next = 5'd14;
+                end
+                9'd291: begin
+                    write_1_code_next = 5'd26;
+                end
+                9'd293: begin
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd8;
+                    port_0_code_next = 4'd10;
+                    write_0_code_next = 5'd1;
+                end
+                9'd297: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_2_code_next = 4'd10;
+                end
+                9'd301: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd1;
+                end
+                9'd302: begin
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 4'd5;
+                end
+                9'd303: begin
+                    cov_read_0_code_next = 3'd1;
+                end
+                9'd304: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd305: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd5;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
+                    write_0_code_next = 5'd21;
+                    write_1_code_next = 5'd20;
+                end
+                9'd306: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd11;
+                    port_4_code_next = 4'd11;
+                    write_1_code_next = 5'd3;
+                end
+                9'd307: begin
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd5;
+                end
+                9'd308: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd4;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd7;
+                end
+                9'd309: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd8;
+                    write_0_code_next = 5'd22;
+                    write_1_code_next = 5'd27;
+                end
+                9'd310: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd34;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd6;
+                    state_code_next = 4'd5;
+                    write_0_code_next = 5'd23;
+                end
+                9'd311: begin
+                    cov_write_1_code_next = 6'd29;
+                    cov_write_2_code_next = 6'd31;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd12;
+                end
+                9'd312: begin
+                    cov_write_0_code_next = 6'd35;
+                    cov_write_1_code_next = 6'd23;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd6;
+                end
+                9'd313: begin
+                    cov_write_0_code_next = 6'd36;
+                    cov_write_2_code_next = 6'd32;
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd12;
+                end
+                9'd314: begin
+                    config_0_code_next = 5'd1;
+                    cov_write_1_code_next = 6'd30;
+                    cov_write_2_code_next = 6'd33;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd17;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 4'd1;
+                    port_5_code_next = 4'd1;
+                end
+                9'd315: begin
+                    cov_write_0_code_next = 6'd32;
+                    cov_write_1_code_next = 6'd31;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd12;
+                end
+                9'd316: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd30;
+                    cov_write_2_code_next = 6'd30;
+                end
+                9'd317: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd32;
+                    cov_write_2_code_next = 6'd29;
+                end
+                9'd318: begin
+                    config_0_code_next = 5'd2;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd5;
+                    port_4_code_next = 4'd1;
+                    write_1_code_next = 5'd3;
+                end
+                9'd319: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd12;
+                    port_4_code_next = 4'd6;
+                end
+                9'd320: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd7;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd12;
+                end
+                9'd321: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd8;
+                end
+                9'd322: begin
+                    config_0_code_next = 5'd20;
+                    cov_read_0_code_next = 3'd6;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd2;
+                    port_2_code_next = 4'd3;
+                end
+                9'd323: begin
+                    cov_write_0_code_next = 6'd29;
+                    write_0_code_next = 5'd24;
+                end
+                9'd324: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd24;
+                    cov_write_2_code_next = 6'd34;
+                    state_code_next = 4'd6;
+                end
+                9'd325: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd7;
+                    write_0_code_next = 5'd5;
+                end
+                9'd326: begin
+                    config_0_code_next = 5'd21;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd6;
+                    operand_5_code_next = 4'd10;
+                    write_0_code_next = 5'd2;
+                end
+                9'd327: begin
+                    config_0_code_next = 5'd22;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd12;
+                end
+                9'd328: begin
+                    config_0_code_next = 5'd23;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd12;
+                end
+                9'd329: begin
+                    config_0_code_next = 5'd24;
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd33;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    write_0_code_next = 5'd20;
+                end
+                9'd330: begin
+                    config_0_code_next = 5'd25;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd3;
+                    nco_code_next = 3'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd10;
+                    port_1_code_next = 5'd12;
+                end
+                9'd331: begin
+                    config_0_code_next = 5'd26;
+                    cov_write_1_code_next = 6'd33;
+                    lane_0_code_next = 2'd1;
+                    nco_code_next = 3'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                end
+                9'd332: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    nco_code_next = 3'd3;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
+                end
+                9'd333: begin
+                    nco_code_next = 3'd4;
+                end
+                9'd334: begin
+                    config_0_code_next = 5'd27;
+                    lane_0_code_next = 2'd1;
+                    nco_code_next = 3'd5;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd9;
+                end
+                9'd335: begin
+                    nco_code_next = 3'd6;
+                end
+                9'd336: begin
+                    cov_write_2_code_next = 6'd25;
+                    write_1_code_next = 5'd28;
+                end
+                9'd337: begin
+                    state_code_next = 4'd7;
+                end
+                9'd338: begin
+                    state_code_next = 4'd8;
+                end
+                9'd340: begin
+                    done_code_next = 1'd1;
+                end
+                default: begin
+                end
+            endcase
         end
 
         always_ff @(posedge clk or negedge rst_n) begin
@@ -4995,2946 +4992,2944 @@ module trk_schedule_rom #(
             write_0_code_next = '0;
             write_1_code_next = '0;
             write_2_code_next = '0;
-            if (fetch_valid) begin
-                case (fetch_row)
-                    9'd0: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd1;
-                        state_code_next = 4'd1;
-                    end
-                    9'd1: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd1;
-                        state_code_next = 4'd2;
-                    end
-                    9'd2: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd2;
-                        state_code_next = 4'd3;
-                    end
-                    9'd3: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd1;
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd1;
-                        state_code_next = 4'd4;
-                    end
-                    9'd4: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        load_code_next = 3'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 4'd1;
-                        port_2_code_next = 4'd1;
-                    end
-                    9'd5: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd2;
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        load_code_next = 3'd3;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd1;
-                        operand_8_code_next = 4'd1;
-                        port_4_code_next = 5'd1;
-                        port_5_code_next = 4'd1;
-                    end
-                    9'd6: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        load_code_next = 3'd4;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd7: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd5;
-                        cov_write_2_code_next = 6'd1;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd2;
-                    end
-                    9'd8: begin
-                        config_0_code_next = 5'd2;
-                        config_1_code_next = 3'd1;
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd2;
-                        port_7_code_next = 4'd1;
-                    end
-                    9'd9: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd1;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd5;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd1;
-                        operand_8_code_next = 4'd3;
-                        port_0_code_next = 4'd1;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd10: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd5;
-                        operand_6_code_next = 4'd2;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd2;
-                    end
-                    9'd11: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd1;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd12: begin
-                        config_0_code_next = 5'd1;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd6;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd4;
-                        operand_8_code_next = 4'd4;
-                        port_8_code_next = 4'd1;
-                        write_0_code_next = 5'd2;
-                        write_2_code_next = 5'd1;
-                    end
-                    9'd13: begin
-                        config_0_code_next = 5'd2;
-                        config_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd4;
-                        cov_write_0_code_next = 6'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd7;
-                        write_0_code_next = 5'd3;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd14: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd4;
-                        port_8_code_next = 4'd2;
-                        write_2_code_next = 5'd2;
-                    end
-                    9'd15: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd1;
-                        cov_write_2_code_next = 6'd2;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd2;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd5;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd6;
-                        operand_8_code_next = 4'd5;
-                        port_2_code_next = 4'd2;
-                        port_4_code_next = 5'd2;
-                    end
-                    9'd16: begin
-                        config_0_code_next = 5'd3;
-                        cov_write_1_code_next = 6'd2;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd17: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd3;
-                    end
-                    9'd18: begin
-                        config_0_code_next = 5'd4;
-                        cov_write_2_code_next = 6'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd8;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd19: begin
-                        config_0_code_next = 5'd1;
-                        config_1_code_next = 3'd6;
-                        cov_write_2_code_next = 6'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd1;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd5;
-                        port_2_code_next = 4'd3;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd20: begin
-                        cov_write_2_code_next = 6'd5;
-                    end
-                    9'd21: begin
-                        cov_write_0_code_next = 6'd5;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        port_1_code_next = 4'd2;
-                    end
-                    9'd22: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd3;
-                    end
-                    9'd23: begin
-                        config_0_code_next = 5'd5;
-                        cov_write_1_code_next = 6'd4;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd25: begin
-                        lane_0_code_next = 2'd3;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd3;
-                        operand_7_code_next = 4'd7;
-                        port_4_code_next = 5'd2;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd26: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd7;
-                    end
-                    9'd27: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd6;
-                    end
-                    9'd28: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd29: begin
-                        config_0_code_next = 5'd6;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd5;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd6;
-                    end
-                    9'd30: begin
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd5;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_7_code_next = 4'd2;
-                        port_8_code_next = 4'd3;
-                    end
-                    9'd31: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd5;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd1;
-                    end
-                    9'd33: begin
-                        seed_code_next = 1'd1;
-                        write_0_code_next = 5'd4;
-                        write_1_code_next = 5'd3;
-                        write_2_code_next = 5'd3;
-                    end
-                    9'd34: begin
-                        config_0_code_next = 5'd7;
-                        lane_2_code_next = 2'd2;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd7;
-                        port_7_code_next = 4'd3;
-                        write_1_code_next = 5'd4;
-                    end
-                    9'd35: begin
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd7;
-                        operand_2_code_next = 4'd9;
-                        port_0_code_next = 4'd2;
-                        write_2_code_next = 5'd4;
-                    end
-                    9'd38: begin
-                        write_2_code_next = 5'd5;
-                    end
-                    9'd39: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd7;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd10;
-                    end
-                    9'd43: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd6;
-                        operand_5_code_next = 4'd7;
-                        port_3_code_next = 3'd1;
-                    end
-                    9'd47: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd2;
-                    end
-                    9'd51: begin
-                        cov_read_0_code_next = 3'd4;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd2;
-                        write_2_code_next = 5'd3;
-                    end
-                    9'd52: begin
-                        cov_read_0_code_next = 3'd4;
-                    end
-                    9'd53: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd54: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd5;
-                        lane_2_code_next = 2'd2;
-                        operand_6_code_next = 4'd7;
-                        operand_7_code_next = 4'd7;
-                    end
-                    9'd55: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd4;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd2;
-                        port_7_code_next = 4'd4;
-                        write_1_code_next = 5'd5;
-                    end
-                    9'd56: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd5;
-                    end
-                    9'd57: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd5;
-                        port_4_code_next = 5'd5;
-                        port_7_code_next = 4'd4;
-                    end
-                    9'd58: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd6;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd59: begin
-                        cov_write_0_code_next = 6'd7;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd6;
-                        port_3_code_next = 3'd1;
-                        port_4_code_next = 5'd6;
-                        write_0_code_next = 5'd5;
-                        write_1_code_next = 5'd6;
-                        write_2_code_next = 5'd7;
-                    end
-                    9'd60: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd8;
-                        cov_write_1_code_next = 6'd5;
-                        cov_write_2_code_next = 6'd6;
-                    end
-                    9'd61: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd9;
-                        cov_write_1_code_next = 6'd6;
-                        cov_write_2_code_next = 6'd7;
-                    end
-                    9'd62: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd10;
-                        cov_write_1_code_next = 6'd7;
-                        cov_write_2_code_next = 6'd8;
-                    end
-                    9'd63: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_write_2_code_next = 6'd9;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd4;
-                    end
-                    9'd64: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd7;
-                        port_4_code_next = 5'd5;
-                        port_6_code_next = 2'd1;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd65: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd4;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd3;
-                        port_5_code_next = 4'd3;
-                    end
-                    9'd66: begin
-                        cov_read_2_code_next = 3'd6;
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_7_code_next = 4'd6;
-                    end
-                    9'd67: begin
-                        cov_read_2_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd11;
-                        cov_write_1_code_next = 6'd8;
-                        write_2_code_next = 5'd8;
-                    end
-                    9'd68: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_1_code_next = 6'd9;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd5;
-                        port_4_code_next = 5'd7;
-                        port_7_code_next = 4'd8;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd69: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd5;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd2;
-                        port_1_code_next = 4'd6;
-                        port_3_code_next = 3'd1;
-                        port_4_code_next = 5'd7;
-                        write_1_code_next = 5'd7;
-                    end
-                    9'd70: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd12;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                    end
-                    9'd71: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                    end
-                    9'd72: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd2;
-                        cov_write_1_code_next = 6'd10;
-                        cov_write_2_code_next = 6'd10;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd73: begin
-                        config_0_code_next = 5'd8;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd3;
-                        cov_write_2_code_next = 6'd11;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd6;
-                        port_1_code_next = 4'd5;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd4;
-                    end
-                    9'd74: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd5;
-                        operand_7_code_next = 4'd6;
-                        operand_8_code_next = 4'd2;
-                        port_1_code_next = 4'd6;
-                        port_3_code_next = 3'd1;
-                        port_4_code_next = 5'd5;
-                    end
-                    9'd75: begin
-                        cov_read_2_code_next = 3'd1;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd5;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd5;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd1;
-                        port_4_code_next = 5'd8;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd76: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd3;
-                        operand_4_code_next = 4'd4;
-                        operand_5_code_next = 4'd2;
-                    end
-                    9'd77: begin
-                        cov_write_0_code_next = 6'd13;
-                        seed_code_next = 1'd1;
-                        write_1_code_next = 5'd8;
-                        write_2_code_next = 5'd3;
-                    end
-                    9'd78: begin
-                        cov_write_1_code_next = 6'd11;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd6;
-                        port_7_code_next = 4'd9;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd79: begin
-                        config_0_code_next = 5'd9;
-                        lane_1_code_next = 2'd3;
-                        lane_2_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd8;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd9;
-                        operand_8_code_next = 4'd8;
-                        port_4_code_next = 5'd9;
-                        port_6_code_next = 2'd1;
-                        write_0_code_next = 5'd7;
-                        write_2_code_next = 5'd10;
-                    end
-                    9'd80: begin
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd82: begin
-                        cov_write_2_code_next = 6'd12;
-                        write_1_code_next = 5'd10;
-                    end
-                    9'd83: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd11;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd9;
-                        write_1_code_next = 5'd11;
-                    end
-                    9'd87: begin
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd6;
-                        operand_2_code_next = 4'd9;
-                        port_0_code_next = 4'd2;
-                    end
-                    9'd91: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd8;
-                        operand_2_code_next = 4'd8;
-                    end
-                    9'd95: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd6;
-                        port_7_code_next = 4'd4;
-                        write_0_code_next = 5'd8;
-                    end
-                    9'd96: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                    end
-                    9'd97: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd98: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd1;
-                    end
-                    9'd99: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd2;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd3;
-                        write_0_code_next = 5'd9;
-                        write_1_code_next = 5'd12;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd100: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd6;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd5;
-                    end
-                    9'd101: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd4;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd102: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd5;
-                        port_7_code_next = 4'd9;
-                    end
-                    9'd103: begin
-                        cov_write_0_code_next = 6'd14;
-                        cov_write_1_code_next = 6'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_0_code_next = 4'd1;
-                        port_1_code_next = 4'd5;
-                        port_3_code_next = 3'd2;
-                        port_4_code_next = 5'd5;
-                        port_6_code_next = 2'd2;
-                        port_7_code_next = 4'd6;
-                        write_2_code_next = 5'd11;
-                    end
-                    9'd104: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd15;
-                        cov_write_1_code_next = 6'd12;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd8;
-                        port_3_code_next = 3'd3;
-                        port_4_code_next = 5'd4;
-                        port_6_code_next = 2'd1;
-                        port_7_code_next = 4'd8;
-                        write_2_code_next = 5'd12;
-                    end
-                    9'd105: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd16;
-                        cov_write_1_code_next = 6'd13;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd5;
-                        write_1_code_next = 5'd8;
-                    end
-                    9'd106: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd17;
-                        cov_write_1_code_next = 6'd14;
-                        cov_write_2_code_next = 6'd6;
-                    end
-                    9'd107: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd10;
-                        cov_write_1_code_next = 6'd15;
-                        cov_write_2_code_next = 6'd13;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd108: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd18;
-                        cov_write_2_code_next = 6'd8;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd6;
-                    end
-                    9'd109: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_2_code_next = 6'd9;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd110: begin
-                        cov_read_0_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd8;
-                        port_4_code_next = 5'd5;
-                        port_6_code_next = 2'd1;
-                        port_7_code_next = 4'd9;
-                    end
-                    9'd111: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd2;
-                        port_1_code_next = 4'd5;
-                    end
-                    9'd112: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd4;
-                        write_0_code_next = 5'd10;
-                    end
-                    9'd113: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd114: begin
-                        cov_write_0_code_next = 6'd11;
-                        cov_write_1_code_next = 6'd8;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd5;
-                        port_3_code_next = 3'd1;
-                        port_4_code_next = 5'd7;
-                        port_7_code_next = 4'd9;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd115: begin
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_1_code_next = 6'd16;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        port_0_code_next = 4'd4;
-                        port_1_code_next = 4'd5;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd116: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd7;
-                        operand_8_code_next = 4'd7;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd117: begin
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd118: begin
-                        cov_write_2_code_next = 6'd10;
-                        lane_0_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd5;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd6;
-                        write_0_code_next = 5'd6;
-                    end
-                    9'd119: begin
-                        cov_write_2_code_next = 6'd11;
-                    end
-                    9'd120: begin
-                        config_0_code_next = 5'd10;
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd7;
-                        port_7_code_next = 4'd10;
-                    end
-                    9'd121: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd122: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd14;
-                        write_2_code_next = 5'd13;
-                    end
-                    9'd123: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd124: begin
-                        config_0_code_next = 5'd11;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd6;
-                        port_3_code_next = 3'd4;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd125: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd6;
-                    end
-                    9'd126: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd127: begin
-                        cov_read_0_code_next = 3'd7;
-                    end
-                    9'd128: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd10;
-                        port_7_code_next = 4'd2;
-                        seed_code_next = 1'd1;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd129: begin
-                        config_0_code_next = 5'd10;
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd6;
-                        operand_8_code_next = 4'd2;
-                    end
-                    9'd130: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd9;
-                        operand_8_code_next = 4'd8;
-                    end
-                    9'd132: begin
-                        config_0_code_next = 5'd12;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd5;
-                        port_4_code_next = 5'd10;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd133: begin
-                        write_2_code_next = 5'd14;
-                    end
-                    9'd134: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd11;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd9;
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd136: begin
-                        write_1_code_next = 5'd11;
-                    end
-                    9'd138: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd7;
-                        operand_5_code_next = 4'd7;
-                        port_3_code_next = 3'd5;
-                    end
-                    9'd142: begin
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd8;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd146: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd11;
-                        port_7_code_next = 4'd4;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd147: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                    end
-                    9'd148: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd149: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd1;
-                    end
-                    9'd150: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd7;
-                        port_4_code_next = 5'd12;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd3;
-                        write_0_code_next = 5'd11;
-                        write_1_code_next = 5'd5;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd151: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd12;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd5;
-                    end
-                    9'd152: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd4;
-                        port_7_code_next = 4'd11;
-                    end
-                    9'd153: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd154: begin
-                        cov_write_0_code_next = 6'd19;
-                        cov_write_1_code_next = 6'd17;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_0_code_next = 4'd1;
-                        port_1_code_next = 4'd6;
-                        port_3_code_next = 3'd2;
-                        port_4_code_next = 5'd4;
-                        port_6_code_next = 2'd2;
-                        port_7_code_next = 4'd9;
-                        write_2_code_next = 5'd15;
-                    end
-                    9'd155: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd20;
-                        cov_write_1_code_next = 6'd18;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd4;
-                        port_3_code_next = 3'd3;
-                        port_4_code_next = 5'd6;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd11;
-                        write_2_code_next = 5'd16;
-                    end
-                    9'd156: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd21;
-                        cov_write_1_code_next = 6'd19;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd6;
-                        write_1_code_next = 5'd13;
-                    end
-                    9'd157: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd22;
-                        cov_write_1_code_next = 6'd20;
-                        cov_write_2_code_next = 6'd15;
-                    end
-                    9'd158: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd23;
-                        cov_write_1_code_next = 6'd21;
-                        cov_write_2_code_next = 6'd16;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd159: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd24;
-                        cov_write_2_code_next = 6'd17;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd8;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd2;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd6;
-                    end
-                    9'd160: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_write_2_code_next = 6'd18;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd161: begin
-                        cov_read_0_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd4;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd162: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd2;
-                        port_1_code_next = 4'd6;
-                    end
-                    9'd163: begin
-                        config_0_code_next = 5'd10;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd1;
-                        operand_2_code_next = 4'd4;
-                        write_0_code_next = 5'd12;
-                    end
-                    9'd164: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                    end
-                    9'd165: begin
-                        cov_write_0_code_next = 6'd25;
-                        cov_write_1_code_next = 6'd22;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_0_code_next = 4'd5;
-                        port_1_code_next = 4'd6;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd7;
-                        port_7_code_next = 4'd8;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd166: begin
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_1_code_next = 6'd23;
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_3_code_next = 3'd6;
-                        port_4_code_next = 5'd5;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd167: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd7;
-                        operand_8_code_next = 4'd7;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd168: begin
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd169: begin
-                        cov_write_2_code_next = 6'd19;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_4_code_next = 5'd5;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd6;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd170: begin
-                        cov_write_2_code_next = 6'd20;
-                    end
-                    9'd171: begin
-                        config_0_code_next = 5'd10;
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd7;
-                        port_7_code_next = 4'd10;
-                    end
-                    9'd172: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd173: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd21;
-                        write_2_code_next = 5'd17;
-                    end
-                    9'd174: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd175: begin
-                        config_0_code_next = 5'd13;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd6;
-                        port_3_code_next = 3'd4;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd176: begin
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd11;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd6;
-                    end
-                    9'd177: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd5;
-                    end
-                    9'd178: begin
-                        cov_read_0_code_next = 3'd7;
-                    end
-                    9'd179: begin
-                        config_0_code_next = 5'd10;
-                        lane_0_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd10;
-                        port_7_code_next = 4'd2;
-                        seed_code_next = 1'd1;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd180: begin
-                        config_0_code_next = 5'd10;
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd6;
-                        operand_8_code_next = 4'd2;
-                    end
-                    9'd181: begin
-                        config_0_code_next = 5'd10;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd9;
-                        operand_8_code_next = 4'd8;
-                    end
-                    9'd183: begin
-                        config_0_code_next = 5'd14;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd5;
-                        port_4_code_next = 5'd13;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd184: begin
-                        write_2_code_next = 5'd14;
-                    end
-                    9'd185: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd11;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd9;
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd187: begin
-                        write_1_code_next = 5'd11;
-                    end
-                    9'd189: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd7;
-                        operand_5_code_next = 4'd7;
-                        port_3_code_next = 3'd5;
-                    end
-                    9'd193: begin
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd8;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd197: begin
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd6;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd9;
-                        port_7_code_next = 4'd4;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd198: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd199: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd1;
-                    end
-                    9'd200: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd7;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd1;
-                    end
-                    9'd201: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd7;
-                        port_4_code_next = 5'd5;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd3;
-                        write_0_code_next = 5'd9;
-                        write_1_code_next = 5'd12;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd202: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd6;
-                        port_4_code_next = 5'd11;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd5;
-                    end
-                    9'd203: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd6;
-                        port_4_code_next = 5'd11;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd6;
-                    end
-                    9'd204: begin
-                        cov_read_1_code_next = 3'd5;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd4;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd8;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd205: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd19;
-                        cov_write_2_code_next = 6'd22;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_0_code_next = 4'd1;
-                        port_1_code_next = 4'd2;
-                        port_3_code_next = 3'd2;
-                        port_4_code_next = 5'd6;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd11;
-                        write_1_code_next = 5'd15;
-                        write_2_code_next = 5'd15;
-                    end
-                    9'd206: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd26;
-                        cov_write_2_code_next = 6'd23;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd2;
-                        port_3_code_next = 3'd3;
-                        port_4_code_next = 5'd4;
-                        write_2_code_next = 5'd16;
-                    end
-                    9'd207: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd27;
-                        cov_write_2_code_next = 6'd18;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 4'd4;
-                        write_2_code_next = 5'd17;
-                    end
-                    9'd208: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd28;
-                        cov_write_1_code_next = 6'd24;
-                        cov_write_2_code_next = 6'd15;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 4'd2;
-                    end
-                    9'd209: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd25;
-                        cov_write_2_code_next = 6'd24;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_0_code_next = 4'd2;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd1;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd210: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd26;
-                        cov_write_2_code_next = 6'd20;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd4;
-                        port_5_code_next = 4'd8;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd211: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd23;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd212: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd27;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        port_1_code_next = 4'd2;
-                    end
-                    9'd213: begin
-                        config_0_code_next = 5'd15;
-                        cov_write_1_code_next = 6'd28;
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd2;
-                        write_1_code_next = 5'd16;
-                    end
-                    9'd214: begin
-                        config_0_code_next = 5'd15;
-                        cov_write_0_code_next = 6'd25;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd7;
-                        port_7_code_next = 4'd5;
-                    end
-                    9'd215: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_0_code_next = 4'd5;
-                        port_1_code_next = 4'd2;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd216: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd29;
-                    end
-                    9'd217: begin
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd218: begin
-                        cov_write_1_code_next = 6'd20;
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd7;
-                        operand_8_code_next = 4'd4;
-                        port_8_code_next = 4'd7;
-                        write_0_code_next = 5'd8;
-                        write_1_code_next = 5'd14;
-                    end
-                    9'd219: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd19;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd7;
-                        port_7_code_next = 4'd5;
-                        write_1_code_next = 5'd7;
-                    end
-                    9'd220: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd222: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd7;
-                    end
-                    9'd223: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd30;
-                        lane_0_code_next = 2'd3;
-                        lane_2_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_6_code_next = 4'd3;
-                        operand_7_code_next = 4'd7;
-                        write_0_code_next = 5'd13;
-                    end
-                    9'd224: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd6;
-                    end
-                    9'd226: begin
-                        config_0_code_next = 5'd16;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd6;
-                        port_0_code_next = 4'd7;
-                        port_2_code_next = 4'd4;
-                    end
-                    9'd227: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd228: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd230: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd6;
-                        operand_8_code_next = 4'd10;
-                        port_1_code_next = 4'd10;
-                        seed_code_next = 1'd1;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd231: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd9;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd5;
-                        operand_5_code_next = 4'd8;
-                    end
-                    9'd232: begin
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd9;
-                        operand_8_code_next = 4'd8;
-                    end
-                    9'd234: begin
-                        config_0_code_next = 5'd17;
-                        lane_1_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        port_4_code_next = 5'd14;
-                        write_2_code_next = 5'd10;
-                    end
-                    9'd235: begin
-                        write_0_code_next = 5'd7;
-                        write_1_code_next = 5'd9;
-                    end
-                    9'd236: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd11;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd9;
-                    end
-                    9'd238: begin
-                        write_1_code_next = 5'd11;
-                    end
-                    9'd240: begin
-                        lane_1_code_next = 2'd2;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd7;
-                        operand_5_code_next = 4'd7;
-                        port_3_code_next = 3'd5;
-                    end
-                    9'd244: begin
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd8;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd248: begin
-                        cov_read_2_code_next = 3'd5;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd12;
-                        port_7_code_next = 4'd4;
-                        write_1_code_next = 5'd3;
-                    end
-                    9'd249: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd250: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd1;
-                    end
-                    9'd251: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd7;
-                        lane_0_code_next = 2'd3;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                    end
-                    9'd252: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd2;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd3;
-                        write_0_code_next = 5'd11;
-                        write_1_code_next = 5'd5;
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd253: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd12;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd5;
-                    end
-                    9'd254: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd5;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd12;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd6;
-                    end
-                    9'd255: begin
-                        cov_read_1_code_next = 3'd5;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd6;
-                        port_4_code_next = 5'd6;
-                        port_7_code_next = 4'd11;
-                        write_0_code_next = 5'd2;
-                    end
-                    9'd256: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd31;
-                        cov_write_2_code_next = 6'd25;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_0_code_next = 4'd1;
-                        port_1_code_next = 4'd8;
-                        port_3_code_next = 3'd2;
-                        port_4_code_next = 5'd5;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd9;
-                        write_0_code_next = 5'd14;
-                        write_2_code_next = 5'd18;
-                    end
-                    9'd257: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd2;
-                        cov_write_0_code_next = 6'd32;
-                        cov_write_2_code_next = 6'd26;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd8;
-                        port_3_code_next = 3'd3;
-                        port_4_code_next = 5'd6;
-                        write_2_code_next = 5'd19;
-                    end
-                    9'd258: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd1;
-                        cov_write_0_code_next = 6'd33;
-                        cov_write_2_code_next = 6'd27;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 4'd6;
-                        write_2_code_next = 5'd20;
-                    end
-                    9'd259: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd34;
-                        cov_write_1_code_next = 6'd29;
-                        cov_write_2_code_next = 6'd28;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 4'd8;
-                    end
-                    9'd260: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_write_1_code_next = 6'd30;
-                        cov_write_2_code_next = 6'd29;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_0_code_next = 4'd8;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd1;
-                        port_7_code_next = 4'd11;
-                    end
-                    9'd261: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd31;
-                        cov_write_2_code_next = 6'd30;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd9;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd6;
-                        port_5_code_next = 4'd9;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd11;
-                    end
-                    9'd262: begin
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_1_code_next = 6'd32;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd1;
-                    end
-                    9'd263: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd4;
-                        cov_write_1_code_next = 6'd33;
-                        lane_0_code_next = 2'd2;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        port_1_code_next = 4'd8;
-                    end
-                    9'd264: begin
-                        config_0_code_next = 5'd15;
-                        cov_write_1_code_next = 6'd34;
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd3;
-                        operand_8_code_next = 4'd2;
-                        write_1_code_next = 5'd17;
-                    end
-                    9'd265: begin
-                        config_0_code_next = 5'd15;
-                        cov_write_0_code_next = 6'd35;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd4;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd5;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd7;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd266: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_0_code_next = 4'd5;
-                        port_1_code_next = 4'd8;
-                        port_7_code_next = 4'd11;
-                    end
-                    9'd267: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_write_0_code_next = 6'd36;
-                    end
-                    9'd268: begin
-                        write_2_code_next = 5'd6;
-                    end
-                    9'd269: begin
-                        cov_write_1_code_next = 6'd35;
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd7;
-                        operand_8_code_next = 4'd4;
-                        port_8_code_next = 4'd7;
-                        write_0_code_next = 5'd2;
-                        write_1_code_next = 5'd18;
-                    end
-                    9'd270: begin
-                        cov_read_1_code_next = 3'd1;
-                        cov_write_2_code_next = 6'd31;
-                        lane_0_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd3;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd7;
-                        port_7_code_next = 4'd8;
-                        write_1_code_next = 5'd1;
-                    end
-                    9'd271: begin
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd273: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd3;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd5;
-                        operand_8_code_next = 4'd7;
-                    end
-                    9'd274: begin
-                        cov_read_1_code_next = 3'd5;
-                        cov_write_0_code_next = 6'd37;
-                        lane_0_code_next = 2'd3;
-                        lane_2_code_next = 2'd2;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_6_code_next = 4'd3;
-                        operand_7_code_next = 4'd7;
-                        write_0_code_next = 5'd15;
-                    end
-                    9'd275: begin
-                        cov_read_1_code_next = 3'd7;
-                        cov_read_2_code_next = 3'd6;
-                    end
-                    9'd277: begin
-                        config_0_code_next = 5'd18;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd10;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd4;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd6;
-                        port_3_code_next = 3'd7;
-                        port_5_code_next = 4'd5;
-                    end
-                    9'd278: begin
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        operand_0_code_next = 4'd6;
-                        operand_1_code_next = 4'd3;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd10;
-                        operand_4_code_next = 4'd1;
-                        operand_5_code_next = 4'd5;
-                    end
-                    9'd279: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd6;
-                    end
-                    9'd281: begin
-                        config_0_code_next = 5'd15;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd4;
-                        operand_2_code_next = 4'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd8;
-                        port_4_code_next = 5'd8;
-                        seed_code_next = 1'd1;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd282: begin
-                        config_0_code_next = 5'd15;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd2;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd1;
-                        operand_8_code_next = 4'd10;
-                    end
-                    9'd283: begin
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd9;
-                        operand_8_code_next = 4'd8;
-                    end
-                    9'd285: begin
-                        config_0_code_next = 5'd19;
-                        lane_2_code_next = 2'd2;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd10;
-                        port_7_code_next = 4'd12;
-                        write_0_code_next = 5'd4;
-                    end
-                    9'd286: begin
-                        write_1_code_next = 5'd4;
-                        write_2_code_next = 5'd4;
-                    end
-                    9'd287: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd11;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd9;
-                    end
-                    9'd289: begin
-                        write_2_code_next = 5'd5;
-                    end
-                    9'd291: begin
-                        lane_2_code_next = 2'd3;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd8;
-                        port_6_code_next = 2'd3;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd295: begin
-                        lane_2_code_next = 2'd1;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd8;
-                        operand_8_code_next = 4'd4;
-                        port_6_code_next = 2'd3;
-                        port_8_code_next = 4'd8;
-                    end
-                    9'd299: begin
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd5;
-                        port_1_code_next = 4'd7;
-                        write_2_code_next = 5'd9;
-                    end
-                    9'd301: begin
-                        cov_read_0_code_next = 3'd1;
-                        cov_read_1_code_next = 3'd1;
-                        cov_read_2_code_next = 3'd2;
-                    end
-                    9'd302: begin
-                        cov_read_0_code_next = 3'd4;
-                        cov_read_1_code_next = 3'd3;
-                        cov_read_2_code_next = 3'd5;
-                    end
-                    9'd303: begin
-                        cov_read_0_code_next = 3'd2;
-                        cov_read_1_code_next = 3'd2;
-                        cov_read_2_code_next = 3'd3;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd6;
-                        port_4_code_next = 5'd3;
-                        port_5_code_next = 4'd7;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd3;
-                        write_1_code_next = 5'd5;
-                        write_2_code_next = 5'd21;
-                    end
-                    9'd304: begin
-                        cov_read_0_code_next = 3'd5;
-                        cov_read_1_code_next = 3'd5;
-                        cov_read_2_code_next = 3'd4;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd7;
-                        port_4_code_next = 5'd5;
-                        port_7_code_next = 4'd11;
-                    end
-                    9'd305: begin
-                        cov_read_0_code_next = 3'd7;
-                        cov_read_1_code_next = 3'd4;
-                        cov_read_2_code_next = 3'd6;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd7;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd5;
-                    end
-                    9'd306: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd9;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd6;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd6;
-                        port_4_code_next = 5'd6;
-                        port_7_code_next = 4'd10;
-                    end
-                    9'd307: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_0_code_next = 4'd3;
-                        port_1_code_next = 4'd8;
-                        port_3_code_next = 3'd2;
-                        port_4_code_next = 5'd12;
-                        port_6_code_next = 2'd2;
-                        port_7_code_next = 4'd11;
-                        write_0_code_next = 5'd16;
-                        write_1_code_next = 5'd18;
-                        write_2_code_next = 5'd18;
-                    end
-                    9'd308: begin
-                        cov_write_0_code_next = 6'd38;
-                        cov_write_1_code_next = 6'd36;
-                        cov_write_2_code_next = 6'd32;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd4;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd2;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_0_code_next = 4'd6;
-                        port_1_code_next = 4'd9;
-                        port_3_code_next = 3'd3;
-                        port_4_code_next = 5'd4;
-                        port_6_code_next = 2'd2;
-                        port_7_code_next = 4'd5;
-                        state_code_next = 4'd5;
-                    end
-                    9'd309: begin
-                        config_0_code_next = 5'd1;
-                        cov_write_0_code_next = 6'd39;
-                        cov_write_1_code_next = 6'd37;
-                        cov_write_2_code_next = 6'd33;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd3;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd11;
-                        port_2_code_next = 4'd4;
-                        port_4_code_next = 5'd15;
-                        port_5_code_next = 4'd1;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd10;
-                    end
-                    9'd310: begin
-                        cov_read_0_code_next = 3'd3;
-                        cov_write_0_code_next = 6'd35;
-                        cov_write_1_code_next = 6'd38;
-                        cov_write_2_code_next = 6'd34;
-                    end
-                    9'd311: begin
-                        cov_read_1_code_next = 3'd6;
-                        cov_read_2_code_next = 3'd7;
-                        cov_write_0_code_next = 6'd36;
-                        cov_write_1_code_next = 6'd39;
-                        cov_write_2_code_next = 6'd31;
-                    end
-                    9'd312: begin
-                        cov_write_0_code_next = 6'd40;
-                        cov_write_1_code_next = 6'd40;
-                        cov_write_2_code_next = 6'd35;
-                    end
-                    9'd313: begin
-                        config_0_code_next = 5'd2;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd6;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd9;
-                        port_4_code_next = 5'd15;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd5;
-                        write_1_code_next = 5'd2;
-                    end
-                    9'd314: begin
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd1;
-                        operand_6_code_next = 4'd9;
-                        operand_7_code_next = 4'd2;
-                        port_1_code_next = 4'd8;
-                        port_4_code_next = 5'd12;
-                        port_6_code_next = 2'd3;
-                        port_7_code_next = 4'd8;
-                    end
-                    9'd315: begin
-                        cov_read_0_code_next = 3'd6;
-                        cov_read_1_code_next = 3'd7;
-                    end
-                    9'd317: begin
-                        config_0_code_next = 5'd20;
-                        cov_write_0_code_next = 6'd41;
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd1;
-                        operand_1_code_next = 4'd5;
-                        operand_2_code_next = 4'd2;
-                        port_2_code_next = 4'd8;
-                        write_2_code_next = 5'd19;
-                    end
-                    9'd318: begin
-                        cov_write_1_code_next = 6'd31;
-                        cov_write_2_code_next = 6'd36;
-                        lane_0_code_next = 2'd2;
-                        lane_1_code_next = 2'd2;
-                        lane_2_code_next = 2'd1;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd6;
-                        operand_3_code_next = 4'd5;
-                        operand_4_code_next = 4'd3;
-                        operand_5_code_next = 4'd4;
-                        operand_6_code_next = 4'd10;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd4;
-                        port_1_code_next = 4'd2;
-                        port_4_code_next = 5'd4;
-                        port_7_code_next = 4'd7;
-                        port_8_code_next = 4'd9;
-                        state_code_next = 4'd6;
-                    end
-                    9'd319: begin
-                        lane_0_code_next = 2'd1;
-                        operand_0_code_next = 4'd3;
-                        operand_1_code_next = 4'd2;
-                        port_0_code_next = 4'd5;
-                        port_1_code_next = 4'd2;
-                    end
-                    9'd320: begin
-                        cov_read_2_code_next = 3'd1;
-                    end
-                    9'd321: begin
-                        config_0_code_next = 5'd21;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd6;
-                        operand_5_code_next = 4'd9;
-                        operand_6_code_next = 4'd1;
-                        operand_7_code_next = 4'd4;
-                        write_0_code_next = 5'd1;
-                    end
-                    9'd322: begin
-                        config_0_code_next = 5'd22;
-                        cov_write_0_code_next = 6'd42;
-                        cov_write_1_code_next = 6'd33;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 5'd16;
-                        write_2_code_next = 5'd22;
-                    end
-                    9'd323: begin
-                        config_0_code_next = 5'd23;
-                        lane_0_code_next = 2'd1;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd3;
-                        operand_0_code_next = 4'd8;
-                        operand_1_code_next = 4'd2;
-                        operand_2_code_next = 4'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd6;
-                        operand_7_code_next = 4'd2;
-                        operand_8_code_next = 4'd1;
-                        port_1_code_next = 4'd3;
-                        port_2_code_next = 4'd9;
-                        port_4_code_next = 5'd2;
-                        port_7_code_next = 4'd5;
-                    end
-                    9'd324: begin
-                        config_0_code_next = 5'd24;
-                        lane_1_code_next = 2'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 5'd2;
-                    end
-                    9'd325: begin
-                        config_0_code_next = 5'd25;
-                        lane_1_code_next = 2'd1;
-                        lane_2_code_next = 2'd2;
-                        nco_code_next = 3'd1;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        operand_6_code_next = 4'd8;
-                        operand_7_code_next = 4'd7;
-                        operand_8_code_next = 4'd11;
-                        port_4_code_next = 5'd2;
-                    end
-                    9'd326: begin
-                        config_0_code_next = 5'd26;
-                        lane_1_code_next = 2'd1;
-                        nco_code_next = 3'd2;
-                        operand_3_code_next = 4'd2;
-                        operand_4_code_next = 4'd3;
-                        port_4_code_next = 5'd2;
-                    end
-                    9'd327: begin
-                        cov_write_2_code_next = 6'd37;
-                        nco_code_next = 3'd3;
-                        write_0_code_next = 5'd17;
-                    end
-                    9'd328: begin
-                        nco_code_next = 3'd4;
-                        state_code_next = 4'd7;
-                    end
-                    9'd329: begin
-                        config_0_code_next = 5'd27;
-                        lane_0_code_next = 2'd1;
-                        nco_code_next = 3'd5;
-                        operand_0_code_next = 4'd4;
-                        operand_1_code_next = 4'd10;
-                    end
-                    9'd330: begin
-                        nco_code_next = 3'd6;
-                    end
-                    9'd333: begin
-                        state_code_next = 4'd8;
-                    end
-                    9'd335: begin
-                        done_code_next = 1'd1;
-                    end
-                    default: begin
-                    end
-                endcase
-            end
+            case (fetch_row)
+                9'd0: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd1;
+                    state_code_next = 4'd1;
+                end
+                9'd1: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd1;
+                    state_code_next = 4'd2;
+                end
+                9'd2: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd2;
+                    state_code_next = 4'd3;
+                end
+                9'd3: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd1;
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd1;
+                    state_code_next = 4'd4;
+                end
+                9'd4: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    load_code_next = 3'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 4'd1;
+                    port_2_code_next = 4'd1;
+                end
+                9'd5: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd2;
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    load_code_next = 3'd3;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd1;
+                    operand_8_code_next = 4'd1;
+                    port_4_code_next = 5'd1;
+                    port_5_code_next = 4'd1;
+                end
+                9'd6: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    load_code_next = 3'd4;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd7: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd5;
+                    cov_write_2_code_next = 6'd1;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd2;
+                end
+                9'd8: begin
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd1;
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd2;
+                    port_7_code_next = 4'd1;
+                end
+                9'd9: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd1;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd5;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd1;
+                    operand_8_code_next = 4'd3;
+                    port_0_code_next = 4'd1;
+                    write_0_code_next = 5'd1;
+                end
+                9'd10: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd5;
+                    operand_6_code_next = 4'd2;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd2;
+                end
+                9'd11: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd1;
+                    write_0_code_next = 5'd2;
+                end
+                9'd12: begin
+                    config_0_code_next = 5'd1;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd6;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd4;
+                    operand_8_code_next = 4'd4;
+                    port_8_code_next = 4'd1;
+                    write_0_code_next = 5'd2;
+                    write_2_code_next = 5'd1;
+                end
+                9'd13: begin
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd4;
+                    cov_write_0_code_next = 6'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd7;
+                    write_0_code_next = 5'd3;
+                    write_1_code_next = 5'd1;
+                end
+                9'd14: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd4;
+                    port_8_code_next = 4'd2;
+                    write_2_code_next = 5'd2;
+                end
+                9'd15: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd1;
+                    cov_write_2_code_next = 6'd2;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd2;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd5;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd6;
+                    operand_8_code_next = 4'd5;
+                    port_2_code_next = 4'd2;
+                    port_4_code_next = 5'd2;
+                end
+                9'd16: begin
+                    config_0_code_next = 5'd3;
+                    cov_write_1_code_next = 6'd2;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd17: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd3;
+                end
+                9'd18: begin
+                    config_0_code_next = 5'd4;
+                    cov_write_2_code_next = 6'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd8;
+                    write_1_code_next = 5'd2;
+                end
+                9'd19: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd6;
+                    cov_write_2_code_next = 6'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd1;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd5;
+                    port_2_code_next = 4'd3;
+                    write_1_code_next = 5'd2;
+                end
+                9'd20: begin
+                    cov_write_2_code_next = 6'd5;
+                end
+                9'd21: begin
+                    cov_write_0_code_next = 6'd5;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    port_1_code_next = 4'd2;
+                end
+                9'd22: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd3;
+                end
+                9'd23: begin
+                    config_0_code_next = 5'd5;
+                    cov_write_1_code_next = 6'd4;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd25: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd3;
+                    operand_7_code_next = 4'd7;
+                    port_4_code_next = 5'd2;
+                    write_0_code_next = 5'd2;
+                end
+                9'd26: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd7;
+                end
+                9'd27: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd6;
+                end
+                9'd28: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd29: begin
+                    config_0_code_next = 5'd6;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd5;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd6;
+                end
+                9'd30: begin
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd5;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_7_code_next = 4'd2;
+                    port_8_code_next = 4'd3;
+                end
+                9'd31: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd5;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd1;
+                end
+                9'd33: begin
+                    seed_code_next = 1'd1;
+                    write_0_code_next = 5'd4;
+                    write_1_code_next = 5'd3;
+                    write_2_code_next = 5'd3;
+                end
+                9'd34: begin
+                    config_0_code_next = 5'd7;
+                    lane_2_code_next = 2'd2;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd7;
+                    port_7_code_next = 4'd3;
+                    write_1_code_next = 5'd4;
+                end
+                9'd35: begin
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd7;
+                    operand_2_code_next = 4'd9;
+                    port_0_code_next = 4'd2;
+                    write_2_code_next = 5'd4;
+                end
+                9'd38: begin
+                    write_2_code_next = 5'd5;
+                end
+                9'd39: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd7;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd10;
+                end
+                9'd43: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd6;
+                    operand_5_code_next = 4'd7;
+                    port_3_code_next = 3'd1;
+                end
+                9'd47: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd2;
+                end
+                9'd51: begin
+                    cov_read_0_code_next = 3'd4;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd2;
+                    write_2_code_next = 5'd3;
+                end
+                9'd52: begin
+                    cov_read_0_code_next = 3'd4;
+                end
+                9'd53: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd54: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd5;
+                    lane_2_code_next = 2'd2;
+                    operand_6_code_next = 4'd7;
+                    operand_7_code_next = 4'd7;
+                end
+                9'd55: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd2;
+                    port_7_code_next = 4'd4;
+                    write_1_code_next = 5'd5;
+                end
+                9'd56: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd5;
+                end
+                9'd57: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd5;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd4;
+                end
+                9'd58: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd6;
+                    write_2_code_next = 5'd6;
+                end
+                9'd59: begin
+                    cov_write_0_code_next = 6'd7;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd6;
+                    write_0_code_next = 5'd5;
+                    write_1_code_next = 5'd6;
+                    write_2_code_next = 5'd7;
+                end
+                9'd60: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd8;
+                    cov_write_1_code_next = 6'd5;
+                    cov_write_2_code_next = 6'd6;
+                end
+                9'd61: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd9;
+                    cov_write_1_code_next = 6'd6;
+                    cov_write_2_code_next = 6'd7;
+                end
+                9'd62: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd10;
+                    cov_write_1_code_next = 6'd7;
+                    cov_write_2_code_next = 6'd8;
+                end
+                9'd63: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_write_2_code_next = 6'd9;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd4;
+                end
+                9'd64: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd8;
+                end
+                9'd65: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd4;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd3;
+                    port_5_code_next = 4'd3;
+                end
+                9'd66: begin
+                    cov_read_2_code_next = 3'd6;
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_7_code_next = 4'd6;
+                end
+                9'd67: begin
+                    cov_read_2_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd11;
+                    cov_write_1_code_next = 6'd8;
+                    write_2_code_next = 5'd8;
+                end
+                9'd68: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_1_code_next = 6'd9;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd5;
+                    port_4_code_next = 5'd7;
+                    port_7_code_next = 4'd8;
+                    write_0_code_next = 5'd1;
+                end
+                9'd69: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd5;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd2;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd7;
+                    write_1_code_next = 5'd7;
+                end
+                9'd70: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd12;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                end
+                9'd71: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                end
+                9'd72: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd2;
+                    cov_write_1_code_next = 6'd10;
+                    cov_write_2_code_next = 6'd10;
+                    write_0_code_next = 5'd6;
+                end
+                9'd73: begin
+                    config_0_code_next = 5'd8;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd3;
+                    cov_write_2_code_next = 6'd11;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd6;
+                    port_1_code_next = 4'd5;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
+                end
+                9'd74: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd5;
+                    operand_7_code_next = 4'd6;
+                    operand_8_code_next = 4'd2;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd5;
+                end
+                9'd75: begin
+                    cov_read_2_code_next = 3'd1;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd5;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd5;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd1;
+                    port_4_code_next = 5'd8;
+                    port_5_code_next = 4'd5;
+                end
+                9'd76: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd3;
+                    operand_4_code_next = 4'd4;
+                    operand_5_code_next = 4'd2;
+                end
+                9'd77: begin
+                    cov_write_0_code_next = 6'd13;
+                    seed_code_next = 1'd1;
+                    write_1_code_next = 5'd8;
+                    write_2_code_next = 5'd3;
+                end
+                9'd78: begin
+                    cov_write_1_code_next = 6'd11;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd6;
+                    port_7_code_next = 4'd9;
+                    write_2_code_next = 5'd9;
+                end
+                9'd79: begin
+                    config_0_code_next = 5'd9;
+                    lane_1_code_next = 2'd3;
+                    lane_2_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd8;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd9;
+                    operand_8_code_next = 4'd8;
+                    port_4_code_next = 5'd9;
+                    port_6_code_next = 2'd1;
+                    write_0_code_next = 5'd7;
+                    write_2_code_next = 5'd10;
+                end
+                9'd80: begin
+                    write_1_code_next = 5'd9;
+                end
+                9'd82: begin
+                    cov_write_2_code_next = 6'd12;
+                    write_1_code_next = 5'd10;
+                end
+                9'd83: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd11;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd9;
+                    write_1_code_next = 5'd11;
+                end
+                9'd87: begin
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd6;
+                    operand_2_code_next = 4'd9;
+                    port_0_code_next = 4'd2;
+                end
+                9'd91: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd8;
+                    operand_2_code_next = 4'd8;
+                end
+                9'd95: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd4;
+                    write_0_code_next = 5'd8;
+                end
+                9'd96: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                end
+                9'd97: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd98: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd1;
+                end
+                9'd99: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
+                    write_0_code_next = 5'd9;
+                    write_1_code_next = 5'd12;
+                    write_2_code_next = 5'd6;
+                end
+                9'd100: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
+                end
+                9'd101: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
+                    port_7_code_next = 4'd8;
+                end
+                9'd102: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd9;
+                end
+                9'd103: begin
+                    cov_write_0_code_next = 6'd14;
+                    cov_write_1_code_next = 6'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd5;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd6;
+                    write_2_code_next = 5'd11;
+                end
+                9'd104: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd15;
+                    cov_write_1_code_next = 6'd12;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd8;
+                    write_2_code_next = 5'd12;
+                end
+                9'd105: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd16;
+                    cov_write_1_code_next = 6'd13;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd5;
+                    write_1_code_next = 5'd8;
+                end
+                9'd106: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd17;
+                    cov_write_1_code_next = 6'd14;
+                    cov_write_2_code_next = 6'd6;
+                end
+                9'd107: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd10;
+                    cov_write_1_code_next = 6'd15;
+                    cov_write_2_code_next = 6'd13;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd108: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd18;
+                    cov_write_2_code_next = 6'd8;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
+                end
+                9'd109: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_2_code_next = 6'd9;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd110: begin
+                    cov_read_0_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd8;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd9;
+                end
+                9'd111: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd2;
+                    port_1_code_next = 4'd5;
+                end
+                9'd112: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd4;
+                    write_0_code_next = 5'd10;
+                end
+                9'd113: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd114: begin
+                    cov_write_0_code_next = 6'd11;
+                    cov_write_1_code_next = 6'd8;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd5;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd7;
+                    port_7_code_next = 4'd9;
+                    write_2_code_next = 5'd6;
+                end
+                9'd115: begin
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_1_code_next = 6'd16;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 4'd5;
+                    write_2_code_next = 5'd6;
+                end
+                9'd116: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd7;
+                    operand_8_code_next = 4'd7;
+                    write_0_code_next = 5'd2;
+                end
+                9'd117: begin
+                    write_1_code_next = 5'd1;
+                end
+                9'd118: begin
+                    cov_write_2_code_next = 6'd10;
+                    lane_0_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
+                    write_0_code_next = 5'd6;
+                end
+                9'd119: begin
+                    cov_write_2_code_next = 6'd11;
+                end
+                9'd120: begin
+                    config_0_code_next = 5'd10;
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd7;
+                    port_7_code_next = 4'd10;
+                end
+                9'd121: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd122: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd14;
+                    write_2_code_next = 5'd13;
+                end
+                9'd123: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd124: begin
+                    config_0_code_next = 5'd11;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd6;
+                    port_3_code_next = 3'd4;
+                    port_5_code_next = 4'd5;
+                end
+                9'd125: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd6;
+                end
+                9'd126: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd127: begin
+                    cov_read_0_code_next = 3'd7;
+                end
+                9'd128: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd10;
+                    port_7_code_next = 4'd2;
+                    seed_code_next = 1'd1;
+                    write_2_code_next = 5'd9;
+                end
+                9'd129: begin
+                    config_0_code_next = 5'd10;
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd6;
+                    operand_8_code_next = 4'd2;
+                end
+                9'd130: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd9;
+                    operand_8_code_next = 4'd8;
+                end
+                9'd132: begin
+                    config_0_code_next = 5'd12;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd5;
+                    port_4_code_next = 5'd10;
+                    write_0_code_next = 5'd4;
+                end
+                9'd133: begin
+                    write_2_code_next = 5'd14;
+                end
+                9'd134: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd11;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd9;
+                    write_1_code_next = 5'd9;
+                end
+                9'd136: begin
+                    write_1_code_next = 5'd11;
+                end
+                9'd138: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd7;
+                    operand_5_code_next = 4'd7;
+                    port_3_code_next = 3'd5;
+                end
+                9'd142: begin
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd8;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd146: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd11;
+                    port_7_code_next = 4'd4;
+                    write_1_code_next = 5'd3;
+                end
+                9'd147: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                end
+                9'd148: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd149: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd1;
+                end
+                9'd150: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
+                    write_0_code_next = 5'd11;
+                    write_1_code_next = 5'd5;
+                    write_2_code_next = 5'd6;
+                end
+                9'd151: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
+                end
+                9'd152: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
+                    port_7_code_next = 4'd11;
+                end
+                9'd153: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd8;
+                end
+                9'd154: begin
+                    cov_write_0_code_next = 6'd19;
+                    cov_write_1_code_next = 6'd17;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd9;
+                    write_2_code_next = 5'd15;
+                end
+                9'd155: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd20;
+                    cov_write_1_code_next = 6'd18;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd4;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd6;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd11;
+                    write_2_code_next = 5'd16;
+                end
+                9'd156: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd21;
+                    cov_write_1_code_next = 6'd19;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd6;
+                    write_1_code_next = 5'd13;
+                end
+                9'd157: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd22;
+                    cov_write_1_code_next = 6'd20;
+                    cov_write_2_code_next = 6'd15;
+                end
+                9'd158: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd23;
+                    cov_write_1_code_next = 6'd21;
+                    cov_write_2_code_next = 6'd16;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd159: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd24;
+                    cov_write_2_code_next = 6'd17;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd8;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd2;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
+                end
+                9'd160: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_write_2_code_next = 6'd18;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd161: begin
+                    cov_read_0_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd8;
+                end
+                9'd162: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd2;
+                    port_1_code_next = 4'd6;
+                end
+                9'd163: begin
+                    config_0_code_next = 5'd10;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd1;
+                    operand_2_code_next = 4'd4;
+                    write_0_code_next = 5'd12;
+                end
+                9'd164: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                end
+                9'd165: begin
+                    cov_write_0_code_next = 6'd25;
+                    cov_write_1_code_next = 6'd22;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
+                    write_2_code_next = 5'd6;
+                end
+                9'd166: begin
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_1_code_next = 6'd23;
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_3_code_next = 3'd6;
+                    port_4_code_next = 5'd5;
+                    write_2_code_next = 5'd6;
+                end
+                9'd167: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd7;
+                    operand_8_code_next = 4'd7;
+                    write_0_code_next = 5'd2;
+                end
+                9'd168: begin
+                    write_1_code_next = 5'd1;
+                end
+                9'd169: begin
+                    cov_write_2_code_next = 6'd19;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
+                    write_1_code_next = 5'd14;
+                end
+                9'd170: begin
+                    cov_write_2_code_next = 6'd20;
+                end
+                9'd171: begin
+                    config_0_code_next = 5'd10;
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd7;
+                    port_7_code_next = 4'd10;
+                end
+                9'd172: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd173: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd21;
+                    write_2_code_next = 5'd17;
+                end
+                9'd174: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd175: begin
+                    config_0_code_next = 5'd13;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd6;
+                    port_3_code_next = 3'd4;
+                    port_5_code_next = 4'd5;
+                end
+                9'd176: begin
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd11;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd6;
+                end
+                9'd177: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd5;
+                end
+                9'd178: begin
+                    cov_read_0_code_next = 3'd7;
+                end
+                9'd179: begin
+                    config_0_code_next = 5'd10;
+                    lane_0_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd10;
+                    port_7_code_next = 4'd2;
+                    seed_code_next = 1'd1;
+                    write_2_code_next = 5'd9;
+                end
+                9'd180: begin
+                    config_0_code_next = 5'd10;
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd6;
+                    operand_8_code_next = 4'd2;
+                end
+                9'd181: begin
+                    config_0_code_next = 5'd10;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd9;
+                    operand_8_code_next = 4'd8;
+                end
+                9'd183: begin
+                    config_0_code_next = 5'd14;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd5;
+                    port_4_code_next = 5'd13;
+                    write_0_code_next = 5'd4;
+                end
+                9'd184: begin
+                    write_2_code_next = 5'd14;
+                end
+                9'd185: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd11;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd9;
+                    write_1_code_next = 5'd9;
+                end
+                9'd187: begin
+                    write_1_code_next = 5'd11;
+                end
+                9'd189: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd7;
+                    operand_5_code_next = 4'd7;
+                    port_3_code_next = 3'd5;
+                end
+                9'd193: begin
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd8;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd197: begin
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd6;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd9;
+                    port_7_code_next = 4'd4;
+                    write_1_code_next = 5'd3;
+                end
+                9'd198: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd199: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd1;
+                end
+                9'd200: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd7;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd1;
+                end
+                9'd201: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
+                    write_0_code_next = 5'd9;
+                    write_1_code_next = 5'd12;
+                    write_2_code_next = 5'd6;
+                end
+                9'd202: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd11;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
+                end
+                9'd203: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd11;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
+                end
+                9'd204: begin
+                    cov_read_1_code_next = 3'd5;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd8;
+                    write_1_code_next = 5'd1;
+                end
+                9'd205: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd19;
+                    cov_write_2_code_next = 6'd22;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd2;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd6;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd11;
+                    write_1_code_next = 5'd15;
+                    write_2_code_next = 5'd15;
+                end
+                9'd206: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd26;
+                    cov_write_2_code_next = 6'd23;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd2;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd4;
+                    write_2_code_next = 5'd16;
+                end
+                9'd207: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd27;
+                    cov_write_2_code_next = 6'd18;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd4;
+                    write_2_code_next = 5'd17;
+                end
+                9'd208: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd28;
+                    cov_write_1_code_next = 6'd24;
+                    cov_write_2_code_next = 6'd15;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd2;
+                end
+                9'd209: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd25;
+                    cov_write_2_code_next = 6'd24;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_0_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd1;
+                    port_7_code_next = 4'd8;
+                end
+                9'd210: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd26;
+                    cov_write_2_code_next = 6'd20;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd8;
+                end
+                9'd211: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd23;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd212: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd27;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd2;
+                end
+                9'd213: begin
+                    config_0_code_next = 5'd15;
+                    cov_write_1_code_next = 6'd28;
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd2;
+                    write_1_code_next = 5'd16;
+                end
+                9'd214: begin
+                    config_0_code_next = 5'd15;
+                    cov_write_0_code_next = 6'd25;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd5;
+                end
+                9'd215: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                    port_7_code_next = 4'd8;
+                end
+                9'd216: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd29;
+                end
+                9'd217: begin
+                    write_2_code_next = 5'd6;
+                end
+                9'd218: begin
+                    cov_write_1_code_next = 6'd20;
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd7;
+                    operand_8_code_next = 4'd4;
+                    port_8_code_next = 4'd7;
+                    write_0_code_next = 5'd8;
+                    write_1_code_next = 5'd14;
+                end
+                9'd219: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd19;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd7;
+                    port_7_code_next = 4'd5;
+                    write_1_code_next = 5'd7;
+                end
+                9'd220: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd222: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd7;
+                end
+                9'd223: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd30;
+                    lane_0_code_next = 2'd3;
+                    lane_2_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_6_code_next = 4'd3;
+                    operand_7_code_next = 4'd7;
+                    write_0_code_next = 5'd13;
+                end
+                9'd224: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd6;
+                end
+                9'd226: begin
+                    config_0_code_next = 5'd16;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd6;
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd4;
+                end
+                9'd227: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd228: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd230: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd6;
+                    operand_8_code_next = 4'd10;
+                    port_1_code_next = 4'd10;
+                    seed_code_next = 1'd1;
+                    write_2_code_next = 5'd9;
+                end
+                9'd231: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd9;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd5;
+                    operand_5_code_next = 4'd8;
+                end
+                9'd232: begin
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd9;
+                    operand_8_code_next = 4'd8;
+                end
+                9'd234: begin
+                    config_0_code_next = 5'd17;
+                    lane_1_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    port_4_code_next = 5'd14;
+                    write_2_code_next = 5'd10;
+                end
+                9'd235: begin
+                    write_0_code_next = 5'd7;
+                    write_1_code_next = 5'd9;
+                end
+                9'd236: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd11;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd9;
+                end
+                9'd238: begin
+                    write_1_code_next = 5'd11;
+                end
+                9'd240: begin
+                    lane_1_code_next = 2'd2;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd7;
+                    operand_5_code_next = 4'd7;
+                    port_3_code_next = 3'd5;
+                end
+                9'd244: begin
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd8;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd248: begin
+                    cov_read_2_code_next = 3'd5;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd4;
+                    write_1_code_next = 5'd3;
+                end
+                9'd249: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd250: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd1;
+                end
+                9'd251: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd7;
+                    lane_0_code_next = 2'd3;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                end
+                9'd252: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
+                    write_0_code_next = 5'd11;
+                    write_1_code_next = 5'd5;
+                    write_2_code_next = 5'd6;
+                end
+                9'd253: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
+                end
+                9'd254: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd5;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
+                end
+                9'd255: begin
+                    cov_read_1_code_next = 3'd5;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd11;
+                    write_0_code_next = 5'd2;
+                end
+                9'd256: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd31;
+                    cov_write_2_code_next = 6'd25;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd9;
+                    write_0_code_next = 5'd14;
+                    write_2_code_next = 5'd18;
+                end
+                9'd257: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd2;
+                    cov_write_0_code_next = 6'd32;
+                    cov_write_2_code_next = 6'd26;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd6;
+                    write_2_code_next = 5'd19;
+                end
+                9'd258: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd1;
+                    cov_write_0_code_next = 6'd33;
+                    cov_write_2_code_next = 6'd27;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd6;
+                    write_2_code_next = 5'd20;
+                end
+                9'd259: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd34;
+                    cov_write_1_code_next = 6'd29;
+                    cov_write_2_code_next = 6'd28;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd8;
+                end
+                9'd260: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_write_1_code_next = 6'd30;
+                    cov_write_2_code_next = 6'd29;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_0_code_next = 4'd8;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd1;
+                    port_7_code_next = 4'd11;
+                end
+                9'd261: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd31;
+                    cov_write_2_code_next = 6'd30;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd6;
+                    port_5_code_next = 4'd9;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd11;
+                end
+                9'd262: begin
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_1_code_next = 6'd32;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd1;
+                end
+                9'd263: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd4;
+                    cov_write_1_code_next = 6'd33;
+                    lane_0_code_next = 2'd2;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd8;
+                end
+                9'd264: begin
+                    config_0_code_next = 5'd15;
+                    cov_write_1_code_next = 6'd34;
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd3;
+                    operand_8_code_next = 4'd2;
+                    write_1_code_next = 5'd17;
+                end
+                9'd265: begin
+                    config_0_code_next = 5'd15;
+                    cov_write_0_code_next = 6'd35;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd4;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd5;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
+                end
+                9'd266: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd8;
+                    port_7_code_next = 4'd11;
+                end
+                9'd267: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_write_0_code_next = 6'd36;
+                end
+                9'd268: begin
+                    write_2_code_next = 5'd6;
+                end
+                9'd269: begin
+                    cov_write_1_code_next = 6'd35;
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd7;
+                    operand_8_code_next = 4'd4;
+                    port_8_code_next = 4'd7;
+                    write_0_code_next = 5'd2;
+                    write_1_code_next = 5'd18;
+                end
+                9'd270: begin
+                    cov_read_1_code_next = 3'd1;
+                    cov_write_2_code_next = 6'd31;
+                    lane_0_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd3;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
+                    write_1_code_next = 5'd1;
+                end
+                9'd271: begin
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd273: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd3;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd5;
+                    operand_8_code_next = 4'd7;
+                end
+                9'd274: begin
+                    cov_read_1_code_next = 3'd5;
+                    cov_write_0_code_next = 6'd37;
+                    lane_0_code_next = 2'd3;
+                    lane_2_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_6_code_next = 4'd3;
+                    operand_7_code_next = 4'd7;
+                    write_0_code_next = 5'd15;
+                end
+                9'd275: begin
+                    cov_read_1_code_next = 3'd7;
+                    cov_read_2_code_next = 3'd6;
+                end
+                9'd277: begin
+                    config_0_code_next = 5'd18;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd10;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd4;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd6;
+                    port_3_code_next = 3'd7;
+                    port_5_code_next = 4'd5;
+                end
+                9'd278: begin
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd3;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd10;
+                    operand_4_code_next = 4'd1;
+                    operand_5_code_next = 4'd5;
+                end
+                9'd279: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd6;
+                end
+                9'd281: begin
+                    config_0_code_next = 5'd15;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd4;
+                    operand_2_code_next = 4'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd8;
+                    port_4_code_next = 5'd8;
+                    seed_code_next = 1'd1;
+                    write_2_code_next = 5'd9;
+                end
+                9'd282: begin
+                    config_0_code_next = 5'd15;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd2;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd1;
+                    operand_8_code_next = 4'd10;
+                end
+                9'd283: begin
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd9;
+                    operand_8_code_next = 4'd8;
+                end
+                9'd285: begin
+                    config_0_code_next = 5'd19;
+                    lane_2_code_next = 2'd2;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd10;
+                    port_7_code_next = 4'd12;
+                    write_0_code_next = 5'd4;
+                end
+                9'd286: begin
+                    write_1_code_next = 5'd4;
+                    write_2_code_next = 5'd4;
+                end
+                9'd287: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd11;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd9;
+                end
+                9'd289: begin
+                    write_2_code_next = 5'd5;
+                end
+                9'd291: begin
+                    lane_2_code_next = 2'd3;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd8;
+                    port_6_code_next = 2'd3;
+                    write_2_code_next = 5'd9;
+                end
+                9'd295: begin
+                    lane_2_code_next = 2'd1;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd8;
+                    operand_8_code_next = 4'd4;
+                    port_6_code_next = 2'd3;
+                    port_8_code_next = 4'd8;
+                end
+                9'd299: begin
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd5;
+                    port_1_code_next = 4'd7;
+                    write_2_code_next = 5'd9;
+                end
+                9'd301: begin
+                    cov_read_0_code_next = 3'd1;
+                    cov_read_1_code_next = 3'd1;
+                    cov_read_2_code_next = 3'd2;
+                end
+                9'd302: begin
+                    cov_read_0_code_next = 3'd4;
+                    cov_read_1_code_next = 3'd3;
+                    cov_read_2_code_next = 3'd5;
+                end
+                9'd303: begin
+                    cov_read_0_code_next = 3'd2;
+                    cov_read_1_code_next = 3'd2;
+                    cov_read_2_code_next = 3'd3;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
+                    write_1_code_next = 5'd5;
+                    write_2_code_next = 5'd21;
+                end
+                9'd304: begin
+                    cov_read_0_code_next = 3'd5;
+                    cov_read_1_code_next = 3'd5;
+                    cov_read_2_code_next = 3'd4;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd11;
+                end
+                9'd305: begin
+                    cov_read_0_code_next = 3'd7;
+                    cov_read_1_code_next = 3'd4;
+                    cov_read_2_code_next = 3'd6;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd7;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd5;
+                end
+                9'd306: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd9;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd6;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd10;
+                end
+                9'd307: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd12;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd11;
+                    write_0_code_next = 5'd16;
+                    write_1_code_next = 5'd18;
+                    write_2_code_next = 5'd18;
+                end
+                9'd308: begin
+                    cov_write_0_code_next = 6'd38;
+                    cov_write_1_code_next = 6'd36;
+                    cov_write_2_code_next = 6'd32;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd9;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd5;
+                    state_code_next = 4'd5;
+                end
+                9'd309: begin
+                    config_0_code_next = 5'd1;
+                    cov_write_0_code_next = 6'd39;
+                    cov_write_1_code_next = 6'd37;
+                    cov_write_2_code_next = 6'd33;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd3;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd11;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 5'd15;
+                    port_5_code_next = 4'd1;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd10;
+                end
+                9'd310: begin
+                    cov_read_0_code_next = 3'd3;
+                    cov_write_0_code_next = 6'd35;
+                    cov_write_1_code_next = 6'd38;
+                    cov_write_2_code_next = 6'd34;
+                end
+                9'd311: begin
+                    cov_read_1_code_next = 3'd6;
+                    cov_read_2_code_next = 3'd7;
+                    cov_write_0_code_next = 6'd36;
+                    cov_write_1_code_next = 6'd39;
+                    cov_write_2_code_next = 6'd31;
+                end
+                9'd312: begin
+                    cov_write_0_code_next = 6'd40;
+                    cov_write_1_code_next = 6'd40;
+                    cov_write_2_code_next = 6'd35;
+                end
+                9'd313: begin
+                    config_0_code_next = 5'd2;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd6;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd15;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
+                    write_1_code_next = 5'd2;
+                end
+                9'd314: begin
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd1;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    port_1_code_next = 4'd8;
+                    port_4_code_next = 5'd12;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd8;
+                end
+                9'd315: begin
+                    cov_read_0_code_next = 3'd6;
+                    cov_read_1_code_next = 3'd7;
+                end
+                9'd317: begin
+                    config_0_code_next = 5'd20;
+                    cov_write_0_code_next = 6'd41;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd1;
+                    operand_1_code_next = 4'd5;
+                    operand_2_code_next = 4'd2;
+                    port_2_code_next = 4'd8;
+                    write_2_code_next = 5'd19;
+                end
+                9'd318: begin
+                    cov_write_1_code_next = 6'd31;
+                    cov_write_2_code_next = 6'd36;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd1;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd6;
+                    operand_3_code_next = 4'd5;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd4;
+                    operand_6_code_next = 4'd10;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd4;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd9;
+                    state_code_next = 4'd6;
+                end
+                9'd319: begin
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                end
+                9'd320: begin
+                    cov_read_2_code_next = 3'd1;
+                end
+                9'd321: begin
+                    config_0_code_next = 5'd21;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd6;
+                    operand_5_code_next = 4'd9;
+                    operand_6_code_next = 4'd1;
+                    operand_7_code_next = 4'd4;
+                    write_0_code_next = 5'd1;
+                end
+                9'd322: begin
+                    config_0_code_next = 5'd22;
+                    cov_write_0_code_next = 6'd42;
+                    cov_write_1_code_next = 6'd33;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 5'd16;
+                    write_2_code_next = 5'd22;
+                end
+                9'd323: begin
+                    config_0_code_next = 5'd23;
+                    lane_0_code_next = 2'd1;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd8;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd6;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd9;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd5;
+                end
+                9'd324: begin
+                    config_0_code_next = 5'd24;
+                    lane_1_code_next = 2'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 5'd2;
+                end
+                9'd325: begin
+                    config_0_code_next = 5'd25;
+                    lane_1_code_next = 2'd1;
+                    lane_2_code_next = 2'd2;
+                    nco_code_next = 3'd1;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    operand_6_code_next = 4'd8;
+                    operand_7_code_next = 4'd7;
+                    operand_8_code_next = 4'd11;
+                    port_4_code_next = 5'd2;
+                end
+                9'd326: begin
+                    config_0_code_next = 5'd26;
+                    lane_1_code_next = 2'd1;
+                    nco_code_next = 3'd2;
+                    operand_3_code_next = 4'd2;
+                    operand_4_code_next = 4'd3;
+                    port_4_code_next = 5'd2;
+                end
+                9'd327: begin
+                    cov_write_2_code_next = 6'd37;
+                    nco_code_next = 3'd3;
+                    write_0_code_next = 5'd17;
+                end
+                9'd328: begin
+                    nco_code_next = 3'd4;
+                    state_code_next = 4'd7;
+                end
+                9'd329: begin
+                    config_0_code_next = 5'd27;
+                    lane_0_code_next = 2'd1;
+                    nco_code_next = 3'd5;
+                    operand_0_code_next = 4'd4;
+                    operand_1_code_next = 4'd10;
+                end
+                9'd330: begin
+                    nco_code_next = 3'd6;
+                end
+                9'd333: begin
+                    state_code_next = 4'd8;
+                end
+                9'd335: begin
+                    done_code_next = 1'd1;
+                end
+                default: begin
+                end
+            endcase
         end
 
         always_ff @(posedge clk or negedge rst_n) begin

@@ -71,6 +71,7 @@ module trk_sequencer #(
     localparam int LAST_CHANNEL = 35;
     localparam int DRAIN_CYCLES = 3;
     localparam logic [7:0] DP_BASE = 8'd216;
+    localparam logic [8:0] IDLE_ROW = '1;      // beyond every table, an empty word
 
     // The sequencer never waits for the state RAM.
     logic unused_state_gnt;
@@ -117,7 +118,7 @@ module trk_sequencer #(
         if (!rst_n) begin
             phase      <= IDLE;
             step_count <= '0;
-            fetch_row  <= '0;
+            fetch_row  <= IDLE_ROW;
         end else begin
             case (phase)
                 IDLE: begin
@@ -137,10 +138,12 @@ module trk_sequencer #(
                     end else if (!more_channels) begin
                         phase      <= DRAIN;
                         step_count <= '0;
+                        fetch_row  <= IDLE_ROW;
                     end else if (meas_valid) begin
                         fetch_row <= '0;
                     end else begin
-                        phase <= WAIT_MEAS;
+                        phase     <= WAIT_MEAS;
+                        fetch_row <= IDLE_ROW;
                     end
                 end
                 DRAIN: begin
@@ -230,6 +233,8 @@ module trk_sequencer #(
     end
 
     // SCHEDULE ROM
+    // Outside a satellite the fetch row rests on the idle row, whose word is
+    // empty, so the ROM needs no valid input.
     // The word of row n is fetched in cycle n-2 and held in the ROM's code
     // register in cycle n-1. Read-port and configuration selects are decoded
     // from it directly and load their registers at the end of cycle n-1; all
@@ -265,7 +270,6 @@ module trk_sequencer #(
     ) u_rom (
         .clk                 (clk),
         .rst_n               (rst_n),
-        .fetch_valid         (phase == PLAY),
         .fetch_row           (fetch_row),
         .last_row            (last_row),
         .issue               (rom_issue),

@@ -92,7 +92,8 @@ def parse_table(text, name):
         rows.append(fields)
     if lanes not in (2, 3) or length is None or len(rows) != length:
         raise TableError("%s: header and row count disagree" % name)
-    if length >= (1 << ROW_BITS):
+    # The all-ones row is the sequencer's idle row and must stay empty.
+    if length >= (1 << ROW_BITS) - 1:
         raise TableError("%s: %d rows do not fit the %d-bit row counter" % (name, length, ROW_BITS))
     return lanes, rows
 
@@ -429,20 +430,18 @@ def emit_table(rom, lines):
     lines.append(pad + "always_comb begin")
     for field in fields:
         lines.append(pad + "    %s_code_next = '0;" % field)
-    lines.append(pad + "    if (fetch_valid) begin")
-    lines.append(pad + "        case (fetch_row)")
+    lines.append(pad + "    case (fetch_row)")
     for row, word in enumerate(rom.words):
         if not word:
             continue
-        lines.append(pad + "            %d'd%d: begin" % (ROW_BITS, row))
+        lines.append(pad + "        %d'd%d: begin" % (ROW_BITS, row))
         for field in sorted(word, key=field_key):
-            lines.append(pad + "                %s_code_next = %d'd%d;"
+            lines.append(pad + "            %s_code_next = %d'd%d;"
                          % (field, width[field], codes[field][word[field]]))
-        lines.append(pad + "            end")
-    lines.append(pad + "            default: begin")
-    lines.append(pad + "            end")
-    lines.append(pad + "        endcase")
-    lines.append(pad + "    end")
+        lines.append(pad + "        end")
+    lines.append(pad + "        default: begin")
+    lines.append(pad + "        end")
+    lines.append(pad + "    endcase")
     lines.append(pad + "end")
     lines.append("")
 
@@ -483,7 +482,7 @@ def emit_module(roms, sources):
     out.append("module trk_schedule_rom #(")
     out.append("    parameter int LANES = 3")
     out.append(") (")
-    ports = ["    input  logic clk", "    input  logic rst_n", "    input  logic fetch_valid",
+    ports = ["    input  logic clk", "    input  logic rst_n",
              "    input  logic [%d:0] fetch_row" % (ROW_BITS - 1), "    output logic last_row"]
     for name, count, width in OUTPUTS:
         ports.append("    output " + declaration(name, count, width))
