@@ -8,7 +8,7 @@ SIGNOFF_OUT ?= build/signoff
 .PHONY: test test-quick lane-test unit-test model-test schedule bench mutants flow-ci early floorplan-check signoff clean
 
 # TESTS
-test: test-quick bench flow-ci
+test: test-quick bench mutants flow-ci
 
 test-quick: schedule model-test lane-test unit-test
 
