@@ -85,9 +85,10 @@ set_max_delay 6.982 -ignore_clock_latency -from $outbound_words -to [get_clocks 
 set_false_path -hold -from $outbound_words -to [get_clocks fab_clk]
 
 # The chain that starts in the fab_clk domain passes to core_clk flops
-# through a lockup latch. In functional mode that hop is an unused crossing
-# and keeps the same bound; paths launched by fab_clk into SCD are the fab
-# part of that chain and the hop.
-set scan_data [get_pins -hierarchical {*/SCD}]
-set_max_delay 6.982 -ignore_clock_latency -from [get_clocks fab_clk] -to $scan_data
-set_false_path -hold -from [get_clocks fab_clk] -to $scan_data
+# through the lockup latch that stitching adds. In functional mode that hop
+# is an unused crossing and keeps the same bound.
+set lockup_outputs [get_pins -quiet {scan_lockup_*/Q}]
+if {[llength $lockup_outputs]} {
+  set_max_delay 6.982 -ignore_clock_latency -through $lockup_outputs -to [get_clocks core_clk]
+  set_false_path -hold -through $lockup_outputs -to [get_clocks core_clk]
+}

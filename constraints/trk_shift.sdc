@@ -65,6 +65,8 @@ set_false_path -hold -from [get_clocks core_clk] -to $sync_inputs
 set_max_delay 6.982 -ignore_clock_latency -from [get_clocks fab_clk] -to $sync_inputs
 set_false_path -hold -from [get_clocks fab_clk] -to $sync_inputs
 
+# FIFO words reach the reader's head register only through its D input,
+# which shift does not select.
 set inbound_words [get_cells {*.u_in_write.g_entry*.entry_word*}]
 set_max_delay 6.982 -ignore_clock_latency -from $inbound_words -to [get_clocks core_clk]
 set_false_path -hold -from $inbound_words -to [get_clocks core_clk]

@@ -38,12 +38,20 @@ foreach path $paths {
 }
 
 set count {}
+set worst {}
 foreach path $paths {
   if {[get_property $path slack] >= 0} break
-  dict incr count "[unit_of [get_full_name [get_property $path startpoint]]] -> [unit_of [get_full_name [get_property $path endpoint]]]"
+  set start [get_full_name [get_property $path startpoint]]
+  set end [get_full_name [get_property $path endpoint]]
+  set pair "[unit_of $start] -> [unit_of $end]"
+  dict incr count $pair
+  if {![dict exists $worst $pair]} {
+    dict set worst $pair [format "%.3f  %s -> %s" [get_property $path slack] $start $end]
+  }
 }
-puts "Failing endpoints by unit pair (of the worst 400)"
+puts "Failing endpoints by unit pair (of the worst 400), with the worst path of each"
 dict for {pair number} $count {
   puts [format "%6d  %s" $number $pair]
+  puts "        [dict get $worst $pair]"
 }
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} -digits 3

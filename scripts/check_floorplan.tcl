@@ -8,7 +8,7 @@ set ::failures 0
 
 # TARGETS
 set utilization_target 54.0   ;# cells and macros over the core, routed block
-set growth {1.15 1.20}        ;# tree, hold buffers and repair after placement
+set growth {1.10 1.20}        ;# tree, hold buffers and timing repair after placement
 set region_density_max 65.0
 set halo_pins_min 8.0         ;# south edge of each macro, where its pins are
 set halo_min 10.0             ;# west and north edges
@@ -94,7 +94,7 @@ foreach {name master} $column {
   check [expr {[[$inst getMaster] getName] eq $master}] \
     "[$inst getName] is a [[$inst getMaster] getName]"
   check [expr {[$inst getOrient] eq "R0"}] \
-    "[$inst getName] orientation [$inst getOrient], pins facing south"
+    "[$inst getName] orientation [$inst getOrient], R0 faces the pins south"
   check [expr {abs([lindex $box 2] - $core_x2) < 0.5}] \
     [format "%s east edge %.2f um from the core edge" [$inst getName] [expr {$core_x2 - [lindex $box 2]}]]
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] \
@@ -206,12 +206,12 @@ dict for {region boxes} $regions {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "cells %.0f um2, macros %.0f um2, core %.0f um2" $cell_area $macro_area $core_area]
 if {$stage eq "routed"} {
-  check [expr {abs($utilization - $utilization_target) <= 2.0}] \
+  check [expr {abs($utilization - $utilization_target) <= 1.0}] \
     [format "utilization %.1f%% on the routed block, target %.0f%%" $utilization $utilization_target]
 } else {
   lassign $growth low high
-  set floor [expr {$utilization_target / $high - 2.0}]
-  set ceiling [expr {$utilization_target / $low + 2.0}]
+  set floor [expr {$utilization_target / $high - 1.0}]
+  set ceiling [expr {$utilization_target / $low + 1.0}]
   check [expr {$utilization >= $floor && $utilization <= $ceiling}] \
     [format "utilization %.1f%% when placed, %.1f%% to %.1f%% expected for %.0f%% routed" \
       $utilization $floor $ceiling $utilization_target]
