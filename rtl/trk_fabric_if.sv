@@ -28,12 +28,14 @@ module trk_fabric_if (
 );
 
     logic       closed;
+    logic       remote_closed;
     logic       clear_begin;
     logic       push;
     logic [4:0] in_free;
     logic [7:0] remaining;    // payload words still due at the port
     logic       remaining_clk;
     logic       remaining_load;
+    logic [1:0] push_history;
 
     // CLEAR HANDSHAKE
     trk_fifo_clear u_clear (
@@ -45,6 +47,7 @@ module trk_fabric_if (
         .acknowledge       (fab_clear_acknowledge),
         .clear_begin       (clear_begin),
         .clear_end         (),
+        .remote_closed     (remote_closed),
         .closed            (closed)
     );
 
@@ -56,6 +59,7 @@ module trk_fabric_if (
         .rst_n             (fab_rst_n),
         .scan_en           (scan_en),
         .clear             (closed),
+        .pointer_clear     (remote_closed),
         .push              (push),
         .push_word         ({pkt_in_first, pkt_in_data}),
         .read_pointer_gray (in_read_pointer),
@@ -75,7 +79,9 @@ module trk_fabric_if (
     // CUT DETECTION
     // A core reset empties the FIFOs behind a packet that the port may be
     // halfway through. The port's own count of due words tells the core,
-    // after its reset, whether a packet was cut.
+    // after its reset, whether a packet was cut. A word taken in the cycles
+    // between the reset and the start of the clear also counts as a cut,
+    // because it is discarded with the FIFO.
     assign remaining_load = closed || push;
 
     trk_clock_gate u_remaining_gate (
@@ -99,9 +105,13 @@ module trk_fabric_if (
 
     always_ff @(posedge fab_clk or negedge fab_rst_n) begin
         if (!fab_rst_n) begin
-            fab_cut <= 1'b0;
-        end else if (clear_begin) begin
-            fab_cut <= remaining != 8'd0;
+            fab_cut      <= 1'b0;
+            push_history <= '0;
+        end else begin
+            if (clear_begin) begin
+                fab_cut <= remaining != 8'd0 || push || push_history != 2'b00;
+            end
+            push_history <= {push_history[0], push};
         end
     end
 
@@ -111,6 +121,7 @@ module trk_fabric_if (
         .rst_n             (fab_rst_n),
         .scan_en           (scan_en),
         .clear             (closed),
+        .pointer_clear     (remote_closed),
         .words             (out_words),
         .write_pointer_gray(out_write_pointer),
         .read_pointer_gray (out_read_pointer),

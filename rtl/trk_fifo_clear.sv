@@ -8,12 +8,15 @@ module trk_fifo_clear (
     output logic acknowledge,
     output logic clear_begin,
     output logic clear_end,
+    output logic remote_closed,
     output logic closed
 );
 
-    logic remote_request_sync;
-    logic remote_acknowledge_sync;
-    logic remote_acknowledge_last;
+    logic       remote_request_sync;
+    logic       remote_acknowledge_sync;
+    logic       remote_acknowledge_last;
+    logic       handshake;
+    logic [1:0] closed_tail;
 
     trk_sync #(
         .WIDTH(2)
@@ -31,17 +34,24 @@ module trk_fifo_clear (
             request                 <= 1'b1;
             acknowledge             <= 1'b0;
             remote_acknowledge_last <= 1'b0;
+            closed_tail             <= 2'b11;
         end else begin
             if (remote_acknowledge_sync) begin
                 request <= 1'b0;
             end
             acknowledge             <= remote_request_sync;
             remote_acknowledge_last <= remote_acknowledge_sync;
+            closed_tail             <= {closed_tail[0], handshake};
         end
     end
 
-    assign clear_begin = remote_request_sync && !acknowledge;
-    assign clear_end   = remote_acknowledge_last && !remote_acknowledge_sync;
-    assign closed      = request || acknowledge || remote_request_sync || remote_acknowledge_sync;
+    // The other side ignores this side's pointers while its request or its
+    // acknowledge is seen here, and stays closed for at least two of its own
+    // cycles after the last of them, which covers its pointer synchronizer.
+    assign remote_closed = remote_request_sync || remote_acknowledge_sync;
+    assign handshake     = request || acknowledge || remote_closed;
+    assign clear_begin   = remote_request_sync && !acknowledge;
+    assign clear_end     = remote_acknowledge_last && !remote_acknowledge_sync;
+    assign closed        = handshake || closed_tail != 2'b00;
 
 endmodule

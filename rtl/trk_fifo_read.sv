@@ -4,6 +4,7 @@ module trk_fifo_read (
     input  logic          rst_n,
     input  logic          scan_en,
     input  logic          clear,
+    input  logic          pointer_clear,
     input  logic [527:0]  words,
     input  logic [4:0]    write_pointer_gray,
     output logic [4:0]    read_pointer_gray,
@@ -21,6 +22,7 @@ module trk_fifo_read (
     logic        load;
     logic        head_clk;
     logic        pointer_clk;
+    logic        gray_clk;
 
     // WRITE POINTER VIEW
     trk_sync #(
@@ -32,9 +34,6 @@ module trk_fifo_read (
         .sync_out(write_pointer_sync)
     );
 
-    // The pointer view lags the clear handshake by one more stage. When the
-    // other side's reset jumps its pointer, the clear is seen no later than
-    // the jump, so a stale word is never loaded.
     always_comb begin
         for (int bit_index = 0; bit_index < 5; bit_index++) begin
             write_pointer_binary[bit_index] = ^(write_pointer_sync >> bit_index);
@@ -63,10 +62,25 @@ module trk_fifo_read (
 
     always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer      <= '0;
+            read_pointer <= '0;
+        end else begin
+            read_pointer <= read_pointer_next;
+        end
+    end
+
+    // The Gray pointer seen by the other side has no reset. It is cleared
+    // only while the other side ignores it, so that no sampled value jumps.
+    trk_clock_gate u_gray_gate (
+        .clk        (clk),
+        .enable     (pointer_clear || load),
+        .test_enable(scan_en),
+        .gated_clk  (gray_clk)
+    );
+
+    always_ff @(posedge gray_clk) begin
+        if (pointer_clear) begin
             read_pointer_gray <= '0;
         end else begin
-            read_pointer      <= read_pointer_next;
             read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
         end
     end

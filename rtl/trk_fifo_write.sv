@@ -4,6 +4,7 @@ module trk_fifo_write (
     input  logic          rst_n,
     input  logic          scan_en,
     input  logic          clear,
+    input  logic          pointer_clear,
     input  logic          push,
     input  logic [32:0]   push_word,
     input  logic [4:0]    read_pointer_gray,
@@ -19,6 +20,7 @@ module trk_fifo_write (
     logic [4:0] read_pointer;
     logic [4:0] used;
     logic       pointer_clk;
+    logic       gray_clk;
 
     // POINTERS
     assign write_pointer_next = clear ? 5'd0 : write_pointer + 5'd1;
@@ -32,10 +34,25 @@ module trk_fifo_write (
 
     always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_pointer      <= '0;
+            write_pointer <= '0;
+        end else begin
+            write_pointer <= write_pointer_next;
+        end
+    end
+
+    // The Gray pointer seen by the other side has no reset. It is cleared
+    // only while the other side ignores it, so that no sampled value jumps.
+    trk_clock_gate u_gray_gate (
+        .clk        (clk),
+        .enable     (pointer_clear || (push && !clear)),
+        .test_enable(scan_en),
+        .gated_clk  (gray_clk)
+    );
+
+    always_ff @(posedge gray_clk) begin
+        if (pointer_clear) begin
             write_pointer_gray <= '0;
         end else begin
-            write_pointer      <= write_pointer_next;
             write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end

@@ -53,6 +53,7 @@ module trk_packet (
 
     // CLEAR HANDSHAKE
     logic closed;
+    logic remote_closed;
     logic clear_end;
     logic fab_cut_sync;
     logic cut_by_reset;
@@ -66,6 +67,7 @@ module trk_packet (
         .acknowledge       (core_clear_acknowledge),
         .clear_begin       (),
         .clear_end         (clear_end),
+        .remote_closed     (remote_closed),
         .closed            (closed)
     );
 
@@ -106,6 +108,7 @@ module trk_packet (
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .clear             (closed),
+        .pointer_clear     (remote_closed),
         .words             (in_words),
         .write_pointer_gray(in_write_pointer),
         .read_pointer_gray (in_read_pointer),
@@ -238,6 +241,7 @@ module trk_packet (
         .rst_n             (rst_n),
         .scan_en           (scan_en),
         .clear             (closed),
+        .pointer_clear     (remote_closed),
         .push              (push),
         .push_word         (push_word),
         .read_pointer_gray (out_read_pointer),

@@ -60,15 +60,21 @@ BUGS = [
     ("core_reset_inbound", "trk_packet.sv",
      "assign cut_by_reset = clear_end && fab_cut_sync;",
      "assign cut_by_reset = clear_end && fab_cut_sync && closed;"),
+    ("core_reset_inbound", "trk_fabric_if.sv",
+     "fab_cut <= remaining != 8'd0 || push || push_history != 2'b00;",
+     "fab_cut <= remaining != 8'd0 || (push && push_history == 2'b11);"),
     ("fab_reset_outbound", "trk_packet_builder.sv",
      "assign drop_waiting  = (take_report && !start_report) || (take_status && !start_status);",
      "assign drop_waiting  = take_status && !start_status;"),
+    ("core_reset_outbound", "trk_packet.sv",
+     ".pointer_clear     (remote_closed),\n        .push              (push),",
+     ".pointer_clear     (closed),\n        .push              (push),"),
     ("core_reset_outbound", "trk_fifo_read.sv",
      "end else if (clear) begin\n            head_valid <= 1'b0;",
      "end else if (1'b0) begin\n            head_valid <= 1'b0;"),
     ("overlapping_resets", "trk_fifo_clear.sv",
-     "assign closed      = request || acknowledge || remote_request_sync || remote_acknowledge_sync;",
-     "assign closed      = acknowledge || remote_request_sync || remote_acknowledge_sync;"),
+     "assign handshake     = request || acknowledge || remote_closed;",
+     "assign handshake     = acknowledge || remote_closed;"),
     ("core_first_cycle", "trk_packet.sv",
      ".rst_n                 (rst_n),\n        .scan_en               (scan_en),\n        .epoch_done",
      ".rst_n                 (rst_n && !closed),\n        .scan_en               (scan_en),\n        .epoch_done"),
@@ -79,10 +85,10 @@ def main():
     caught = 0
     missed = 0
     chosen = sys.argv[1:]
-    for test, file_name, original, broken in BUGS:
+    for number, (test, file_name, original, broken) in enumerate(BUGS):
         if chosen and test not in chosen:
             continue
-        build = os.path.join(ROOT, "build", "packet", "broken", test)
+        build = os.path.join(ROOT, "build", "packet", "broken", f"{number:02d}_{test}")
         rtl = os.path.join(build, "rtl")
         shutil.rmtree(build, ignore_errors=True)
         shutil.copytree(os.path.join(ROOT, "rtl"), rtl)

@@ -59,6 +59,7 @@ module trk_packet_tb;
     logic          fab_cut;
 
     logic          boundary     = 1'b0;
+    logic          epoch_busy   = 1'b0;
     logic          epoch_done   = 1'b0;
     logic [7:0]    epoch_number = '0;
     logic          sat_done     = 1'b0;
@@ -127,6 +128,7 @@ module trk_packet_tb;
         .fab_clear_acknowledge (fab_clear_acknowledge),
         .fab_cut               (fab_cut),
         .boundary              (boundary),
+        .epoch_busy            (epoch_busy),
         .epoch_done            (epoch_done),
         .epoch_number          (epoch_number),
         .sat_done              (sat_done),
@@ -392,7 +394,7 @@ module trk_packet_tb;
     // PORT MONITOR
     // No packet port takes or offers a word while the logic behind it is in
     // reset. The core reset reaches the fabric side through a synchronizer,
-    // so a few fabric cycles of grace are allowed after it asserts.
+    // so three fabric clock edges of grace are allowed after it asserts.
     int core_reset_fab_cycles = 0;
 
     always @(posedge fab_clk) begin
@@ -401,12 +403,55 @@ module trk_packet_tb;
         end else begin
             core_reset_fab_cycles = 0;
         end
-        if ((!fab_rst_n || core_reset_fab_cycles > 4) && pkt_in_ready) begin
+        if ((!fab_rst_n || core_reset_fab_cycles > 3) && pkt_in_ready) begin
             fail("pkt_in_ready high in reset");
         end
-        if ((!fab_rst_n || core_reset_fab_cycles > 4) && pkt_out_valid) begin
+        if ((!fab_rst_n || core_reset_fab_cycles > 3) && pkt_out_valid) begin
             fail("pkt_out_valid high in reset");
         end
+    end
+
+    // GRAY POINTER MONITOR
+    // A pointer moves by at most one Gray step per edge of its own clock,
+    // unless the side that samples it is closed in the four cycles that its
+    // synchronizer and pointer view need to settle, one more than they take.
+    logic [4:0] last_in_write   = '0;
+    logic [4:0] last_out_read   = '0;
+    logic [4:0] last_in_read    = '0;
+    logic [4:0] last_out_write  = '0;
+    int         core_must_close = 0;
+    int         fab_must_close  = 0;
+
+    always @(posedge fab_clk) begin
+        if (fab_must_close > 0) begin
+            if (!u_fabric_if.closed && fab_rst_n) begin
+                fail("a core pointer jumped while the fabric side was open");
+            end
+            fab_must_close--;
+        end
+        #0.1;
+        if ($countones(in_write_pointer ^ last_in_write) > 1
+            || $countones(out_read_pointer ^ last_out_read) > 1) begin
+            core_must_close = 4;
+        end
+        last_in_write = in_write_pointer;
+        last_out_read = out_read_pointer;
+    end
+
+    always @(posedge core_clk) begin
+        if (core_must_close > 0) begin
+            if (!u_packet.closed && core_rst_n) begin
+                fail("a fabric pointer jumped while the core side was open");
+            end
+            core_must_close--;
+        end
+        #0.1;
+        if ($countones(in_read_pointer ^ last_in_read) > 1
+            || $countones(out_write_pointer ^ last_out_write) > 1) begin
+            fab_must_close = 4;
+        end
+        last_in_read   = in_read_pointer;
+        last_out_write = out_write_pointer;
     end
 
     // SEQUENCER STAND-IN
@@ -417,9 +462,13 @@ module trk_packet_tb;
         boundary = 1'b0;
     endtask
 
-    // A boundary step: the boundary pulse, the commit cycles, epoch_done.
+    // The boundary step that ends an epoch: the boundary pulse, the commit
+    // cycles, epoch_done.
     task automatic boundary_step();
+        core_step();
+        epoch_busy = 1'b1;
         pulse_boundary();
+        epoch_busy = 1'b0;
         core_cycles(12);
         core_step();
         epoch_done = 1'b1;

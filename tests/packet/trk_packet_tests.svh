@@ -540,6 +540,25 @@ task automatic core_reset_inbound_case(input int words_sent, input real offset, 
     expect_equal("configuration after the core reset", configuration == '0, 1);
 endtask
 
+// A whole packet taken by the port just after the core reset asserts is
+// discarded with the FIFO and counts as cut.
+task automatic core_reset_window_case();
+    logic [31:0] words [$];
+    fill_memories();
+    reset_all();
+    @(negedge fab_clk);
+    send_queue.push_back({1'b1, header(3, 0, 1)});
+    core_rst_raw_n = 1'b0;
+    core_cycles(3);
+    send_word(1'b1, header(4, 0, 0));
+    #45.0;
+    core_rst_raw_n = 1'b1;
+    receive_packet(words);
+    if (words.size() == 14) begin
+        expect_equal("truncated_count for a word taken after the core reset", words[9], 32'd1);
+    end
+endtask
+
 task automatic test_core_reset_inbound();
     real offsets [4] = '{0.0, 2.1, 4.6, 6.4};
     int  sent [5]    = '{0, 3, 17, 32, 33};
@@ -550,6 +569,7 @@ task automatic test_core_reset_inbound();
     end
     core_reset_inbound_case(30, 1.2, 1'b1);
     core_reset_inbound_case(30, 5.5, 1'b1);
+    core_reset_window_case();
 endtask
 
 // A reset cuts an outbound report that the receiver has stalled. The next
@@ -644,7 +664,7 @@ task automatic test_overlapping_resets();
             core_rst_raw_n = 1'b0;
             fab_rst_raw_n  = 1'b0;
             send_queue.delete();
-            #(17.0 + gaps[index]);
+            #(41.0 + gaps[index]);
             if (core_first != 0) begin
                 core_rst_raw_n = 1'b1;
             end else begin
@@ -670,7 +690,7 @@ endtask
 task automatic test_core_first_cycle();
     logic [31:0] registers [13];
     core_rst_raw_n = 1'b0;
-    core_cycles(5);
+    core_cycles(6);
     core_rst_raw_n = 1'b1;
     @(posedge core_rst_n);
     #0.5;
