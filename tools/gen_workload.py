@@ -336,7 +336,8 @@ class Run:
         self.core.append(core_line(OP_GAP, data=probability))
 
     def dump(self, epoch, words=None, channels=range(36), missing=(), faded=None, extra=(),
-             deltas=None, model=True, shuffle=False, split=None, before_eod=(), model_words=None):
+             deltas=None, model=True, shuffle=False, split=None, before_eod=(), model_words=None,
+             reverse=False):
         """Offer a dump: words from the sky unless given, then the end-of-dump marker."""
         faded = faded or {}
         deltas = deltas or {}
@@ -357,6 +358,8 @@ class Run:
             words.extend(extra)
             if shuffle:
                 self.rng.shuffle(words)
+            if reverse:
+                words.reverse()
         for position, (tag, data, delta) in enumerate(words):
             if split is not None and position == split[0]:
                 self.core.extend(split[1])
@@ -582,7 +585,9 @@ def build_overlap(config):
         if epoch == 1:
             # the echo checked from dump 2 on needs a set taken before dump 1 ends
             back_to_back_wait(run, run.epochs[0][2])
-        run.dump(epoch)
+        # Dumps 3 and 5 start with channel 35, which the epoch two dumps back
+        # reads last from the bank they must wait for.
+        run.dump(epoch, reverse=epoch in (3, 5))
         actions = mid_run.get(epoch, [])
         if actions:
             trigger = in_epoch_wait(run)
