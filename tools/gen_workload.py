@@ -606,7 +606,7 @@ def build_overlap(config):
 
 
 def build_cmdstall(config):
-    """cmd_ready held low across two dumps, then released."""
+    """cmd_ready held low across two dumps, then released; later held across one set change."""
     run = Run("cmdstall", seed=21, config=config)
     setup(run)
     run.dump(0)
@@ -624,12 +624,21 @@ def build_cmdstall(config):
     log2 = run.process(sent=0)
     rep_first_of_3 = run.rep_line()
     run.dump(3)
-    log3 = run.process()
-    # released once channel 0's report of epoch 3 is out, so set 3 is sent whole
+    # released once channel 0's report of epoch 3 is out, and held again after
+    # channel 20, so that set 3 is superseded by set 4 with one word presented
     run.ctl_wait(REP_INDEX, rep_first_of_3 + 9)
     run.cmd_ready(READY_HIGH)
-    final_status(run, log3)
-    run.notes.append("sets 1 and 2 dropped %d and %d words" % (log1["dropped"], log2["dropped"]))
+    run.ctl_wait(CMD_INDEX, run.cmd_line() + 21 * 3)
+    run.cmd_ready(READY_LOW)
+    log3 = run.process(sent=21 * 3 + 1)
+    rep_first_of_4 = run.rep_line()
+    run.dump(4)
+    log4 = run.process()
+    run.ctl_wait(REP_INDEX, rep_first_of_4 + 9)
+    run.cmd_ready(READY_HIGH)
+    final_status(run, log4)
+    run.notes.append("sets 1, 2 and 3 dropped %d, %d and %d words"
+                     % (log1["dropped"], log2["dropped"], log3["dropped"]))
     return run
 
 
