@@ -72,7 +72,8 @@
       "+test=echo",
       "+test=errors",
       "+test=fabreset",
-      "+test=corereset"
+      "+test=corereset",
+      "+test=fabcut"
     ]
   },
   "spec": "doc/spec.rst",

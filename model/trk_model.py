@@ -10,6 +10,9 @@ A scenario is the ordered list of events that the testbench applies:
     ("mask", register, bits)              don't-care bits of a status register from now on
     ("status_window", channels)           the next status read in an epoch is answered before
                                           this many channels of its processing have counted
+    ("cut_check", channels)               after the next status reply, the truncated count may
+                                          have risen since the reply before it by at most the
+                                          number of these channels (a bit mask) left untracked
 
 Packets between a dump and its process event were taken during that epoch and
 commit at its boundary; those after a process event and before the next dump
@@ -118,9 +121,10 @@ class TrkModel:
         self.satellite_epoch = satellite_epoch or trk_filter.satellite_epoch
         self.commands = []   # ("word", tag, data), ("marker", 0xFF, data) or ("segment",)
         self.reports = []    # list of words (header first) or ("segment",)
-        self.status = []     # (words, masks) or ("segment",)
+        self.status = []     # (words, masks), ("check", channel mask) or ("segment",)
         self.epoch_log = []  # per processed epoch: what the generator and tests inspect
         self.masks = [MASK32] * STATUS_REGISTERS
+        self.pending_check = None
         self._reset_state()
 
     # RESETS
@@ -239,6 +243,9 @@ class TrkModel:
         words = [header(TYPE_STATUS_REPLY, STATUS_REGISTERS, 0)] + registers
         masks = [MASK32] + list(self.masks)
         self.status.append((words, masks))
+        if self.pending_check is not None:
+            self.status.append(("check", self.pending_check))
+            self.pending_check = None
 
     def status_registers(self):
         registers = list(self.counters)
@@ -405,6 +412,8 @@ class TrkModel:
                 self.set_mask(event[1], event[2])
             elif kind == "status_window":
                 self.next_status_window = event[1]
+            elif kind == "cut_check":
+                self.pending_check = event[1]
             else:
                 raise ValueError("unknown event %r" % (kind,))
         return self

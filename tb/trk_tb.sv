@@ -29,6 +29,7 @@ module trk_tb;
     localparam logic [3:0] KIND_SEGMENT = 4'd3;
     localparam logic [3:0] KIND_HEADER  = 4'd1;
     localparam logic [3:0] KIND_PAYLOAD = 4'd2;
+    localparam logic [3:0] KIND_CHECK   = 4'd4;     // status: truncated count against untracked channels
 
     localparam int READY_LOW    = 0;
     localparam int READY_HIGH   = 1;
@@ -431,6 +432,7 @@ module trk_tb;
 
     logic        rx_active = 1'b0;
     logic        rx_cut = 1'b0;
+    logic [31:0] last_truncated = 32'h0;
     int unsigned rx_count = 0;
     int unsigned rx_length = 0;
     logic [31:0] rx_words [32];
@@ -445,6 +447,21 @@ module trk_tb;
                 return 1'b0;
         return 1'b1;
     endfunction
+
+    // A handover cut by a reset is counted as truncated and leaves its channel
+    // untracked, so the count cannot rise by more than the channels of the
+    // check that are untracked now.
+    task automatic cut_check(input logic [35:0] channels);
+        logic [35:0] tracked;
+        int unsigned untracked;
+        tracked = {rx_words[3][3:0], rx_words[2]};
+        untracked = $countones(channels & ~tracked);
+        $display("sta line %0d: truncated_count +%0d, %0d of %0d channels untracked", sta_index,
+                 rx_words[9] - last_truncated, untracked, $countones(channels));
+        if (rx_words[9] - last_truncated > untracked)
+            fail($sformatf("sta line %0d: truncated_count rose from %0d to %0d, but only %0d of the handovers' channels are untracked",
+                           sta_index, last_truncated, rx_words[9], untracked));
+    endtask
 
     function automatic logic report_matches(input int index);
         if (rep_exp[index][71:68] != KIND_HEADER)
@@ -496,6 +513,11 @@ module trk_tb;
                                        sta_index + i, i - 1, sta_exp[sta_index + i][31:0],
                                        sta_exp[sta_index + i][63:32], rx_words[i]));
                 sta_index = sta_index + STATUS_LENGTH;
+                if (sta_exp[sta_index][71:68] == KIND_CHECK) begin
+                    cut_check(sta_exp[sta_index][67:32]);
+                    sta_index = sta_index + 1;
+                end
+                last_truncated = rx_words[9];
             end
             default:
                 fail($sformatf("outbound packet with header %08x", rx_words[0]));
@@ -528,6 +550,7 @@ module trk_tb;
                 rx_active = 1'b0;
                 out_held = 1'b0;
                 pkt_out_count = 0;
+                last_truncated = 32'h0;
             end
             fab_saw_core_reset = 1'b1;
         end else begin
@@ -571,6 +594,8 @@ module trk_tb;
                         if (!status_prefix_matches(rx_count))
                             fail($sformatf("sta line %0d: status reply cut by a reset differs", sta_index));
                         sta_index = sta_index + STATUS_LENGTH;
+                        if (sta_exp[sta_index][71:68] == KIND_CHECK)
+                            sta_index = sta_index + 1;
                     end
                 end
                 if (verbose)

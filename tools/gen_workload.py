@@ -221,7 +221,7 @@ OP_END, OP_WORD, OP_EOD, OP_WAIT, OP_DELAY, OP_GAP = 0, 1, 2, 3, 4, 5
 OP_CMD_READY, OP_OUT_READY, OP_CORE_RESET, OP_FAB_RESET, OP_FIGURE, OP_LIMIT = 6, 7, 8, 9, 10, 11
 READY_LOW, READY_HIGH, READY_RANDOM, READY_COUNT = 0, 1, 2, 3
 KIND_END, KIND_WORD, KIND_MARKER, KIND_SEGMENT = 0, 1, 2, 3
-KIND_HEADER, KIND_PAYLOAD = 1, 2
+KIND_HEADER, KIND_PAYLOAD, KIND_CHECK = 1, 2, 4
 
 
 def core_line(op, tag=0, delta=0, sel=0, data=0):
@@ -276,7 +276,7 @@ class Run:
         return sum(len(item) if isinstance(item, list) else 1 for item in self.model.reports)
 
     def sta_line(self):
-        return sum(len(item[0]) if len(item) == 2 else 1 for item in self.model.status)
+        return sum(1 if item[0] in ("segment", "check") else len(item[0]) for item in self.model.status)
 
     # fab side
     def fab_wait(self, sel, value):
@@ -395,7 +395,10 @@ class Run:
                        if isinstance(item, tuple) and item[0] == "segment"]
             start = segment[-1] + 1 if segment else 0
             for item in stream[start:]:
-                total += len(item) if isinstance(item, list) else len(item[0])
+                if isinstance(item, list):
+                    total += len(item)
+                elif item[0] != "check":
+                    total += len(item[0])
         return total
 
     def after_marker(self, log):
@@ -457,7 +460,9 @@ class Run:
 
         status = []
         for item in self.model.status:
-            if len(item) == 2:
+            if item[0] == "check":
+                status.append("%018x" % ((KIND_CHECK << 68) | (item[1] << 32)))
+            elif len(item) == 2:
                 words, masks = item
                 for position, (word, mask) in enumerate(zip(words, masks)):
                     kind = KIND_HEADER if position == 0 else KIND_PAYLOAD
@@ -1004,6 +1009,45 @@ def build_corereset(config):
     return run
 
 
+def build_fabcut(config):
+    """fab_rst_n at swept phases after the last word of each handover.
+
+    Each handover either arrives whole and is tracked, or is cut and counted
+    as truncated, depending on how far the packet engine got. One counted as
+    truncated must leave its channel untracked.
+    """
+    run = Run("fabcut", seed=101, config=config)
+    run.fab_delay(100)
+    run.send_status()
+    everything = (1 << tm.CHANNELS) - 1
+
+    # The reset comes 190 ns to 297 ns after the port took the last word, in
+    # 1 ns steps. The packet engine still holds that word at the start of the
+    # sweep and has used it by the end.
+    for batch in range(3):
+        for channel in range(tm.CHANNELS):
+            attempt = batch * tm.CHANNELS + channel
+            run.send_handover(channel, 0.0)
+            run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
+            run.fab_reset(0, 180317 + 1000 * attempt, reference=1)
+            run.ctl_delay(8)
+            run.fab_reset(1, 3000, reference=1)
+            run.event("fab_reset")
+            run.fab_wait(FAB_RESETS, attempt + 1)
+        run.event("mask", tm.TRACKED_LO, 0)
+        run.event("mask", tm.TRACKED_HI, 0)
+        run.event("mask", tm.TRUNCATED, 0)
+        run.event("cut_check", everything)
+        run.send_status()
+        for channel in range(tm.CHANNELS):
+            run.send(tm.release_packet(channel))
+        run.fab_delay(100)
+        run.event("mask", tm.TRACKED_LO, tm.MASK32)
+        run.event("mask", tm.TRACKED_HI, tm.MASK32)
+        run.send_status()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "overlap": build_overlap,
@@ -1014,6 +1058,7 @@ BUILDERS = {
     "errors": build_errors,
     "fabreset": build_fabreset,
     "corereset": build_corereset,
+    "fabcut": build_fabcut,
 }
 
 

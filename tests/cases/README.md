@@ -11,4 +11,4 @@ Each testbench run has a directory (`workload`, `overlap`, `cmdstall` and so on)
 | `ctl.hex` | resets, ready modes of `cmd_ready` and `pkt_out_ready`, end of run |
 | `cmd.hex` | expected command words and command-set markers |
 | `rep.hex` | expected report packets |
-| `sta.hex` | expected status replies, with a don't-care mask per word |
+| `sta.hex` | expected status replies, with a don't-care mask per word, and checks of the truncated count against untracked channels |
