@@ -67,9 +67,9 @@ set_false_path -hold -from [get_clocks fab_clk] -to $sync_inputs
 
 # FIFO words reach the reader's head register only through its D input,
 # which shift does not select.
-set inbound_words [get_cells {*.u_in_write.g_entry*.entry_word*}]
+set inbound_words [get_pins {*.u_in_write.g_entry*.entry_word*/CLK}]
 set_max_delay 6.982 -ignore_clock_latency -from $inbound_words -to [get_clocks core_clk]
 set_false_path -hold -from $inbound_words -to [get_clocks core_clk]
-set outbound_words [get_cells {*.u_out_write.g_entry*.entry_word*}]
+set outbound_words [get_pins {*.u_out_write.g_entry*.entry_word*/CLK}]
 set_max_delay 6.982 -ignore_clock_latency -from $outbound_words -to [get_clocks fab_clk]
 set_false_path -hold -from $outbound_words -to [get_clocks fab_clk]

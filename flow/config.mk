@@ -31,8 +31,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export LIB_FILES = $(SLOW_LIB_FILES)
 
 # REPORTS
-# The stock metrics take a few minutes a stage at this size; timing.tcl
-# reports what the placed block is judged by.
+# The stock metrics take minutes a stage at this size. timing.tcl reports
+# what the placed block is judged by.
 export SKIP_REPORT_METRICS ?= 1
 
 # SYNTHESIS
@@ -63,15 +63,20 @@ export POST_FLOORPLAN_TCL = $(TRK_ROOT)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TRK_ROOT)/flow/macros.tcl
 export TAPCELL_TCL = $(TRK_ROOT)/flow/rows.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/pdn.tcl
-export HOLD_SLACK_MARGIN = 0.03
 
 # PLACEMENT
 export PLACE_DENSITY ?= 0.55
+# Timing-driven placement begins by removing every buffer, the scan chains'
+# port buffers among them, so it stays off.
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TRK_ROOT)/flow/ties.tcl
 export POST_DETAIL_PLACE_TCL = $(TRK_ROOT)/flow/placed.tcl
 
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.03
+
 # SCAN
-# Chains are stitched by location after the first placement; the stitching
-# script joins the flow here once it exists.
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(wildcard $(TRK_ROOT)/flow/scan_stitch.tcl)
+# Flops become scan flops after the floorplan, before the grid exists. The
+# chains are stitched by location once the cells have a first placement.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/scan_stitch.tcl

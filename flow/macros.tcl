@@ -1,9 +1,10 @@
 # MACRO COLUMN
 # Six SRAMs in one column flush with the east core edge, unrotated, so their
 # pins face south into the gap below each one. Each gap holds the macro's
-# read-capture registers and input hold buffers; the wider gaps beside the
-# covariance RAMs also take part of the lane cluster. The space left above
-# the state RAM is the band for the packet engine and the fab_clk domain.
+# read-capture registers and input hold buffers, and the wider gaps beside
+# the covariance RAMs also take part of the lane cluster. The space left
+# above the state RAM is the band for the packet engine and the fab_clk
+# domain.
 set column {
   u_dump_ram_lo 120
   u_dump_ram_hi 120

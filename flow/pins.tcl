@@ -1,7 +1,8 @@
 # PIN SIDES
-# West: the correlator-bank ports, dumps in the south half and commands in
-# the north half, with the core clock and reset between them. North: the
-# packet ports and the fabric clock. South: the scan ports.
+# The correlator bank is to the west, so dump ports take the south half of
+# the west edge and command ports the north half, with the core clock and
+# reset between them. Packet ports, the fabric clock and its reset are on
+# the north edge, scan ports on the south edge.
 set die [[ord::get_db_block] getDieArea]
 set height [ord::dbu_to_microns [$die dy]]
 set middle [expr {$height / 2}]

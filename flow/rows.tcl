@@ -1,3 +1,3 @@
-# Rows stop at the macro edges; the halos are placement blockages made
-# with the macro placement.
+# Rows stop at the macro edges. The halos are placement blockages made with
+# the macro placement.
 cut_rows

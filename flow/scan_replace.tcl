@@ -1,8 +1,8 @@
 # SCAN FLOPS
 # Every flop becomes its scan twin with the same pins plus SCD and SCE.
 # odb refuses swapMaster between masters with different pin counts, so each
-# flop is rebuilt under its own name. SCE joins scan_en; SCD holds the flop's
-# own Q until the chains are stitched after placement.
+# flop is rebuilt under its own name. SCE joins scan_en, and SCD holds the
+# flop's own Q until the chains are stitched after placement.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_twin {

@@ -11,7 +11,7 @@ early sign-off and the floorplan check.
    * - step
      - time
    * - synthesis
-     - 2:15
+     - 2:23
    * - floorplan, macros, grid
      - 0:35
    * - placement without pins, pins
