@@ -17,6 +17,51 @@ sdc = ["constraints/trk_func.sdc"]
 name = "shift"
 sdc = ["constraints/trk_shift.sdc"]
 
+# PORTS BEYOND THE LIMITS
+# The locked limits give the functional ports in func and the scan ports in
+# shift. These entries cover the clocks and resets, the scan ports in func
+# (held by case analysis there) and the functional ports in shift, with the
+# same drivers, loads and budgets.
+
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "dump_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "pkt_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 # MACROS
 
 [[macro]]
