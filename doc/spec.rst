@@ -381,7 +381,8 @@ Command. After the updates
   to the carrier and code NCO words in force, which gives the command word,
 * ``dp = (fma(SC0, d, M) - M) * ISC0`` with ``M = 1.5 * 2^23`` is the applied
   correction, the L1 carrier step as actually rounded, kept for the next
-  prediction.
+  prediction. The constant M rounds exactly while ``|SC0 * d|`` stays below
+  2^22 steps, about 779 m/s at the default carrier unit of 2^-10 Hz.
 
 The exact order of the operations, and so every rounding, is the operation
 list of the schedule generator, which the reference model evaluates.

@@ -282,8 +282,9 @@ def test_every_update_keeps_S_positive_on_the_handover_covariance():
 def test_configuration_suits_the_loop():
     config = load_configuration()
     assert abs(value_of(config, "ISC0") * value_of(config, "SC0") - 1.0) < 1e-6
-    # dp rounds SC0 * d with the constant 1.5 * 2^23, exact below 2^22 steps
-    assert value_of(config, "SC0") * 1000.0 < 2 ** 22
+    # dp rounds SC0 * d with the constant 1.5 * 2^23, exact below 2^22 steps,
+    # which at 2^-10 Hz carrier units holds rate corrections up to 779 m/s
+    assert value_of(config, "SC0") * 500.0 < 2 ** 22
     for band in range(3):
         assert abs(abs(value_of(config, "GP%d" % band)) - CHIPS[band] / 4) < 1e-3 * CHIPS[band]
         assert abs(abs(value_of(config, "GC%d" % band)) - WAVELENGTHS[band]) < 1e-6
