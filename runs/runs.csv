@@ -2,3 +2,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 001,001-first-placement.rst,placed,1327.20x1992.06,3,54732,,1063839,65.1,-8.971,-3655.90,-0.663,gpl 20.4% tiles,,18.5
 002,002-outline.rst,placed,1521.12x2283.12,3,54396,67372,1063563,49.3,-7.168,-3273.64,-0.690,,,10.3
 003,003-ci-flow.rst,placed,1521.12x2283.12,3,54355,67280,1065539,49.3,-7.478,-3092.21,-0.691,,,8.6
+004,004-shared-ties.rst,placed,1521.12x2283.12,3,54355,62097,1027923,48.2,-7.510,-3089.99,-0.698,,,8.8
