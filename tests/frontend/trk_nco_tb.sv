@@ -513,6 +513,8 @@ module trk_nco_tb;
             @(negedge clk);
             cycles++;
         end
+        // The port writes the last word into the RAM after nco_busy falls.
+        repeat (4) @(negedge clk);
     endtask
 
     // Every NCO word in the RAM matches the model once the unit is idle.
