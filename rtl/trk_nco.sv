@@ -161,6 +161,9 @@ module trk_nco (
     logic [SETS-1:0] written_next;
     logic [SETS-1:0] superseded_next;
     logic [1:0]  written_age;
+    logic [1:0]  newest_age;
+    logic [6:0]  newest_total;
+    logic        empty_end;
     logic        written_clk;
     logic        last_write_valid;
     logic [1:0]  last_write_slot;
@@ -202,7 +205,7 @@ module trk_nco (
     logic        cmd_marker;
     logic        cmd_taken;
     logic        number_clk;
-    logic        marker_new;
+    logic [6:0]  drop_new;
     logic [8:0]  drop_pending;
     logic [8:0]  drop_added;
 
@@ -578,13 +581,14 @@ module trk_nco (
     assign word_written = (update_state == UPDATE_WRITE) && update_gnt;
 
     // SETS
-    // A set holds a slot from set_begin until its marker is taken. The first
-    // word written for a set supersedes every older set, whose unsent words
-    // the RAM no longer holds.
+    // A set holds a slot from set_begin until its marker is loaded, which
+    // then carries the set's number. The first word written for a set, or
+    // the end of a set without a tracked channel, supersedes every older set,
+    // whose unsent words the RAM no longer holds.
     assign set_push = begin_ready && (set_count != 3'(SETS));
     assign set_refused = begin_ready && (set_count == 3'(SETS));
     assign marker_taken = cmd_taken && cmd_marker;
-    assign set_pop = marker_taken || skip_marker;
+    assign set_pop = load_marker || skip_marker;
     assign written_age = work_slot - head;
 
     always_comb begin
@@ -596,6 +600,7 @@ module trk_nco (
             end else begin
                 supersede[slot] = (2'(slot) - head) < written_age;
             end
+            supersede[slot] = supersede[slot] || (empty_end && ((2'(slot) - head) < newest_age));
         end
     end
 
@@ -619,6 +624,18 @@ module trk_nco (
             end
         end
     endgenerate
+
+    always_comb begin
+        case (newest_slot)
+            2'd0:    newest_total = g_set[0].total;
+            2'd1:    newest_total = g_set[1].total;
+            2'd2:    newest_total = g_set[2].total;
+            default: newest_total = g_set[3].total;
+        endcase
+    end
+
+    assign empty_end = end_ready && newest_ok && (newest_total == '0);
+    assign newest_age = newest_slot - head;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -808,7 +825,7 @@ module trk_nco (
 
     // COMMAND REGISTER
     assign load_word = read_arrives && !head_superseded;
-    assign load_marker = loaded && !marker_loaded && sender_idle
+    assign load_marker = loaded && !marker_loaded && sender_idle && !skip_marker
         && (head_superseded || ((remaining == '0) && head_ended));
     assign dropped = head_total - presented;
     assign marker_dropped = (9'(dropped) + 9'(carried) > 9'd255) ? 8'd255 : 8'(dropped) + carried;
@@ -896,15 +913,15 @@ module trk_nco (
     // DROP COUNT
     // Dropped words leave as one pulse each, after the fact. The count of a
     // marker is taken from the command register in the cycle after its load.
-    assign drop_added = (marker_new ? 9'(cmd_data[15:8]) : '0) + (set_refused ? 9'(begin_total) : '0);
+    assign drop_added = 9'(drop_new) + (set_refused ? 9'(begin_total) : '0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            marker_new        <= 1'b0;
+            drop_new          <= '0;
             drop_pending      <= '0;
             count_cmd_dropped <= 1'b0;
         end else begin
-            marker_new        <= load_marker;
+            drop_new          <= (load_marker || skip_marker) ? dropped : '0;
             drop_pending      <= drop_pending + drop_added - 9'(drop_pending != '0);
             count_cmd_dropped <= drop_pending != '0;
         end
