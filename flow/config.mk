@@ -10,7 +10,7 @@ TRK_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(T
 export VERILOG_FILES ?= $(addprefix $(TRK_ROOT)/,$(TRK_FILES))
 export SDC_FILE = $(TRK_ROOT)/constraints/trk_func.sdc
 export TRK_SDC = $(SDC_FILE)
-LANES ?= 3
+LANES ?= 2
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 
 # MACROS

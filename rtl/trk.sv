@@ -1,6 +1,6 @@
 // Triple-band joint satellite tracking filter, one flat block.
 module trk #(
-    parameter int LANES = 3
+    parameter int LANES = 2
 ) (
     input  logic        core_clk,
     input  logic        core_rst_n,
