@@ -210,6 +210,8 @@ Dump outcomes
   ``dump_ready`` stays low while the bank that the next dump would use is still
   held by the epoch in progress. Words are never overwritten or lost at the
   port, so there is no overrun.
+* ``dump_ready`` is also low in the cycle after every end-of-dump marker is
+  taken.
 * ``dump_ready`` is low while ``core_rst_n`` is asserted and until the reset
   has been released in both domains.
 
@@ -233,8 +235,10 @@ Each tracked channel gets one command word per band in each set, in the order
 channel 0 to 35 and, within a channel, band 0, 1, 2. Untracked channels get no
 words. After the words of set N the block sends the command-set marker: tag
 0xFF, ``cmd_data[7:0]`` the set number N, ``cmd_data[15:8]`` the number of
-words of set N that were dropped (saturating at 255), and all other bits 0.
-The marker of a set is always sent, also when the set has no tracked channel.
+words of set N that were dropped, plus those of the markers it replaced
+(saturating at 255), and all other bits 0. A set without a tracked channel
+has a marker too. A marker is sent unless a newer one replaces it while it
+waits, as "Command sender outcomes" states.
 
 Command sender outcomes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -254,6 +258,8 @@ Command sender outcomes
   therefore shows, once it rises, the word that was presented, the marker of
   the newest set that was superseded, and then the words of the set in
   progress.
+* ``cmd_dropped_count`` counts every dropped word, also when a marker's
+  field has saturated at 255.
 * ``cmd_valid`` is low while ``core_rst_n`` is asserted and until the reset has
   been released in both domains.
 
@@ -273,10 +279,16 @@ N was dropped still reports echo N once marker N is in force. The filter then
 treats set N as applied for that signal, a transient of one epoch.
 
 * A word whose echo differs from E(M) has both measurements of its signal
-  marked absent for epoch M, and ``echo_mismatch_count`` counts it.
+  marked absent for epoch M, and ``echo_mismatch_count`` counts it. Only
+  words of tracked channels in an epoch where the check is made are compared
+  and counted.
+* A set marker taken in the same cycle as an end-of-dump marker was not taken
+  before it, so the set counts from the next dump.
+* E(M) is 0 while no set marker has been taken since the core reset.
 * The echo is not checked in the first two epochs after a core reset, nor in a
   channel's first two epochs after it becomes tracked, because the set in
-  force there was not sent by the block.
+  force there was not sent by the block. After a core reset the check starts
+  with the dump closed by the third end-of-dump marker.
 
 Packets
 -------
@@ -379,8 +391,8 @@ channel's NCO step.
    * - 8
      - applied rate correction dp of the set, m/s (FP32)
 
-The status reply carries status registers 0 to 12 in order, so that it fits
-the 16-word outbound FIFO with its header.
+The status reply carries status registers 0 to 12 in order, so that with its
+header it fits the 16-word outbound FIFO.
 
 Inbound outcomes
 ~~~~~~~~~~~~~~~~
@@ -422,8 +434,12 @@ Inbound outcomes
 Outbound outcomes
 ~~~~~~~~~~~~~~~~~
 
-* A report or status reply is written to the outbound FIFO whole, or not at
-  all. When the FIFO lacks room for the whole packet, the packet is dropped and
+* The outbound FIFO holds 16 words. One more word can wait on
+  ``pkt_out_data`` with ``pkt_out_valid`` = 1, so up to 17 words are held
+  at the port.
+* A report (9 words with its header) or status reply (14 words) is written to
+  the outbound FIFO whole, or not at all. It is written only when the FIFO has
+  room for the whole packet. Otherwise the packet is dropped and
   ``report_dropped_count`` counts it. Commands never wait on reports.
 * A receiver recognizes a packet cut by a reset because the next word with
   ``pkt_out_first`` = 1 arrives before the length of the cut packet has been
@@ -516,10 +532,10 @@ Counters are 32 bits, saturate at all ones and clear on a core reset.
      - second dump words for one signal in one epoch
    * - 5
      - ``echo_mismatch_count``
-     - dump words whose echo differed
+     - dump words of tracked channels whose echo was checked and differed
    * - 6
      - ``cmd_dropped_count``
-     - command words dropped
+     - command words dropped, every word counted
    * - 7
      - ``malformed_count``
      - malformed packets and runs of stray words
@@ -547,6 +563,8 @@ Resets
   and status registers clear, and both packet FIFOs are emptied. ``dump_ready``,
   ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` are low until the reset
   has been released in both domains. RAM contents are kept but unused.
+  A packet cut by the reset is counted as truncated after the counters clear,
+  so ``truncated_count`` reads 1 after such a reset.
 * ``fab_rst_n`` alone: tracking and commands go on. Both packet FIFOs are
   emptied, a packet partly received is discarded and counted as truncated (a
   partly written handover leaves its channel untracked), and reports produced
@@ -557,9 +575,13 @@ Resets
   clear. The Gray pointer that a half exposes to the other is never cleared
   asynchronously. It is cleared synchronously in the reset handshake, only
   while the other half ignores it, so that no sampled pointer jumps.
-* ``pkt_in_ready`` and ``pkt_out_valid`` fall at most three ``fab_clk`` edges
-  after ``core_rst_n`` is asserted. A word taken in those cycles is discarded
-  with the FIFO's contents, and its packet counts as truncated.
+* ``core_rst_n`` reaches the fabric side through a two-flop synchronizer.
+  ``pkt_in_ready`` and ``pkt_out_valid`` fall at the third ``fab_clk`` edge
+  after ``core_rst_n`` is asserted, or at the fourth when the assertion comes
+  too close to the first edge for the synchronizer to take it there. A word
+  taken at the edge where ``pkt_in_ready`` falls or at one of the two edges
+  before it is discarded with the FIFO's contents, and its packet counts as
+  truncated.
 * Each reset must be asserted for at least four cycles of the slower clock
   (40 ns), with both clocks running.
 
