@@ -4,14 +4,18 @@ Niihau-TRK integration notes
 ``trk`` is a hard block that sits beside the correlator bank. It takes the
 bank's dumps and returns NCO commands on ``core_clk``, which it shares with
 the bank, and it talks to the processor over two packet ports on
-``fab_clk``. The outline is 1,327 x 1,990 um with the long side west, facing
-the correlator bank. The figures in these notes come from the specification.
+``fab_clk``. The outline is 1,521.12 x 2,283.12 um with the long side west,
+facing the correlator bank. The figures in these notes come from the
+specification.
 
 .. note::
 
-   No layout has been built yet. Every view listed under "Hand-off views" is
-   still to be produced, and the outline, insertion delay and power figures
-   below are estimates until the first routed run replaces them.
+   The block has been placed (runs 001 to 004, with three lanes) but not
+   routed. Every view listed under "Hand-off views" is still to be produced.
+   The outline was derived from the first placed run and is derived again
+   at RTL freeze from the measured area of the two-lane block. The insertion
+   delay and power figures below are estimates until the first routed run
+   replaces them.
 
 Pins
 ----
@@ -115,12 +119,18 @@ released inside the block through a synchronizer in their own domain.
 
 * Either reset may be asserted alone at any time, also in mid-traffic. What
   each does at the ports is in "Resets" of *Niihau-TRK interface*.
-* Both clocks must run while a reset is asserted and released. The other
+* Assert each reset for at least 40 ns (four cycles of the slower clock),
+  with both clocks running while it is asserted and released. The other
   domain's half of each packet FIFO clears through a request and
-  acknowledge handshake across the synchronizers, and the packet ports
-  reopen only when both halves are clear.
-* A reset pulse of any length takes effect in both domains, because the
-  request is held until the other domain has answered.
+  acknowledge handshake across the synchronizers. The request is held until
+  the other domain has answered, and the packet ports reopen only when both
+  halves are clear.
+* ``core_rst_n`` reaches the packet ports through a synchronizer.
+  ``pkt_in_ready`` and ``pkt_out_valid`` fall at the third ``fab_clk`` edge
+  after it is asserted, or at the fourth when the synchronizer misses the
+  first edge. Words taken at those edges are discarded, and their packet
+  counts as truncated, so ``truncated_count`` reads 1 after a core reset
+  that cut an inbound packet.
 * At power-up, assert both resets together and release them in either order.
   ``dump_ready``, ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` stay
   low until both are released.
@@ -129,13 +139,35 @@ Start-up after a core reset:
 
 * Every channel is untracked and every configuration register is 0.
 * The correlator bank dumps as usual. Words of untracked channels are stored
-  and not used, and every set marker is still sent.
-* The processor writes the 33 configuration registers. The pending table
-  holds four writes and commits them at each epoch boundary, so a full
-  configuration takes nine epochs. A refused write shows in
-  ``config_refused_count``, and status register 0 counts the epochs.
-* Satellites are handed over after that. A channel is tracked from the
-  boundary after its whole handover has arrived.
+  and not used, and each set still ends with a marker.
+* The processor writes the 33 configuration registers and then hands the
+  satellites over. With no epoch in progress the packet engine commits each
+  packet's work within 12 core cycles of its last word, so a configuration
+  and handovers sent before the first dump are in force for it. An epoch
+  takes 86.8 us of each 1 ms dump period (``test=workload``), so at other
+  times most writes also commit at once.
+* During an epoch, configuration writes wait in a four-entry pending table
+  for the epoch's boundary step, and a write that finds the table full is
+  refused. The processor checks ``config_refused_count`` after configuring.
+* A channel is tracked from the next commit after its whole handover has
+  arrived. The echo is checked from the dump closed by the third end-of-dump
+  marker after the reset, and from a channel's third tracked epoch.
+
+Commands
+--------
+
+The block never waits on ``cmd_ready``, and the correlator bank should keep
+it high. When it does stall the port, the block behaves as follows
+("Command sender outcomes" in *Niihau-TRK interface*).
+
+* A presented word stays presented until it is taken.
+* When the next set writes its first NCO word, or ends without a tracked
+  channel, the unsent words of the older set are dropped.
+* A set leaves the sender's queue when its marker is loaded, and at most one
+  marker waits behind the presented word or marker. A newer marker that
+  falls due replaces the waiting one and adds its dropped count.
+* The dropped count in the marker saturates at 255, while
+  ``cmd_dropped_count`` counts every dropped word.
 
 Power
 -----
@@ -174,8 +206,8 @@ Scan
      - held inactive by the tester, the synchronizers are bypassed
 
 * Eight chains, balanced in length, from ``scan_in[7:0]`` to
-  ``scan_out[7:0]``. Each holds about 875 flip-flops (estimate), so a load
-  takes 35 us at 25 MHz.
+  ``scan_out[7:0]``. Run 003 has 8,702 scan flip-flops at three lanes, about
+  1,090 a chain, so a load takes about 44 us at 25 MHz.
 * One chain starts with the ``fab_clk`` flip-flops and passes into
   ``core_clk`` flip-flops through a lockup latch, so the two clock trees need
   not be balanced with each other in ``shift``.
