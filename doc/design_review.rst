@@ -9,10 +9,14 @@ cross-domain protocols, and gave S1 to S6. Every case held for the plan as it
 stood, and every fix is now in the specification or in *Niihau-TRK
 interface*.
 
+Two more faults of the plan came out later, in the first placed run and in
+the NCO unit test, and are listed as D1 and D2. Faults of the RTL found by
+the tests are not listed.
+
 The last column names the tests and runs that cover each case. Bench runs
-are named by their plusarg (``test=workload`` and so on). They are written
-and stay listed in ``tb/pending`` until the top level is complete. "No test
-yet" marks a check that is not in the repository.
+are named by their plusarg (``test=workload`` and so on), and every one of
+them is in the bench's run list. "Not run yet" marks a check that the
+repository cannot make yet.
 
 .. list-table::
    :header-rows: 1
@@ -31,12 +35,16 @@ yet" marks a check that is not in the repository.
      - Every lane's result register feeds stage 1 of every lane, so
        dependent operations issue four cycles apart. The lanes form one
        cluster and stage 1 carries the bypass within the 0.7 ns stage
-       balance. The generated epoch is 12,256 cycles at three lanes.
+       balance. The generated epoch is 12,436 cycles at two lanes
+       (``tools/gen_schedule.py --lanes 2``), and the workload run measures
+       12,425.
      - * ``tools/gen_schedule.py``, ``FIGURE epoch_cycles``
        * ``tests/model/test_schedule.py`` (the tables match the model bit
          for bit, and a table built for a three-cycle lane fails)
+       * ``tests/sequencer/run.sh`` (sequencer and datapath against the
+         model at two and three lanes)
        * ``tests/lane/run.sh``
-       * ``scripts/stage_balance.tcl``, no test yet
+       * ``scripts/stage_balance.tcl``
        * ``test=workload``, ``FIGURE epoch_cycles``
    * - R2
      - With dumps offered as fast as the ping-pong allowed, a queued dump
@@ -72,6 +80,8 @@ yet" marks a check that is not in the repository.
        Configuration writes wait in a four-entry pending table.
      - * ``test=handover`` (truncated, refused, 36 in one epoch)
        * ``test=fabreset`` in mid-handover
+       * ``test=fabcut`` (``fab_rst_n`` swept across the end of 108
+         handovers)
        * ``tests/packet/run.sh``
    * - R5
      - A core reset dropped the core write pointer from 9 to 0 while the
@@ -86,6 +96,8 @@ yet" marks a check that is not in the repository.
        * ``test=fabreset``
        * ``tests/packet/run.sh`` (each reset cutting an inbound and an
          outbound packet)
+       * ``scripts/reset_4state/run.sh`` (no control output unknown in or
+         after each reset)
    * - R6
      - A handover wrote no NCO words, so a new satellite's first NCO step
        read words never written (unknown in RTL, random in gates), and a
@@ -94,7 +106,7 @@ yet" marks a check that is not in the repository.
      - The handover carries the six NCO words in force and writes ``dp`` =
        0 with the state and covariance.
      - * ``test=handover`` on reused channels
-       * the bench on the netlist from random RAM contents, not run yet
+       * gate simulation from random RAM contents, not run yet
    * - R7
      - With epochs back to back, a handover for channel 35 written at the
        boundary was overwritten by channel 35's late NCO write, and a
@@ -119,22 +131,24 @@ yet" marks a check that is not in the repository.
      - medium
      - The bank-to-lane mapping is a parameter of the generator and the
        RTL, and each covariance RAM's write port has a data multiplexer from
-       every lane. The budget is derived for both lane counts, and the
-       generated epoch at two lanes is 12,436 cycles.
+       every lane. The budget is derived for both lane counts. ``LANES`` is
+       2, with a generated epoch of 12,436 cycles.
      - * ``tools/gen_schedule.py --lanes 2`` and ``--lanes 3``
-       * ``test=workload`` at the chosen count
+       * ``tests/sequencer/run.sh`` at two and three lanes
+       * ``test=workload`` at ``LANES`` = 2, 12,425 cycles
    * - R10
      - Sized from the cells at synthesis, the core read 54%, but the tree,
        hold buffers, tie cells for the unused SRAM inputs and repair add 15 to
        20%, giving 58 to 60% routed. The die with its margin came out 1.48:1,
        and the SRAM data hold is 1.03 ns, not 0.85.
      - medium
-     - Utilization is counted on the routed block. The core is sized with
-       the 20% in (2.51 mm2), the die is 1,327 x 1,990 um (1.5:1) with a
-       20 um inset, and ``LANES`` and the outline are set from the first
-       placed run. The specification uses the 1.03 ns hold.
-     - * ``scripts/check_floorplan``, utilization and outline on the routed
-         block, no test yet
+     - Utilization is counted on the routed block and the core is sized
+       with the 20% in. ``LANES`` and the outline are set from the first
+       placed run (D1). The specification uses the 1.03 ns hold.
+     - * ``scripts/check_floorplan.sh``, utilization and outline on the
+         placed block (runs 002 to 004)
+       * the same check on the routed block, and the die area at RTL
+         freeze, not run yet
    * - R11
      - The macro column leaves about 0.95 mm2 west of it. With all logic
        there, the west strip runs at 68% at synthesis and 82% after the tree
@@ -143,7 +157,9 @@ yet" marks a check that is not in the repository.
      - The gaps beside the covariance RAMs are logic regions holding part of
        the lane cluster, and every region has a density target of at most
        65%.
-     - * ``scripts/check_floorplan``, density per region, no test yet
+     - * ``scripts/check_floorplan.sh``, density per region on the placed
+         block (runs 002 to 004, at most 50.9%), not yet on a routed block
+       * ``scripts/layout_picture.tcl``, placement picture
    * - S1
      - Prediction ignored the filter's own commands. A 10 m/s rate error
        was commanded away, yet the filter kept predicting it and commanded
@@ -154,6 +170,8 @@ yet" marks a check that is not in the repository.
        the configuration moved from state RAM words to registers.
      - * ``tests/model/test_closed_loop.py`` (the loop converges and holds
          lock with the set in force two dumps later)
+       * ``tests/sequencer/run.sh`` (prediction with ``dp`` against the
+         model)
        * ``test=workload``
    * - S2
      - With handover variances of 900 and 25 m2, the L1 carrier row
@@ -189,6 +207,7 @@ yet" marks a check that is not in the repository.
      - * ``test=corereset``
        * ``test=fabreset``
        * ``tests/packet/run.sh``
+       * ``scripts/reset_4state/run.sh``
    * - S5
      - Inbound packets had no framing, so after a core reset or a truncated
        packet the parser took a payload word for a header and the stream
@@ -206,9 +225,33 @@ yet" marks a check that is not in the repository.
        a whole epoch's set.
      - high
      - A presented word is held until taken. Unsent words of set N are
-       dropped when set N+1 writes its first NCO word, and marker N is always
-       sent with the number dropped.
+       dropped when set N+1 writes its first NCO word, and a marker follows
+       with the number dropped (marker queue as settled in D2).
      - * ``test=cmdstall``
-       * ``test=backpressure``
        * ``tests/frontend/run.sh`` (hold while ``cmd_ready`` is low, drop
          across two new sets)
+   * - D1
+     - The plan's 650,000 um2 of cells (about 33,000 placed cells) was
+       short. Run 001 measured 1.017 mm2 of cells with scan at three lanes
+       and placed them at 65.1% on the planned outline, against 54% planned
+       for the routed block.
+     - high
+     - The outline was derived again from the measured area, to a die of
+       1,521.12 x 2,283.12 um and a core of 1,480.80 x 2,245.32 um.
+       ``LANES`` is 2, which saves about 7,000 cells. The placed block
+       (62,097 cells at three lanes in run 004) is still well above 33,000.
+     - * ``scripts/check_floorplan.sh`` (run 002 onwards, 48.2% placed in
+         run 004)
+   * - D2
+     - "The marker of a set is always sent" needs an unbounded marker
+       queue. With ``cmd_ready`` low across four new sets, the fourth set
+       found every slot of the sender held and was refused, so its words and
+       marker were never sent.
+     - medium
+     - A set leaves the sender's queue when its marker is loaded, at most
+       one marker waits, and a newer due marker replaces it and adds its
+       dropped count. A set without a tracked channel drops the previous
+       set's unsent words when it ends.
+     - * ``tests/frontend/run.sh`` (a marker stuck across three and four new
+         sets, an empty set)
+       * ``test=cmdstall``
