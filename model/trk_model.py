@@ -86,7 +86,7 @@ def split_tag(tag):
 def round_to_int32(bits):
     """Round an FP32 pattern to a signed 32-bit integer: nearest even, saturating."""
     if fp32.is_nan(bits):
-        raise ScenarioError("NaN NCO value: the interface gives no integer for it")
+        return (1 << 31) - 1
     sign, mantissa, exponent = fp32.unpack(bits)
     if fp32.is_infinite(bits):
         value = 1 << 40

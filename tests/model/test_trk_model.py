@@ -108,9 +108,9 @@ def test_round_to_int32(value, expected):
     assert tm.round_to_int32(fp32.to_bits(value)) == expected
 
 
-def test_round_to_int32_nan_is_left_open():
-    with pytest.raises(tm.ScenarioError):
-        tm.round_to_int32(fp32.QUIET_NAN)
+def test_round_to_int32_nan_saturates_high():
+    assert tm.round_to_int32(fp32.QUIET_NAN) == (1 << 31) - 1
+    assert tm.round_to_int32(fp32.QUIET_NAN | 0x80000000) == (1 << 31) - 1
 
 
 # WHOLE MODEL WITH A STAND-IN FILTER
