@@ -35,7 +35,7 @@ repository cannot make yet.
      - Every lane's result register feeds stage 1 of every lane, so
        dependent operations issue four cycles apart. The lanes form one
        cluster and stage 1 carries the bypass within the 0.7 ns stage
-       balance. The generated epoch is 12,436 cycles at two lanes
+       balance. The generated epoch is 12,491 cycles at two lanes
        (``tools/gen_schedule.py --lanes 2``), and the workload run measures
        12,425.
      - * ``tools/gen_schedule.py``, ``FIGURE epoch_cycles``
@@ -132,7 +132,7 @@ repository cannot make yet.
      - The bank-to-lane mapping is a parameter of the generator and the
        RTL, and each covariance RAM's write port has a data multiplexer from
        every lane. The budget is derived for both lane counts. ``LANES`` is
-       2, with a generated epoch of 12,436 cycles.
+       2, with a generated epoch of 12,491 cycles.
      - * ``tools/gen_schedule.py --lanes 2`` and ``--lanes 3``
        * ``tests/sequencer/run.sh`` at two and three lanes
        * ``test=workload`` at ``LANES`` = 2, 12,425 cycles

@@ -474,19 +474,19 @@ epoch exceeds 12,900 cycles (90% of the 14,322-cycle window).
      - to the window
    * - ``python3 tools/gen_schedule.py --lanes 3``
      - 336
-     - 12,256 (85.6 us)
-     - 644
-     - 2,066 (14.4%)
+     - 12,311 (86.0 us)
+     - 589
+     - 2,011 (14.0%)
    * - ``python3 tools/gen_schedule.py --lanes 2``
      - 341
-     - 12,436 (86.8 us)
-     - 464
-     - 1,886 (13.2%)
+     - 12,491 (87.2 us)
+     - 409
+     - 1,831 (12.8%)
 
 The generator's epoch is 36 tables plus 100 cycles for the boundary step and
-60 for the ingest of channel 0, the figure of the plan. The RTL's ingest
-takes about 115 cycles, and the workload run measures from the end-of-dump
-marker to the command-set marker, so its figure differs (next section).
+115 for the ingest of channel 0, as the RTL's ingest takes. The workload run
+measures from the end-of-dump marker to the command-set marker, so its
+figure differs (next section).
 
 Budget
 ~~~~~~
