@@ -292,11 +292,10 @@ module trk_lane (
 
     // CONDITIONAL BLOCK SUMS
     // Each block of the window adds with carry-in 0 and 1 through its own
-    // Kogge-Stone prefix. Stage 3 selects between them once the block carries
-    // are known.
-    localparam int BLOCK = 25;
+    // Kogge-Stone prefix.
+    localparam int BLOCK = 15;
     localparam int BLOCKS = WIDE / BLOCK;
-    localparam int BLOCK_LEVELS = 5;
+    localparam int BLOCK_LEVELS = 4;
 
     logic [WIDE-1:0]   half_sum;
     logic [WIDE-1:0]   group_generate [BLOCK_LEVELS + 1];
@@ -331,14 +330,48 @@ module trk_lane (
         end
     end
 
+    // BLOCK CARRIES
+    // The carries into every block come from a prefix over the block
+    // generates and propagates, so that each block enters stage 3 with its own
+    // registered carries instead of a carry select that spans the window.
+    logic [BLOCKS-1:0] block_generate;
+    logic [BLOCKS-1:0] block_propagate;
+    logic [BLOCKS-1:0] lower_generate [3];
+    logic [BLOCKS-1:0] lower_propagate [3];
+    logic [BLOCKS-1:0] block_carry_zero;
+    logic [BLOCKS-1:0] block_carry_one;
+
+    for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+        assign block_generate[k] = group_generate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
+        assign block_propagate[k] = group_propagate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
+    end
+
+    assign lower_generate[0] = block_generate;
+    assign lower_propagate[0] = block_propagate;
+    for (genvar level = 1; level <= 2; level++) begin : g_lower
+        localparam int SPAN = 1 << (level - 1);
+        for (genvar k = 0; k < BLOCKS; k++) begin : g_block
+            if (k >= SPAN) begin : g_merge
+                assign lower_generate[level][k] = lower_generate[level - 1][k] | (lower_propagate[level - 1][k] & lower_generate[level - 1][k - SPAN]);
+                assign lower_propagate[level][k] = lower_propagate[level - 1][k] & lower_propagate[level - 1][k - SPAN];
+            end else begin : g_keep
+                assign lower_generate[level][k] = lower_generate[level - 1][k];
+                assign lower_propagate[level][k] = lower_propagate[level - 1][k];
+            end
+        end
+    end
+
+    assign block_carry_zero = {lower_generate[2][BLOCKS-2:0], 1'b0};
+    assign block_carry_one = {lower_generate[2][BLOCKS-2:0] | lower_propagate[2][BLOCKS-2:0], 1'b1};
+
     // STAGE 2 REGISTERS
     logic [WIDE-1:0]   stage2_sum_zero;
     logic [WIDE-1:0]   stage2_sum_one;
-    logic [BLOCKS-2:0] stage2_block_generate;  // the top block's carry-out is not needed
-    logic [BLOCKS-2:0] stage2_block_propagate;
+    logic [BLOCKS-1:0] stage2_carry_zero;
+    logic [BLOCKS-1:0] stage2_carry_one;
     logic [10:0]       stage2_exponent;
     logic              stage2_sticky;
-    logic              stage2_subtract;
+    logic              stage2_complement;
     logic              stage2_product_sign;
     logic              stage2_addend_sign;
     logic              stage2_both_zero;
@@ -349,13 +382,11 @@ module trk_lane (
     always_ff @(posedge stage2_clk) begin
         stage2_sum_zero <= half_sum ^ carry_in_zero;
         stage2_sum_one <= half_sum ^ carry_in_one;
-        for (int k = 0; k < BLOCKS - 1; k++) begin
-            stage2_block_generate[k] <= group_generate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
-            stage2_block_propagate[k] <= group_propagate[BLOCK_LEVELS][BLOCK * k + BLOCK - 1];
-        end
+        stage2_carry_zero <= block_carry_zero;
+        stage2_carry_one <= block_carry_one;
         stage2_exponent <= stage1_exponent;
         stage2_sticky <= addend_sticky;
-        stage2_subtract <= stage1_subtract;
+        stage2_complement <= stage1_subtract && !addend_sticky;
         stage2_product_sign <= stage1_product_sign;
         stage2_addend_sign <= stage1_addend_sign;
         stage2_both_zero <= stage1_both_zero;
@@ -366,41 +397,26 @@ module trk_lane (
 
     // ---------------------------------------------------------------- STAGE 3
 
-    // BLOCK CARRIES
-    logic [BLOCKS-1:0] block_carry_zero;
-    logic [BLOCKS-1:0] block_carry_one;
-    logic [WIDE-1:0]   window_sum;
-    logic [WIDE-1:0]   window_sum_plus_one;
-
-    assign block_carry_zero[0] = 1'b0;
-    assign block_carry_one[0] = 1'b1;
-    for (genvar k = 0; k < BLOCKS; k++) begin : g_block
-        if (k > 0) begin : g_carry
-            assign block_carry_zero[k] = stage2_block_generate[k - 1] | (stage2_block_propagate[k - 1] & block_carry_zero[k - 1]);
-            assign block_carry_one[k] = stage2_block_generate[k - 1] | (stage2_block_propagate[k - 1] & block_carry_one[k - 1]);
-        end
-        assign window_sum[BLOCK * k +: BLOCK] = block_carry_zero[k] ? stage2_sum_one[BLOCK * k +: BLOCK] : stage2_sum_zero[BLOCK * k +: BLOCK];
-        assign window_sum_plus_one[BLOCK * k +: BLOCK] = block_carry_one[k] ? stage2_sum_one[BLOCK * k +: BLOCK] : stage2_sum_zero[BLOCK * k +: BLOCK];
-    end
-
     // MAGNITUDE
     // The window sum is one less than the difference. A non-negative sum takes
     // the +1, and a negative sum is complemented. With addend sticky bits the
     // sum itself is the floor of the exact difference.
+    logic              sum_negative;
+    logic              negate;
+    logic              increment;
+    logic [BLOCKS-1:0] take_one;
     logic [WINDOW-1:0] magnitude;
     logic              magnitude_sign;
 
-    always_comb begin
-        magnitude = window_sum[WINDOW-1:0];
-        magnitude_sign = stage2_product_sign;
-        if (stage2_subtract && !stage2_sticky) begin
-            if (window_sum[WIDE-1]) begin
-                magnitude = ~window_sum[WINDOW-1:0];
-                magnitude_sign = stage2_addend_sign;
-            end else begin
-                magnitude = window_sum_plus_one[WINDOW-1:0];
-            end
-        end
+    assign sum_negative = stage2_carry_zero[BLOCKS-1] ? stage2_sum_one[WIDE-1] : stage2_sum_zero[WIDE-1];
+    assign negate = stage2_complement && sum_negative;
+    assign increment = stage2_complement && !sum_negative;
+    assign magnitude_sign = negate ? stage2_addend_sign : stage2_product_sign;
+
+    for (genvar k = 0; k < BLOCKS; k++) begin : g_magnitude
+        localparam int WIDTH = (k == BLOCKS - 1) ? BLOCK - 1 : BLOCK;
+        assign take_one[k] = increment ? stage2_carry_one[k] : stage2_carry_zero[k];
+        assign magnitude[BLOCK * k +: WIDTH] = (take_one[k] ? stage2_sum_one[BLOCK * k +: WIDTH] : stage2_sum_zero[BLOCK * k +: WIDTH]) ^ {WIDTH{negate}};
     end
 
     // LEADING-ZERO COUNT
@@ -458,11 +474,18 @@ module trk_lane (
     localparam int KEEP = 24 + 1 + FINE;    // significand, round bit, fine range
     localparam int LOW = WINDOW - KEEP;     // bits below the kept range
 
+    logic [WINDOW-1:0]     coarse_level [8];
     logic [WINDOW-1:0]     coarse;
     logic [(128/FINE)-1:0] low_part_any;
     logic                  coarse_sticky;
 
-    assign coarse = magnitude << {leading_zeros[6:FINE_BITS], FINE_BITS'(0)};
+    // The largest step goes first, because the high count bits settle first
+    // and the last step only feeds the kept bits.
+    assign coarse_level[7] = magnitude;
+    for (genvar level = 6; level >= FINE_BITS; level--) begin : g_coarse
+        assign coarse_level[level] = leading_zeros[level] ? coarse_level[level + 1] << (1 << level) : coarse_level[level + 1];
+    end
+    assign coarse = coarse_level[FINE_BITS];
 
     for (genvar k = 0; k < 128 / FINE; k++) begin : g_low_part
         if (FINE * k < LOW) begin : g_bits
