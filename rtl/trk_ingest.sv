@@ -135,6 +135,7 @@ module trk_ingest (
     logic           cordic_down;
 
     logic           normalize_clk;
+    logic           magnitude_clk;
     logic [15:0]    code_magnitude;
     logic           code_sign;
     logic [15:0]    phase_magnitude;
@@ -489,12 +490,30 @@ module trk_ingest (
     );
 
     always_ff @(posedge normalize_clk) begin
-        code_magnitude  <= code_zero ? '0 : quotient;
         code_sign       <= code_negative;
-        phase_magnitude <= phase_zero ? '0 : 16'(cordic_z[17] ? -cordic_z : cordic_z);
         phase_sign      <= cordic_z[17];
         power_magnitude <= prompt_power;
         power_bias      <= 8'd127 + {3'b0, scale, 1'b0};
+    end
+
+    // The magnitudes are cleared after PACK and at the epoch start, so that a
+    // skipped signal writes zeros through the same path and the back buffer
+    // needs no data select.
+    trk_clock_gate u_magnitude_gate (
+        .clk        (clk),
+        .enable     ((state == NORMALIZE) || (state == PACK) || ((state == IDLE) && epoch_start)),
+        .test_enable(scan_en),
+        .gated_clk  (magnitude_clk)
+    );
+
+    always_ff @(posedge magnitude_clk) begin
+        if (state == NORMALIZE) begin
+            code_magnitude  <= code_zero ? '0 : quotient;
+            phase_magnitude <= phase_zero ? '0 : 16'(cordic_z[17] ? -cordic_z : cordic_z);
+        end else begin
+            code_magnitude  <= '0;
+            phase_magnitude <= '0;
+        end
     end
 
     // Code is q * 2^-15 and phase z * 2^-16. Both go straight into the back
@@ -532,8 +551,8 @@ module trk_ingest (
             );
 
             always_ff @(posedge value_clk) begin
-                code  <= skip_signal ? '0 : code_value;
-                phase <= skip_signal ? '0 : phase_value;
+                code  <= code_value;
+                phase <= phase_value;
             end
 
             trk_clock_gate u_present_gate (
