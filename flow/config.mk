@@ -48,10 +48,11 @@ export REMOVE_ABC_BUFFERS = 1
 # FLOORPLAN
 # Die 1.5:1 with the long side west. The core is inset by 42 sites and 5 rows,
 # so that rows start on the die's row grid and tracks fall on cell pins.
-# Its area holds 54% of the routed block: cells with scan at floorplan
-# (1.017 mm2) plus 20% for tree, hold and repair, and 0.575 mm2 of macros.
-export DIE_AREA = 0 0 1521.12 2283.12
-export CORE_AREA = 20.16 18.90 1500.96 2264.22
+# Its area is sized from run 006 (two lanes): 0.884 mm2 of placed cells and
+# 0.575 mm2 of macros fill 47% of it, which leaves 15% for the tree, hold
+# buffers and repair to reach 54% on the routed block.
+export DIE_AREA = 0 0 1471.68 2207.52
+export CORE_AREA = 20.16 18.90 1451.52 2188.62
 export MAKE_TRACKS = $(TRK_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(TRK_ROOT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2

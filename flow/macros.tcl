@@ -9,9 +9,9 @@ set column {
   u_dump_ram_lo 120
   u_dump_ram_hi 120
   u_cov_ram_0   240
-  u_cov_ram_1   250
-  u_cov_ram_2   250
-  u_state_ram   240
+  u_cov_ram_1   240
+  u_cov_ram_2   240
+  u_state_ram   230
 }
 set halo_pins 8.0
 set halo 10.0
