@@ -58,6 +58,7 @@ module trk_datapath #(
     localparam int SELECT_MAGIC = LANES + 9;
 
     logic [LANES-1:0][31:0] lane_result;
+    logic [LANES-1:0][31:0] lane_bypass;
     logic [SLOTS-1:0][31:0] port_data;
     logic [EXTRA-1:0][31:0] port_extra;
     logic [2:0][31:0]       ram_operand;
@@ -223,7 +224,7 @@ module trk_datapath #(
             always_comb begin
                 operand[k] = port_data[SLOT] & {32{operand_select[SLOT][SELECT_PORT]}};
                 for (int s = 0; s < LANES; s++) begin
-                    operand[k] = operand[k] | (lane_result[s] & {32{operand_select[SLOT][SELECT_LANE + s]}});
+                    operand[k] = operand[k] | (lane_bypass[s] & {32{operand_select[SLOT][SELECT_LANE + s]}});
                 end
                 for (int b = 0; b < 3; b++) begin
                     operand[k] = operand[k] | (ram_operand[b] & {32{operand_select[SLOT][SELECT_RAM + b]}});
@@ -249,6 +250,7 @@ module trk_datapath #(
             .negate_product(negate_product[l]),
             .negate_addend (negate_addend[l]),
             .result        (lane_result[l]),
+            .bypass        (lane_bypass[l]),
             .result_valid  (unused_result_valid)
         );
     end

@@ -10,6 +10,7 @@ module trk_lane (
     input  logic        negate_product,
     input  logic        negate_addend,
     output logic [31:0] result,
+    output logic [31:0] bypass,
     output logic        result_valid
 );
 
@@ -35,6 +36,7 @@ module trk_lane (
     logic stage2_clk;
     logic stage3_clk;
     logic result_clk;
+    logic bypass_clk;
 
     trk_clock_gate u_stage1_gate (
         .clk        (clk),
@@ -62,6 +64,13 @@ module trk_lane (
         .enable     (stage3_valid),
         .test_enable(scan_en),
         .gated_clk  (result_clk)
+    );
+
+    trk_clock_gate u_bypass_gate (
+        .clk        (clk),
+        .enable     (stage3_valid),
+        .test_enable(scan_en),
+        .gated_clk  (bypass_clk)
     );
 
     // VALID PIPELINE
@@ -496,10 +505,31 @@ module trk_lane (
     end
     assign coarse_sticky = stage2_sticky | low_part_any[leading_zeros[6:FINE_BITS]];
 
+    // EXPONENT RANGE LIMITS
+    // The rounded exponent is exponent - count (+1 on a rounding carry). It is
+    // tiny when at most 0 and huge when above 254, so both checks become
+    // compares of the count against limits taken from the exponent. The
+    // exponent is known before the count, which keeps the 11-bit subtraction
+    // out of the stage 4 select. A limit is clipped to 0..128, and the count
+    // never exceeds 127.
+    function automatic logic [7:0] count_limit(input logic [10:0] value);
+        if (value[10]) begin
+            return 8'd0;
+        end else if (value > 11'd128) begin
+            return 8'd128;
+        end else begin
+            return value[7:0];
+        end
+    endfunction
+
     // STAGE 3 REGISTERS
     logic [KEEP-1:0] stage3_coarse;
     logic [6:0]      stage3_leading_zeros;
     logic [10:0]     stage3_exponent;
+    logic [7:0]      stage3_tiny_base_limit;
+    logic [7:0]      stage3_tiny_next_limit;
+    logic [7:0]      stage3_huge_base_limit;
+    logic [7:0]      stage3_huge_next_limit;
     logic            stage3_sticky;
     logic            stage3_sign;
     logic            stage3_zero_sign;
@@ -511,6 +541,10 @@ module trk_lane (
         stage3_coarse <= coarse[WINDOW-1 -: KEEP];
         stage3_leading_zeros <= leading_zeros;
         stage3_exponent <= stage2_exponent;
+        stage3_tiny_base_limit <= count_limit(stage2_exponent);
+        stage3_tiny_next_limit <= count_limit(stage2_exponent + 11'd1);
+        stage3_huge_base_limit <= count_limit(stage2_exponent - 11'd254);
+        stage3_huge_next_limit <= count_limit(stage2_exponent - 11'd253);
         stage3_sticky <= coarse_sticky;
         stage3_sign <= magnitude_sign;
         stage3_zero_sign <= stage2_both_zero & stage2_product_sign & stage2_addend_sign;
@@ -546,10 +580,11 @@ module trk_lane (
     logic        round_up;
     logic [22:0] kept_plus_one;
     logic        kept_all_ones;
+    logic [FINE-1:0] coarse_all_ones;
     logic        carry_out;
     logic [22:0] fraction;
-    logic [10:0] exponent_base;              // two's complement
-    logic [10:0] exponent_next;
+    logic [7:0]  exponent_base;
+    logic [7:0]  exponent_next;
     logic [7:0]  exponent;
     logic        tiny_base;
     logic        tiny_next;
@@ -578,18 +613,23 @@ module trk_lane (
     end
 
     assign kept_plus_one = kept[22:0] ^ {ones_below[5][21:0], 1'b1};
-    assign kept_all_ones = ones_below[5][23];
+    // The all-ones test is taken for every fine shift straight from the
+    // register, so the rounding carry does not wait for the increment prefix.
+    for (genvar i = 0; i < FINE; i++) begin : g_all_ones
+        assign coarse_all_ones[i] = &stage3_coarse[KEEP-1-i -: 24];
+    end
+    assign kept_all_ones = coarse_all_ones[stage3_leading_zeros[FINE_BITS-1:0]];
     assign fraction = round_up ? kept_plus_one : kept[22:0];
     assign carry_out = round_up & kept_all_ones;
 
-    assign exponent_base = stage3_exponent - {4'd0, stage3_leading_zeros};
-    assign exponent_next = stage3_exponent - {4'd0, stage3_leading_zeros} + 11'd1;
-    assign tiny_base = exponent_base[10] || exponent_base == 11'd0;
-    assign tiny_next = exponent_next[10] || exponent_next == 11'd0;
-    assign huge_base = !exponent_base[10] && exponent_base[9:0] > 10'd254;
-    assign huge_next = !exponent_next[10] && exponent_next[9:0] > 10'd254;
+    assign exponent_base = stage3_exponent[7:0] - {1'b0, stage3_leading_zeros};
+    assign exponent_next = stage3_exponent[7:0] - {1'b0, stage3_leading_zeros} + 8'd1;
+    assign tiny_base = {1'b0, stage3_leading_zeros} >= stage3_tiny_base_limit;
+    assign tiny_next = {1'b0, stage3_leading_zeros} >= stage3_tiny_next_limit;
+    assign huge_base = {1'b0, stage3_leading_zeros} < stage3_huge_base_limit;
+    assign huge_next = {1'b0, stage3_leading_zeros} < stage3_huge_next_limit;
 
-    assign exponent = carry_out ? exponent_next[7:0] : exponent_base[7:0];
+    assign exponent = carry_out ? exponent_next : exponent_base;
     assign tiny = carry_out ? tiny_next : tiny_base;
     assign huge = carry_out ? huge_next : huge_base;
     assign exact_zero = stage3_leading_zeros == 7'd74;
@@ -610,9 +650,16 @@ module trk_lane (
         end
     end
 
-    // RESULT REGISTER
+    // RESULT REGISTERS
+    // The operand bypass takes its own copy of the result. The copy has its
+    // own clock gate, which keeps synthesis from merging the two registers,
+    // so the bypass does not share the buffer tree of the register file loads.
     always_ff @(posedge result_clk) begin
         result <= packed_result;
+    end
+
+    always_ff @(posedge bypass_clk) begin
+        bypass <= packed_result;
     end
 
 endmodule
