@@ -236,12 +236,13 @@ repository cannot make yet.
        and placed them at 65.1% on the planned outline, against 54% planned
        for the routed block.
      - high
-     - The outline was derived again from the measured area, to a die of
-       1,521.12 x 2,283.12 um and a core of 1,480.80 x 2,245.32 um.
-       ``LANES`` is 2, which saves about 7,000 cells. The placed block
-       (62,097 cells at three lanes in run 004) is still well above 33,000.
-     - * ``scripts/check_floorplan.sh`` (run 002 onwards, 48.2% placed in
-         run 004)
+     - The outline was derived again from the measured area, first for
+       three lanes (1,521.12 x 2,283.12 um) and then for two lanes, to a
+       die of 1,471.68 x 2,207.52 um. ``LANES`` is 2, which saves about
+       7,000 cells. The placed block (50,707 instances in run 008) is still
+       well above 33,000.
+     - * ``scripts/check_floorplan.sh`` (run 002 onwards, 47.3% placed in
+         run 008)
    * - D2
      - "The marker of a set is always sent" needs an unbounded marker
        queue. With ``cmd_ready`` low across four new sets, the fourth set

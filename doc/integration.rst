@@ -4,16 +4,16 @@ Niihau-TRK integration notes
 ``trk`` is a hard block that sits beside the correlator bank. It takes the
 bank's dumps and returns NCO commands on ``core_clk``, which it shares with
 the bank, and it talks to the processor over two packet ports on
-``fab_clk``. The outline is 1,521.12 x 2,283.12 um with the long side west,
+``fab_clk``. The outline is 1,471.68 x 2,207.52 um with the long side west,
 facing the correlator bank. The figures in these notes come from the
 specification.
 
 .. note::
 
-   The block has been placed (runs 001 to 004, with three lanes) but not
-   routed. Every view listed under "Hand-off views" is still to be produced.
-   The outline was derived from the first placed run and is derived again
-   at RTL freeze from the measured area of the two-lane block. The insertion
+   The block has been placed (runs 001 to 004 with three lanes, 005 to 008
+   with two) but not routed. Every view listed under "Hand-off views" is
+   still to be produced. The outline was derived from the two-lane block of
+   run 006 and is derived again at RTL freeze from the routed block. The insertion
    delay and power figures below are estimates until the first routed run
    replaces them.
 

@@ -856,37 +856,31 @@ derived again from the measured cell area (run 002).
    * - item
      - area, um2
      - source
-   * - standard cells with scan, at floorplan
-     - 1,017,000
-     - run 001, three lanes
-   * - clock tree, hold buffers, tie cells and repair
-     - 203,400
-     - 20% of the cells
+   * - standard cells with scan, placed
+     - 883,582
+     - run 006, two lanes
    * - macros
      - 574,514
      - LEF views
-   * - total
-     - 1,794,914
+   * - total when placed
+     - 1,458,096
      -
-   * - core at 54%
-     - 3,323,915
-     -
+   * - core at 47% when placed
+     - 3,102,000
+     - leaves 15% for tree, hold buffers and repair, to 54% routed
 
 * The die is 1.5:1 with its long side west. The core is inset by 42 sites
   (20.16 um) east and west and by 5 rows (18.90 um) north and south, so that
   rows start on the die's row grid. ``(W - 40.32) x (1.5 W - 37.80)`` =
-  3,323,915 um2 gives W = 1,521 um. On the site and row grid the die is
-  1,521.12 x 2,283.12 um (3,169 sites by 604 rows) and the core
-  1,480.80 x 2,245.32 um (3,324,870 um2, 54.0%).
-* Sized from the cells alone, the routed block would read about 59% to 61%
-  once the tree and repair add 15% to 20%. We therefore size with the 20% in
-  and measure on the routed block.
-* The placed cell count is still well above the planned 33,000. Run 004
-  placed 62,097 cells at three lanes (48.2% when placed, which projects to
-  53% to 58% routed). Two lanes remove about 7,000 cells (estimate), which
-  still leaves about 55,000. No two-lane block has been placed in a recorded
-  run yet, and the outline is derived again at RTL freeze from its measured
-  area.
+  3,102,000 um2 gives W = 1,471 um. On the site and row grid the die is
+  1,471.68 x 2,207.52 um (3,066 sites by 584 rows) and the core
+  1,431.36 x 2,169.72 um (3,105,650 um2). Run 008 placed the block at 47.3%.
+* The first outline (1,521.12 x 2,283.12 um, runs 002 to 006) was sized from
+  run 001 at three lanes with 20% added for the tree and repair. With two
+  lanes the block filled only 43.9% of it (run 006), so it was derived again.
+* The placed cell count is still well above the planned 33,000: run 008
+  placed 50,707 instances with two lanes (44,318 logic cells at synthesis).
+  The outline is derived again at RTL freeze from the routed block.
 
 Macros
 ~~~~~~
@@ -899,48 +893,48 @@ south of the west strip, the covariance RAMs face the lane cluster in the
 middle, and the state RAM sits under the packet band, next to the NCO unit
 and the packet engine.
 
-* The column is 5 x 136.97 + 118.78 = 803.63 um tall, which leaves 1,442 um
+* The column is 5 x 136.97 + 118.78 = 803.63 um tall, which leaves 1,366 um
   of core height for the gaps under each macro and the north band.
 * The gap under each macro holds the read-capture registers under the
   data-out pins and the hold buffers of the inputs. The flow asks for gaps of
-  120, 120, 240, 250, 250 and 240 um from south to north and rounds each
+  120, 120, 240, 240, 240 and 230 um from south to north and rounds each
   macro's lower edge up to the row grid. The gaps under the covariance RAMs
   and the state RAM are logic regions, not routing channels only.
 * Keep-outs of 8 um run along the south (pin) edge of each macro and 10 um
-  along its west and north edges. The west strip is then about 768 um wide
-  beside the two-port macros and 686 um beside the state RAM.
+  along its west and north edges. The west strip is then about 718 um wide
+  beside the two-port macros and 637 um beside the state RAM.
 
-.. list-table:: Macro positions in core coordinates (origin at the south-west core corner), as placed in runs 002 to 004
+.. list-table:: Macro positions in core coordinates (origin at the south-west core corner), as placed in runs 007 and 008
    :header-rows: 1
 
    * - item
      - x, um
      - y, um
    * - ``u_dump_ram_lo``
-     - 777.97
+     - 728.53
      - 120.96
    * - ``u_dump_ram_hi``
-     - 777.97
+     - 728.53
      - 378.00
    * - ``u_cov_ram_0``
-     - 777.97
+     - 728.53
      - 756.00
    * - ``u_cov_ram_1``
-     - 777.97
-     - 1,145.34
+     - 728.53
+     - 1,134.00
    * - ``u_cov_ram_2``
-     - 777.97
-     - 1,534.68
+     - 728.53
+     - 1,512.00
    * - ``u_state_ram``
-     - 696.32
-     - 1,912.68
+     - 646.88
+     - 1,882.44
    * - north band
-     - 0 to 1,480.80
-     - 2,031.46 to 2,245.32
+     - 0 to 1,431.36
+     - 2,001.22 to 2,169.72
 
-The gaps are 121 and 120 um under the dump RAMs, 241, 252 and 252 um under
-the covariance RAMs and 241 um under the state RAM, and the north band is
-214 um tall.
+The gaps are 121 and 120 um under the dump RAMs, 241, 241 and 241 um under
+the covariance RAMs and 233 um under the state RAM, and the north band is
+168 um tall.
 
 Logic regions
 ~~~~~~~~~~~~~
@@ -951,32 +945,31 @@ Logic regions
    * - region
      - area, um2
      - holds
-   * - west strip, x 0 to 778 um (696 beside the state RAM), y 0 to 2,031 um
-     - about 1,551,000
+   * - west strip, x 0 to 728 um (647 beside the state RAM), y 0 to 2,001 um
+     - about 1,420,000 free of keep-outs
      - port registers along the west edge, ingest in the south near the dump
        RAMs, the west half of the lane cluster in the middle, the NCO unit and
        sender in the north near the command pins, the configuration
        registers between the north band and the cluster
    * - gaps under ``u_cov_ram_0`` to ``u_cov_ram_2`` and ``u_state_ram``
-     - about 713,000
+     - about 640,000 free of keep-outs
      - the east half of the lane cluster (lanes, register file, sequencer),
        covariance capture and operand registers, the state RAM port
    * - gaps under the dump RAMs
-     - about 169,000
+     - about 151,000 free of keep-outs
      - dump RAM capture registers and hold buffers, the dump buffer's write
        registers
    * - north band
-     - about 317,000
+     - about 233,000 free of keep-outs
      - parser, counters and report builder of the packet engine, both
        packet FIFOs, the fabric interface and every ``fab_clk`` flip-flop
 
 Every region is held to a placed density of at most 65% by
-``scripts/check_floorplan.sh``. In run 004 the 1,027,923 um2 of placed cells
-over the 2,750,356 um2 of core outside the macros give 37% on average, and
-the regions run from 14.8% (gap under the low dump RAM) to 49.3% (gap under
-covariance RAM 0), with 39.3% in the west strip and 33.0% in the north band.
-With all logic in the west strip its density would be 66% when placed, so
-part of the lane cluster must lie in the gaps. The lanes, register file and
+``scripts/check_floorplan.sh``. In run 008 the regions run from 15.4% (gap
+under the low dump RAM) to 51.9% (gap under covariance RAM 0), with 36.4% in
+the west strip and 33.6% in the north band. With all 893,327 um2 of placed
+cells in the west strip its density would be 63% when placed, so part of the
+lane cluster must lie in the gaps. The lanes, register file and
 sequencer form one cluster across the west strip and the covariance gaps, so
 that the bypass wires between lanes stay short. The extra cycle after each
 capture register covers the distance from the RAMs to the cluster.
