@@ -197,13 +197,19 @@ stages and accepts one operation per cycle.
   the configuration ports, the measurements, the seed register, the
   constants and the result register of every lane. Its result is in the
   lane's result register in cycle c+4.
-* Every lane's result register feeds stage 1 of every lane. A dependent
-  operation therefore issues exactly four cycles after its producer, also
-  across lanes.
+* Every lane's result feeds stage 1 of every lane. A dependent operation
+  therefore issues exactly four cycles after its producer, also across
+  lanes. Each lane keeps a second copy of its result register, loaded in the
+  same cycle, that drives only the operand multiplexers, so that the bypass
+  does not share a net with the register file and RAM write paths.
 * The four stages split the significand multiply and the wide add,
   normalize and round so that each stage's worst delay lies within 0.7 ns of
   the others at the slow corner. Stage 1 carries the bypass multiplexer in
-  that balance.
+  that balance. Stage 2 registers the carry into each 15-bit block of the
+  wide add and the complement condition, and stage 3 normalizes with the
+  largest shift step first. ``scripts/stage_balance.tcl`` measures the lane
+  alone at 4.73, 4.07, 4.41 and 4.65 ns, a spread of 0.655 ns. In the placed
+  block stage 2 to stage 3 still misses setup (run 008).
 
 NCO unit and command sender
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
