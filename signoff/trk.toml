@@ -2,10 +2,13 @@ include = "signoff/trk.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"                 # flow variant under build/flow/results
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/trk/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/trk/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/trk/base/6_final.gds"
+synth = "build/flow/results/ihp-sg13g2/trk/$variant/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/trk/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/trk/$variant/6_final.gds"
 
 # MODES
 
