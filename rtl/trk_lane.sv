@@ -373,17 +373,34 @@ module trk_lane (
     assign block_carry_zero = {lower_generate[2][BLOCKS-2:0], 1'b0};
     assign block_carry_one = {lower_generate[2][BLOCKS-2:0] | lower_propagate[2][BLOCKS-2:0], 1'b1};
 
+    // MAGNITUDE SELECTS
+    // The window sum is one less than the difference. A non-negative sum takes
+    // the +1, and a negative sum is complemented. With addend sticky bits the
+    // sum itself is the floor of the exact difference. The sign of the sum
+    // comes from the top block's prefix and its block carry, so each block's
+    // carry select and inversion are registered here and stage 3 starts with
+    // the magnitude.
+    logic              complement;
+    logic              sum_negative;
+    logic              negate;
+    logic              increment;
+    logic [BLOCKS-1:0] take_one;
+
+    assign complement = stage1_subtract && !addend_sticky;
+    assign sum_negative = half_sum[WIDE-1] ^ (group_generate[BLOCK_LEVELS][WIDE-2]
+                        | (group_propagate[BLOCK_LEVELS][WIDE-2] & block_carry_zero[BLOCKS-1]));
+    assign negate = complement && sum_negative;
+    assign increment = complement && !sum_negative;
+    assign take_one = increment ? block_carry_one : block_carry_zero;
+
     // STAGE 2 REGISTERS
     logic [WIDE-1:0]   stage2_sum_zero;
     logic [WIDE-1:0]   stage2_sum_one;
-    logic [BLOCKS-1:0] stage2_carry_zero;
-    logic [BLOCKS-1:0] stage2_carry_one;
+    logic [BLOCKS-1:0] stage2_take_one;
     logic [10:0]       stage2_exponent;
     logic              stage2_sticky;
-    logic              stage2_complement;
-    logic              stage2_product_sign;
-    logic              stage2_addend_sign;
-    logic              stage2_both_zero;
+    logic              stage2_sign;
+    logic              stage2_zero_sign;
     logic              stage2_invalid;
     logic              stage2_infinite;
     logic              stage2_infinite_sign;
@@ -391,41 +408,44 @@ module trk_lane (
     always_ff @(posedge stage2_clk) begin
         stage2_sum_zero <= half_sum ^ carry_in_zero;
         stage2_sum_one <= half_sum ^ carry_in_one;
-        stage2_carry_zero <= block_carry_zero;
-        stage2_carry_one <= block_carry_one;
+        stage2_take_one <= take_one;
         stage2_exponent <= stage1_exponent;
         stage2_sticky <= addend_sticky;
-        stage2_complement <= stage1_subtract && !addend_sticky;
-        stage2_product_sign <= stage1_product_sign;
-        stage2_addend_sign <= stage1_addend_sign;
-        stage2_both_zero <= stage1_both_zero;
+        stage2_sign <= negate ? stage1_addend_sign : stage1_product_sign;
+        stage2_zero_sign <= stage1_both_zero & stage1_product_sign & stage1_addend_sign;
         stage2_invalid <= stage1_invalid;
         stage2_infinite <= stage1_infinite;
         stage2_infinite_sign <= stage1_infinite_sign;
     end
 
+    // One copy of the inversion for each block, each behind its own clock
+    // gate so that synthesis keeps the copies apart. A single register would
+    // drive all 74 magnitude bits through a chain of buffers.
+    logic [BLOCKS-1:0] stage2_negate;
+
+    for (genvar k = 0; k < BLOCKS; k++) begin : g_negate
+        logic negate_clk;
+
+        trk_clock_gate u_negate_gate (
+            .clk        (clk),
+            .enable     (stage1_valid),
+            .test_enable(scan_en),
+            .gated_clk  (negate_clk)
+        );
+
+        always_ff @(posedge negate_clk) begin
+            stage2_negate[k] <= negate;
+        end
+    end
+
     // ---------------------------------------------------------------- STAGE 3
 
     // MAGNITUDE
-    // The window sum is one less than the difference. A non-negative sum takes
-    // the +1, and a negative sum is complemented. With addend sticky bits the
-    // sum itself is the floor of the exact difference.
-    logic              sum_negative;
-    logic              negate;
-    logic              increment;
-    logic [BLOCKS-1:0] take_one;
     logic [WINDOW-1:0] magnitude;
-    logic              magnitude_sign;
-
-    assign sum_negative = stage2_carry_zero[BLOCKS-1] ? stage2_sum_one[WIDE-1] : stage2_sum_zero[WIDE-1];
-    assign negate = stage2_complement && sum_negative;
-    assign increment = stage2_complement && !sum_negative;
-    assign magnitude_sign = negate ? stage2_addend_sign : stage2_product_sign;
 
     for (genvar k = 0; k < BLOCKS; k++) begin : g_magnitude
         localparam int WIDTH = (k == BLOCKS - 1) ? BLOCK - 1 : BLOCK;
-        assign take_one[k] = increment ? stage2_carry_one[k] : stage2_carry_zero[k];
-        assign magnitude[BLOCK * k +: WIDTH] = (take_one[k] ? stage2_sum_one[BLOCK * k +: WIDTH] : stage2_sum_zero[BLOCK * k +: WIDTH]) ^ {WIDTH{negate}};
+        assign magnitude[BLOCK * k +: WIDTH] = (stage2_take_one[k] ? stage2_sum_one[BLOCK * k +: WIDTH] : stage2_sum_zero[BLOCK * k +: WIDTH]) ^ {WIDTH{stage2_negate[k]}};
     end
 
     // LEADING-ZERO COUNT
@@ -546,8 +566,8 @@ module trk_lane (
         stage3_huge_base_limit <= count_limit(stage2_exponent - 11'd254);
         stage3_huge_next_limit <= count_limit(stage2_exponent - 11'd253);
         stage3_sticky <= coarse_sticky;
-        stage3_sign <= magnitude_sign;
-        stage3_zero_sign <= stage2_both_zero & stage2_product_sign & stage2_addend_sign;
+        stage3_sign <= stage2_sign;
+        stage3_zero_sign <= stage2_zero_sign;
         stage3_invalid <= stage2_invalid;
         stage3_infinite <= stage2_infinite;
         stage3_infinite_sign <= stage2_infinite_sign;
