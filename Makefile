@@ -5,10 +5,10 @@ PYTHON ?= python3
 JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench mutants flow-ci scan-shift signoff clean
+.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench coverage mutants flow-ci scan-shift signoff clean
 
 # TESTS
-test: test-quick bench mutants flow-ci scan-shift
+test: test-quick bench coverage mutants flow-ci scan-shift
 
 test-quick: schedule model-test lane-test unit-test reset-4state
 
@@ -31,6 +31,9 @@ reset-4state:
 
 bench:
 	signoff run signoff/trk.toml --only lock,design,bench -j $(JOBS) --out $(SIGNOFF_OUT)/bench
+
+coverage:
+	signoff run signoff/trk.toml --only coverage -j $(JOBS) --out $(SIGNOFF_OUT)/coverage
 
 mutants:
 	signoff run signoff/trk.toml --only mutants -j 12 --out $(SIGNOFF_OUT)/mutants
