@@ -7,3 +7,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 006,006-lane-carries.rst,placed,1521.12x2283.12,2,43954,50295,883582,43.9,-5.466,-1538.24,-0.694,,,9.2
 007,007-two-lane-outline.rst,placed,1471.68x2207.52,2,43954,50336,883941,47.0,-7.073,-1801.90,-0.672,,,6.9
 008,008-bypass-copy.rst,placed,1471.68x2207.52,2,44318,50707,893327,47.3,-5.606,-1205.33,-0.682,,,6.4
+009,009-fanout-trees.rst,placed,1471.68x2207.52,2,44405,51824,945985,49.0,-1.183,-13.53,-0.691,,,6.5
