@@ -2,6 +2,8 @@
 module trk_datapath #(
     parameter int LANES = 3,
     localparam int SLOTS = 3 * LANES,
+    localparam int COPIES = 4,
+    localparam int PORT_COPIES = 2,
     localparam int OPERAND_SOURCES = LANES + 10,
     localparam int EXTRA = LANES + 8,
     localparam int PORT_SOURCES = 16 + EXTRA,
@@ -15,11 +17,11 @@ module trk_datapath #(
     input  logic [LANES-1:0]                       issue,
     input  logic [LANES-1:0]                       negate_product,
     input  logic [LANES-1:0]                       negate_addend,
-    input  logic [SLOTS-1:0][OPERAND_SOURCES-1:0]  operand_select,
+    input  logic [SLOTS-1:0][COPIES-1:0][OPERAND_SOURCES-1:0] operand_select,
 
     // read ports and configuration ports, valid the cycle before issue
-    input  logic [SLOTS-1:0][PORT_SOURCES-1:0]     port_select,
-    input  logic [1:0][32:0]                       config_select,
+    input  logic [SLOTS-1:0][PORT_COPIES-1:0][PORT_SOURCES-1:0] port_select,
+    input  logic [1:0][COPIES-1:0][32:0]                       config_select,
 
     // register writes, seed, store and NCO selects
     input  logic [15:0][LANES+1:0]                 write_select,
@@ -57,15 +59,15 @@ module trk_datapath #(
     localparam int SELECT_ONE_PLUS = LANES + 8;
     localparam int SELECT_MAGIC = LANES + 9;
 
-    logic [LANES-1:0][31:0] lane_result;
-    logic [LANES-1:0][31:0] lane_bypass;
-    logic [SLOTS-1:0][31:0] port_data;
-    logic [EXTRA-1:0][31:0] port_extra;
-    logic [2:0][31:0]       ram_operand;
-    logic [1:0][31:0]       config_port;
-    logic [31:0]            seed_register;
-    logic [1:0][31:0]       store_register_data;
-    logic [31:0]            seed_register_data;
+    logic [LANES-1:0][31:0]      lane_result;
+    logic [LANES-1:0][31:0]      lane_bypass;
+    logic [SLOTS-1:0][31:0]      port_data;
+    logic [EXTRA-1:0][31:0]      port_extra;
+    logic [LANES-1:0][2:0][31:0] ram_operand;     // a copy for each lane
+    logic [LANES-1:0][1:0][31:0] config_port;     // a copy for each lane
+    logic [LANES-1:0][31:0]      seed_register;   // a copy for each lane
+    logic [1:0][31:0]            store_register_data;
+    logic [31:0]                 seed_register_data;
 
     // REGISTER FILE
     for (genvar l = 0; l < LANES; l++) begin : g_extra_lane
@@ -81,8 +83,9 @@ module trk_datapath #(
     assign port_extra[LANES + 7] = meas_phase[2];
 
     trk_regfile #(
-        .LANES(LANES),
-        .EXTRA(EXTRA)
+        .LANES      (LANES),
+        .EXTRA      (EXTRA),
+        .PORT_COPIES(PORT_COPIES)
     ) u_regfile (
         .clk         (clk),
         .scan_en     (scan_en),
@@ -99,30 +102,42 @@ module trk_datapath #(
     );
 
     // CONFIGURATION PORTS
+    // Every bit is a reduction over its sources, which synthesis builds as a
+    // tree. An OR chain over the 33 registers was mapped as one long chain.
     for (genvar k = 0; k < 2; k++) begin : g_config_port
         logic [31:0] selected;
-        logic        port_clk;
-        logic [31:0] value;
 
-        always_comb begin
-            selected = '0;
-            for (int a = 0; a < 33; a++) begin
-                selected = selected | (config_values[32*a +: 32] & {32{config_select[k][a]}});
+        for (genvar i = 0; i < 32; i++) begin : g_bit
+            logic [32:0] column;
+
+            for (genvar a = 0; a < 33; a++) begin : g_address
+                assign column[a] = config_values[32 * a + i];
             end
+
+            assign selected[i] = |(column & config_select[k][i / 8]);
         end
 
-        trk_clock_gate u_gate (
-            .clk        (clk),
-            .enable     (|config_select[k]),
-            .test_enable(scan_en),
-            .gated_clk  (port_clk)
-        );
+        // The configuration ports, RAM operand registers and seed register
+        // feed only the operand multiplexers, so each lane has its own copy
+        // near it. A copy has its own clock gate, which stops synthesis from
+        // merging it with the others.
+        for (genvar l = 0; l < LANES; l++) begin : g_copy
+            logic        port_clk;
+            logic [31:0] value;
 
-        always_ff @(posedge port_clk) begin
-            value <= selected;
+            trk_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (|config_select[k][0]),
+                .test_enable(scan_en),
+                .gated_clk  (port_clk)
+            );
+
+            always_ff @(posedge port_clk) begin
+                value <= selected;
+            end
+
+            assign config_port[l][k] = value;
         end
-
-        assign config_port[k] = value;
     end
 
     // RAM OPERAND REGISTERS
@@ -142,21 +157,23 @@ module trk_datapath #(
     end
 
     for (genvar b = 0; b < 3; b++) begin : g_ram_operand
-        logic        operand_clk;
-        logic [31:0] value;
+        for (genvar l = 0; l < LANES; l++) begin : g_copy
+            logic        operand_clk;
+            logic [31:0] value;
 
-        trk_clock_gate u_gate (
-            .clk        (clk),
-            .enable     (read_pending_2[b]),
-            .test_enable(scan_en),
-            .gated_clk  (operand_clk)
-        );
+            trk_clock_gate u_gate (
+                .clk        (clk),
+                .enable     (read_pending_2[b]),
+                .test_enable(scan_en),
+                .gated_clk  (operand_clk)
+            );
 
-        always_ff @(posedge operand_clk) begin
-            value <= cov_rd_data[b];
+            always_ff @(posedge operand_clk) begin
+                value <= cov_rd_data[b];
+            end
+
+            assign ram_operand[l][b] = value;
         end
-
-        assign ram_operand[b] = value;
     end
 
     // RECIPROCAL SEED
@@ -166,7 +183,6 @@ module trk_datapath #(
     logic        seed_load;
     logic        seed_pending;
     logic        seed_input_clk;
-    logic        seed_output_clk;
 
     always_comb begin
         seed_input_data = seed_register_data;
@@ -201,15 +217,22 @@ module trk_datapath #(
         .seed (seed_value)
     );
 
-    trk_clock_gate u_seed_output_gate (
-        .clk        (clk),
-        .enable     (seed_pending),
-        .test_enable(scan_en),
-        .gated_clk  (seed_output_clk)
-    );
+    for (genvar l = 0; l < LANES; l++) begin : g_seed_register
+        logic        seed_output_clk;
+        logic [31:0] value;
 
-    always_ff @(posedge seed_output_clk) begin
-        seed_register <= seed_value;
+        trk_clock_gate u_seed_output_gate (
+            .clk        (clk),
+            .enable     (seed_pending),
+            .test_enable(scan_en),
+            .gated_clk  (seed_output_clk)
+        );
+
+        always_ff @(posedge seed_output_clk) begin
+            value <= seed_value;
+        end
+
+        assign seed_register[l] = value;
     end
 
     // LANES
@@ -217,25 +240,36 @@ module trk_datapath #(
         logic [2:0][31:0] operand;
         logic             unused_result_valid;
 
-        // Stage-1 operand multiplexers, one-hot AND-OR with registered selects.
+        // Stage-1 operand multiplexers, one-hot AND-OR with registered
+        // selects. Select copy c drives bits 8c to 8c+7.
         for (genvar k = 0; k < 3; k++) begin : g_operand
             localparam int SLOT = 3 * l + k;
 
-            always_comb begin
-                operand[k] = port_data[SLOT] & {32{operand_select[SLOT][SELECT_PORT]}};
-                for (int s = 0; s < LANES; s++) begin
-                    operand[k] = operand[k] | (lane_bypass[s] & {32{operand_select[SLOT][SELECT_LANE + s]}});
+            logic [OPERAND_SOURCES-1:0][31:0] source;
+
+            assign source[SELECT_PORT] = port_data[SLOT];
+            for (genvar s = 0; s < LANES; s++) begin : g_bypass
+                assign source[SELECT_LANE + s] = lane_bypass[s];
+            end
+            for (genvar b = 0; b < 3; b++) begin : g_ram
+                assign source[SELECT_RAM + b] = ram_operand[l][b];
+            end
+            for (genvar c = 0; c < 2; c++) begin : g_config
+                assign source[SELECT_CONFIG + c] = config_port[l][c];
+            end
+            assign source[SELECT_SEED]      = seed_register[l];
+            assign source[SELECT_ONE]       = ONE;
+            assign source[SELECT_ONE_PLUS]  = ONE_PLUS;
+            assign source[SELECT_MAGIC]     = MAGIC;
+
+            for (genvar i = 0; i < 32; i++) begin : g_bit
+                logic [OPERAND_SOURCES-1:0] column;
+
+                for (genvar s = 0; s < OPERAND_SOURCES; s++) begin : g_source
+                    assign column[s] = source[s][i];
                 end
-                for (int b = 0; b < 3; b++) begin
-                    operand[k] = operand[k] | (ram_operand[b] & {32{operand_select[SLOT][SELECT_RAM + b]}});
-                end
-                for (int c = 0; c < 2; c++) begin
-                    operand[k] = operand[k] | (config_port[c] & {32{operand_select[SLOT][SELECT_CONFIG + c]}});
-                end
-                operand[k] = operand[k] | (seed_register & {32{operand_select[SLOT][SELECT_SEED]}});
-                operand[k] = operand[k] | (ONE & {32{operand_select[SLOT][SELECT_ONE]}});
-                operand[k] = operand[k] | (ONE_PLUS & {32{operand_select[SLOT][SELECT_ONE_PLUS]}});
-                operand[k] = operand[k] | (MAGIC & {32{operand_select[SLOT][SELECT_MAGIC]}});
+
+                assign operand[k][i] = |(column & operand_select[SLOT][i / 8]);
             end
         end
 

@@ -1,7 +1,8 @@
 // Scalar register file of the filter with registered lane read ports.
 module trk_regfile #(
     parameter int LANES = 3,
-    parameter int EXTRA = LANES + 8
+    parameter int EXTRA = LANES + 8,
+    parameter int PORT_COPIES = 2
 ) (
     input  logic                                 clk,
     input  logic                                 scan_en,
@@ -11,8 +12,9 @@ module trk_regfile #(
     input  logic [LANES-1:0][31:0]               lane_result,
     input  logic [63:0]                          load_data,
 
-    // lane read ports, loaded one cycle before issue
-    input  logic [3*LANES-1:0][16+EXTRA-1:0]     port_select,
+    // lane read ports, loaded one cycle before issue, a select copy for
+    // every 32 / PORT_COPIES bits
+    input  logic [3*LANES-1:0][PORT_COPIES-1:0][16+EXTRA-1:0] port_select,
     input  logic [EXTRA-1:0][31:0]               port_extra,
     output logic [3*LANES-1:0][31:0]             port_data,
 
@@ -25,6 +27,7 @@ module trk_regfile #(
 
     localparam int SOURCES = LANES + 2;
     localparam int PORTS = 3 * LANES;
+    localparam int COPY_BITS = 32 / PORT_COPIES;
 
     logic [15:0][31:0] entry;
 
@@ -72,17 +75,20 @@ module trk_regfile #(
         logic        port_clk;
         logic [31:0] value;
 
-        always_comb begin
-            read_data = '0;
-            for (int n = 0; n < 16; n++) begin
-                read_data = read_data | (entry[n] & {32{port_select[p][n]}});
+        for (genvar i = 0; i < 32; i++) begin : g_bit
+            logic [16+EXTRA-1:0] column;
+
+            for (genvar n = 0; n < 16; n++) begin : g_entry_source
+                assign column[n] = entry[n][i];
             end
-            for (int x = 0; x < EXTRA; x++) begin
-                read_data = read_data | (port_extra[x] & {32{port_select[p][16 + x]}});
+            for (genvar x = 0; x < EXTRA; x++) begin : g_extra_source
+                assign column[16 + x] = port_extra[x][i];
             end
+
+            assign read_data[i] = |(column & port_select[p][i / COPY_BITS]);
         end
 
-        assign port_enable = |port_select[p];
+        assign port_enable = |port_select[p][0];
 
         trk_clock_gate u_gate (
             .clk        (clk),

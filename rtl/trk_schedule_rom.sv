@@ -10,12 +10,12 @@ module trk_schedule_rom #(
     output logic [LANES-1:0] negate_product,
     output logic [LANES-1:0] negate_addend,
     output logic [3*LANES-1:0][LANES+10-1:0] operand_select,
-    output logic [3*LANES-1:0][LANES+24-1:0] port_select,
-    output logic [3*LANES-1:0][16-1:0] port_fallback_select,
-    output logic [3*LANES-1:0][2-1:0] port_band,
+    output logic [3*LANES-1:0][LANES+24-1:0] port_select_next,
+    output logic [3*LANES-1:0][16-1:0] port_fallback_select_next,
+    output logic [3*LANES-1:0][2-1:0] port_band_next,
     output logic [16-1:0][LANES+2-1:0] write_select,
     output logic [LANES-1:0][2-1:0] write_band,
-    output logic [2-1:0][33-1:0] config_select,
+    output logic [2-1:0][33-1:0] config_select_next,
     output logic [3-1:0] cov_read,
     output logic [3-1:0][3-1:0] cov_read_offset,
     output logic [3-1:0] cov_write,
@@ -139,6 +139,8 @@ module trk_schedule_rom #(
                     state_code_next = 4'd2;
                 end
                 9'd2: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd3;
                     cov_read_1_code_next = 3'd2;
                     cov_read_2_code_next = 3'd2;
@@ -146,7 +148,6 @@ module trk_schedule_rom #(
                 end
                 9'd3: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd4;
                     cov_read_2_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
@@ -158,10 +159,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd1;
+                    port_2_code_next = 4'd1;
                     state_code_next = 4'd4;
                 end
                 9'd4: begin
                     config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd2;
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd2;
@@ -174,12 +178,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd1;
-                    port_2_code_next = 4'd1;
                 end
                 9'd5: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd2;
                     cov_read_0_code_next = 3'd6;
                     cov_read_1_code_next = 3'd2;
                     lane_0_code_next = 2'd1;
@@ -191,9 +192,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd3;
+                    port_4_code_next = 4'd1;
+                    port_5_code_next = 4'd1;
                 end
                 9'd6: begin
                     config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd4;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -204,12 +208,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd1;
-                    port_5_code_next = 4'd1;
                 end
                 9'd7: begin
-                    config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd5;
@@ -225,7 +227,6 @@ module trk_schedule_rom #(
                 end
                 9'd8: begin
                     config_0_code_next = 5'd2;
-                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd5;
                     cov_read_2_code_next = 3'd3;
@@ -237,10 +238,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd3;
+                    port_1_code_next = 5'd2;
+                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd1;
                 end
                 9'd9: begin
-                    config_0_code_next = 5'd2;
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd5;
                     cov_write_0_code_next = 6'd1;
@@ -252,8 +256,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_1_code_next = 5'd2;
-                    port_2_code_next = 4'd2;
                     write_1_code_next = 5'd1;
                 end
                 9'd10: begin
@@ -271,7 +273,6 @@ module trk_schedule_rom #(
                 end
                 9'd11: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd6;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -281,10 +282,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd1;
+                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd2;
                 end
                 9'd12: begin
-                    config_0_code_next = 5'd1;
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd4;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd6;
                     cov_write_0_code_next = 6'd2;
@@ -296,12 +299,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd3;
-                    port_2_code_next = 4'd2;
+                    port_3_code_next = 4'd1;
+                    port_5_code_next = 4'd2;
                     write_0_code_next = 5'd2;
                 end
                 9'd13: begin
-                    config_0_code_next = 5'd2;
-                    config_1_code_next = 3'd4;
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_0_code_next = 3'd2;
                     cov_read_1_code_next = 3'd2;
                     cov_read_2_code_next = 3'd4;
@@ -313,14 +317,14 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_3_code_next = 4'd1;
-                    port_5_code_next = 4'd2;
+                    port_4_code_next = 4'd2;
+                    port_5_code_next = 4'd3;
                     write_0_code_next = 5'd3;
                     write_1_code_next = 5'd3;
                 end
                 9'd14: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
+                    config_1_code_next = 3'd5;
                     cov_read_2_code_next = 3'd4;
                     cov_write_0_code_next = 6'd3;
                     lane_0_code_next = 2'd1;
@@ -331,13 +335,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd2;
-                    port_5_code_next = 4'd3;
+                    port_2_code_next = 4'd3;
                     write_0_code_next = 5'd4;
                 end
                 9'd15: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd5;
                     cov_write_1_code_next = 6'd1;
                     cov_write_2_code_next = 6'd2;
                     lane_0_code_next = 2'd1;
@@ -348,10 +350,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd2;
-                    port_2_code_next = 4'd3;
                 end
                 9'd16: begin
-                    config_0_code_next = 5'd1;
+                    config_0_code_next = 5'd3;
                     cov_write_0_code_next = 6'd4;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -361,10 +362,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd1;
                     write_0_code_next = 5'd5;
                 end
                 9'd17: begin
-                    config_0_code_next = 5'd3;
+                    config_0_code_next = 5'd4;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
@@ -373,11 +375,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd1;
+                    port_4_code_next = 4'd3;
+                    port_5_code_next = 4'd2;
                     write_1_code_next = 5'd4;
                 end
                 9'd18: begin
-                    config_0_code_next = 5'd4;
                     cov_write_2_code_next = 6'd3;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -387,16 +389,14 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd3;
-                    port_5_code_next = 4'd2;
                 end
                 9'd19: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd6;
                     cov_write_1_code_next = 6'd2;
                     cov_write_2_code_next = 6'd4;
                 end
                 9'd20: begin
-                    config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd6;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -405,6 +405,7 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd6;
+                    port_1_code_next = 5'd3;
                 end
                 9'd21: begin
                     cov_write_0_code_next = 6'd5;
@@ -413,7 +414,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd3;
                 end
                 9'd22: begin
                     cov_read_1_code_next = 3'd3;
@@ -421,15 +421,16 @@ module trk_schedule_rom #(
                     write_1_code_next = 5'd3;
                 end
                 9'd23: begin
+                    config_0_code_next = 5'd5;
                     cov_read_2_code_next = 3'd5;
                 end
                 9'd24: begin
-                    config_0_code_next = 5'd5;
                     cov_write_1_code_next = 6'd4;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd4;
+                    port_1_code_next = 5'd4;
                 end
                 9'd25: begin
                     lane_0_code_next = 2'd1;
@@ -439,7 +440,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd4;
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd1;
-                    port_1_code_next = 5'd4;
                     write_0_code_next = 5'd1;
                 end
                 9'd26: begin
@@ -452,12 +452,12 @@ module trk_schedule_rom #(
                     cov_read_2_code_next = 3'd7;
                 end
                 9'd28: begin
+                    config_0_code_next = 5'd6;
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd3;
                     cov_write_0_code_next = 6'd6;
                 end
                 9'd29: begin
-                    config_0_code_next = 5'd6;
                     cov_read_0_code_next = 3'd7;
                     cov_read_2_code_next = 3'd2;
                     lane_0_code_next = 2'd1;
@@ -468,6 +468,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd6;
                     operand_4_code_next = 4'd6;
                     operand_5_code_next = 4'd7;
+                    port_1_code_next = 5'd5;
+                    port_2_code_next = 4'd4;
                 end
                 9'd30: begin
                     lane_0_code_next = 2'd1;
@@ -478,8 +480,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_1_code_next = 5'd5;
-                    port_2_code_next = 4'd4;
                 end
                 9'd31: begin
                     lane_0_code_next = 2'd1;
@@ -494,17 +494,18 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                 end
                 9'd33: begin
+                    config_0_code_next = 5'd7;
+                    port_1_code_next = 5'd6;
                     seed_code_next = 2'd1;
                     write_0_code_next = 5'd2;
                     write_1_code_next = 5'd2;
                 end
                 9'd34: begin
-                    config_0_code_next = 5'd7;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd6;
+                    port_3_code_next = 4'd2;
                     write_1_code_next = 5'd5;
                 end
                 9'd35: begin
@@ -512,7 +513,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd7;
                     operand_5_code_next = 4'd8;
-                    port_3_code_next = 4'd2;
                     write_0_code_next = 5'd6;
                 end
                 9'd36: begin
@@ -527,18 +527,24 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd8;
                     operand_5_code_next = 4'd9;
                 end
+                9'd42: begin
+                    port_0_code_next = 4'd2;
+                end
                 9'd43: begin
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd6;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd2;
                 end
                 9'd47: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd5;
+                end
+                9'd50: begin
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd3;
                 end
                 9'd51: begin
                     cov_read_0_code_next = 3'd4;
@@ -548,8 +554,6 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd3;
                     write_0_code_next = 5'd4;
                 end
                 9'd52: begin
@@ -564,6 +568,9 @@ module trk_schedule_rom #(
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd8;
                     operand_1_code_next = 4'd7;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
                 end
                 9'd55: begin
                     cov_read_1_code_next = 3'd3;
@@ -576,9 +583,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd4;
+                    port_1_code_next = 5'd7;
                     port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
                     write_0_code_next = 5'd9;
                     write_1_code_next = 5'd6;
                 end
@@ -593,9 +600,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd7;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd5;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd5;
                 end
                 9'd57: begin
                     cov_read_1_code_next = 3'd6;
@@ -608,8 +614,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd5;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd6;
                 end
                 9'd58: begin
                     cov_read_2_code_next = 3'd7;
@@ -621,8 +627,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd6;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd7;
                     write_0_code_next = 5'd5;
                 end
                 9'd59: begin
@@ -635,10 +643,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd9;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
                     port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd7;
+                    port_4_code_next = 4'd6;
                     write_0_code_next = 5'd10;
                     write_1_code_next = 5'd7;
                 end
@@ -653,9 +661,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
                     port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd10;
-                    port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd6;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd2;
+                    port_4_code_next = 4'd5;
                     write_1_code_next = 5'd8;
                 end
                 9'd61: begin
@@ -669,10 +677,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd9;
-                    port_3_code_next = 4'd2;
-                    port_4_code_next = 4'd5;
                 end
                 9'd62: begin
                     cov_read_0_code_next = 3'd3;
@@ -684,6 +688,7 @@ module trk_schedule_rom #(
                     cov_read_1_code_next = 3'd2;
                     cov_write_0_code_next = 6'd10;
                     cov_write_2_code_next = 6'd7;
+                    port_1_code_next = 5'd4;
                 end
                 9'd64: begin
                     cov_read_0_code_next = 3'd5;
@@ -694,7 +699,9 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd1;
-                    port_1_code_next = 5'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd5;
+                    port_5_code_next = 4'd6;
                 end
                 9'd65: begin
                     cov_write_2_code_next = 6'd9;
@@ -706,23 +713,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd5;
-                    port_5_code_next = 4'd6;
-                end
-                9'd66: begin
-                    lane_0_code_next = 2'd3;
-                    lane_1_code_next = 2'd2;
-                    operand_0_code_next = 4'd6;
-                    operand_1_code_next = 4'd2;
-                    operand_2_code_next = 4'd1;
-                    operand_3_code_next = 4'd9;
-                    operand_4_code_next = 4'd3;
-                    operand_5_code_next = 4'd2;
                     port_1_code_next = 5'd10;
                     port_4_code_next = 4'd7;
                 end
-                9'd67: begin
+                9'd66: begin
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd6;
@@ -734,14 +728,25 @@ module trk_schedule_rom #(
                     port_1_code_next = 5'd12;
                     port_4_code_next = 4'd8;
                 end
+                9'd67: begin
+                    lane_0_code_next = 2'd3;
+                    lane_1_code_next = 2'd2;
+                    operand_0_code_next = 4'd6;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd9;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd8;
+                end
                 9'd68: begin
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd5;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
-                    port_0_code_next = 4'd2;
-                    port_1_code_next = 5'd8;
+                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd5;
                 end
                 9'd69: begin
@@ -750,7 +755,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd6;
                     operand_2_code_next = 4'd2;
-                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd11;
                     write_1_code_next = 5'd1;
                 end
@@ -769,8 +773,12 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd7;
                     operand_3_code_next = 4'd10;
                     operand_4_code_next = 4'd1;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
                 end
                 9'd72: begin
+                    config_0_code_next = 5'd8;
                     cov_read_1_code_next = 3'd6;
                     cov_read_2_code_next = 3'd7;
                     lane_0_code_next = 2'd3;
@@ -781,13 +789,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd7;
+                    port_3_code_next = 4'd4;
+                    port_4_code_next = 4'd6;
                     write_0_code_next = 5'd6;
                 end
                 9'd73: begin
-                    config_0_code_next = 5'd8;
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
@@ -798,8 +804,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_3_code_next = 4'd4;
-                    port_4_code_next = 4'd6;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd8;
                 end
                 9'd74: begin
                     cov_read_0_code_next = 3'd7;
@@ -811,10 +819,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
-                    port_3_code_next = 4'd5;
-                    port_4_code_next = 4'd8;
                 end
                 9'd75: begin
                     cov_read_0_code_next = 3'd6;
@@ -826,6 +830,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd5;
+                    port_4_code_next = 4'd9;
+                    port_5_code_next = 4'd4;
                 end
                 9'd76: begin
                     cov_read_1_code_next = 3'd7;
@@ -838,8 +844,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd9;
-                    port_5_code_next = 4'd4;
                     write_1_code_next = 5'd9;
                 end
                 9'd77: begin
@@ -848,6 +852,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd1;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd6;
                     seed_code_next = 2'd2;
                     write_0_code_next = 5'd6;
                 end
@@ -861,12 +868,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd6;
-                    port_4_code_next = 4'd6;
+                    port_0_code_next = 4'd5;
+                    port_3_code_next = 4'd4;
+                    port_4_code_next = 4'd8;
                     write_0_code_next = 5'd2;
                 end
                 9'd79: begin
+                    config_0_code_next = 5'd9;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd3;
@@ -875,14 +883,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd5;
-                    port_3_code_next = 4'd4;
-                    port_4_code_next = 4'd8;
+                    port_0_code_next = 4'd2;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd10;
                     write_0_code_next = 5'd7;
                     write_1_code_next = 5'd10;
                 end
                 9'd80: begin
-                    config_0_code_next = 5'd9;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd3;
                     operand_0_code_next = 4'd3;
@@ -890,9 +897,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd6;
-                    port_0_code_next = 4'd2;
-                    port_1_code_next = 5'd9;
-                    port_4_code_next = 4'd10;
                     write_0_code_next = 5'd4;
                 end
                 9'd81: begin
@@ -909,6 +913,9 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd11;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd10;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
                 end
                 9'd84: begin
                     lane_0_code_next = 2'd1;
@@ -919,30 +926,35 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd7;
-                    port_4_code_next = 4'd8;
                     write_1_code_next = 5'd5;
+                end
+                9'd86: begin
+                    port_0_code_next = 4'd5;
                 end
                 9'd87: begin
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd5;
                     write_0_code_next = 5'd6;
                 end
                 9'd88: begin
                     cov_write_2_code_next = 6'd12;
                     write_0_code_next = 5'd13;
                 end
+                9'd90: begin
+                    port_0_code_next = 4'd5;
+                    port_2_code_next = 4'd8;
+                end
                 9'd91: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_0_code_next = 4'd5;
-                    port_2_code_next = 4'd8;
+                end
+                9'd94: begin
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd11;
                 end
                 9'd95: begin
                     lane_0_code_next = 2'd1;
@@ -951,8 +963,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd7;
-                    port_4_code_next = 4'd11;
+                    port_1_code_next = 5'd12;
                     write_0_code_next = 5'd6;
                 end
                 9'd96: begin
@@ -961,7 +972,6 @@ module trk_schedule_rom #(
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd7;
                     operand_1_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
                 end
                 9'd97: begin
                     cov_read_0_code_next = 3'd6;
@@ -969,6 +979,8 @@ module trk_schedule_rom #(
                 end
                 9'd98: begin
                     cov_read_0_code_next = 3'd4;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd6;
                 end
                 9'd99: begin
                     cov_read_0_code_next = 3'd3;
@@ -980,7 +992,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd4;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd4;
                     port_4_code_next = 4'd6;
                     write_0_code_next = 5'd8;
                     write_1_code_next = 5'd3;
@@ -995,9 +1008,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
-                    port_3_code_next = 4'd4;
-                    port_4_code_next = 4'd6;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
                     write_0_code_next = 5'd2;
                 end
                 9'd101: begin
@@ -1011,9 +1024,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd6;
                     port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd6;
                     port_4_code_next = 4'd8;
-                    port_5_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd102: begin
                     cov_read_0_code_next = 3'd5;
@@ -1026,11 +1041,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_0_code_next = 4'd6;
-                    port_1_code_next = 5'd7;
-                    port_3_code_next = 4'd6;
-                    port_4_code_next = 4'd8;
-                    port_5_code_next = 4'd5;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd9;
+                    port_2_code_next = 4'd6;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd12;
                 end
                 9'd103: begin
                     cov_read_1_code_next = 3'd5;
@@ -1045,11 +1060,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd7;
-                    port_1_code_next = 5'd9;
-                    port_2_code_next = 4'd6;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd12;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd13;
+                    port_3_code_next = 4'd6;
+                    port_4_code_next = 4'd13;
                 end
                 9'd104: begin
                     cov_read_1_code_next = 3'd7;
@@ -1065,9 +1079,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd13;
-                    port_3_code_next = 4'd6;
-                    port_4_code_next = 4'd13;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd12;
                 end
                 9'd105: begin
                     cov_read_0_code_next = 3'd1;
@@ -1081,10 +1095,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd8;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 5'd3;
                     port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd12;
+                    port_4_code_next = 4'd13;
                     write_1_code_next = 5'd7;
                 end
                 9'd106: begin
@@ -1100,9 +1114,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
                     port_0_code_next = 4'd6;
-                    port_1_code_next = 5'd3;
+                    port_1_code_next = 5'd8;
                     port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd13;
+                    port_4_code_next = 4'd7;
                     write_1_code_next = 5'd8;
                 end
                 9'd107: begin
@@ -1117,10 +1131,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd6;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd7;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd12;
                     write_0_code_next = 5'd12;
                 end
                 9'd108: begin
@@ -1133,8 +1145,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_3_code_next = 4'd5;
-                    port_4_code_next = 4'd12;
                 end
                 9'd109: begin
                     cov_read_0_code_next = 3'd4;
@@ -1156,10 +1166,13 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                 end
                 9'd111: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd3;
                     cov_read_1_code_next = 3'd2;
                     cov_write_1_code_next = 6'd11;
                     cov_write_2_code_next = 6'd9;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd1;
                 end
                 9'd112: begin
                     config_0_code_next = 5'd10;
@@ -1172,8 +1185,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd8;
-                    port_5_code_next = 4'd1;
+                    port_0_code_next = 4'd9;
+                    port_1_code_next = 5'd3;
                     write_1_code_next = 5'd3;
                 end
                 9'd113: begin
@@ -1186,11 +1199,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd6;
-                    port_0_code_next = 4'd9;
-                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd13;
                 end
                 9'd114: begin
-                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
@@ -1199,8 +1211,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 5'd13;
                     port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd13;
+                    port_4_code_next = 4'd7;
                 end
                 9'd115: begin
                     lane_0_code_next = 2'd1;
@@ -1210,13 +1224,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd5;
-                    port_1_code_next = 5'd13;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd7;
                 end
                 9'd116: begin
                     cov_read_2_code_next = 3'd4;
+                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd11;
                 end
@@ -1227,11 +1238,13 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd2;
-                    port_2_code_next = 4'd2;
                     write_1_code_next = 5'd1;
                 end
                 9'd118: begin
                     cov_write_1_code_next = 6'd8;
+                    port_1_code_next = 5'd13;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd7;
                     write_0_code_next = 5'd4;
                 end
                 9'd119: begin
@@ -1244,11 +1257,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd13;
-                    port_4_code_next = 4'd8;
-                    port_5_code_next = 4'd7;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd5;
+                    port_4_code_next = 4'd7;
                 end
                 9'd120: begin
+                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd7;
@@ -1256,18 +1270,14 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd5;
-                    port_4_code_next = 4'd7;
+                    port_1_code_next = 5'd3;
                 end
                 9'd121: begin
-                    config_0_code_next = 5'd10;
                     cov_read_2_code_next = 3'd1;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd3;
                 end
                 9'd122: begin
                     cov_read_1_code_next = 3'd7;
@@ -1277,9 +1287,13 @@ module trk_schedule_rom #(
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd1;
                     cov_write_2_code_next = 6'd10;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd8;
+                    port_5_code_next = 4'd8;
                     write_1_code_next = 5'd9;
                 end
                 9'd124: begin
+                    config_0_code_next = 5'd11;
                     cov_read_1_code_next = 3'd5;
                     cov_read_2_code_next = 3'd2;
                     cov_write_2_code_next = 6'd13;
@@ -1291,12 +1305,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd8;
-                    port_5_code_next = 4'd8;
                 end
                 9'd125: begin
-                    config_0_code_next = 5'd11;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd10;
@@ -1305,6 +1315,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd1;
+                    port_3_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
                 end
                 9'd126: begin
                     cov_read_2_code_next = 3'd7;
@@ -1316,8 +1328,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_3_code_next = 4'd8;
-                    port_5_code_next = 4'd4;
                 end
                 9'd127: begin
                     cov_read_2_code_next = 3'd3;
@@ -1327,6 +1337,7 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                 end
                 9'd128: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd7;
                     cov_write_2_code_next = 6'd14;
                     write_1_code_next = 5'd12;
@@ -1337,6 +1348,7 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd6;
+                    port_1_code_next = 5'd5;
                     seed_code_next = 2'd2;
                     write_0_code_next = 5'd2;
                 end
@@ -1350,10 +1362,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_1_code_next = 5'd5;
+                    port_0_code_next = 4'd7;
                 end
                 9'd131: begin
-                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
@@ -1362,18 +1373,17 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd5;
-                    port_0_code_next = 4'd7;
                 end
                 9'd133: begin
+                    config_0_code_next = 5'd12;
+                    port_1_code_next = 5'd14;
                     write_1_code_next = 5'd5;
                 end
                 9'd134: begin
-                    config_0_code_next = 5'd12;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd14;
                     write_1_code_next = 5'd13;
                 end
                 9'd135: begin
@@ -1384,6 +1394,7 @@ module trk_schedule_rom #(
                     write_1_code_next = 5'd14;
                 end
                 9'd138: begin
+                    port_0_code_next = 4'd7;
                     write_0_code_next = 5'd8;
                 end
                 9'd139: begin
@@ -1391,16 +1402,21 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd7;
                     write_0_code_next = 5'd2;
+                end
+                9'd142: begin
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd9;
                 end
                 9'd143: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_0_code_next = 4'd7;
-                    port_2_code_next = 4'd9;
+                end
+                9'd146: begin
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
                 end
                 9'd147: begin
                     lane_0_code_next = 2'd1;
@@ -1409,8 +1425,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd12;
+                    port_4_code_next = 4'd3;
                     write_0_code_next = 5'd2;
                 end
                 9'd148: begin
@@ -1419,7 +1434,6 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 4'd3;
                 end
                 9'd149: begin
                     cov_read_0_code_next = 3'd6;
@@ -1427,6 +1441,8 @@ module trk_schedule_rom #(
                 end
                 9'd150: begin
                     cov_read_0_code_next = 3'd4;
+                    port_1_code_next = 5'd7;
+                    port_4_code_next = 4'd11;
                 end
                 9'd151: begin
                     cov_read_0_code_next = 3'd3;
@@ -1438,8 +1454,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd9;
                     port_1_code_next = 5'd7;
-                    port_4_code_next = 4'd11;
+                    port_4_code_next = 4'd3;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd6;
                 end
@@ -1453,9 +1470,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd9;
-                    port_1_code_next = 5'd7;
-                    port_4_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
                     write_1_code_next = 5'd1;
                 end
                 9'd153: begin
@@ -1469,9 +1486,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd3;
                     port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd9;
                     port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd154: begin
                     cov_read_0_code_next = 3'd5;
@@ -1484,11 +1503,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd3;
-                    port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd5;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd5;
                 end
                 9'd155: begin
                     cov_read_1_code_next = 3'd5;
@@ -1503,11 +1522,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd10;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd6;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd5;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd7;
                 end
                 9'd156: begin
                     cov_read_1_code_next = 3'd7;
@@ -1523,9 +1541,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd7;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd5;
                 end
                 9'd157: begin
                     cov_read_0_code_next = 3'd1;
@@ -1539,10 +1557,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd9;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd10;
                     port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd5;
+                    port_4_code_next = 4'd7;
                     write_1_code_next = 5'd15;
                 end
                 9'd158: begin
@@ -1558,9 +1576,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
                     port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd10;
+                    port_1_code_next = 5'd9;
                     port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
                     write_1_code_next = 5'd16;
                 end
                 9'd159: begin
@@ -1575,10 +1593,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd9;
-                    port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd8;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd5;
                     write_0_code_next = 5'd14;
                 end
                 9'd160: begin
@@ -1591,8 +1607,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd5;
                 end
                 9'd161: begin
                     cov_read_0_code_next = 3'd4;
@@ -1614,10 +1628,13 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                 end
                 9'd163: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd3;
                     cov_read_1_code_next = 3'd2;
                     cov_write_1_code_next = 6'd16;
                     cov_write_2_code_next = 6'd18;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
                 end
                 9'd164: begin
                     config_0_code_next = 5'd10;
@@ -1630,8 +1647,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd1;
+                    port_0_code_next = 4'd9;
+                    port_1_code_next = 5'd10;
                     write_1_code_next = 5'd3;
                 end
                 9'd165: begin
@@ -1644,11 +1661,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd6;
-                    port_0_code_next = 4'd9;
-                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd7;
                 end
                 9'd166: begin
-                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
@@ -1657,8 +1673,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd8;
                     port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
                 end
                 9'd167: begin
                     lane_0_code_next = 2'd1;
@@ -1668,13 +1686,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd7;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd8;
                 end
                 9'd168: begin
                     cov_read_2_code_next = 3'd4;
+                    port_2_code_next = 4'd2;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd17;
                 end
@@ -1685,11 +1700,13 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd2;
-                    port_2_code_next = 4'd2;
                     write_1_code_next = 5'd1;
                 end
                 9'd170: begin
                     cov_write_1_code_next = 6'd17;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
                     write_0_code_next = 5'd4;
                 end
                 9'd171: begin
@@ -1702,11 +1719,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd7;
+                    port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd8;
                 end
                 9'd172: begin
+                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd7;
@@ -1714,18 +1732,14 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd9;
-                    port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd8;
+                    port_1_code_next = 5'd3;
                 end
                 9'd173: begin
-                    config_0_code_next = 5'd10;
                     cov_read_2_code_next = 3'd1;
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd3;
                 end
                 9'd174: begin
                     cov_read_1_code_next = 3'd7;
@@ -1735,9 +1749,13 @@ module trk_schedule_rom #(
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd1;
                     cov_write_2_code_next = 6'd19;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
                     write_1_code_next = 5'd18;
                 end
                 9'd176: begin
+                    config_0_code_next = 5'd13;
                     cov_read_1_code_next = 3'd5;
                     cov_read_2_code_next = 3'd2;
                     cov_write_2_code_next = 6'd20;
@@ -1749,12 +1767,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd9;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd8;
                 end
                 9'd177: begin
-                    config_0_code_next = 5'd13;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd10;
@@ -1763,6 +1777,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd1;
+                    port_3_code_next = 4'd8;
+                    port_5_code_next = 4'd4;
                 end
                 9'd178: begin
                     cov_read_2_code_next = 3'd7;
@@ -1774,8 +1790,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_3_code_next = 4'd8;
-                    port_5_code_next = 4'd4;
                 end
                 9'd179: begin
                     cov_read_2_code_next = 3'd3;
@@ -1785,6 +1799,7 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd3;
                 end
                 9'd180: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd7;
                     cov_write_2_code_next = 6'd21;
                     write_1_code_next = 5'd19;
@@ -1795,6 +1810,7 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd6;
+                    port_1_code_next = 5'd5;
                     seed_code_next = 2'd2;
                     write_0_code_next = 5'd2;
                 end
@@ -1808,10 +1824,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_1_code_next = 5'd5;
+                    port_0_code_next = 4'd7;
                 end
                 9'd183: begin
-                    config_0_code_next = 5'd10;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd3;
@@ -1820,18 +1835,17 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd5;
-                    port_0_code_next = 4'd7;
                 end
                 9'd185: begin
+                    config_0_code_next = 5'd14;
+                    port_1_code_next = 5'd15;
                     write_1_code_next = 5'd5;
                 end
                 9'd186: begin
-                    config_0_code_next = 5'd14;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd4;
-                    port_1_code_next = 5'd15;
                     write_1_code_next = 5'd13;
                 end
                 9'd187: begin
@@ -1842,6 +1856,7 @@ module trk_schedule_rom #(
                     write_1_code_next = 5'd14;
                 end
                 9'd190: begin
+                    port_0_code_next = 4'd7;
                     write_0_code_next = 5'd8;
                 end
                 9'd191: begin
@@ -1849,16 +1864,21 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd7;
                     write_0_code_next = 5'd2;
+                end
+                9'd194: begin
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd9;
                 end
                 9'd195: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_0_code_next = 4'd7;
-                    port_2_code_next = 4'd9;
+                end
+                9'd198: begin
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
                 end
                 9'd199: begin
                     cov_read_2_code_next = 3'd5;
@@ -1868,8 +1888,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd12;
+                    port_4_code_next = 4'd8;
                     write_0_code_next = 5'd2;
                 end
                 9'd200: begin
@@ -1878,7 +1897,6 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 4'd8;
                 end
                 9'd201: begin
                     cov_read_0_code_next = 3'd4;
@@ -1890,6 +1908,8 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd10;
                     operand_4_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
                 end
                 9'd203: begin
                     lane_0_code_next = 2'd3;
@@ -1900,8 +1920,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd8;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd12;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd6;
                 end
@@ -1915,7 +1935,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
                     port_1_code_next = 5'd9;
+                    port_3_code_next = 4'd9;
                     port_4_code_next = 4'd12;
                     write_1_code_next = 5'd20;
                 end
@@ -1930,10 +1952,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd9;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd4;
                     port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd12;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd206: begin
                     cov_read_0_code_next = 3'd7;
@@ -1946,11 +1969,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd4;
                     port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd4;
-                    port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd5;
+                    port_2_code_next = 4'd7;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd5;
                     write_1_code_next = 5'd2;
                 end
                 9'd207: begin
@@ -1966,11 +1989,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd7;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd8;
                     port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd5;
+                    port_4_code_next = 4'd3;
                     write_1_code_next = 5'd21;
                 end
                 9'd208: begin
@@ -1986,10 +2008,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd7;
                 end
                 9'd209: begin
                     cov_read_1_code_next = 3'd7;
@@ -2005,8 +2027,8 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd10;
-                    port_3_code_next = 4'd9;
+                    port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd3;
                     port_4_code_next = 4'd7;
                 end
                 9'd210: begin
@@ -2020,10 +2042,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd7;
-                    port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd7;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd2;
                     write_0_code_next = 5'd15;
                     write_1_code_next = 5'd16;
                 end
@@ -2038,8 +2059,8 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd10;
-                    port_3_code_next = 4'd2;
+                    port_1_code_next = 5'd7;
+                    port_5_code_next = 4'd2;
                     write_0_code_next = 5'd16;
                 end
                 9'd212: begin
@@ -2054,9 +2075,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd10;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd7;
-                    port_5_code_next = 4'd2;
+                    port_3_code_next = 4'd7;
+                    port_4_code_next = 4'd5;
                 end
                 9'd213: begin
                     cov_read_2_code_next = 3'd7;
@@ -2069,10 +2089,9 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd5;
                 end
                 9'd214: begin
+                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd3;
                     cov_write_1_code_next = 6'd13;
                     cov_write_2_code_next = 6'd23;
@@ -2095,9 +2114,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd6;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
                 end
                 9'd217: begin
-                    config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -2106,8 +2126,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd1;
+                    port_1_code_next = 5'd10;
+                    port_4_code_next = 4'd7;
                 end
                 9'd218: begin
                     lane_0_code_next = 2'd3;
@@ -2118,7 +2138,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd10;
+                    port_1_code_next = 5'd7;
+                    port_3_code_next = 4'd7;
                     port_4_code_next = 4'd7;
                 end
                 9'd219: begin
@@ -2129,9 +2150,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd7;
-                    port_3_code_next = 4'd7;
-                    port_4_code_next = 4'd7;
                     write_0_code_next = 5'd5;
                 end
                 9'd220: begin
@@ -2150,8 +2168,12 @@ module trk_schedule_rom #(
                 9'd222: begin
                     cov_write_0_code_next = 6'd22;
                     cov_write_1_code_next = 6'd17;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
                 end
                 9'd223: begin
+                    config_0_code_next = 5'd15;
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd2;
                     cov_write_0_code_next = 6'd26;
@@ -2163,12 +2185,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd7;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd3;
                 end
                 9'd224: begin
-                    config_0_code_next = 5'd15;
                     cov_read_1_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd2;
@@ -2178,15 +2198,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd9;
-                    port_4_code_next = 4'd3;
+                    port_0_code_next = 4'd7;
+                    port_1_code_next = 5'd7;
                 end
                 9'd225: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
-                    port_0_code_next = 4'd7;
-                    port_1_code_next = 5'd7;
                 end
                 9'd226: begin
                     cov_read_0_code_next = 3'd6;
@@ -2198,16 +2216,18 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd1;
                 end
                 9'd227: begin
+                    config_0_code_next = 5'd16;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd6;
                     cov_write_2_code_next = 6'd19;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd9;
                     operand_1_code_next = 4'd7;
+                    port_3_code_next = 4'd11;
+                    port_5_code_next = 4'd4;
                     write_1_code_next = 5'd18;
                 end
                 9'd228: begin
-                    config_0_code_next = 5'd16;
                     cov_read_1_code_next = 3'd7;
                     cov_write_1_code_next = 6'd15;
                     lane_0_code_next = 2'd1;
@@ -2218,8 +2238,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_3_code_next = 4'd11;
-                    port_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd3;
                 end
                 9'd229: begin
                     lane_0_code_next = 2'd1;
@@ -2230,9 +2251,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd6;
-                    port_4_code_next = 4'd3;
                 end
                 9'd230: begin
                     lane_0_code_next = 2'd1;
@@ -2245,26 +2263,28 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd6;
                 end
                 9'd231: begin
+                    config_0_code_next = 5'd15;
                     cov_read_2_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd9;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd4;
+                    port_4_code_next = 4'd9;
                 end
                 9'd232: begin
-                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd6;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd6;
-                    port_4_code_next = 4'd9;
                     seed_code_next = 2'd2;
                     write_0_code_next = 5'd1;
                 end
                 9'd233: begin
+                    config_0_code_next = 5'd15;
                     cov_write_0_code_next = 6'd17;
+                    port_0_code_next = 4'd10;
                     write_0_code_next = 5'd14;
                 end
                 9'd234: begin
@@ -2277,10 +2297,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_0_code_next = 4'd10;
                 end
                 9'd235: begin
-                    config_0_code_next = 5'd15;
+                    config_0_code_next = 5'd17;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -2289,14 +2308,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd5;
+                    port_1_code_next = 5'd16;
                 end
                 9'd236: begin
-                    config_0_code_next = 5'd17;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd5;
-                    port_1_code_next = 5'd16;
                 end
                 9'd238: begin
                     lane_0_code_next = 2'd1;
@@ -2312,21 +2330,29 @@ module trk_schedule_rom #(
                 9'd240: begin
                     write_0_code_next = 5'd8;
                 end
+                9'd241: begin
+                    port_0_code_next = 4'd10;
+                end
                 9'd242: begin
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd10;
                     write_0_code_next = 5'd1;
+                end
+                9'd245: begin
+                    port_0_code_next = 4'd10;
+                    port_2_code_next = 4'd10;
                 end
                 9'd246: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_0_code_next = 4'd10;
-                    port_2_code_next = 4'd10;
+                end
+                9'd249: begin
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
                 end
                 9'd250: begin
                     cov_read_2_code_next = 3'd5;
@@ -2336,8 +2362,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd8;
+                    port_4_code_next = 4'd12;
                     write_0_code_next = 5'd1;
                 end
                 9'd251: begin
@@ -2346,7 +2371,6 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 4'd12;
                 end
                 9'd252: begin
                     cov_read_0_code_next = 3'd4;
@@ -2358,6 +2382,8 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd10;
                     operand_4_code_next = 4'd1;
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd12;
                 end
                 9'd254: begin
                     lane_0_code_next = 2'd3;
@@ -2368,8 +2394,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd12;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd8;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd6;
                 end
@@ -2383,7 +2409,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
+                    port_0_code_next = 4'd3;
                     port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd9;
                     port_4_code_next = 4'd8;
                     write_1_code_next = 5'd20;
                 end
@@ -2398,10 +2426,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd3;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd4;
                     port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd8;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd257: begin
                     cov_read_0_code_next = 3'd7;
@@ -2414,11 +2443,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
+                    port_0_code_next = 4'd4;
                     port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd4;
-                    port_3_code_next = 4'd9;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd5;
+                    port_2_code_next = 4'd7;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd6;
                     write_1_code_next = 5'd2;
                 end
                 9'd258: begin
@@ -2434,11 +2463,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd7;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd10;
                     port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd6;
+                    port_4_code_next = 4'd7;
                     write_1_code_next = 5'd22;
                 end
                 9'd259: begin
@@ -2454,10 +2482,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd10;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd7;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd9;
+                    port_4_code_next = 4'd5;
                 end
                 9'd260: begin
                     cov_read_1_code_next = 3'd7;
@@ -2473,8 +2501,8 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd12;
-                    port_3_code_next = 4'd9;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd3;
                     port_4_code_next = 4'd5;
                 end
                 9'd261: begin
@@ -2488,10 +2516,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd5;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd12;
+                    port_3_code_next = 4'd2;
                     write_0_code_next = 5'd18;
                     write_1_code_next = 5'd23;
                 end
@@ -2506,8 +2533,8 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd12;
-                    port_3_code_next = 4'd2;
+                    port_1_code_next = 5'd8;
+                    port_5_code_next = 4'd2;
                     write_0_code_next = 5'd19;
                 end
                 9'd263: begin
@@ -2522,9 +2549,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd10;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_5_code_next = 4'd2;
+                    port_3_code_next = 4'd10;
+                    port_4_code_next = 4'd6;
                 end
                 9'd264: begin
                     cov_read_2_code_next = 3'd7;
@@ -2537,10 +2563,9 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd6;
                 end
                 9'd265: begin
+                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd3;
                     cov_write_1_code_next = 6'd24;
                     cov_write_2_code_next = 6'd29;
@@ -2563,9 +2588,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd6;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd1;
                 end
                 9'd268: begin
-                    config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -2574,8 +2600,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd1;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd5;
                 end
                 9'd269: begin
                     lane_0_code_next = 2'd3;
@@ -2586,7 +2612,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
+                    port_1_code_next = 5'd8;
+                    port_3_code_next = 4'd10;
                     port_4_code_next = 4'd5;
                 end
                 9'd270: begin
@@ -2597,9 +2624,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd5;
                     write_0_code_next = 5'd5;
                 end
                 9'd271: begin
@@ -2618,8 +2642,12 @@ module trk_schedule_rom #(
                 9'd273: begin
                     cov_write_0_code_next = 6'd31;
                     cov_write_1_code_next = 6'd27;
+                    port_1_code_next = 5'd10;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd7;
                 end
                 9'd274: begin
+                    config_0_code_next = 5'd15;
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd2;
                     cov_write_0_code_next = 6'd32;
@@ -2631,12 +2659,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd10;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd7;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd7;
                 end
                 9'd275: begin
-                    config_0_code_next = 5'd15;
                     cov_read_1_code_next = 3'd3;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
@@ -2646,15 +2672,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
-                    port_4_code_next = 4'd7;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd8;
                 end
                 9'd276: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
-                    port_0_code_next = 4'd10;
-                    port_1_code_next = 5'd8;
                 end
                 9'd277: begin
                     cov_read_0_code_next = 3'd6;
@@ -2666,16 +2690,18 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd1;
                 end
                 9'd278: begin
+                    config_0_code_next = 5'd18;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd6;
                     cov_write_2_code_next = 6'd30;
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd9;
                     operand_1_code_next = 4'd7;
+                    port_3_code_next = 4'd11;
+                    port_5_code_next = 4'd4;
                     write_1_code_next = 5'd25;
                 end
                 9'd279: begin
-                    config_0_code_next = 5'd18;
                     cov_read_1_code_next = 3'd7;
                     cov_write_1_code_next = 6'd28;
                     lane_0_code_next = 2'd1;
@@ -2686,8 +2712,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd4;
-                    port_3_code_next = 4'd11;
-                    port_5_code_next = 4'd4;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd7;
                 end
                 9'd280: begin
                     lane_0_code_next = 2'd1;
@@ -2698,9 +2725,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd6;
-                    port_4_code_next = 4'd7;
                 end
                 9'd281: begin
                     lane_0_code_next = 2'd1;
@@ -2713,26 +2737,28 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd6;
                 end
                 9'd282: begin
+                    config_0_code_next = 5'd15;
                     cov_read_2_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd9;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd4;
+                    port_4_code_next = 4'd9;
                 end
                 9'd283: begin
-                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd6;
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd6;
-                    port_4_code_next = 4'd9;
                     seed_code_next = 2'd2;
                     write_0_code_next = 5'd1;
                 end
                 9'd284: begin
+                    config_0_code_next = 5'd15;
                     cov_write_0_code_next = 6'd33;
+                    port_0_code_next = 4'd10;
                     write_0_code_next = 5'd20;
                 end
                 9'd285: begin
@@ -2745,10 +2771,9 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd4;
                     operand_5_code_next = 4'd5;
-                    port_0_code_next = 4'd10;
                 end
                 9'd286: begin
-                    config_0_code_next = 5'd15;
+                    config_0_code_next = 5'd19;
                     lane_0_code_next = 2'd3;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
@@ -2757,14 +2782,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd5;
                     operand_5_code_next = 4'd5;
+                    port_4_code_next = 4'd14;
                 end
                 9'd287: begin
-                    config_0_code_next = 5'd19;
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd6;
-                    port_4_code_next = 4'd14;
                 end
                 9'd289: begin
                     lane_0_code_next = 2'd1;
@@ -2780,21 +2804,29 @@ module trk_schedule_rom #(
                 9'd291: begin
                     write_1_code_next = 5'd26;
                 end
+                9'd292: begin
+                    port_0_code_next = 4'd10;
+                end
                 9'd293: begin
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd8;
-                    port_0_code_next = 4'd10;
                     write_0_code_next = 5'd1;
+                end
+                9'd296: begin
+                    port_0_code_next = 4'd10;
+                    port_2_code_next = 4'd10;
                 end
                 9'd297: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_0_code_next = 4'd10;
-                    port_2_code_next = 4'd10;
+                end
+                9'd300: begin
+                    port_1_code_next = 5'd4;
+                    port_4_code_next = 4'd8;
                 end
                 9'd301: begin
                     lane_0_code_next = 2'd1;
@@ -2803,15 +2835,13 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 5'd4;
-                    port_4_code_next = 4'd8;
+                    port_4_code_next = 4'd5;
                     write_0_code_next = 5'd1;
                 end
                 9'd302: begin
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 4'd5;
                 end
                 9'd303: begin
                     cov_read_0_code_next = 3'd1;
@@ -2819,6 +2849,10 @@ module trk_schedule_rom #(
                 9'd304: begin
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd2;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd5;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd4;
                 end
                 9'd305: begin
                     cov_read_0_code_next = 3'd4;
@@ -2832,9 +2866,8 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
                     port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd5;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd4;
+                    port_2_code_next = 4'd11;
+                    port_4_code_next = 4'd11;
                     write_0_code_next = 5'd21;
                     write_1_code_next = 5'd20;
                 end
@@ -2849,9 +2882,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd11;
-                    port_4_code_next = 4'd11;
+                    port_1_code_next = 5'd9;
+                    port_4_code_next = 4'd5;
                     write_1_code_next = 5'd3;
                 end
                 9'd307: begin
@@ -2865,8 +2897,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_1_code_next = 5'd9;
-                    port_4_code_next = 4'd5;
+                    port_1_code_next = 5'd12;
+                    port_4_code_next = 4'd7;
                 end
                 9'd308: begin
                     cov_read_0_code_next = 3'd5;
@@ -2879,8 +2911,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
-                    port_4_code_next = 4'd7;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 5'd3;
+                    port_3_code_next = 4'd3;
+                    port_4_code_next = 4'd8;
                 end
                 9'd309: begin
                     cov_read_0_code_next = 3'd7;
@@ -2893,10 +2927,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 5'd3;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 5'd10;
                     port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd8;
+                    port_4_code_next = 4'd6;
                     write_0_code_next = 5'd22;
                     write_1_code_next = 5'd27;
                 end
@@ -2913,9 +2947,9 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
                     port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd10;
+                    port_1_code_next = 5'd8;
                     port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd6;
+                    port_4_code_next = 4'd12;
                     state_code_next = 4'd5;
                     write_0_code_next = 5'd23;
                 end
@@ -2930,10 +2964,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd3;
-                    port_4_code_next = 4'd12;
+                    port_0_code_next = 4'd8;
+                    port_1_code_next = 5'd10;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd6;
                 end
                 9'd312: begin
                     cov_write_0_code_next = 6'd35;
@@ -2947,11 +2981,12 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
                     port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd10;
+                    port_1_code_next = 5'd8;
                     port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd6;
+                    port_4_code_next = 4'd12;
                 end
                 9'd313: begin
+                    config_0_code_next = 5'd1;
                     cov_write_0_code_next = 6'd36;
                     cov_write_2_code_next = 6'd32;
                     lane_0_code_next = 2'd3;
@@ -2962,13 +2997,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd8;
-                    port_1_code_next = 5'd8;
-                    port_3_code_next = 4'd1;
-                    port_4_code_next = 4'd12;
+                    port_1_code_next = 5'd17;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 4'd1;
+                    port_5_code_next = 4'd1;
                 end
                 9'd314: begin
-                    config_0_code_next = 5'd1;
                     cov_write_1_code_next = 6'd30;
                     cov_write_2_code_next = 6'd33;
                     lane_0_code_next = 2'd1;
@@ -2979,10 +3013,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd17;
-                    port_2_code_next = 4'd4;
-                    port_4_code_next = 4'd1;
-                    port_5_code_next = 4'd1;
+                    port_0_code_next = 4'd10;
+                    port_1_code_next = 5'd12;
                 end
                 9'd315: begin
                     cov_write_0_code_next = 6'd32;
@@ -2990,8 +3022,6 @@ module trk_schedule_rom #(
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
-                    port_0_code_next = 4'd10;
-                    port_1_code_next = 5'd12;
                 end
                 9'd316: begin
                     cov_read_0_code_next = 3'd3;
@@ -2999,18 +3029,21 @@ module trk_schedule_rom #(
                     cov_write_2_code_next = 6'd30;
                 end
                 9'd317: begin
+                    config_0_code_next = 5'd2;
                     cov_read_1_code_next = 3'd6;
                     cov_read_2_code_next = 3'd7;
                     cov_write_1_code_next = 6'd32;
                     cov_write_2_code_next = 6'd29;
+                    port_4_code_next = 4'd1;
                 end
                 9'd318: begin
-                    config_0_code_next = 5'd2;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd5;
-                    port_4_code_next = 4'd1;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd12;
+                    port_4_code_next = 4'd6;
                     write_1_code_next = 5'd3;
                 end
                 9'd319: begin
@@ -3022,9 +3055,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd12;
-                    port_4_code_next = 4'd6;
+                    port_1_code_next = 5'd8;
+                    port_4_code_next = 4'd12;
                 end
                 9'd320: begin
                     lane_0_code_next = 2'd3;
@@ -3035,24 +3067,22 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_1_code_next = 5'd8;
-                    port_4_code_next = 4'd12;
-                end
-                9'd321: begin
-                    lane_0_code_next = 2'd1;
-                    operand_0_code_next = 4'd3;
-                    operand_1_code_next = 4'd2;
                     port_0_code_next = 4'd10;
                     port_1_code_next = 5'd8;
                 end
-                9'd322: begin
+                9'd321: begin
                     config_0_code_next = 5'd20;
+                    lane_0_code_next = 2'd1;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    port_2_code_next = 4'd3;
+                end
+                9'd322: begin
                     cov_read_0_code_next = 3'd6;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd6;
                     operand_2_code_next = 4'd2;
-                    port_2_code_next = 4'd3;
                 end
                 9'd323: begin
                     cov_write_0_code_next = 6'd29;
@@ -3062,9 +3092,13 @@ module trk_schedule_rom #(
                     cov_read_1_code_next = 3'd7;
                     cov_write_1_code_next = 6'd24;
                     cov_write_2_code_next = 6'd34;
+                    port_1_code_next = 5'd11;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 4'd7;
                     state_code_next = 4'd6;
                 end
                 9'd325: begin
+                    config_0_code_next = 5'd21;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd7;
@@ -3073,13 +3107,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd3;
-                    port_1_code_next = 5'd11;
-                    port_2_code_next = 4'd6;
-                    port_4_code_next = 4'd7;
                     write_0_code_next = 5'd5;
                 end
                 9'd326: begin
-                    config_0_code_next = 5'd21;
+                    config_0_code_next = 5'd22;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -3087,10 +3118,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd6;
                     operand_5_code_next = 4'd10;
+                    port_3_code_next = 4'd1;
+                    port_4_code_next = 4'd12;
                     write_0_code_next = 5'd2;
                 end
                 9'd327: begin
-                    config_0_code_next = 5'd22;
+                    config_0_code_next = 5'd23;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd2;
                     operand_0_code_next = 4'd1;
@@ -3098,22 +3131,21 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd2;
-                    port_3_code_next = 4'd1;
+                    port_3_code_next = 4'd10;
                     port_4_code_next = 4'd12;
                 end
                 9'd328: begin
-                    config_0_code_next = 5'd23;
+                    config_0_code_next = 5'd24;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd5;
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd3;
-                    port_3_code_next = 4'd10;
-                    port_4_code_next = 4'd12;
+                    port_1_code_next = 5'd12;
                 end
                 9'd329: begin
-                    config_0_code_next = 5'd24;
+                    config_0_code_next = 5'd25;
                     cov_read_2_code_next = 3'd1;
                     cov_write_0_code_next = 6'd33;
                     lane_0_code_next = 2'd1;
@@ -3123,7 +3155,7 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd20;
                 end
                 9'd330: begin
-                    config_0_code_next = 5'd25;
+                    config_0_code_next = 5'd26;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd3;
                     nco_code_next = 3'd1;
@@ -3135,13 +3167,14 @@ module trk_schedule_rom #(
                     port_1_code_next = 5'd12;
                 end
                 9'd331: begin
-                    config_0_code_next = 5'd26;
                     cov_write_1_code_next = 6'd33;
                     lane_0_code_next = 2'd1;
                     nco_code_next = 3'd2;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd2;
-                    port_1_code_next = 5'd12;
+                    port_1_code_next = 5'd3;
+                    port_4_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
                 end
                 9'd332: begin
                     lane_0_code_next = 2'd3;
@@ -3153,15 +3186,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd4;
-                    port_1_code_next = 5'd3;
-                    port_4_code_next = 4'd4;
-                    port_5_code_next = 4'd8;
                 end
                 9'd333: begin
+                    config_0_code_next = 5'd27;
                     nco_code_next = 3'd4;
                 end
                 9'd334: begin
-                    config_0_code_next = 5'd27;
                     lane_0_code_next = 2'd1;
                     nco_code_next = 3'd5;
                     operand_0_code_next = 4'd6;
@@ -3257,12 +3287,12 @@ module trk_schedule_rom #(
             negate_product = '0;
             negate_addend = '0;
             operand_select = '0;
-            port_select = '0;
-            port_fallback_select = '0;
-            port_band = '0;
+            port_select_next = '0;
+            port_fallback_select_next = '0;
+            port_band_next = '0;
             write_select = '0;
             write_band = '0;
-            config_select = '0;
+            config_select_next = '0;
             cov_read = '0;
             cov_read_offset = '0;
             cov_write = '0;
@@ -3280,107 +3310,107 @@ module trk_schedule_rom #(
             done = '0;
             case (config_0_code)
                 5'd1: begin
-                    config_select[0][0] = 1'b1;
+                    config_select_next[0][0] = 1'b1;
                 end
                 5'd2: begin
-                    config_select[0][1] = 1'b1;
+                    config_select_next[0][1] = 1'b1;
                 end
                 5'd3: begin
-                    config_select[0][15] = 1'b1;
+                    config_select_next[0][15] = 1'b1;
                 end
                 5'd4: begin
-                    config_select[0][11] = 1'b1;
+                    config_select_next[0][11] = 1'b1;
                 end
                 5'd5: begin
-                    config_select[0][13] = 1'b1;
+                    config_select_next[0][13] = 1'b1;
                 end
                 5'd6: begin
-                    config_select[0][18] = 1'b1;
+                    config_select_next[0][18] = 1'b1;
                 end
                 5'd7: begin
-                    config_select[0][24] = 1'b1;
+                    config_select_next[0][24] = 1'b1;
                 end
                 5'd8: begin
-                    config_select[0][21] = 1'b1;
+                    config_select_next[0][21] = 1'b1;
                 end
                 5'd9: begin
-                    config_select[0][27] = 1'b1;
+                    config_select_next[0][27] = 1'b1;
                 end
                 5'd10: begin
-                    config_select[0][30] = 1'b1;
+                    config_select_next[0][30] = 1'b1;
                 end
                 5'd11: begin
-                    config_select[0][19] = 1'b1;
+                    config_select_next[0][19] = 1'b1;
                 end
                 5'd12: begin
-                    config_select[0][25] = 1'b1;
+                    config_select_next[0][25] = 1'b1;
                 end
                 5'd13: begin
-                    config_select[0][22] = 1'b1;
+                    config_select_next[0][22] = 1'b1;
                 end
                 5'd14: begin
-                    config_select[0][28] = 1'b1;
+                    config_select_next[0][28] = 1'b1;
                 end
                 5'd15: begin
-                    config_select[0][31] = 1'b1;
+                    config_select_next[0][31] = 1'b1;
                 end
                 5'd16: begin
-                    config_select[0][20] = 1'b1;
+                    config_select_next[0][20] = 1'b1;
                 end
                 5'd17: begin
-                    config_select[0][26] = 1'b1;
+                    config_select_next[0][26] = 1'b1;
                 end
                 5'd18: begin
-                    config_select[0][23] = 1'b1;
+                    config_select_next[0][23] = 1'b1;
                 end
                 5'd19: begin
-                    config_select[0][29] = 1'b1;
+                    config_select_next[0][29] = 1'b1;
                 end
                 5'd20: begin
-                    config_select[0][2] = 1'b1;
+                    config_select_next[0][2] = 1'b1;
                 end
                 5'd21: begin
-                    config_select[0][3] = 1'b1;
+                    config_select_next[0][3] = 1'b1;
                 end
                 5'd22: begin
-                    config_select[0][6] = 1'b1;
+                    config_select_next[0][6] = 1'b1;
                 end
                 5'd23: begin
-                    config_select[0][4] = 1'b1;
+                    config_select_next[0][4] = 1'b1;
                 end
                 5'd24: begin
-                    config_select[0][7] = 1'b1;
+                    config_select_next[0][7] = 1'b1;
                 end
                 5'd25: begin
-                    config_select[0][5] = 1'b1;
+                    config_select_next[0][5] = 1'b1;
                 end
                 5'd26: begin
-                    config_select[0][8] = 1'b1;
+                    config_select_next[0][8] = 1'b1;
                 end
                 5'd27: begin
-                    config_select[0][9] = 1'b1;
+                    config_select_next[0][9] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (config_1_code)
                 3'd1: begin
-                    config_select[1][17] = 1'b1;
+                    config_select_next[1][17] = 1'b1;
                 end
                 3'd2: begin
-                    config_select[1][16] = 1'b1;
+                    config_select_next[1][16] = 1'b1;
                 end
                 3'd3: begin
-                    config_select[1][1] = 1'b1;
+                    config_select_next[1][1] = 1'b1;
                 end
                 3'd4: begin
-                    config_select[1][10] = 1'b1;
+                    config_select_next[1][10] = 1'b1;
                 end
                 3'd5: begin
-                    config_select[1][12] = 1'b1;
+                    config_select_next[1][12] = 1'b1;
                 end
                 3'd6: begin
-                    config_select[1][14] = 1'b1;
+                    config_select_next[1][14] = 1'b1;
                 end
                 default: begin
                 end
@@ -4389,240 +4419,240 @@ module trk_schedule_rom #(
             endcase
             case (port_0_code)
                 4'd1: begin
-                    port_select[0][16] = 1'b1;
+                    port_select_next[0][16] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[0][8] = 1'b1;
+                    port_select_next[0][8] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[0][14] = 1'b1;
+                    port_select_next[0][14] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[0][15] = 1'b1;
+                    port_select_next[0][15] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[0][11] = 1'b1;
+                    port_select_next[0][11] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[0][13] = 1'b1;
+                    port_select_next[0][13] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[0][9] = 1'b1;
+                    port_select_next[0][9] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[0][6] = 1'b1;
+                    port_select_next[0][6] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[0][17] = 1'b1;
+                    port_select_next[0][17] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[0][7] = 1'b1;
+                    port_select_next[0][7] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_1_code)
                 5'd1: begin
-                    port_select[1][18] = 1'b1;
+                    port_select_next[1][18] = 1'b1;
                 end
                 5'd2: begin
-                    port_select[1][2] = 1'b1;
+                    port_select_next[1][2] = 1'b1;
                 end
                 5'd3: begin
-                    port_select[1][8] = 1'b1;
+                    port_select_next[1][8] = 1'b1;
                 end
                 5'd4: begin
-                    port_select[1][6] = 1'b1;
+                    port_select_next[1][6] = 1'b1;
                 end
                 5'd5: begin
-                    port_select[1][3] = 1'b1;
+                    port_select_next[1][3] = 1'b1;
                 end
                 5'd6: begin
-                    port_select[1][20] = 1'b1;
+                    port_select_next[1][20] = 1'b1;
                 end
                 5'd7: begin
-                    port_select[1][7] = 1'b1;
+                    port_select_next[1][7] = 1'b1;
                 end
                 5'd8: begin
-                    port_select[1][12] = 1'b1;
+                    port_select_next[1][12] = 1'b1;
                 end
                 5'd9: begin
-                    port_select[1][10] = 1'b1;
+                    port_select_next[1][10] = 1'b1;
                 end
                 5'd10: begin
-                    port_select[1][11] = 1'b1;
+                    port_select_next[1][11] = 1'b1;
                 end
                 5'd11: begin
-                    port_select[1][13] = 1'b1;
+                    port_select_next[1][13] = 1'b1;
                 end
                 5'd12: begin
-                    port_select[1][9] = 1'b1;
+                    port_select_next[1][9] = 1'b1;
                 end
                 5'd13: begin
-                    port_select[1][14] = 1'b1;
+                    port_select_next[1][14] = 1'b1;
                 end
                 5'd14: begin
-                    port_select[1][21] = 1'b1;
+                    port_select_next[1][21] = 1'b1;
                 end
                 5'd15: begin
-                    port_select[1][24] = 1'b1;
+                    port_select_next[1][24] = 1'b1;
                 end
                 5'd16: begin
-                    port_select[1][22] = 1'b1;
+                    port_select_next[1][22] = 1'b1;
                 end
                 5'd17: begin
-                    port_select[1][1] = 1'b1;
+                    port_select_next[1][1] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_2_code)
                 4'd1: begin
-                    port_select[2][19] = 1'b1;
+                    port_select_next[2][19] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[2][16] = 1'b1;
+                    port_select_next[2][16] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[2][6] = 1'b1;
+                    port_select_next[2][6] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[2][0] = 1'b1;
+                    port_select_next[2][0] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[2][1] = 1'b1;
+                    port_select_next[2][1] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[2][4] = 1'b1;
+                    port_select_next[2][4] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[2][5] = 1'b1;
+                    port_select_next[2][5] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[2][11] = 1'b1;
+                    port_select_next[2][11] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[2][9] = 1'b1;
+                    port_select_next[2][9] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[2][7] = 1'b1;
+                    port_select_next[2][7] = 1'b1;
                 end
                 4'd11: begin
-                    port_select[2][2] = 1'b1;
+                    port_select_next[2][2] = 1'b1;
                 end
                 4'd12: begin
-                    port_select[2][3] = 1'b1;
+                    port_select_next[2][3] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_3_code)
                 4'd1: begin
-                    port_select[3][6] = 1'b1;
+                    port_select_next[3][6] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[3][8] = 1'b1;
+                    port_select_next[3][8] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[3][15] = 1'b1;
+                    port_select_next[3][15] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[3][16] = 1'b1;
+                    port_select_next[3][16] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[3][11] = 1'b1;
+                    port_select_next[3][11] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[3][13] = 1'b1;
+                    port_select_next[3][13] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[3][9] = 1'b1;
+                    port_select_next[3][9] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[3][4] = 1'b1;
+                    port_select_next[3][4] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[3][14] = 1'b1;
+                    port_select_next[3][14] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[3][7] = 1'b1;
+                    port_select_next[3][7] = 1'b1;
                 end
                 4'd11: begin
-                    port_select[3][5] = 1'b1;
+                    port_select_next[3][5] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_4_code)
                 4'd1: begin
-                    port_select[4][2] = 1'b1;
+                    port_select_next[4][2] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[4][17] = 1'b1;
+                    port_select_next[4][17] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[4][7] = 1'b1;
+                    port_select_next[4][7] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[4][13] = 1'b1;
+                    port_select_next[4][13] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[4][11] = 1'b1;
+                    port_select_next[4][11] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[4][9] = 1'b1;
+                    port_select_next[4][9] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[4][12] = 1'b1;
+                    port_select_next[4][12] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[4][10] = 1'b1;
+                    port_select_next[4][10] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[4][3] = 1'b1;
+                    port_select_next[4][3] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[4][23] = 1'b1;
+                    port_select_next[4][23] = 1'b1;
                 end
                 4'd11: begin
-                    port_select[4][6] = 1'b1;
+                    port_select_next[4][6] = 1'b1;
                 end
                 4'd12: begin
-                    port_select[4][8] = 1'b1;
+                    port_select_next[4][8] = 1'b1;
                 end
                 4'd13: begin
-                    port_select[4][14] = 1'b1;
+                    port_select_next[4][14] = 1'b1;
                 end
                 4'd14: begin
-                    port_select[4][25] = 1'b1;
+                    port_select_next[4][25] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_5_code)
                 4'd1: begin
-                    port_select[5][1] = 1'b1;
+                    port_select_next[5][1] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[5][8] = 1'b1;
+                    port_select_next[5][8] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[5][9] = 1'b1;
+                    port_select_next[5][9] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[5][0] = 1'b1;
+                    port_select_next[5][0] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[5][3] = 1'b1;
+                    port_select_next[5][3] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[5][6] = 1'b1;
+                    port_select_next[5][6] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[5][2] = 1'b1;
+                    port_select_next[5][2] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[5][5] = 1'b1;
+                    port_select_next[5][5] = 1'b1;
                 end
                 default: begin
                 end
@@ -5005,6 +5035,8 @@ module trk_schedule_rom #(
                     state_code_next = 4'd2;
                 end
                 9'd2: begin
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd3;
                     cov_read_1_code_next = 3'd2;
                     cov_read_2_code_next = 3'd2;
@@ -5012,7 +5044,6 @@ module trk_schedule_rom #(
                 end
                 9'd3: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd4;
                     cov_read_2_code_next = 3'd3;
                     lane_0_code_next = 2'd1;
@@ -5024,10 +5055,13 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd1;
+                    port_1_code_next = 4'd1;
+                    port_2_code_next = 4'd1;
                     state_code_next = 4'd4;
                 end
                 9'd4: begin
                     config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd2;
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd2;
@@ -5040,12 +5074,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 4'd1;
-                    port_2_code_next = 4'd1;
+                    port_4_code_next = 5'd1;
+                    port_5_code_next = 4'd1;
                 end
                 9'd5: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd2;
                     cov_read_0_code_next = 3'd6;
                     cov_read_1_code_next = 3'd2;
                     lane_0_code_next = 2'd1;
@@ -5061,11 +5094,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd1;
                     operand_8_code_next = 4'd1;
-                    port_4_code_next = 5'd1;
-                    port_5_code_next = 4'd1;
                 end
                 9'd6: begin
                     config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_0_code_next = 3'd5;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd4;
@@ -5076,8 +5108,8 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd1;
                 end
                 9'd7: begin
-                    config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd1;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd5;
                     cov_read_2_code_next = 3'd5;
@@ -5090,10 +5122,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd2;
+                    port_7_code_next = 4'd1;
                 end
                 9'd8: begin
-                    config_0_code_next = 5'd2;
-                    config_1_code_next = 3'd1;
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd3;
@@ -5109,7 +5142,7 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd2;
-                    port_7_code_next = 4'd1;
+                    port_0_code_next = 4'd1;
                 end
                 9'd9: begin
                     config_0_code_next = 5'd1;
@@ -5129,7 +5162,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd1;
                     operand_8_code_next = 4'd3;
-                    port_0_code_next = 4'd1;
                     write_0_code_next = 5'd1;
                 end
                 9'd10: begin
@@ -5146,7 +5178,6 @@ module trk_schedule_rom #(
                 end
                 9'd11: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
                     cov_read_0_code_next = 3'd2;
                     cov_read_1_code_next = 3'd2;
                     cov_read_2_code_next = 3'd6;
@@ -5158,10 +5189,12 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd1;
+                    port_8_code_next = 4'd1;
                     write_0_code_next = 5'd2;
                 end
                 9'd12: begin
-                    config_0_code_next = 5'd1;
+                    config_0_code_next = 5'd2;
+                    config_1_code_next = 3'd4;
                     cov_read_1_code_next = 3'd2;
                     cov_read_2_code_next = 3'd4;
                     cov_write_0_code_next = 6'd2;
@@ -5173,25 +5206,25 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd4;
                     operand_8_code_next = 4'd4;
-                    port_8_code_next = 4'd1;
                     write_0_code_next = 5'd2;
                     write_2_code_next = 5'd1;
                 end
                 9'd13: begin
-                    config_0_code_next = 5'd2;
-                    config_1_code_next = 3'd4;
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd4;
                     cov_write_0_code_next = 6'd3;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd7;
+                    port_8_code_next = 4'd2;
                     write_0_code_next = 5'd3;
                     write_1_code_next = 5'd1;
                 end
                 9'd14: begin
                     config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd3;
+                    config_1_code_next = 3'd5;
                     cov_write_0_code_next = 6'd4;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -5205,12 +5238,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd5;
                     operand_8_code_next = 4'd4;
-                    port_8_code_next = 4'd2;
+                    port_2_code_next = 4'd2;
+                    port_4_code_next = 5'd2;
                     write_2_code_next = 5'd2;
                 end
                 9'd15: begin
-                    config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd5;
+                    config_0_code_next = 5'd3;
                     cov_write_1_code_next = 6'd1;
                     cov_write_2_code_next = 6'd2;
                     lane_0_code_next = 2'd1;
@@ -5225,11 +5258,8 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd6;
                     operand_8_code_next = 4'd5;
-                    port_2_code_next = 4'd2;
-                    port_4_code_next = 5'd2;
                 end
                 9'd16: begin
-                    config_0_code_next = 5'd3;
                     cov_write_1_code_next = 6'd2;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -5237,23 +5267,24 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd5;
                 end
                 9'd17: begin
+                    config_0_code_next = 5'd4;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd3;
                 end
                 9'd18: begin
-                    config_0_code_next = 5'd4;
+                    config_0_code_next = 5'd1;
+                    config_1_code_next = 3'd6;
                     cov_write_2_code_next = 6'd3;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd8;
+                    port_2_code_next = 4'd3;
                     write_1_code_next = 5'd2;
                 end
                 9'd19: begin
-                    config_0_code_next = 5'd1;
-                    config_1_code_next = 3'd6;
                     cov_write_2_code_next = 6'd4;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
@@ -5263,11 +5294,11 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd1;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd5;
-                    port_2_code_next = 4'd3;
                     write_1_code_next = 5'd2;
                 end
                 9'd20: begin
                     cov_write_2_code_next = 6'd5;
+                    port_1_code_next = 4'd2;
                 end
                 9'd21: begin
                     cov_write_0_code_next = 6'd5;
@@ -5275,20 +5306,22 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd5;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd3;
-                    port_1_code_next = 4'd2;
                 end
                 9'd22: begin
+                    config_0_code_next = 5'd5;
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd5;
                     cov_write_1_code_next = 6'd3;
                 end
                 9'd23: begin
-                    config_0_code_next = 5'd5;
                     cov_write_1_code_next = 6'd4;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd6;
+                end
+                9'd24: begin
+                    port_4_code_next = 5'd2;
                 end
                 9'd25: begin
                     lane_0_code_next = 2'd3;
@@ -5301,7 +5334,6 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd6;
                     operand_6_code_next = 4'd3;
                     operand_7_code_next = 4'd7;
-                    port_4_code_next = 5'd2;
                     write_0_code_next = 5'd2;
                 end
                 9'd26: begin
@@ -5314,11 +5346,11 @@ module trk_schedule_rom #(
                     cov_write_0_code_next = 6'd6;
                 end
                 9'd28: begin
+                    config_0_code_next = 5'd6;
                     cov_read_0_code_next = 3'd7;
                     cov_read_2_code_next = 3'd2;
                 end
                 9'd29: begin
-                    config_0_code_next = 5'd6;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -5331,6 +5363,8 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd5;
                     operand_8_code_next = 4'd6;
+                    port_7_code_next = 4'd2;
+                    port_8_code_next = 4'd3;
                 end
                 9'd30: begin
                     lane_1_code_next = 2'd1;
@@ -5341,8 +5375,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd5;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_7_code_next = 4'd2;
-                    port_8_code_next = 4'd3;
                 end
                 9'd31: begin
                     lane_2_code_next = 2'd1;
@@ -5351,18 +5383,19 @@ module trk_schedule_rom #(
                     operand_8_code_next = 4'd1;
                 end
                 9'd33: begin
+                    config_0_code_next = 5'd7;
+                    port_7_code_next = 4'd3;
                     seed_code_next = 1'd1;
                     write_0_code_next = 5'd4;
                     write_1_code_next = 5'd3;
                     write_2_code_next = 5'd3;
                 end
                 9'd34: begin
-                    config_0_code_next = 5'd7;
                     lane_2_code_next = 2'd2;
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd7;
-                    port_7_code_next = 4'd3;
+                    port_0_code_next = 4'd2;
                     write_1_code_next = 5'd4;
                 end
                 9'd35: begin
@@ -5370,7 +5403,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd7;
                     operand_2_code_next = 4'd9;
-                    port_0_code_next = 4'd2;
                     write_2_code_next = 5'd4;
                 end
                 9'd38: begin
@@ -5382,18 +5414,24 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd8;
                     operand_2_code_next = 4'd10;
                 end
+                9'd42: begin
+                    port_3_code_next = 3'd1;
+                end
                 9'd43: begin
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd6;
                     operand_5_code_next = 4'd7;
-                    port_3_code_next = 3'd1;
                 end
                 9'd47: begin
                     lane_2_code_next = 2'd1;
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd5;
                     operand_8_code_next = 4'd2;
+                end
+                9'd50: begin
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd2;
                 end
                 9'd51: begin
                     cov_read_0_code_next = 3'd4;
@@ -5403,8 +5441,6 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd3;
-                    port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd2;
                     write_2_code_next = 5'd3;
                 end
                 9'd52: begin
@@ -5422,6 +5458,11 @@ module trk_schedule_rom #(
                     lane_2_code_next = 2'd2;
                     operand_6_code_next = 4'd7;
                     operand_7_code_next = 4'd7;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd2;
+                    port_7_code_next = 4'd4;
                 end
                 9'd55: begin
                     cov_read_0_code_next = 3'd7;
@@ -5439,11 +5480,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd4;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd2;
-                    port_7_code_next = 4'd4;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd5;
                     write_1_code_next = 5'd5;
                 end
                 9'd56: begin
@@ -5460,9 +5499,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd5;
+                    port_1_code_next = 4'd5;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd4;
                 end
                 9'd57: begin
                     lane_0_code_next = 2'd2;
@@ -5477,9 +5516,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd5;
-                    port_4_code_next = 5'd5;
-                    port_7_code_next = 4'd4;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd6;
                 end
                 9'd58: begin
                     lane_0_code_next = 2'd2;
@@ -5494,9 +5533,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd6;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd6;
                     write_2_code_next = 5'd6;
                 end
                 9'd59: begin
@@ -5508,10 +5548,6 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd5;
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd6;
-                    port_3_code_next = 3'd1;
-                    port_4_code_next = 5'd6;
                     write_0_code_next = 5'd5;
                     write_1_code_next = 5'd6;
                     write_2_code_next = 5'd7;
@@ -5535,6 +5571,10 @@ module trk_schedule_rom #(
                     cov_write_0_code_next = 6'd10;
                     cov_write_1_code_next = 6'd7;
                     cov_write_2_code_next = 6'd8;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd4;
                 end
                 9'd63: begin
                     cov_read_0_code_next = 3'd5;
@@ -5551,10 +5591,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd4;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd8;
                 end
                 9'd64: begin
                     lane_0_code_next = 2'd2;
@@ -5568,10 +5608,7 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd2;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd7;
-                    port_4_code_next = 5'd5;
-                    port_6_code_next = 2'd1;
-                    port_7_code_next = 4'd8;
+                    port_5_code_next = 4'd3;
                 end
                 9'd65: begin
                     cov_read_1_code_next = 3'd4;
@@ -5580,7 +5617,7 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd3;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd3;
-                    port_5_code_next = 4'd3;
+                    port_7_code_next = 4'd6;
                 end
                 9'd66: begin
                     cov_read_2_code_next = 3'd6;
@@ -5588,12 +5625,15 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_7_code_next = 4'd6;
                 end
                 9'd67: begin
                     cov_read_2_code_next = 3'd5;
                     cov_write_0_code_next = 6'd11;
                     cov_write_1_code_next = 6'd8;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd5;
+                    port_4_code_next = 5'd7;
+                    port_7_code_next = 4'd8;
                     write_2_code_next = 5'd8;
                 end
                 9'd68: begin
@@ -5611,10 +5651,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd5;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
                     port_4_code_next = 5'd7;
-                    port_7_code_next = 4'd8;
                     write_0_code_next = 5'd1;
                 end
                 9'd69: begin
@@ -5629,9 +5668,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd5;
                     operand_7_code_next = 4'd5;
                     operand_8_code_next = 4'd2;
-                    port_1_code_next = 4'd6;
-                    port_3_code_next = 3'd1;
-                    port_4_code_next = 5'd7;
                     write_1_code_next = 5'd7;
                 end
                 9'd70: begin
@@ -5649,15 +5685,18 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd3;
                 end
                 9'd72: begin
+                    config_0_code_next = 5'd8;
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd6;
                     cov_read_2_code_next = 3'd2;
                     cov_write_1_code_next = 6'd10;
                     cov_write_2_code_next = 6'd10;
+                    port_1_code_next = 4'd5;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
                     write_0_code_next = 5'd6;
                 end
                 9'd73: begin
-                    config_0_code_next = 5'd8;
                     cov_read_1_code_next = 3'd1;
                     cov_read_2_code_next = 3'd3;
                     cov_write_2_code_next = 6'd11;
@@ -5673,9 +5712,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd6;
-                    port_1_code_next = 4'd5;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd4;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd5;
                 end
                 9'd74: begin
                     lane_0_code_next = 2'd2;
@@ -5689,9 +5728,8 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd5;
                     operand_7_code_next = 4'd6;
                     operand_8_code_next = 4'd2;
-                    port_1_code_next = 4'd6;
-                    port_3_code_next = 3'd1;
-                    port_4_code_next = 5'd5;
+                    port_4_code_next = 5'd8;
+                    port_5_code_next = 4'd5;
                 end
                 9'd75: begin
                     cov_read_2_code_next = 3'd1;
@@ -5707,8 +5745,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd5;
                     operand_7_code_next = 4'd3;
                     operand_8_code_next = 4'd1;
-                    port_4_code_next = 5'd8;
-                    port_5_code_next = 4'd5;
                 end
                 9'd76: begin
                     lane_1_code_next = 2'd2;
@@ -5718,11 +5754,15 @@ module trk_schedule_rom #(
                 end
                 9'd77: begin
                     cov_write_0_code_next = 6'd13;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd6;
+                    port_7_code_next = 4'd9;
                     seed_code_next = 1'd1;
                     write_1_code_next = 5'd8;
                     write_2_code_next = 5'd3;
                 end
                 9'd78: begin
+                    config_0_code_next = 5'd9;
                     cov_write_1_code_next = 6'd11;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd3;
@@ -5732,13 +5772,11 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd6;
-                    port_7_code_next = 4'd9;
+                    port_4_code_next = 5'd9;
+                    port_6_code_next = 2'd1;
                     write_2_code_next = 5'd9;
                 end
                 9'd79: begin
-                    config_0_code_next = 5'd9;
                     lane_1_code_next = 2'd3;
                     lane_2_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
@@ -5747,8 +5785,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd9;
                     operand_8_code_next = 4'd8;
-                    port_4_code_next = 5'd9;
-                    port_6_code_next = 2'd1;
                     write_0_code_next = 5'd7;
                     write_2_code_next = 5'd10;
                 end
@@ -5766,18 +5802,25 @@ module trk_schedule_rom #(
                     operand_8_code_next = 4'd9;
                     write_1_code_next = 5'd11;
                 end
+                9'd86: begin
+                    port_0_code_next = 4'd2;
+                end
                 9'd87: begin
                     lane_0_code_next = 2'd2;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd6;
                     operand_2_code_next = 4'd9;
-                    port_0_code_next = 4'd2;
                 end
                 9'd91: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd8;
                     operand_2_code_next = 4'd8;
+                end
+                9'd94: begin
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd4;
                 end
                 9'd95: begin
                     lane_0_code_next = 2'd1;
@@ -5789,9 +5832,6 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd6;
-                    port_7_code_next = 4'd4;
                     write_0_code_next = 5'd8;
                 end
                 9'd96: begin
@@ -5805,6 +5845,10 @@ module trk_schedule_rom #(
                 9'd98: begin
                     cov_read_0_code_next = 3'd4;
                     cov_read_1_code_next = 3'd1;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
                 end
                 9'd99: begin
                     cov_read_0_code_next = 3'd3;
@@ -5823,9 +5867,9 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
                     port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd2;
+                    port_4_code_next = 5'd6;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd3;
+                    port_8_code_next = 4'd5;
                     write_0_code_next = 5'd9;
                     write_1_code_next = 5'd12;
                     write_2_code_next = 5'd6;
@@ -5846,10 +5890,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd6;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
+                    port_7_code_next = 4'd8;
                 end
                 9'd101: begin
                     cov_read_0_code_next = 3'd5;
@@ -5867,9 +5911,8 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
                     port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd4;
-                    port_7_code_next = 4'd8;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd9;
                 end
                 9'd102: begin
                     cov_read_2_code_next = 3'd7;
@@ -5885,9 +5928,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_1_code_next = 4'd2;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd5;
+                    port_3_code_next = 3'd2;
                     port_4_code_next = 5'd5;
-                    port_7_code_next = 4'd9;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd6;
                 end
                 9'd103: begin
                     cov_write_0_code_next = 6'd14;
@@ -5904,12 +5950,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_0_code_next = 4'd1;
-                    port_1_code_next = 4'd5;
-                    port_3_code_next = 3'd2;
-                    port_4_code_next = 5'd5;
-                    port_6_code_next = 2'd2;
-                    port_7_code_next = 4'd6;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd8;
                     write_2_code_next = 5'd11;
                 end
                 9'd104: begin
@@ -5929,11 +5975,7 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
                     port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd8;
-                    port_3_code_next = 3'd3;
-                    port_4_code_next = 5'd4;
-                    port_6_code_next = 2'd1;
-                    port_7_code_next = 4'd8;
+                    port_1_code_next = 4'd5;
                     write_2_code_next = 5'd12;
                 end
                 9'd105: begin
@@ -5945,8 +5987,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd5;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd5;
                     write_1_code_next = 5'd8;
                 end
                 9'd106: begin
@@ -5966,6 +6006,8 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd10;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
                 end
                 9'd108: begin
                     cov_read_0_code_next = 3'd4;
@@ -5980,8 +6022,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd6;
                 end
                 9'd109: begin
                     cov_read_1_code_next = 3'd6;
@@ -5990,8 +6030,13 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd10;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd8;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd1;
+                    port_7_code_next = 4'd9;
                 end
                 9'd110: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd3;
                     lane_0_code_next = 2'd2;
                     lane_1_code_next = 2'd2;
@@ -6004,10 +6049,7 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd2;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd8;
-                    port_4_code_next = 5'd5;
-                    port_6_code_next = 2'd1;
-                    port_7_code_next = 4'd9;
+                    port_1_code_next = 4'd5;
                 end
                 9'd111: begin
                     config_0_code_next = 5'd10;
@@ -6020,7 +6062,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd3;
                     operand_8_code_next = 4'd2;
-                    port_1_code_next = 4'd5;
                 end
                 9'd112: begin
                     config_0_code_next = 5'd10;
@@ -6032,11 +6073,15 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd10;
                 end
                 9'd113: begin
-                    config_0_code_next = 5'd10;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd6;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd5;
+                    port_3_code_next = 3'd1;
+                    port_4_code_next = 5'd7;
+                    port_7_code_next = 4'd9;
                 end
                 9'd114: begin
                     cov_write_0_code_next = 6'd11;
@@ -6052,11 +6097,8 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd5;
-                    port_3_code_next = 3'd1;
-                    port_4_code_next = 5'd7;
-                    port_7_code_next = 4'd9;
+                    port_0_code_next = 4'd4;
+                    port_1_code_next = 4'd5;
                     write_2_code_next = 5'd6;
                 end
                 9'd115: begin
@@ -6066,8 +6108,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd5;
-                    port_0_code_next = 4'd4;
-                    port_1_code_next = 4'd5;
                     write_2_code_next = 5'd6;
                 end
                 9'd116: begin
@@ -6078,6 +6118,9 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd2;
                 end
                 9'd117: begin
+                    port_1_code_next = 4'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
                     write_1_code_next = 5'd1;
                 end
                 9'd118: begin
@@ -6090,21 +6133,18 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd5;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd6;
                     write_0_code_next = 5'd6;
                 end
                 9'd119: begin
+                    config_0_code_next = 5'd10;
                     cov_write_2_code_next = 6'd11;
+                    port_7_code_next = 4'd10;
                 end
                 9'd120: begin
-                    config_0_code_next = 5'd10;
                     lane_2_code_next = 2'd1;
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd7;
-                    port_7_code_next = 4'd10;
                 end
                 9'd121: begin
                     cov_read_1_code_next = 3'd7;
@@ -6117,11 +6157,13 @@ module trk_schedule_rom #(
                     write_2_code_next = 5'd13;
                 end
                 9'd123: begin
+                    config_0_code_next = 5'd11;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd2;
+                    port_3_code_next = 3'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd124: begin
-                    config_0_code_next = 5'd11;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -6134,8 +6176,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd6;
-                    port_3_code_next = 3'd4;
-                    port_5_code_next = 4'd5;
                 end
                 9'd125: begin
                     cov_read_2_code_next = 3'd7;
@@ -6152,7 +6192,9 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd5;
                 end
                 9'd127: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd7;
+                    port_7_code_next = 4'd2;
                 end
                 9'd128: begin
                     config_0_code_next = 5'd10;
@@ -6164,7 +6206,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd10;
-                    port_7_code_next = 4'd2;
                     seed_code_next = 1'd1;
                     write_2_code_next = 5'd9;
                 end
@@ -6176,7 +6217,6 @@ module trk_schedule_rom #(
                     operand_8_code_next = 4'd2;
                 end
                 9'd130: begin
-                    config_0_code_next = 5'd10;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
@@ -6186,13 +6226,15 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd9;
                     operand_8_code_next = 4'd8;
                 end
-                9'd132: begin
+                9'd131: begin
                     config_0_code_next = 5'd12;
+                    port_4_code_next = 5'd10;
+                end
+                9'd132: begin
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd5;
-                    port_4_code_next = 5'd10;
                     write_0_code_next = 5'd4;
                 end
                 9'd133: begin
@@ -6208,18 +6250,25 @@ module trk_schedule_rom #(
                 9'd136: begin
                     write_1_code_next = 5'd11;
                 end
+                9'd137: begin
+                    port_3_code_next = 3'd5;
+                end
                 9'd138: begin
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd7;
                     operand_5_code_next = 4'd7;
-                    port_3_code_next = 3'd5;
                 end
                 9'd142: begin
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd8;
                     operand_5_code_next = 4'd5;
+                end
+                9'd145: begin
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd11;
+                    port_7_code_next = 4'd4;
                 end
                 9'd146: begin
                     lane_0_code_next = 2'd1;
@@ -6231,9 +6280,6 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd11;
-                    port_7_code_next = 4'd4;
                     write_1_code_next = 5'd3;
                 end
                 9'd147: begin
@@ -6247,6 +6293,10 @@ module trk_schedule_rom #(
                 9'd149: begin
                     cov_read_0_code_next = 3'd4;
                     cov_read_1_code_next = 3'd1;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
                 end
                 9'd150: begin
                     cov_read_0_code_next = 3'd3;
@@ -6264,10 +6314,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd7;
+                    port_1_code_next = 4'd2;
                     port_4_code_next = 5'd12;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd3;
+                    port_8_code_next = 4'd5;
                     write_0_code_next = 5'd11;
                     write_1_code_next = 5'd5;
                     write_2_code_next = 5'd6;
@@ -6288,10 +6338,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd12;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd5;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd4;
+                    port_7_code_next = 4'd11;
                 end
                 9'd152: begin
                     cov_read_0_code_next = 3'd5;
@@ -6309,9 +6359,8 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
                     port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd4;
-                    port_7_code_next = 4'd11;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd8;
                 end
                 9'd153: begin
                     cov_read_2_code_next = 3'd7;
@@ -6327,9 +6376,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_1_code_next = 4'd9;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd6;
+                    port_3_code_next = 3'd2;
                     port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd8;
+                    port_6_code_next = 2'd2;
+                    port_7_code_next = 4'd9;
                 end
                 9'd154: begin
                     cov_write_0_code_next = 6'd19;
@@ -6346,12 +6398,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_0_code_next = 4'd1;
-                    port_1_code_next = 4'd6;
-                    port_3_code_next = 3'd2;
-                    port_4_code_next = 5'd4;
-                    port_6_code_next = 2'd2;
-                    port_7_code_next = 4'd9;
+                    port_0_code_next = 4'd3;
+                    port_1_code_next = 4'd4;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd6;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd11;
                     write_2_code_next = 5'd15;
                 end
                 9'd155: begin
@@ -6371,11 +6423,7 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
                     port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd4;
-                    port_3_code_next = 3'd3;
-                    port_4_code_next = 5'd6;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd11;
+                    port_1_code_next = 4'd6;
                     write_2_code_next = 5'd16;
                 end
                 9'd156: begin
@@ -6387,8 +6435,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd5;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd6;
                     write_1_code_next = 5'd13;
                 end
                 9'd157: begin
@@ -6408,6 +6454,8 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd10;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
                 end
                 9'd159: begin
                     cov_read_0_code_next = 3'd4;
@@ -6422,8 +6470,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd8;
                     operand_4_code_next = 4'd1;
                     operand_5_code_next = 4'd2;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd6;
                 end
                 9'd160: begin
                     cov_read_1_code_next = 3'd6;
@@ -6432,8 +6478,13 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd10;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd8;
                 end
                 9'd161: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd3;
                     lane_0_code_next = 2'd2;
                     lane_1_code_next = 2'd2;
@@ -6446,10 +6497,7 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd2;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd4;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd8;
+                    port_1_code_next = 4'd6;
                 end
                 9'd162: begin
                     config_0_code_next = 5'd10;
@@ -6462,7 +6510,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd3;
                     operand_8_code_next = 4'd2;
-                    port_1_code_next = 4'd6;
                 end
                 9'd163: begin
                     config_0_code_next = 5'd10;
@@ -6474,11 +6521,15 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd12;
                 end
                 9'd164: begin
-                    config_0_code_next = 5'd10;
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd2;
                     operand_5_code_next = 4'd6;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
                 end
                 9'd165: begin
                     cov_write_0_code_next = 6'd25;
@@ -6494,11 +6545,8 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_0_code_next = 4'd5;
-                    port_1_code_next = 4'd6;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd7;
-                    port_7_code_next = 4'd8;
+                    port_3_code_next = 3'd6;
+                    port_4_code_next = 5'd5;
                     write_2_code_next = 5'd6;
                 end
                 9'd166: begin
@@ -6508,8 +6556,6 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_3_code_next = 3'd6;
-                    port_4_code_next = 5'd5;
                     write_2_code_next = 5'd6;
                 end
                 9'd167: begin
@@ -6520,6 +6566,9 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd2;
                 end
                 9'd168: begin
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd6;
                     write_1_code_next = 5'd1;
                 end
                 9'd169: begin
@@ -6532,21 +6581,18 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_4_code_next = 5'd5;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd6;
                     write_1_code_next = 5'd14;
                 end
                 9'd170: begin
+                    config_0_code_next = 5'd10;
                     cov_write_2_code_next = 6'd20;
+                    port_7_code_next = 4'd10;
                 end
                 9'd171: begin
-                    config_0_code_next = 5'd10;
                     lane_2_code_next = 2'd3;
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd7;
-                    port_7_code_next = 4'd10;
                 end
                 9'd172: begin
                     cov_read_1_code_next = 3'd7;
@@ -6559,11 +6605,13 @@ module trk_schedule_rom #(
                     write_2_code_next = 5'd17;
                 end
                 9'd174: begin
+                    config_0_code_next = 5'd13;
                     cov_read_1_code_next = 3'd4;
                     cov_read_2_code_next = 3'd2;
+                    port_3_code_next = 3'd4;
+                    port_5_code_next = 4'd5;
                 end
                 9'd175: begin
-                    config_0_code_next = 5'd13;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -6576,8 +6624,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd6;
-                    port_3_code_next = 3'd4;
-                    port_5_code_next = 4'd5;
                 end
                 9'd176: begin
                     cov_read_2_code_next = 3'd7;
@@ -6594,7 +6640,9 @@ module trk_schedule_rom #(
                     operand_2_code_next = 4'd5;
                 end
                 9'd178: begin
+                    config_0_code_next = 5'd10;
                     cov_read_0_code_next = 3'd7;
+                    port_7_code_next = 4'd2;
                 end
                 9'd179: begin
                     config_0_code_next = 5'd10;
@@ -6606,7 +6654,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd10;
-                    port_7_code_next = 4'd2;
                     seed_code_next = 1'd1;
                     write_2_code_next = 5'd9;
                 end
@@ -6618,7 +6665,6 @@ module trk_schedule_rom #(
                     operand_8_code_next = 4'd2;
                 end
                 9'd181: begin
-                    config_0_code_next = 5'd10;
                     lane_1_code_next = 2'd2;
                     lane_2_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
@@ -6628,13 +6674,15 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd9;
                     operand_8_code_next = 4'd8;
                 end
-                9'd183: begin
+                9'd182: begin
                     config_0_code_next = 5'd14;
+                    port_4_code_next = 5'd13;
+                end
+                9'd183: begin
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd5;
-                    port_4_code_next = 5'd13;
                     write_0_code_next = 5'd4;
                 end
                 9'd184: begin
@@ -6650,18 +6698,24 @@ module trk_schedule_rom #(
                 9'd187: begin
                     write_1_code_next = 5'd11;
                 end
+                9'd188: begin
+                    port_3_code_next = 3'd5;
+                end
                 9'd189: begin
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd7;
                     operand_5_code_next = 4'd7;
-                    port_3_code_next = 3'd5;
                 end
                 9'd193: begin
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd8;
                     operand_5_code_next = 4'd5;
+                end
+                9'd196: begin
+                    port_1_code_next = 4'd9;
+                    port_7_code_next = 4'd4;
                 end
                 9'd197: begin
                     cov_read_2_code_next = 3'd5;
@@ -6674,8 +6728,6 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd6;
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd9;
-                    port_7_code_next = 4'd4;
                     write_1_code_next = 5'd3;
                 end
                 9'd198: begin
@@ -6692,6 +6744,10 @@ module trk_schedule_rom #(
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd9;
                     operand_4_code_next = 4'd1;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
                 end
                 9'd201: begin
                     cov_read_0_code_next = 3'd7;
@@ -6709,10 +6765,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd7;
-                    port_4_code_next = 5'd5;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd11;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd3;
+                    port_8_code_next = 4'd5;
                     write_0_code_next = 5'd9;
                     write_1_code_next = 5'd12;
                     write_2_code_next = 5'd6;
@@ -6735,7 +6791,7 @@ module trk_schedule_rom #(
                     port_1_code_next = 4'd6;
                     port_4_code_next = 5'd11;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd5;
+                    port_8_code_next = 4'd6;
                 end
                 9'd203: begin
                     cov_read_1_code_next = 3'd6;
@@ -6752,10 +6808,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd6;
-                    port_4_code_next = 5'd11;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd6;
+                    port_1_code_next = 4'd4;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd8;
                 end
                 9'd204: begin
                     cov_read_1_code_next = 3'd5;
@@ -6771,9 +6826,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd4;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd8;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd2;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd6;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd11;
                     write_1_code_next = 5'd1;
                 end
                 9'd205: begin
@@ -6791,12 +6849,10 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd1;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_0_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
                     port_1_code_next = 4'd2;
-                    port_3_code_next = 3'd2;
-                    port_4_code_next = 5'd6;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd11;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd4;
                     write_1_code_next = 5'd15;
                     write_2_code_next = 5'd15;
                 end
@@ -6813,10 +6869,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd2;
-                    port_3_code_next = 3'd3;
-                    port_4_code_next = 5'd4;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd4;
                     write_2_code_next = 5'd16;
                 end
                 9'd207: begin
@@ -6829,7 +6883,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd6;
                     port_0_code_next = 4'd6;
-                    port_1_code_next = 4'd4;
+                    port_1_code_next = 4'd2;
                     write_2_code_next = 5'd17;
                 end
                 9'd208: begin
@@ -6842,8 +6896,10 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd6;
-                    port_0_code_next = 4'd6;
-                    port_1_code_next = 4'd2;
+                    port_0_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd1;
+                    port_7_code_next = 4'd8;
                 end
                 9'd209: begin
                     cov_read_0_code_next = 3'd5;
@@ -6861,9 +6917,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_0_code_next = 4'd2;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd1;
+                    port_1_code_next = 4'd4;
+                    port_5_code_next = 4'd8;
+                    port_6_code_next = 2'd3;
                     port_7_code_next = 4'd8;
                 end
                 9'd210: begin
@@ -6881,10 +6937,6 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd3;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd4;
-                    port_5_code_next = 4'd8;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd8;
                 end
                 9'd211: begin
                     cov_read_1_code_next = 3'd4;
@@ -6894,8 +6946,10 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd2;
                 end
                 9'd212: begin
+                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd3;
                     cov_read_2_code_next = 3'd4;
                     cov_write_1_code_next = 6'd27;
@@ -6903,7 +6957,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd1;
-                    port_1_code_next = 4'd2;
                 end
                 9'd213: begin
                     config_0_code_next = 5'd15;
@@ -6912,6 +6965,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd3;
                     operand_8_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd5;
                     write_1_code_next = 5'd16;
                 end
                 9'd214: begin
@@ -6929,12 +6985,11 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd7;
-                    port_7_code_next = 4'd5;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd2;
+                    port_7_code_next = 4'd8;
                 end
                 9'd215: begin
-                    config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd3;
@@ -6946,15 +7001,13 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_0_code_next = 4'd5;
-                    port_1_code_next = 4'd2;
-                    port_7_code_next = 4'd8;
                 end
                 9'd216: begin
                     cov_read_0_code_next = 3'd6;
                     cov_write_0_code_next = 6'd29;
                 end
                 9'd217: begin
+                    port_8_code_next = 4'd7;
                     write_2_code_next = 5'd6;
                 end
                 9'd218: begin
@@ -6963,7 +7016,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd7;
                     operand_8_code_next = 4'd4;
-                    port_8_code_next = 4'd7;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd7;
+                    port_7_code_next = 4'd5;
                     write_0_code_next = 5'd8;
                     write_1_code_next = 5'd14;
                 end
@@ -6978,17 +7033,16 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd7;
-                    port_7_code_next = 4'd5;
                     write_1_code_next = 5'd7;
                 end
                 9'd220: begin
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd2;
                 end
-                9'd222: begin
+                9'd221: begin
                     config_0_code_next = 5'd15;
+                end
+                9'd222: begin
                     lane_0_code_next = 2'd3;
                     lane_2_code_next = 2'd1;
                     operand_0_code_next = 4'd10;
@@ -7012,8 +7066,12 @@ module trk_schedule_rom #(
                     cov_read_1_code_next = 3'd7;
                     cov_read_2_code_next = 3'd6;
                 end
-                9'd226: begin
+                9'd225: begin
                     config_0_code_next = 5'd16;
+                    port_0_code_next = 4'd7;
+                    port_2_code_next = 4'd4;
+                end
+                9'd226: begin
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -7026,8 +7084,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd6;
-                    port_0_code_next = 4'd7;
-                    port_2_code_next = 4'd4;
                 end
                 9'd227: begin
                     cov_read_2_code_next = 3'd3;
@@ -7044,6 +7100,10 @@ module trk_schedule_rom #(
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd6;
                 end
+                9'd229: begin
+                    config_0_code_next = 5'd15;
+                    port_1_code_next = 4'd10;
+                end
                 9'd230: begin
                     config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd1;
@@ -7054,12 +7114,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd6;
                     operand_8_code_next = 4'd10;
-                    port_1_code_next = 4'd10;
                     seed_code_next = 1'd1;
                     write_2_code_next = 5'd9;
                 end
                 9'd231: begin
-                    config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
@@ -7075,13 +7133,15 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd9;
                     operand_8_code_next = 4'd8;
                 end
-                9'd234: begin
+                9'd233: begin
                     config_0_code_next = 5'd17;
+                    port_4_code_next = 5'd14;
+                end
+                9'd234: begin
                     lane_1_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd6;
-                    port_4_code_next = 5'd14;
                     write_2_code_next = 5'd10;
                 end
                 9'd235: begin
@@ -7097,18 +7157,25 @@ module trk_schedule_rom #(
                 9'd238: begin
                     write_1_code_next = 5'd11;
                 end
+                9'd239: begin
+                    port_3_code_next = 3'd5;
+                end
                 9'd240: begin
                     lane_1_code_next = 2'd2;
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd7;
                     operand_5_code_next = 4'd7;
-                    port_3_code_next = 3'd5;
                 end
                 9'd244: begin
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd5;
                     operand_4_code_next = 4'd8;
                     operand_5_code_next = 4'd5;
+                end
+                9'd247: begin
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd12;
+                    port_7_code_next = 4'd4;
                 end
                 9'd248: begin
                     cov_read_2_code_next = 3'd5;
@@ -7121,9 +7188,6 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd3;
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd12;
-                    port_7_code_next = 4'd4;
                     write_1_code_next = 5'd3;
                 end
                 9'd249: begin
@@ -7140,6 +7204,10 @@ module trk_schedule_rom #(
                     lane_0_code_next = 2'd3;
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd3;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
                 end
                 9'd252: begin
                     cov_read_0_code_next = 3'd7;
@@ -7158,9 +7226,9 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
                     port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd2;
+                    port_4_code_next = 5'd12;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd3;
+                    port_8_code_next = 4'd5;
                     write_0_code_next = 5'd11;
                     write_1_code_next = 5'd5;
                     write_2_code_next = 5'd6;
@@ -7183,7 +7251,7 @@ module trk_schedule_rom #(
                     port_1_code_next = 4'd9;
                     port_4_code_next = 5'd12;
                     port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd5;
+                    port_8_code_next = 4'd6;
                 end
                 9'd254: begin
                     cov_read_1_code_next = 3'd6;
@@ -7200,10 +7268,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd12;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd6;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd11;
                 end
                 9'd255: begin
                     cov_read_1_code_next = 3'd5;
@@ -7219,9 +7286,12 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd6;
-                    port_4_code_next = 5'd6;
-                    port_7_code_next = 4'd11;
+                    port_0_code_next = 4'd1;
+                    port_1_code_next = 4'd8;
+                    port_3_code_next = 3'd2;
+                    port_4_code_next = 5'd5;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd9;
                     write_0_code_next = 5'd2;
                 end
                 9'd256: begin
@@ -7239,12 +7309,10 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd1;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_0_code_next = 4'd1;
+                    port_0_code_next = 4'd3;
                     port_1_code_next = 4'd8;
-                    port_3_code_next = 3'd2;
-                    port_4_code_next = 5'd5;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd9;
+                    port_3_code_next = 3'd3;
+                    port_4_code_next = 5'd6;
                     write_0_code_next = 5'd14;
                     write_2_code_next = 5'd18;
                 end
@@ -7261,10 +7329,8 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd4;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd1;
-                    port_0_code_next = 4'd3;
-                    port_1_code_next = 4'd8;
-                    port_3_code_next = 3'd3;
-                    port_4_code_next = 5'd6;
+                    port_0_code_next = 4'd6;
+                    port_1_code_next = 4'd6;
                     write_2_code_next = 5'd19;
                 end
                 9'd258: begin
@@ -7277,7 +7343,7 @@ module trk_schedule_rom #(
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd6;
                     port_0_code_next = 4'd6;
-                    port_1_code_next = 4'd6;
+                    port_1_code_next = 4'd8;
                     write_2_code_next = 5'd20;
                 end
                 9'd259: begin
@@ -7290,8 +7356,10 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd6;
-                    port_0_code_next = 4'd6;
-                    port_1_code_next = 4'd8;
+                    port_0_code_next = 4'd8;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd1;
+                    port_7_code_next = 4'd11;
                 end
                 9'd260: begin
                     cov_read_0_code_next = 3'd5;
@@ -7309,9 +7377,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_0_code_next = 4'd8;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd1;
+                    port_1_code_next = 4'd6;
+                    port_5_code_next = 4'd9;
+                    port_6_code_next = 2'd3;
                     port_7_code_next = 4'd11;
                 end
                 9'd261: begin
@@ -7329,10 +7397,6 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd3;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd6;
-                    port_5_code_next = 4'd9;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd11;
                 end
                 9'd262: begin
                     cov_read_1_code_next = 3'd4;
@@ -7342,8 +7406,10 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd6;
                     operand_1_code_next = 4'd3;
                     operand_2_code_next = 4'd1;
+                    port_1_code_next = 4'd8;
                 end
                 9'd263: begin
+                    config_0_code_next = 5'd15;
                     cov_read_0_code_next = 3'd3;
                     cov_read_2_code_next = 3'd4;
                     cov_write_1_code_next = 6'd33;
@@ -7351,7 +7417,6 @@ module trk_schedule_rom #(
                     operand_0_code_next = 4'd4;
                     operand_1_code_next = 4'd2;
                     operand_2_code_next = 4'd1;
-                    port_1_code_next = 4'd8;
                 end
                 9'd264: begin
                     config_0_code_next = 5'd15;
@@ -7360,6 +7425,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd3;
                     operand_8_code_next = 4'd2;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
                     write_1_code_next = 5'd17;
                 end
                 9'd265: begin
@@ -7377,12 +7445,11 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd5;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd7;
-                    port_7_code_next = 4'd8;
+                    port_0_code_next = 4'd5;
+                    port_1_code_next = 4'd8;
+                    port_7_code_next = 4'd11;
                 end
                 9'd266: begin
-                    config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd2;
                     lane_2_code_next = 2'd3;
@@ -7394,15 +7461,13 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_0_code_next = 4'd5;
-                    port_1_code_next = 4'd8;
-                    port_7_code_next = 4'd11;
                 end
                 9'd267: begin
                     cov_read_0_code_next = 3'd6;
                     cov_write_0_code_next = 6'd36;
                 end
                 9'd268: begin
+                    port_8_code_next = 4'd7;
                     write_2_code_next = 5'd6;
                 end
                 9'd269: begin
@@ -7411,7 +7476,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd7;
                     operand_8_code_next = 4'd4;
-                    port_8_code_next = 4'd7;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd7;
+                    port_7_code_next = 4'd8;
                     write_0_code_next = 5'd2;
                     write_1_code_next = 5'd18;
                 end
@@ -7426,17 +7493,16 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd3;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd7;
-                    port_7_code_next = 4'd8;
                     write_1_code_next = 5'd1;
                 end
                 9'd271: begin
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd2;
                 end
-                9'd273: begin
+                9'd272: begin
                     config_0_code_next = 5'd15;
+                end
+                9'd273: begin
                     lane_0_code_next = 2'd3;
                     lane_2_code_next = 2'd3;
                     operand_0_code_next = 4'd10;
@@ -7460,8 +7526,12 @@ module trk_schedule_rom #(
                     cov_read_1_code_next = 3'd7;
                     cov_read_2_code_next = 3'd6;
                 end
-                9'd277: begin
+                9'd276: begin
                     config_0_code_next = 5'd18;
+                    port_3_code_next = 3'd7;
+                    port_5_code_next = 4'd5;
+                end
+                9'd277: begin
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -7474,8 +7544,6 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd4;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd6;
-                    port_3_code_next = 3'd7;
-                    port_5_code_next = 4'd5;
                 end
                 9'd278: begin
                     cov_read_2_code_next = 3'd3;
@@ -7492,6 +7560,10 @@ module trk_schedule_rom #(
                     cov_read_0_code_next = 3'd7;
                     cov_read_1_code_next = 3'd6;
                 end
+                9'd280: begin
+                    config_0_code_next = 5'd15;
+                    port_4_code_next = 5'd8;
+                end
                 9'd281: begin
                     config_0_code_next = 5'd15;
                     lane_0_code_next = 2'd2;
@@ -7502,12 +7574,10 @@ module trk_schedule_rom #(
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     operand_5_code_next = 4'd8;
-                    port_4_code_next = 5'd8;
                     seed_code_next = 1'd1;
                     write_2_code_next = 5'd9;
                 end
                 9'd282: begin
-                    config_0_code_next = 5'd15;
                     lane_1_code_next = 2'd2;
                     lane_2_code_next = 2'd3;
                     operand_3_code_next = 4'd2;
@@ -7523,13 +7593,15 @@ module trk_schedule_rom #(
                     operand_7_code_next = 4'd9;
                     operand_8_code_next = 4'd8;
                 end
-                9'd285: begin
+                9'd284: begin
                     config_0_code_next = 5'd19;
+                    port_7_code_next = 4'd12;
+                end
+                9'd285: begin
                     lane_2_code_next = 2'd2;
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd10;
-                    port_7_code_next = 4'd12;
                     write_0_code_next = 5'd4;
                 end
                 9'd286: begin
@@ -7545,21 +7617,28 @@ module trk_schedule_rom #(
                 9'd289: begin
                     write_2_code_next = 5'd5;
                 end
+                9'd290: begin
+                    port_6_code_next = 2'd3;
+                end
                 9'd291: begin
                     lane_2_code_next = 2'd3;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd8;
-                    port_6_code_next = 2'd3;
                     write_2_code_next = 5'd9;
+                end
+                9'd294: begin
+                    port_6_code_next = 2'd3;
+                    port_8_code_next = 4'd8;
                 end
                 9'd295: begin
                     lane_2_code_next = 2'd1;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd8;
                     operand_8_code_next = 4'd4;
-                    port_6_code_next = 2'd3;
-                    port_8_code_next = 4'd8;
+                end
+                9'd298: begin
+                    port_1_code_next = 4'd7;
                 end
                 9'd299: begin
                     lane_0_code_next = 2'd1;
@@ -7571,7 +7650,6 @@ module trk_schedule_rom #(
                     operand_4_code_next = 4'd6;
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd5;
-                    port_1_code_next = 4'd7;
                     write_2_code_next = 5'd9;
                 end
                 9'd301: begin
@@ -7583,6 +7661,12 @@ module trk_schedule_rom #(
                     cov_read_0_code_next = 3'd4;
                     cov_read_1_code_next = 3'd3;
                     cov_read_2_code_next = 3'd5;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd6;
+                    port_4_code_next = 5'd3;
+                    port_5_code_next = 4'd7;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd3;
                 end
                 9'd303: begin
                     cov_read_0_code_next = 3'd2;
@@ -7600,12 +7684,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd6;
-                    port_4_code_next = 5'd3;
-                    port_5_code_next = 4'd7;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd3;
+                    port_1_code_next = 4'd7;
+                    port_4_code_next = 5'd5;
+                    port_7_code_next = 4'd11;
                     write_1_code_next = 5'd5;
                     write_2_code_next = 5'd21;
                 end
@@ -7625,9 +7706,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd7;
-                    port_4_code_next = 5'd5;
-                    port_7_code_next = 4'd11;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd5;
                 end
                 9'd305: begin
                     cov_read_0_code_next = 3'd7;
@@ -7645,9 +7726,9 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd5;
+                    port_1_code_next = 4'd6;
+                    port_4_code_next = 5'd6;
+                    port_7_code_next = 4'd10;
                 end
                 9'd306: begin
                     lane_0_code_next = 2'd2;
@@ -7662,37 +7743,14 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd8;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd6;
-                    port_4_code_next = 5'd6;
-                    port_7_code_next = 4'd10;
-                end
-                9'd307: begin
-                    lane_0_code_next = 2'd2;
-                    lane_1_code_next = 2'd2;
-                    lane_2_code_next = 2'd3;
-                    operand_0_code_next = 4'd3;
-                    operand_1_code_next = 4'd2;
-                    operand_2_code_next = 4'd1;
-                    operand_3_code_next = 4'd4;
-                    operand_4_code_next = 4'd3;
-                    operand_5_code_next = 4'd2;
-                    operand_6_code_next = 4'd9;
-                    operand_7_code_next = 4'd2;
-                    operand_8_code_next = 4'd1;
                     port_0_code_next = 4'd3;
                     port_1_code_next = 4'd8;
                     port_3_code_next = 3'd2;
                     port_4_code_next = 5'd12;
                     port_6_code_next = 2'd2;
                     port_7_code_next = 4'd11;
-                    write_0_code_next = 5'd16;
-                    write_1_code_next = 5'd18;
-                    write_2_code_next = 5'd18;
                 end
-                9'd308: begin
-                    cov_write_0_code_next = 6'd38;
-                    cov_write_1_code_next = 6'd36;
-                    cov_write_2_code_next = 6'd32;
+                9'd307: begin
                     lane_0_code_next = 2'd2;
                     lane_1_code_next = 2'd2;
                     lane_2_code_next = 2'd3;
@@ -7711,10 +7769,36 @@ module trk_schedule_rom #(
                     port_4_code_next = 5'd4;
                     port_6_code_next = 2'd2;
                     port_7_code_next = 4'd5;
+                    write_0_code_next = 5'd16;
+                    write_1_code_next = 5'd18;
+                    write_2_code_next = 5'd18;
+                end
+                9'd308: begin
+                    config_0_code_next = 5'd1;
+                    cov_write_0_code_next = 6'd38;
+                    cov_write_1_code_next = 6'd36;
+                    cov_write_2_code_next = 6'd32;
+                    lane_0_code_next = 2'd2;
+                    lane_1_code_next = 2'd2;
+                    lane_2_code_next = 2'd3;
+                    operand_0_code_next = 4'd3;
+                    operand_1_code_next = 4'd2;
+                    operand_2_code_next = 4'd1;
+                    operand_3_code_next = 4'd4;
+                    operand_4_code_next = 4'd3;
+                    operand_5_code_next = 4'd2;
+                    operand_6_code_next = 4'd9;
+                    operand_7_code_next = 4'd2;
+                    operand_8_code_next = 4'd1;
+                    port_1_code_next = 4'd11;
+                    port_2_code_next = 4'd4;
+                    port_4_code_next = 5'd15;
+                    port_5_code_next = 4'd1;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd10;
                     state_code_next = 4'd5;
                 end
                 9'd309: begin
-                    config_0_code_next = 5'd1;
                     cov_write_0_code_next = 6'd39;
                     cov_write_1_code_next = 6'd37;
                     cov_write_2_code_next = 6'd33;
@@ -7729,12 +7813,6 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd3;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd11;
-                    port_2_code_next = 4'd4;
-                    port_4_code_next = 5'd15;
-                    port_5_code_next = 4'd1;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd10;
                 end
                 9'd310: begin
                     cov_read_0_code_next = 3'd3;
@@ -7750,12 +7828,16 @@ module trk_schedule_rom #(
                     cov_write_2_code_next = 6'd31;
                 end
                 9'd312: begin
+                    config_0_code_next = 5'd2;
                     cov_write_0_code_next = 6'd40;
                     cov_write_1_code_next = 6'd40;
                     cov_write_2_code_next = 6'd35;
+                    port_1_code_next = 4'd9;
+                    port_4_code_next = 5'd15;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd5;
                 end
                 9'd313: begin
-                    config_0_code_next = 5'd2;
                     lane_0_code_next = 2'd2;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
@@ -7768,10 +7850,10 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
-                    port_1_code_next = 4'd9;
-                    port_4_code_next = 5'd15;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd5;
+                    port_1_code_next = 4'd8;
+                    port_4_code_next = 5'd12;
+                    port_6_code_next = 2'd3;
+                    port_7_code_next = 4'd8;
                     write_1_code_next = 5'd2;
                 end
                 9'd314: begin
@@ -7786,23 +7868,25 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd1;
                     operand_6_code_next = 4'd9;
                     operand_7_code_next = 4'd2;
-                    port_1_code_next = 4'd8;
-                    port_4_code_next = 5'd12;
-                    port_6_code_next = 2'd3;
-                    port_7_code_next = 4'd8;
                 end
                 9'd315: begin
                     cov_read_0_code_next = 3'd6;
                     cov_read_1_code_next = 3'd7;
                 end
-                9'd317: begin
+                9'd316: begin
                     config_0_code_next = 5'd20;
+                    port_2_code_next = 4'd8;
+                end
+                9'd317: begin
                     cov_write_0_code_next = 6'd41;
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd1;
                     operand_1_code_next = 4'd5;
                     operand_2_code_next = 4'd2;
-                    port_2_code_next = 4'd8;
+                    port_1_code_next = 4'd2;
+                    port_4_code_next = 5'd4;
+                    port_7_code_next = 4'd7;
+                    port_8_code_next = 4'd9;
                     write_2_code_next = 5'd19;
                 end
                 9'd318: begin
@@ -7820,24 +7904,21 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd10;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd4;
+                    port_0_code_next = 4'd5;
                     port_1_code_next = 4'd2;
-                    port_4_code_next = 5'd4;
-                    port_7_code_next = 4'd7;
-                    port_8_code_next = 4'd9;
                     state_code_next = 4'd6;
                 end
                 9'd319: begin
                     lane_0_code_next = 2'd1;
                     operand_0_code_next = 4'd3;
                     operand_1_code_next = 4'd2;
-                    port_0_code_next = 4'd5;
-                    port_1_code_next = 4'd2;
                 end
                 9'd320: begin
+                    config_0_code_next = 5'd21;
                     cov_read_2_code_next = 3'd1;
                 end
                 9'd321: begin
-                    config_0_code_next = 5'd21;
+                    config_0_code_next = 5'd22;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
@@ -7845,20 +7926,24 @@ module trk_schedule_rom #(
                     operand_5_code_next = 4'd9;
                     operand_6_code_next = 4'd1;
                     operand_7_code_next = 4'd4;
+                    port_4_code_next = 5'd16;
                     write_0_code_next = 5'd1;
                 end
                 9'd322: begin
-                    config_0_code_next = 5'd22;
+                    config_0_code_next = 5'd23;
                     cov_write_0_code_next = 6'd42;
                     cov_write_1_code_next = 6'd33;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 5'd16;
+                    port_1_code_next = 4'd3;
+                    port_2_code_next = 4'd9;
+                    port_4_code_next = 5'd2;
+                    port_7_code_next = 4'd5;
                     write_2_code_next = 5'd22;
                 end
                 9'd323: begin
-                    config_0_code_next = 5'd23;
+                    config_0_code_next = 5'd24;
                     lane_0_code_next = 2'd1;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd3;
@@ -7870,20 +7955,17 @@ module trk_schedule_rom #(
                     operand_6_code_next = 4'd6;
                     operand_7_code_next = 4'd2;
                     operand_8_code_next = 4'd1;
-                    port_1_code_next = 4'd3;
-                    port_2_code_next = 4'd9;
                     port_4_code_next = 5'd2;
-                    port_7_code_next = 4'd5;
                 end
                 9'd324: begin
-                    config_0_code_next = 5'd24;
+                    config_0_code_next = 5'd25;
                     lane_1_code_next = 2'd1;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
                     port_4_code_next = 5'd2;
                 end
                 9'd325: begin
-                    config_0_code_next = 5'd25;
+                    config_0_code_next = 5'd26;
                     lane_1_code_next = 2'd1;
                     lane_2_code_next = 2'd2;
                     nco_code_next = 3'd1;
@@ -7895,12 +7977,10 @@ module trk_schedule_rom #(
                     port_4_code_next = 5'd2;
                 end
                 9'd326: begin
-                    config_0_code_next = 5'd26;
                     lane_1_code_next = 2'd1;
                     nco_code_next = 3'd2;
                     operand_3_code_next = 4'd2;
                     operand_4_code_next = 4'd3;
-                    port_4_code_next = 5'd2;
                 end
                 9'd327: begin
                     cov_write_2_code_next = 6'd37;
@@ -7908,11 +7988,11 @@ module trk_schedule_rom #(
                     write_0_code_next = 5'd17;
                 end
                 9'd328: begin
+                    config_0_code_next = 5'd27;
                     nco_code_next = 3'd4;
                     state_code_next = 4'd7;
                 end
                 9'd329: begin
-                    config_0_code_next = 5'd27;
                     lane_0_code_next = 2'd1;
                     nco_code_next = 3'd5;
                     operand_0_code_next = 4'd4;
@@ -8017,12 +8097,12 @@ module trk_schedule_rom #(
             negate_product = '0;
             negate_addend = '0;
             operand_select = '0;
-            port_select = '0;
-            port_fallback_select = '0;
-            port_band = '0;
+            port_select_next = '0;
+            port_fallback_select_next = '0;
+            port_band_next = '0;
             write_select = '0;
             write_band = '0;
-            config_select = '0;
+            config_select_next = '0;
             cov_read = '0;
             cov_read_offset = '0;
             cov_write = '0;
@@ -8040,107 +8120,107 @@ module trk_schedule_rom #(
             done = '0;
             case (config_0_code)
                 5'd1: begin
-                    config_select[0][0] = 1'b1;
+                    config_select_next[0][0] = 1'b1;
                 end
                 5'd2: begin
-                    config_select[0][1] = 1'b1;
+                    config_select_next[0][1] = 1'b1;
                 end
                 5'd3: begin
-                    config_select[0][15] = 1'b1;
+                    config_select_next[0][15] = 1'b1;
                 end
                 5'd4: begin
-                    config_select[0][11] = 1'b1;
+                    config_select_next[0][11] = 1'b1;
                 end
                 5'd5: begin
-                    config_select[0][13] = 1'b1;
+                    config_select_next[0][13] = 1'b1;
                 end
                 5'd6: begin
-                    config_select[0][18] = 1'b1;
+                    config_select_next[0][18] = 1'b1;
                 end
                 5'd7: begin
-                    config_select[0][24] = 1'b1;
+                    config_select_next[0][24] = 1'b1;
                 end
                 5'd8: begin
-                    config_select[0][21] = 1'b1;
+                    config_select_next[0][21] = 1'b1;
                 end
                 5'd9: begin
-                    config_select[0][27] = 1'b1;
+                    config_select_next[0][27] = 1'b1;
                 end
                 5'd10: begin
-                    config_select[0][30] = 1'b1;
+                    config_select_next[0][30] = 1'b1;
                 end
                 5'd11: begin
-                    config_select[0][19] = 1'b1;
+                    config_select_next[0][19] = 1'b1;
                 end
                 5'd12: begin
-                    config_select[0][25] = 1'b1;
+                    config_select_next[0][25] = 1'b1;
                 end
                 5'd13: begin
-                    config_select[0][22] = 1'b1;
+                    config_select_next[0][22] = 1'b1;
                 end
                 5'd14: begin
-                    config_select[0][28] = 1'b1;
+                    config_select_next[0][28] = 1'b1;
                 end
                 5'd15: begin
-                    config_select[0][31] = 1'b1;
+                    config_select_next[0][31] = 1'b1;
                 end
                 5'd16: begin
-                    config_select[0][20] = 1'b1;
+                    config_select_next[0][20] = 1'b1;
                 end
                 5'd17: begin
-                    config_select[0][26] = 1'b1;
+                    config_select_next[0][26] = 1'b1;
                 end
                 5'd18: begin
-                    config_select[0][23] = 1'b1;
+                    config_select_next[0][23] = 1'b1;
                 end
                 5'd19: begin
-                    config_select[0][29] = 1'b1;
+                    config_select_next[0][29] = 1'b1;
                 end
                 5'd20: begin
-                    config_select[0][2] = 1'b1;
+                    config_select_next[0][2] = 1'b1;
                 end
                 5'd21: begin
-                    config_select[0][3] = 1'b1;
+                    config_select_next[0][3] = 1'b1;
                 end
                 5'd22: begin
-                    config_select[0][6] = 1'b1;
+                    config_select_next[0][6] = 1'b1;
                 end
                 5'd23: begin
-                    config_select[0][4] = 1'b1;
+                    config_select_next[0][4] = 1'b1;
                 end
                 5'd24: begin
-                    config_select[0][7] = 1'b1;
+                    config_select_next[0][7] = 1'b1;
                 end
                 5'd25: begin
-                    config_select[0][5] = 1'b1;
+                    config_select_next[0][5] = 1'b1;
                 end
                 5'd26: begin
-                    config_select[0][8] = 1'b1;
+                    config_select_next[0][8] = 1'b1;
                 end
                 5'd27: begin
-                    config_select[0][9] = 1'b1;
+                    config_select_next[0][9] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (config_1_code)
                 3'd1: begin
-                    config_select[1][17] = 1'b1;
+                    config_select_next[1][17] = 1'b1;
                 end
                 3'd2: begin
-                    config_select[1][16] = 1'b1;
+                    config_select_next[1][16] = 1'b1;
                 end
                 3'd3: begin
-                    config_select[1][1] = 1'b1;
+                    config_select_next[1][1] = 1'b1;
                 end
                 3'd4: begin
-                    config_select[1][10] = 1'b1;
+                    config_select_next[1][10] = 1'b1;
                 end
                 3'd5: begin
-                    config_select[1][12] = 1'b1;
+                    config_select_next[1][12] = 1'b1;
                 end
                 3'd6: begin
-                    config_select[1][14] = 1'b1;
+                    config_select_next[1][14] = 1'b1;
                 end
                 default: begin
                 end
@@ -9362,288 +9442,288 @@ module trk_schedule_rom #(
             endcase
             case (port_0_code)
                 4'd1: begin
-                    port_select[0][6] = 1'b1;
+                    port_select_next[0][6] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[0][8] = 1'b1;
+                    port_select_next[0][8] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[0][14] = 1'b1;
+                    port_select_next[0][14] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[0][18] = 1'b1;
+                    port_select_next[0][18] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[0][9] = 1'b1;
+                    port_select_next[0][9] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[0][15] = 1'b1;
+                    port_select_next[0][15] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[0][5] = 1'b1;
+                    port_select_next[0][5] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[0][7] = 1'b1;
+                    port_select_next[0][7] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_1_code)
                 4'd1: begin
-                    port_select[1][19] = 1'b1;
+                    port_select_next[1][19] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[1][7] = 1'b1;
+                    port_select_next[1][7] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[1][13] = 1'b1;
+                    port_select_next[1][13] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[1][11] = 1'b1;
+                    port_select_next[1][11] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[1][9] = 1'b1;
+                    port_select_next[1][9] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[1][10] = 1'b1;
+                    port_select_next[1][10] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[1][6] = 1'b1;
+                    port_select_next[1][6] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[1][12] = 1'b1;
+                    port_select_next[1][12] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[1][8] = 1'b1;
+                    port_select_next[1][8] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[1][3] = 1'b1;
+                    port_select_next[1][3] = 1'b1;
                 end
                 4'd11: begin
-                    port_select[1][1] = 1'b1;
+                    port_select_next[1][1] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_2_code)
                 4'd1: begin
-                    port_select[2][20] = 1'b1;
+                    port_select_next[2][20] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[2][8] = 1'b1;
+                    port_select_next[2][8] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[2][17] = 1'b1;
+                    port_select_next[2][17] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[2][0] = 1'b1;
+                    port_select_next[2][0] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[2][2] = 1'b1;
+                    port_select_next[2][2] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[2][1] = 1'b1;
+                    port_select_next[2][1] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[2][4] = 1'b1;
+                    port_select_next[2][4] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[2][6] = 1'b1;
+                    port_select_next[2][6] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[2][5] = 1'b1;
+                    port_select_next[2][5] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_3_code)
                 3'd1: begin
-                    port_select[3][8] = 1'b1;
+                    port_select_next[3][8] = 1'b1;
                 end
                 3'd2: begin
-                    port_select[3][14] = 1'b1;
+                    port_select_next[3][14] = 1'b1;
                 end
                 3'd3: begin
-                    port_select[3][15] = 1'b1;
+                    port_select_next[3][15] = 1'b1;
                 end
                 3'd4: begin
-                    port_select[3][4] = 1'b1;
+                    port_select_next[3][4] = 1'b1;
                 end
                 3'd5: begin
-                    port_select[3][9] = 1'b1;
+                    port_select_next[3][9] = 1'b1;
                 end
                 3'd6: begin
-                    port_select[3][18] = 1'b1;
+                    port_select_next[3][18] = 1'b1;
                 end
                 3'd7: begin
-                    port_select[3][5] = 1'b1;
+                    port_select_next[3][5] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_4_code)
                 5'd1: begin
-                    port_select[4][20] = 1'b1;
+                    port_select_next[4][20] = 1'b1;
                 end
                 5'd2: begin
-                    port_select[4][6] = 1'b1;
+                    port_select_next[4][6] = 1'b1;
                 end
                 5'd3: begin
-                    port_select[4][13] = 1'b1;
+                    port_select_next[4][13] = 1'b1;
                 end
                 5'd4: begin
-                    port_select[4][12] = 1'b1;
+                    port_select_next[4][12] = 1'b1;
                 end
                 5'd5: begin
-                    port_select[4][10] = 1'b1;
+                    port_select_next[4][10] = 1'b1;
                 end
                 5'd6: begin
-                    port_select[4][11] = 1'b1;
+                    port_select_next[4][11] = 1'b1;
                 end
                 5'd7: begin
-                    port_select[4][9] = 1'b1;
+                    port_select_next[4][9] = 1'b1;
                 end
                 5'd8: begin
-                    port_select[4][3] = 1'b1;
+                    port_select_next[4][3] = 1'b1;
                 end
                 5'd9: begin
-                    port_select[4][24] = 1'b1;
+                    port_select_next[4][24] = 1'b1;
                 end
                 5'd10: begin
-                    port_select[4][22] = 1'b1;
+                    port_select_next[4][22] = 1'b1;
                 end
                 5'd11: begin
-                    port_select[4][8] = 1'b1;
+                    port_select_next[4][8] = 1'b1;
                 end
                 5'd12: begin
-                    port_select[4][7] = 1'b1;
+                    port_select_next[4][7] = 1'b1;
                 end
                 5'd13: begin
-                    port_select[4][25] = 1'b1;
+                    port_select_next[4][25] = 1'b1;
                 end
                 5'd14: begin
-                    port_select[4][23] = 1'b1;
+                    port_select_next[4][23] = 1'b1;
                 end
                 5'd15: begin
-                    port_select[4][2] = 1'b1;
+                    port_select_next[4][2] = 1'b1;
                 end
                 5'd16: begin
-                    port_select[4][16] = 1'b1;
+                    port_select_next[4][16] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_5_code)
                 4'd1: begin
-                    port_select[5][1] = 1'b1;
+                    port_select_next[5][1] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[5][3] = 1'b1;
+                    port_select_next[5][3] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[5][6] = 1'b1;
+                    port_select_next[5][6] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[5][4] = 1'b1;
+                    port_select_next[5][4] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[5][0] = 1'b1;
+                    port_select_next[5][0] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[5][5] = 1'b1;
+                    port_select_next[5][5] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[5][2] = 1'b1;
+                    port_select_next[5][2] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[5][8] = 1'b1;
+                    port_select_next[5][8] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[5][7] = 1'b1;
+                    port_select_next[5][7] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_6_code)
                 2'd1: begin
-                    port_select[6][8] = 1'b1;
+                    port_select_next[6][8] = 1'b1;
                 end
                 2'd2: begin
-                    port_select[6][15] = 1'b1;
+                    port_select_next[6][15] = 1'b1;
                 end
                 2'd3: begin
-                    port_select[6][9] = 1'b1;
+                    port_select_next[6][9] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_7_code)
                 4'd1: begin
-                    port_select[7][2] = 1'b1;
+                    port_select_next[7][2] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[7][3] = 1'b1;
+                    port_select_next[7][3] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[7][21] = 1'b1;
+                    port_select_next[7][21] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[7][6] = 1'b1;
+                    port_select_next[7][6] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[7][7] = 1'b1;
+                    port_select_next[7][7] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[7][9] = 1'b1;
+                    port_select_next[7][9] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[7][13] = 1'b1;
+                    port_select_next[7][13] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[7][12] = 1'b1;
+                    port_select_next[7][12] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[7][10] = 1'b1;
+                    port_select_next[7][10] = 1'b1;
                 end
                 4'd10: begin
-                    port_select[7][8] = 1'b1;
+                    port_select_next[7][8] = 1'b1;
                 end
                 4'd11: begin
-                    port_select[7][11] = 1'b1;
+                    port_select_next[7][11] = 1'b1;
                 end
                 4'd12: begin
-                    port_select[7][26] = 1'b1;
+                    port_select_next[7][26] = 1'b1;
                 end
                 default: begin
                 end
             endcase
             case (port_8_code)
                 4'd1: begin
-                    port_select[8][16] = 1'b1;
+                    port_select_next[8][16] = 1'b1;
                 end
                 4'd2: begin
-                    port_select[8][7] = 1'b1;
+                    port_select_next[8][7] = 1'b1;
                 end
                 4'd3: begin
-                    port_select[8][0] = 1'b1;
+                    port_select_next[8][0] = 1'b1;
                 end
                 4'd4: begin
-                    port_select[8][1] = 1'b1;
+                    port_select_next[8][1] = 1'b1;
                 end
                 4'd5: begin
-                    port_select[8][3] = 1'b1;
+                    port_select_next[8][3] = 1'b1;
                 end
                 4'd6: begin
-                    port_select[8][5] = 1'b1;
+                    port_select_next[8][5] = 1'b1;
                 end
                 4'd7: begin
-                    port_select[8][18] = 1'b1;
+                    port_select_next[8][18] = 1'b1;
                 end
                 4'd8: begin
-                    port_select[8][9] = 1'b1;
+                    port_select_next[8][9] = 1'b1;
                 end
                 4'd9: begin
-                    port_select[8][4] = 1'b1;
+                    port_select_next[8][4] = 1'b1;
                 end
                 default: begin
                 end
@@ -9920,12 +10000,12 @@ module trk_schedule_rom #(
             negate_product = '0;
             negate_addend = '0;
             operand_select = '0;
-            port_select = '0;
-            port_fallback_select = '0;
-            port_band = '0;
+            port_select_next = '0;
+            port_fallback_select_next = '0;
+            port_band_next = '0;
             write_select = '0;
             write_band = '0;
-            config_select = '0;
+            config_select_next = '0;
             cov_read = '0;
             cov_read_offset = '0;
             cov_write = '0;

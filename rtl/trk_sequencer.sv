@@ -65,6 +65,8 @@ module trk_sequencer #(
 );
 
     localparam int SLOTS = 3 * LANES;
+    localparam int COPIES = 4;                 // operand and configuration select copies, 8 bits each
+    localparam int PORT_COPIES = 2;            // read-port select copies, 16 bits each
     localparam int OPERAND_SOURCES = LANES + 10;
     localparam int PORT_SOURCES = 16 + LANES + 8;
     localparam int READ_SOURCES = 16 + LANES;
@@ -236,19 +238,20 @@ module trk_sequencer #(
     // Outside a satellite the fetch row rests on the idle row, whose word is
     // empty, so the ROM needs no valid input.
     // The word of row n is fetched in cycle n-2 and held in the ROM's code
-    // register in cycle n-1. Read-port and configuration selects are decoded
-    // from it directly and load their registers at the end of cycle n-1; all
-    // other selects are registered once more and act in cycle n.
+    // register in cycle n-1, from which the selects are decoded and
+    // registered once more for cycle n. Read-port and configuration selects
+    // are stored in the word of row n-1 instead. They are registered here as
+    // one-hot selects for cycle n-1 and load the port registers at its end.
     logic [LANES-1:0]                      rom_issue;
     logic [LANES-1:0]                      rom_negate_product;
     logic [LANES-1:0]                      rom_negate_addend;
     logic [SLOTS-1:0][OPERAND_SOURCES-1:0] rom_operand_select;
-    logic [SLOTS-1:0][PORT_SOURCES-1:0]    rom_port_select;
-    logic [SLOTS-1:0][15:0]                rom_port_fallback_select;
-    logic [SLOTS-1:0][1:0]                 rom_port_band;
+    logic [SLOTS-1:0][PORT_SOURCES-1:0]    rom_port_select_next;
+    logic [SLOTS-1:0][15:0]                rom_port_fallback_select_next;
+    logic [SLOTS-1:0][1:0]                 rom_port_band_next;
     logic [15:0][LANES+1:0]                rom_write_select;
     logic [LANES-1:0][1:0]                 rom_write_band;
-    logic [1:0][32:0]                      rom_config_select;
+    logic [1:0][32:0]                      rom_config_select_next;
     logic [2:0]                            rom_cov_read;
     logic [2:0][2:0]                       rom_cov_read_offset;
     logic [2:0]                            rom_cov_write;
@@ -268,35 +271,35 @@ module trk_sequencer #(
     trk_schedule_rom #(
         .LANES(LANES)
     ) u_rom (
-        .clk                 (clk),
-        .rst_n               (rst_n),
-        .fetch_row           (fetch_row),
-        .last_row            (last_row),
-        .issue               (rom_issue),
-        .negate_product      (rom_negate_product),
-        .negate_addend       (rom_negate_addend),
-        .operand_select      (rom_operand_select),
-        .port_select         (rom_port_select),
-        .port_fallback_select(rom_port_fallback_select),
-        .port_band           (rom_port_band),
-        .write_select        (rom_write_select),
-        .write_band          (rom_write_band),
-        .config_select       (rom_config_select),
-        .cov_read            (rom_cov_read),
-        .cov_read_offset     (rom_cov_read_offset),
-        .cov_write           (rom_cov_write),
-        .cov_write_offset    (rom_cov_write_offset),
-        .cov_write_select    (rom_cov_write_select),
-        .cov_write_band      (rom_cov_write_band),
-        .seed_select         (rom_seed_select),
-        .state_read          (rom_state_read),
-        .state_write         (rom_state_write),
-        .state_word          (rom_state_word),
-        .store_select        (rom_store_select),
-        .nco                 (rom_nco),
-        .nco_select          (rom_nco_select),
-        .nco_index           (rom_nco_index),
-        .done                (rom_done)
+        .clk                      (clk),
+        .rst_n                    (rst_n),
+        .fetch_row                (fetch_row),
+        .last_row                 (last_row),
+        .issue                    (rom_issue),
+        .negate_product           (rom_negate_product),
+        .negate_addend            (rom_negate_addend),
+        .operand_select           (rom_operand_select),
+        .port_select_next         (rom_port_select_next),
+        .port_fallback_select_next(rom_port_fallback_select_next),
+        .port_band_next           (rom_port_band_next),
+        .write_select             (rom_write_select),
+        .write_band               (rom_write_band),
+        .config_select_next       (rom_config_select_next),
+        .cov_read                 (rom_cov_read),
+        .cov_read_offset          (rom_cov_read_offset),
+        .cov_write                (rom_cov_write),
+        .cov_write_offset         (rom_cov_write_offset),
+        .cov_write_select         (rom_cov_write_select),
+        .cov_write_band           (rom_cov_write_band),
+        .seed_select              (rom_seed_select),
+        .state_read               (rom_state_read),
+        .state_write              (rom_state_write),
+        .state_word               (rom_state_word),
+        .store_select             (rom_store_select),
+        .nco                      (rom_nco),
+        .nco_select               (rom_nco_select),
+        .nco_index                (rom_nco_index),
+        .done                     (rom_done)
     );
 
     // Satellite context of the ROM word.
@@ -327,7 +330,7 @@ module trk_sequencer #(
         return band == 2'd0 || present[band - 2'd1];
     endfunction
 
-    logic [SLOTS-1:0][PORT_SOURCES-1:0] port_select;
+    logic [SLOTS-1:0][PORT_SOURCES-1:0] port_select_next;
     logic [15:0][LANES+1:0]             write_select_next;
     logic [LANES-1:0]                   nco_select_next;
     logic [2:0]                         cov_read_next;
@@ -341,13 +344,15 @@ module trk_sequencer #(
     logic [7:0]                         state_addr_next;
 
     // A read that a conditional write forwards falls back to the register
-    // when the write is suppressed.
+    // when the write is suppressed. The read-port select is registered a
+    // cycle ahead of the other selects, so its band is checked against
+    // meas_present, the value that word_present holds in the next cycle.
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
-            if (band_kept(rom_port_band[slot], word_present)) begin
-                port_select[slot] = rom_port_select[slot];
+            if (band_kept(rom_port_band_next[slot], meas_present)) begin
+                port_select_next[slot] = rom_port_select_next[slot];
             end else begin
-                port_select[slot] = {{(PORT_SOURCES - 16){1'b0}}, rom_port_fallback_select[slot]};
+                port_select_next[slot] = {{(PORT_SOURCES - 16){1'b0}}, rom_port_fallback_select_next[slot]};
             end
         end
     end
@@ -433,11 +438,41 @@ module trk_sequencer #(
         end
     end
 
+    // SELECT COPIES
+    // A select that drives a 32-bit multiplexer is copied, each copy feeding
+    // a group of 8 or 16 data bits. The copies have equal inputs, so they are
+    // kept to stop synthesis from merging them.
+    logic [SLOTS-1:0][COPIES-1:0][OPERAND_SOURCES-1:0]  operand_select;
+    logic [SLOTS-1:0][PORT_COPIES-1:0][PORT_SOURCES-1:0] port_select;
+    logic [1:0][COPIES-1:0][32:0]                       config_select;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            operand_select <= '0;
+            port_select    <= '0;
+            config_select  <= '0;
+        end else begin
+            for (int slot = 0; slot < SLOTS; slot++) begin
+                for (int copy = 0; copy < COPIES; copy++) begin
+                    operand_select[slot][copy] <= rom_operand_select[slot];
+                end
+                for (int copy = 0; copy < PORT_COPIES; copy++) begin
+                    port_select[slot][copy] <= port_select_next[slot];
+                end
+            end
+            for (int k = 0; k < 2; k++) begin
+                for (int copy = 0; copy < COPIES; copy++) begin
+                    config_select[k][copy] <= rom_config_select_next[k];
+                end
+            end
+        end
+    end
+
     // SELECT REGISTERS
     logic [LANES-1:0]                      issue;
     logic [LANES-1:0]                      negate_product;
     logic [LANES-1:0]                      negate_addend;
-    logic [SLOTS-1:0][OPERAND_SOURCES-1:0] operand_select;
     logic [15:0][LANES+1:0]                write_select;
     logic [READ_SOURCES-1:0]               seed_select;
     logic [1:0][READ_SOURCES-1:0]          store_select;
@@ -452,7 +487,6 @@ module trk_sequencer #(
             issue              <= '0;
             negate_product     <= '0;
             negate_addend      <= '0;
-            operand_select     <= '0;
             write_select       <= '0;
             seed_select        <= '0;
             store_select       <= '0;
@@ -475,7 +509,6 @@ module trk_sequencer #(
             issue              <= rom_issue;
             negate_product     <= rom_negate_product;
             negate_addend      <= rom_negate_addend;
-            operand_select     <= rom_operand_select;
             write_select       <= write_select_next;
             seed_select        <= rom_seed_select;
             store_select       <= rom_store_select;
@@ -524,7 +557,7 @@ module trk_sequencer #(
         .negate_addend   (negate_addend),
         .operand_select  (operand_select),
         .port_select     (port_select),
-        .config_select   (rom_config_select),
+        .config_select   (config_select),
         .write_select    (write_select),
         .seed_select     (seed_select),
         .store_select    (store_select),

@@ -16,6 +16,10 @@ STATE_WORDS = {"x0": 0, "x1": 1, "x2": 2, "dp": 3}
 MEASUREMENTS = ["d0", "d1", "d2", "ph0", "ph1", "ph2"]
 CONSTANTS = ["one", "onep", "magic"]
 
+# Fields that the ROM delivers one row early: the wide read-port and
+# configuration selects.
+EARLY_FIELDS = ("port", "config")
+
 # Meas_take for the next satellite is pulsed while the last rows of the current
 # one are fetched, so the last rows must not load a measurement.
 MEASUREMENT_GUARD_ROWS = 3
@@ -52,6 +56,10 @@ def read_position(token):
     if token[0] == "r":
         return int(token[1:])
     return 16 + int(token[1:])
+
+
+def is_early(field):
+    return field.rpartition("_")[0] in EARLY_FIELDS
 
 
 class TableError(Exception):
@@ -289,6 +297,21 @@ def build_rom(lanes, rows):
 
     if not any("done" in word for word in rom.words):
         raise TableError("no done row")
+
+    # The sequencer registers read-port and configuration selects once more
+    # as one-hot selects, a cycle ahead of the others, so these fields are
+    # stored in the word of the row before. Rows follow each other without
+    # a gap within a channel.
+    shifted = [dict() for _ in range(length)]
+    for row, word in enumerate(rom.words):
+        for field, value in word.items():
+            if not is_early(field):
+                shifted[row][field] = value
+            elif row == 0:
+                raise TableError("row 0: %s needs a row before it" % field)
+            else:
+                shifted[row - 1][field] = value
+    rom.words = shifted
     return rom
 
 
@@ -299,12 +322,12 @@ OUTPUTS = [
     ("negate_product", None, "LANES"),
     ("negate_addend", None, "LANES"),
     ("operand_select", "3*LANES", "LANES+10"),
-    ("port_select", "3*LANES", "LANES+24"),
-    ("port_fallback_select", "3*LANES", "16"),
-    ("port_band", "3*LANES", "2"),
+    ("port_select_next", "3*LANES", "LANES+24"),
+    ("port_fallback_select_next", "3*LANES", "16"),
+    ("port_band_next", "3*LANES", "2"),
     ("write_select", "16", "LANES+2"),
     ("write_band", "LANES", "2"),
-    ("config_select", "2", "33"),
+    ("config_select_next", "2", "33"),
     ("cov_read", None, "3"),
     ("cov_read_offset", "3", "3"),
     ("cov_write", None, "3"),
@@ -349,10 +372,10 @@ def decode_lines(field, value, lanes):
         return ["operand_select[%d][%d] = 1'b1;" % (index, operand_position(value, lanes))]
     if kind == "port":
         source, fallback, band = value
-        lines = ["port_select[%d][%d] = 1'b1;" % (index, port_position(source, lanes))]
+        lines = ["port_select_next[%d][%d] = 1'b1;" % (index, port_position(source, lanes))]
         if band:
-            lines.append("port_fallback_select[%d][%d] = 1'b1;" % (index, int(fallback[1:])))
-            lines.append("port_band[%d] = 2'd%d;" % (index, band))
+            lines.append("port_fallback_select_next[%d][%d] = 1'b1;" % (index, int(fallback[1:])))
+            lines.append("port_band_next[%d] = 2'd%d;" % (index, band))
         return lines
     if kind == "write":
         register, band = value
@@ -369,7 +392,7 @@ def decode_lines(field, value, lanes):
             lines.append("write_select[%d][%d] = 1'b1;" % (low, lanes + 1))
         return lines
     if kind == "config":
-        return ["config_select[%d][%d] = 1'b1;" % (index, value)]
+        return ["config_select_next[%d][%d] = 1'b1;" % (index, value)]
     if field.startswith("cov_read"):
         return ["cov_read[%d] = 1'b1;" % index,
                 "cov_read_offset[%d] = 3'd%d;" % (index, value)]
