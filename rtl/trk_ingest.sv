@@ -58,8 +58,11 @@ module trk_ingest (
 
     state_t         state;
     logic [5:0]     channel;
+    logic [35:0]    channel_select;     // one-hot copy of channel
+    logic           channel_step;
     logic [1:0]     band;
     logic [6:0]     signal;
+    logic           signal_present;
     logic           channel_tracked;
     logic           signal_used;
     logic           skip_signal;
@@ -74,7 +77,8 @@ module trk_ingest (
 
     logic           epoch_clk;
     logic           epoch_bank;
-    logic [107:0]   epoch_present;
+    logic           mask_clk;
+    logic [107:0]   epoch_present;      // band b of the current channel at bit 36 * b
     logic [7:0]     epoch_expected_echo;
     logic           epoch_echo_check;
 
@@ -216,15 +220,39 @@ module trk_ingest (
 
     always_ff @(posedge epoch_clk) begin
         epoch_bank          <= bank_id;
-        epoch_present       <= bank_present;
         epoch_expected_echo <= bank_expected_echo;
         epoch_echo_check    <= bank_echo_check;
     end
 
+    // The present mask moves down one bit per channel, so the current
+    // channel's bits sit at fixed positions and no wide index mux is needed.
+    trk_clock_gate u_mask_gate (
+        .clk        (clk),
+        .enable     (epoch_start || channel_step),
+        .test_enable(scan_en),
+        .gated_clk  (mask_clk)
+    );
+
+    // The channel step selects the shift, to keep epoch_start off the 108
+    // data selects. The two never coincide because epoch_start comes in IDLE.
+    always_ff @(posedge mask_clk) begin
+        if (channel_step) begin
+            for (int field = 0; field < BANDS; field++) begin
+                epoch_present[field*CHANNELS+:CHANNELS] <= epoch_present[field*CHANNELS+:CHANNELS] >> 1;
+            end
+        end else begin
+            epoch_present <= bank_present;
+        end
+    end
+
     // SIGNAL SELECT
+    // The tracked bit is still taken from the live input in every SELECT
+    // cycle, through the one-hot channel and an OR tree.
     assign signal = 7'(band) * 7'(CHANNELS) + 7'(channel);
-    assign channel_tracked = tracked[channel];
-    assign signal_used = channel_tracked && epoch_present[signal];
+    assign channel_tracked = |(tracked & channel_select);
+    assign signal_present = epoch_present[band == 2'd0 ? 0 : (band == 2'd1 ? CHANNELS : 2 * CHANNELS)];
+    assign signal_used = channel_tracked && signal_present;
+    assign channel_step = (state == HOLD) && !back_full && (channel != 6'(CHANNELS - 1));
     assign skip_signal = (state == SELECT) && !signal_used;
     assign last_band = (band == 2'(BANDS - 1));
     assign slot_write = skip_signal || (state == DECIDE);
@@ -235,11 +263,12 @@ module trk_ingest (
     // CONTROL
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state     <= IDLE;
-            channel   <= '0;
-            band      <= '0;
-            iteration <= '0;
-            ram_rd_en <= 1'b0;
+            state          <= IDLE;
+            channel        <= '0;
+            channel_select <= 36'd1;
+            band           <= '0;
+            iteration      <= '0;
+            ram_rd_en      <= 1'b0;
         end else begin
             ram_rd_en <= 1'b0;
             case (state)
@@ -302,8 +331,11 @@ module trk_ingest (
                 HOLD: begin
                     // The finished channel waits in the back buffer until the
                     // sequencer takes it, because the next one overwrites it.
+                    // The one-hot channel rotates back to channel 0 after the
+                    // last one, so the epoch start need not reload it.
                     if (!back_full) begin
-                        band <= '0;
+                        band           <= '0;
+                        channel_select <= {channel_select[34:0], channel_select[35]};
                         if (channel == 6'(CHANNELS - 1)) begin
                             state <= IDLE;
                         end else begin
@@ -378,7 +410,7 @@ module trk_ingest (
         late_q_square   <= 15'(late_q_size * late_q_size);
         prompt_q_square <= 15'(prompt_q_size * prompt_q_size);
         scale           <= word_scale;
-        echo_mismatch   <= epoch_echo_check && !echo_skip[channel] && (word_echo != epoch_expected_echo);
+        echo_mismatch   <= epoch_echo_check && !(|(echo_skip & channel_select)) && (word_echo != epoch_expected_echo);
         phase_zero      <= (prompt_i == 0) && (prompt_q == 0);
     end
 
