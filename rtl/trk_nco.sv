@@ -160,9 +160,9 @@ module trk_nco (
     logic [SETS-1:0] ended_next;
     logic [SETS-1:0] written_next;
     logic [SETS-1:0] superseded_next;
+    logic [SETS-1:0] set_empty;
     logic [1:0]  written_age;
     logic [1:0]  newest_age;
-    logic [6:0]  newest_total;
     logic        empty_end;
     logic        written_clk;
     logic        last_write_valid;
@@ -171,9 +171,11 @@ module trk_nco (
 
     // sender
     logic        head_valid;
-    logic [7:0]  head_number;
+    logic [SETS-1:0] head_select;       // one-hot copy of head
     logic [35:0] head_tracked;
-    logic [6:0]  head_total;
+    logic        loaded_clk;
+    logic [7:0]  loaded_number;
+    logic [6:0]  loaded_total;
     logic        head_ended;
     logic        head_superseded;
     logic        loaded;
@@ -200,7 +202,6 @@ module trk_nco (
     logic        skip_marker;
     logic [1:0]  next_slot;
     logic        next_due;
-    logic [6:0]  next_total;
     logic        cmd_clk;
     logic        cmd_marker;
     logic        cmd_taken;
@@ -625,21 +626,14 @@ module trk_nco (
         end
     endgenerate
 
-    always_comb begin
-        case (newest_slot)
-            2'd0:    newest_total = g_set[0].total;
-            2'd1:    newest_total = g_set[1].total;
-            2'd2:    newest_total = g_set[2].total;
-            default: newest_total = g_set[3].total;
-        endcase
-    end
-
-    assign empty_end = end_ready && newest_ok && (newest_total == '0);
+    assign set_empty = {g_set[3].total == '0, g_set[2].total == '0, g_set[1].total == '0, g_set[0].total == '0};
+    assign empty_end = end_ready && newest_ok && set_empty[newest_slot];
     assign newest_age = newest_slot - head;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head           <= '0;
+            head_select    <= 4'd1;
             tail           <= '0;
             set_count      <= '0;
             newest_slot    <= '0;
@@ -656,7 +650,8 @@ module trk_nco (
                 newest_ok <= 1'b0;
             end
             if (set_pop) begin
-                head <= head + 2'd1;
+                head        <= head + 2'd1;
+                head_select <= {head_select[2:0], head_select[3]};
             end
             set_count      <= set_count + 3'(set_push) - 3'(set_pop);
             set_ended      <= ended_next;
@@ -707,27 +702,37 @@ module trk_nco (
     // SENDER HEAD
     assign head_valid = set_count != '0;
 
-    always_comb begin
+    // The tracked mask is selected by a one-hot copy of head, to keep its 36
+    // bits off the head register that drives the marker decision.
+    assign head_tracked = (g_set[0].tracked & {36{head_select[0]}}) | (g_set[1].tracked & {36{head_select[1]}})
+        | (g_set[2].tracked & {36{head_select[2]}}) | (g_set[3].tracked & {36{head_select[3]}});
+
+    // The head slot is never written while it is loaded, so its number and
+    // total are copied at the load and the marker uses the copies.
+    trk_clock_gate u_loaded_gate (
+        .clk        (clk),
+        .enable     (!loaded && head_valid),
+        .test_enable(scan_en),
+        .gated_clk  (loaded_clk)
+    );
+
+    always_ff @(posedge loaded_clk) begin
         case (head)
             2'd0: begin
-                head_number  = g_set[0].number;
-                head_tracked = g_set[0].tracked;
-                head_total   = g_set[0].total;
+                loaded_number <= g_set[0].number;
+                loaded_total  <= g_set[0].total;
             end
             2'd1: begin
-                head_number  = g_set[1].number;
-                head_tracked = g_set[1].tracked;
-                head_total   = g_set[1].total;
+                loaded_number <= g_set[1].number;
+                loaded_total  <= g_set[1].total;
             end
             2'd2: begin
-                head_number  = g_set[2].number;
-                head_tracked = g_set[2].tracked;
-                head_total   = g_set[2].total;
+                loaded_number <= g_set[2].number;
+                loaded_total  <= g_set[2].total;
             end
             default: begin
-                head_number  = g_set[3].number;
-                head_tracked = g_set[3].tracked;
-                head_total   = g_set[3].total;
+                loaded_number <= g_set[3].number;
+                loaded_total  <= g_set[3].total;
             end
         endcase
     end
@@ -739,17 +744,7 @@ module trk_nco (
     // due too. The waiting set leaves without a marker and its dropped words
     // are carried into the next one, so at most one marker ever waits.
     assign next_slot = head + 2'd1;
-
-    always_comb begin
-        case (next_slot)
-            2'd0:    next_total = g_set[0].total;
-            2'd1:    next_total = g_set[1].total;
-            2'd2:    next_total = g_set[2].total;
-            default: next_total = g_set[3].total;
-        endcase
-    end
-
-    assign next_due = set_superseded[next_slot] || (set_ended[next_slot] && (next_total == '0));
+    assign next_due = set_superseded[next_slot] || (set_ended[next_slot] && set_empty[next_slot]);
     assign skip_marker = loaded && !marker_loaded && (set_count > 3'd1) && next_due
         && !sender_req && (read_stage == '0)
         && (head_superseded || ((remaining == '0) && head_ended));
@@ -827,10 +822,12 @@ module trk_nco (
     assign load_word = read_arrives && !head_superseded;
     assign load_marker = loaded && !marker_loaded && sender_idle && !skip_marker
         && (head_superseded || ((remaining == '0) && head_ended));
-    assign dropped = head_total - presented;
+    assign dropped = loaded_total - presented;
     assign marker_dropped = (9'(dropped) + 9'(carried) > 9'd255) ? 8'd255 : 8'(dropped) + carried;
     assign cmd_taken = cmd_valid && cmd_ready;
 
+    // A marker loads only with no read in flight, so read_arrives alone
+    // tells a word from a marker and load_marker stays off the 73 data bits.
     trk_clock_gate u_cmd_gate (
         .clk        (clk),
         .enable     (load_word || load_marker),
@@ -843,14 +840,14 @@ module trk_nco (
             cmd_tag    <= '0;
             cmd_data   <= '0;
             cmd_marker <= 1'b0;
-        end else if (load_marker) begin
-            cmd_tag    <= MARKER_TAG;
-            cmd_data   <= {48'b0, marker_dropped, head_number};
-            cmd_marker <= 1'b1;
-        end else begin
+        end else if (read_arrives) begin
             cmd_tag    <= read_tag;
             cmd_data   <= state_rd_data;
             cmd_marker <= 1'b0;
+        end else begin
+            cmd_tag    <= MARKER_TAG;
+            cmd_data   <= {48'b0, marker_dropped, loaded_number};
+            cmd_marker <= 1'b1;
         end
     end
 
