@@ -17,6 +17,8 @@ module trk_fifo_read (
     logic [4:0]  write_pointer_binary;
     logic [4:0]  write_pointer;
     logic [4:0]  read_pointer;
+    logic [15:0] read_select;           // one-hot copy of read_pointer[3:0]
+    logic [32:0] selected_word;
     logic [4:0]  read_pointer_next;
     logic        available;
     logic        load;
@@ -63,8 +65,10 @@ module trk_fifo_read (
     always_ff @(posedge pointer_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_pointer <= '0;
+            read_select  <= 16'd1;
         end else begin
             read_pointer <= read_pointer_next;
+            read_select  <= clear ? 16'd1 : {read_select[14:0], read_select[15]};
         end
     end
 
@@ -86,6 +90,13 @@ module trk_fifo_read (
     end
 
     // HEAD REGISTER
+    always_comb begin
+        selected_word = '0;
+        for (int entry = 0; entry < 16; entry++) begin
+            selected_word = selected_word | (words[entry*33+:33] & {33{read_select[entry]}});
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
@@ -109,7 +120,7 @@ module trk_fifo_read (
         if (!rst_n) begin
             head_word <= '0;
         end else begin
-            head_word <= words[read_pointer[3:0]*33+:33];
+            head_word <= selected_word;
         end
     end
 
