@@ -83,3 +83,24 @@ export HOLD_SLACK_MARGIN = 0.03
 # Flops become scan flops after the floorplan, before the grid exists. The
 # chains are stitched by location once the cells have a first placement.
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TRK_ROOT)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 applies to clock nets too, at the leaves and
+# in the gates' tree. CTS_ARGS replaces the stock flags, so the settings
+# above it are repeated there. Buffers every 300 um, leaf clusters of 100 um
+# and clusters of 8 clock gates gave 2.52 ns of slow-corner insertion delay
+# after placement, where 100 um, 50 um and the default gate clusters gave
+# 3.47 ns.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -macro_clustering_size 8
+export PRE_CTS_TCL = $(TRK_ROOT)/flow/sram_clocks.tcl
+# Port delays count from the tree's mean arrival, so timing is repaired in
+# the hook once the SDC has been read again with the tree in place.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TRK_ROOT)/flow/tree_repair.tcl
