@@ -309,6 +309,7 @@ module trk_sequencer #(
     logic       word_tracked;
     logic [2:0] word_present;
 
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_channel    <= '0;
@@ -322,6 +323,23 @@ module trk_sequencer #(
             word_state_base <= fetch_state_base;
             word_tracked    <= epoch_tracked[fetch_channel];
             word_present    <= meas_present;
+        end
+    end
+
+    // The covariance write enables get their own copy of the tracked and
+    // present bits, placed near the write port logic. Both this copy and
+    // the word context are kept, or synthesis merges them into one.
+    logic       write_tracked;
+    logic [2:0] write_present;
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_tracked <= 1'b0;
+            write_present <= '0;
+        end else begin
+            write_tracked <= epoch_tracked[fetch_channel];
+            write_present <= meas_present;
         end
     end
 
@@ -373,8 +391,8 @@ module trk_sequencer #(
         for (int b = 0; b < 3; b++) begin
             cov_read_next[b]      = rom_cov_read[b] && word_tracked;
             cov_read_addr_next[b] = word_cov_base + {5'd0, rom_cov_read_offset[b]};
-            scheduled_write[b]    = rom_cov_write[b] && word_tracked
-                                    && band_kept(rom_cov_write_band[b], word_present);
+            scheduled_write[b]    = rom_cov_write[b] && write_tracked
+                                    && band_kept(rom_cov_write_band[b], write_present);
         end
     end
 
