@@ -109,13 +109,16 @@ by placement.
 
 The worst slack of the lane's stage-1 endpoints went from -4.43 ns
 (``r009``, an operand select) to -2.85 ns (``seqc4``, a read-port register).
-The copies of the data sources did not pay for themselves. Against ``r009``
-the RAM operand path gained 0.14 ns, and the configuration port and seed
-paths lost 0.82 and 0.27 ns. The same path moves by up to 0.6 ns from one
-placement to the next (``fetch_row`` to the ROM code registers read -0.89,
--0.43 and -1.07 ns in ``seqc2`` to ``seqc4``). These 176 flip-flops can be
-taken out again if a placement with the fanout trees of the flow shows no
-gain.
+The copies of the data sources gained little. ``r009`` differs in the
+multiplexer and the lane, so they are compared with ``seqc1``, which has the
+select copies and the reduction multiplexers but no source copies. Against
+it the RAM operand path gained 0.58 ns (-2.98 to -2.40), and the
+configuration port and seed paths moved by less than 0.05 ns. The same path
+moves by up to 0.6 ns from one placement to the next (``fetch_row`` to the
+ROM code registers read -0.89, -0.43 and -1.07 ns in ``seqc2`` to
+``seqc4``). The 80 flip-flops of the configuration port and seed copies can
+be taken out again if a placement with the fanout trees of the flow shows
+no gain.
 
 The operand select path still fails by 2.62 ns. The select now reaches
 its multiplexer 0.5 ns after the clock, as early as any data source, and
