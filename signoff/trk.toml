@@ -85,3 +85,46 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch between the fab_clk and core_clk parts of scan chain 0"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_1", "u_core_reset.stage_2"]
+modes = ["func"]
+reason = "asserts at once and releases through two core_clk flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage_1", "u_fab_reset.stage_2"]
+modes = ["func"]
+reason = "asserts at once and releases through two fab_clk flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_if.u_in_write.write_pointer_gray", "u_fabric_if.u_out_read.read_pointer_gray", "u_packet.u_in_read.read_pointer_gray", "u_packet.u_out_write.write_pointer_gray"]
+reason = "Gray-coded FIFO pointers, one bit changes per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_if.u_clear.request", "u_fabric_if.u_clear.acknowledge", "u_packet.u_clear.request", "u_packet.u_clear.acknowledge"]
+reason = "four-phase handshake of the FIFO clear, each level held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fabric_if.fab_cut"]
+reason = "level set when a FIFO clear begins with an inbound packet unfinished, held through the clear handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fabric_if.u_in_write.g_entry[*].entry_word"]
+to = ["u_packet.u_in_read.head_word"]
+reason = "inbound FIFO words, read only after the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_packet.u_out_write.g_entry[*].entry_word"]
+to = ["u_fabric_if.u_out_read.head_word"]
+reason = "outbound FIFO words, read only after the synchronized write pointer shows them"
