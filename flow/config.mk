@@ -104,3 +104,14 @@ export PRE_CTS_TCL = $(TRK_ROOT)/flow/sram_clocks.tcl
 # the hook once the SDC has been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TRK_ROOT)/flow/tree_repair.tcl
+
+# GLOBAL ROUTE
+# Layer adjustments for routing only. Placement keeps the floorplan's 0.3.
+export PRE_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/global_route.tcl
+# Setup repair on global-route parasitics is slow while setup misses by
+# several nanoseconds. Hold is repaired after the tree.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# DETAILED ROUTE AND FILL
+# Decap cells break M1.b in the kit's deck, so only plain fill is used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
