@@ -22,6 +22,7 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
