@@ -66,7 +66,7 @@ export TAPCELL_TCL = $(TRK_ROOT)/flow/rows.tcl
 export PDN_TCL = $(TRK_ROOT)/flow/pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY ?= 0.55
+export PLACE_DENSITY ?= 0.65
 # Timing-driven placement begins by removing every buffer, the scan chains'
 # port buffers among them, so it stays off.
 export GPL_TIMING_DRIVEN = 0

@@ -1,10 +1,11 @@
 # MACRO COLUMN
 # Six SRAMs in one column flush with the east core edge, unrotated, so their
-# pins face south into the gap below each one. Each gap holds the macro's
-# read-capture registers and input hold buffers, and the wider gaps beside
-# the covariance RAMs also take part of the lane cluster. The space left
-# above the state RAM is the band for the packet engine and the fab_clk
-# domain.
+# pins face south into the gap below each one. A band under each macro holds
+# its read-capture registers and input hold buffers, and the rest of a gap
+# between two macros is blocked. Logic placed deeper in a gap was wired to
+# cells on both sides of the column, and Metal1 to Metal4 cannot cross a
+# macro, so global routing overflowed there. The space left above the state
+# RAM is the band for the packet engine and the fab_clk domain.
 set column {
   u_dump_ram_lo 120
   u_dump_ram_hi 120
@@ -15,6 +16,7 @@ set column {
 }
 set halo_pins 8.0
 set halo 10.0
+set capture_band 30.0
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -30,6 +32,7 @@ proc create_halo {x1 y1 x2 y2} {
 }
 
 set y $core_bottom
+set previous_top {}
 foreach {name gap} $column {
   set found {}
   foreach inst [$block getInsts] {
@@ -58,5 +61,11 @@ foreach {name gap} $column {
   create_halo $x [expr {$y - $halo_pins}] $core_right $y
   create_halo $x [expr {$y + $height}] $core_right [expr {$y + $height + $halo}]
 
+  # Gap below, down to the macro underneath, except the capture band.
+  if {$previous_top ne {} && $y - $capture_band > $previous_top} {
+    create_halo [expr {$x - $halo}] $previous_top $core_right [expr {$y - $capture_band}]
+  }
+
   set y [expr {$y + $height}]
+  set previous_top [expr {$y + $halo}]
 }
