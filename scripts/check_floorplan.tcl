@@ -370,6 +370,36 @@ set stream [open $::env(TRK_SYNTH_NETLIST)]
 set netlist [read $stream]
 close $stream
 set synth_flops [llength [regexp -all -inline {\n\s*sg13g2_dfrbp\S*\s} $netlist]]
+
+# Flops whose output nothing reads are removed by the flow, so they are not
+# expected among the scan flops. A net counts as read where its name appears
+# again in the netlist or where it is an output port.
+regsub -all -line {^\s*(wire|input|output|inout)\s[^;]*;} $netlist {} body
+set uses [dict create]
+foreach name [regexp -all -inline {\\\S+ |[A-Za-z_][A-Za-z0-9_$]*(?:\[[0-9]+\])?} $body] {
+  dict incr uses $name
+}
+set outputs {}
+foreach {match name} [regexp -all -inline {\n\s*output\s+(?:\[[^]]*\]\s*)?(\S+)\s*;} $netlist] {
+  lappend outputs $name
+}
+set unloaded 0
+foreach {match output} [regexp -all -inline {\n\s*sg13g2_dfrbp\S*\s+[^;]*?\.Q\(([^)]*)\)} $netlist] {
+  set output [string trim $output]
+  if {[string index $output 0] eq "\\"} {
+    append output " "
+  }
+  regsub {\[[0-9]+\]$} $output {} base
+  if {$base in $outputs} continue
+  if {![dict exists $uses $output]} {
+    error "check_floorplan: no net $output in the synthesized netlist"
+  }
+  if {[dict get $uses $output] == 1} {
+    incr unloaded
+  }
+}
+set synth_flops [expr {$synth_flops - $unloaded}]
+puts "note  $unloaded flops at synthesis drive nothing"
 set synth_gates [llength [regexp -all -inline {\n\s*sg13g2_slgcp_1\s} $netlist]]
 check [expr {$plain_flops == 0}] "$plain_flops flops without scan"
 check [expr {$scan_flops == $synth_flops}] "$scan_flops scan flops, $synth_flops flops at synthesis"
