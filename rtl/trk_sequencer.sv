@@ -464,23 +464,37 @@ module trk_sequencer #(
     logic [SLOTS-1:0][PORT_COPIES-1:0][PORT_SOURCES-1:0] port_select;
     logic [1:0][COPIES-1:0][32:0]                       config_select;
 
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            operand_select <= '0;
-            port_select    <= '0;
-            config_select  <= '0;
-        end else begin
-            for (int slot = 0; slot < SLOTS; slot++) begin
-                for (int copy = 0; copy < COPIES; copy++) begin
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_copy
+        for (genvar copy = 0; copy < COPIES; copy++) begin : g_operand_copy
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    operand_select[slot][copy] <= '0;
+                end else begin
                     operand_select[slot][copy] <= rom_operand_select[slot];
                 end
-                for (int copy = 0; copy < PORT_COPIES; copy++) begin
+            end
+        end
+
+        for (genvar copy = 0; copy < PORT_COPIES; copy++) begin : g_port_copy
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    port_select[slot][copy] <= '0;
+                end else begin
                     port_select[slot][copy] <= port_select_next[slot];
                 end
             end
-            for (int k = 0; k < 2; k++) begin
-                for (int copy = 0; copy < COPIES; copy++) begin
+        end
+    end
+
+    for (genvar k = 0; k < 2; k++) begin : g_config_copy
+        for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+            (* keep *)
+            always_ff @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    config_select[k][copy] <= '0;
+                end else begin
                     config_select[k][copy] <= rom_config_select_next[k];
                 end
             end
