@@ -9,8 +9,9 @@ cross-domain protocols, and gave S1 to S6. Every case held for the plan as it
 stood, and every fix is now in the specification or in *Niihau-TRK
 interface*.
 
-Two more faults of the plan came out later, in the first placed run and in
-the NCO unit test, and are listed as D1 and D2. Faults of the RTL found by
+Three more faults of the plan came out later, in the first placed run, in
+the NCO unit test and in the first global route, and are listed as D1 to
+D3. Faults of the RTL found by
 the tests are not listed.
 
 The last column names the tests and runs that cover each case. Bench runs
@@ -154,11 +155,13 @@ repository cannot make yet.
        there, the west strip runs at 68% at synthesis and 82% after the tree
        and repair.
      - medium
-     - The gaps beside the covariance RAMs are logic regions holding part of
-       the lane cluster, and every region has a density target of at most
-       65%.
+     - Every region has a density target of at most 65%. The gaps beside
+       the covariance RAMs first held part of the lane cluster. Global
+       routing overflowed there (D3), so the gaps are now blocked but for a
+       capture band, and the west strip holds the whole cluster at 60.0%
+       when placed (run 010).
      - * ``scripts/check_floorplan.sh``, density per region on the placed
-         block (runs 002 to 004, at most 50.9%), not yet on a routed block
+         block (runs 002 to 010, at most 60.0%)
        * ``scripts/layout_picture.tcl``, placement picture
    * - S1
      - Prediction ignored the filter's own commands. A 10 m/s rate error
@@ -239,10 +242,10 @@ repository cannot make yet.
      - The outline was derived again from the measured area, first for
        three lanes (1,521.12 x 2,283.12 um) and then for two lanes, to a
        die of 1,471.68 x 2,207.52 um. ``LANES`` is 2, which saves about
-       7,000 cells. The placed block (50,707 instances in run 008) is still
+       7,000 cells. The placed block (52,646 instances in run 010) is still
        well above 33,000.
-     - * ``scripts/check_floorplan.sh`` (run 002 onwards, 47.3% placed in
-         run 008)
+     - * ``scripts/check_floorplan.sh`` (run 002 onwards, 50.4% placed in
+         run 010)
    * - D2
      - "The marker of a set is always sent" needs an unbounded marker
        queue. With ``cmd_ready`` low across four new sets, the fourth set
@@ -256,3 +259,12 @@ repository cannot make yet.
      - * ``tests/frontend/run.sh`` (a marker stuck across three and four new
          sets, an empty set)
        * ``test=cmdstall``
+   * - D3
+     - Logic regions in the gaps between macros put cells on both sides of
+       the macro column, whose nets cannot cross it below Metal5. Global
+       routing still had 6,856 overflows after 15 rounds.
+     - high
+     - The gaps between macros are placement blockages except a 30 um
+       capture band under each macro, and the placement density is 0.65.
+     - * run 010, global route with no overflow
+       * ``scripts/check_floorplan.sh``, density of each band and strip

@@ -901,11 +901,14 @@ and the packet engine.
 
 * The column is 5 x 136.97 + 118.78 = 803.63 um tall, which leaves 1,366 um
   of core height for the gaps under each macro and the north band.
-* The gap under each macro holds the read-capture registers under the
-  data-out pins and the hold buffers of the inputs. The flow asks for gaps of
-  120, 120, 240, 240, 240 and 230 um from south to north and rounds each
-  macro's lower edge up to the row grid. The gaps under the covariance RAMs
-  and the state RAM are logic regions, not routing channels only.
+* A band of 30 um under each macro holds the read-capture registers under
+  the data-out pins and the hold buffers of the inputs. The flow asks for
+  gaps of 120, 120, 240, 240, 240 and 230 um from south to north and rounds
+  each macro's lower edge up to the row grid. Between two macros the rest of
+  the gap is a placement blockage, so the gaps are routing channels. Logic
+  placed deep inside a gap was wired to cells on both sides of the column,
+  which Metal1 to Metal4 cannot cross, and global routing overflowed there
+  (run 010). The gap under the low dump RAM stays open.
 * Keep-outs of 8 um run along the south (pin) edge of each macro and 10 um
   along its west and north edges. The west strip is then about 718 um wide
   beside the two-port macros and 637 um beside the state RAM.
@@ -952,17 +955,16 @@ Logic regions
      - area, um2
      - holds
    * - west strip, x 0 to 728 um (647 beside the state RAM), y 0 to 2,001 um
-     - about 1,420,000 free of keep-outs
+     - about 1,411,000 free of keep-outs
      - port registers along the west edge, ingest in the south near the dump
-       RAMs, the west half of the lane cluster in the middle, the NCO unit and
+       RAMs, the lane cluster in the middle, the NCO unit and
        sender in the north near the command pins, the configuration
        registers between the north band and the cluster
-   * - gaps under ``u_cov_ram_0`` to ``u_cov_ram_2`` and ``u_state_ram``
-     - about 640,000 free of keep-outs
-     - the east half of the lane cluster (lanes, register file, sequencer),
-       covariance capture and operand registers, the state RAM port
-   * - gaps under the dump RAMs
-     - about 151,000 free of keep-outs
+   * - capture bands under ``u_dump_ram_hi`` to ``u_state_ram``
+     - about 80,000 free of keep-outs
+     - capture registers and input hold buffers of each macro
+   * - gap under ``u_dump_ram_lo``
+     - about 79,000 free of keep-outs
      - dump RAM capture registers and hold buffers, the dump buffer's write
        registers
    * - north band
@@ -971,14 +973,11 @@ Logic regions
        packet FIFOs, the fabric interface and every ``fab_clk`` flip-flop
 
 Every region is held to a placed density of at most 65% by
-``scripts/check_floorplan.sh``. In run 008 the regions run from 15.4% (gap
-under the low dump RAM) to 51.9% (gap under covariance RAM 0), with 36.4% in
-the west strip and 33.6% in the north band. With all 893,327 um2 of placed
-cells in the west strip its density would be 63% when placed, so part of the
-lane cluster must lie in the gaps. The lanes, register file and
-sequencer form one cluster across the west strip and the covariance gaps, so
-that the bypass wires between lanes stay short. The extra cycle after each
-capture register covers the distance from the RAMs to the cluster.
+``scripts/check_floorplan.sh``. In run 010 the west strip holds 60.0%, the
+north band 47.2% and the gaps and bands 13.8% to 42.2%. The whole lane
+cluster (lanes, register file and sequencer) lies in the west strip, so that
+the bypass wires between lanes stay short. The extra cycle after each capture
+register covers the distance from the RAMs to the cluster.
 
 Pins and layers
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,88 @@
+Integrated RTL and blocked macro gaps
+=====================================
+
+This run places the block with the RTL fixes that followed run 009 and is
+the first to reach detailed routing. Three changes went in after run 009.
+
+- Front end: ingest selects its channel through a one-hot copy and a
+  present mask that shifts one bit per channel, the NCO sender copies its
+  marker fields at the set load, and the FIFO head word is selected by a
+  one-hot copy of the read pointer.
+- Sequencer: operand, read-port and configuration selects are copied
+  (``doc/clones.rst``), the read-port and configuration selects are decoded
+  one ROM row early, and the covariance write enables read their own copy of
+  the present and tracked bits.
+- Floorplan: the gaps between macros are blocked except a 30 um capture band
+  under each macro, and the placement density is 0.65.
+
+The last change came from global routing. On the placement of flow variant
+r012 (this RTL, open gaps, density 0.55) global routing still had 6,856
+overflows after 15 of 30 rounds and was stopped. The congestion reports put
+the overflow between x = 750 um and the east core edge, where logic placed
+deep inside a gap was wired to cells on both sides of the macro column.
+Metal1 to Metal4 cannot cross a macro, so those nets detoured around it::
+
+  violation type: Horizontal congestion
+    comment: capacity:20 usage:24 overflow:4
+    bbox = (756.0000, 921.6000) - (763.2000, 928.8000)
+
+With the gaps blocked the same step routed with no overflow. This is flow
+variant r014, built from commit b595594 with 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 009
+     - run 010
+   * - cells at synthesis / without buffers
+     - 54,680 / 44,405
+     - 55,483 / 45,189
+   * - placed instances (macros included)
+     - 51,824
+     - 52,646
+   * - utilization when placed
+     - 49.0%
+     - 50.4%
+   * - setup WNS / TNS at placement, slow
+     - -1.183 / -13.53 ns
+     - -0.147 / -0.57 ns
+   * - hold WNS at placement, slow, ideal clocks
+     - -0.691 ns
+     - -0.702 ns
+   * - setup WNS / TNS after the tree, slow
+     - (not run)
+     - -0.182 / -0.93 ns
+   * - hold WNS after the tree, slow / fast
+     - (not run)
+     - +0.072 / -0.010 ns
+   * - core_clk insertion, slow (min to max) and skew
+     - (not run)
+     - 1.924 to 2.543 ns, 0.619 ns
+   * - core_clk insertion, fast, and skew
+     - (not run)
+     - 0.941 to 1.422 ns, 0.481 ns
+   * - global route overflow
+     - (not run)
+     - 0
+   * - global route wire length
+     - (not run)
+     - 5,561,755 um
+
+The clock figures come from ``scripts/clock_tree.tcl`` on ``4_cts.odb`` with
+placement parasitics, one corner for each session. The slow-corner skew
+misses the 0.6 ns limit by 19 ps. The latest sink is the B port clock of
+``u_cov_ram_2``, which the SRAM clock hook hangs on the nearest free-running
+leaf net with room.
+
+Stage times at 8 threads: synthesis 1 min 41 s, placement about 5 min, clock
+tree 4 min 53 s (setup repair 149 s, hold repair 17 s), global route
+14 min 14 s (pin access is most of it). Antenna repair at global route
+went from 302 violations to 0 in nine rounds.
+
+The floorplan check fails on this placement for one item. Utilization when
+placed is 50.4%, above the 50.1% that the check expects from an assumed
+growth of 1.10 to 1.20 to the routed block. Setup repair now runs at
+placement, so less growth is left for the later stages; the band is to be
+derived again from this run's routed utilization. The west strip holds 60.0%
+and the north band 47.2% (limit 65%).
