@@ -8,7 +8,7 @@ set ::failures 0
 
 # TARGETS
 set utilization_target 54.0   ;# cells and macros over the core, routed block
-set growth {1.10 1.20}        ;# tree, hold buffers and timing repair after placement
+set growth {1.05 1.15}        ;# tree, hold buffers and antenna diodes after placement (run 010: 1.08)
 set region_density_max 65.0
 set halo_pins_min 8.0         ;# south edge of each macro, where its pins are
 set halo_min 10.0             ;# west and north edges
