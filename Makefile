@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench coverage mutants flow-ci scan-shift signoff clean
+.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench coverage mutants flow-ci scan-shift flow signoff handoff clean
 
 # TESTS
 test: test-quick bench coverage mutants flow-ci scan-shift
@@ -51,8 +51,31 @@ scan-shift:
 	bash scripts/scan_shift/run.sh build/dft/placed.v $(CHAINS)
 
 # SIGN-OFF
-signoff:
-	signoff run signoff/trk.toml -j $(JOBS) --out $(SIGNOFF_OUT)/full
+# The flow to GDS, the sign-off command, then the project's own checks on
+# the same database. Every step runs, and any failure fails the target.
+VARIANT ?= base
+RESULTS = build/flow/results/ihp-sg13g2/trk/$(VARIANT)
+FINAL = $(RESULTS)/6_final.odb
+
+flow:
+	bash flow/run.sh FLOW_VARIANT=$(VARIANT)
+
+signoff: flow
+	status=0; \
+	signoff run signoff/trk.toml -D variant=$(VARIANT) -j $(JOBS) --out $(SIGNOFF_OUT)/$(VARIANT) || status=1; \
+	$(MAKE) scan-shift PLACED=$(FINAL) CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
+	bash scripts/reset_4state/run.sh || status=1; \
+	for corner in slow fast; do \
+	  bash flow/run.sh run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$$PWD/scripts/clock_tree.tcl \
+	    RUN_LOG_NAME_STEM=clock_tree_$$corner TRK_CORNER=$$corner TRK_ODB=$$PWD/$(FINAL) || status=1; \
+	done; \
+	bash scripts/check_floorplan.sh $(FINAL) routed || status=1; \
+	sta -no_init -no_splash -exit scripts/stage_balance.tcl || status=1; \
+	exit $$status
+
+# HAND-OFF
+handoff:
+	bash scripts/handoff/run.sh $(VARIANT)
 
 clean:
 	rm -rf build/*

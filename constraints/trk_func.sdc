@@ -21,7 +21,11 @@ set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # PORT DRIVERS AND LOADS
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Timing views for the chip's top level are written without the driver,
+# which the top's own netlist supplies.
+if {![info exists ::trk_timing_view]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports {dump_ready cmd_valid cmd_tag[*] cmd_data[*]}]
 set_load 0.020 [get_ports {pkt_in_ready pkt_out_valid pkt_out_first pkt_out_data[*]}]
 set_load 0.020 [get_ports {scan_out[*]}]

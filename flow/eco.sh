@@ -1,0 +1,21 @@
+#!/usr/bin/env bash
+# Scripted ECO on a finished variant: flow/eco.sh SOURCE_VARIANT ECO_VARIANT
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+source_variant=$1
+eco_variant=$2
+work=$root/build/flow
+
+if [[ ! -s $work/results/ihp-sg13g2/trk/$source_variant/6_1_fill.odb ]]; then
+  echo "eco: $source_variant has no routed 6_1_fill.odb" >&2
+  exit 1
+fi
+for folder in results logs objects reports; do
+  rm -rf "$work/$folder/ihp-sg13g2/trk/$eco_variant"
+  mkdir -p "$work/$folder/ihp-sg13g2/trk/$eco_variant"
+  cp -a "$work/$folder/ihp-sg13g2/trk/$source_variant/." "$work/$folder/ihp-sg13g2/trk/$eco_variant/"
+done
+rm -f "$work/results/ihp-sg13g2/trk/$eco_variant"/6_final.* "$work/logs/ihp-sg13g2/trk/$eco_variant"/6_report.log
+
+"$root/flow/run.sh" run FLOW_VARIANT="$eco_variant" RUN_SCRIPT="$root/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+"$root/flow/run.sh" do-6_final.sdc do-6_report do-gds FLOW_VARIANT="$eco_variant"
