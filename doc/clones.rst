@@ -132,3 +132,18 @@ The figures come from placements without the fanout-tree and setup-repair
 hooks of the flow (``PRE_RESIZE_TCL`` and ``POST_RESIZE_TCL`` empty), so that
 they compare with ``r009``. Other units changed between the runs, so only
 the paths of the groups above are compared.
+
+In the block
+------------
+
+With the flow's fanout trees and setup repair at placement, run 010 (flow
+variant r014) has no select or source copy among its failing paths beyond a
+few picoseconds. Its worst setup paths at placement, slow corner::
+
+  -0.147  g_lane[1].u_lane.bypass[11] -> g_lane[0].u_lane.stage1_sum[28]
+  -0.123  u_sequencer.operand_select[13] -> g_lane[0].u_lane.stage1_sum[24]
+  -0.016  g_ram_operand[0].g_copy[1].value[4] -> g_lane[1].u_lane.stage1_sum[28]
+  -0.003  u_rom.g_lanes2.cov_write_0_code[4] -> u_sequencer.cov_wr_en[0]
+
+The operand select path went from -4.43 ns (r009, before repair) to
+-0.123 ns. The copies and the trees were not measured apart in the block.
