@@ -86,3 +86,12 @@ growth of 1.10 to 1.20 to the routed block. Setup repair now runs at
 placement, so less growth is left for the later stages; the band is to be
 derived again from this run's routed utilization. The west strip holds 60.0%
 and the north band 47.2% (limit 65%).
+
+The CI run of commit 7d89cea placed the block with the same flow. Its RTL
+differs from this run's only in how the sequencer's select copies are
+written (generate loops, for Icarus). It reached WNS -0.681 ns and TNS
+-6.80 ns at placement, against -0.147 ns and -0.57 ns here. The worst path
+there is the lane's stage 2, from ``stage1_shift`` through the sign of the
+sum into ``stage2_negate[1]``, which is -0.078 ns in this run. Timing at
+placement therefore moves by about 0.5 ns between placements of nearly the
+same netlist, and the -0.35 ns goal is met by run 010 but not with margin.

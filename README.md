@@ -39,9 +39,6 @@ Closed:
 - Full RTL at `LANES` = 2. The bench passes all ten runs, coverage is 98.8%
   of lines and 95.8% of branches, and both mutant bars pass (27 of 30, 19 of
   20). All of these run in CI.
-- Setup timing at placement: WNS -0.147 ns, TNS -0.57 ns at the slow corner
-  with scan flops, clock gates, 5% derate and uncertainty (goal: no worse
-  than -0.35 ns).
 - Flow through the clock tree and global route: SRAM clocks on the register
   tree, no global-route overflow, antenna repair at global route.
 - Sign-off checks that pass before routing: lock, design, size, structure
@@ -51,6 +48,14 @@ Closed:
   variant r011).
 
 Open (the next work):
+- Setup timing at placement varies by about 0.5 ns between placements of
+  nearly the same netlist. Run 010 reached WNS -0.147 ns and TNS -0.57 ns at
+  the slow corner with scan flops, clock gates, 5% derate and uncertainty
+  (goal: no worse than -0.35 ns). The CI placement of commit 7d89cea, whose
+  RTL differs only in how the sequencer's select copies are written, gave
+  -0.681 ns and -6.80 ns. Its worst path is the lane's stage 2, from the
+  alignment shift through the sign of the sum into the inversion copies
+  (-0.681 ns), so the goal is not met with margin.
 - Detailed routing of run 010 was still running when this pass ended: 26,932
   violations after iteration 0 and 16,887 after iteration 1 (36 min each at
   8 threads). No GDS, so no DRC, LVS, IR drop, power, extracted timing or
@@ -81,7 +86,7 @@ Open (the next work):
 | bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench, ten runs |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.8% of branches | `signoff run --only coverage` |
 | mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` (commit d1b143d) |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.147 ns, TNS -0.57 ns | run 010, `flow/timing.tcl` |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.147 ns, TNS -0.57 ns (run 010); -0.681 ns, -6.80 ns in the CI placement of commit 7d89cea | `flow/timing.tcl` |
 | core clock, slow corner, after global route | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.183 ns, TNS -0.98 ns (placement parasitics, propagated clocks) | run 010 |
 | hold, after global route | 50 ps uncertainty | slow +0.064 ns, fast -0.011 ns (TNS -0.10 ns) | run 010 |
 | insertion delay | at most 2.7 ns | slow 1.924 to 2.543 ns, fast 0.941 to 1.422 ns | `scripts/clock_tree.tcl`, run 010 after the tree |
