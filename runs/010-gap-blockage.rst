@@ -95,3 +95,42 @@ there is the lane's stage 2, from ``stage1_shift`` through the sign of the
 sum into ``stage2_negate[1]``, which is -0.078 ns in this run. Timing at
 placement therefore moves by about 0.5 ns between placements of nearly the
 same netlist, and the -0.35 ns goal is met by run 010 but not with margin.
+
+Detailed route
+--------------
+
+Detailed routing started at 8 threads after global routing and had not
+converged when this pass ended. Pin access took about 10 min and each of the
+first three iterations about 25 to 35 min:
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - violations at its end
+     - elapsed
+   * - 0
+     - 36,644 (26,932 counted while routing)
+     - 33 min
+   * - 1
+     - 16,887
+     - 34 min
+   * - 2
+     - about 16,300 at 90%
+     - about 25 min
+
+Nearly all of them are Metal2 shorts and spacing::
+
+  Viol/Layer      Metal2   Via2 Metal3 Metal4 Metal5
+  Metal Spacing     5525      0    204    237     13
+  Short             9047      1    843    823    190
+
+Every pin is reached from Metal2, and global routing left Metal2 at 41% of
+its derated capacity with an adjustment of 0.4. A copy of the run with 0.65,
+0.5 and 0.15 on Metal2, Metal3 and Metal4 to Metal5 (flow variant r014g) still
+had global-route overflow after 13 rounds and was stopped. The next attempt
+has to leave Metal2 more room without overflow, for example with a lower
+placement density in the west strip or a narrower gap band, and is to be
+judged at global route before detailed routing starts.
+
+Not run: fill, GDS, extraction, DRC, LVS, IR drop and the full sign-off run.
