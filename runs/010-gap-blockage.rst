@@ -73,7 +73,12 @@ The clock figures come from ``scripts/clock_tree.tcl`` on ``4_cts.odb`` with
 placement parasitics, one corner for each session. The slow-corner skew
 misses the 0.6 ns limit by 19 ps. The latest sink is the B port clock of
 ``u_cov_ram_2``, which the SRAM clock hook hangs on the nearest free-running
-leaf net with room.
+leaf net with room. That leaf's buffer is 173 um from the macro's clock
+pins, because the leaf nets closer to it already have 8 loads. Choosing the
+leaf by the distance to its buffer instead of its nearest register (a trial
+in flow variant r014c, not kept) picked the same leaf and gave the same
+0.619 ns. A leaf buffer of its own for each SRAM, fed from the net of the
+nearest leaf buffer, is the next step.
 
 Stage times at 8 threads: synthesis 1 min 41 s, placement about 5 min, clock
 tree 4 min 53 s (setup repair 149 s, hold repair 17 s), global route
