@@ -238,7 +238,7 @@ Hand-off views
      - Verilog after scan insertion and routing
      - not built yet
    * - SPEF
-     - one file per corner
+     - one file, extracted by OpenRCX with the platform's rules
      - not built yet
    * - SDC
      - ``func`` and ``shift``, clocks named as their ports
@@ -246,9 +246,12 @@ Hand-off views
    * - stage-delay figures and clone record
      - worst delay of each lane stage, each cloned driver's fanout and slack
        before and after
-     - not built yet
+     - ``doc/clones.rst`` and ``scripts/stage_balance.tcl``, with figures at
+       placement
 
-Each Liberty file is written in a session that loads only its own corner,
+``make handoff VARIANT=name`` writes all of these from a finished flow
+variant into ``build/handoff``. No routed block exists yet, so none has been
+built. Each Liberty file is written in a session that loads only its own corner,
 from an SDC without ``set_driving_cell``. With several corners loaded, every
 view would get the slow clock-to-output. With a driving cell on the clock
 port, that cell's delay would be counted into every arc, and the top level
