@@ -121,8 +121,8 @@ first three iterations about 25 to 35 min:
      - 16,887
      - 34 min
    * - 2
-     - about 16,300 at 90%
-     - about 25 min
+     - 15,850
+     - about 27 min
 
 Nearly all of them are Metal2 shorts and spacing::
 

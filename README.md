@@ -56,11 +56,13 @@ Open (the next work):
   -0.681 ns and -6.80 ns. Its worst path is the lane's stage 2, from the
   alignment shift through the sign of the sum into the inversion copies
   (-0.681 ns), so the goal is not met with margin.
-- Detailed routing of run 010 was still running when this pass ended: 26,932
-  violations after iteration 0 and 16,887 after iteration 1 (36 min each at
-  8 threads). No GDS, so no DRC, LVS, IR drop, power, extracted timing or
-  full `signoff run` exists yet, and the hand-off views have not been
-  written from a finished block.
+- Detailed routing of run 010 did not converge in this pass: 36,644
+  violations after iteration 0, 16,887 after iteration 1 and 15,850 after
+  iteration 2 (25 to 35 min each at 8 threads), nearly all Metal2 shorts and
+  spacing. Metal2 needs more room at global route without overflow. No GDS,
+  so no DRC, LVS, IR drop, power, extracted timing or full `signoff run`
+  exists yet, and the hand-off views have not been written from a finished
+  block.
 - Clock skew at the slow corner is 0.619 ns after the tree (limit 0.6 ns).
   The latest sink is a covariance RAM clock pin hung on a leaf net 200 um
   away.
