@@ -41,6 +41,9 @@ Closed:
   20). All of these run in CI.
 - Flow through the clock tree and global route: SRAM clocks on the register
   tree, no global-route overflow, antenna repair at global route.
+- CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
+  empty HOME: 30 min 21 s on commit cbc5987, on a machine that was also
+  running a detailed route (the aim is 20 min).
 - Sign-off checks that pass before routing: lock, design, size, structure
   and crossings (9 of 9) on run 010's globally routed database, and
   placement, macros, grid and equiv (the placed netlist against the
