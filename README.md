@@ -29,8 +29,8 @@ The RTL has changed once since then, in commit d1b143d: the sequencer's
 select copies are written in generate loops so that Icarus compiles them,
 with the same registers and behaviour (sequencer unit test, bench,
 four-state simulation and mutants pass on it). The design is not signed off:
-no full `signoff run` has passed, and the verdict so far is SIGNOFF FAIL
-with the items listed in `signoff/pending`.
+no full `signoff run` exists yet, and the checks that could run so far miss
+on the items listed in `signoff/pending`.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -67,8 +67,8 @@ Open (the next work):
   exists yet, and the hand-off views have not been written from a finished
   block.
 - Clock skew at the slow corner is 0.619 ns after the tree (limit 0.6 ns).
-  The latest sink is a covariance RAM clock pin hung on a leaf net 200 um
-  away.
+  The latest sink is a covariance RAM clock pin whose leaf buffer is 173 um
+  away, because the nearer leaf nets already drive 8 loads.
 - The sign-off `rtl` check does not prove the netlist against the RTL.
   Yosys recodes 32 state machines and merges equal registers after naming
   the flops, so the check pairs them by the wrong names. All ten bench runs
