@@ -1,7 +1,9 @@
 # LAYER ADJUSTMENTS
-# Metal2 keeps the largest reserve, since crowding it slows detailed routing
-# most. Nets that must pass around an SRAM have no vertical track over it,
-# and 0.65, 0.5 and 0.15 left them about twice the overflow of these values.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.3
+# Every pin is reached from Metal2, so it keeps the largest reserve. With
+# 0.4 on Metal2 the detailed router of run 010 was left with about 16,000
+# Metal2 shorts and spacing faults after three iterations. 0.55 on Metal2
+# routed the same database globally with no overflow and a quarter less
+# Metal2 demand, where 0.65, 0.5 and 0.15 overflowed around the SRAMs.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1

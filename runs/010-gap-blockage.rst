@@ -131,11 +131,35 @@ Nearly all of them are Metal2 shorts and spacing::
   Short             9047      1    843    823    190
 
 Every pin is reached from Metal2, and global routing left Metal2 at 41% of
-its derated capacity with an adjustment of 0.4. A copy of the run with 0.65,
-0.5 and 0.15 on Metal2, Metal3 and Metal4 to Metal5 (flow variant r014g) still
-had global-route overflow after 13 rounds and was stopped. The next attempt
-has to leave Metal2 more room without overflow, for example with a lower
-placement density in the west strip or a narrower gap band, and is to be
-judged at global route before detailed routing starts.
+its derated capacity with an adjustment of 0.4. Two copies of the run from
+its clock-tree database tried larger reserves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal2 / Metal3 / Metal4 to Metal5
+     - flow variant
+     - global route
+     - Metal2 demand
+     - wire length
+   * - 0.4 / 0.3 / 0.1
+     - r014 (run 010)
+     - no overflow
+     - 176,502
+     - 5,562 mm
+   * - 0.65 / 0.5 / 0.15
+     - r014g
+     - overflow after 13 rounds, stopped
+     -
+     -
+   * - 0.55 / 0.35 / 0.1
+     - r014h
+     - no overflow (routing 144 s), antennas 293 to 0
+     - 134,356
+     - 5,814 mm
+
+``flow/global_route.tcl`` now holds 0.55, 0.35 and 0.1. Detailed routing of
+r014h was started at the end of this pass, and its outcome is not part of
+this record.
 
 Not run: fill, GDS, extraction, DRC, LVS, IR drop and the full sign-off run.
