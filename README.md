@@ -62,7 +62,10 @@ Open (the next work):
 - Detailed routing of run 010 did not converge in this pass: 36,644
   violations after iteration 0, 16,887 after iteration 1 and 15,850 after
   iteration 2 (25 to 35 min each at 8 threads), nearly all Metal2 shorts and
-  spacing. Metal2 needs more room at global route without overflow. No GDS,
+  spacing. The global route now leaves Metal2 a reserve of 0.55 (was 0.4),
+  which routed run 010's database globally with no overflow and a quarter
+  less Metal2 demand (flow variant r014h); its detailed route had not
+  finished when this pass ended. No GDS,
   so no DRC, LVS, IR drop, power, extracted timing or full `signoff run`
   exists yet, and the hand-off views have not been written from a finished
   block.
