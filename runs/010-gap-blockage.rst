@@ -159,7 +159,14 @@ its clock-tree database tried larger reserves:
      - 5,814 mm
 
 ``flow/global_route.tcl`` now holds 0.55, 0.35 and 0.1. Detailed routing of
-r014h was started at the end of this pass, and its outcome is not part of
-this record.
+r014h was started at the end of this pass. Its iteration 0 took 21 min
+against 33 min and ended with 28,636 violations against 36,644, with Metal2
+shorts down from 11,878 to 4,440::
+
+  Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+  Metal Spacing        0      0   4655      0    709      0   1312      0    339
+  Short                0     89   4440     62   2993     23   3145     12    755
+
+Later iterations of r014h are not part of this record.
 
 Not run: fill, GDS, extraction, DRC, LVS, IR drop and the full sign-off run.

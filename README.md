@@ -64,7 +64,8 @@ Open (the next work):
   iteration 2 (25 to 35 min each at 8 threads), nearly all Metal2 shorts and
   spacing. The global route now leaves Metal2 a reserve of 0.55 (was 0.4),
   which routed run 010's database globally with no overflow and a quarter
-  less Metal2 demand (flow variant r014h); its detailed route had not
+  less Metal2 demand (flow variant r014h). Its detailed route ended
+  iteration 0 with 28,636 violations (36,644 in run 010) and had not
   finished when this pass ended. No GDS,
   so no DRC, LVS, IR drop, power, extracted timing or full `signoff run`
   exists yet, and the hand-off views have not been written from a finished
