@@ -38,9 +38,14 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# The routing layers and their reserves are the flow's, so that the
+# incremental global route matches the guides that the wires follow.
+source $::env(FASTROUTE_TCL)
+source $::env(TRK_ROOT)/flow/global_route.tcl
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_passes 10 -match_cell_footprint -verbose
+# Resized and new cells may move in legalization; their nets are rerouted.
+repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
@@ -66,7 +71,9 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -47,41 +47,69 @@ foreach inst [$block getInsts] {
 }
 
 # REATTACH SRAM CLOCK PINS
-# Each SRAM joins the free-running leaf net of the register nearest to its
-# clock pins that still has room under the fanout limit of 8. Its capture
-# registers stand right below the pins, so the SRAM is clocked at register
-# tree latency beside them. The leaf net ahead of their clock gate would
-# clock it about 0.5 ns early.
+# Each SRAM gets a clock buffer of its own, a sibling of the leaf buffers
+# that clock the registers: the new buffer hangs on the free-running net
+# that feeds leaf buffers nearest to the SRAM's clock pins, and drives only
+# those pins. The SRAM is then clocked at register-tree latency, however
+# full the leaf nets near it are. The leaf net ahead of the capture
+# registers' clock gate would clock it about 0.5 ns early; a leaf net with room far away (run 010: 173 um)
+# clocked it late enough to break the skew limit.
+set feeding_nets [dict create]
+dict for {net_name sites} $register_sites {
+  set leaf_driver [[$block findNet $net_name] getFirstOutput]
+  if {$leaf_driver eq "NULL"} continue
+  set input [[$leaf_driver getInst] findITerm A]
+  if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+  set feeding [$input getNet]
+  dict set feeding_nets [$feeding getName] [list $feeding [$leaf_driver getInst]]
+}
 set pins_by_inst [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry name pin
   dict lappend pins_by_inst $name $pin
 }
+set count 0
 dict for {name pins} $pins_by_inst {
   set inst [$block findInst $name]
   lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
   set target {}
   set nearest {}
-  dict for {net_name sites} $register_sites {
-    set net [$block findNet $net_name]
-    if {[clock_loads $net] + [llength $pins] > 8} continue
-    foreach site $sites {
-      set distance [expr {abs([lindex $site 0] - $x) + abs([lindex $site 1] - $y)}]
+  dict for {feeding_name entry} $feeding_nets {
+    lassign $entry feeding leaf_buffer
+    if {[clock_loads $feeding] >= 8} continue
+    foreach iterm [$feeding getITerms] {
+      lassign [$iterm getAvgXY] found px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
       if {$nearest eq {} || $distance < $nearest} {
         set nearest $distance
-        set target $net
+        set target $feeding
+        set sibling $leaf_buffer
+        set site [list $px $py]
       }
     }
   }
   if {$target eq {}} {
-    error "no free-running leaf net has room for the clock pins of $name"
+    error "no free-running net that feeds leaf buffers has room for a buffer for $name"
   }
+  set buffer [odb::dbInst_create $block [$sibling getMaster] "sram_clkbuf_$count"]
+  set net [odb::dbNet_create $block "sram_clk_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $target
+  [$buffer findITerm X] connect $net
   foreach pin $pins {
-    [$inst findITerm $pin] connect $target
+    [$inst findITerm $pin] connect $net
   }
-  puts [format "SRAM clock %-22s %-12s on %s, %d loads, register %.1f um away" $name [join $pins ,] \
-    [$target getName] [clock_loads $target] [ord::dbu_to_microns $nearest]]
+  # Beside the feeding net's nearest pin, so that the feeding net, which
+  # clocks the sibling leaves, gains no long wire; the buffer drives the
+  # distance to the SRAM alone. Detailed placement moves it to a free site.
+  $buffer setLocation {*}$site
+  $buffer setPlacementStatus PLACED
+  incr count
+  puts [format "SRAM clock %-22s %-12s on %s, buffer on %s (%d loads), its nearest pin %.1f um away" \
+    $name [join $pins ,] [$net getName] [$target getName] [clock_loads $target] \
+    [ord::dbu_to_microns $nearest]]
 }
+global_connect
 
 # CONSTRAINTS WITH THE BUILT TREE
 # The SDC is read again so that its port delays take the tree's mean
