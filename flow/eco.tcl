@@ -11,9 +11,13 @@ set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 set_propagated_clock [all_clocks]
 
-proc eco_parasitics {} {
+# Extracted wires are read back as SPEF, as the flow's final report does,
+# so that the timer uses them.
+proc eco_parasitics {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 proc eco_report {label} {
@@ -27,7 +31,7 @@ proc eco_report {label} {
   }
 }
 
-eco_parasitics
+eco_parasitics eco_before
 eco_report "routed"
 
 # Every instance and net before the repair, to find what it changed.
@@ -78,7 +82,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_parasitics
+eco_parasitics eco_after
 eco_report "after ECO"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
