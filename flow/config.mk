@@ -40,7 +40,11 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL ?= 0
 # abc -fast inside Yosys's own synth script stalls on the Kogge-Stone adders
 # of the platform's extra map, so only the final ABC mapping runs.
-export SYNTH_ARGS = -noabc
+# -nofsm keeps every state register as written: Yosys's recoding of 32 state
+# machines left the sign-off rtl check 1,180 registers it could not pair
+# with the RTL (run 011's netlist); with -nofsm 141 remained, all behind the
+# registers listed under [[retimed]] in signoff/trk.toml.
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 6982
 export REMOVE_ABC_BUFFERS = 1

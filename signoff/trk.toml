@@ -81,6 +81,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched after global placement"
 
+# REGISTERS THAT SYNTHESIS REMOVES OR MOVES
+# The rtl check pairs registers by name. These RTL registers have no partner
+# in the netlist, so what they feed is compared over the check's random runs
+# instead of by proof. Stage-1 sum bits 50 to 74 of each lane hold the Booth
+# rows' constant sign extension, which synthesis folds into constants. The
+# seed table's registered input (seed_input bits 16 to 22) becomes the
+# register on the table's address (u_recip_seed.fraction). Bit 0 of the
+# ingest power bias is always 1. nco_strobe has no register of its name in
+# the synthesized netlist.
+[[retimed]]
+registers = ["u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[50]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[51]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[52]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[53]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[54]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[55]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[56]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[57]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[58]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[59]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[60]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[61]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[62]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[63]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[64]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[65]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[66]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[67]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[68]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[69]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[70]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[71]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[72]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[73]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[74]",
+  "u_sequencer.u_datapath.seed_input[16]", "u_sequencer.u_datapath.seed_input[17]", "u_sequencer.u_datapath.seed_input[18]",
+  "u_sequencer.u_datapath.seed_input[19]", "u_sequencer.u_datapath.seed_input[20]", "u_sequencer.u_datapath.seed_input[21]",
+  "u_sequencer.u_datapath.seed_input[22]", "u_ingest.power_bias[0]", "u_sequencer.nco_strobe"]
+reason = "constant Booth sign-extension bits, a table's input register moved to its address, a constant bias bit and a strobe with no register of its name after synthesis"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_0"]
