@@ -112,9 +112,12 @@ export POST_CTS_TCL = $(TRK_ROOT)/flow/tree_repair.tcl
 # GLOBAL ROUTE
 # Layer adjustments for routing only. Placement keeps the floorplan's 0.3.
 export PRE_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/global_route.tcl
-# Setup repair on global-route parasitics is slow while setup misses by
-# several nanoseconds. Hold is repaired after the tree.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing repair run again on global-route parasitics. Placement
+# estimates take a net's Steiner length, but a net between two capture bands
+# of the macro column detours around the macros: on run 011's routed block a
+# 374 um net carried 0.177 pF, and extracted setup missed by 2.77 ns with
+# slews up to 5.2 ns, where the placed estimate missed by 0.24 ns.
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # DETAILED ROUTE AND FILL
 # Decap cells break M1.b in the kit's deck, so only plain fill is used.

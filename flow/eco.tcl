@@ -49,7 +49,10 @@ source $::env(TRK_ROOT)/flow/global_route.tcl
 remove_fillers
 global_route -start_incremental
 # Resized and new cells may move in legalization; their nets are rerouted.
-repair_timing -setup -repair_tns 100 -max_passes 10 -verbose
+# Rebuffering needs a global route of every net it touches, which a loaded
+# routed database lacks (RSZ-0074 on run 011's block), so setup repair only
+# sizes gates and swaps pins here.
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
 detailed_placement
 check_placement -verbose
@@ -75,8 +78,7 @@ puts "eco: [dict size $touched] nets rerouted"
 global_route -end_incremental
 
 # ROUTE AND FILL
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
