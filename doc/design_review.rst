@@ -9,9 +9,9 @@ cross-domain protocols, and gave S1 to S6. Every case held for the plan as it
 stood, and every fix is now in the specification or in *Niihau-TRK
 interface*.
 
-Three more faults of the plan came out later, in the first placed run, in
-the NCO unit test and in the first global route, and are listed as D1 to
-D3. Faults of the RTL found by
+Five more faults of the plan came out later, in the first placed run, in
+the NCO unit test, in the first global route and in the first routed
+blocks, and are listed as D1 to D5. Faults of the RTL found by
 the tests are not listed.
 
 The last column names the tests and runs that cover each case. Bench runs
@@ -268,3 +268,27 @@ repository cannot make yet.
        capture band under each macro, and the placement density is 0.65.
      - * run 010, global route with no overflow
        * ``scripts/check_floorplan.sh``, density of each band and strip
+   * - D4
+     - Capture bands of the macro column hold logic whose nets run to
+       another band. Metal2 to Metal4 cannot cross a macro, so such a net
+       leaves the column and comes back; placement and the tree's repair
+       time it by its Steiner length. Run 011 missed setup by 2.77 ns and
+       run 012 by 5.22 ns at sign-off, where the tree's repair read -0.24
+       and -0.10 ns, with slews up to 5.2 ns.
+     - high
+     - Design and timing repair run again on global-route parasitics,
+       which follow the detours (``SKIP_INCREMENTAL_REPAIR = 0``, commit
+       fa14a36). Still to come: keep each band to its own macro's capture
+       logic.
+     - * run 013 (flow variant r017): -0.315 ns at global route; its
+         routed and extracted figures are not in yet
+       * sign-off ``slack`` and ``electrical`` (open)
+   * - D5
+     - The state RAM's pins face south, into its capture band, but its
+       read data feed the north band, so placement put the capture flops
+       north of the macro and each read-data net runs around its 784 um
+       width (270 fF on an SRAM output whose limit is 64 fF, run 011).
+     - high
+     - Not fixed yet: turn the state RAM so that its pins face the north
+       band, or fence its capture flops beside its pins.
+     - * sign-off ``electrical`` (open)

@@ -10,12 +10,14 @@ specification.
 
 .. note::
 
-   The block has been placed (runs 001 to 004 with three lanes, 005 to 008
-   with two) but not routed. Every view listed under "Hand-off views" is
-   still to be produced. The outline was derived from the two-lane block of
-   run 006 and is derived again at RTL freeze from the routed block. The insertion
-   delay and power figures below are estimates until the first routed run
-   replaces them.
+   The block has been routed to GDS (runs 011 and 012) and the hand-off
+   views were written once, from run 011's routed block, by
+   ``make handoff``. Neither block meets timing yet (setup misses by
+   2.8 and 5.2 ns at the slow corner), so every view is a trial view: the
+   outline, pins and supply pins are as they will stay, the timing views
+   are not. The outline is derived again at RTL freeze from the routed
+   block. The insertion delay and power figures below are estimates until a
+   routed block that passes replaces them.
 
 Pins
 ----
@@ -180,8 +182,10 @@ Power
 * Our share of the static IR drop is 3% on each rail (36 mV at 1.2 V),
   counted from our TopMetal1 pins to the cells. The top level's drop up to
   those pins adds to ours, so the chip's IR limit less our 3% is what the top
-  level's grid may drop. The block's power at the workload's activity is not
-  measured yet.
+  level's grid may drop. On run 011's routed block the sign-off run read
+  43.2 mW at the workload's activity (clock tree 19.5 mW) and a static drop
+  of 0.095% (1.14 mV), fed over the TopMetal1 pins; the block does not meet
+  timing yet, so these are trial figures.
 
 Scan
 ----
@@ -225,24 +229,24 @@ Hand-off views
      - state
    * - GDS
      - full layout, TopMetal2 left empty
-     - not built yet
+     - trial view from run 011
    * - LEF abstract
      - outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1,
        obstructions on Metal1 to TopMetal1
-     - not built yet
+     - trial view from run 011
    * - Liberty
      - one file per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
        1.32 V -40 C)
-     - not built yet
+     - trial view from run 011
    * - netlist
      - Verilog after scan insertion and routing
-     - not built yet
+     - trial view from run 011
    * - SPEF
      - one file, extracted by OpenRCX with the platform's rules
-     - not built yet
+     - trial view from run 011
    * - SDC
      - ``func`` and ``shift``, clocks named as their ports
-     - not built yet
+     - trial view from run 011
    * - stage-delay figures and clone record
      - worst delay of each lane stage, each cloned driver's fanout and slack
        before and after
@@ -250,8 +254,8 @@ Hand-off views
        placement
 
 ``make handoff VARIANT=name`` writes all of these from a finished flow
-variant into ``build/handoff``. No routed block exists yet, so none has been
-built. Each Liberty file is written in a session that loads only its own corner,
+variant into ``build/handoff``. It ran once, on run 011's routed block
+(``make handoff VARIANT=r015``); those views do not meet timing. Each Liberty file is written in a session that loads only its own corner,
 from an SDC without ``set_driving_cell``. With several corners loaded, every
 view would get the slow clock-to-output. With a driving cell on the clock
 port, that cell's delay would be counted into every arc, and the top level
