@@ -54,3 +54,37 @@ Figures
      - 26,624, 7,354, 6,767, 278, 8, 0 violations (26, 19, 21, 10 and 1
        min); 77 min. 44 antenna violations, diodes, and a second route from
        1,413 violations
+
+Sign-off (``signoff run signoff/trk.toml -D variant=r016 -j 6 --record``)
+-----------------------------------------------------------------------------
+
+Run on the final database of this variant; 60 min, of which drc took 60.
+Every check passes but slack, electrical and clocks: lock, design, size,
+placement, structure, antenna, grid, crossings (9 of 9), bench, equiv,
+macros, parasitics, corners, coverage, constrained, exceptions, sdc,
+routing (0 router violations), power (42.0 mW), ir (0.101%, 1.21 mV), lvs,
+drc (0 violations), gatesim, rtl (147 of 29,417 compare points rest on
+random cycles), mutants (27 of 30, 19 of 20) and goals. The figures went to
+``runs/signoff.csv``. Placed cells 57,171, utilization 54.5%, signal wire
+4,459 mm, 450,665 vias.
+
+- slack: func setup at the slow corner -5.223 ns (476 of 18,193
+  endpoints, 323.9 ns in all), from ``u_sequencer.fetch_row[3]`` to the
+  schedule ROM's ``lane_0_code[1]``; typical -0.031 ns; hold -0.135 ns
+  fast, -0.134 ns slow, -0.026 ns typical. The worst path
+  (``runs/reports/012/setup_func_slow.txt``) has three single-drive gates
+  (nor2_1, nor2_1, nor4_1) each driving 165 to 171 fF, 0.7 to 3.7 ns a
+  stage: the detours of run 011's diagnosis, on other nets.
+- electrical: slew up to 5.004 ns (534 pins at the slow corner),
+  capacitance up to 630.8 fF (123 pins), fanout 16 to 32 at 14 clock
+  buffers at the roots of gated subtrees.
+- clocks: clock-pin slew at the typical corner up to 219 ps (limit 150),
+  37 of 8,790 pins. Mean core_clk arrival 2.139 ns slow, 0.920 ns fast.
+
+Own checks on the final database: scan shift simulation passes;
+``scripts/check_floorplan.sh`` fails the west strip's density (66.0%,
+limit 65%, ``runs/reports/012/floorplan_routed.txt``);
+``scripts/clock_tree.tcl`` reads 0.657 ns of skew at the slow corner, but
+its insertion figures on the routed database (1.041 to 1.698 ns) lie about
+0.9 ns below sign-off's mean arrival, so that reading is in doubt
+(``runs/reports/012/clock_tree.txt``); the stage balance passes (0.564 ns).

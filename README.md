@@ -13,24 +13,23 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Block after the clock tree and global route, run 010](doc/img/placed.png)
+![Routed block, run 012](doc/img/routed.png)
 
-The picture shows run 010 after global routing (placed cells, wires hidden):
-the macro column on the east edge, south to north the two dump RAMs, the three
-covariance RAMs and the state RAM, the logic in the west strip and the north
-band, and a 30 um capture band under each macro. The rest of each gap between
-macros is blocked. It was written by `scripts/layout_picture.tcl`.
+The picture shows the routed block of run 012 (flow variant r016), as the
+flow's final report step writes it: the macro column on the east edge, south
+to north the two dump RAMs, the three covariance RAMs and the state RAM, the
+logic in the west strip and the north band, and a 30 um capture band under
+each macro. `doc/img/placed.png` shows run 010 after global routing, written
+by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 010 (`runs/010-gap-blockage.rst`), flow
-variant r014, built from commit b595594, unless a row names another source.
-The RTL has changed once since then, in commit d1b143d: the sequencer's
-select copies are written in generate loops so that Icarus compiles them,
-with the same registers and behaviour (sequencer unit test, bench,
-four-state simulation and mutants pass on it). The design is not signed off:
-no full `signoff run` exists yet, and the checks that could run so far miss
-on the items listed in `signoff/pending`.
+The figures below come from run 012 (`runs/012-state-machines-kept.rst`),
+flow variant r016, built from commit e6261e3, and from its full sign-off run
+(`signoff run signoff/trk.toml -D variant=r016 --record`), unless a row names
+another source. The block is one level, so the command's timing is its flat
+timing. The design is not signed off: that run's misses are slack, electrical and
+clocks, each listed with its figure in `signoff/pending`. RTL freeze is not declared.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -39,48 +38,49 @@ Closed:
 - Full RTL at `LANES` = 2. The bench passes all ten runs, coverage is 98.8%
   of lines and 95.8% of branches, and both mutant bars pass (27 of 30, 19 of
   20). All of these run in CI.
-- Flow through the clock tree and global route: SRAM clocks on the register
-  tree, no global-route overflow, antenna repair at global route.
+- The flow to GDS: scan, clock tree with an own clock buffer per SRAM,
+  global route with no overflow, detailed route to 0 violations, antenna
+  repair, fill and GDS (runs 011 and 012).
+- Sign-off checks that pass on run 012: lock, design, size, placement,
+  structure, antenna, grid, crossings (9 of 9), bench, equiv, macros,
+  parasitics, corners, coverage, constrained, exceptions, sdc, routing (0
+  router violations), power (42.0 mW on the workload), ir (static drop
+  0.101%, 1.21 mV), lvs, drc (0 violations), gatesim (synthesized and final
+  netlists), rtl (the final netlist against the RTL; 147 of 29,417 compare
+  points rest on random cycles), mutants and goals. The run's figures are
+  recorded in `runs/signoff.csv`.
+- Hand-off views (`make handoff`): GDS, LEF abstract, Liberty for the slow,
+  typical and fast corners (each from its own session), netlist, SPEF and
+  SDC were written from run 011's routed block.
 - CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
-  empty HOME: 30 min 21 s on commit cbc5987, on a machine that was also
-  running a detailed route (the aim is 20 min).
-- Sign-off checks that pass before routing: lock, design, size, structure
-  and crossings (9 of 9) on run 010's globally routed database, and
-  placement, macros, grid and equiv (the placed netlist against the
-  synthesized one) on an earlier placement of nearly the same RTL (flow
-  variant r011).
+  empty HOME: 28 min 20 s on commit fa14a36, on a machine that was also
+  running two detailed routes (the aim is 20 min).
 
 Open (the next work):
-- Setup timing at placement varies by about 0.5 ns between placements of
-  nearly the same netlist. Run 010 reached WNS -0.147 ns and TNS -0.57 ns at
-  the slow corner with scan flops, clock gates, 5% derate and uncertainty
-  (goal: no worse than -0.35 ns). The CI placement of commit 7d89cea, whose
-  RTL differs only in how the sequencer's select copies are written, gave
-  -0.681 ns and -6.80 ns. Its worst path is the lane's stage 2, from the
-  alignment shift through the sign of the sum into the inversion copies
-  (-0.681 ns), so the goal is not met with margin.
-- Detailed routing of run 010 did not converge in this pass: 36,644
-  violations after iteration 0, 16,887 after iteration 1 and 15,850 after
-  iteration 2 (25 to 35 min each at 8 threads), nearly all Metal2 shorts and
-  spacing. The global route now leaves Metal2 a reserve of 0.55 (was 0.4),
-  which routed run 010's database globally with no overflow and a quarter
-  less Metal2 demand (flow variant r014h). Its detailed route ended
-  iteration 0 with 28,636 violations (36,644 in run 010) and had not
-  finished when this pass ended. No GDS,
-  so no DRC, LVS, IR drop, power, extracted timing or full `signoff run`
-  exists yet, and the hand-off views have not been written from a finished
-  block.
-- Clock skew at the slow corner is 0.619 ns after the tree (limit 0.6 ns).
-  The latest sink is a covariance RAM clock pin whose leaf buffer is 173 um
-  away, because the nearer leaf nets already drive 8 loads.
-- The sign-off `rtl` check does not prove the netlist against the RTL.
-  Yosys recodes 32 state machines and merges equal registers after naming
-  the flops, so the check pairs them by the wrong names. All ten bench runs
-  pass on the synthesized netlist of run 010 in our own Verilator run from
-  all-zero flops. The sign-off `gatesim` check has run only on run 009's
-  synthesized netlist (10 of 10 runs). The fix is in synthesis (`-nofsm` and
-  flops named after their output nets) and needs a new run.
-- The placed cell count is 52,646 against the planned 33,000.
+- Setup timing of the routed block. Sign-off reads func setup at the slow
+  corner of -5.223 ns (476 of 18,193 endpoints, 323.9 ns in all) on run 012
+  and -2.773 ns on run 011, where the tree's repair had read -0.104 and
+  -0.242 ns on placement estimates. The worst nets run between capture bands
+  of the macro column, or from a macro's pins to flops on its far side, and
+  detour around the macros, which placement estimates do not see (run 011,
+  section "Diagnosis"). Repair on global-route parasitics is now in the flow
+  (commit fa14a36); on run 012's tree it left -0.315 ns at global route
+  (flow variant r017, run 013), whose detailed route had not finished when
+  these figures were written. The floorplan fix is still to come: the state
+  RAM's pins face south while its capture flops sit north of it.
+- Hold misses by up to 0.135 ns at the fast corner (32 endpoints, the
+  dump RAMs' write data), 0.134 ns slow and 0.026 ns typical.
+- Electrical: slew up to 5.0 ns (limit 2.507), capacitance up to 631 fF
+  (limit 300), and fanout 16 to 32 at 14 clock buffers at the roots of gated
+  subtrees (limit 8), on run 012.
+- Clock skew: 0.552 ns slow and 0.336 ns fast after the tree (limit 0.6).
+  On run 012's final database `scripts/clock_tree.tcl` reads 0.657 ns at
+  the slow corner, but its insertion figures there (1.041 to 1.698 ns) lie
+  about 0.9 ns below the sign-off run's mean clock arrival, so our script's
+  reading of a routed database is in doubt. Sign-off's own `clocks` check
+  misses on clock-pin slew at the typical corner (219 ps, limit 150).
+- Density of the west strip on the routed block: 66.0% (our limit 65%).
+- The placed cell count is 56,982 (run 011) against the planned 33,000.
 - RTL freeze is not declared: it waits for a routed block that passes.
 
 ## Targets and results
@@ -94,18 +94,22 @@ Open (the next work):
 | lane stage balance | within 0.7 ns | 4.79, 4.65, 4.38, 4.95 ns, spread 0.564 ns, on the lane alone | `scripts/stage_balance.tcl` |
 | bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench, ten runs |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.8% of branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` (commit d1b143d) |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.147 ns, TNS -0.57 ns (run 010); -0.681 ns, -6.80 ns in the CI placement of commit 7d89cea | `flow/timing.tcl` |
-| core clock, slow corner, after global route | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.183 ns, TNS -0.98 ns (placement parasitics, propagated clocks) | run 010 |
-| hold, after global route | 50 ps uncertainty | slow +0.064 ns, fast -0.011 ns (TNS -0.10 ns) | run 010 |
-| insertion delay | at most 2.7 ns | slow 1.924 to 2.543 ns, fast 0.941 to 1.422 ns | `scripts/clock_tree.tcl`, run 010 after the tree |
-| skew | at most 0.6 ns | slow 0.619 ns (miss), fast 0.481 ns | same |
-| placed cells | about 33,000 | 52,646 (45,189 logic cells at synthesis) | run 010 |
-| utilization | 54% on the routed block | 50.4% placed, 54.5% after global route | run 010, `scripts/check_floorplan.sh` |
-| global route | no overflow | 0 overflow, 5,562 mm of wire | run 010 |
-| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 010 |
-| static IR drop | 3% per rail | not run | |
-| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes | `scripts/scan_shift/run.sh` |
+| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (four survivors, below) | sign-off run of run 012 |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.494 ns, TNS -6.04 ns (run 012, and CI on commit fa14a36); -0.147 ns in run 010, -0.681 ns in run 011 | `flow/timing.tcl` |
+| core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.104 ns, TNS -0.21 ns (placement parasitics, propagated clocks) | run 012, `flow/tree_repair.tcl` |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -5.223 ns (miss), func typical -0.031 ns (miss), func fast +3.3 ns; shift passes | sign-off `slack`, run 012 |
+| hold, routed, extracted | slack at least 0 | -0.135 ns fast, -0.134 ns slow, -0.026 ns typical (miss) | sign-off `slack`, run 012 |
+| insertion delay | at most 2.7 ns | slow 1.940 to 2.491 ns, fast 0.929 to 1.265 ns after the tree | `scripts/clock_tree.tcl`, run 012 |
+| skew | at most 0.6 ns | 0.552 ns slow, 0.336 ns fast after the tree; on the final database the script reads 0.657 ns slow (in doubt, see above) | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | misses: slew 5.0 ns, 631 fF, clock fanout 32 | sign-off `electrical`, run 012 |
+| placed cells | about 33,000 | 57,171 (45,669 logic cells at synthesis) | sign-off `placement` |
+| utilization | 54% on the routed block | 54.4% (west strip 66.0%, limit 65%) | `scripts/check_floorplan.sh`, run 012 |
+| routing | no overflow, no router violation | 0 overflow, 5,724 mm at global route; 0 router violations | run 012, sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC 0 violations, LVS clean (SRAMs as the kit's black boxes), antennas 0 | sign-off `drc`, `lvs`, `antenna` |
+| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 012 |
+| static IR drop | 3% per rail | 0.101% (1.21 mV) on each rail, fed over the TopMetal1 pins | sign-off `ir` |
+| power (workload) | not specified | 42.0 mW (clock tree 18.7 mW) | sign-off `power` |
+| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on run 012's final database | `scripts/scan_shift/run.sh` |
 | reset behaviour | no control output unknown after reset | 24 checks pass | `scripts/reset_4state/run.sh` |
 
 Known weaknesses of the filter and of the tests are listed in the
@@ -123,7 +127,7 @@ counter's saturation, which no short bench reaches.
 | `make flow VARIANT=name` | the flow to GDS into `build/flow`, in flow variant `name` (default `base`) |
 | `make signoff VARIANT=name` | the flow, then `signoff run signoff/trk.toml -D variant=name`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance |
 | `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record, into `build/handoff` |
-| `flow/eco.sh source eco` | the scripted ECO on a finished variant's routed database (written, not yet run) |
+| `flow/eco.sh source eco` | the scripted ECO on a finished variant's routed database: sizing and pin swaps on extracted wires, hold repair, reroute of the touched nets (repair tried on run 011; its detailed route has not run to the end) |
 | `flow/run.sh place` | the flow through placement into `build/flow` |
 
 Tools needed: the `signoff` command installed on the machine (the project's
