@@ -44,6 +44,56 @@ The worst remaining endpoint at global route is in lane 1's stage 1
 gated subtrees (sign-off ``electrical``, run 012) are not repaired here:
 repair_design leaves clock nets alone.
 
-Detailed route: 26,422 violations after iteration 0 (30 min on 8 shared
-threads). The rest of the route, the extracted timing and the sign-off run
-of this variant were not finished when this record was written.
+Detailed route and sign-off checks
+----------------------------------
+
+Detailed route, 8 threads on a shared machine: 26,422, 7,725, 6,693, 367,
+42 and 0 violations after iterations 0 to 5; antenna rounds after the route
+until ``check_antennas`` found none; GDS at 23:36, 113 min after the route
+began.
+
+``signoff run signoff/trk.toml -D variant=r017 --only
+slack,electrical,clocks,antenna,routing,placement`` (the other checks were
+not run on this variant):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run 012
+     - run 013
+   * - setup, func, slow
+     - -5.223 ns, 476 endpoints, 323.9 ns in all
+     - -2.344 ns, 299 endpoints, 126.2 ns in all
+   * - setup, func, typical
+     - -0.031 ns
+     - passes
+   * - hold, fast / slow / typical
+     - -0.135 / -0.134 / -0.026 ns
+     - -0.123 / -0.112 / -0.006 ns
+   * - slew, slow corner
+     - 5.004 ns, 534 pins over
+     - 5.540 ns, 354 pins over
+   * - capacitance, slow corner
+     - 630.8 fF, 123 pins over
+     - 506.2 fF, 94 pins over
+   * - clock fanout
+     - 14 buffers over 8 (up to 32)
+     - the same 14
+   * - clock-pin slew, typical
+     - 219 ps, 37 pins
+     - 269 ps, 29 pins
+   * - antenna, placement
+     - pass
+     - pass
+
+Repair on global-route parasitics halves the setup miss but does not close
+it: global routing read -0.315 ns, extraction -2.344 ns. The worst path is
+the same as in run 012 (``fetch_row[3]`` to the schedule ROM's
+``operand_0_code[1]``), through two single-drive nor2 gates that each drive
+164 to 174 fF; global routing did not show those loads, so repair left
+them. Whether the router detoured these nets further than their global
+route, or global routing routes them over the macros where the detailed
+router cannot, was not examined. The state RAM's read-data flops still
+drive up to 506 fF (review finding D5), and the clock-net fanout is
+untouched. This run is not recorded in ``runs/signoff.csv``.

@@ -65,8 +65,11 @@ Open (the next work):
   detour around the macros, which placement estimates do not see (run 011,
   section "Diagnosis"). Repair on global-route parasitics is now in the flow
   (commit fa14a36); on run 012's tree it left -0.315 ns at global route
-  (flow variant r017, run 013), whose detailed route had not finished when
-  these figures were written. The floorplan fix is still to come: the state
+  (flow variant r017, run 013), and the routed block of run 013 reads
+  -2.344 ns at sign-off (299 endpoints, 126.2 ns in all; typical setup
+  passes), with the same worst path through two weak gates that global
+  routing did not show loaded (`runs/013-global-route-repair.rst`; only
+  slack, electrical, clocks, antenna, routing and placement were run on it). The floorplan fix is still to come: the state
   RAM's pins face south while its capture flops sit north of it.
 - Hold misses by up to 0.135 ns at the fast corner (32 endpoints, the
   dump RAMs' write data), 0.134 ns slow and 0.026 ns typical.
