@@ -280,8 +280,8 @@ repository cannot make yet.
        which follow the detours (``SKIP_INCREMENTAL_REPAIR = 0``, commit
        fa14a36). Still to come: keep each band to its own macro's capture
        logic.
-     - * run 013 (flow variant r017): -0.315 ns at global route; its
-         routed and extracted figures are not in yet
+     - * run 013 (flow variant r017): -0.315 ns at global route, -2.344
+         ns at sign-off on the routed block (run 012: -5.223 ns)
        * sign-off ``slack`` and ``electrical`` (open)
    * - D5
      - The state RAM's pins face south, into its capture band, but its

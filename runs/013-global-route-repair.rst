@@ -83,9 +83,12 @@ not run on this variant):
    * - clock-pin slew, typical
      - 219 ps, 37 pins
      - 269 ps, 29 pins
-   * - antenna, placement
+   * - antenna, placement, routing
      - pass
-     - pass
+     - pass (0 router violations)
+   * - placed cells, utilization
+     - 57,171, 54.5%
+     - 57,719, 54.8%
 
 Repair on global-route parasitics halves the setup miss but does not close
 it: global routing read -0.315 ns, extraction -2.344 ns. The worst path is
