@@ -59,6 +59,9 @@ export DIE_AREA = 0 0 1471.68 2207.52
 export CORE_AREA = 20.16 18.90 1451.52 2188.62
 export MAKE_TRACKS = $(TRK_ROOT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(TRK_ROOT)/flow/fastroute.tcl
+# Wire parasitics for placement and global-route estimates, refitted to the
+# extraction of run 013 (see the file).
+export LAYER_PARASITICS_FILE = $(TRK_ROOT)/flow/rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export IO_PLACER_H = Metal3
@@ -81,7 +84,16 @@ export POST_RESIZE_TCL = $(TRK_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TRK_ROOT)/flow/placed.tcl
 
 # REPAIR
-export HOLD_SLACK_MARGIN = 0.03
+# Run 013's sign-off missed hold by up to 0.123 ns at the fast corner on the
+# dump RAMs' write data, which the flow had repaired to +0.03 ns; the
+# margin is raised, and the routed ECO repairs on extracted parasitics.
+export HOLD_SLACK_MARGIN = 0.08
+# Slew and capacitance are repaired with 20% in hand: with the refitted
+# per-layer values applied to run 013's routed lengths, nets over 50 fF
+# extract at 1.05 times the fit at the median and 1.22 times at the 90th
+# percentile (scripts/rc_fit).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # SCAN
 # Flops become scan flops after the floorplan, before the grid exists. The
@@ -118,6 +130,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/global_route.tcl
 # 374 um net carried 0.177 pF, and extracted setup missed by 2.77 ns with
 # slews up to 5.2 ns, where the placed estimate missed by 0.24 ns.
 export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(TRK_ROOT)/flow/post_global_route.tcl
 
 # DETAILED ROUTE AND FILL
 # Decap cells break M1.b in the kit's deck, so only plain fill is used.

@@ -10,14 +10,24 @@ set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
-# Extracted wires are read back as SPEF, as the flow's final report does,
-# so that the timer uses them.
+# PARASITICS
+# The routed wires are extracted with the kit's OpenRCX rules, as sign-off
+# does, and read back as SPEF with the capacitance scaled for each corner as
+# sign-off scales it (1.12 slow, 0.88 fast; see flow/rc.tcl).
 proc eco_parasitics {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $::env(RESULTS_DIR)/${name}_$corner.spef
+    if {[exec grep -c "^\\*C_UNIT $scale PF" $::env(RESULTS_DIR)/${name}_$corner.spef] != 1} {
+      error "eco: no capacitance unit to scale in $spef"
+    }
+    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
+  }
 }
 
 proc eco_report {label} {
@@ -29,57 +39,133 @@ proc eco_report {label} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
       [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
-}
-
-eco_parasitics eco_before
-eco_report "routed"
-
-# Every instance and net before the repair, to find what it changed.
-set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# REPAIR
-# The routing layers and their reserves are the flow's, so that the
-# incremental global route matches the guides that the wires follow.
-source $::env(FASTROUTE_TCL)
-source $::env(TRK_ROOT)/flow/global_route.tcl
-remove_fillers
-global_route -start_incremental
-# Resized and new cells may move in legalization; their nets are rerouted.
-# Rebuffering needs a global route of every net it touches, which a loaded
-# routed database lacks (RSZ-0074 on run 011's block), so setup repair only
-# sizes gates and swaps pins here.
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
-detailed_placement
-check_placement -verbose
-
-# Nets of new, resized or moved cells lose their wires.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_[string map {" " _} $label]_electrical.rpt
+  foreach kind {slew capacitance fanout} {
+    puts [format "%s: %-4s max %s violations %d" $label slow $kind [sta::max_${kind}_violation_count]]
   }
 }
+
+# Every instance with its master and location, and every net with its pins,
+# before the changes, to find what they touched.
+proc eco_snapshot {} {
+  set insts [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Nets whose pins changed, or whose cells were added, resized or moved.
+proc eco_touched {before} {
+  lassign $before insts nets
+  set block [ord::get_db_block]
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $touched $name]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} {
+      dict set touched $name $net
+    }
+  }
+  return $touched
+}
+
+# The routed block's own figures are the sign-off run's (or the final
+# report's): extracted parasitics read in this session ahead of the repair's
+# estimates stop repair_design with EST-0104.
+set before [eco_snapshot]
+
+# GLOBAL ROUTE
+# A loaded routed database has no global route. The nets are routed
+# globally again, after pin access as in the flow's step and with the
+# flow's layers and reserves, so that the repair's changes can be routed
+# incrementally and the detailed router gets guides for them.
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(TRK_ROOT)/flow/global_route.tcl
+set_thread_count $::env(NUM_CORES)
+pin_access
+global_route -congestion_iterations 30
+
+# CLOCK NETS
+# The clock-net repairs of flow/clock_nets.tcl (fanout over 8 at a tree
+# buffer, leaf buffers across a macro from their registers), for blocks
+# whose tree was built before they were in the flow. They edit the database
+# before any estimate is made: edits made while the repair's estimates are
+# live stop repair_design with EST-0104.
+if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
+  source $::env(TRK_ROOT)/flow/clock_nets.tcl
+}
+# Repair on global-route estimates stops in repair_design with RSZ-0074 on
+# a loaded routed block (run 013's: "found route to 1 pins, expected 2"),
+# even after pin access, so the repair estimates wires by placement, with
+# flow/rc.tcl's values; the extraction after the reroute is what counts.
+estimate_parasitics -placement
+eco_report "placement estimate"
+
+# REPAIR
+# Outside an incremental global route: inside one, setup repair on
+# placement estimates stopped with GRT-0703 on run 013's block.
+set start [clock seconds]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+puts "eco repair_design: [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
+puts "eco setup repair: [expr {[clock seconds] - $start}] s"
+set start [clock seconds]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+puts "eco hold repair: [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement -verbose
+eco_report "after repair, estimated"
+
+# Nets of new, resized or moved cells, and nets whose pins changed, lose
+# their wires; global routing then runs again in full, so that every net
+# has a guide, and the detailed router keeps the wires that are left.
+set touched [eco_touched $before]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-global_route -end_incremental
+# The wires left in place take their tracks, so this global route may end
+# with some overflow (GRT-0116 on run 013's block); its guides only steer
+# the detailed router, which resolves what is left.
+global_route -congestion_iterations 30 -allow_congestion
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+set rounds 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log] && $rounds < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$rounds.rpt -verbose 1
+  incr rounds
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -6,13 +6,21 @@
 # cells on both sides of the column, and Metal1 to Metal4 cannot cross a
 # macro, so global routing overflowed there. The space left above the state
 # RAM is the band for the packet engine and the fab_clk domain.
+# Name, gap below, orientation. The state RAM is mirrored (MX), so that its
+# pins face north into the north band: its read data go to the packet engine
+# and the NCO unit there, and with the pins south each read-data net ran
+# around the 784 um wide macro (runs 011 to 013: up to 506 fF on a capture
+# flop's output). Its gap then holds no capture band and is blocked whole.
 set column {
-  u_dump_ram_lo 120
-  u_dump_ram_hi 120
-  u_cov_ram_0   240
-  u_cov_ram_1   240
-  u_cov_ram_2   240
-  u_state_ram   230
+  u_dump_ram_lo 120 R0
+  u_dump_ram_hi 120 R0
+  u_cov_ram_0   240 R0
+  u_cov_ram_1   240 R0
+  u_cov_ram_2   240 R0
+  u_state_ram   230 MX
+}
+if {[info exists ::env(TRK_STATE_RAM_ORIENT)]} {
+  lset column end $::env(TRK_STATE_RAM_ORIENT)
 }
 set halo_pins 8.0
 set halo 10.0
@@ -33,7 +41,7 @@ proc create_halo {x1 y1 x2 y2} {
 
 set y $core_bottom
 set previous_top {}
-foreach {name gap} $column {
+foreach {name gap orient} $column {
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [regexp "(^|\\.|/)${name}(\\.|/)" [$inst getName]]} {
@@ -51,21 +59,30 @@ foreach {name gap} $column {
   # Bottom edge on a row boundary, right edge on the core edge.
   set y [expr {$core_bottom + ceil(($y + $gap - $core_bottom) / $row_height) * $row_height}]
   set x [expr {$core_right - $width}]
-  $inst setOrient R0
+  $inst setOrient $orient
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
   $inst setPlacementStatus FIRM
-  puts [format "macro %-14s %-32s at %8.2f %8.2f" $name [$master getName] $x $y]
+  set box [$inst getBBox]
+  if {abs([ord::dbu_to_microns [$box xMin]] - $x) > 0.01 || abs([ord::dbu_to_microns [$box yMin]] - $y) > 0.01} {
+    error "macro column: $name lies at [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]], not at $x $y"
+  }
+  puts [format "macro %-14s %-32s %s at %8.2f %8.2f" $name [$master getName] $orient $x $y]
 
-  # Keep-outs: a narrower one on the pin edge, so capture registers sit close.
-  create_halo [expr {$x - $halo}] [expr {$y - $halo_pins}] $x [expr {$y + $height + $halo}]
-  create_halo $x [expr {$y - $halo_pins}] $core_right $y
-  create_halo $x [expr {$y + $height}] $core_right [expr {$y + $height + $halo}]
+  # Keep-outs: a narrower one on the pin edge (south for R0, north for MX),
+  # so that capture registers sit close.
+  set south [expr {$orient eq "MX" ? $halo : $halo_pins}]
+  set north [expr {$orient eq "MX" ? $halo_pins : $halo}]
+  create_halo [expr {$x - $halo}] [expr {$y - $south}] $x [expr {$y + $height + $north}]
+  create_halo $x [expr {$y - $south}] $core_right $y
+  create_halo $x [expr {$y + $height}] $core_right [expr {$y + $height + $north}]
 
-  # Gap below, down to the macro underneath, except the capture band.
-  if {$previous_top ne {} && $y - $capture_band > $previous_top} {
-    create_halo [expr {$x - $halo}] $previous_top $core_right [expr {$y - $capture_band}]
+  # Gap below, down to the macro underneath: blocked except the capture band
+  # of a macro whose pins face south, blocked whole under a mirrored one.
+  set band [expr {$orient eq "MX" ? $south : $capture_band}]
+  if {$previous_top ne {} && $y - $band > $previous_top} {
+    create_halo [expr {$x - $halo}] $previous_top $core_right [expr {$y - $band}]
   }
 
   set y [expr {$y + $height}]
-  set previous_top [expr {$y + $halo}]
+  set previous_top [expr {$y + $north}]
 }

@@ -4,7 +4,7 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TRK_ODB)
 read_sdc $::env(TRK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TRK_ROOT)/flow/rc.tcl
 estimate_parasitics -placement
 
 # The instance path of a register, from its flattened name.

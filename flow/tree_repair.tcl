@@ -46,6 +46,8 @@ foreach inst [$block getInsts] {
   }
 }
 
+source $::env(TRK_ROOT)/flow/clock_nets.tcl
+
 # REATTACH SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own, a sibling of the leaf buffers
 # that clock the registers: the new buffer hangs on the free-running net
@@ -124,6 +126,13 @@ estimate_parasitics -placement
 set start [clock seconds]
 repair_timing_helper -setup -max_passes 20
 puts "setup repair: [expr {[clock seconds] - $start}] s"
+source $::env(TRK_ROOT)/flow/rebuffer_chains.tcl
+if {[::remove_rebuffer_chains 4]} {
+  estimate_parasitics -placement
+  set start [clock seconds]
+  repair_timing_helper -setup -max_passes 10 -skip_buffering
+  puts "setup repair without buffering: [expr {[clock seconds] - $start}] s"
+}
 set start [clock seconds]
 repair_timing_helper -hold
 puts "hold repair: [expr {[clock seconds] - $start}] s"

@@ -12,3 +12,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 011,011-first-routed.rst,GDS and full sign-off,1471.68x2207.52,2,45334,56982,1120635,54.6,-2.773,-178.90,-0.159,0,0,
 012,012-state-machines-kept.rst,GDS and full sign-off,1471.68x2207.52,2,45669,57171,1116887,54.5,-5.223,-323.90,-0.135,0,0,
 013,013-global-route-repair.rst,GDS and partial sign-off,1471.68x2207.52,2,45669,57719,1126349,54.8,-2.344,-126.20,-0.123,0,0,
+014,014-calibrated-estimates.rst,global route (flow estimates; stopped),1471.68x2207.52,2,45669,,,,-2.373,-135.40,,0,,

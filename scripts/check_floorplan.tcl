@@ -10,15 +10,19 @@ set ::failures 0
 set utilization_target 54.0   ;# cells and macros over the core, routed block
 set growth {1.05 1.15}        ;# tree, hold buffers and antenna diodes after placement (run 010: 1.08)
 set region_density_max 65.0
-set halo_pins_min 8.0         ;# south edge of each macro, where its pins are
-set halo_min 10.0             ;# west and north edges
+set halo_pins_min 8.0         ;# the pin edge of each macro
+set halo_min 10.0             ;# the other edges
+# Name, master, orientation: R0 faces the pins south, MX north.
 set column {
-  u_dump_ram_lo RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_dump_ram_hi RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_cov_ram_0   RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_cov_ram_1   RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_cov_ram_2   RM_IHPSG13_2P_256x32_c2_bm_bist
-  u_state_ram   RM_IHPSG13_1P_256x64_c2_bm_bist
+  u_dump_ram_lo RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_dump_ram_hi RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_cov_ram_0   RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_cov_ram_1   RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_cov_ram_2   RM_IHPSG13_2P_256x32_c2_bm_bist R0
+  u_state_ram   RM_IHPSG13_1P_256x64_c2_bm_bist MX
+}
+if {[info exists ::env(TRK_STATE_RAM_ORIENT)]} {
+  lset column end $::env(TRK_STATE_RAM_ORIENT)
 }
 set clock_band 60.0           ;# core_clk and core_rst_n within this of mid-west
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -73,15 +77,16 @@ foreach inst [$block getInsts] {
     lappend macros $inst
   }
 }
-check [expr {[llength $macros] == [llength $column] / 2}] \
-  "[llength $macros] macros in the block, [expr {[llength $column] / 2}] planned"
+check [expr {[llength $macros] == [llength $column] / 3}] \
+  "[llength $macros] macros in the block, [expr {[llength $column] / 3}] planned"
 
 set by_height [lsort -real -index 0 [lmap inst $macros {
-  list [um [lindex [$inst getOrigin] 1]] $inst
+  list [um [[$inst getBBox] yMin]] $inst
 }]]
 set placed_order [lmap entry $by_height { lindex $entry 1 }]
 set index 0
-foreach {name master} $column {
+set orients [dict create]
+foreach {name master orient} $column {
   set inst [lindex $placed_order $index]
   incr index
   if {$inst eq ""} {
@@ -93,8 +98,9 @@ foreach {name master} $column {
     "column position $index (from south) holds [$inst getName], planned $name"
   check [expr {[[$inst getMaster] getName] eq $master}] \
     "[$inst getName] is a [[$inst getMaster] getName]"
-  check [expr {[$inst getOrient] eq "R0"}] \
-    "[$inst getName] orientation [$inst getOrient], R0 faces the pins south"
+  check [expr {[$inst getOrient] eq $orient}] \
+    "[$inst getName] orientation [$inst getOrient], planned $orient"
+  dict set orients [$inst getName] [$inst getOrient]
   check [expr {abs([lindex $box 2] - $core_x2) < 0.5}] \
     [format "%s east edge %.2f um from the core edge" [$inst getName] [expr {$core_x2 - [lindex $box 2]}]]
   check [expr {[$inst getPlacementStatus] in {FIRM LOCKED}}] \
@@ -110,10 +116,13 @@ foreach blockage [$block getBlockages] {
 }
 foreach inst $macros {
   lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set mirrored [expr {[dict exists $orients [$inst getName]] && [dict get $orients [$inst getName]] eq "MX"}]
+  set south [expr {$mirrored ? $halo_min : $halo_pins_min}]
+  set north [expr {$mirrored ? $halo_pins_min : $halo_min}]
   set sides [dict create \
-    south [list [list $x1 [expr {$y1 - $halo_pins_min}] $x2 $y1] $halo_pins_min] \
+    south [list [list $x1 [expr {$y1 - $south}] $x2 $y1] $south] \
     west [list [list [expr {$x1 - $halo_min}] $y1 $x1 $y2] $halo_min] \
-    north [list [list $x1 $y2 $x2 [expr {min($y2 + $halo_min, $core_y2)}]] $halo_min]]
+    north [list [list $x1 $y2 $x2 [expr {min($y2 + $north, $core_y2)}]] $north]]
   dict for {side entry} $sides {
     lassign $entry strip width
     lassign $strip sx1 sy1 sx2 sy2

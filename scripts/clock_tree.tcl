@@ -11,7 +11,7 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(TRK_ROOT)/flow/rc.tcl
 
 set block [ord::get_db_block]
 set routed 0
