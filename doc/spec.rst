@@ -891,26 +891,32 @@ derived again from the measured cell area (run 002).
 Macros
 ~~~~~~
 
-The six macros stand in one column flush with the east core edge, unrotated
-(R0), with their pins on their south edge. South to north: ``u_dump_ram_lo``,
-``u_dump_ram_hi``, ``u_cov_ram_0``, ``u_cov_ram_1``, ``u_cov_ram_2``,
-``u_state_ram``. This follows the data flow. The dump RAMs face ingest in the
-south of the west strip, the covariance RAMs face the lane cluster in the
-middle, and the state RAM sits under the packet band, next to the NCO unit
-and the packet engine.
+The six macros stand in one column flush with the east core edge. South to
+north: ``u_dump_ram_lo``, ``u_dump_ram_hi``, ``u_cov_ram_0``,
+``u_cov_ram_1``, ``u_cov_ram_2``, ``u_state_ram``. This follows the data
+flow. The dump RAMs face ingest in the south of the west strip, the
+covariance RAMs face the lane cluster in the middle, and the state RAM sits
+under the packet band, next to the NCO unit and the packet engine. The five
+two-port RAMs are unrotated (R0), with their pins on their south edge. The
+state RAM is mirrored about the x axis (MX), so that its pins face north
+into the north band, where its read data are used; with its pins south
+(runs 001 to 014) its read-data and write-data nets ran around the macro
+(runs 011 and 014).
 
 * The column is 5 x 136.97 + 118.78 = 803.63 um tall, which leaves 1,366 um
   of core height for the gaps under each macro and the north band.
-* A band of 30 um under each macro holds the read-capture registers under
-  the data-out pins and the hold buffers of the inputs. The flow asks for
+* A band of 30 um under each two-port macro holds the read-capture
+  registers under the data-out pins and the hold buffers of the inputs; the
+  state RAM's capture registers stand in the north band above its pins. The flow asks for
   gaps of 120, 120, 240, 240, 240 and 230 um from south to north and rounds
   each macro's lower edge up to the row grid. Between two macros the rest of
   the gap is a placement blockage, so the gaps are routing channels. Logic
   placed deep inside a gap was wired to cells on both sides of the column,
   which Metal1 to Metal4 cannot cross, and global routing overflowed there
-  (run 010). The gap under the low dump RAM stays open.
-* Keep-outs of 8 um run along the south (pin) edge of each macro and 10 um
-  along its west and north edges. The west strip is then about 718 um wide
+  (run 010). The gap under the low dump RAM stays open, and the gap under
+  the mirrored state RAM is blocked whole.
+* Keep-outs of 8 um run along the pin edge of each macro (south, and north
+  for the state RAM) and 10 um along its other two free edges. The west strip is then about 718 um wide
   beside the two-port macros and 637 um beside the state RAM.
 
 .. list-table:: Macro positions in core coordinates (origin at the south-west core corner), as placed in runs 007 and 008

@@ -22,8 +22,20 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
+  # Extracted wires reach the timer only when read back as SPEF: without
+  # that, run 012's final database read about 0.9 ns less insertion than
+  # sign-off. The capacitance is scaled for the corner as sign-off scales
+  # it (1.12 slow, 0.88 fast; see flow/rc.tcl).
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join [file dirname $::env(TRK_ODB)] clock_tree_$corner.spef]
+  write_spef $spef
+  set scale [expr {$corner eq "slow" ? 1.12 : $corner eq "fast" ? 0.88 : 1.0}]
+  exec sed -i -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef
+  if {$scale != 1.0 && [exec grep -c "^\\*C_UNIT $scale PF" $spef] != 1} {
+    error "clock_tree: no capacitance unit to scale in $spef"
+  }
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
