@@ -153,18 +153,26 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-# The wires left in place take their tracks, so this global route may end
-# with some overflow (GRT-0116 on run 013's block); its guides only steer
-# the detailed router, which resolves what is left.
+# With the flow's reserves this global route ended with overflow on run
+# 013's block (GRT-0116), and after antenna repair the detailed router then
+# refused the guides (DRT-0352). Its guides only steer the detailed router
+# over the nets that lost their wires, so the reserves are lowered here.
+set_global_routing_layer_adjustment Metal2 0.45
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
 global_route -congestion_iterations 30 -allow_congestion
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
 set rounds 0
 while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log] && $rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$rounds.rpt -verbose 1
   incr rounds
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log]} {
+  puts "eco: antenna violations remain after $rounds rounds"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
