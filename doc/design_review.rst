@@ -278,8 +278,10 @@ repository cannot make yet.
      - high
      - Design and timing repair run again on global-route parasitics,
        which follow the detours (``SKIP_INCREMENTAL_REPAIR = 0``, commit
-       fa14a36). Still to come: keep each band to its own macro's capture
-       logic.
+       fa14a36), with wire capacitance per layer fitted to run 013's
+       extraction and scaled per corner as sign-off scales it
+       (``flow/rc.tcl``, run 014). Still to come: keep each band to its own
+       macro's capture logic.
      - * run 013 (flow variant r017): -0.315 ns at global route, -2.344
          ns at sign-off on the routed block (run 012: -5.223 ns)
        * sign-off ``slack`` and ``electrical`` (open)
@@ -289,6 +291,13 @@ repository cannot make yet.
        north of the macro and each read-data net runs around its 784 um
        width (270 fF on an SRAM output whose limit is 64 fF, run 011).
      - high
-     - Not fixed yet: turn the state RAM so that its pins face the north
-       band, or fence its capture flops beside its pins.
-     - * sign-off ``electrical`` (open)
+     - The state RAM is mirrored (MX), its pins facing the north band, and
+       the gap under it is blocked (``flow/macros.tcl``, run 015). With the
+       pins south, run 014's global route also found the write data
+       detoured: the last gate of the write-data mux in the north band, its
+       capture flop south of the macro (392 fF, -2.373 ns).
+     - * run 015 (flow variant r019): -1.262 ns at global route, the worst
+         endpoints in lane stage 1, none at the state RAM
+       * ``scripts/check_floorplan.sh``: the state RAM's orientation and
+         its pin-edge keep-out
+       * sign-off ``electrical`` (see the README for the figures)

@@ -94,54 +94,159 @@ proc eco_touched {before} {
   return $touched
 }
 
-# The routed block's own figures are the sign-off run's (or the final
-# report's): extracted parasitics read in this session ahead of the repair's
-# estimates stop repair_design with EST-0104.
+eco_parasitics eco_before
+eco_report "routed"
 set before [eco_snapshot]
-
-# GLOBAL ROUTE
-# A loaded routed database has no global route. The nets are routed
-# globally again, after pin access as in the flow's step and with the
-# flow's layers and reserves, so that the repair's changes can be routed
-# incrementally and the detailed router gets guides for them.
 remove_fillers
+
+# A global route of the loaded block, after pin access as in the flow's
+# step: without one, the first pin swap crashed in the global router's
+# dirty-net callback (run 015's block). Its guides are replaced after the
+# repair.
 source $::env(FASTROUTE_TCL)
 source $::env(TRK_ROOT)/flow/global_route.tcl
 set_thread_count $::env(NUM_CORES)
 pin_access
-global_route -congestion_iterations 30
+global_route -congestion_iterations 30 -allow_congestion
 
-# CLOCK NETS
-# The clock-net repairs of flow/clock_nets.tcl (fanout over 8 at a tree
-# buffer, leaf buffers across a macro from their registers), for blocks
-# whose tree was built before they were in the flow. They edit the database
-# before any estimate is made: edits made while the repair's estimates are
-# live stop repair_design with EST-0104.
-if {[info exists ::env(ECO_CLOCK)] && $::env(ECO_CLOCK)} {
-  source $::env(TRK_ROOT)/flow/clock_nets.tcl
+# REPAIR ON EXTRACTED PARASITICS
+# The repair works on the extracted wires alone, so it changes cells and
+# adds cells next to pins without planning new wires: a loaded routed
+# database has no global route for rebuffering (RSZ-0074 on run 011's and
+# run 013's blocks), and repair on estimates read over extracted parasitics
+# stops with EST-0104. On run 015's block, repair on placement estimates
+# (the previous version of this script) left -1.025 ns estimated and saw
+# none of the extracted hold misses.
+
+# Clock sinks far from their buffer: the tree builder hangs some registers
+# of a small gated subtree straight on an H-tree buffer, however far apart
+# they stand (run 015: u_ingest.divide_clk's clkbuf_3_4_0 at y = 1,032 um
+# clocked flops from y = 129 to 1,538 um, 262 ps of clock-pin slew at the
+# typical corner, limit 150 ps). Sinks more than 300 um from their buffer
+# are grouped within 150 um, and each group gets its own buffer at its
+# middle.
+set far_buffers 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getAvgXY] found dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 300]} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed sx sy
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item iterm x y
+      if {abs($x - $sx) + abs($y - $sy) <= [ord::microns_to_dbu 150]} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
+    set pins [lmap item $group {get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]] \
+      -buffer_name eco_clkbuf_$far_buffers -net_name eco_clknet_$far_buffers
+    puts [format "eco: %d sinks of %s get buffer eco_clkbuf_%d" [llength $group] [$net getName] $far_buffers]
+    incr far_buffers
+  }
 }
-# Repair on global-route estimates stops in repair_design with RSZ-0074 on
-# a loaded routed block (run 013's: "found route to 1 pins, expected 2"),
-# even after pin access, so the repair estimates wires by placement, with
-# flow/rc.tcl's values; the extraction after the reroute is what counts.
-estimate_parasitics -placement
-eco_report "placement estimate"
+puts "eco: $far_buffers buffers for far clock sinks"
 
-# REPAIR
-# Outside an incremental global route: inside one, setup repair on
-# placement estimates stopped with GRT-0703 on run 013's block.
+# Setup: sizing and pin swaps.
 set start [clock seconds]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-puts "eco repair_design: [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -setup -repair_tns 100 -max_passes 20 -verbose
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 20 -verbose
 puts "eco setup repair: [expr {[clock seconds] - $start}] s"
-set start [clock seconds]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-puts "eco hold repair: [expr {[clock seconds] - $start}] s"
+
+# Slew and capacitance: the driver of each violating pin is sized up to the
+# next drive of its function; a driver that has none gets a buffer at its
+# output for the whole net.
+proc eco_violators {} {
+  set file $::env(REPORTS_DIR)/eco_violators.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set pins {}
+  foreach line [split [read [set f [open $file]]] \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      lappend pins [lindex $line 0]
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
+proc eco_stronger {cell_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
+    return {}
+  }
+  foreach next {2 4 8 16} {
+    if {$next <= $drive} continue
+    set lib_cell [get_lib_cells -quiet */${base}_$next]
+    if {[llength $lib_cell] && ![get_property [lindex $lib_cell 0] dont_use]} {
+      return [get_name [lindex $lib_cell 0]]
+    }
+  }
+  return {}
+}
+set sized 0
+set buffered 0
+foreach pin_name [eco_violators] {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} continue
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} continue
+  set cell [get_cells -of_objects $driver]
+  set ref [get_property $cell ref_name]
+  if {[string match *antenna* $ref] || [string match *lgcp* $ref]} continue
+  set stronger [eco_stronger $ref]
+  if {$stronger ne {}} {
+    replace_cell [get_name $cell] $stronger
+    incr sized
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_name $net] -buffer_name eco_drive_$buffered
+    incr buffered
+  }
+}
+puts "eco: $sized drivers sized up, $buffered nets buffered for slew or capacitance"
+
+# Hold: a delay cell in front of each endpoint that misses at either
+# corner, up to three rounds.
+set delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set ends [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {-1e-12}]] {
+      set end [get_property $path endpoint]
+      if {[get_property $end is_port]} continue
+      dict set ends [get_full_name $end] 1
+    }
+  }
+  if {![dict size $ends]} break
+  dict for {end_name dummy} $ends {
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $end_name] \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    incr delays
+  }
+}
+puts "eco: $delays hold delay cells"
 detailed_placement
 check_placement -verbose
-eco_report "after repair, estimated"
+eco_report "after repair, extracted wires kept"
+if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
+  puts "eco: dry run, nothing rerouted or written"
+  exit
+}
 
 # Nets of new, resized or moved cells, and nets whose pins changed, lose
 # their wires; global routing then runs again in full, so that every net
