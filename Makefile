@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 SIGNOFF_OUT ?= build/signoff
 
-.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench coverage mutants flow-ci scan-shift flow signoff handoff clean
+.PHONY: test test-quick lane-test unit-test model-test schedule reset-4state bench coverage mutants flow-ci scan-shift flow eco signoff handoff clean
 
 # TESTS
 test: test-quick bench coverage mutants flow-ci scan-shift
@@ -59,6 +59,11 @@ FINAL = $(RESULTS)/6_final.odb
 
 flow:
 	bash flow/run.sh FLOW_VARIANT=$(VARIANT)
+
+# ECO on the routed block of VARIANT, into flow variant VARIANT_eco
+# (flow/eco.sh; ECO_DRY=1 stops before the reroute).
+eco:
+	bash flow/eco.sh $(VARIANT) $(VARIANT)_eco
 
 signoff: flow
 	status=0; \
