@@ -149,6 +149,7 @@ counter's saturation, which no short bench reaches.
 | `make flow VARIANT=name` | the flow to GDS into `build/flow`, in flow variant `name` (default `base`) |
 | `make signoff VARIANT=name` | the flow, then `signoff run signoff/trk.toml -D variant=name`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance |
 | `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record, into `build/handoff` |
+| `make eco VARIANT=name` | `flow/eco.sh name name_eco` |
 | `flow/eco.sh source eco` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for clock sinks far from their tree buffer, sizing and pin swaps for setup, stronger drivers or buffers for slew and capacitance, delay cells for hold, then the reroute of the touched nets (`ECO_DRY=1` stops before the reroute) |
 | `flow/run.sh place` | the flow through placement into `build/flow` |
 
