@@ -252,6 +252,17 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 # their wires; global routing then runs again in full, so that every net
 # has a guide, and the detailed router keeps the wires that are left.
 set touched [eco_touched $before]
+# Nets on macro pins are rerouted too: on run 015's block the detailed router
+# refused their existing wires (DRT-1010, a non-orthogonal Metal2 segment at
+# the pin edge of each SRAM).
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
+  }
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
