@@ -58,9 +58,13 @@ Closed:
   cycles), drc (0 violations). Static IR drop 0.130% (1.56 mV) per rail,
   power 43.2 mW on the workload. The run's figures are recorded in
   `runs/signoff.csv`.
-- Hand-off views (`make handoff`): GDS, LEF abstract, Liberty for the slow,
-  typical and fast corners (each from its own session), netlist, SPEF and
-  SDC were written from run 011's routed block; not yet from run 015.
+- Hand-off views (`make handoff VARIANT=r019`): GDS, LEF abstract, Liberty
+  for the slow, typical and fast corners (each from its own session, on the
+  flow's extraction scaled per corner as sign-off scales it), netlist, SPEF
+  and SDC, the lane stage figures and the clone record, written from run
+  015's routed block. The views' timing has not been compared with
+  sign-off's: their worst-path reports show a mean clock network delay
+  about 0.4 ns below sign-off's arrival figures, not examined.
 - CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
   empty HOME: 29 min 17 s on commit 3dd0b04, on a machine that was also
   running run 015's detailed route (the aim is 20 min); at placement it
