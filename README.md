@@ -63,8 +63,9 @@ Closed:
   flow's extraction scaled per corner as sign-off scales it), netlist, SPEF
   and SDC, the lane stage figures and the clone record, written from run
   015's routed block. The views' timing has not been compared with
-  sign-off's: their worst-path reports show a mean clock network delay
-  about 0.4 ns below sign-off's arrival figures, not examined.
+  sign-off's: the slow view's worst-path report (a recovery path) shows a
+  launch clock network delay of 1.771 ns, where sign-off's mean core_clk
+  arrival is 2.228 ns; not examined.
 - CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
   empty HOME: 29 min 17 s on commit 3dd0b04, on a machine that was also
   running run 015's detailed route (the aim is 20 min); at placement it
