@@ -252,9 +252,15 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 # their wires; global routing then runs again in full, so that every net
 # has a guide, and the detailed router keeps the wires that are left.
 set touched [eco_touched $before]
-# Nets on macro pins are rerouted too: on run 015's block the detailed router
-# refused their existing wires (DRT-1010, a non-orthogonal Metal2 segment at
-# the pin edge of each SRAM).
+# Nets on macro pins and on the block's ports are rerouted too: on run
+# 015's block the detailed router refused their existing wires (DRT-1010, a
+# non-orthogonal segment at the pin edge of each SRAM, then at ports on the
+# die edge). This version, with the port nets, has not been run.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  dict set touched [$net getName] $net
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
