@@ -102,11 +102,12 @@ Open (the next work):
   utilization 55.9% (target 54%).
 - The placed cell count, 59,523 (45,669 logic cells at synthesis), against
   the planned 33,000.
-- The scripted ECO on extracted wires (`flow/eco.sh`) is being tried on run
-  015's block; its repair, before rerouting, read -0.729 ns setup, hold met
-  and 4 slew misses on the extracted wires it kept (dry run); its reroute
-  and sign-off have not finished at this commit. On runs 011 and 013 the
-  earlier versions of the script did not reach a routed database.
+- The scripted ECO (`flow/eco.sh`, `runs/016-eco-trials.rst`) has not yet
+  produced a rerouted block. On run 015's block its repair on the extracted
+  wires read -0.729 ns setup, hold met and 4 slew misses before the reroute
+  (dry run); the reroute stopped in the detailed router's input on existing
+  wires of macro-pin and port nets (DRT-1010). The script now reroutes both
+  kinds; that version has not been run.
 - RTL freeze is not declared: it waits for a routed block that passes.
 
 ## Targets and results
