@@ -1032,6 +1032,17 @@ Clock tree
 * Clock gates (``trk_clock_gate``) sit on the tree in front of every enabled
   register group: lane stages, register-file entries, FIFO entries and RAM
   capture registers. Their test enable is ``scan_en``.
+* Every clock net drives at most 8 loads, as Liberty asks. The tree builder
+  places buffers no closer than 300 um, so the root of a small gated subtree
+  would drive all its H-tree branches; the flow clones such a root on its
+  input net, one copy per 8 loads (``flow/clock_nets.tcl``, from run 015).
+  The same step moves a leaf buffer to its registers where a macro stands
+  between them.
+* As measured on run 015's routed block, the tree misses both limits at the
+  slow corner (insertion up to 3.072 ns, skew 1.152 ns; the latest sinks are
+  ``u_cov_ram_0``'s capture registers), and some registers of small gated
+  subtrees hang on an H-tree buffer far away (clock-pin slew up to 262 ps at
+  the typical corner, limit 150 ps). These are open items.
 * ``fab_clk`` enters on the north edge and only reaches the north band. It is
   asynchronous to ``core_clk`` and needs no balance with it in ``func``. In
   ``shift`` both ports carry the test clock, and the lockup latch of the scan
