@@ -67,11 +67,12 @@ Closed:
   launch clock network delay of 1.771 ns, where sign-off's mean core_clk
   arrival is 2.228 ns; not examined.
 - CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
-  empty HOME: 29 min 17 s on commit 3dd0b04, on a machine that was also
-  running run 015's detailed route (the aim is 20 min); at placement it
-  reads WNS -1.166 ns, TNS -42.93 ns at the slow corner with the fitted
-  estimates. Later commits change documents, run records, signoff/pending,
-  the ECO script and its Makefile entry only.
+  empty HOME: 31 min 17 s on commit 7cb02e8 on an otherwise idle machine
+  (29 min 17 s on commit 3dd0b04 beside run 015's detailed route); the aim
+  of 20 min is missed, most of it in the bench, coverage, mutants and the
+  flow to placement. At placement it reads WNS -1.166 ns, TNS -42.93 ns at
+  the slow corner with the fitted estimates. Later commits change
+  documents and run records only.
 
 Open (the next work):
 - Setup at the slow corner: -0.992 ns, 65 of 18,192 endpoints, 30.57 ns in
