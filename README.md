@@ -69,8 +69,8 @@ Closed:
 - CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
   empty HOME: 31 min 17 s on commit 7cb02e8 on an otherwise idle machine
   (29 min 17 s on commit 3dd0b04 beside run 015's detailed route); the aim
-  of 20 min is missed, most of it in the bench, coverage, mutants and the
-  flow to placement. At placement it reads WNS -1.166 ns, TNS -42.93 ns at
+  of 20 min is missed (in that run the flow to placement took 9 min 52 s,
+  the mutants 4 min 7 s and the scan shift simulation 2 min 57 s). At placement it reads WNS -1.166 ns, TNS -42.93 ns at
   the slow corner with the fitted estimates. Later commits change
   documents and run records only.
 
