@@ -84,8 +84,8 @@ Open (the next work):
   flow's repair stalls there from placement on (-1.0 ns after the tree,
   -1.18 ns at global route). Closing it needs an RTL change to stage 1:
   registering the selected operands, or moving part of the carry-save tree
-  into stage 2 (stage 2 and 3 have 0.1 to 0.4 ns of room on the lane
-  alone). Typical and fast setup pass.
+  into stage 2 (on the lane alone, stages 2 and 3 are 0.14 and 0.41 ns
+  shorter than stage 1). Typical and fast setup pass.
 - Hold: -0.140 ns fast, -0.134 ns typical, -0.092 ns slow, on the scan-data
   inputs of `u_cov_ram_0`'s capture flops (1 to 6 endpoints), whose clock
   arrives about 0.5 ns after the flops that drive them.
