@@ -203,12 +203,13 @@ module trk_lane (
     assign partial[12] = {{(WIDE - 50){1'b1}}, !booth_negative[12], booth_row[12], 1'b0, booth_negative[11], 22'd0};
 
     // CARRY-SAVE TREE
+    // Stage 1 takes the thirteen rows down to four. The last two 3:2 levels
+    // run in stage 2, beside the addend's alignment shift, so that the
+    // operand multiplexers and the Booth selects have the time they need in
+    // stage 1.
     logic [WIDE-1:0] level1 [9];
     logic [WIDE-1:0] level2 [6];
     logic [WIDE-1:0] level3 [4];
-    logic [WIDE-1:0] level4 [3];
-    logic [WIDE-1:0] product_sum;
-    logic [WIDE-1:0] product_carry;
 
     for (genvar g = 0; g < 4; g++) begin : g_level1
         assign level1[2 * g] = partial[3 * g] ^ partial[3 * g + 1] ^ partial[3 * g + 2];
@@ -226,15 +227,11 @@ module trk_lane (
         assign level3[2 * g + 1] = carries(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
     end
 
-    assign level4[0] = level3[0] ^ level3[1] ^ level3[2];
-    assign level4[1] = carries(level3[0], level3[1], level3[2]);
-    assign level4[2] = level3[3];
-    assign product_sum = level4[0] ^ level4[1] ^ level4[2];
-    assign product_carry = carries(level4[0], level4[1], level4[2]);
-
     // STAGE 1 REGISTERS
-    logic [WIDE-1:0] stage1_sum;
-    logic [WIDE-1:0] stage1_carry;
+    logic [WIDE-1:0] stage1_sum0;
+    logic [WIDE-1:0] stage1_carry0;
+    logic [WIDE-1:0] stage1_sum1;
+    logic [WIDE-1:0] stage1_carry1;
     logic [23:0]     stage1_addend;
     logic [6:0]      stage1_shift;
     logic [10:0]     stage1_exponent;
@@ -248,8 +245,10 @@ module trk_lane (
     logic            stage1_infinite_sign;
 
     always_ff @(posedge stage1_clk) begin
-        stage1_sum <= product_sum;
-        stage1_carry <= product_carry;
+        stage1_sum0 <= level3[0];
+        stage1_carry0 <= level3[1];
+        stage1_sum1 <= level3[2];
+        stage1_carry1 <= level3[3];
         stage1_addend <= significand_c;
         stage1_shift <= alignment_shift;
         stage1_exponent <= top_exponent;
@@ -288,14 +287,27 @@ module trk_lane (
 
     assign addend_sticky = stage1_addend != 24'd0 && {1'b0, stage1_shift} > 8'd50 + {3'd0, addend_trailing_zeros};
 
+    // PRODUCT ROWS
+    // The four registered rows are reduced to two by the last two 3:2
+    // levels of the product tree, in parallel with the alignment shift.
+    logic [WIDE-1:0] level4 [3];
+    logic [WIDE-1:0] product_sum;
+    logic [WIDE-1:0] product_carry;
+
+    assign level4[0] = stage1_sum0 ^ stage1_carry0 ^ stage1_sum1;
+    assign level4[1] = carries(stage1_sum0, stage1_carry0, stage1_sum1);
+    assign level4[2] = stage1_carry1;
+    assign product_sum = level4[0] ^ level4[1] ^ level4[2];
+    assign product_carry = carries(level4[0], level4[1], level4[2]);
+
     // PRODUCT AND ADDEND MERGE
     logic [WIDE-1:0] kept_sum;
     logic [WIDE-1:0] kept_carry;
     logic [WIDE-1:0] merged_sum;
     logic [WIDE-1:0] merged_carry;
 
-    assign kept_sum = stage1_sum & {WIDE{!stage1_product_zero}};
-    assign kept_carry = stage1_carry & {WIDE{!stage1_product_zero}};
+    assign kept_sum = product_sum & {WIDE{!stage1_product_zero}};
+    assign kept_carry = product_carry & {WIDE{!stage1_product_zero}};
     assign merged_sum = kept_sum ^ kept_carry ^ addend_term;
     assign merged_carry = carries(kept_sum, kept_carry, addend_term);
 

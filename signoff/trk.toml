@@ -84,18 +84,72 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 # REGISTERS THAT SYNTHESIS REMOVES OR MOVES
 # The rtl check pairs registers by name. These RTL registers have no partner
 # in the netlist, so what they feed is compared over the check's random runs
-# instead of by proof. Stage-1 sum bits 50 to 74 of each lane hold the Booth
-# rows' constant sign extension, which synthesis folds into constants. The
+# instead of by proof. The listed bits of each lane's four stage-1 product
+# rows hold the Booth rows' constant sign extension and constant low bits,
+# which synthesis folds into constants (the bits missing from run 017's
+# synthesized netlist). The
 # seed table's registered input (seed_input bits 16 to 22) becomes the
 # register on the table's address (u_recip_seed.fraction). Bit 0 of the
 # ingest power bias is always 1. nco_strobe has no register of its name in
 # the synthesized netlist.
 [[retimed]]
-registers = ["u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[50]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[51]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[52]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[53]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[54]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[55]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[56]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[57]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[58]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[59]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[60]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[61]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[62]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[63]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[64]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[65]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[66]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[67]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[68]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[69]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[70]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[71]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[72]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[73]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum[74]",
+registers = [
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[42]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[43]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[44]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[45]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[46]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[47]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[48]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[49]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[50]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[51]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[52]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[53]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[54]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[55]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[56]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[57]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[58]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[59]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[60]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[61]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[62]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[63]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[64]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[65]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[66]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[67]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[68]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[69]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[70]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[71]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[72]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[73]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[74]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[0]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[1]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[2]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[4]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[38]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[39]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[40]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[41]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[42]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[43]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[44]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[45]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[46]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[47]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[48]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[49]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[50]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[51]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[52]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[53]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[54]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[55]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[56]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[57]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[58]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[59]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[60]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[61]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[62]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[63]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[64]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[65]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[66]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[67]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[68]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[69]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[70]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[71]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[72]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[73]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry0[74]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[0]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[1]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[2]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[3]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[4]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[5]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[6]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[7]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[8]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[9]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[10]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[12]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[49]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[50]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[51]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[52]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[53]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[54]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[55]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[56]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[57]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[58]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[59]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[60]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[61]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[62]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[63]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[64]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[65]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[66]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[67]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[68]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[69]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[70]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[71]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[72]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[73]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum1[74]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[0]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[1]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[2]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[3]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[4]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[5]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[6]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[7]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[8]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[9]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[10]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[11]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[12]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[13]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[14]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[15]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[16]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[18]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[50]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[51]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[52]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[53]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[54]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[55]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[56]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[57]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[58]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[59]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[60]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[61]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[62]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[63]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[64]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[65]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[66]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[67]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[68]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[69]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[70]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[71]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[72]",
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[73]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_carry1[74]",
   "u_sequencer.u_datapath.seed_input[16]", "u_sequencer.u_datapath.seed_input[17]", "u_sequencer.u_datapath.seed_input[18]",
   "u_sequencer.u_datapath.seed_input[19]", "u_sequencer.u_datapath.seed_input[20]", "u_sequencer.u_datapath.seed_input[21]",
   "u_sequencer.u_datapath.seed_input[22]", "u_ingest.power_bias[0]", "u_sequencer.nco_strobe"]
-reason = "constant Booth sign-extension bits, a table's input register moved to its address, a constant bias bit and a strobe with no register of its name after synthesis"
+reason = "constant Booth sign-extension and low bits of the stage-1 product rows, a table's input register moved to its address, a constant bias bit and a strobe with no register of its name after synthesis"
 
 [[allow]]
 what = "latch"
