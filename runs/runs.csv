@@ -15,3 +15,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 014,014-calibrated-estimates.rst,global route (flow estimates; stopped),1471.68x2207.52,2,45669,,,,-2.373,-135.40,,0,,
 015,015-state-ram-mirrored.rst,GDS and full sign-off,1471.68x2207.52,2,45669,59523,1163834,56.0,-0.992,-30.57,-0.140,0,0,
 016,016-eco-trials.rst,ECO dry run on run 015 (extracted wires kept; reroute not reached),1471.68x2207.52,2,45669,,,,-0.729,-19.07,0.000,,,
+017,017-product-tree-split.rst,GDS and partial sign-off (slack clocks electrical),1471.68x2207.52,2,,,,,-2.652,-17.09,-0.030,,,

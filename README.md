@@ -25,6 +25,17 @@ the north band, and a 30 um capture band under each two-port macro.
 
 ## Status
 
+Latest run: run 017 (`runs/017-product-tree-split.rst`), flow variant r020
+from commit 3e4ff71, which moves the lane's last two carry-save levels into
+stage 2. It is routed to GDS; only the sign-off's slack, clocks and
+electrical checks have run on it (all OPEN): func setup at the slow corner
+-2.652 ns, 21 endpoints, 17.09 ns in all (worst path now in the sequencer,
+cov_write_0_code to cov_wr_en, not yet diagnosed); hold -0.030 ns at the
+fast corner, 1 endpoint; slew 4.922 ns (11 pins), capacitance 364.2 fF
+(3 pins); clock-pin slew 245.2 ps (12 pins). Coverage, mutants, the rtl
+check and the full sign-off have not run on commit 3e4ff71. The table
+below is still run 015's.
+
 The figures below come from run 015 (`runs/015-state-ram-mirrored.rst`),
 flow variant r019, built with the flow of commit 9c628dc from the netlist of
 commit e6261e3, and from its full sign-off run (`signoff run
