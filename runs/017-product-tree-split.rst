@@ -22,8 +22,10 @@ Checks on the RTL change
 - ``tests/lane/run.sh``: 200,000 of 200,000 operations bit-exact.
 - ``make bench`` (``signoff run --only lock,design,bench``): 14 of 14,
   bench_epoch_cycles 12,425 (unchanged; the lane's latency is unchanged).
-- Not run on this commit: coverage, mutants, the rtl check, the full
-  sign-off.
+- ``make coverage``: PASS. ``make mutants``: PASS, 2 of 2 items, the same
+  four survivors as run 015 (three never-reset flops and a counter's
+  saturation bit).
+- Not run on this commit: the rtl check, gatesim, the full sign-off.
 
 Figures
 -------

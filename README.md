@@ -32,8 +32,9 @@ electrical checks have run on it (all OPEN): func setup at the slow corner
 -2.652 ns, 21 endpoints, 17.09 ns in all (worst path now in the sequencer,
 cov_write_0_code to cov_wr_en, not yet diagnosed); hold -0.030 ns at the
 fast corner, 1 endpoint; slew 4.922 ns (11 pins), capacitance 364.2 fF
-(3 pins); clock-pin slew 245.2 ps (12 pins). Coverage, mutants, the rtl
-check and the full sign-off have not run on commit 3e4ff71. The table
+(3 pins); clock-pin slew 245.2 ps (12 pins). Coverage and mutants pass on
+commit 3e4ff71; the rtl check, gatesim and the full sign-off have not run
+on it. The table
 below is still run 015's.
 
 The figures below come from run 015 (`runs/015-state-ram-mirrored.rst`),
