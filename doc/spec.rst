@@ -904,22 +904,30 @@ into the north band, where its read data are used; with its pins south
 (runs 011 and 014).
 
 * The column is 5 x 136.97 + 118.78 = 803.63 um tall, which leaves 1,366 um
-  of core height for the gaps under each macro and the north band.
+  of core height for the gaps under each macro and the north band. The
+  gaps take 562 um of it and the north band, above the column, the rest.
 * A band of 30 um under each two-port macro holds the read-capture
   registers under the data-out pins and the hold buffers of the inputs; the
   state RAM's capture registers stand in the north band above its pins. The flow asks for
-  gaps of 120, 120, 240, 240, 240 and 230 um from south to north and rounds
+  gaps of 120, 120, 120, 120, 120 and 40 um from south to north and rounds
   each macro's lower edge up to the row grid. Between two macros the rest of
   the gap is a placement blockage, so the gaps are routing channels. Logic
   placed deep inside a gap was wired to cells on both sides of the column,
   which Metal1 to Metal4 cannot cross, and global routing overflowed there
   (run 010). The gap under the low dump RAM stays open, and the gap under
-  the mirrored state RAM is blocked whole.
+  the mirrored state RAM, whose south edge has no pins, is blocked whole.
+* Until run 017 the gaps under the covariance RAMs were 240 um and the gap
+  under the state RAM 230 um. Blocked, they took about 0.55 mm2 from the
+  logic; the west strip then ran at 69% (run 015), and the global router
+  detoured nets through its fullest part beside the covariance RAMs (run
+  017: a 248 um net routed over about 1,000 um, a 314 fF load on an
+  ``sg13g2_a22oi_1``). From run 018 the column ends about 560 um lower and
+  the north band spans the core above it.
 * Keep-outs of 8 um run along the pin edge of each macro (south, and north
   for the state RAM) and 10 um along its other two free edges. The west strip is then about 718 um wide
   beside the two-port macros and 637 um beside the state RAM.
 
-.. list-table:: Macro positions in core coordinates (origin at the south-west core corner), as placed in runs 007 and 008
+.. list-table:: Macro positions in core coordinates (origin at the south-west core corner), as placed from run 018
    :header-rows: 1
 
    * - item
@@ -933,23 +941,23 @@ into the north band, where its read data are used; with its pins south
      - 378.00
    * - ``u_cov_ram_0``
      - 728.53
-     - 756.00
+     - 635.04
    * - ``u_cov_ram_1``
      - 728.53
-     - 1,134.00
+     - 892.08
    * - ``u_cov_ram_2``
      - 728.53
-     - 1,512.00
+     - 1,149.12
    * - ``u_state_ram``
      - 646.88
-     - 1,882.44
+     - 1,326.78
    * - north band
      - 0 to 1,431.36
-     - 2,001.22 to 2,169.72
+     - 1,445.56 to 2,169.72
 
-The gaps are 121 and 120 um under the dump RAMs, 241, 241 and 241 um under
-the covariance RAMs and 233 um under the state RAM, and the north band is
-168 um tall.
+The gaps are 121 and 120 um under the dump RAMs, 120 um under each
+covariance RAM and 41 um under the state RAM, and the north band is 724 um
+tall (positions from the floorplan step of flow variant r021, run 018).
 
 Logic regions
 ~~~~~~~~~~~~~
@@ -960,8 +968,8 @@ Logic regions
    * - region
      - area, um2
      - holds
-   * - west strip, x 0 to 728 um (647 beside the state RAM), y 0 to 2,001 um
-     - about 1,411,000 free of keep-outs
+   * - west strip, x 0 to 728 um (647 beside the state RAM), y 0 to 1,446 um
+     - about 1,028,000 free of keep-outs
      - port registers along the west edge, ingest in the south near the dump
        RAMs, the lane cluster in the middle, the NCO unit and
        sender in the north near the command pins, the configuration
@@ -973,16 +981,20 @@ Logic regions
      - about 79,000 free of keep-outs
      - dump RAM capture registers and hold buffers, the dump buffer's write
        registers
-   * - north band
-     - about 233,000 free of keep-outs
+   * - north band, the whole core width above the state RAM, y 1,454 to
+       2,170 um
+     - about 1,030,000 free of keep-outs
      - parser, counters and report builder of the packet engine, both
-       packet FIFOs, the fabric interface and every ``fab_clk`` flip-flop
+       packet FIFOs, the fabric interface and every ``fab_clk`` flip-flop,
+       and whatever part of the core logic the placer puts there
 
 Every region is held to a placed density of at most 65% by
-``scripts/check_floorplan.sh``. In run 010 the west strip holds 60.0%, the
-north band 47.2% and the gaps and bands 13.8% to 42.2%. The whole lane
-cluster (lanes, register file and sequencer) lies in the west strip, so that
-the bypass wires between lanes stay short. The extra cycle after each capture
+``scripts/check_floorplan.sh``. On the placed block of flow variant r022
+(run 019) the west strip holds 42.5%, the north band 51.5% and the gaps and
+bands 27.7% to 44.8% (in run 010, with the taller gaps, the west strip held
+60.0% and the north band 47.2%). Where the lane cluster (lanes, register
+file and sequencer) stands is left to the placer; it was not read for this
+floorplan. The extra cycle after each capture
 register covers the distance from the RAMs to the cluster.
 
 Pins and layers

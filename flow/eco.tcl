@@ -118,51 +118,11 @@ global_route -congestion_iterations 30 -allow_congestion
 # (the previous version of this script) left -1.025 ns estimated and saw
 # none of the extracted hold misses.
 
-# Clock sinks far from their buffer: the tree builder hangs some registers
-# of a small gated subtree straight on an H-tree buffer, however far apart
-# they stand (run 015: u_ingest.divide_clk's clkbuf_3_4_0 at y = 1,032 um
-# clocked flops from y = 129 to 1,538 um, 262 ps of clock-pin slew at the
-# typical corner, limit 150 ps). Sinks more than 300 um from their buffer
-# are grouped within 150 um, and each group gets its own buffer at its
-# middle.
-set far_buffers 0
-foreach net [$block getNets] {
-  if {![string match clknet_* [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [$driver getAvgXY] found dx dy
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 300]} {
-      lappend far [list $iterm $x $y]
-    }
-  }
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed sx sy
-    set group {}
-    set rest {}
-    foreach item $far {
-      lassign $item iterm x y
-      if {abs($x - $sx) + abs($y - $sy) <= [ord::microns_to_dbu 150]} {
-        lappend group $item
-      } else {
-        lappend rest $item
-      }
-    }
-    set far $rest
-    set cx [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / double([llength $group])}]
-    set cy [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / double([llength $group])}]
-    set pins [lmap item $group {get_pins "[[[lindex $item 0] getInst] getName]/[[[lindex $item 0] getMTerm] getName]"}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
-      -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]] \
-      -buffer_name eco_clkbuf_$far_buffers -net_name eco_clknet_$far_buffers
-    puts [format "eco: %d sinks of %s get buffer eco_clkbuf_%d" [llength $group] [$net getName] $far_buffers]
-    incr far_buffers
-  }
-}
-puts "eco: $far_buffers buffers for far clock sinks"
+# Clock sinks far from their buffer (flow/far_clock_sinks.tcl). The
+# tree-stage hook does the same from run 019 on; this catches blocks built
+# before it.
+source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
+::buffer_far_clock_sinks eco
 
 # Setup: sizing and pin swaps.
 set start [clock seconds]

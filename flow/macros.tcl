@@ -11,13 +11,24 @@
 # and the NCO unit there, and with the pins south each read-data net ran
 # around the 784 um wide macro (runs 011 to 013: up to 506 fF on a capture
 # flop's output). Its gap then holds no capture band and is blocked whole.
+#
+# The gaps are 120 um under every two-port macro and 40 um under the state
+# RAM, whose south edge has no pins. With gaps of 240 um under the
+# covariance RAMs and 230 um under the state RAM (runs 010 to 017) the
+# blocked gaps took 0.55 mm2, the west strip ran at 69% (run 015) with 60 um
+# squares at 90 to 100% of cell area beside the covariance RAMs (run 017,
+# after global route), and the global router detoured nets there: a 248 um
+# net beside u_cov_ram_1 was routed over about 1,000 um (run 017). The
+# column now ends about 560 um lower, and the area above the state RAM
+# joins the north band as one open logic region, reached from the west and
+# the north.
 set column {
   u_dump_ram_lo 120 R0
   u_dump_ram_hi 120 R0
-  u_cov_ram_0   240 R0
-  u_cov_ram_1   240 R0
-  u_cov_ram_2   240 R0
-  u_state_ram   230 MX
+  u_cov_ram_0   120 R0
+  u_cov_ram_1   120 R0
+  u_cov_ram_2   120 R0
+  u_state_ram    40 MX
 }
 if {[info exists ::env(TRK_STATE_RAM_ORIENT)]} {
   lset column end $::env(TRK_STATE_RAM_ORIENT)

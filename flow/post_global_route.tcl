@@ -1,20 +1,25 @@
 # AFTER REPAIR ON GLOBAL-ROUTE PARASITICS
-# The stock step repairs setup with every move, which can leave chains of
-# rebuffer cells (flow/rebuffer_chains.tcl). They are removed, timing is
-# repaired again by sizing and the other moves that add no buffer, and the
-# changed nets are routed globally again before the guides are written.
-source $::env(TRK_ROOT)/flow/rebuffer_chains.tcl
-if {[::remove_rebuffer_chains 4]} {
-  estimate_parasitics -global_routing
-  set start [clock seconds]
-  repair_timing -setup -skip_buffering -max_passes 10 -repair_tns 100 -verbose
-  puts "setup repair without buffering: [expr {[clock seconds] - $start}] s"
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  write_guides $::env(RESULTS_DIR)/route.guide
-}
+# Rebuffer chains are no longer removed at this step (the tree-stage hook,
+# flow/tree_repair.tcl, still removes them). On run 018's block (flow
+# variant r021) the step removed one chain of 21 cells; repair without
+# buffering then left the slow-corner WNS at -1.545 ns where the stock repair
+# had reached -0.793 ns, and the incremental global route after it stopped
+# with a segmentation fault in pin access, in two runs of the same inputs.
+
+# Slew and capacitance once more, on the last global route: the timing
+# repair and the incremental routes after the stock step's own repair_design
+# left drivers on detoured nets (run 017: sg13g2_a22oi_1 on 314 fF with a
+# 4.0 ns slew, sg13g2_nand3_1 on 5.1 ns, where the limit is 2.5 ns).
+estimate_parasitics -global_routing
+set start [clock seconds]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+puts "design repair on the last global route: [expr {[clock seconds] - $start}] s"
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
+report_check_types -max_slew -max_capacitance -violators
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]
   puts [format "after global route, %-4s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns" $corner \

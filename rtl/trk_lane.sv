@@ -389,29 +389,28 @@ module trk_lane (
     // The window sum is one less than the difference. A non-negative sum takes
     // the +1, and a negative sum is complemented. With addend sticky bits the
     // sum itself is the floor of the exact difference. The sign of the sum
-    // comes from the top block's prefix and its block carry, so each block's
-    // carry select and inversion are registered here and stage 3 starts with
-    // the magnitude.
+    // comes from the top block's prefix and its block carry, at the end of
+    // the stage, so it is registered as it is: each block registers its carry
+    // for a non-negative sum (carry_if_positive) beside its plain carry, and
+    // stage 3 selects between them with the registered sign.
     logic              complement;
     logic              sum_negative;
-    logic              negate;
-    logic              increment;
-    logic [BLOCKS-1:0] take_one;
+    logic [BLOCKS-1:0] carry_if_positive;
 
     assign complement = stage1_subtract && !addend_sticky;
     assign sum_negative = half_sum[WIDE-1] ^ (group_generate[BLOCK_LEVELS][WIDE-2]
                         | (group_propagate[BLOCK_LEVELS][WIDE-2] & block_carry_zero[BLOCKS-1]));
-    assign negate = complement && sum_negative;
-    assign increment = complement && !sum_negative;
-    assign take_one = increment ? block_carry_one : block_carry_zero;
+    assign carry_if_positive = complement ? block_carry_one : block_carry_zero;
 
     // STAGE 2 REGISTERS
     logic [WIDE-1:0]   stage2_sum_zero;
     logic [WIDE-1:0]   stage2_sum_one;
-    logic [BLOCKS-1:0] stage2_take_one;
+    logic [BLOCKS-1:0] stage2_carry_zero;
+    logic [BLOCKS-1:0] stage2_carry_positive;
     logic [10:0]       stage2_exponent;
     logic              stage2_sticky;
-    logic              stage2_sign;
+    logic              stage2_addend_sign;
+    logic              stage2_product_sign;
     logic              stage2_zero_sign;
     logic              stage2_invalid;
     logic              stage2_infinite;
@@ -420,20 +419,24 @@ module trk_lane (
     always_ff @(posedge stage2_clk) begin
         stage2_sum_zero <= half_sum ^ carry_in_zero;
         stage2_sum_one <= half_sum ^ carry_in_one;
-        stage2_take_one <= take_one;
+        stage2_carry_zero <= block_carry_zero;
+        stage2_carry_positive <= carry_if_positive;
         stage2_exponent <= stage1_exponent;
         stage2_sticky <= addend_sticky;
-        stage2_sign <= negate ? stage1_addend_sign : stage1_product_sign;
+        stage2_addend_sign <= stage1_addend_sign;
+        stage2_product_sign <= stage1_product_sign;
         stage2_zero_sign <= stage1_both_zero & stage1_product_sign & stage1_addend_sign;
         stage2_invalid <= stage1_invalid;
         stage2_infinite <= stage1_infinite;
         stage2_infinite_sign <= stage1_infinite_sign;
     end
 
-    // One copy of the inversion for each block, each behind its own clock
-    // gate so that synthesis keeps the copies apart. A single register would
-    // drive all 74 magnitude bits through a chain of buffers.
-    logic [BLOCKS-1:0] stage2_negate;
+    // One copy of the sum's sign and of the complement flag for each block,
+    // each behind its own clock gate so that synthesis keeps the copies
+    // apart. A single register would drive all 74 magnitude bits through a
+    // chain of buffers.
+    logic [BLOCKS-1:0] stage2_negative;
+    logic [BLOCKS-1:0] stage2_complement;
 
     for (genvar k = 0; k < BLOCKS; k++) begin : g_negate
         logic negate_clk;
@@ -446,18 +449,29 @@ module trk_lane (
         );
 
         always_ff @(posedge negate_clk) begin
-            stage2_negate[k] <= negate;
+            stage2_negative[k] <= sum_negative;
+            stage2_complement[k] <= complement;
         end
     end
 
     // ---------------------------------------------------------------- STAGE 3
 
     // MAGNITUDE
+    // A negative sum takes its plain carries and is inverted when
+    // complemented; a non-negative one takes the carries that include the +1
+    // of a complemented sum.
+    logic [BLOCKS-1:0] take_one;
+    logic [BLOCKS-1:0] negate;
+    logic              stage2_sign;
     logic [WINDOW-1:0] magnitude;
+
+    assign take_one = (stage2_negative & stage2_carry_zero) | (~stage2_negative & stage2_carry_positive);
+    assign negate = stage2_complement & stage2_negative;
+    assign stage2_sign = negate[BLOCKS-1] ? stage2_addend_sign : stage2_product_sign;
 
     for (genvar k = 0; k < BLOCKS; k++) begin : g_magnitude
         localparam int WIDTH = (k == BLOCKS - 1) ? BLOCK - 1 : BLOCK;
-        assign magnitude[BLOCK * k +: WIDTH] = (stage2_take_one[k] ? stage2_sum_one[BLOCK * k +: WIDTH] : stage2_sum_zero[BLOCK * k +: WIDTH]) ^ {WIDTH{stage2_negate[k]}};
+        assign magnitude[BLOCK * k +: WIDTH] = (take_one[k] ? stage2_sum_one[BLOCK * k +: WIDTH] : stage2_sum_zero[BLOCK * k +: WIDTH]) ^ {WIDTH{negate[k]}};
     end
 
     // LEADING-ZERO COUNT

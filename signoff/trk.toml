@@ -87,13 +87,15 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 # instead of by proof. The listed bits of each lane's four stage-1 product
 # rows hold the Booth rows' constant sign extension and constant low bits,
 # which synthesis folds into constants (the bits missing from run 017's
-# synthesized netlist). The
+# synthesized netlist). The lowest block's carry into stage 3
+# (stage2_carry_zero[0]) is the constant 0 and is folded likewise. The
 # seed table's registered input (seed_input bits 16 to 22) becomes the
 # register on the table's address (u_recip_seed.fraction). Bit 0 of the
 # ingest power bias is always 1. nco_strobe has no register of its name in
 # the synthesized netlist.
 [[retimed]]
 registers = [
+  "u_sequencer.u_datapath.g_lane*.u_lane.stage2_carry_zero[0]",
   "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[42]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[43]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[44]",
   "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[45]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[46]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[47]",
   "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[48]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[49]", "u_sequencer.u_datapath.g_lane*.u_lane.stage1_sum0[50]",
