@@ -158,10 +158,14 @@ repository cannot make yet.
      - Every region has a density target of at most 65%. The gaps beside
        the covariance RAMs first held part of the lane cluster. Global
        routing overflowed there (D3), so the gaps are now blocked but for a
-       capture band, and the west strip holds the whole cluster at 60.0%
-       when placed (run 010).
+       capture band, and the west strip held the whole cluster at 60.0%
+       when placed (run 010), 69.1% routed (run 015). From run 019 the
+       gaps are 120 um (40 um under the state RAM), the column ends about
+       560 um lower, and the north band spans the core above it: placed,
+       the west strip holds 42.5% and the north band 51.5% (flow variant
+       r022).
      - * ``scripts/check_floorplan.sh``, density per region on the placed
-         block (runs 002 to 010, at most 60.0%)
+         block (runs 002 to 010, at most 60.0%; run 019, at most 51.5%)
        * ``scripts/layout_picture.tcl``, placement picture
    * - S1
      - Prediction ignored the filter's own commands. A 10 m/s rate error

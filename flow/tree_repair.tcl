@@ -113,17 +113,19 @@ dict for {name pins} $pins_by_inst {
 }
 global_connect
 
-# Registers hung on a far clock buffer get a buffer of their own
-# (flow/far_clock_sinks.tcl; run 017: 245 ps of clock-pin slew at the
-# typical corner on 12 pins, limit 150 ps).
-source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
-::buffer_far_clock_sinks tree
-
 # CONSTRAINTS WITH THE BUILT TREE
 # The SDC is read again so that its port delays take the tree's mean
 # arrival as reference.
 set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
+estimate_parasitics -placement
+
+# Registers hung on a far clock buffer get a buffer of their own
+# (flow/far_clock_sinks.tcl; run 017: 245 ps of clock-pin slew at the
+# typical corner on 12 pins, limit 150 ps). insert_buffer needs the
+# parasitics estimated first (EST-0104 otherwise, run 020's first try).
+source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
+::buffer_far_clock_sinks tree
 estimate_parasitics -placement
 
 # REPAIR

@@ -16,3 +16,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 015,015-state-ram-mirrored.rst,GDS and full sign-off,1471.68x2207.52,2,45669,59523,1163834,56.0,-0.992,-30.57,-0.140,0,0,
 016,016-eco-trials.rst,ECO dry run on run 015 (extracted wires kept; reroute not reached),1471.68x2207.52,2,45669,,,,-0.729,-19.07,0.000,,,
 017,017-product-tree-split.rst,GDS and partial sign-off (slack clocks electrical),1471.68x2207.52,2,,,,,-2.652,-17.09,-0.030,,,
+018,018-shorter-column.rst,global route (stopped: pin-access crash; tree figures),1471.68x2207.52,2,,,,,-0.902,-19.74,0.106,0,,
