@@ -99,15 +99,21 @@ eco_report "routed"
 set before [eco_snapshot]
 remove_fillers
 
-# A global route of the loaded block, after pin access as in the flow's
-# step: without one, the first pin swap crashed in the global router's
-# dirty-net callback (run 015's block). Its guides are replaced after the
-# repair.
+# Incremental global routing is open across the repair, so that the
+# router follows every change (the first pin swap crashed in its dirty-net
+# callback with none open, run 015's block) and routes only the changed
+# nets at the end. A full global route here (the previous version) gave
+# every net new guides away from its wires, and the detailed router then
+# stood at about 800,000 violations, most of them shorts, after three
+# passes (run 017's block). This version did no better on the same block:
+# 617,101 violations at 80% of the detailed router's first pass, which
+# read guides for 562,170 nets, assigned tracks to all of them and routed
+# them again over their existing wires. The reroute is not solved; the
+# repair part (ECO_DRY=1) works.
 source $::env(FASTROUTE_TCL)
 source $::env(TRK_ROOT)/flow/global_route.tcl
 set_thread_count $::env(NUM_CORES)
-pin_access
-global_route -congestion_iterations 30 -allow_congestion
+global_route -start_incremental
 
 # REPAIR ON EXTRACTED PARASITICS
 # The repair works on the extracted wires alone, so it changes cells and
@@ -209,8 +215,8 @@ if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
 }
 
 # Nets of new, resized or moved cells, and nets whose pins changed, lose
-# their wires; global routing then runs again in full, so that every net
-# has a guide, and the detailed router keeps the wires that are left.
+# their wires; the incremental global route then routes them, and the
+# detailed router keeps the wires that are left.
 set touched [eco_touched $before]
 # Nets on macro pins and on the block's ports are rerouted too: on run
 # 015's block the detailed router refused their existing wires (DRT-1010, a
@@ -235,14 +241,7 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets rerouted"
-# With the flow's reserves this global route ended with overflow on run
-# 013's block (GRT-0116), and after antenna repair the detailed router then
-# refused the guides (DRT-0352). Its guides only steer the detailed router
-# over the nets that lost their wires, so the reserves are lowered here.
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-Metal5 0.05
-global_route -congestion_iterations 30 -allow_congestion
+global_route -end_incremental -allow_congestion
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
