@@ -120,13 +120,10 @@ set ::clock_tree_built 1
 read_sdc $::env(TRK_SDC)
 estimate_parasitics -placement
 
-# Registers hung on a far clock buffer get a buffer of their own
-# (flow/far_clock_sinks.tcl; run 017: 245 ps of clock-pin slew at the
-# typical corner on 12 pins, limit 150 ps). insert_buffer needs the
-# parasitics estimated first (EST-0104 otherwise, run 020's first try).
-source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
-::buffer_far_clock_sinks tree
-estimate_parasitics -placement
+# Far clock sinks (flow/far_clock_sinks.tcl) are not buffered here. Run 020
+# (flow variant r023) did so, 98 buffers, and its global route then ended
+# with congestion after the hold repair (GRT-0116); run 019 (r022), the same
+# without them, routed.
 
 # REPAIR
 # Few passes an endpoint: the default lets setup repair spend its time on
