@@ -13,114 +13,88 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 015](doc/img/routed.png)
+![Routed block, run 019](doc/img/routed.png)
 
-The picture shows the routed block of run 015 (flow variant r019), as the
+The picture shows the routed block of run 019 (flow variant r022), as the
 flow's final report step writes it: the macro column on the east edge, south
 to north the two dump RAMs, the three covariance RAMs and the state RAM
-(mirrored, its pins facing the north band), the logic in the west strip and
-the north band, and a 30 um capture band under each two-port macro.
+(mirrored, its pins facing north), with 120 um gaps (40 um under the state
+RAM) and a 30 um capture band under each two-port macro; the logic in the
+west strip and in the north band, which spans the core above the column.
 `doc/img/placed.png` shows run 010 after global routing, written by
 `scripts/layout_picture.tcl`.
 
 ## Status
 
-Latest run: run 017 (`runs/017-product-tree-split.rst`), flow variant r020
-from commit 3e4ff71, which moves the lane's last two carry-save levels into
-stage 2. It is routed to GDS; only the sign-off's slack, clocks and
-electrical checks have run on it (all OPEN): func setup at the slow corner
--2.652 ns, 21 endpoints, 17.09 ns in all (worst path now in the sequencer,
-cov_write_0_code to cov_wr_en, not yet diagnosed); hold -0.030 ns at the
-fast corner, 1 endpoint; slew 4.922 ns (11 pins), capacitance 364.2 fF
-(3 pins); clock-pin slew 245.2 ps (12 pins). Coverage and mutants pass on
-commit 3e4ff71; the rtl check, gatesim and the full sign-off have not run
-on it. The table
-below is still run 015's.
-
-The figures below come from run 015 (`runs/015-state-ram-mirrored.rst`),
-flow variant r019, built with the flow of commit 9c628dc from the netlist of
-commit e6261e3, and from its full sign-off run (`signoff run
-signoff/trk.toml -D variant=r019 --record`), unless a row names another
+The figures below come from run 019 (`runs/019-shorter-column-routed.rst`),
+flow variant r022, built from the RTL of commit 41c26f0 with the flow files
+of commit dd2e98d, and from its full sign-off run (`signoff run
+signoff/trk.toml -D variant=r022 --record`), unless a row names another
 source. The block is one level, so the command's timing is its flat timing.
-The design is not signed off: that run's misses are slack, electrical and
-clocks, each listed with its figure in `signoff/pending`. RTL freeze is not
-declared.
+The design is not signed off: the sign-off's misses are slack, electrical
+and clocks, each listed with its figure in `signoff/pending`, beside our
+own misses (clock tree, utilization, a cloned clock gate, the placed cell
+count). RTL freeze is not declared.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
 - Bit-exact reference model, schedule generator (both lane counts) and the
   recorded eight-epoch, 36-satellite workload.
-- Full RTL at `LANES` = 2. The bench passes all ten runs, coverage is 98.8%
-  of lines and 95.8% of branches, and both mutant bars pass (27 of 30, 19 of
-  20). All of these run in CI.
+- Full RTL at `LANES` = 2. The bench passes all its runs (14 items of the
+  bench check), coverage and both mutant bars pass (four survivors, below).
+  All of these run in CI.
 - The flow to GDS: scan, clock tree with an own clock buffer per SRAM and
   clock-net repairs after the tree, global route with no overflow, detailed
-  route to 0 violations, antenna repair, fill and GDS (runs 011, 012, 013
-  and 015).
-- Wire estimates fitted to extraction (`flow/rc.tcl`, run 014): per-layer
-  capacitance from run 013's routed nets, and each corner scaled as sign-off
-  scales its extraction (1.12 slow, 0.88 fast). Sign-off setup at the slow
-  corner went from -2.344 ns (run 013) to -0.992 ns (run 015), and from 299
-  to 65 failing endpoints.
-- Sign-off checks that pass on run 015: lock, design, size, structure,
-  grid, antenna, equiv, placement, bench, crossings (9 of 9), parasitics,
-  corners, coverage, constrained, exceptions, sdc, routing (0 router
-  violations), power, macros, ir, gatesim, lvs (SRAMs as the kit's black
-  boxes), mutants and rtl (147 of 29,417 compare points rest on random
-  cycles), drc (0 violations). Static IR drop 0.130% (1.56 mV) per rail,
-  power 43.2 mW on the workload. The run's figures are recorded in
-  `runs/signoff.csv`.
-- Hand-off views (`make handoff VARIANT=r019`): GDS, LEF abstract, Liberty
-  for the slow, typical and fast corners (each from its own session, on the
-  flow's extraction scaled per corner as sign-off scales it), netlist, SPEF
-  and SDC, the lane stage figures and the clone record, written from run
-  015's routed block. The views' timing has not been compared with
-  sign-off's: the slow view's worst-path report (a recovery path) shows a
-  launch clock network delay of 1.771 ns, where sign-off's mean core_clk
-  arrival is 2.228 ns; not examined.
-- CI (`.ci/run`, which calls `make test`) passes from a clean clone with an
-  empty HOME: 31 min 17 s on commit 7cb02e8 on an otherwise idle machine
-  (29 min 17 s on commit 3dd0b04 beside run 015's detailed route); the aim
-  of 20 min is missed (in that run the flow to placement took 9 min 52 s,
-  the mutants 4 min 7 s and the scan shift simulation 2 min 57 s). At placement it reads WNS -1.166 ns, TNS -42.93 ns at
-  the slow corner with the fitted estimates. Later commits change
-  documents and run records only.
+  route to 0 violations, antenna repair, fill and GDS (runs 011 to 019).
+- Floorplan (run 018, routed in run 019): the gaps between macros are 120 um
+  (40 um under the state RAM) instead of up to 240 um, and the north band
+  spans the core above the column. The global-route detours beside the
+  covariance RAMs that cost run 017 2.9 ns on one path are gone; the west
+  strip holds 48.1% on the routed block (run 015: 69.1%).
+- Sign-off checks that pass on run 019: lock, design, size, placement,
+  structure, bench, grid, antenna, crossings, equiv, macros, parasitics,
+  corners, constrained, sdc, exceptions, coverage, power, gatesim, ir,
+  routing, mutants, lvs (SRAMs as the kit's black boxes) and rtl (171 of
+  29,983 compare points rest on random cycles). The figures of the run are
+  recorded in `runs/signoff.csv`.
+- CI (`.ci/run`, which calls `make test`) passed in 899 s on the previous
+  landing (commit 483579a). `make test` on this session's tree took
+  13 min 55 s beside two flow runs; at placement it read WNS -1.042 ns, TNS
+  -18.08 ns at the slow corner with the fitted estimates.
 
 Open (the next work):
-- Setup at the slow corner: -0.992 ns, 65 of 18,192 endpoints, 30.57 ns in
-  all, nearly all in lane stage 1 (`stage1_sum`, `stage1_carry`). The
-  operand mux behind `u_sequencer.operand_select` (`o21ai_1`, `nand3b_1`,
-  `a221oi_1`, which have no stronger versions in the library, about 1.7 ns)
-  and a wire buffer come ahead of the multiplier's carry-save tree, and
-  paths from the lanes' own registers into stage 1 miss by as much. The
-  flow's repair stalls there from placement on (-1.0 ns after the tree,
-  -1.18 ns at global route). Closing it needs an RTL change to stage 1:
-  registering the selected operands, or moving part of the carry-save tree
-  into stage 2 (on the lane alone, stages 2 and 3 are 0.14 and 0.41 ns
-  shorter than stage 1). Typical and fast setup pass.
-- Hold: -0.140 ns fast, -0.134 ns typical, -0.092 ns slow, on the scan-data
-  inputs of `u_cov_ram_0`'s capture flops (1 to 6 endpoints), whose clock
-  arrives about 0.5 ns after the flops that drive them.
-- Electrical: slew up to 4.765 ns (limit 2.507 ns, 21 pins at the slow
-  corner) and capacitance up to 354.9 fF (limit 300 fF, 2 lane result
-  flops). Clock fanout now passes.
-- Clocks: clock-pin slew at the typical corner up to 261.6 ps (limit
-  150 ps, 13 of 8,790 pins): registers of small gated subtrees that the tree
-  builder hung straight on an H-tree buffer up to 1,400 um away.
-- Clock tree (`scripts/clock_tree.tcl` on the final database, extracted
-  wires read back as SPEF): core_clk 1.919 to 3.072 ns slow, skew 1.152 ns
-  (limits 2.7 and 0.6 ns: miss); fast 0.832 to 1.338 ns, skew 0.507 ns. The
-  latest sinks are `u_cov_ram_0`'s capture flops.
-- Density of the west strip on the routed block: 69.1% (our limit 65%);
-  utilization 55.9% (target 54%).
-- The placed cell count, 59,523 (45,669 logic cells at synthesis), against
-  the planned 33,000.
-- The scripted ECO (`flow/eco.sh`, `runs/016-eco-trials.rst`) has not yet
-  produced a rerouted block. On run 015's block its repair on the extracted
-  wires read -0.729 ns setup, hold met and 4 slew misses before the reroute
-  (dry run); the reroute stopped in the detailed router's input on existing
-  wires of macro-pin and port nets (DRT-1010). The script now reroutes both
-  kinds; that version has not been run.
+- Setup at the slow corner: -0.398 ns, 133 of 18,437 endpoints, 17.8 ns in
+  all; the worst path runs from the register file into lane stage 1
+  (`stage1_sum0`). After the tree, lane stages 2 and 3 and a clock gate's
+  enable in `u_ingest` were worst (-0.94 to -0.56 ns). Typical and fast
+  setup pass.
+- Hold: func -0.217 ns fast (11 endpoints) and -0.037 ns typical (2), in
+  `u_ingest` (`cordic_z` to `phase_magnitude`); shift mode up to -0.217 ns
+  (scan inputs of `u_ingest` flops). Antenna diodes added at global route
+  took the flow's fast hold estimate from +0.080 to -0.231 ns; not read
+  further.
+- Electrical: capacitance up to 369.3 fF on 4 register outputs (limit
+  300 fF); slew now passes.
+- Clocks: clock-pin slew at the typical corner 591.3 ps on 3 pins (limit
+  150 ps), worst `u_ingest.ram_rd_en`. Buffering far clock sinks at the
+  tree stage (run 020) ended in global-route congestion and was taken out.
+- Clock tree (`scripts/clock_tree.tcl` on the final database): core_clk
+  2.090 to 3.113 ns slow, skew 1.022 ns; fast skew 0.703 ns (limits 2.7 and
+  0.6 ns: miss).
+- Utilization 56.0% on the routed block (target 54%); one clock gate
+  cloned by the flow's timing repair (219 against 218 at synthesis).
+- The placed cell count, about 59,600, against the planned 33,000.
+- The scripted ECO (`flow/eco.sh`) repairs well on extracted wires but does
+  not reroute: on run 017's block its repair read setup -0.133 ns (from
+  -2.652 ns), hold met and 2 slew misses, but the detailed router then
+  routed every net again over the existing wires (617,101 to 808,935
+  violations in its first passes, with an incremental and with a full
+  global route) and was stopped.
+- The global-route hook cannot repair after the stock step: an incremental
+  global route after detailed placement stopped with a segmentation fault
+  in the router's pin access in runs 018 and 019.
+- Hand-off views (`make handoff VARIANT=...`) were last written from run
+  015's block (flow variant r019), not from run 019's.
 - RTL freeze is not declared: it waits for a routed block that passes.
 
 ## Targets and results
@@ -131,27 +105,26 @@ Open (the next work):
 | schedule epoch | at most 12,900 cycles (our limit) | 12,491 cycles (341 per satellite) | `tools/gen_schedule.py --check` |
 | lane latency | exactly 4 cycles | 4 cycles, 200,000 vectors bit-exact | `tests/lane/run.sh` |
 | covariance read to write-back | at most 7 cycles | 7 cycles | `tools/gen_schedule.py --check` |
-| lane stage balance | within 0.7 ns | 4.79, 4.65, 4.38, 4.95 ns, spread 0.564 ns, on the lane alone | `scripts/stage_balance.tcl` |
-| bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench, ten runs |
-| coverage | 90% of lines and branches | 98.8% of lines, 95.8% of branches | `signoff run --only coverage` |
-| mutants | 85% of 30, 70% of 20 | 27 of 30, 19 of 20 (four survivors, below) | sign-off run of run 015 |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.166 ns, TNS -42.93 ns with the fitted estimates (CI on commit 3dd0b04); -0.494 ns with the platform's estimates (run 012) | `flow/timing.tcl` |
-| core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -1.004 ns, TNS -42.03 ns (fitted estimates, propagated clocks) | run 015, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.992 ns, 65 endpoints (miss); func typical +2.064 ns, func fast +3.276 ns; shift passes | sign-off `slack`, run 015 |
-| hold, routed, extracted | slack at least 0 | -0.140 ns fast, -0.134 ns typical, -0.092 ns slow (miss, 1 to 6 endpoints) | sign-off `slack`, run 015 |
-| insertion delay | at most 2.7 ns | slow 1.919 to 3.072 ns (miss), fast 0.832 to 1.338 ns, on the final database; sign-off's mean core_clk arrival 2.228 ns slow | `scripts/clock_tree.tcl`, run 015 |
-| skew | at most 0.6 ns | 1.152 ns slow (miss), 0.507 ns fast; sign-off's figure 1.098 ns | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | misses: slew 4.765 ns (21 pins), 354.9 fF (2 pins); clock fanout passes | sign-off `electrical`, run 015 |
-| clock-pin slew | at most 150 ps at the typical corner | 261.6 ps, 13 of 8,790 pins (miss) | sign-off `clocks`, run 015 |
-| placed cells | about 33,000 | 59,523 (45,669 logic cells at synthesis) | sign-off `placement`, run 015 |
-| utilization | 54% on the routed block | 56.0% by sign-off, 55.9% (west strip 69.1%, limit 65%) by `scripts/check_floorplan.sh` | run 015 |
-| routing | no overflow, no router violation | 0 overflow at global route; 0 router violations (28,550, 8,011, 6,743, 521, 26, 0 in the first route) | run 015, sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC 0 violations, LVS clean (SRAMs as the kit's black boxes), antennas 0 | sign-off `drc`, `lvs`, `antenna`, run 015 |
-| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 015 |
-| static IR drop | 3% per rail | 0.130% (1.56 mV) on each rail, fed over the TopMetal1 pins | sign-off `ir`, run 015 |
-| power (workload) | not specified | 43.2 mW (clock tree 19.0 mW) | sign-off `power`, run 015 |
-| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on run 015's final database | `scripts/scan_shift/run.sh` |
-| reset behaviour | no control output unknown after reset | 24 checks pass | `scripts/reset_4state/run.sh` |
+| lane stage balance | within 0.7 ns | 4.66, 4.59, 4.35, 4.67 ns, spread 0.326 ns, on the lane alone | `scripts/stage_balance.tcl`, commit 41c26f0 |
+| bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench |
+| coverage | 90% of lines and branches | passes | `signoff run --only coverage`, run 019 |
+| mutants | 85% of 30, 70% of 20 | passes (four survivors, below) | sign-off run of run 019 |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, this session's tree |
+| core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.398 ns, 133 endpoints (miss); typical and fast, and shift, pass | sign-off `slack`, run 019 |
+| hold, routed, extracted | slack at least 0 | func -0.217 ns fast, -0.037 ns typical; shift -0.163 ns slow, -0.102 ns typical, -0.217 ns fast (miss) | sign-off `slack`, run 019 |
+| insertion delay | at most 2.7 ns | slow 2.090 to 3.113 ns (miss), fast 0.927 to 1.630 ns | `scripts/clock_tree.tcl`, run 019 |
+| skew | at most 0.6 ns | 1.022 ns slow, 0.703 ns fast (miss) | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | slew passes; capacitance 369.3 fF on 4 pins (miss); clock fanout passes | sign-off `electrical`, run 019 |
+| clock-pin slew | at most 150 ps at the typical corner | 591.3 ps, 3 of 8,910 pins (miss) | sign-off `clocks`, run 019 |
+| placed cells | about 33,000 | about 59,600 (run 015: 59,523; 45,669 logic cells at synthesis) | run 019 |
+| utilization | 54% on the routed block | 56.0% (west strip 48.1%, north band 59.5%, limit 65%) | `scripts/check_floorplan.sh`, run 019 |
+| routing | no overflow, no router violation | 0 overflow at global route; 0 router violations | run 019, sign-off `routing` |
+| DRC, LVS, antennas | clean | LVS clean (SRAMs as the kit's black boxes), antennas pass; DRC as the run reported it, in `runs/signoff.csv` | sign-off, run 019 |
+| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
+| static IR drop | 3% per rail | passes | sign-off `ir`, run 019 |
+| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
+| reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
 
 Known weaknesses of the filter and of the tests are listed in the
 specification (section "Known limitations"), in the run records and in
