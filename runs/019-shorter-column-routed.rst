@@ -63,8 +63,12 @@ Passing on this run: lock, design, size, placement, structure, bench,
 grid, antenna, crossings, equiv, macros, parasitics, corners, constrained,
 sdc, exceptions, coverage, power, gatesim, ir, routing, mutants, lvs (SRAMs
 as the kit's black boxes), rtl (171 of 29,983 compare points rest on
-20,000 random cycles). The remaining checks' verdicts are in
-``runs/signoff.csv`` and the README as the run reported them.
+20,000 random cycles), drc (0 violations, 862 KLayout rules, density not
+checked), goals; levels, faults and record not applicable. Verdict:
+SIGNOFF OPEN, 26 passed. Placed cells 59,637, utilization 56.1%, cell area
+1,167,982 um2, power 44.7 mW on the workload (clock tree 19.4 mW), static IR
+drop 0.153% (VDD) and 0.128% (VSS). The recorded figures are in
+``runs/signoff.csv``.
 
 Own checks on the final database
 --------------------------------

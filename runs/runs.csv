@@ -17,5 +17,5 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 016,016-eco-trials.rst,ECO dry run on run 015 (extracted wires kept; reroute not reached),1471.68x2207.52,2,45669,,,,-0.729,-19.07,0.000,,,
 017,017-product-tree-split.rst,GDS and partial sign-off (slack clocks electrical),1471.68x2207.52,2,,,,,-2.652,-17.09,-0.030,,,
 018,018-shorter-column.rst,global route (stopped: pin-access crash; tree figures),1471.68x2207.52,2,,,,,-0.902,-19.74,0.106,0,,
-019,019-shorter-column-routed.rst,GDS and full sign-off,1471.68x2207.52,2,,,,56.0,-0.398,-17.80,-0.217,0,0,
+019,019-shorter-column-routed.rst,GDS and full sign-off,1471.68x2207.52,2,,59637,1167982,56.1,-0.398,-17.80,-0.217,0,0,
 020,020-far-sink-buffers.rst,global route (stopped: GRT-0116 congestion; tree figures),1471.68x2207.52,2,,,,,-0.985,-16.39,0.127,,,

@@ -54,8 +54,10 @@ Closed:
 - Sign-off checks that pass on run 019: lock, design, size, placement,
   structure, bench, grid, antenna, crossings, equiv, macros, parasitics,
   corners, constrained, sdc, exceptions, coverage, power, gatesim, ir,
-  routing, mutants, lvs (SRAMs as the kit's black boxes) and rtl (171 of
-  29,983 compare points rest on random cycles). The figures of the run are
+  routing, mutants, lvs (SRAMs as the kit's black boxes), rtl (171 of
+  29,983 compare points rest on random cycles), drc (0 violations) and
+  goals; levels, faults and record are not applicable. Verdict: SIGNOFF
+  OPEN, 26 passed. The figures of the run are
   recorded in `runs/signoff.csv`.
 - CI (`.ci/run`, which calls `make test`) passed in 899 s on the previous
   landing (commit 483579a). `make test` on this session's tree took
@@ -83,7 +85,7 @@ Open (the next work):
   0.6 ns: miss).
 - Utilization 56.0% on the routed block (target 54%); one clock gate
   cloned by the flow's timing repair (219 against 218 at synthesis).
-- The placed cell count, about 59,600, against the planned 33,000.
+- The placed cell count, 59,637, against the planned 33,000.
 - The scripted ECO (`flow/eco.sh`) repairs well on extracted wires but does
   not reroute: on run 017's block its repair read setup -0.133 ns (from
   -2.652 ns), hold met and 2 slew misses, but the detailed router then
@@ -117,12 +119,13 @@ Open (the next work):
 | skew | at most 0.6 ns | 1.022 ns slow, 0.703 ns fast (miss) | same |
 | electrical | Liberty's slew, capacitance, fanout 8 | slew passes; capacitance 369.3 fF on 4 pins (miss); clock fanout passes | sign-off `electrical`, run 019 |
 | clock-pin slew | at most 150 ps at the typical corner | 591.3 ps, 3 of 8,910 pins (miss) | sign-off `clocks`, run 019 |
-| placed cells | about 33,000 | about 59,600 (run 015: 59,523; 45,669 logic cells at synthesis) | run 019 |
-| utilization | 54% on the routed block | 56.0% (west strip 48.1%, north band 59.5%, limit 65%) | `scripts/check_floorplan.sh`, run 019 |
+| placed cells | about 33,000 | 59,637 (run 015: 59,523; 45,669 logic cells at synthesis) | sign-off `placement`, run 019 |
+| utilization | 54% on the routed block | 56.1% by sign-off, 56.0% (west strip 48.1%, north band 59.5%, limit 65%) by `scripts/check_floorplan.sh` (miss) | run 019 |
 | routing | no overflow, no router violation | 0 overflow at global route; 0 router violations | run 019, sign-off `routing` |
-| DRC, LVS, antennas | clean | LVS clean (SRAMs as the kit's black boxes), antennas pass; DRC as the run reported it, in `runs/signoff.csv` | sign-off, run 019 |
+| DRC, LVS, antennas | clean | DRC 0 violations (862 KLayout rules; density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 019 |
 | outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
-| static IR drop | 3% per rail | passes | sign-off `ir`, run 019 |
+| static IR drop | 3% per rail | 0.153% (1.84 mV) VDD, 0.128% VSS | sign-off `ir`, run 019 |
+| power (workload) | not specified | 44.7 mW (clock tree 19.4 mW) | sign-off `power`, run 019 |
 | scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
 | reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
 
