@@ -60,7 +60,7 @@ Closed:
   OPEN, 26 passed. The figures of the run are
   recorded in `runs/signoff.csv`.
 - CI (`.ci/run`, which calls `make test`) passed in 899 s on the previous
-  landing (commit 483579a). `make test` on this session's tree took
+  landing (commit 483579a). `make test` on commit e2bdaff took
   13 min 55 s beside two flow runs; at placement it read WNS -1.042 ns, TNS
   -18.08 ns at the slow corner with the fitted estimates.
 
@@ -111,7 +111,7 @@ Open (the next work):
 | bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench |
 | coverage | 90% of lines and branches | passes | `signoff run --only coverage`, run 019 |
 | mutants | 85% of 30, 70% of 20 | passes (four survivors, below) | sign-off run of run 019 |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, this session's tree |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
 | setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.398 ns, 133 endpoints (miss); typical and fast, and shift, pass | sign-off `slack`, run 019 |
 | hold, routed, extracted | slack at least 0 | func -0.217 ns fast, -0.037 ns typical; shift -0.163 ns slow, -0.102 ns typical, -0.217 ns fast (miss) | sign-off `slack`, run 019 |
