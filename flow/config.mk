@@ -115,7 +115,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $(CTS_BUF_DISTANCE) \
   -macro_clustering_size 8
-export PRE_CTS_TCL = $(TRK_ROOT)/flow/sram_clocks.tcl
+export PRE_CTS_TCL = $(TRK_ROOT)/flow/pre_cts.tcl
 # Port delays count from the tree's mean arrival, so timing is repaired in
 # the hook once the SDC has been read again with the tree in place.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,14 +1,17 @@
 # ECO ON THE ROUTED BLOCK
 # Runs in a variant of its own, on a copy of a finished variant's results.
 # It repairs what the routed block still misses with the wires' own
-# parasitics, reroutes only the nets it touched and writes 6_1_fill.odb, from
-# which the flow's report and GDS steps run again.
+# parasitics, gives the nets it touched new global routes, routes every
+# signal net again inside its guides and writes 6_1_fill.odb, from which the
+# flow's report and GDS steps run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set ::clock_tree_built 1
-read_sdc $::env(TRK_SDC)
+# The functional constraints with the scan paths timed (flow/scan_free_sdc.tcl).
+source $::env(TRK_ROOT)/flow/scan_free_sdc.tcl
+read_sdc [::scan_free_sdc $::env(TRK_SDC) $::env(RESULTS_DIR)/eco_scan_free.sdc]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
@@ -108,8 +111,10 @@ remove_fillers
 # passes (run 017's block). This version did no better on the same block:
 # 617,101 violations at 80% of the detailed router's first pass, which
 # read guides for 562,170 nets, assigned tracks to all of them and routed
-# them again over their existing wires. The reroute is not solved; the
-# repair part (ECO_DRY=1) works.
+# them again over their existing wires. So the wires of every signal net
+# are now removed ahead of the detailed router (below): on run 019's block
+# (flow variant r022, ECO variant r022e) it then routed like the flow's own
+# detailed route, to 0 violations.
 source $::env(FASTROUTE_TCL)
 source $::env(TRK_ROOT)/flow/global_route.tcl
 set_thread_count $::env(NUM_CORES)
@@ -124,9 +129,8 @@ global_route -start_incremental
 # (the previous version of this script) left -1.025 ns estimated and saw
 # none of the extracted hold misses.
 
-# Clock sinks far from their buffer (flow/far_clock_sinks.tcl). The
-# tree-stage hook does the same from run 019 on; this catches blocks built
-# before it.
+# Clock sinks far from their buffer (flow/far_clock_sinks.tcl). Only here:
+# at the tree stage (run 020) such buffers ended in global-route congestion.
 source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
 ::buffer_far_clock_sinks eco
 
@@ -240,8 +244,24 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: [dict size $touched] nets given new guides"
 global_route -end_incremental -allow_congestion
+
+# The detailed router reads guides for every net in the database and routes
+# each net that has them, over its existing wires if they are kept (above:
+# 617,101 violations). So every signal net loses its wires here and is
+# routed again inside its guides: the touched nets inside the new ones, the
+# rest inside the guides of the flow's own global route, which it routed
+# clean before.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets removed; every signal net is routed again"
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1

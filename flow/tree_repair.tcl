@@ -48,6 +48,23 @@ foreach inst [$block getInsts] {
 
 source $::env(TRK_ROOT)/flow/clock_nets.tcl
 
+# LATENCY BALANCE
+# The builder's delay buffers of core_clk give way to a balance from the
+# timer's arrivals (flow/tree_balance.tcl): sinks within 0.40 ns of the
+# latest one, delay cells of 0.72 and 0.28 ns and buffers of 0.10 ns
+# (nominal slow-corner delays with their loads here).
+set_propagated_clock [all_clocks]
+source $::env(TRK_ROOT)/flow/tree_balance.tcl
+::balance_clock_tree core_clk 0.40 {sg13g2_dlygate4sd3_1 0.72 sg13g2_dlygate4sd1_1 0.28 sg13g2_buf_16 0.10}
+# The port, with the input driver of the constraints, drove the long net to
+# the builder's two roots at the tree's centre: 0.28 to 0.37 ns at the slow
+# corner on run 022's tree (flow variant r025). A buffer of the tree's cell
+# beside the pin drives that net instead; on the same tree, with placement
+# estimates, every sink then arrived about 0.2 ns earlier and the spread
+# stayed as it was.
+::buffer_clock_port core_clk sg13g2_buf_16
+detailed_placement
+
 # REATTACH SRAM CLOCK PINS
 # Each SRAM gets a clock buffer of its own, a sibling of the leaf buffers
 # that clock the registers: the new buffer hangs on the free-running net
@@ -115,9 +132,12 @@ global_connect
 
 # CONSTRAINTS WITH THE BUILT TREE
 # The SDC is read again so that its port delays take the tree's mean
-# arrival as reference.
+# arrival as reference, with the scan paths timed for the hold repair
+# (flow/scan_free_sdc.tcl). The stage's SDC, which global routing reads,
+# is written from these constraints.
 set ::clock_tree_built 1
-read_sdc $::env(TRK_SDC)
+source $::env(TRK_ROOT)/flow/scan_free_sdc.tcl
+read_sdc [::scan_free_sdc $::env(TRK_SDC) $::env(RESULTS_DIR)/4_cts_scan_free.sdc]
 estimate_parasitics -placement
 
 # Far clock sinks (flow/far_clock_sinks.tcl) are not buffered here. Run 020
