@@ -134,10 +134,17 @@ global_route -start_incremental
 source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
 ::buffer_far_clock_sinks eco
 
-# Setup: sizing and pin swaps.
+# Setup: sizing and pin swaps, then useful skew for the registers that
+# still miss and whose own launches have slack (flow/useful_skew.tcl), then
+# sizing once more around the registers that now launch later.
 set start [clock seconds]
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 20 -verbose
 puts "eco setup repair: [expr {[clock seconds] - $start}] s"
+eco_report "after sizing"
+source $::env(TRK_ROOT)/flow/useful_skew.tcl
+puts "eco: [::eco_useful_skew eco 3 0.03 0.35] clock pins delayed"
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -verbose
+eco_report "after useful skew"
 
 # Slew and capacitance: the driver of each violating pin is sized up to the
 # next drive of its function; a driver that has none gets a buffer at its

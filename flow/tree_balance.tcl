@@ -217,7 +217,7 @@ proc ::buffer_clock_port {clock cell} {
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set loads [llength [[$bterm getNet] getITerms]]
-  insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $clock]] \
+  insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
     -location [list [expr {$x + 10}] $y] -buffer_name ${clock}_port_buffer -net_name ${clock}_port_net
   puts [format "clock port %s: buffer %s at %.2f %.2f um drives its %d loads" $clock $cell [expr {$x + 10}] $y $loads]
 }
