@@ -198,7 +198,13 @@ foreach pin_name [eco_violators] {
 puts "eco: $sized drivers sized up, $buffered nets buffered for slew or capacitance"
 
 # Hold: a delay cell in front of each endpoint that misses at either
-# corner, up to three rounds.
+# corner, up to three rounds. The cell is the shortest that covers the miss
+# at both corners (its fast delay taken as 0.42 of the slow one, under the
+# 0.44 to 0.50 that Liberty gives) and leaves the endpoint's setup slack at
+# the slow corner; where none does both, the shortest that covers the miss.
+# Slow-corner delays as in flow/useful_skew.tcl, sg13g2_dlygate4sd3_1 from
+# Liberty at the same load.
+set hold_cells {sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.62}
 set delays 0
 for {set round 0} {$round < 3} {incr round} {
   set ends [dict create]
@@ -211,8 +217,25 @@ for {set round 0} {$round < 3} {incr round} {
   }
   if {![dict size $ends]} break
   dict for {end_name dummy} $ends {
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins $end_name] \
+    set pins [list -to [get_pins $end_name]]
+    set need [expr {max(0.02 - [::skew_pin_slack $pins min slow], (0.02 - [::skew_pin_slack $pins min fast]) / 0.42)}]
+    set setup_room [expr {[::skew_pin_slack $pins max slow] - 0.02}]
+    set cell {}
+    foreach {name delay} $hold_cells {
+      if {$delay >= $need && $delay <= $setup_room} {
+        set cell $name
+        break
+      }
+    }
+    if {$cell eq {}} {
+      foreach {name delay} $hold_cells {
+        set cell $name
+        if {$delay >= $need} break
+      }
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $end_name] \
       -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    puts [format "eco hold: %s needs %.3f ns (setup room %.3f ns): %s" $end_name $need $setup_room $cell]
     incr delays
   }
 }
