@@ -146,12 +146,18 @@ puts "eco: [::eco_useful_skew eco 3 0.03 0.35] clock pins delayed"
 repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -verbose
 eco_report "after useful skew"
 
-# Slew and capacitance: the driver of each violating pin is sized up to the
-# next drive of its function; a driver that has none gets a buffer at its
-# output for the whole net.
-proc eco_violators {} {
-  set file $::env(REPORTS_DIR)/eco_violators.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
+# Slew: the driver of each violating pin is sized up to the next drive of
+# its function; a driver that has none gets a buffer at its output for the
+# whole net.
+# Capacitance: the limit (0.30 pF from the constraints) is the same for
+# every driver, so a stronger driver or a buffer for the whole net keeps the
+# miss (run 022's ECO: sg13g2_dlygate4sd3_1 hold cells of the flow at 0.35
+# to 0.38 pF). The net's loads are split instead: the half farthest from the
+# driver gets a buffer at its centre; a net with one load gets a buffer
+# half-way to it.
+proc eco_violators {kind} {
+  set file $::env(REPORTS_DIR)/eco_violators_$kind.rpt
+  report_check_types -max_$kind -violators > $file
   set pins {}
   foreach line [split [read [set f [open $file]]] \n] {
     if {[string match "*(VIOLATED)*" $line]} {
@@ -174,19 +180,40 @@ proc eco_stronger {cell_name} {
   }
   return {}
 }
+# The driver pin and net of a violating pin, or {} for nets that are left
+# alone (ports, antenna diodes, clock gates).
+proc eco_driver {pin_name} {
+  set pin [get_pins -quiet $pin_name]
+  if {![llength $pin]} {
+    return {}
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || [llength [get_ports -quiet -of_objects $net]]} {
+    return {}
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    return {}
+  }
+  set ref [get_property [get_cells -of_objects $driver] ref_name]
+  if {[string match *antenna* $ref] || [string match *lgcp* $ref]} {
+    return {}
+  }
+  return [list $driver $net]
+}
+proc eco_xy {pin} {
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list $x $y]
+}
 set sized 0
 set buffered 0
-foreach pin_name [eco_violators] {
-  set pin [get_pins -quiet $pin_name]
-  if {![llength $pin]} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {![llength $net]} continue
-  set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $driver] != 1} continue
+set split 0
+foreach pin_name [eco_violators slew] {
+  set found [eco_driver $pin_name]
+  if {![llength $found]} continue
+  lassign $found driver net
   set cell [get_cells -of_objects $driver]
-  set ref [get_property $cell ref_name]
-  if {[string match *antenna* $ref] || [string match *lgcp* $ref]} continue
-  set stronger [eco_stronger $ref]
+  set stronger [eco_stronger [get_property $cell ref_name]]
   if {$stronger ne {}} {
     replace_cell [get_name $cell] $stronger
     incr sized
@@ -195,7 +222,38 @@ foreach pin_name [eco_violators] {
     incr buffered
   }
 }
-puts "eco: $sized drivers sized up, $buffered nets buffered for slew or capacitance"
+set split_nets [dict create]
+foreach pin_name [eco_violators capacitance] {
+  set found [eco_driver $pin_name]
+  if {![llength $found]} continue
+  lassign $found driver net
+  if {[dict exists $split_nets [get_name $net]]} continue
+  dict set split_nets [get_name $net] 1
+  lassign [eco_xy $driver] dx dy
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction==input"] {
+    lassign [eco_xy $load] x y
+    lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $load]
+  }
+  set loads [lsort -real -index 0 $loads]
+  if {[llength $loads] == 1} {
+    set far $loads
+    lassign [lindex $loads 0] d x y
+    set cx [expr {($x + $dx) / 2.0}]
+    set cy [expr {($y + $dy) / 2.0}]
+  } else {
+    set far [lrange $loads [expr {[llength $loads] / 2}] end]
+    set cx [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 1}]] / double([llength $far])}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap item $far {lindex $item 2}]] / double([llength $far])}]
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap item $far {lindex $item 3}] \
+    -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]] \
+    -buffer_name eco_split_$split -net_name eco_split_net_$split
+  puts [format "eco capacitance: %s drives %d loads; %d far ones get eco_split_%d" \
+    [get_full_name $driver] [llength $loads] [llength $far] $split]
+  incr split
+}
+puts "eco: $sized drivers sized up and $buffered nets buffered for slew, $split nets split for capacitance"
 
 # Hold: a delay cell in front of each endpoint that misses at either
 # corner, up to three rounds. The cell is the shortest that covers the miss
