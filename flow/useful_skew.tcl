@@ -66,7 +66,7 @@ proc ::skew_register {block pin_name} {
     return {}
   }
   set clk [::skew_clock_pin $inst]
-  if {$clk eq "NULL"} {
+  if {$clk eq "NULL" || [dict exists $::skew_port_regs [get_full_name [get_cells -of_objects $pin]]]} {
     return {}
   }
   return [list $inst "[$inst getName]/[[$clk getMTerm] getName]"]
@@ -103,9 +103,46 @@ proc ::skew_insert {clk_pin cell prefix} {
   incr ::skew_count
 }
 
+# Registers on port paths keep their clock: sign-off holds them within
+# 300 ps of the mean clock arrival (500 ps with macros), against which the
+# port budgets count. The scan ports are left out of this search, since
+# with the scan-enable case removed their paths reach every scan flop.
+proc ::skew_port_registers {} {
+  set regs [dict create]
+  set clock_ports [lmap clock [all_clocks] {get_name $clock}]
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[string match scan_* $name] || $name in $clock_ports} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names {}
+  foreach path [find_timing_paths -from $inputs -path_delay min_max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -to $outputs -path_delay min_max -group_path_count 100000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    lappend names [get_full_name [get_property $path startpoint]]
+  }
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1} {
+      dict set regs [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  return $regs
+}
+
 proc ::eco_useful_skew {prefix rounds margin max_delay} {
   set block [ord::get_db_block]
   set ::skew_count 0
+  set ::skew_port_regs [::skew_port_registers]
+  puts "useful skew: [dict size $::skew_port_regs] registers on port paths keep their clock"
   for {set round 0} {$round < $rounds} {incr round} {
     sta::find_timing
     set candidates {}
