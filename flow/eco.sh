@@ -1,10 +1,24 @@
 #!/usr/bin/env bash
-# Scripted ECO on a finished variant: flow/eco.sh SOURCE_VARIANT ECO_VARIANT
+# Scripted ECO on a finished variant: flow/eco.sh SOURCE_VARIANT ECO_VARIANT [finish]
+# With 'finish', an ECO variant whose detailed route wrote
+# 6_0_eco_routed.odb resumes from there (flow/eco_finish.tcl).
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 source_variant=$1
 eco_variant=$2
+mode=${3:-full}
 work=$root/build/flow
+
+if [[ $mode == finish ]]; then
+  if [[ ! -s $work/results/ihp-sg13g2/trk/$eco_variant/6_0_eco_routed.odb ]]; then
+    echo "eco: $eco_variant has no routed 6_0_eco_routed.odb" >&2
+    exit 1
+  fi
+  rm -f "$work/results/ihp-sg13g2/trk/$eco_variant"/6_final.* "$work/logs/ihp-sg13g2/trk/$eco_variant"/6_report.log
+  "$root/flow/run.sh" run FLOW_VARIANT="$eco_variant" RUN_SCRIPT="$root/flow/eco_finish.tcl" RUN_LOG_NAME_STEM=6_0_eco_finish
+  "$root/flow/run.sh" do-6_final.sdc do-6_report do-gds FLOW_VARIANT="$eco_variant"
+  exit 0
+fi
 
 if [[ ! -s $work/results/ihp-sg13g2/trk/$source_variant/6_1_fill.odb ]]; then
   echo "eco: $source_variant has no routed 6_1_fill.odb" >&2

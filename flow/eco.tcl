@@ -4,49 +4,8 @@
 # parasitics, gives the nets it touched new global routes, routes every
 # signal net again inside its guides and writes 6_1_fill.odb, from which the
 # flow's report and GDS steps run again.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
-set_dont_use $::env(DONT_USE_CELLS)
-
-set ::clock_tree_built 1
-# The functional constraints with the scan paths timed (flow/scan_free_sdc.tcl).
-source $::env(TRK_ROOT)/flow/scan_free_sdc.tcl
-read_sdc [::scan_free_sdc $::env(TRK_SDC) $::env(RESULTS_DIR)/eco_scan_free.sdc]
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-
-# PARASITICS
-# The routed wires are extracted with the kit's OpenRCX rules, as sign-off
-# does, and read back as SPEF with the capacitance scaled for each corner as
-# sign-off scales it (1.12 slow, 0.88 fast; see flow/rc.tcl).
-proc eco_parasitics {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef > $::env(RESULTS_DIR)/${name}_$corner.spef
-    if {[exec grep -c "^\\*C_UNIT $scale PF" $::env(RESULTS_DIR)/${name}_$corner.spef] != 1} {
-      error "eco: no capacitance unit to scale in $spef"
-    }
-    read_spef -corner $corner $::env(RESULTS_DIR)/${name}_$corner.spef
-  }
-}
-
-proc eco_report {label} {
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
-    puts [format "%s: %-4s setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns TNS %.2f ns" $label $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORTS_DIR)/eco_[string map {" " _} $label]_electrical.rpt
-  foreach kind {slew capacitance fanout} {
-    puts [format "%s: %-4s max %s violations %d" $label slow $kind [sta::max_${kind}_violation_count]]
-  }
-}
+set ::eco_odb 6_1_fill.odb
+source $::env(TRK_ROOT)/flow/eco_lib.tcl
 
 # Every instance with its master and location, and every net with its pins,
 # before the changes, to find what they touched.
@@ -354,20 +313,4 @@ puts "eco: wires of $destroyed nets removed; every signal net is routed again"
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
-set rounds 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log] && $rounds < 3} {
-  repair_antennas -allow_congestion
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$rounds.rpt -verbose 1
-  incr rounds
-}
-if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log]} {
-  puts "eco: antenna violations remain after $rounds rounds"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-eco_parasitics eco_after
-eco_report "after ECO"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+source $::env(TRK_ROOT)/flow/eco_finish.tcl

@@ -1,0 +1,26 @@
+# ECO, LAST PART: ANTENNAS, FILL AND PARASITICS
+# Sourced at the end of flow/eco.tcl, or run alone (flow/eco.sh SOURCE ECO
+# finish) on the ECO's routed 6_0_eco_routed.odb. It writes 6_1_fill.odb;
+# 6_1_fill.sdc stays the source variant's, the flow's functional
+# constraints (the scan-free copy is for the repair alone).
+if {![info exists ::eco_odb]} {
+  set ::eco_odb 6_0_eco_routed.odb
+  source $::env(TRK_ROOT)/flow/eco_lib.tcl
+  set_thread_count $::env(NUM_CORES)
+}
+set rounds 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log] && $rounds < 3} {
+  repair_antennas -allow_congestion
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$rounds.rpt -verbose 1
+  incr rounds
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log]} {
+  puts "eco: antenna violations remain after $rounds rounds"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+eco_parasitics eco_after
+eco_report "after ECO"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
