@@ -310,6 +310,12 @@ foreach net [$block getNets] {
 }
 puts "eco: wires of $destroyed nets removed; every signal net is routed again"
 
+# Antenna diodes on the global routes, as the flow's global-route step
+# places them, so that the detailed route starts with them (run 019's ECO
+# found 63 antenna nets after its detailed route and took three rounds of
+# repair and reroute, 30 minutes, and kept one).
+repair_antennas -allow_congestion
+
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb

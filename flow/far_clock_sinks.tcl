@@ -17,7 +17,15 @@ proc ::buffer_far_clock_sinks {prefix} {
     lassign [$driver getAvgXY] found dx dy
     set far {}
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [string match *antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [string match *antenna* $master]} continue
+      # Only registers and macros: a tree node (buffer, delay cell, clock
+      # gate, inverter) far from its driver is the tree's own trunk. On run
+      # 019's block (ECO variant r022e) buffers on trunk nets of the H-tree,
+      # placed between their two child buffers, left the incremental global
+      # route congested there (GRT-0115) and the rerouted block at -2.2 ns.
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] ||
+          [string match *lgcp* $master] || [string match sg13g2_inv_* $master]} continue
       lassign [$iterm getAvgXY] found x y
       if {abs($x - $dx) + abs($y - $dy) > [ord::microns_to_dbu 300]} {
         lappend far [list $iterm $x $y]
