@@ -1036,8 +1036,14 @@ Clock tree
 * ``core_clk`` enters at the middle of the west edge. Its insertion delay is
   at most 2.7 ns and its skew at most 0.6 ns at every corner, so that it
   balances with the correlator bank, which shares the clock.
-* No useful skew is planned. The insertion cap leaves no room for it, and the
-  port budgets assume the registers at the mean arrival.
+* No useful skew is planned in the tree itself. The routed ECO
+  (``flow/useful_skew.tcl``) gives a register that still misses setup after
+  sizing a delay cell or buffer (0.14 to 0.35 ns at the slow corner) at its
+  clock pin, where every path that it launches and the hold at its data pin
+  keep the room; where the launches lack it, the registers they reach are
+  delayed too. Registers on port paths are left alone, since the port
+  budgets assume the registers at the mean arrival. These delays count in
+  the insertion and skew figures of ``scripts/clock_tree.tcl``.
 * The clock pins of the six SRAMs hang on the register tree, on the same
   branch as their capture registers, so the 1.52 ns left on the read paths
   is not spent on skew between a macro and its capture register.

@@ -90,8 +90,13 @@ global_route -start_incremental
 
 # Clock sinks far from their buffer (flow/far_clock_sinks.tcl). Only here:
 # at the tree stage (run 020) such buffers ended in global-route congestion.
-source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
-::buffer_far_clock_sinks eco
+# ECO_FAR_SINKS=0 leaves them out.
+if {![info exists ::env(ECO_FAR_SINKS)] || $::env(ECO_FAR_SINKS)} {
+  source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
+  ::buffer_far_clock_sinks eco
+} else {
+  puts "eco: far clock sinks left as they are (ECO_FAR_SINKS=0)"
+}
 
 # Setup: sizing and pin swaps, then useful skew for the registers that
 # still miss and whose own launches have slack (flow/useful_skew.tcl), then

@@ -145,7 +145,7 @@ counter's saturation, which no short bench reaches.
 | `make signoff VARIANT=name` | the flow, then `signoff run signoff/trk.toml -D variant=name`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance |
 | `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record, into `build/handoff` |
 | `make eco VARIANT=name` | `flow/eco.sh name name_eco` |
-| `flow/eco.sh source eco` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for clock sinks far from their tree buffer, sizing and pin swaps for setup, stronger drivers or buffers for slew and capacitance, delay cells for hold, then the reroute of the touched nets (`ECO_DRY=1` stops before the reroute) |
+| `flow/eco.sh source eco [finish]` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for registers far from their clock buffer, sizing and pin swaps for setup, useful skew (`flow/useful_skew.tcl`), stronger drivers for slew, split nets for capacitance, delay cells for hold; then new global routes for the touched nets, antenna diodes, every signal net routed again inside its guides, antenna rounds, fill and the flow's report and GDS steps (`ECO_DRY=1` stops before the reroute; `finish` resumes from the ECO's routed database) |
 | `flow/run.sh place` | the flow through placement into `build/flow` |
 
 Tools needed: the `signoff` command installed on the machine (the project's
