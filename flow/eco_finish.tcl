@@ -21,6 +21,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction: extract_parasitics drops
+# the router's patches, and run 025's first sign-off found 8,191 Metal2,
+# 958 Metal3 and 131 Metal4 minimum-area faults where it came after.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_parasitics eco_after
 eco_report "after ECO"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
