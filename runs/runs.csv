@@ -19,3 +19,8 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 018,018-shorter-column.rst,global route (stopped: pin-access crash; tree figures),1471.68x2207.52,2,,,,,-0.902,-19.74,0.106,0,,
 019,019-shorter-column-routed.rst,GDS and full sign-off,1471.68x2207.52,2,,59637,1167982,56.1,-0.398,-17.80,-0.217,0,0,
 020,020-far-sink-buffers.rst,global route (stopped: GRT-0116 congestion; tree figures),1471.68x2207.52,2,,,,,-0.985,-16.39,0.127,,,
+021,021-gate-placement.rst,tree (stopped in detailed route with the old machine),1471.68x2207.52,2,,,,,-0.782,-25.90,0.045,,,
+022,022-own-tree-balance.rst,global route (stopped with the old machine; tree figures),1471.68x2207.52,2,,,,,-0.908,-10.15,0.061,,,
+023,023-balanced-tree-routed.rst,GDS (routed; extracted by the ECO script; its ECO stopped),1471.68x2207.52,2,,,,,-1.087,-57.96,-0.028,0,0,
+024,024-useful-skew-eco.rst,ECO on run 019's block rerouted (congested; stopped in the report step),1471.68x2207.52,2,,,,,-2.226,-338.02,-1.029,,0,
+025,025-eco-rerouted.rst,ECO GDS and full sign-off (r022g),1471.68x2207.52,2,45875,59755,1169214,56.1,-0.620,-15.77,0.018,0,9291,
