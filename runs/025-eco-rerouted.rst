@@ -65,3 +65,40 @@ Sign-off of r022g (``build/signoff/r022g``, ``--record``)
   and 11 Metal2 spacing faults: the ECO extracted its parasitics before it
   wrote the database, and the extraction drops the router's patches. Fixed
   in commit e8505c2; r022h is that database written again.
+
+r022h: the ECO's last part again, with the database written first
+------------------------------------------------------------------
+``flow/eco.sh r022 r022h finish`` on a copy of r022g's
+``6_0_eco_routed.odb`` (eight threads): 21, then 1, then 0 antenna nets;
+after the ECO, extracted: slow setup -0.622 ns, TNS -16.22 ns, hold
++0.063 ns slow, +0.012 ns fast; no slew miss, 1 capacitance miss.
+
+Sign-off of r022h (``build/signoff/r022h``, ``--record``; the recorded
+figures in ``runs/signoff.csv`` are this run's):
+
+- slack: func setup at the slow corner -0.622 ns, 70 of 18,437 endpoints,
+  16.22 ns in all, the same worst path; hold passes in both modes at every
+  corner.
+- electrical: 66.05 fF on ``u_cov_ram_0.u_macro/A_DOUT[4]`` (limit 64 fF).
+- clocks: clock-pin slew at the typical corner 560.4 ps on 4 pins, worst
+  ``u_ingest.ram_rd_en``.
+- routing: passes (r022g: 9,291 router-check faults).
+- DRC: 0 violations (862 KLayout rules, density not checked; r022g:
+  58,596).
+- Verdict: SIGNOFF OPEN, 26 passed; open: slack, clocks, electrical.
+  Placed cells 59,768, utilization 56.1%, cell area 1,169,285 um2, wire
+  4,713,176 um, power 44.7 mW on the workload (clock tree 19.4 mW), static
+  IR drop 0.153% (VDD) and 0.118% (VSS).
+
+Own checks on r022h's final database:
+
+- ``scripts/clock_tree.tcl``: core_clk 2.103 to 3.037 ns at the slow
+  corner, skew 0.934 ns; fast 0.932 to 1.583 ns, skew 0.651 ns (miss: 2.7
+  and 0.6 ns); fab_clk 1.121 to 1.224 ns slow, 0.479 to 0.535 ns fast.
+- ``scripts/check_floorplan.sh ... routed``: utilization 56.1% (miss),
+  west strip 48.2%, north band 59.5%; 219 clock gates against 218 (miss).
+- ``make handoff VARIANT=r022h``: GDS, LEF abstract, netlist, SPEF (and one
+  scaled per corner), both SDC files, Liberty for the slow, typical and fast
+  corners, each written in a session of its own, the lane stage figures
+  (spread 0.326 ns, ``scripts/stage_balance.tcl`` on the lane alone) and the
+  clone record, in ``build/handoff/r022h``.

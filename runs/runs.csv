@@ -23,4 +23,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 022,022-own-tree-balance.rst,global route (stopped with the old machine; tree figures),1471.68x2207.52,2,,,,,-0.908,-10.15,0.061,,,
 023,023-balanced-tree-routed.rst,GDS (routed; extracted by the ECO script; its ECO stopped),1471.68x2207.52,2,,,,,-1.087,-57.96,-0.028,0,0,
 024,024-useful-skew-eco.rst,ECO on run 019's block rerouted (congested; stopped in the report step),1471.68x2207.52,2,,,,,-2.226,-338.02,-1.029,,0,
-025,025-eco-rerouted.rst,ECO GDS and full sign-off (r022g),1471.68x2207.52,2,45875,59755,1169214,56.1,-0.620,-15.77,0.018,0,9291,
+025,025-eco-rerouted.rst,ECO GDS and full sign-off (r022h; r022g lost its patches),1471.68x2207.52,2,45875,59768,1169285,56.1,-0.622,-16.22,0.012,0,0,

@@ -15,7 +15,7 @@ level, the timing that the sign-off command reports is its flat timing.
 
 ![Routed block, run 025](doc/img/routed.png)
 
-The picture shows the routed block of run 025 (ECO variant r022g on run
+The picture shows the routed block of run 025 (ECO variant r022h on run
 019's block), as the flow's final report step writes it: the macro column on the east edge, south
 to north the two dump RAMs, the three covariance RAMs and the state RAM
 (mirrored, its pins facing north), with 120 um gaps (40 um under the state
@@ -27,17 +27,16 @@ west strip and in the north band, which spans the core above the column.
 ## Status
 
 The figures below come from run 025 (`runs/025-eco-rerouted.rst`): ECO
-variant r022g, the scripted ECO of commit cd87795 (`flow/eco.sh`, with
-`ECO_FAR_SINKS=0`) on the routed block of run 019 (flow variant r022, the
-RTL of commit 41c26f0 with the flow files of commit dd2e98d, rebuilt in run
-024), and its full sign-off run (`signoff run signoff/trk.toml -D
-variant=r022g --record`), unless a row names another source. The block is
-one level, so the command's timing is its flat timing. The design is not
-signed off: the sign-off's misses are slack (setup at the slow corner),
-electrical (one SRAM output), clocks (clock-pin slew on 4 pins) and routing
-(minimum-area faults from an ECO fault fixed since, below), beside our own
-misses (clock tree, utilization, a cloned clock gate, the placed cell
-count). RTL freeze is not declared.
+variant r022h, the scripted ECO of commits cd87795 to e8505c2
+(`flow/eco.sh`, with `ECO_FAR_SINKS=0`) on the routed block of run 019
+(flow variant r022, the RTL of commit 41c26f0 with the flow files of commit
+dd2e98d, rebuilt in run 024), and its full sign-off run (`signoff run
+signoff/trk.toml -D variant=r022h --record`), unless a row names another
+source. The block is one level, so the command's timing is its flat timing.
+The design is not signed off: the sign-off's misses are slack (setup at the
+slow corner), electrical (one SRAM output) and clocks (clock-pin slew on 4
+pins), beside our own misses (clock tree, utilization, a cloned clock
+gate, the placed cell count). RTL freeze is not declared.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -55,41 +54,40 @@ Closed:
   (limit 64 fF), with every signal net rerouted to 0 violations by the detailed router's
   own count (the patches were then lost; see Open).
 - Hold: passes in `func` and `shift` at every corner (run 025).
-- Sign-off checks that pass on run 025: lock, design, size, placement,
-  structure, bench, grid, antenna, crossings, equiv, parasitics, macros,
-  corners, constrained, exceptions, sdc, coverage, gatesim, mutants, power,
-  ir, lvs (SRAMs as the kit's black boxes), rtl (171 of 29,983 compare
-  points rest on random cycles) and goals; levels, faults and record are not
-  applicable. Verdict: SIGNOFF FAIL (routing and drc fail, slack, clocks and
-  electrical open), 24 passed. The figures of the run are recorded in
-  `runs/signoff.csv`.
+- Sign-off checks that pass on run 025 (r022h): lock, design, size,
+  placement, structure, bench, grid, antenna, crossings, macros, equiv,
+  parasitics, corners, coverage, exceptions, constrained, sdc, gatesim,
+  mutants, power, ir, routing, lvs (SRAMs as the kit's black boxes), rtl
+  (171 of 29,983 compare points rest on random cycles), drc (0 violations,
+  862 KLayout rules, density not checked) and goals;
+  levels, faults and record are not applicable. Verdict: SIGNOFF OPEN, 26 passed. The
+  figures of the run are recorded in `runs/signoff.csv`.
 - CI (`.ci/run`, which calls `make test`) passed in 899 s on the landing
-  of commit 483579a. `make flow-ci scan-shift` on commit e8505c2's flow
-  passed (17 of 17 scan checks); at placement `make test` on commit e2bdaff
+  of commit 483579a. `make flow-ci scan-shift` on the flow of commit
+  959da6d (unchanged through placement since) passed (17 of 17 scan checks); at placement `make test` on commit e2bdaff
   read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
   estimates.
 
 Open (the next work):
-- Setup at the slow corner: -0.620 ns, 71 of 18,437 endpoints, 15.77 ns in
+- Setup at the slow corner: -0.622 ns, 70 of 18,437 endpoints, 16.22 ns in
   all (run 019 before the ECO: -0.398 ns, 133 endpoints). The ECO's repair
   reached +0.003 ns on the extracted wires it started from, but the reroute
   of every signal net moved other wires: the worst path now starts on
   `g_lane[1].u_lane.bypass[28]`, whose output carries 0.263 pF. The ECO
   needs either margin on the old wires or a reroute that keeps the
   untouched ones. Typical and fast setup pass.
-- Electrical: 66.03 fF on `u_cov_ram_0.u_macro/A_DOUT[4]` (limit 64 fF).
-- Clocks: clock-pin slew at the typical corner 572.4 ps on 4 pins (limit
+- Electrical: 66.05 fF on `u_cov_ram_0.u_macro/A_DOUT[4]` (limit 64 fF).
+- Clocks: clock-pin slew at the typical corner 560.4 ps on 4 pins (limit
   150 ps), worst `u_ingest.ram_rd_en`. Far-sink buffers in the ECO (run
   025's r022f) cleared such pins on the old wires but left the incremental
   global route congested and the rerouted block at -2.8 ns.
-- Routing (run 025): 8,191 Metal2, 958 Metal3 and 131 Metal4 minimum-area
-  faults and 11 Metal2 spacing faults. The ECO wrote its database after the
-  extraction, which drops the router's patches; commit e8505c2 writes it
-  first. KLayout's DRC on the same GDS: 58,596 violations, of which
-  48,341 M2.d, 7,846 M3.d and 2,404 M4.d (minimum area) and 5 M2.b
-  (Metal2 space). Run 019, without the ECO, had 0.
+- The ECO's first database of run 025 (r022g) lost the router's patches,
+  since it was written after the extraction: 9,291 router-check faults and
+  58,596 KLayout DRC violations (minimum area). Commit e8505c2 writes it
+  first; r022h is that database written again, on which routing and DRC
+  pass.
 - Clock tree (`scripts/clock_tree.tcl` on run 025's final database):
-  core_clk 2.098 to 3.043 ns slow, skew 0.946 ns; fast skew 0.653 ns
+  core_clk 2.103 to 3.037 ns slow, skew 0.934 ns; fast skew 0.651 ns
   (limits 2.7 and 0.6 ns: miss). The own latency balance of the tree
   (`flow/tree_balance.tcl`, commit 0070b97) held the sinks within 0.52 ns
   on placement estimates, but its routed block (run 023) spread 1.352 ns;
@@ -98,8 +96,10 @@ Open (the next work):
   cloned by run 019's placement repair (the flow since commit 0070b97 keeps
   clock gates from it; not yet in a signed-off block).
 - The placed cell count, 59,637, against the planned 33,000.
-- Hand-off views (`make handoff VARIANT=...`): last written from run 015's block (flow
-  variant r019), not from run 019's or 025's.
+- Hand-off views: `make handoff VARIANT=r022h` wrote GDS, LEF, netlist,
+  SPEF, SDC, Liberty for three corners, the lane stage figures and the
+  clone record from run 025's block (`build/handoff/r022h`, not committed);
+  they carry that block's misses.
 - RTL freeze is not declared: it waits for a routed block that passes.
 
 ## Targets and results
@@ -116,18 +116,18 @@ Open (the next work):
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
 | core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.620 ns, 71 endpoints, 15.77 ns (miss; run 019 -0.398 ns); typical +2.349 ns, fast +3.136 ns; shift passes | sign-off `slack`, run 025 |
-| hold, routed, extracted | slack at least 0 | func +0.061 ns slow, +0.051 ns typical, +0.018 ns fast; shift +0.061, +0.051, +0.018 ns (pass; run 019: -0.217 ns) | sign-off `slack`, run 025 |
-| insertion delay | at most 2.7 ns | slow 2.098 to 3.043 ns (miss), fast 0.932 to 1.585 ns | `scripts/clock_tree.tcl`, run 025 |
-| skew | at most 0.6 ns | 0.946 ns slow, 0.653 ns fast (miss) | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | slew and fanout pass; capacitance 66.03 fF on one SRAM output, limit 64 fF (miss; run 019: 369.3 fF on 4 pins) | sign-off `electrical`, run 025 |
-| clock-pin slew | at most 150 ps at the typical corner | 572.4 ps, 4 of 8,910 pins (miss) | sign-off `clocks`, run 025 |
-| placed cells | about 33,000 | 59,755 (run 019: 59,637; 45,875 logic cells at synthesis by sign-off) | sign-off `placement`, run 025 |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.622 ns, 70 endpoints, 16.22 ns (miss; run 019 -0.398 ns); typical +2.348 ns, fast +3.138 ns; shift passes | sign-off `slack`, run 025 (r022h) |
+| hold, routed, extracted | slack at least 0 | func +0.063, +0.049, +0.012 ns at slow, typical, fast; shift +0.063 ns slow, +0.012 ns fast (pass; run 019: -0.217 ns) | sign-off `slack`, run 025 (r022h) |
+| insertion delay | at most 2.7 ns | slow 2.103 to 3.037 ns (miss), fast 0.932 to 1.583 ns | `scripts/clock_tree.tcl`, run 025 (r022h) |
+| skew | at most 0.6 ns | 0.934 ns slow, 0.651 ns fast (miss) | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | slew and fanout pass; capacitance 66.05 fF on one SRAM output, limit 64 fF (miss; run 019: 369.3 fF on 4 pins) | sign-off `electrical`, run 025 (r022h) |
+| clock-pin slew | at most 150 ps at the typical corner | 560.4 ps, 4 of 8,910 pins (miss) | sign-off `clocks`, run 025 (r022h) |
+| placed cells | about 33,000 | 59,768 (run 019: 59,637; 45,875 logic cells at synthesis by sign-off) | sign-off `placement`, run 025 (r022h) |
 | utilization | 54% on the routed block | 56.1% by sign-off and by `scripts/check_floorplan.sh` (west strip 48.2%, north band 59.5%, limit 65%) (miss) | run 025 |
-| routing | no overflow, no router violation | 0 overflow at global route; sign-off's router check: 9,291 violations, minimum area and Metal2 spacing (miss; run 019: 0) | run 025, sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC 58,596 violations, minimum area on Metal2 to Metal4 and 5 Metal2 spaces (miss; run 019: 0), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 025 |
+| routing | no overflow, no router violation | 0 overflow at global route; sign-off's router check passes | run 025 (r022h), sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC 0 violations (862 KLayout rules; density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 025 (r022h) |
 | outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
-| static IR drop | 3% per rail | 0.153% (1.84 mV) | sign-off `ir`, run 025 |
+| static IR drop | 3% per rail | VDD 0.153% (1.84 mV), VSS 0.118% (1.41 mV) | sign-off `ir`, run 025 (r022h) |
 | power (workload) | not specified | 44.7 mW (clock tree 19.4 mW) | sign-off `power`, run 025 |
 | scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
 | reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
