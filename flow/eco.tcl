@@ -7,6 +7,16 @@
 set ::eco_odb 6_1_fill.odb
 source $::env(TRK_ROOT)/flow/eco_lib.tcl
 
+# ECO_PREFIX names the cells and nets that this ECO adds (default eco), so
+# that a second ECO on an ECO variant adds names of its own. ECO_TARGET is
+# the setup slack at the slow corner that sizing and useful skew aim at
+# (default 0): a second ECO aims above 0, since the rerouted nets come out
+# longer than the extracted wires that the repair sees (run 025: the worst
+# path went from +0.003 ns to -0.622 ns).
+set ::eco_prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "eco"}]
+set ::eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : 0.0}]
+puts "eco: names start with $::eco_prefix, setup target $::eco_target ns"
+
 # Every instance with its master and location, and every net with its pins,
 # before the changes, to find what they touched.
 proc eco_snapshot {} {
@@ -56,6 +66,30 @@ proc eco_touched {before} {
   return $touched
 }
 
+# Cells that the repair neither adds nor resizes keep their place: they are
+# LOCKED across the legalisation and the antenna repair below, and PLACED
+# again in flow/eco_finish.tcl before the database is written. In r022h,
+# where every cell could move, the legalisation moved cells up to 61.9 um,
+# their nets were given new guides, and some came back far longer: net8627,
+# two pins 20 um apart, from 4 fF to 139 fF, and the net of
+# g_lane[1].u_lane.bypass[28] from 112 fF to 217 fF (the worst path, -0.622
+# ns). The names are kept in eco_locked.txt.
+proc eco_lock_unchanged {before} {
+  lassign $before insts nets
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $name
+  }
+  set f [open $::env(RESULTS_DIR)/eco_locked.txt w]
+  puts $f [join $locked \n]
+  close $f
+  puts "eco: [llength $locked] unchanged cells locked"
+}
+
 eco_parasitics eco_before
 eco_report "routed"
 set before [eco_snapshot]
@@ -76,6 +110,15 @@ remove_fillers
 # detailed route, to 0 violations.
 source $::env(FASTROUTE_TCL)
 source $::env(TRK_ROOT)/flow/global_route.tcl
+# The nets that the ECO touches are given guides over a grid that holds
+# the guides of every other net, and with the flow's reserves for the
+# detailed router on top they detoured around the full grid cells (r022h:
+# net8627 and the bypass net above). The detailed router routes every
+# signal net again below, so the ECO's few new guides are planned with
+# smaller reserves.
+set_global_routing_layer_adjustment Metal2 0.2
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-Metal5 0
 set_thread_count $::env(NUM_CORES)
 global_route -start_incremental
 
@@ -93,21 +136,49 @@ global_route -start_incremental
 # ECO_FAR_SINKS=0 leaves them out.
 if {![info exists ::env(ECO_FAR_SINKS)] || $::env(ECO_FAR_SINKS)} {
   source $::env(TRK_ROOT)/flow/far_clock_sinks.tcl
-  ::buffer_far_clock_sinks eco
+  ::buffer_far_clock_sinks $::eco_prefix
 } else {
   puts "eco: far clock sinks left as they are (ECO_FAR_SINKS=0)"
 }
+
+# Clock-pin slew: sign-off holds every register's clock pin to 150 ps at
+# the typical corner, where the slew is 1.17 to 1.29 times less than at the
+# slow corner (run 025: u_ingest.ram_rd_en 654 ps slow, 560 ps typical;
+# u_ingest.word_echo[0] 218 and 169 ps). Registers hung on a long tree net
+# (ram_rd_en and cov_wr_en[0] sit on an upper-level net of the register
+# tree, 0.46 pF of wire) get a buffer of their own at the clock pin, for
+# each pin over ECO_CLOCK_SLEW (default 0.16 ns) at the slow corner.
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 0.16}]
+set clock_slew_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set slew 0.0
+  foreach edge {rise fall} {
+    set slew [expr {max($slew, [sta::time_sta_ui [[lindex [$pin vertices] 0] slew $edge max]])}]
+  }
+  if {$slew <= $clock_slew_limit} continue
+  set cell [get_cells -of_objects $pin]
+  if {[[sta::sta_to_db_inst $cell] getMaster] eq "NULL" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ${::eco_prefix}_clkpin_$clock_slew_buffers -net_name ${::eco_prefix}_clkpinnet_$clock_slew_buffers
+  puts [format "eco clock-pin slew: %s %.3f ns at the slow corner gets %s_clkpin_%d" \
+    [get_full_name $pin] $slew $::eco_prefix $clock_slew_buffers]
+  incr clock_slew_buffers
+}
+puts "eco: $clock_slew_buffers clock pins buffered for slew"
+eco_report "after clock-pin buffers"
 
 # Setup: sizing and pin swaps, then useful skew for the registers that
 # still miss and whose own launches have slack (flow/useful_skew.tcl), then
 # sizing once more around the registers that now launch later.
 set start [clock seconds]
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 20 -verbose
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 20 -setup_margin $::eco_target -verbose
 puts "eco setup repair: [expr {[clock seconds] - $start}] s"
 eco_report "after sizing"
 source $::env(TRK_ROOT)/flow/useful_skew.tcl
-puts "eco: [::eco_useful_skew eco 3 0.03 0.35] clock pins delayed"
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -verbose
+puts "eco: [::eco_useful_skew $::eco_prefix 3 0.03 0.35 $::eco_target] clock pins delayed"
+repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -setup_margin $::eco_target -verbose
 eco_report "after useful skew"
 
 # Slew: the driver of each violating pin is sized up to the next drive of
@@ -182,7 +253,7 @@ foreach pin_name [eco_violators slew] {
     replace_cell [get_name $cell] $stronger
     incr sized
   } else {
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_name $net] -buffer_name eco_drive_$buffered
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_name $net] -buffer_name ${::eco_prefix}_drive_$buffered -net_name ${::eco_prefix}_drive_net_$buffered
     incr buffered
   }
 }
@@ -212,9 +283,9 @@ foreach pin_name [eco_violators capacitance] {
   }
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap item $far {lindex $item 3}] \
     -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]] \
-    -buffer_name eco_split_$split -net_name eco_split_net_$split
-  puts [format "eco capacitance: %s drives %d loads; %d far ones get eco_split_%d" \
-    [get_full_name $driver] [llength $loads] [llength $far] $split]
+    -buffer_name ${::eco_prefix}_split_$split -net_name ${::eco_prefix}_split_net_$split
+  puts [format "eco capacitance: %s drives %d loads; %d far ones get %s_split_%d" \
+    [get_full_name $driver] [llength $loads] [llength $far] $::eco_prefix $split]
   incr split
 }
 puts "eco: $sized drivers sized up and $buffered nets buffered for slew, $split nets split for capacitance"
@@ -256,12 +327,13 @@ for {set round 0} {$round < 3} {incr round} {
       }
     }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $end_name] \
-      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+      -buffer_name ${::eco_prefix}_hold_$delays -net_name ${::eco_prefix}_hold_net_$delays
     puts [format "eco hold: %s needs %.3f ns (setup room %.3f ns): %s" $end_name $need $setup_room $cell]
     incr delays
   }
 }
 puts "eco: $delays hold delay cells"
+eco_lock_unchanged $before
 detailed_placement
 check_placement -verbose
 eco_report "after repair, extracted wires kept"

@@ -17,6 +17,20 @@ while {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_$rounds.log
 if {[check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas_final.log]} {
   puts "eco: antenna violations remain after $rounds rounds"
 }
+# The cells that flow/eco.tcl locked are PLACED again.
+if {[file exists $::env(RESULTS_DIR)/eco_locked.txt]} {
+  set unlocked 0
+  foreach name [split [read [set f [open $::env(RESULTS_DIR)/eco_locked.txt]]] \n] {
+    if {$name eq {}} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+      incr unlocked
+    }
+  }
+  close $f
+  puts "eco: $unlocked cells PLACED again"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

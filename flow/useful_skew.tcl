@@ -79,7 +79,8 @@ proc ::skew_room {clk_pin data_pin margin} {
   set hold_slow [::skew_pin_slack [list -to [get_pins $data_pin]] min slow]
   set hold_fast [::skew_pin_slack [list -to [get_pins $data_pin]] min fast]
   set hold_room [expr {min($hold_slow - $margin, ($hold_fast - $margin) / 0.6)}]
-  return [list [expr {min($launch - $margin, $hold_room)}] $hold_room $launch $hold_slow $hold_fast]
+  set floor [expr {max($margin, $::skew_setup_floor)}]
+  return [list [expr {min($launch - $floor, $hold_room)}] $hold_room $launch $hold_slow $hold_fast]
 }
 
 # The shortest cell that covers need within room, else the longest within it.
@@ -138,15 +139,19 @@ proc ::skew_port_registers {} {
   return $regs
 }
 
-proc ::eco_useful_skew {prefix rounds margin max_delay} {
+# TARGET is the setup slack that each endpoint is to reach (0 on the first
+# ECO of a block; a second ECO asks for more, see flow/eco.tcl).
+proc ::eco_useful_skew {prefix rounds margin max_delay {target 0.0}} {
   set block [ord::get_db_block]
   set ::skew_count 0
+  # The launches of a delayed register keep at least the target too.
+  set ::skew_setup_floor $target
   set ::skew_port_regs [::skew_port_registers]
   puts "useful skew: [dict size $::skew_port_regs] registers on port paths keep their clock"
   for {set round 0} {$round < $rounds} {incr round} {
     sta::find_timing
     set candidates {}
-    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {-1e-12}]] {
+    foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 2000 -endpoint_path_count 1 -slack_max [expr {$target - 1e-12}]] {
       set end_name [get_full_name [get_property $path endpoint]]
       set reg [::skew_register $block $end_name]
       if {![llength $reg]} continue
@@ -158,8 +163,8 @@ proc ::eco_useful_skew {prefix rounds margin max_delay} {
       lassign $item inst clk_pin end_name slack
       # Timing is current: each query below follows the cells inserted so far.
       set slack [::skew_pin_slack [list -to [get_pins $end_name]] max slow]
-      if {$slack >= 0} continue
-      set need [expr {-$slack + $margin}]
+      if {$slack >= $target} continue
+      set need [expr {$target - $slack + $margin}]
       lassign [::skew_room $clk_pin $end_name $margin] room hold_room launch hold_slow hold_fast
       set chosen [::skew_pick $need $room $max_delay]
       set downstream {}
@@ -172,7 +177,7 @@ proc ::eco_useful_skew {prefix rounds margin max_delay} {
           # Names and slacks first: a later query frees the paths found here.
           set reached {}
           foreach path [find_timing_paths -from [get_pins $clk_pin] -path_delay max -scene slow \
-                          -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$delay + $margin}]] {
+                          -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$delay + max($margin, $target)}]] {
             lappend reached [get_full_name [get_property $path endpoint]] [get_property $path slack]
           }
           foreach {e_name e_slack} $reached {
@@ -181,7 +186,7 @@ proc ::eco_useful_skew {prefix rounds margin max_delay} {
               set ok 0
               break
             }
-            set e_need [expr {$delay + $margin - $e_slack}]
+            set e_need [expr {$delay + max($margin, $target) - $e_slack}]
             set e_room [lindex [::skew_room [lindex $e_reg 1] $e_name $margin] 0]
             set e_cell [::skew_pick $e_need $e_room $max_delay]
             if {![llength $e_cell] || [lindex $e_cell 1] < $e_need} {
