@@ -80,7 +80,7 @@ proc eco_lock_unchanged {before} {
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[lindex [dict get $insts $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[dict get $insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }
@@ -168,6 +168,17 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "eco: $clock_slew_buffers clock pins buffered for slew"
 eco_report "after clock-pin buffers"
+
+# Clock tree trim (flow/tree_trim.tcl), where ECO_TREE_MAX gives the
+# latest arrival that the trim aims at (slow corner); useful skew then keeps
+# every delayed clock pin under ECO_INSERTION_CAP (default 2.68 ns), inside
+# the specification's 2.7 ns.
+if {[info exists ::env(ECO_TREE_MAX)]} {
+  source $::env(TRK_ROOT)/flow/tree_trim.tcl
+  ::trim_clock_tree core_clk $::env(ECO_TREE_MAX) $::eco_prefix
+  set ::skew_insertion_cap [expr {[info exists ::env(ECO_INSERTION_CAP)] ? $::env(ECO_INSERTION_CAP) : 2.68}]
+  eco_report "after tree trim"
+}
 
 # Setup: sizing and pin swaps, then useful skew for the registers that
 # still miss and whose own launches have slack (flow/useful_skew.tcl), then

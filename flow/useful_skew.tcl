@@ -33,6 +33,18 @@ proc ::skew_pin_slack {pins kind scene} {
   return $worst
 }
 
+# Latest clock arrival at a pin, the slow corner's where both are loaded.
+proc ::skew_clock_arrival {clk_pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[get_pins $clk_pin] vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return 0.0
+  }
+  return [sta::time_sta_ui [$path arrival]]
+}
+if {![info exists ::skew_insertion_cap]} {
+  set ::skew_insertion_cap 1e9
+}
+
 proc ::skew_clock_pin {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isClocked]} {
@@ -79,6 +91,9 @@ proc ::skew_room {clk_pin data_pin margin} {
   set hold_slow [::skew_pin_slack [list -to [get_pins $data_pin]] min slow]
   set hold_fast [::skew_pin_slack [list -to [get_pins $data_pin]] min fast]
   set hold_room [expr {min($hold_slow - $margin, ($hold_fast - $margin) / 0.6)}]
+  # The insertion cap (::skew_insertion_cap, at the slow corner) bounds the
+  # delay like the hold does.
+  set hold_room [expr {min($hold_room, $::skew_insertion_cap - [::skew_clock_arrival $clk_pin])}]
   set floor [expr {max($margin, $::skew_setup_floor)}]
   return [list [expr {min($launch - $floor, $hold_room)}] $hold_room $launch $hold_slow $hold_fast]
 }

@@ -105,6 +105,7 @@ foreach clock {core_clk fab_clk} {
   set highest {}
   set latest {}
   set count 0
+  set arrivals {}
   foreach pin [dict values [dict get $sinks $clock]] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL"} {
@@ -113,6 +114,7 @@ foreach clock {core_clk fab_clk} {
       continue
     }
     set arrival [sta::time_sta_ui [$path arrival]]
+    lappend arrivals [list $arrival [get_full_name $pin]]
     if {$lowest eq {} || $arrival < $lowest} {
       set lowest $arrival
     }
@@ -129,6 +131,19 @@ foreach clock {core_clk fab_clk} {
   }
   set skew [expr {$highest - $lowest}]
   puts [format "%-9s %6d %10.3f %10.3f %8.3f  %s" $clock $count $lowest $highest $skew $latest]
+  # The spread in tenths, to tell a few late sinks from a wide tree, and
+  # every arrival in a file beside the database (clock_arrivals_CORNER.txt).
+  set arrivals [lsort -real -index 0 $arrivals]
+  set deciles {}
+  foreach tenth {1 5 9} {
+    lappend deciles [format "%d0%%: %.3f" $tenth [lindex $arrivals [expr {$tenth * ([llength $arrivals] - 1) / 10}] 0]]
+  }
+  puts "$clock arrivals [join $deciles {, }]"
+  set f [open [file join [file dirname $::env(TRK_ODB)] clock_arrivals_${clock}_$corner.txt] w]
+  foreach item $arrivals {
+    puts $f [format "%.4f %s" {*}$item]
+  }
+  close $f
   if {$clock ne "core_clk"} continue
   if {$highest > $max_insertion} {
     puts [format "FAIL core_clk insertion delay %.3f ns exceeds %.3f ns" $highest $max_insertion]
