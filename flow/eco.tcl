@@ -171,26 +171,51 @@ eco_report "after clock-pin buffers"
 
 # Clock tree trim (flow/tree_trim.tcl), where ECO_TREE_MAX gives the
 # latest arrival that the trim aims at (slow corner); useful skew then keeps
-# every delayed clock pin under ECO_INSERTION_CAP (default 2.68 ns), inside
-# the specification's 2.7 ns.
+# every delayed clock pin under 2.68 ns, inside the specification's 2.7 ns,
+# or under ECO_INSERTION_CAP where that is given (also without a trim).
 if {[info exists ::env(ECO_TREE_MAX)]} {
   source $::env(TRK_ROOT)/flow/tree_trim.tcl
   ::trim_clock_tree core_clk $::env(ECO_TREE_MAX) $::eco_prefix
-  set ::skew_insertion_cap [expr {[info exists ::env(ECO_INSERTION_CAP)] ? $::env(ECO_INSERTION_CAP) : 2.68}]
+  set ::skew_insertion_cap 2.68
   eco_report "after tree trim"
 }
+if {[info exists ::env(ECO_INSERTION_CAP)]} {
+  set ::skew_insertion_cap $::env(ECO_INSERTION_CAP)
+}
 
-# Setup: sizing and pin swaps, then useful skew for the registers that
-# still miss and whose own launches have slack (flow/useful_skew.tcl), then
-# sizing once more around the registers that now launch later.
-set start [clock seconds]
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 20 -setup_margin $::eco_target -verbose
-puts "eco setup repair: [expr {[clock seconds] - $start}] s"
-eco_report "after sizing"
+# Setup: sizing, then useful skew for the registers that still miss and
+# whose own launches have slack (flow/useful_skew.tcl), then sizing once
+# more around the registers that now launch later.
+#
+# The repair estimates the wires of every net that it changes, and those
+# estimates replace the extracted ones: on r022i's block, one repair_timing
+# left the nets of its 2 resized cells and 35 pin swaps with 40 to 100% less
+# wire capacitance (_027941_ 7.0 fF to 2.8 fF, _030018_ 0.6 fF to 0), so that
+# the paths it repaired read better than they were. Run 025 repaired to
+# +0.003 ns and routed at -0.622 ns; r022i repaired to +0.015 ns and routed
+# at -0.289 ns, its worst paths through such nets. So the sizing runs in
+# rounds, with the extracted parasitics read back after each round; resized
+# cells keep their pin names, so their nets match the SPEF again. Pin swaps
+# are left out: a swapped pin moves to the other net, which the SPEF does
+# not describe.
+proc eco_restore_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+  }
+}
+proc eco_sizing {label rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set start [clock seconds]
+    repair_timing -setup -sequence "sizeup" -repair_tns 100 -max_passes 20 -setup_margin $::eco_target -verbose
+    eco_restore_parasitics
+    puts "eco $label round $round: [expr {[clock seconds] - $start}] s"
+    eco_report "$label round $round"
+  }
+}
+eco_sizing "sizing" 3
 source $::env(TRK_ROOT)/flow/useful_skew.tcl
 puts "eco: [::eco_useful_skew $::eco_prefix 3 0.03 0.35 $::eco_target] clock pins delayed"
-repair_timing -setup -sequence "sizeup,swap" -repair_tns 100 -max_passes 10 -setup_margin $::eco_target -verbose
-eco_report "after useful skew"
+eco_sizing "sizing after useful skew" 2
 
 # Slew: the driver of each violating pin is sized up to the next drive of
 # its function; a driver that has none gets a buffer at its output for the
@@ -347,6 +372,7 @@ puts "eco: $delays hold delay cells"
 eco_lock_unchanged $before
 detailed_placement
 check_placement -verbose
+eco_restore_parasitics
 eco_report "after repair, extracted wires kept"
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
   puts "eco: dry run, nothing rerouted or written"

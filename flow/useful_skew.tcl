@@ -233,6 +233,11 @@ proc ::eco_useful_skew {prefix rounds margin max_delay {target 0.0}} {
         $end_name $slack $launch $hold_slow $hold_fast [lindex $chosen 0]]
       incr added
     }
+    # Extracted parasitics back where the insertions replaced them with
+    # estimates (flow/eco.tcl).
+    if {[llength [info procs ::eco_restore_parasitics]]} {
+      ::eco_restore_parasitics
+    }
     sta::find_timing
     set wns [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
     set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]]
