@@ -141,6 +141,17 @@ if {![info exists ::env(ECO_FAR_SINKS)] || $::env(ECO_FAR_SINKS)} {
   puts "eco: far clock sinks left as they are (ECO_FAR_SINKS=0)"
 }
 
+# Late subtrees moved higher up the tree: ECO_REPARENT is a list of
+# PATTERN:DRIVER pairs for ::trim_reparent (flow/tree_trim.tcl).
+if {[info exists ::env(ECO_REPARENT)]} {
+  source $::env(TRK_ROOT)/flow/tree_trim.tcl
+  foreach pair $::env(ECO_REPARENT) {
+    lassign [split $pair :] pattern driver
+    ::trim_reparent $pattern $driver
+  }
+  eco_report "after re-parenting"
+}
+
 # Clock-pin slew: sign-off holds every register's clock pin to 150 ps at
 # the typical corner, where the slew is 1.17 to 1.29 times less than at the
 # slow corner (run 025: u_ingest.ram_rd_en 654 ps slow, 560 ps typical;
@@ -197,7 +208,9 @@ if {[info exists ::env(ECO_INSERTION_CAP)]} {
 # rounds, with the extracted parasitics read back after each round; resized
 # cells keep their pin names, so their nets match the SPEF again. Pin swaps
 # are left out: a swapped pin moves to the other net, which the SPEF does
-# not describe.
+# not describe (-sequence alone does not stop them: r022l swapped 33, 44 and
+# 47 pins in three rounds, and read_spef then found those pins on the other
+# nets, STA-1651).
 proc eco_restore_parasitics {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
@@ -206,7 +219,7 @@ proc eco_restore_parasitics {} {
 proc eco_sizing {label rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set start [clock seconds]
-    repair_timing -setup -sequence "sizeup" -repair_tns 100 -max_passes 20 -setup_margin $::eco_target -verbose
+    repair_timing -setup -sequence "sizeup" -skip_pin_swap -repair_tns 100 -max_passes 20 -setup_margin $::eco_target -verbose
     eco_restore_parasitics
     puts "eco $label round $round: [expr {[clock seconds] - $start}] s"
     eco_report "$label round $round"

@@ -209,3 +209,41 @@ proc ::trim_clock_tree {clock max_arrival prefix} {
     [llength $::trim_removed] $repeaters $lo2 $hi2 $late $max_arrival]
   return [llength $::trim_removed]
 }
+
+# RE-PARENTING A LATE TREE CELL
+# ::trim_reparent PATTERN DRIVER moves the input of the one tree cell whose
+# name matches PATTERN onto the output net of the tree cell DRIVER, so that
+# its subtree takes the clock from higher up the tree. Used by name where a
+# walk of the tree shows a subtree late because of where it hangs (see
+# flow/eco.tcl); DRIVER keeps at most 8 loads.
+proc ::trim_reparent {pattern driver_name} {
+  set block [ord::get_db_block]
+  set matches {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend matches $inst
+    }
+  }
+  if {[llength $matches] != 1} {
+    error "tree reparent: $pattern matches [llength $matches] instances"
+  }
+  set inst [lindex $matches 0]
+  set driver [$block findInst $driver_name]
+  if {$driver eq "NULL"} {
+    error "tree reparent: no instance $driver_name"
+  }
+  set input [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  set new_net [[::trim_output $driver] getNet]
+  set old_net [[$inst findITerm $input] getNet]
+  set loads [expr {[llength [$new_net getITerms]] - 1 + 1}]
+  if {$loads > 8} {
+    error "tree reparent: $driver_name would drive $loads loads"
+  }
+  set before [::trim_arrival "[$inst getName]/$input"]
+  [$inst findITerm $input] disconnect
+  [$inst findITerm $input] connect $new_net
+  sta::find_timing
+  puts [format "tree reparent: %s/%s from %s to %s (%s), %d loads there; input arrival %.3f ns before, %.3f ns without the new wire" \
+    [$inst getName] $input [$old_net getName] [$new_net getName] $driver_name $loads $before \
+    [::trim_arrival "[$inst getName]/$input"]]
+}
