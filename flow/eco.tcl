@@ -90,6 +90,14 @@ proc eco_lock_unchanged {before} {
   puts "eco: [llength $locked] unchanged cells locked"
 }
 
+# Extracted parasitics read back where an edit replaced them with estimates
+# (see the sizing below).
+proc eco_restore_parasitics {} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
+  }
+}
+
 eco_parasitics eco_before
 eco_report "routed"
 set before [eco_snapshot]
@@ -152,6 +160,39 @@ if {[info exists ::env(ECO_REPARENT)]} {
   eco_report "after re-parenting"
 }
 
+# Overloaded clock gates: sg13g2_slgcp_1 is the kit's only clock gate, and
+# where the tree builder hung several subtree roots on it its output is
+# slow: u_sequencer.u_datapath.g_lane[1].u_lane.u_stage1_gate drove four
+# copies of its tree root, 69 fF, with 0.44 ns of slew and 0.52 ns of
+# delay (r022i), so that the lane's stage-1 registers were clocked 0.2 ns
+# after its stage-2 registers and the stage-1 to stage-2 paths missed. Each
+# gate whose output slew at the slow corner exceeds ECO_GATE_SLEW gets a
+# sg13g2_buf_16 beside it that drives its whole net.
+if {[info exists ::env(ECO_GATE_SLEW)]} {
+  set gate_buffers 0
+  foreach inst [$block getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set out [$inst findITerm GCLK]
+    if {[$out getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/GCLK"]
+    set slew 0.0
+    foreach edge {rise fall} {
+      set slew [expr {max($slew, [sta::time_sta_ui [[lindex [$pin vertices] 0] slew $edge max]])}]
+    }
+    if {$slew <= $::env(ECO_GATE_SLEW)} continue
+    lassign [$inst getLocation] x y
+    set net_name [[$out getNet] getName]
+    insert_buffer -buffer_cell sg13g2_buf_16 -net $net_name \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${::eco_prefix}_gatebuf_$gate_buffers -net_name ${::eco_prefix}_gatenet_$gate_buffers
+    puts [format "eco clock gate: %s output slew %.3f ns at the slow corner, %d loads, gets %s_gatebuf_%d" \
+      [$inst getName] $slew [expr {[llength [[$out getNet] getITerms]] - 1}] $::eco_prefix $gate_buffers]
+    incr gate_buffers
+  }
+  eco_restore_parasitics
+  eco_report "after clock-gate buffers"
+}
+
 # Clock-pin slew: sign-off holds every register's clock pin to 150 ps at
 # the typical corner, where the slew is 1.17 to 1.29 times less than at the
 # slow corner (run 025: u_ingest.ram_rd_en 654 ps slow, 560 ps typical;
@@ -211,11 +252,6 @@ if {[info exists ::env(ECO_INSERTION_CAP)]} {
 # not describe (-sequence alone does not stop them: r022l swapped 33, 44 and
 # 47 pins in three rounds, and read_spef then found those pins on the other
 # nets, STA-1651).
-proc eco_restore_parasitics {} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_before_$corner.spef
-  }
-}
 proc eco_sizing {label rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set start [clock seconds]
