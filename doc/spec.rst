@@ -1043,7 +1043,15 @@ Clock tree
   keep the room; where the launches lack it, the registers they reach are
   delayed too. Registers on port paths are left alone, since the port
   budgets assume the registers at the mean arrival. These delays count in
-  the insertion and skew figures of ``scripts/clock_tree.tcl``.
+  the insertion and skew figures of ``scripts/clock_tree.tcl``, and the ECO
+  keeps each delayed clock pin under a cap (2.68 ns at the slow corner).
+* The routed ECO also reshapes the tree that the tree builder left
+  (``flow/tree_trim.tcl``): it removes the builder's balancing delay
+  buffers from the top down where the sinks below arrive late and none
+  would then arrive before the earliest sink, puts repeaters on long tree
+  nets, moves named late subtrees onto an earlier tree net, and puts a
+  buffer behind a clock gate whose output is slow (the kit has one gate
+  size). Each step and its figures are in the run records (run 026).
 * The clock pins of the six SRAMs hang on the register tree, on the same
   branch as their capture registers, so the 1.52 ns left on the read paths
   is not spent on skew between a macro and its capture register.

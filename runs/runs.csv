@@ -24,3 +24,7 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 023,023-balanced-tree-routed.rst,GDS (routed; extracted by the ECO script; its ECO stopped),1471.68x2207.52,2,,,,,-1.087,-57.96,-0.028,0,0,
 024,024-useful-skew-eco.rst,ECO on run 019's block rerouted (congested; stopped in the report step),1471.68x2207.52,2,,,,,-2.226,-338.02,-1.029,,0,
 025,025-eco-rerouted.rst,ECO GDS and full sign-off (r022h; r022g lost its patches),1471.68x2207.52,2,45875,59768,1169285,56.1,-0.622,-16.22,0.012,0,0,
+026,026-eco-passes.rst,ECO GDS r022i (pass 2 on r022h),1471.68x2207.52,2,,,,,-0.289,-4.13,-0.027,0,0,
+026,026-eco-passes.rst,ECO GDS r022k (pass 2 with tree trim),1471.68x2207.52,2,,,,,-0.234,-5.86,0.000,0,0,
+026,026-eco-passes.rst,ECO GDS r022n (pass 3 on r022k: parasitics read back; re-parenting),1471.68x2207.52,2,,,,,-0.132,-0.50,-0.004,0,0,
+026,026-eco-passes.rst,ECO GDS r022p (pass 3 on r022k: as r022n with a clock-gate buffer),1471.68x2207.52,2,,,,,-0.100,-0.24,0.009,0,0,

@@ -13,30 +13,31 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 025](doc/img/routed.png)
+![Routed block, run 026](doc/img/routed.png)
 
-The picture shows the routed block of run 025 (ECO variant r022h on run
-019's block), as the flow's final report step writes it: the macro column on the east edge, south
-to north the two dump RAMs, the three covariance RAMs and the state RAM
-(mirrored, its pins facing north), with 120 um gaps (40 um under the state
-RAM) and a 30 um capture band under each two-port macro; the logic in the
-west strip and in the north band, which spans the core above the column.
-`doc/img/placed.png` shows run 010 after global routing, written by
-`scripts/layout_picture.tcl`.
+The picture shows the routed block of run 026 (ECO variant r022p, the third
+ECO pass on run 019's block), as the flow's final report step writes it:
+the macro column on the east edge, south to north the two dump RAMs, the
+three covariance RAMs and the state RAM (mirrored, its pins facing north),
+with 120 um gaps (40 um under the state RAM) and a 30 um capture band under
+each two-port macro; the logic in the west strip and in the north band,
+which spans the core above the column. `doc/img/placed.png` shows run 010
+after global routing, written by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 025 (`runs/025-eco-rerouted.rst`): ECO
-variant r022h, the scripted ECO of commits cd87795 to e8505c2
-(`flow/eco.sh`, with `ECO_FAR_SINKS=0`) on the routed block of run 019
-(flow variant r022, the RTL of commit 41c26f0 with the flow files of commit
-dd2e98d, rebuilt in run 024), and its full sign-off run (`signoff run
-signoff/trk.toml -D variant=r022h --record`), unless a row names another
-source. The block is one level, so the command's timing is its flat timing.
-The design is not signed off: the sign-off's misses are slack (setup at the
-slow corner), electrical (one SRAM output) and clocks (clock-pin slew on 4
-pins), beside our own misses (clock tree, utilization, a cloned clock
-gate, the placed cell count). RTL freeze is not declared.
+The figures below come from run 026 (`runs/026-eco-passes.rst`): ECO
+variant r022p, three passes of the scripted ECO (`flow/eco.sh`, commits
+cd87795 to ebae9e8) on the routed block of run 019 (flow variant r022, the
+RTL of commit 41c26f0 with the flow files of commit dd2e98d), and its
+sign-off run (`signoff run signoff/trk.toml -D variant=r022p --record`),
+unless a row names another source. Where that sign-off run had not finished
+when this README was written, the row names run 025 (r022h) instead. The
+block is one level, so the command's timing is its flat timing. The design
+is not signed off: the sign-off's one open class is slack (setup at the
+slow corner, -0.100 ns on 7 endpoints), beside our own misses (clock tree
+at the slow corner, utilization, a cloned clock gate, the placed cell
+count). RTL freeze is not declared.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -48,59 +49,51 @@ Closed:
 - The flow to GDS: scan, clock tree with an own clock buffer per SRAM and
   clock-net repairs after the tree, global route with no overflow, detailed
   route to 0 violations, antenna repair, fill and GDS (runs 011 to 024).
-- The scripted ECO on the routed block (`flow/eco.sh`): on run 019's block
-  it closed hold in both modes at every corner (run 019: -0.217 ns) and
-  brought capacitance from 369.3 fF on 4 pins to 66.0 fF on one SRAM output
-  (limit 64 fF), with every signal net rerouted to 0 violations by the detailed router's
-  own count (the patches were then lost; see Open).
-- Hold: passes in `func` and `shift` at every corner (run 025).
-- Sign-off checks that pass on run 025 (r022h): lock, design, size,
-  placement, structure, bench, grid, antenna, crossings, macros, equiv,
-  parasitics, corners, coverage, exceptions, constrained, sdc, gatesim,
-  mutants, power, ir, routing, lvs (SRAMs as the kit's black boxes), rtl
-  (171 of 29,983 compare points rest on random cycles), drc (0 violations,
-  862 KLayout rules, density not checked) and goals;
-  levels, faults and record are not applicable. Verdict: SIGNOFF OPEN, 26 passed. The
-  figures of the run are recorded in `runs/signoff.csv`.
-- CI (`.ci/run`, which calls `make test`) passed in 899 s on the landing
-  of commit 483579a. `make flow-ci scan-shift` on the flow of commit
-  959da6d (unchanged through placement since) passed (17 of 17 scan checks); at placement `make test` on commit e2bdaff
-  read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
-  estimates.
+- The scripted ECO on the routed block (`flow/eco.sh`): unchanged cells
+  locked, sizing in rounds with the extracted parasitics read back (the
+  repair's own estimates had made it read 0.3 to 0.6 ns better than the
+  rerouted block), useful skew under an insertion cap, hold cells, a buffer
+  at slow clock pins and behind a slow clock gate, nets split for
+  capacitance, the tree trimmed of surplus delay buffers, and every signal
+  net rerouted to 0 violations.
+- Hold, electrical (slew, capacitance, fanout) and clocks (clock-pin slew,
+  port skew): pass in sign-off of run 026 (r022p).
+- Clock tree at the fast corner: 0.840 to 1.284 ns, skew 0.444 ns (passes).
+- Sign-off checks that passed on run 026 (r022p) by the time of writing:
+  lock, design, placement, size, bench, structure, grid, antenna,
+  crossings, equiv, macros, parasitics, electrical and clocks (their items
+  all pass; each class reads FAIL only until its pending row is removed,
+  which this commit does), corners, coverage, constrained, sdc, gatesim,
+  exceptions, mutants, power, ir and routing. On run 025 (r022h) rtl, lvs
+  and drc (0 violations, 862 KLayout rules, density not checked) also
+  passed; the figures of each run are recorded in `runs/signoff.csv`.
+- CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
+  commit 57e85e5. `make flow-ci scan-shift` on the flow of commit 959da6d
+  (unchanged through placement since) passed (17 of 17 scan checks); at
+  placement `make test` on commit e2bdaff read WNS -1.042 ns, TNS -18.08 ns
+  at the slow corner with the fitted estimates.
 
 Open (the next work):
-- Setup at the slow corner: -0.622 ns, 70 of 18,437 endpoints, 16.22 ns in
-  all (run 019 before the ECO: -0.398 ns, 133 endpoints). The ECO's repair
-  reached +0.003 ns on the extracted wires it started from, but the reroute
-  of every signal net moved other wires: the worst path now starts on
-  `g_lane[1].u_lane.bypass[28]`, whose output carries 0.263 pF. The ECO
-  needs either margin on the old wires or a reroute that keeps the
-  untouched ones. Typical and fast setup pass.
-- Electrical: 66.05 fF on `u_cov_ram_0.u_macro/A_DOUT[4]` (limit 64 fF).
-- Clocks: clock-pin slew at the typical corner 560.4 ps on 4 pins (limit
-  150 ps), worst `u_ingest.ram_rd_en`. Far-sink buffers in the ECO (run
-  025's r022f) cleared such pins on the old wires but left the incremental
-  global route congested and the rerouted block at -2.8 ns.
-- The ECO's first database of run 025 (r022g) lost the router's patches,
-  since it was written after the extraction: 9,291 router-check faults and
-  58,596 KLayout DRC violations (minimum area). Commit e8505c2 writes it
-  first; r022h is that database written again, on which routing and DRC
-  pass.
-- Clock tree (`scripts/clock_tree.tcl` on run 025's final database):
-  core_clk 2.103 to 3.037 ns slow, skew 0.934 ns; fast skew 0.651 ns
-  (limits 2.7 and 0.6 ns: miss). The own latency balance of the tree
-  (`flow/tree_balance.tcl`, commit 0070b97) held the sinks within 0.52 ns
-  on placement estimates, but its routed block (run 023) spread 1.352 ns;
-  where the spread comes back was not found.
-- Utilization 56.1% on the routed block (target 54%); one clock gate
-  cloned by run 019's placement repair (the flow since commit 0070b97 keeps
-  clock gates from it; not yet in a signed-off block).
-- The placed cell count, 59,637, against the planned 33,000.
+- Setup at the slow corner: -0.100 ns, 7 of 18,437 endpoints, 0.244 ns in
+  all, worst `u_sequencer.fetch_row[2]` to
+  `u_sequencer.u_rom.g_lanes2.operand_1_code[1]` (run 025: -0.622 ns, 70
+  endpoints). The ECO's repair read +0.102 ns on the extracted wires it
+  started from; the reroute still costs about 0.2 ns, since the nets of
+  new cells have no wires until it runs. Typical and fast setup pass.
+- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022p): 2.027
+  to 2.869 ns, skew 0.841 ns (limits 2.7 and 0.6 ns: miss; run 025: 2.103
+  to 3.037 ns, 0.934 ns). 80% of the sinks lie within 0.333 ns (2.204 to
+  2.537 ns); the tails are single subtrees (run 026's record).
+- Utilization 56.1% on the routed block of run 025 (target 54%); one clock
+  gate cloned by run 019's placement repair (the flow since commit 0070b97
+  keeps clock gates from it; not yet in a signed-off block).
+- The placed cell count, about 59,800, against the planned 33,000.
 - Hand-off views: `make handoff VARIANT=r022h` wrote GDS, LEF, netlist,
   SPEF, SDC, Liberty for three corners, the lane stage figures and the
   clone record from run 025's block (`build/handoff/r022h`, not committed);
-  they carry that block's misses.
-- RTL freeze is not declared: it waits for a routed block that passes.
+  they were not written again for r022p.
+- RTL freeze is not declared: it waits for a routed block that passes, and
+  the outline that it fixes would lock in the utilization miss.
 
 ## Targets and results
 
@@ -116,12 +109,12 @@ Open (the next work):
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
 | core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.622 ns, 70 endpoints, 16.22 ns (miss; run 019 -0.398 ns); typical +2.348 ns, fast +3.138 ns; shift passes | sign-off `slack`, run 025 (r022h) |
-| hold, routed, extracted | slack at least 0 | func +0.063, +0.049, +0.012 ns at slow, typical, fast; shift +0.063 ns slow, +0.012 ns fast (pass; run 019: -0.217 ns) | sign-off `slack`, run 025 (r022h) |
-| insertion delay | at most 2.7 ns | slow 2.103 to 3.037 ns (miss), fast 0.932 to 1.583 ns | `scripts/clock_tree.tcl`, run 025 (r022h) |
-| skew | at most 0.6 ns | 0.934 ns slow, 0.651 ns fast (miss) | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | slew and fanout pass; capacitance 66.05 fF on one SRAM output, limit 64 fF (miss; run 019: 369.3 fF on 4 pins) | sign-off `electrical`, run 025 (r022h) |
-| clock-pin slew | at most 150 ps at the typical corner | 560.4 ps, 4 of 8,910 pins (miss) | sign-off `clocks`, run 025 (r022h) |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.100 ns, 7 endpoints, 0.244 ns (miss; run 025 -0.622 ns); typical +2.604 ns, fast +3.226 ns; shift +3.605 ns slow | sign-off `slack`, run 026 (r022p) |
+| hold, routed, extracted | slack at least 0 | func +0.069, +0.056, +0.009 ns at slow, typical, fast; shift +0.069, +0.055, +0.009 ns (pass; run 019: -0.217 ns) | sign-off `slack`, run 026 (r022p) |
+| insertion delay | at most 2.7 ns | slow 2.027 to 2.869 ns (miss), fast 0.840 to 1.284 ns | `scripts/clock_tree.tcl`, run 026 (r022p) |
+| skew | at most 0.6 ns | 0.841 ns slow (miss), 0.444 ns fast | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | pass (run 025: 66.05 fF on one SRAM output, limit 64 fF) | sign-off `electrical`, run 026 (r022p) |
+| clock-pin slew | at most 150 ps at the typical corner | pass (run 025: 560.4 ps on 4 pins) | sign-off `clocks`, run 026 (r022p) |
 | placed cells | about 33,000 | 59,768 (run 019: 59,637; 45,875 logic cells at synthesis by sign-off) | sign-off `placement`, run 025 (r022h) |
 | utilization | 54% on the routed block | 56.1% by sign-off and by `scripts/check_floorplan.sh` (west strip 48.2%, north band 59.5%, limit 65%) (miss) | run 025 |
 | routing | no overflow, no router violation | 0 overflow at global route; sign-off's router check passes | run 025 (r022h), sign-off `routing` |
