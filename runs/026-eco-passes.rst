@@ -125,6 +125,11 @@ r022p (as r022n, with a buffer behind each slow clock gate)
 
 Sign-off of r022p
 -----------------
-``signoff run signoff/trk.toml -D variant=r022p --record -j 13`` was
-started on r022p; its figures are in the README and ``runs/signoff.csv``
-where it finished before this record was written, and not otherwise.
+``signoff run signoff/trk.toml -D variant=r022p --record -j 13``: SIGNOFF
+FAIL, 26 passed. Open: slack, func setup at the slow corner -0.100 ns, 7 of
+18,437 endpoints, 0.244 ns in all. Failed: clocks and electrical, each only
+on its pending row (every item passes; the rows were removed after the run
+started). rtl, lvs and drc (0 violations) pass; 59,901 placed cells,
+utilization 56.2%, IR drop 0.153%. Hold: func and shift +0.069 / +0.056 /
++0.009 ns at slow / typical / fast. ``scripts/check_floorplan.sh``:
+utilization 56.1%, 219 clock gates against 218 (miss).

@@ -59,14 +59,20 @@ Closed:
 - Hold, electrical (slew, capacitance, fanout) and clocks (clock-pin slew,
   port skew): pass in sign-off of run 026 (r022p).
 - Clock tree at the fast corner: 0.840 to 1.284 ns, skew 0.444 ns (passes).
-- Sign-off checks that passed on run 026 (r022p) by the time of writing:
+- Sign-off of run 026 (r022p) finished: SIGNOFF FAIL, 26 passed; open:
+  slack; failed: clocks and electrical, only because that run still read
+  their pending rows, which commit 1de8bc3 removed while it ran (every item
+  of both passed). rtl, lvs (SRAMs as the kit's black boxes) and drc (0
+  violations, density not checked) pass; 59,901 placed cells, utilization
+  56.2%, static IR drop 0.153%, power 44.5 mW. Checks that passed:
   lock, design, placement, size, bench, structure, grid, antenna,
   crossings, equiv, macros, parasitics, electrical and clocks (their items
   all pass; each class reads FAIL only until its pending row is removed,
   which this commit does), corners, coverage, constrained, sdc, gatesim,
-  exceptions, mutants, power, ir and routing. On run 025 (r022h) rtl, lvs
-  and drc (0 violations, 862 KLayout rules, density not checked) also
-  passed; the figures of each run are recorded in `runs/signoff.csv`.
+  exceptions, mutants, power, ir, routing, rtl, lvs, drc and goals; the
+  figures are recorded in `runs/signoff.csv`. `scripts/check_floorplan.sh`
+  on r022p: utilization 56.1% and 219 clock gates against 218 (both miss),
+  region densities pass.
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
   commit 57e85e5. `make flow-ci scan-shift` on the flow of commit 959da6d
   (unchanged through placement since) passed (17 of 17 scan checks); at
