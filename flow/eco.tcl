@@ -325,6 +325,18 @@ proc eco_xy {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   return [list $x $y]
 }
+# Weak drivers on long nets near the critical paths (flow/weak_drivers.tcl):
+# ECO_WEAK_SLEW gives the slew above which a driver on a path with less
+# than ECO_WEAK_MARGIN (default 0.5 ns) of setup slack is sized up or
+# buffered, where its net carries more than ECO_WEAK_CAP (default 0.03 pF) and its hold slack is at least 0.1 ns.
+if {[info exists ::env(ECO_WEAK_SLEW)]} {
+  source $::env(TRK_ROOT)/flow/weak_drivers.tcl
+  ::eco_weak_drivers $::eco_prefix \
+    [expr {[info exists ::env(ECO_WEAK_MARGIN)] ? $::env(ECO_WEAK_MARGIN) : 0.5}] \
+    $::env(ECO_WEAK_SLEW) \
+    [expr {[info exists ::env(ECO_WEAK_CAP)] ? $::env(ECO_WEAK_CAP) : 0.03}] 0.1
+}
+
 set sized 0
 set buffered 0
 set split 0
