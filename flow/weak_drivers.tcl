@@ -24,7 +24,7 @@
 
 proc ::eco_weak_paths {margin file} {
   report_checks -path_delay max -scene slow -slack_max $margin \
-    -group_path_count 5000 -endpoint_path_count 1 -fields {slew cap} -digits 4 > $file
+    -group_path_count 5000 -endpoint_path_count 1 -fields {fanout cap slew} -digits 4 > $file
   set candidates [dict create]
   set in_data 0
   set f [open $file]
@@ -49,9 +49,15 @@ proc ::eco_weak_paths {margin file} {
     }
   }
   close $f
+  # A report whose paths yield no output pin was not read (a changed
+  # column layout, for one): that stops the ECO rather than passing as
+  # "nothing to do".
   if {$paths == 0} {
     puts "eco weak drivers: no path under $margin ns"
+  } elseif {![dict size $candidates]} {
+    error "eco weak drivers: $paths paths in $file, but no output pin read from them"
   }
+  puts "eco weak drivers: $paths paths under $margin ns, [dict size $candidates] output pins on them"
   return $candidates
 }
 
