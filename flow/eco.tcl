@@ -355,7 +355,35 @@ foreach pin_name [eco_violators slew] {
   }
 }
 set split_nets [dict create]
-foreach pin_name [eco_violators capacitance] {
+# SRAM outputs near their limit: the Liberty limit of the macros' outputs
+# (64 fF on A_DOUT) is a fifth of the constraints', and the reroute moved
+# such nets past it after an ECO that had left them under it (r022r: six
+# A_DOUT nets at 70 to 80 fF; r022s: u_cov_ram_2 A_DOUT[10] at 80 fF). With
+# ECO_MACRO_CAP (pF), each macro output net over it is split as a violator
+# is, before the reroute.
+set macro_split_pins {}
+if {[info exists ::env(ECO_MACRO_CAP)]} {
+  set scene [sta::find_scene slow]
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {![llength $net]} continue
+      set cap [sta::capacitance_sta_ui [sta::Net_capacitance $net $scene max]]
+      incr checked
+      if {$cap > $::env(ECO_MACRO_CAP)} {
+        lappend macro_split_pins [get_full_name $pin]
+        puts [format "eco capacitance: %s at %.4f pF, over ECO_MACRO_CAP %.4f pF" [get_full_name $pin] $cap $::env(ECO_MACRO_CAP)]
+      }
+    }
+  }
+  if {!$checked} {
+    error "eco: ECO_MACRO_CAP set, but no macro output net was found"
+  }
+  puts "eco: $checked macro output nets checked, [llength $macro_split_pins] over ECO_MACRO_CAP"
+}
+foreach pin_name [concat [eco_violators capacitance] $macro_split_pins] {
   set found [eco_driver $pin_name]
   if {![llength $found]} continue
   lassign $found driver net
