@@ -74,12 +74,20 @@ Closed:
   on r022p: utilization 56.1% and 219 clock gates against 218 (both miss),
   region densities pass.
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
-  commit 57e85e5. `make flow-ci scan-shift` on the flow of commit 959da6d
+  commit 57e85e5, and again (exit 0, 17 of 17 scan checks, about 34
+  minutes beside a flow run of seven threads) on a clean clone of commit
+  5063c61 with an empty HOME on a new machine. `make flow-ci scan-shift` on the flow of commit 959da6d
   (unchanged through placement since) passed (17 of 17 scan checks); at
   placement `make test` on commit e2bdaff read WNS -1.042 ns, TNS -18.08 ns
   at the slow corner with the fitted estimates.
 
 Open (the next work):
+- The databases of run 026 (r022p) and run 027 were lost with the machine.
+  Run 028 (`runs/028-one-pass-eco.rst`) built flow variant r022 again
+  (the same routed block: -0.398 ns, TNS -17.80 ns by the ECO's
+  extraction) and ran one ECO pass with every step of runs 025 to 027
+  (ECO variant r022u); its figures replace run 026's below once its
+  sign-off has run.
 - Setup at the slow corner: -0.100 ns, 7 of 18,437 endpoints, 0.244 ns in
   all, worst `u_sequencer.fetch_row[2]` to
   `u_sequencer.u_rom.g_lanes2.operand_1_code[1]` (run 025: -0.622 ns, 70
@@ -147,7 +155,7 @@ counter's saturation, which no short bench reaches.
 | `make signoff VARIANT=name` | the flow, then `signoff run signoff/trk.toml -D variant=name`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance |
 | `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record, into `build/handoff` |
 | `make eco VARIANT=name` | `flow/eco.sh name name_eco` |
-| `flow/eco.sh source eco [finish]` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for registers far from their clock buffer, sizing and pin swaps for setup, useful skew (`flow/useful_skew.tcl`), stronger drivers for slew, split nets for capacitance, delay cells for hold; then new global routes for the touched nets, antenna diodes, every signal net routed again inside its guides, antenna rounds, fill and the flow's report and GDS steps (`ECO_DRY=1` stops before the reroute; `finish` resumes from the ECO's routed database) |
+| `flow/eco.sh source eco [finish]` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for registers far from their clock buffer, sizing and pin swaps for setup, useful skew (`flow/useful_skew.tcl`), weak drivers on long nets near the critical paths sized up or buffered (`flow/weak_drivers.tcl`), stronger drivers for slew, split nets for capacitance (and SRAM output nets over `ECO_MACRO_CAP`), delay cells for hold; then new global routes for the touched nets, antenna diodes, every signal net routed again inside its guides, antenna rounds, fill and the flow's report and GDS steps (`ECO_DRY=1` stops before the reroute; `finish` resumes from the ECO's routed database) |
 | `flow/run.sh place` | the flow through placement into `build/flow` |
 
 Tools needed: the `signoff` command installed on the machine (the project's
