@@ -37,4 +37,40 @@ slew, capacitance (with SRAM output nets over 0.05 pF split), hold cells,
 then the reroute of every signal net, antenna rounds, fill, report and
 GDS.
 
-@ECO@
+Repair, extracted wires kept (ECO log)
+--------------------------------------
+==================================  ======================  ======================
+step                                r022u (target 0.15)     r022v (target 0.25)
+==================================  ======================  ======================
+routed (r022)                       -0.398 ns, TNS -17.80   the same
+clock-gate buffer                   1 (lane 1 stage 1,      the same
+                                    0.438 ns slew)
+after the gate buffer               -0.610 ns, TNS -23.35   the same
+clock-pin buffers                   5 (``ram_rd_en``        the same
+                                    0.691 ns, ``cov_wr_en
+                                    [0]`` 0.589 ns)
+tree trim to 2.6 ns                 11 delay buffers out,   the same
+                                    5 repeaters; -0.399 ns,
+                                    TNS -4.54
+sizing, three rounds                -0.128 ns, TNS -0.73    the same
+useful skew                         79 clock pins,          129 clock pins,
+                                    +0.062 ns               -0.010 ns
+weak drivers                        47 sized up, 67         38 sized up, 64
+                                    buffered                buffered
+SRAM outputs over 0.05 pF           10 of 384 (14 nets      the same
+                                    split in all)
+hold cells                          57                      59
+after the repair                    +0.116 ns; hold         -0.010 ns; hold
+                                    +0.093 / 0.000 ns       +0.063 / 0.000 ns
+nets given new guides               1,851                   1,977
+==================================  ======================  ======================
+
+The useful skew of r022v left ``g_lane[1].u_lane.stage2_negative[2]`` at
+-0.010 ns: at the higher target its own launches had no room left (as in
+r022o, run 026). r022v was stopped in its detailed route, to leave the
+machine to r022u; its figures above are the ECO log's, before any reroute.
+
+Slow setup went from -0.610 to -0.399 ns (TNS -23.35 to -4.54 ns) over the
+tree trim; which paths gained was not read.
+
+@ROUTED@
