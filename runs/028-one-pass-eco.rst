@@ -73,4 +73,7 @@ machine to r022u; its figures above are the ECO log's, before any reroute.
 Slow setup went from -0.610 to -0.399 ns (TNS -23.35 to -4.54 ns) over the
 tree trim; which paths gained was not read.
 
-@ROUTED@
+After the reroute
+----------------
+r022u's detailed route of every signal net started at 21:00 (30,517
+violations after its first pass); not finished when this was written.
