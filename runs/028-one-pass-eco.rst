@@ -75,5 +75,39 @@ tree trim; which paths gained was not read.
 
 After the reroute
 ----------------
-r022u's detailed route of every signal net started at 21:00 (30,517
-violations after its first pass); not finished when this was written.
+Detailed route of every signal net 21:00 to 22:10 (30,517 violations
+after the first pass, 0 after the sixth), antenna rounds 16, 1, 0 and 0
+nets, extraction at 22:57. ECO log, after the ECO:
+
+- slow setup -0.794 ns, TNS -5.42 ns; hold +0.028 ns slow, -0.050 ns fast
+  (TNS -0.09 ns); fast setup +3.262 ns;
+- 7 slew misses (up to 2.99 ns against 2.51 ns), 2 capacitance misses
+  (``u_cov_ram_2.u_macro/A_DOUT[5]`` 0.07 pF against 0.064 pF;
+  ``g_lane[0].u_lane.result[8]`` 0.32 pF against 0.30 pF).
+
+Where the 0.91 ns went (``report_checks`` and ``report_net`` on the
+ECO's database with its own extraction, and the SPEF of the ECO before and
+after):
+
+- The worst path, ``u_sequencer.fetch_row[3]`` to
+  ``u_sequencer.u_rom.g_lanes2.port_2_code[0]``, runs through net
+  ``_004936_``: a ``sg13g2_nor2_1`` driving six loads that all lie within
+  a box of 70 x 110 um, with 0.214 pF of wire (0.049 pF before the ECO),
+  2.0 to 3.0 ns of slew at its loads; then ``sg13g2_nor4_1`` ``_091929_``
+  at 2.02 ns. Five of its seven cells were locked; one load
+  (``_089637_``) was resized, so the net was given a new global route.
+- Of 58,989 nets, 108 grew by more than 20 fF and 33 by more than 50 fF
+  (r022p: 44 by more than 20 fF), the largest ``_009940_`` from 0.080 to
+  0.359 pF and, on the clock tree, ``delaynet_60_core_clk`` from 0.170 to
+  0.359 pF. The ECO touched 1,851 nets here (r022p: 1,318): the weak-driver
+  buffers and sizing, the splits and the hold cells came on top of what
+  one pass on r022p had to do, and the incremental global route gives a
+  touched net a new guide around full grid cells, which the detailed route
+  then follows.
+
+Next: hold each touched net's new global route to its old length (or
+reroute a touched net inside its old guide where its pins did not move),
+and check every touched net's extracted capacitance against its value
+before the ECO before the block is written. Not done: no time was left in
+this session for a further pass (a pass takes about 2 h 30 min on this
+machine, of which 70 minutes are the detailed route).
