@@ -13,31 +13,42 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 026](doc/img/routed.png)
+![Routed block, run 028](doc/img/routed.png)
 
-The picture shows the routed block of run 026 (ECO variant r022p, the third
-ECO pass on run 019's block), as the flow's final report step writes it:
-the macro column on the east edge, south to north the two dump RAMs, the
-three covariance RAMs and the state RAM (mirrored, its pins facing north),
-with 120 um gaps (40 um under the state RAM) and a 30 um capture band under
-each two-port macro; the logic in the west strip and in the north band,
-which spans the core above the column. `doc/img/placed.png` shows run 010
-after global routing, written by `scripts/layout_picture.tcl`.
+The picture shows the routed block of run 028 (ECO variant r022u, one pass
+of the scripted ECO on run 019's block), as the flow's final report step
+writes it: the macro column on the east edge, south to north the two dump
+RAMs, the three covariance RAMs and the state RAM (mirrored, its pins
+facing north), with 120 um gaps (40 um under the state RAM) and a 30 um
+capture band under each two-port macro; the logic in the west strip and in
+the north band, which spans the core above the column. `doc/img/placed.png`
+shows run 010 after global routing, written by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 026 (`runs/026-eco-passes.rst`): ECO
-variant r022p, three passes of the scripted ECO (`flow/eco.sh`, commits
-cd87795 to ebae9e8) on the routed block of run 019 (flow variant r022, the
-RTL of commit 41c26f0 with the flow files of commit dd2e98d), and its
-sign-off run (`signoff run signoff/trk.toml -D variant=r022p --record`),
-unless a row names another source. Where that sign-off run had not finished
-when this README was written, the row names run 025 (r022h) instead. The
-block is one level, so the command's timing is its flat timing. The design
-is not signed off: the sign-off's one open class is slack (setup at the
-slow corner, -0.100 ns on 7 endpoints), beside our own misses (clock tree
-at the slow corner, utilization, a cloned clock gate, the placed cell
-count). RTL freeze is not declared.
+The figures below come from run 028 (`runs/028-one-pass-eco.rst`): ECO
+variant r022u, one pass of the scripted ECO of commit 2b6db21 with every
+step (`flow/eco.sh`, settings in the record) on the routed block of run 019
+(flow variant r022, the RTL of commit 41c26f0 with the flow files of commit
+dd2e98d, built again on a new machine), and its sign-off run
+(`signoff run signoff/trk.toml -D variant=r022u --record -j 14`), unless a
+row names another source. The block is one level, so the command's timing
+is its flat timing. The design is not signed off: the sign-off
+(its DRC still running when this was written) has as open classes are slack (setup at the slow corner -0.794 ns
+on 40 endpoints, hold at the fast corner -0.050 ns on 3) and electrical
+(slew on the 7 loads of one rerouted net, capacitance on 2 pins), beside
+our own misses (clock tree at the slow corner, utilization, a cloned clock
+gate, the placed cell count). RTL freeze is not declared.
+
+The best block so far was run 026's (r022p: setup -0.100 ns on 7
+endpoints, hold, electrical and clocks passing in sign-off), built by four
+passes of the ECO as it stood at each pass; its database was lost with its
+machine, and that chain takes about seven hours to build again here. The
+single pass of run 028 repaired to +0.116 ns on the extracted wires, but
+its reroute gave 108 of the nets it touched more than 20 fF of new wire
+(net `_004936_`: six loads within 70 x 110 um, 0.049 to 0.214 pF), and
+setup fell to -0.794 ns. Holding touched nets to their old routes is the
+next work.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -48,66 +59,54 @@ Closed:
   All of these run in CI.
 - The flow to GDS: scan, clock tree with an own clock buffer per SRAM and
   clock-net repairs after the tree, global route with no overflow, detailed
-  route to 0 violations, antenna repair, fill and GDS (runs 011 to 024).
+  route to 0 violations, antenna repair, fill and GDS (runs 011 to 028).
 - The scripted ECO on the routed block (`flow/eco.sh`): unchanged cells
-  locked, sizing in rounds with the extracted parasitics read back (the
-  repair's own estimates had made it read 0.3 to 0.6 ns better than the
-  rerouted block), useful skew under an insertion cap, hold cells, a buffer
-  at slow clock pins and behind a slow clock gate, nets split for
-  capacitance, the tree trimmed of surplus delay buffers, and every signal
-  net rerouted to 0 violations.
-- Hold, electrical (slew, capacitance, fanout) and clocks (clock-pin slew,
-  port skew): pass in sign-off of run 026 (r022p).
-- Clock tree at the fast corner: 0.840 to 1.284 ns, skew 0.444 ns (passes).
-- Sign-off of run 026 (r022p) finished: SIGNOFF FAIL, 26 passed; open:
-  slack; failed: clocks and electrical, only because that run still read
-  their pending rows, which commit 1de8bc3 removed while it ran (every item
-  of both passed). rtl, lvs (SRAMs as the kit's black boxes) and drc (0
-  violations, density not checked) pass; 59,901 placed cells, utilization
-  56.2%, static IR drop 0.153%, power 44.5 mW. Checks that passed:
-  lock, design, placement, size, bench, structure, grid, antenna,
-  crossings, equiv, macros, parasitics, electrical and clocks (their items
-  all pass; each class reads FAIL only until its pending row is removed,
-  which this commit does), corners, coverage, constrained, sdc, gatesim,
-  exceptions, mutants, power, ir, routing, rtl, lvs, drc and goals; the
-  figures are recorded in `runs/signoff.csv`. `scripts/check_floorplan.sh`
-  on r022p: utilization 56.1% and 219 clock gates against 218 (both miss),
-  region densities pass.
+  locked, a buffer behind a slow clock gate and at slow clock pins, the
+  tree trimmed of surplus delay buffers, sizing in rounds with the
+  extracted parasitics read back, useful skew under an insertion cap, weak
+  drivers on long nets sized up or buffered, nets split for capacitance
+  (SRAM outputs over 0.05 pF too), hold cells, and every signal net
+  rerouted to 0 violations.
+- Sign-off of run 028 (r022u): lock, design, bench, placement, size,
+  structure, grid, antenna, macros, crossings, coverage, equiv, parasitics,
+  corners, mutants, gatesim, constrained, clocks, exceptions, sdc, power,
+  ir, routing, rtl and lvs (SRAMs as the kit's black boxes) pass; slack and
+  electrical are open on their pending rows.
+- Clock tree at the fast corner: 0.827 to 1.396 ns, skew 0.569 ns (passes;
+  `scripts/clock_tree.tcl` on r022u).
+- Hand-off views of r022u from `make handoff VARIANT=r022u`: GDS, LEF,
+  netlist, SPEF, SDC per mode, Liberty for three corners, the lane stage
+  figures and the clone record (`build/handoff/r022u`, not committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
   commit 57e85e5, and again (exit 0, 17 of 17 scan checks, about 34
   minutes beside a flow run of seven threads) on a clean clone of commit
-  5063c61 with an empty HOME on a new machine. `make flow-ci scan-shift` on the flow of commit 959da6d
-  (unchanged through placement since) passed (17 of 17 scan checks); at
-  placement `make test` on commit e2bdaff read WNS -1.042 ns, TNS -18.08 ns
-  at the slow corner with the fitted estimates.
+  5063c61 with an empty HOME on a new machine. At placement `make test`
+  read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
+  estimates.
 
 Open (the next work):
-- The databases of run 026 (r022p) and run 027 were lost with the machine.
-  Run 028 (`runs/028-one-pass-eco.rst`) built flow variant r022 again
-  (the same routed block: -0.398 ns, TNS -17.80 ns by the ECO's
-  extraction) and ran one ECO pass with every step of runs 025 to 027
-  (ECO variant r022u); its figures replace run 026's below once its
-  sign-off has run.
-- Setup at the slow corner: -0.100 ns, 7 of 18,437 endpoints, 0.244 ns in
-  all, worst `u_sequencer.fetch_row[2]` to
-  `u_sequencer.u_rom.g_lanes2.operand_1_code[1]` (run 025: -0.622 ns, 70
-  endpoints). The ECO's repair read +0.102 ns on the extracted wires it
-  started from; the reroute still costs about 0.2 ns, since the nets of
-  new cells have no wires until it runs. Typical and fast setup pass.
-- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022p): 2.027
-  to 2.869 ns, skew 0.841 ns (limits 2.7 and 0.6 ns: miss; run 025: 2.103
-  to 3.037 ns, 0.934 ns). 80% of the sinks lie within 0.333 ns (2.204 to
-  2.537 ns); the tails are single subtrees (run 026's record).
-- Utilization 56.1% on the routed block of run 025 (target 54%); one clock
-  gate cloned by run 019's placement repair (the flow since commit 0070b97
-  keeps clock gates from it; not yet in a signed-off block).
-- The placed cell count, about 59,800, against the planned 33,000.
-- Hand-off views: `make handoff VARIANT=r022h` wrote GDS, LEF, netlist,
-  SPEF, SDC, Liberty for three corners, the lane stage figures and the
-  clone record from run 025's block (`build/handoff/r022h`, not committed);
-  they were not written again for r022p.
+- Setup at the slow corner: -0.794 ns, 40 of 18,437 endpoints, 5.424 ns in
+  all, worst `u_sequencer.fetch_row[3]` to
+  `u_sequencer.u_rom.g_lanes2.port_2_code[0]` (run 026: -0.100 ns). Typical
+  and fast setup pass.
+- Hold at the fast corner: -0.050 ns on 3 endpoints, worst
+  `u_sequencer.u_datapath.u_regfile.g_port[2].value[21]` to
+  `u_sequencer.write_present[1]` (scan data pin), both modes.
+- Electrical: slew 2.985 ns against 2.507 ns on the loads of net
+  `_004936_`; capacitance 318.2 fF against 300 fF on
+  `g_lane[0].u_lane.result[8]` and 73.21 fF against 64 fF on
+  `u_cov_ram_2` `A_DOUT[5]` (slow corner).
+- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022u): 1.901
+  to 3.032 ns, skew 1.131 ns (limits 2.7 and 0.6 ns: miss; r022p: 2.027 to
+  2.869 ns, 0.841 ns); 80% of the sinks lie within 2.142 to 2.523 ns.
+- Utilization 56.2% on the routed block (target 54%); one clock gate cloned
+  by run 019's placement repair (the flow since commit 0070b97 keeps clock
+  gates from it; not yet in a routed block).
+- The placed cell count, about 59,900, against the planned 33,000.
+- Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
 - RTL freeze is not declared: it waits for a routed block that passes, and
   the outline that it fixes would lock in the utilization miss.
+
 
 ## Targets and results
 
