@@ -105,6 +105,35 @@ after):
   touched net a new guide around full grid cells, which the detailed route
   then follows.
 
+Sign-off of r022u
+-----------------
+``signoff run signoff/trk.toml -D variant=r022u --record -j 14`` (23:05 to
+00:00; DRC 49 minutes): SIGNOFF OPEN, 27 passed; open: slack and
+electrical, on their pending rows; frozen, rebuilt, levels, faults and
+record had nothing to judge.
+
+- Setup: func slow -0.794 ns, 40 of 18,437 endpoints, 5.424 ns in all;
+  typical +2.358 ns, fast +3.227 ns; shift +3.719 / +5.049 / +5.783 ns.
+- Hold: func +0.072 / +0.044 / -0.050 ns at slow / typical / fast (3
+  endpoints at fast, worst ``u_regfile.g_port[2].value[21]`` to
+  ``u_sequencer.write_present[1]`` scan data pin); shift +0.072 / +0.032 /
+  -0.050 ns.
+- Electrical: slew 2.985 ns against 2.507 ns on 7 pins (the loads of
+  ``_004936_``); capacitance 318.2 fF against 300 fF on
+  ``g_lane[0].u_lane.result[8]`` and 73.21 fF against 64 fF on
+  ``u_cov_ram_2`` ``A_DOUT[5]`` at the slow corner (65.98 fF typical).
+- Placed cells 59,907, utilization 56.2%, power 44.6 mW, static IR drop
+  0.15% (VDD, 1.83 mV) and 0.13% (VSS, 1.50 mV); DRC, LVS (SRAMs as the
+  kit's black boxes), antenna, routing, clocks, rtl and equiv pass.
+- ``scripts/clock_tree.tcl``: core_clk slow 1.901 to 3.032 ns, skew
+  1.131 ns (10% / 50% / 90% at 2.142 / 2.371 / 2.523 ns), latest sink
+  ``u_dump_buffer.ram_wr_en``; fast 0.827 to 1.396 ns, skew 0.569 ns;
+  fab_clk slow 1.119 to 1.222 ns. ``scripts/check_floorplan.sh``:
+  utilization 56.2% and 219 clock gates against 218 (both miss), region
+  densities pass.
+- ``make handoff VARIANT=r022u`` wrote the hand-off views into
+  ``build/handoff/r022u`` (not committed).
+
 Next: hold each touched net's new global route to its old length (or
 reroute a touched net inside its old guide where its pins did not move),
 and check every touched net's extracted capacitance against its value

@@ -30,4 +30,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 026,026-eco-passes.rst,ECO GDS r022p (pass 3 on r022k: as r022n with a clock-gate buffer),1471.68x2207.52,2,,,,,-0.100,-0.24,0.009,0,0,
 027,027-weak-drivers.rst,ECO r022r (pass 4 on r022p; routed; report step lost with the machine),1471.68x2207.52,2,,,,,0.032,0.00,-0.011,0,0,
 027,027-weak-drivers.rst,ECO r022s (pass 4 on r022p; routed; report step lost with the machine),1471.68x2207.52,2,,,,,0.048,0.00,0.013,0,0,
-028,028-one-pass-eco.rst,ECO GDS r022u (one pass with every step on r022 rebuilt),1471.68x2207.52,2,,,,,-0.794,-5.42,-0.050,0,0,
+028,028-one-pass-eco.rst,ECO GDS and full sign-off r022u (one pass with every step on r022 rebuilt),1471.68x2207.52,2,,59907,1172182,56.2,-0.794,-5.42,-0.050,0,0,

@@ -1,15 +1,15 @@
 name,figure,value
 trk,bench_epoch_cycles,12425
-trk,cell_area_um2,1.17081e+06
+trk,cell_area_um2,1.17218e+06
 trk,core_area_um2,3.10565e+06
 trk,die_area_um2,3.24876e+06
 trk,excepted_endpoints,410
 trk,exceptions,29
-trk,hold_slack_ns,0.00888
+trk,hold_slack_ns,-0.050477
 trk,max_delays_ns,16.982
 trk,period_ns,6.982
-trk,power_mw,44.4696
-trk,setup_slack_ns,-0.100023
+trk,power_mw,44.618
+trk,setup_slack_ns,-0.794369
 trk,synth_cells,93871
 trk,timed_endpoints,40629
-trk,wire_length_um,4.7052e+06
+trk,wire_length_um,4.72188e+06

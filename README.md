@@ -34,7 +34,7 @@ dd2e98d, built again on a new machine), and its sign-off run
 (`signoff run signoff/trk.toml -D variant=r022u --record -j 14`), unless a
 row names another source. The block is one level, so the command's timing
 is its flat timing. The design is not signed off: the sign-off
-(its DRC still running when this was written) has as open classes are slack (setup at the slow corner -0.794 ns
+reads SIGNOFF OPEN, 27 passed, with as open classes are slack (setup at the slow corner -0.794 ns
 on 40 endpoints, hold at the fast corner -0.050 ns on 3) and electrical
 (slew on the 7 loads of one rerouted net, capacitance on 2 pins), beside
 our own misses (clock tree at the slow corner, utilization, a cloned clock
@@ -70,8 +70,10 @@ Closed:
 - Sign-off of run 028 (r022u): lock, design, bench, placement, size,
   structure, grid, antenna, macros, crossings, coverage, equiv, parasitics,
   corners, mutants, gatesim, constrained, clocks, exceptions, sdc, power,
-  ir, routing, rtl and lvs (SRAMs as the kit's black boxes) pass; slack and
-  electrical are open on their pending rows.
+  ir, routing, rtl, lvs (SRAMs as the kit's black boxes) and drc (density
+  not checked) pass; slack and electrical are open on their pending rows;
+  frozen, rebuilt, levels, faults and record had nothing to judge. Power
+  44.6 mW, static IR drop 0.15% (VDD) and 0.13% (VSS).
 - Clock tree at the fast corner: 0.827 to 1.396 ns, skew 0.569 ns (passes;
   `scripts/clock_tree.tcl` on r022u).
 - Hand-off views of r022u from `make handoff VARIANT=r022u`: GDS, LEF,
@@ -122,19 +124,19 @@ Open (the next work):
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
 | core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.100 ns, 7 endpoints, 0.244 ns (miss; run 025 -0.622 ns); typical +2.604 ns, fast +3.226 ns; shift +3.605 ns slow | sign-off `slack`, run 026 (r022p) |
-| hold, routed, extracted | slack at least 0 | func +0.069, +0.056, +0.009 ns at slow, typical, fast; shift +0.069, +0.055, +0.009 ns (pass; run 019: -0.217 ns) | sign-off `slack`, run 026 (r022p) |
-| insertion delay | at most 2.7 ns | slow 2.027 to 2.869 ns (miss), fast 0.840 to 1.284 ns | `scripts/clock_tree.tcl`, run 026 (r022p) |
-| skew | at most 0.6 ns | 0.841 ns slow (miss), 0.444 ns fast | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | pass (run 025: 66.05 fF on one SRAM output, limit 64 fF) | sign-off `electrical`, run 026 (r022p) |
-| clock-pin slew | at most 150 ps at the typical corner | pass (run 025: 560.4 ps on 4 pins) | sign-off `clocks`, run 026 (r022p) |
-| placed cells | about 33,000 | 59,768 (run 019: 59,637; 45,875 logic cells at synthesis by sign-off) | sign-off `placement`, run 025 (r022h) |
-| utilization | 54% on the routed block | 56.1% by sign-off and by `scripts/check_floorplan.sh` (west strip 48.2%, north band 59.5%, limit 65%) (miss) | run 025 |
-| routing | no overflow, no router violation | 0 overflow at global route; sign-off's router check passes | run 025 (r022h), sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC 0 violations (862 KLayout rules; density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 025 (r022h) |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.794 ns, 40 endpoints, 5.424 ns (miss; run 026 (r022p) -0.100 ns); typical +2.358 ns, fast +3.227 ns; shift +3.719 ns slow | sign-off `slack`, run 028 (r022u) |
+| hold, routed, extracted | slack at least 0 | func +0.072, +0.044, -0.050 ns at slow, typical, fast; shift +0.072, +0.032, -0.050 ns (fast miss, 3 endpoints; run 026: +0.009 ns) | sign-off `slack`, run 028 (r022u) |
+| insertion delay | at most 2.7 ns | slow 1.901 to 3.032 ns (miss), fast 0.827 to 1.396 ns | `scripts/clock_tree.tcl`, run 028 (r022u) |
+| skew | at most 0.6 ns | 1.131 ns slow (miss), 0.569 ns fast | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | slew 2.985 ns against 2.507 ns on 7 pins, capacitance 318.2 fF against 300 fF and 73.21 fF against 64 fF (miss; run 026: pass) | sign-off `electrical`, run 028 (r022u) |
+| clock-pin slew | at most 150 ps at the typical corner | pass | sign-off `clocks`, run 028 (r022u) |
+| placed cells | about 33,000 | 59,907 (run 019: 59,637) | sign-off `placement`, run 028 (r022u) |
+| utilization | 54% on the routed block | 56.2% by sign-off and by `scripts/check_floorplan.sh` (west strip 48.3%, north band 59.7%, limit 65%) (miss) | run 028 (r022u) |
+| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 028 (r022u), sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 028 (r022u) |
 | outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
-| static IR drop | 3% per rail | VDD 0.153% (1.84 mV), VSS 0.118% (1.41 mV) | sign-off `ir`, run 025 (r022h) |
-| power (workload) | not specified | 44.7 mW (clock tree 19.4 mW) | sign-off `power`, run 025 |
+| static IR drop | 3% per rail | VDD 0.15% (1.83 mV), VSS 0.13% (1.50 mV) | sign-off `ir`, run 028 (r022u) |
+| power (workload) | not specified | 44.6 mW | sign-off `power`, run 028 (r022u) |
 | scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
 | reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
 
