@@ -1,8 +1,9 @@
 # ECO ON THE ROUTED BLOCK
 # Runs in a variant of its own, on a copy of a finished variant's results.
 # It repairs what the routed block still misses with the wires' own
-# parasitics, gives the nets it touched new global routes, routes every
-# signal net again inside its guides and writes 6_1_fill.odb, from which the
+# parasitics, gives the nets it touched new global routes (or keeps their
+# old ones, flow/eco_guides.tcl), routes every signal net again inside its
+# guides and writes 6_1_fill.odb, from which the
 # flow's report and GDS steps run again.
 set ::eco_odb 6_1_fill.odb
 source $::env(TRK_ROOT)/flow/eco_lib.tcl
@@ -422,12 +423,17 @@ puts "eco: $sized drivers sized up and $buffered nets buffered for slew, $split 
 # the slow corner; where none does both, the shortest that covers the miss.
 # Slow-corner delays as in flow/useful_skew.tcl, sg13g2_dlygate4sd3_1 from
 # Liberty at the same load.
+# ECO_HOLD_MARGIN (default 0 ns) takes in the endpoints under it and aims
+# 0.02 ns above it: the reroute took r022u's fast corner from 0.000 to
+# -0.050 ns (run 028).
 set hold_cells {sg13g2_dlygate4sd1_1 0.26 sg13g2_dlygate4sd2_1 0.35 sg13g2_dlygate4sd3_1 0.62}
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.0}]
+set hold_aim [expr {$hold_margin + 0.02}]
 set delays 0
 for {set round 0} {$round < 3} {incr round} {
   set ends [dict create]
   foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {-1e-12}]] {
+    foreach path [find_timing_paths -path_delay min -scene $corner -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {$hold_margin - 1e-12}]] {
       set end [get_property $path endpoint]
       if {[get_property $end is_port]} continue
       dict set ends [get_full_name $end] 1
@@ -436,7 +442,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {![dict size $ends]} break
   dict for {end_name dummy} $ends {
     set pins [list -to [get_pins $end_name]]
-    set need [expr {max(0.02 - [::skew_pin_slack $pins min slow], (0.02 - [::skew_pin_slack $pins min fast]) / 0.42)}]
+    set need [expr {max($hold_aim - [::skew_pin_slack $pins min slow], ($hold_aim - [::skew_pin_slack $pins min fast]) / 0.42)}]
     set setup_room [expr {[::skew_pin_slack $pins max slow] - 0.02}]
     set cell {}
     foreach {name delay} $hold_cells {
@@ -444,6 +450,10 @@ for {set round 0} {$round < 3} {incr round} {
         set cell $name
         break
       }
+    }
+    if {$cell eq {} && min([::skew_pin_slack $pins min slow], [::skew_pin_slack $pins min fast]) >= 0} {
+      puts [format "eco hold: %s under the margin, no delay cell within its setup room (%.3f ns): left" $end_name $setup_room]
+      continue
     }
     if {$cell eq {}} {
       foreach {name delay} $hold_cells {
@@ -495,6 +505,14 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets given new guides"
+# Their old guides, put back below where their pins still lie inside them
+# (flow/eco_guides.tcl); ECO_KEEP_GUIDES=0 keeps every new route.
+set keep_guides [expr {![info exists ::env(ECO_KEEP_GUIDES)] || $::env(ECO_KEEP_GUIDES)}]
+if {$keep_guides} {
+  source $::env(TRK_ROOT)/flow/eco_guides.tcl
+  set old_guides [::eco_guides_snapshot [dict keys $touched]]
+  puts "eco: old guides of [dict size $old_guides] touched nets kept aside"
+}
 global_route -end_incremental -allow_congestion
 
 # The detailed router reads guides for every net in the database and routes
@@ -518,6 +536,10 @@ puts "eco: wires of $destroyed nets removed; every signal net is routed again"
 # found 63 antenna nets after its detailed route and took three rounds of
 # repair and reroute, 30 minutes, and kept one).
 repair_antennas -allow_congestion
+if {$keep_guides} {
+  lassign [::eco_guides_restore $old_guides $::env(REPORTS_DIR)/eco_guides.txt] kept renewed
+  puts "eco: $kept touched nets keep their old guides, $renewed with a pin outside them keep the new ones"
+}
 
 # ROUTE AND FILL
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
