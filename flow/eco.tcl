@@ -75,16 +75,54 @@ proc eco_touched {before} {
 # two pins 20 um apart, from 4 fF to 139 fF, and the net of
 # g_lane[1].u_lane.bypass[28] from 112 fF to 217 fF (the worst path, -0.622
 # ns). The names are kept in eco_locked.txt.
+#
+# With every other cell locked, a resized or new cell that finds no gap of
+# its width nearby is legalised far away: in r022w (run 029) wire7809
+# (sg13g2_buf_8 to _16) moved 185 um and _137976_ 63 um, 12 cells over
+# 20 um, and their nets came back long. ECO_UNLOCK_RADIUS (um, default 0)
+# leaves the unchanged cells within that distance of a changed or new cell
+# free to shift, so that the legaliser can open a gap beside it.
 proc eco_lock_unchanged {before} {
   lassign $before insts nets
+  set radius [expr {[info exists ::env(ECO_UNLOCK_RADIUS)] ? [ord::microns_to_dbu $::env(ECO_UNLOCK_RADIUS)] : 0}]
+  set bucket [expr {max($radius, 1)}]
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $insts $name] && [dict get $insts $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    lassign [$inst getLocation] x y
+    dict lappend changed "[expr {$x / $bucket}] [expr {$y / $bucket}]" [list $x $y]
+  }
   set locked {}
+  set freed 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {![dict exists $insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict get $insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {$radius > 0} {
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key "[expr {$x / $bucket + $dx}] [expr {$y / $bucket + $dy}]"
+          if {![dict exists $changed $key]} continue
+          foreach point [dict get $changed $key] {
+            if {abs([lindex $point 0] - $x) <= $radius && abs([lindex $point 1] - $y) <= $radius} {
+              set near 1
+              break
+            }
+          }
+        }
+      }
+      if {$near} {
+        incr freed
+        continue
+      }
+    }
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }
+  puts "eco: $freed unchanged cells within ECO_UNLOCK_RADIUS of a changed cell left free"
   set f [open $::env(RESULTS_DIR)/eco_locked.txt w]
   puts $f [join $locked \n]
   close $f
@@ -536,9 +574,12 @@ puts "eco: wires of $destroyed nets removed; every signal net is routed again"
 # found 63 antenna nets after its detailed route and took three rounds of
 # repair and reroute, 30 minutes, and kept one).
 repair_antennas -allow_congestion
+# ECO_BOX_SPAN (um, default 0: none) gives the span up to which the other
+# touched nets get guides over their pins' bounding box.
 if {$keep_guides} {
-  lassign [::eco_guides_restore $old_guides $::env(REPORTS_DIR)/eco_guides.txt] kept renewed
-  puts "eco: $kept touched nets keep their old guides, $renewed with a pin outside them keep the new ones"
+  set box_span [expr {[info exists ::env(ECO_BOX_SPAN)] ? $::env(ECO_BOX_SPAN) : 0}]
+  lassign [::eco_guides_restore [dict keys $touched] $old_guides $::env(REPORTS_DIR)/eco_guides.txt $box_span] kept boxed routed
+  puts "eco: of the touched nets, $kept keep their old guides, $boxed get box guides (span up to $box_span um), $routed keep the new global route"
 }
 
 # ROUTE AND FILL
