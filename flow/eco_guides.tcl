@@ -75,6 +75,16 @@ proc ::eco_guides_box {net max_span} {
   set die [$block getDieArea]
   lassign [::eco_guides_snap [$grid getGridX] $x0 $x1 [$die xMax]] gx0 gx1
   lassign [::eco_guides_snap [$grid getGridY] $y0 $y1 [$die yMax]] gy0 gy1
+  # The SRAMs block Metal1 to Metal4 (their LEF's obstructions), so a box
+  # over one leaves the router only Metal5 there: r022z's first box
+  # guides, with no such test, stood at 491 violations after ten passes,
+  # 463 of them Metal4 shorts. Such nets keep their global route.
+  foreach macro [::eco_guides_macros] {
+    lassign $macro mx0 my0 mx1 my1
+    if {$gx0 < $mx1 && $gx1 > $mx0 && $gy0 < $my1 && $gy1 > $my0} {
+      return 0
+    }
+  }
   foreach guide [$net getGuides] {
     odb::dbGuide_destroy $guide
   }
@@ -90,6 +100,19 @@ proc ::eco_guides_box {net max_span} {
     $created setIsConnectedToTerm [expr {$i == 0}]
   }
   return 1
+}
+
+# The outlines of the block's macros, read once.
+proc ::eco_guides_macros {} {
+  if {![info exists ::eco_guides_macro_boxes]} {
+    set ::eco_guides_macro_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::eco_guides_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $::eco_guides_macro_boxes
 }
 
 # The GCell lines around LO..HI, one GCell wider on each side; LINES are the
