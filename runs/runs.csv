@@ -31,3 +31,8 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 027,027-weak-drivers.rst,ECO r022r (pass 4 on r022p; routed; report step lost with the machine),1471.68x2207.52,2,,,,,0.032,0.00,-0.011,0,0,
 027,027-weak-drivers.rst,ECO r022s (pass 4 on r022p; routed; report step lost with the machine),1471.68x2207.52,2,,,,,0.048,0.00,0.013,0,0,
 028,028-one-pass-eco.rst,ECO GDS and full sign-off r022u (one pass with every step on r022 rebuilt),1471.68x2207.52,2,,59907,1172182,56.2,-0.794,-5.42,-0.050,0,0,
+029,029-eco-guides.rst,routed r022 (run 019's flow rebuilt; 12 threads; the ECO's extraction),1471.68x2207.52,2,,,,,-0.398,-17.80,-0.313,0,0,67
+029,029-eco-guides.rst,ECO GDS r022w (old guides kept; hold margin 0.03),1471.68x2207.52,2,,,,,-0.817,-5.47,-0.050,0,0,
+029,029-eco-guides.rst,ECO GDS r022x (new routes as run 028; hold margin 0.03),1471.68x2207.52,2,,,,,-0.710,-5.19,-0.063,0,0,
+029,029-eco-guides.rst,ECO r022y (box guides; 10 um unlock; detailed route stopped at 1143 violations),1471.68x2207.52,2,,,,,,,,0,1143,
+029,029-eco-guides.rst,ECO r022z (box guides; detailed route stopped at 491 violations),1471.68x2207.52,2,,,,,,,,0,491,

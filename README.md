@@ -34,7 +34,7 @@ dd2e98d, built again on a new machine), and its sign-off run
 (`signoff run signoff/trk.toml -D variant=r022u --record -j 14`), unless a
 row names another source. The block is one level, so the command's timing
 is its flat timing. The design is not signed off: the sign-off
-reads SIGNOFF OPEN, 27 passed, with as open classes are slack (setup at the slow corner -0.794 ns
+reads SIGNOFF OPEN, 27 passed; the open classes are slack (setup at the slow corner -0.794 ns
 on 40 endpoints, hold at the fast corner -0.050 ns on 3) and electrical
 (slew on the 7 loads of one rerouted net, capacitance on 2 pins), beside
 our own misses (clock tree at the slow corner, utilization, a cloned clock
@@ -47,8 +47,18 @@ machine, and that chain takes about seven hours to build again here. The
 single pass of run 028 repaired to +0.116 ns on the extracted wires, but
 its reroute gave 108 of the nets it touched more than 20 fF of new wire
 (net `_004936_`: six loads within 70 x 110 um, 0.049 to 0.214 pF), and
-setup fell to -0.794 ns. Holding touched nets to their old routes is the
-next work.
+setup fell to -0.794 ns.
+
+Run 029 (`runs/029-eco-guides.rst`) rebuilt run 019's block on the next
+machine and ran the same ECO with changes to its reroute; none was signed
+off. Keeping the flow's guides for touched nets whose pins still lie
+inside them (r022w: -0.817 ns) did no better than run 028's settings
+(r022x: -0.710 ns), since the nets that grew were those with a pin
+outside their old guides (resized cells legalised up to 185 um away), and
+those still took new global routes. Guides over a net's pin box instead
+(r022y, r022z) left the detailed router at 491 violations after ten
+passes, 463 of them Metal4 shorts over the SRAMs, which block Metal1 to
+Metal4. r022za, with no box over a macro, is recorded in run 029 where it finished.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -65,8 +75,11 @@ Closed:
   tree trimmed of surplus delay buffers, sizing in rounds with the
   extracted parasitics read back, useful skew under an insertion cap, weak
   drivers on long nets sized up or buffered, nets split for capacitance
-  (SRAM outputs over 0.05 pF too), hold cells, and every signal net
-  rerouted to 0 violations.
+  (SRAM outputs over 0.05 pF too), hold cells (with a margin,
+  `ECO_HOLD_MARGIN`), and every signal net rerouted to 0 violations.
+  Touched nets keep their old guides where their pins lie inside them,
+  and may get guides over their pin box (`ECO_BOX_SPAN`, none over a
+  macro) instead of a new global route (run 029).
 - Sign-off of run 028 (r022u): lock, design, bench, placement, size,
   structure, grid, antenna, macros, crossings, coverage, equiv, parasitics,
   corners, mutants, gatesim, constrained, clocks, exceptions, sdc, power,
