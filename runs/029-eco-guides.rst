@@ -123,6 +123,35 @@ detailed router did not converge on box guides the way it did on the
 global route's: where the Metal4 shorts lie was not read (the router
 writes its violation report when it ends).
 
+No box over a macro (r022za)
+----------------------------
+Commit bd2e40e: a box that overlaps a macro's outline is refused, and
+the net keeps its new global route (the SRAMs' obstructions cover Metal1
+to Metal4). ``ECO_BOX_SPAN=300``, no unlock, seven threads, from 04:56.
+Touched nets: 1,094 keep their old guides, 576 get box guides, 323 keep
+the new global route. The detailed route converged: 30,150 violations
+after the first pass (16 min), then 8,909, 8,031, 696, 152, 106, 62 and
+a long tail to 0 after the 29th pass, at about 06:40, against r022w's 0
+after its 9th. At this record's commit its antenna rounds were running;
+its timing after the reroute is not known here.
+
+Second pass on r022x (r022xb)
+-----------------------------
+From 05:18, eight threads, with the cores that CI had left: a second ECO
+on r022x (``ECO_PREFIX=eco2``, no tree trim, no clock-gate buffer,
+``ECO_INSERTION_CAP=2.68``, weak drivers, splits and hold cells as above,
+old guides kept, no box guides). Its repair read -0.267 ns after sizing,
+-0.032 ns after useful skew on 96 clock pins and -0.142 ns after the weak
+drivers and 27 hold cells (the weak-driver step cost 0.11 ns, not read
+further); hold +0.073 ns slow, +0.031 ns fast. At this record's commit its
+detailed route stood at 253 violations.
+
+CI
+--
+``.ci/run`` on a clean clone of commit b198dc9 with an empty HOME
+(``env -i``, HOME in an empty folder): exit 0, 17 of 17 scan checks,
+04:54 to 05:08 (14 minutes) beside two ECO runs of seven threads.
+
 Next
 ----
 - Box guides on Metal2 and Metal3 only, or clipped to the free space

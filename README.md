@@ -58,7 +58,9 @@ outside their old guides (resized cells legalised up to 185 um away), and
 those still took new global routes. Guides over a net's pin box instead
 (r022y, r022z) left the detailed router at 491 violations after ten
 passes, 463 of them Metal4 shorts over the SRAMs, which block Metal1 to
-Metal4. r022za, with no box over a macro, is recorded in run 029 where it finished.
+Metal4. With no box over a macro (r022za), the detailed route reached 0
+violations after 29 passes; its timing was not yet read when this
+status was written (commit of run 029's record).
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -93,9 +95,10 @@ Closed:
   netlist, SPEF, SDC per mode, Liberty for three corners, the lane stage
   figures and the clone record (`build/handoff/r022u`, not committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
-  commit 57e85e5, and again (exit 0, 17 of 17 scan checks, about 34
-  minutes beside a flow run of seven threads) on a clean clone of commit
-  5063c61 with an empty HOME on a new machine. At placement `make test`
+  commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
+  beside a flow run of seven threads) on a clean clone of commit 5063c61
+  with an empty HOME on a new machine, and again (exit 0, 17 of 17, 14
+  minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029). At placement `make test`
   read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
   estimates.
 
