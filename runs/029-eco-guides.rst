@@ -132,8 +132,14 @@ Touched nets: 1,094 keep their old guides, 576 get box guides, 323 keep
 the new global route. The detailed route converged: 30,150 violations
 after the first pass (16 min), then 8,909, 8,031, 696, 152, 106, 62 and
 a long tail to 0 after the 29th pass, at about 06:40, against r022w's 0
-after its 9th. At this record's commit its antenna rounds were running;
-its timing after the reroute is not known here.
+after its 9th. Antenna rounds: 22, then none. ECO log, after the ECO
+(06:49): slow setup -0.304 ns, TNS -4.94 ns; hold +0.034 ns slow, -0.066
+ns fast (TNS -0.11 ns); fast setup +3.290 ns; 1 capacitance miss in the
+ECO's count. ``tools/spef_growth.py``: 56 nets grew by more than 20 fF
+(r022x: 105), the largest the clock net ``delaynet_60_core_clk`` (170 to
+331 fF, one of the long nets left on a new global route); the next, under
+60 fF each. Of the four variants this is the best, and better than run
+028's r022u (-0.794 ns); it is still a miss.
 
 Second pass on r022x (r022xb)
 -----------------------------

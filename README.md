@@ -59,8 +59,9 @@ those still took new global routes. Guides over a net's pin box instead
 (r022y, r022z) left the detailed router at 491 violations after ten
 passes, 463 of them Metal4 shorts over the SRAMs, which block Metal1 to
 Metal4. With no box over a macro (r022za), the detailed route reached 0
-violations after 29 passes; its timing was not yet read when this
-status was written (commit of run 029's record).
+violations after 29 passes and read -0.304 ns at the slow corner in the
+ECO's own extraction (hold -0.066 ns fast), the best of run 029 but not
+yet signed off: the sign-off figures below are still run 028's.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
