@@ -1,5 +1,5 @@
-Run 019 rebuilt once more; the ECO's reroute with old guides and with box guides (ECO variants r022w, r022x, r022y, r022z)
-=====================================================================================================================
+Run 019 rebuilt once more; the ECO's reroute with old guides and with box guides (ECO variants r022w to r022za)
+=============================================================================================================
 
 The machine was replaced again and the build folder with it. Flow
 variant r022 was built from scratch, and the ECO of run 028 was run on it
@@ -141,6 +141,36 @@ ECO's count. ``tools/spef_growth.py``: 56 nets grew by more than 20 fF
 60 fF each. Of the four variants this is the best, and better than run
 028's r022u (-0.794 ns); it is still a miss.
 
+Sign-off of r022za
+------------------
+``signoff run signoff/trk.toml -D variant=r022za --record -j 14 --out
+build/signoff/r022za`` (06:52 to 07:15; DRC 23 minutes), on the pending
+rows of run 028: SIGNOFF OPEN, 27 passed; open: slack and electrical;
+frozen, rebuilt, levels, faults and record had nothing to judge.
+
+- Setup: func slow -0.304 ns, 43 of 18,438 endpoints, 4.943 ns in all,
+  worst ``u_dump_ram_hi.u_macro/A_DOUT[8]`` to ``u_dump_ram_hi.rd_data[8]``
+  (an SRAM read); typical +2.585 ns, fast +3.252 ns; shift +3.627 / +5.003
+  / +5.751 ns.
+- Hold: func +0.085 / +0.067 / -0.066 ns at slow / typical / fast (4
+  endpoints at fast, 0.089 ns in all; worst
+  ``u_regfile.g_port[2].value[21]`` to ``u_sequencer.write_present[1]``
+  scan data pin, as above); shift +0.085 / +0.044 / -0.066 ns.
+- Electrical: one capacitance miss, ``g_lane[0].u_lane.result[8]`` Q
+  335.8 fF against 300 fF at the slow corner (301.1 fF typical); slew
+  passes.
+- Placed cells 59,975, utilization 56.3% by sign-off, wire 4,698,986 um,
+  power 44.62 mW, static IR drop 0.152% (VDD, 1.83 mV) and 0.127% (VSS,
+  1.52 mV); DRC (density not checked), LVS (SRAMs as the kit's black
+  boxes), antenna, routing, clocks, rtl and equiv pass.
+- ``scripts/clock_tree.tcl``: core_clk slow 1.895 to 3.066 ns, skew 1.171
+  ns (10% / 50% / 90% at 2.140 / 2.373 / 2.527 ns), latest sink
+  ``u_dump_buffer.ram_wr_en``; fast 0.826 to 1.414 ns, skew 0.588 ns;
+  fab_clk slow 1.120 to 1.224 ns, fast 0.478 to 0.535 ns.
+  ``scripts/check_floorplan.sh`` on the routed block: utilization 56.2%
+  and 219 clock gates against 218 (both miss), region densities pass.
+- Hand-off views were not written for r022za (``make handoff`` not run).
+
 Second pass on r022x (r022xb)
 -----------------------------
 From 05:18, eight threads, with the cores that CI had left: a second ECO
@@ -149,8 +179,9 @@ on r022x (``ECO_PREFIX=eco2``, no tree trim, no clock-gate buffer,
 old guides kept, no box guides). Its repair read -0.267 ns after sizing,
 -0.032 ns after useful skew on 96 clock pins and -0.142 ns after the weak
 drivers and 27 hold cells (the weak-driver step cost 0.11 ns, not read
-further); hold +0.073 ns slow, +0.031 ns fast. At this record's commit its
-detailed route stood at 253 violations.
+further); hold +0.073 ns slow, +0.031 ns fast. It was stopped at 06:50
+with its detailed route at 155 violations, to give the cores to the
+sign-off of r022za.
 
 CI
 --

@@ -36,4 +36,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 029,029-eco-guides.rst,ECO GDS r022x (new routes as run 028; hold margin 0.03),1471.68x2207.52,2,,,,,-0.710,-5.19,-0.063,0,0,
 029,029-eco-guides.rst,ECO r022y (box guides; 10 um unlock; detailed route stopped at 1143 violations),1471.68x2207.52,2,,,,,,,,0,1143,
 029,029-eco-guides.rst,ECO r022z (box guides; detailed route stopped at 491 violations),1471.68x2207.52,2,,,,,,,,0,491,
-029,029-eco-guides.rst,ECO r022za (box guides; none over a macro; routed to 0 violations),1471.68x2207.52,2,,,,,-0.304,-4.94,-0.066,0,0,
+029,029-eco-guides.rst,ECO GDS and full sign-off r022za (box guides; none over a macro),1471.68x2207.52,2,,59975,1173200,56.3,-0.304,-4.94,-0.066,0,0,

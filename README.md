@@ -13,10 +13,10 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 028](doc/img/routed.png)
+![Routed block, run 029](doc/img/routed.png)
 
-The picture shows the routed block of run 028 (ECO variant r022u, one pass
-of the scripted ECO on run 019's block), as the flow's final report step
+The picture shows the routed block of run 029 (ECO variant r022za, one
+pass of the scripted ECO on run 019's block), as the flow's final report step
 writes it: the macro column on the east edge, south to north the two dump
 RAMs, the three covariance RAMs and the state RAM (mirrored, its pins
 facing north), with 120 um gaps (40 um under the state RAM) and a 30 um
@@ -26,19 +26,19 @@ shows run 010 after global routing, written by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 028 (`runs/028-one-pass-eco.rst`): ECO
-variant r022u, one pass of the scripted ECO of commit 2b6db21 with every
+The figures below come from run 029 (`runs/029-eco-guides.rst`): ECO
+variant r022za, one pass of the scripted ECO of commit bd2e40e with every
 step (`flow/eco.sh`, settings in the record) on the routed block of run 019
 (flow variant r022, the RTL of commit 41c26f0 with the flow files of commit
 dd2e98d, built again on a new machine), and its sign-off run
-(`signoff run signoff/trk.toml -D variant=r022u --record -j 14`), unless a
+(`signoff run signoff/trk.toml -D variant=r022za --record -j 14`), unless a
 row names another source. The block is one level, so the command's timing
-is its flat timing. The design is not signed off: the sign-off
-reads SIGNOFF OPEN, 27 passed; the open classes are slack (setup at the slow corner -0.794 ns
-on 40 endpoints, hold at the fast corner -0.050 ns on 3) and electrical
-(slew on the 7 loads of one rerouted net, capacitance on 2 pins), beside
-our own misses (clock tree at the slow corner, utilization, a cloned clock
-gate, the placed cell count). RTL freeze is not declared.
+is its flat timing. The design is not signed off: the sign-off reads
+SIGNOFF OPEN, 27 passed; the open classes are slack (setup at the slow
+corner -0.304 ns on 43 endpoints, hold at the fast corner -0.066 ns on 4)
+and electrical (capacitance on one pin), beside our own misses (clock tree
+at the slow corner, utilization, a cloned clock gate, the placed cell
+count). RTL freeze is not declared.
 
 The best block so far was run 026's (r022p: setup -0.100 ns on 7
 endpoints, hold, electrical and clocks passing in sign-off), built by four
@@ -50,18 +50,18 @@ its reroute gave 108 of the nets it touched more than 20 fF of new wire
 setup fell to -0.794 ns.
 
 Run 029 (`runs/029-eco-guides.rst`) rebuilt run 019's block on the next
-machine and ran the same ECO with changes to its reroute; none was signed
-off. Keeping the flow's guides for touched nets whose pins still lie
-inside them (r022w: -0.817 ns) did no better than run 028's settings
+machine and ran the same ECO with changes to its reroute. Keeping the
+flow's guides for touched nets whose pins still lie inside them (r022w: -0.817 ns) did no better than run 028's settings
 (r022x: -0.710 ns), since the nets that grew were those with a pin
 outside their old guides (resized cells legalised up to 185 um away), and
 those still took new global routes. Guides over a net's pin box instead
 (r022y, r022z) left the detailed router at 491 violations after ten
-passes, 463 of them Metal4 shorts over the SRAMs, which block Metal1 to
-Metal4. With no box over a macro (r022za), the detailed route reached 0
+passes, 463 of them Metal4 shorts (where they lay was not read; the
+SRAMs block Metal1 to Metal4). With no box over a macro (r022za), the detailed route reached 0
 violations after 29 passes and read -0.304 ns at the slow corner in the
-ECO's own extraction (hold -0.066 ns fast), the best of run 029 but not
-yet signed off: the sign-off figures below are still run 028's.
+ECO's own extraction (hold -0.066 ns fast), the best of run 029; its
+sign-off read the same (below). The nets left to a new global route still
+grow (the tree trim's clock nets: `delaynet_60_core_clk` 170 to 331 fF).
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -83,16 +83,16 @@ Closed:
   Touched nets keep their old guides where their pins lie inside them,
   and may get guides over their pin box (`ECO_BOX_SPAN`, none over a
   macro) instead of a new global route (run 029).
-- Sign-off of run 028 (r022u): lock, design, bench, placement, size,
+- Sign-off of run 029 (r022za): lock, design, bench, placement, size,
   structure, grid, antenna, macros, crossings, coverage, equiv, parasitics,
   corners, mutants, gatesim, constrained, clocks, exceptions, sdc, power,
   ir, routing, rtl, lvs (SRAMs as the kit's black boxes) and drc (density
   not checked) pass; slack and electrical are open on their pending rows;
   frozen, rebuilt, levels, faults and record had nothing to judge. Power
-  44.6 mW, static IR drop 0.15% (VDD) and 0.13% (VSS).
-- Clock tree at the fast corner: 0.827 to 1.396 ns, skew 0.569 ns (passes;
-  `scripts/clock_tree.tcl` on r022u).
-- Hand-off views of r022u from `make handoff VARIANT=r022u`: GDS, LEF,
+  44.62 mW, static IR drop 0.152% (VDD) and 0.127% (VSS).
+- Clock tree at the fast corner: 0.826 to 1.414 ns, skew 0.588 ns (passes;
+  `scripts/clock_tree.tcl` on r022za).
+- Hand-off views of run 028's r022u (not yet of r022za) from `make handoff VARIANT=r022u`: GDS, LEF,
   netlist, SPEF, SDC per mode, Liberty for three corners, the lane stage
   figures and the clone record (`build/handoff/r022u`, not committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
@@ -104,24 +104,23 @@ Closed:
   estimates.
 
 Open (the next work):
-- Setup at the slow corner: -0.794 ns, 40 of 18,437 endpoints, 5.424 ns in
-  all, worst `u_sequencer.fetch_row[3]` to
-  `u_sequencer.u_rom.g_lanes2.port_2_code[0]` (run 026: -0.100 ns). Typical
-  and fast setup pass.
-- Hold at the fast corner: -0.050 ns on 3 endpoints, worst
+- Setup at the slow corner: -0.304 ns, 43 of 18,438 endpoints, 4.943 ns in
+  all, worst `u_dump_ram_hi.u_macro/A_DOUT[8]` to `u_dump_ram_hi.rd_data[8]`
+  (run 026: -0.100 ns). Typical and fast setup pass.
+- Hold at the fast corner: -0.066 ns on 4 endpoints, worst
   `u_sequencer.u_datapath.u_regfile.g_port[2].value[21]` to
-  `u_sequencer.write_present[1]` (scan data pin), both modes.
-- Electrical: slew 2.985 ns against 2.507 ns on the loads of net
-  `_004936_`; capacitance 318.2 fF against 300 fF on
-  `g_lane[0].u_lane.result[8]` and 73.21 fF against 64 fF on
-  `u_cov_ram_2` `A_DOUT[5]` (slow corner).
-- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022u): 1.901
-  to 3.032 ns, skew 1.131 ns (limits 2.7 and 0.6 ns: miss; r022p: 2.027 to
-  2.869 ns, 0.841 ns); 80% of the sinks lie within 2.142 to 2.523 ns.
+  `u_sequencer.write_present[1]` (scan data pin; its capture clock runs
+  behind a repeater of the ECO's tree trim on a net of 0.365 pF), both
+  modes.
+- Electrical: capacitance 335.8 fF against 300 fF on
+  `g_lane[0].u_lane.result[8]` (slow corner).
+- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022za): 1.895
+  to 3.066 ns, skew 1.171 ns (limits 2.7 and 0.6 ns: miss; r022p: 2.027 to
+  2.869 ns, 0.841 ns); 80% of the sinks lie within 2.140 to 2.527 ns.
 - Utilization 56.2% on the routed block (target 54%); one clock gate cloned
   by run 019's placement repair (the flow since commit 0070b97 keeps clock
   gates from it; not yet in a routed block).
-- The placed cell count, about 59,900, against the planned 33,000.
+- The placed cell count, 59,975, against the planned 33,000.
 - Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
 - RTL freeze is not declared: it waits for a routed block that passes, and
   the outline that it fixes would lock in the utilization miss.
@@ -141,19 +140,19 @@ Open (the next work):
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
 | core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.794 ns, 40 endpoints, 5.424 ns (miss; run 026 (r022p) -0.100 ns); typical +2.358 ns, fast +3.227 ns; shift +3.719 ns slow | sign-off `slack`, run 028 (r022u) |
-| hold, routed, extracted | slack at least 0 | func +0.072, +0.044, -0.050 ns at slow, typical, fast; shift +0.072, +0.032, -0.050 ns (fast miss, 3 endpoints; run 026: +0.009 ns) | sign-off `slack`, run 028 (r022u) |
-| insertion delay | at most 2.7 ns | slow 1.901 to 3.032 ns (miss), fast 0.827 to 1.396 ns | `scripts/clock_tree.tcl`, run 028 (r022u) |
-| skew | at most 0.6 ns | 1.131 ns slow (miss), 0.569 ns fast | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | slew 2.985 ns against 2.507 ns on 7 pins, capacitance 318.2 fF against 300 fF and 73.21 fF against 64 fF (miss; run 026: pass) | sign-off `electrical`, run 028 (r022u) |
-| clock-pin slew | at most 150 ps at the typical corner | pass | sign-off `clocks`, run 028 (r022u) |
-| placed cells | about 33,000 | 59,907 (run 019: 59,637) | sign-off `placement`, run 028 (r022u) |
-| utilization | 54% on the routed block | 56.2% by sign-off and by `scripts/check_floorplan.sh` (west strip 48.3%, north band 59.7%, limit 65%) (miss) | run 028 (r022u) |
-| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 028 (r022u), sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 028 (r022u) |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func slow -0.304 ns, 43 endpoints, 4.943 ns (miss; run 026 (r022p) -0.100 ns); typical +2.585 ns, fast +3.252 ns; shift +3.627 ns slow | sign-off `slack`, run 029 (r022za) |
+| hold, routed, extracted | slack at least 0 | func +0.085, +0.067, -0.066 ns at slow, typical, fast; shift +0.085, +0.044, -0.066 ns (fast miss, 4 endpoints; run 026: +0.009 ns) | sign-off `slack`, run 029 (r022za) |
+| insertion delay | at most 2.7 ns | slow 1.895 to 3.066 ns (miss), fast 0.826 to 1.414 ns | `scripts/clock_tree.tcl`, run 029 (r022za) |
+| skew | at most 0.6 ns | 1.171 ns slow (miss), 0.588 ns fast | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | slew passes; capacitance 335.8 fF against 300 fF on one pin (miss; run 026: pass) | sign-off `electrical`, run 029 (r022za) |
+| clock-pin slew | at most 150 ps at the typical corner | pass | sign-off `clocks`, run 029 (r022za) |
+| placed cells | about 33,000 | 59,975 (run 019: 59,637) | sign-off `placement`, run 029 (r022za) |
+| utilization | 54% on the routed block | 56.3% by sign-off, 56.2% by `scripts/check_floorplan.sh` (west strip 48.3%, north band 59.7%, limit 65%) (miss) | run 029 (r022za) |
+| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 029 (r022za), sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 029 (r022za) |
 | outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
-| static IR drop | 3% per rail | VDD 0.15% (1.83 mV), VSS 0.13% (1.50 mV) | sign-off `ir`, run 028 (r022u) |
-| power (workload) | not specified | 44.6 mW | sign-off `power`, run 028 (r022u) |
+| static IR drop | 3% per rail | VDD 0.152% (1.83 mV), VSS 0.127% (1.52 mV) | sign-off `ir`, run 029 (r022za) |
+| power (workload) | not specified | 44.62 mW | sign-off `power`, run 029 (r022za) |
 | scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
 | reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
 
