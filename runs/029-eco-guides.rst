@@ -169,7 +169,8 @@ frozen, rebuilt, levels, faults and record had nothing to judge.
   fab_clk slow 1.120 to 1.224 ns, fast 0.478 to 0.535 ns.
   ``scripts/check_floorplan.sh`` on the routed block: utilization 56.2%
   and 219 clock gates against 218 (both miss), region densities pass.
-- Hand-off views were not written for r022za (``make handoff`` not run).
+- ``make handoff VARIANT=r022za`` (07:18 to 07:19) wrote the hand-off
+  views into ``build/handoff/r022za`` (not committed).
 
 Second pass on r022x (r022xb)
 -----------------------------

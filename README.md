@@ -92,9 +92,10 @@ Closed:
   44.62 mW, static IR drop 0.152% (VDD) and 0.127% (VSS).
 - Clock tree at the fast corner: 0.826 to 1.414 ns, skew 0.588 ns (passes;
   `scripts/clock_tree.tcl` on r022za).
-- Hand-off views of run 028's r022u (not yet of r022za) from `make handoff VARIANT=r022u`: GDS, LEF,
-  netlist, SPEF, SDC per mode, Liberty for three corners, the lane stage
-  figures and the clone record (`build/handoff/r022u`, not committed).
+- Hand-off views of r022za from `make handoff VARIANT=r022za`: GDS, LEF,
+  netlist, SPEF, SDC per mode, Liberty for three corners (each corner in a
+  session of its own), the lane stage figures and the clone record
+  (`build/handoff/r022za`, not committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
   commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
   beside a flow run of seven threads) on a clean clone of commit 5063c61
