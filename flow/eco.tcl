@@ -305,6 +305,15 @@ source $::env(TRK_ROOT)/flow/useful_skew.tcl
 puts "eco: [::eco_useful_skew $::eco_prefix 3 0.03 0.35 $::eco_target] clock pins delayed"
 eco_sizing "sizing after useful skew" 2
 
+# Early clock sinks (flow/early_sinks.tcl): ECO_SKEW_FLOOR (ns, slow corner)
+# is the earliest clock arrival that a core_clk register is to keep, for the
+# specification's skew limit.
+if {[info exists ::env(ECO_SKEW_FLOOR)]} {
+  source $::env(TRK_ROOT)/flow/early_sinks.tcl
+  puts "eco: [::eco_early_sinks $::eco_prefix $::env(ECO_SKEW_FLOOR) 0.03 0.35] early clock pins delayed"
+  eco_report "after early sinks"
+}
+
 # Slew: the driver of each violating pin is sized up to the next drive of
 # its function; a driver that has none gets a buffer at its output for the
 # whole net.
