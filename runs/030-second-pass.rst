@@ -115,5 +115,6 @@ Next
 - Build r022zf again to the end (or r022ze's moves with a floor near 2.07
   ns) and sign it off: the clock tree at the slow corner is the one own
   miss that the ECO can still reach.
+- `make handoff VARIANT=r022zda` wrote the hand-off views into `build/handoff/r022zda` (not committed) after the sign-off.
 - Let the ECO's own antenna rounds run to ``ECO_ANTENNA_ROUNDS`` set above
   three, so that no separate stage is needed.

@@ -81,10 +81,10 @@ Closed:
   had nothing to judge. Power 44.51 mW, static IR drop 0.153%.
 - Clock tree at the fast corner: 0.824 to 1.353 ns, skew 0.529 ns (passes;
   `scripts/clock_tree.tcl` on r022zd).
-- Hand-off views of r022za from `make handoff VARIANT=r022za`: GDS, LEF,
+- Hand-off views of r022zda from `make handoff VARIANT=r022zda` (run 030): GDS, LEF,
   netlist, SPEF, SDC per mode, Liberty for three corners (each corner in a
   session of its own), the lane stage figures and the clone record
-  (`build/handoff/r022za`, not committed).
+  (`build/handoff/r022zda`, not committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
   commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
   beside a flow run of seven threads) on a clean clone of commit 5063c61
@@ -103,8 +103,6 @@ Open (the next work):
   gates from it; not yet in a routed block).
 - The placed cell count, 60,128, against the planned 33,000.
 - Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
-- Hand-off views of r022zda: not yet written (`make handoff VARIANT=r022zda`);
-  those of r022za (run 029) were.
 - RTL freeze is not declared: the outline that it fixes would lock in the
   utilization miss.
 
