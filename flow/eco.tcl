@@ -99,6 +99,21 @@ proc eco_lock_unchanged {before} {
     set name [$inst getName]
     if {![dict exists $insts $name] || [$inst getPlacementStatus] ne "PLACED"} continue
     if {[dict get $insts $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
+    if {[llength $::eco_free_points]} {
+      lassign [$inst getLocation] x y
+      set near 0
+      foreach point $::eco_free_points {
+        lassign $point px py pr
+        if {abs($px - $x) <= $pr && abs($py - $y) <= $pr} {
+          set near 1
+          break
+        }
+      }
+      if {$near} {
+        incr freed
+        continue
+      }
+    }
     if {$radius > 0} {
       lassign [$inst getLocation] x y
       set near 0
@@ -122,12 +137,18 @@ proc eco_lock_unchanged {before} {
     $inst setPlacementStatus LOCKED
     lappend locked $name
   }
-  puts "eco: $freed unchanged cells within ECO_UNLOCK_RADIUS of a changed cell left free"
+  puts "eco: $freed unchanged cells within ECO_UNLOCK_RADIUS of a changed cell, or ECO_MOVE_RADIUS of a moved one, left free"
   set f [open $::env(RESULTS_DIR)/eco_locked.txt w]
   puts $f [join $locked \n]
   close $f
   puts "eco: [llength $locked] unchanged cells locked"
 }
+
+# Cells that the ECO places at a chosen spot (split buffers, ECO_MOVE),
+# with that spot in DBU, to check after the legalisation; and points around
+# which unchanged cells are left free to shift, each with its radius.
+set ::eco_intended [dict create]
+set ::eco_free_points {}
 
 # Extracted parasitics read back where an edit replaced them with estimates
 # (see the sizing below).
@@ -197,6 +218,90 @@ if {[info exists ::env(ECO_REPARENT)]} {
     ::trim_reparent $pattern $driver
   }
   eco_report "after re-parenting"
+}
+
+# Cells moved by name: ECO_MOVE is a list of NAME:X:Y (um). r022zf (run
+# 031) legalised its split buffer of u_dump_ram_hi's A_DOUT[15] 237 um north
+# of the spot between the macro pin and its load, with every neighbour
+# locked, and the macro then drove 0.17 pF (Liberty's limit 0.064 pF) at
+# -0.088 ns; r022zd's split of u_cov_ram_2's A_DOUT[9] drove 0.094 pF
+# after r022zf's reroute. Unchanged cells within ECO_MOVE_RADIUS (um,
+# default 10) of the new spot are left free, so that the legaliser can
+# open a gap there.
+if {[info exists ::env(ECO_MOVE)]} {
+  set move_radius [ord::microns_to_dbu [expr {[info exists ::env(ECO_MOVE_RADIUS)] ? $::env(ECO_MOVE_RADIUS) : 10}]]
+  foreach triple $::env(ECO_MOVE) {
+    lassign [split $triple :] name x y
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: ECO_MOVE names $name, which is not in the block"
+    }
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
+    lassign [$inst getLocation] x0 y0
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set ::eco_intended $name [list $x $y]
+    lappend ::eco_free_points [list $x $y $move_radius]
+    puts [format "eco move: %s from (%.2f, %.2f) to (%.2f, %.2f) um" $name \
+      [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  eco_restore_parasitics
+  eco_report "after moves"
+}
+
+# Leaf clock buffers: the tree builder gives every leaf of the register
+# tree a sg13g2_buf_16 (45.4 um2), most of them for four to six registers:
+# on r022zda 1,838 of its 2,324 clock buffers were leaves, 105,000 um2 of
+# clock buffers in all, where utilization stood at 56.2% against 54%. With
+# ECO_LEAF_SLEW (ns, slow corner), each sg13g2_buf_16 of the tree whose
+# loads are all registers becomes the smallest of sg13g2_buf_4, _8 and _16
+# that keeps the slew at each of its registers' clock pins under it. On
+# r022zf's routed block with its extracted wires, 0.12 ns gave 1,629
+# sg13g2_buf_4, 100 sg13g2_buf_8 and 15 left, 52,400 um2 less, and took the
+# slow corner's arrivals from 2.056-2.653 ns to 2.041-2.669 ns (early
+# sinks and useful skew below see the new tree).
+if {[info exists ::env(ECO_LEAF_SLEW)]} {
+  proc eco_leaf_slew {inst} {
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      foreach edge {rise fall} {
+        set worst [expr {max($worst, [sta::time_sta_ui [[lindex [$pin vertices] 0] slew $edge max]])}]
+      }
+    }
+    return $worst
+  }
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
+    set out [$inst findITerm X]
+    if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    set leaf 1
+    foreach iterm [[$out getNet] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || ![string match sg13g2_sdfrbpq_* [$master getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      lappend leaves $inst
+    }
+  }
+  set leaf_counts [dict create sg13g2_buf_4 0 sg13g2_buf_8 0 sg13g2_buf_16 0]
+  foreach inst $leaves {
+    foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+      replace_cell [get_cells [$inst getName]] [get_lib_cells $cell]
+      if {$cell eq "sg13g2_buf_16" || [eco_leaf_slew $inst] <= $::env(ECO_LEAF_SLEW)} break
+    }
+    dict incr leaf_counts $cell
+  }
+  puts "eco leaf clock buffers: [llength $leaves] leaves of the register tree; [join [lmap {cell count} $leaf_counts {format {%s %d} $cell $count}] {, }]"
+  eco_restore_parasitics
+  eco_report "after leaf buffers"
 }
 
 # Overloaded clock gates: sg13g2_slgcp_1 is the kit's only clock gate, and
@@ -420,6 +525,19 @@ if {[info exists ::env(ECO_MACRO_CAP)]} {
       if {![llength $net]} continue
       set cap [sta::capacitance_sta_ui [sta::Net_capacitance $net $scene max]]
       incr checked
+      # A net into a cell moved by ECO_MOVE keeps the extracted wire to the
+      # old spot, which the reroute replaces.
+      set moved_load {}
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set load_name [get_name [get_cells -of_objects $load]]
+        if {[dict exists $::eco_intended $load_name]} {
+          set moved_load $load_name
+        }
+      }
+      if {$moved_load ne {}} {
+        puts [format "eco capacitance: %s at %.4f pF drives %s, moved by ECO_MOVE: left" [get_full_name $pin] $cap $moved_load]
+        continue
+      }
       if {$cap > $::env(ECO_MACRO_CAP)} {
         lappend macro_split_pins [get_full_name $pin]
         puts [format "eco capacitance: %s at %.4f pF, over ECO_MACRO_CAP %.4f pF" [get_full_name $pin] $cap $::env(ECO_MACRO_CAP)]
@@ -457,6 +575,7 @@ foreach pin_name [concat [eco_violators capacitance] $macro_split_pins] {
   insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap item $far {lindex $item 3}] \
     -location [list [ord::dbu_to_microns [expr {round($cx)}]] [ord::dbu_to_microns [expr {round($cy)}]]] \
     -buffer_name ${::eco_prefix}_split_$split -net_name ${::eco_prefix}_split_net_$split
+  dict set ::eco_intended ${::eco_prefix}_split_$split [list [expr {round($cx)}] [expr {round($cy)}]]
   puts [format "eco capacitance: %s drives %d loads; %d far ones get %s_split_%d" \
     [get_full_name $driver] [llength $loads] [llength $far] $::eco_prefix $split]
   incr split
@@ -518,6 +637,28 @@ puts "eco: $delays hold delay cells"
 eco_lock_unchanged $before
 detailed_placement
 check_placement -verbose
+# Each cell placed at a chosen spot, against where the legaliser put it. A
+# split buffer more than ECO_SPLIT_MOVE (um, default 30) from its spot is
+# taken out again: far from the line between driver and loads it only
+# lengthens the net (r022zf, above).
+set split_move [ord::microns_to_dbu [expr {[info exists ::env(ECO_SPLIT_MOVE)] ? $::env(ECO_SPLIT_MOVE) : 30}]]
+dict for {name spot} $::eco_intended {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  lassign [$inst getLocation] x y
+  set moved [expr {abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])}]
+  puts [format "eco placed: %s %.2f um from its spot" $name [ord::dbu_to_microns $moved]]
+  if {$moved > $split_move && [string match *_split_* $name]} {
+    # remove_buffers strips every buffer of the block when its argument
+    # matches nothing, so the count of cells is checked as well.
+    set count [llength [$block getInsts]]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL" || [llength [$block getInsts]] != $count - 1} {
+      error "eco: removing $name left [llength [$block getInsts]] cells of $count"
+    }
+    puts "eco placed: $name removed, over ECO_SPLIT_MOVE"
+  }
+}
 eco_restore_parasitics
 eco_report "after repair, extracted wires kept"
 if {[info exists ::env(ECO_DRY)] && $::env(ECO_DRY)} {
