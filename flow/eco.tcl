@@ -294,7 +294,7 @@ if {[info exists ::env(ECO_LEAF_SLEW)]} {
   set leaf_counts [dict create sg13g2_buf_4 0 sg13g2_buf_8 0 sg13g2_buf_16 0]
   foreach inst $leaves {
     foreach cell {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-      replace_cell [get_cells [$inst getName]] [get_lib_cells $cell]
+      replace_cell [$inst getName] $cell
       if {$cell eq "sg13g2_buf_16" || [eco_leaf_slew $inst] <= $::env(ECO_LEAF_SLEW)} break
     }
     dict incr leaf_counts $cell
