@@ -254,13 +254,14 @@ if {[info exists ::env(ECO_MOVE)]} {
 # tree a sg13g2_buf_16 (45.4 um2), most of them for four to six registers:
 # on r022zda 1,838 of its 2,324 clock buffers were leaves, 105,000 um2 of
 # clock buffers in all, where utilization stood at 56.2% against 54%. With
-# ECO_LEAF_SLEW (ns, slow corner), each sg13g2_buf_16 of the tree whose
-# loads are all registers becomes the smallest of sg13g2_buf_4, _8 and _16
-# that keeps the slew at each of its registers' clock pins under it. On
-# r022zf's routed block with its extracted wires, 0.12 ns gave 1,629
+# ECO_LEAF_SLEW (ns, slow corner), each sg13g2_buf_16 of the tree that
+# drives no clock buffer, clock gate or macro becomes the smallest of
+# sg13g2_buf_4, _8 and _16 that keeps the slew at each of its loads under
+# it. On r022zf's routed block with its extracted wires, 0.12 ns gave 1,629
 # sg13g2_buf_4, 100 sg13g2_buf_8 and 15 left, 52,400 um2 less, and took the
 # slow corner's arrivals from 2.056-2.653 ns to 2.041-2.669 ns (early
-# sinks and useful skew below see the new tree).
+# sinks and useful skew below see the new tree). Counting only leaves with
+# registers alone took 1,202 (r022zg's first start, stopped), 36,000 um2.
 if {[info exists ::env(ECO_LEAF_SLEW)]} {
   proc eco_leaf_slew {inst} {
     set worst 0.0
@@ -278,14 +279,23 @@ if {[info exists ::env(ECO_LEAF_SLEW)]} {
     if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} continue
     set out [$inst findITerm X]
     if {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getSigType] ne "CLOCK"} continue
+    # A leaf drives registers, and beside them at most the tree builder's
+    # dummy loads (clkload*), the ECOs' delay cells at clock pins
+    # (*_skew_*, *_early_*, *_clkpin_*) and antenna diodes; no clock buffer,
+    # clock gate or macro.
     set leaf 1
     foreach iterm [[$out getNet] getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[$master isBlock] || ![string match sg13g2_sdfrbpq_* [$master getName]]} {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock]} {
         set leaf 0
         break
       }
+      if {[string match sg13g2_sdfrbpq_* [$master getName]] || [string match *antenna* [$master getName]]} continue
+      if {[regexp {^(clkload[0-9]+|eco[0-9]*_(skew|early|clkpin)_[0-9]+)$} [$load getName]]} continue
+      set leaf 0
+      break
     }
     if {$leaf} {
       lappend leaves $inst
