@@ -310,6 +310,58 @@ if {[info exists ::env(ECO_LEAF_SLEW)]} {
     dict incr leaf_counts $cell
   }
   puts "eco leaf clock buffers: [llength $leaves] leaves of the register tree; [join [lmap {cell count} $leaf_counts {format {%s %d} $cell $count}] {, }]"
+  # A smaller leaf is slower on a long net, and slower again for the
+  # registers behind a useful-skew delay cell: r022zg's slow-corner tree
+  # went to 2.060-2.726 ns (clkbuf_leaf_46_core_clk_regs as sg13g2_buf_4, 8
+  # loads, 0.30 ns; stage1_sum0[19] of lane 0 behind two delay cells of the
+  # first pass). So each register whose clock arrives after the insertion
+  # cap (ECO_INSERTION_CAP, else 2.68 ns) at the slow corner has the resized
+  # leaf above it, up to four cells up, taken one size up again, in rounds.
+  set late_cap [expr {[info exists ::env(ECO_INSERTION_CAP)] ? $::env(ECO_INSERTION_CAP) : 2.68}]
+  set resized [dict create]
+  foreach inst $leaves {
+    if {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+      dict set resized [$inst getName] $inst
+    }
+  }
+  for {set round 0} {$round < 3} {incr round} {
+    sta::find_timing
+    set up [dict create]
+    set late 0
+    foreach pin [get_pins [all_registers -clock core_clk -clock_pins]] {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+      if {$path eq "NULL" || [sta::time_sta_ui [$path arrival]] <= $late_cap} continue
+      incr late
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $driver eq ""} break
+        set cell [$driver getInst]
+        if {[dict exists $resized [$cell getName]]} {
+          dict set up [$cell getName] $cell
+          break
+        }
+        set input [$cell findITerm A]
+        if {$input eq "NULL" || $input eq ""} break
+        set net [$input getNet]
+      }
+    }
+    puts "eco leaf clock buffers, round $round: $late registers after $late_cap ns, [dict size $up] leaves one size up"
+    if {![dict size $up]} break
+    dict for {name inst} $up {
+      set next [dict get {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16} [[$inst getMaster] getName]]
+      replace_cell $name $next
+      if {$next eq "sg13g2_buf_16"} {
+        dict unset resized $name
+      }
+    }
+    eco_restore_parasitics
+  }
+  set leaf_counts [dict create sg13g2_buf_4 0 sg13g2_buf_8 0 sg13g2_buf_16 0]
+  foreach inst $leaves {
+    dict incr leaf_counts [[$inst getMaster] getName]
+  }
+  puts "eco leaf clock buffers: [join [lmap {cell count} $leaf_counts {format {%s %d} $cell $count}] {, }]"
   eco_restore_parasitics
   eco_report "after leaf buffers"
 }

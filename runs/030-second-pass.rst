@@ -101,9 +101,11 @@ r022zf: third pass on r022ze (stopped)
 ``u_ingest.ram_rd_en``'s and ``u_sequencer.cov_wr_en[0]``'s clock-pin
 buffers moved onto ``sram_clkbuf_3`` and ``delaybuf_37_core_clk`` (the
 two sinks after 2.7 ns in r022ze). The repair ended at +0.038 ns, hold
-+0.078 / +0.052 ns. It was stopped at 12:40 in its detailed route (11
-violations), since its antenna rounds and sign-off would not have ended
-inside the session; no routed result.
++0.078 / +0.052 ns. Its detailed route ended at 0 violations (11 at the
+last but one pass) and wrote 6_0_eco_routed.odb at 12:20; it was stopped at
+12:40 in its first antenna round, since the antenna rounds and sign-off
+would not have ended inside the session. Run 031 resumed it from that
+database.
 
 Sign-off of r022zda
 -------------------

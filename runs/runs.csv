@@ -41,4 +41,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 030,030-second-pass.rst,ECO GDS and sign-off r022zd (SRAM clock buffers moved up the tree; one antenna net),1471.68x2207.52,2,,60125,1174802,56.3,0.033,0.00,0.047,0,0,
 030,030-second-pass.rst,ECO r022ze (late subtrees moved; early clock sinks; ECO extraction; not signed off),1471.68x2207.52,2,,,,,-0.030,-0.03,0.049,0,0,
 030,030-second-pass.rst,antenna rounds and full sign-off r022zda (SIGNOFF PASS),1471.68x2207.52,2,,60128,,56.3,0.033,0.00,0.046,0,0,
-030,030-second-pass.rst,ECO r022zf (third pass on r022ze; stopped in detailed route; repair +0.038),1471.68x2207.52,2,,,,,,,,0,11,
+030,030-second-pass.rst,ECO r022zf (third pass on r022ze; routed to 0 violations; stopped in its first antenna round; repair +0.038),1471.68x2207.52,2,,,,,,,,0,0,
