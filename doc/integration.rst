@@ -10,14 +10,14 @@ specification.
 
 .. note::
 
-   The block has been routed to GDS (runs 011 and 012) and the hand-off
-   views were written once, from run 011's routed block, by
-   ``make handoff``. Neither block meets timing yet (setup misses by
-   2.8 and 5.2 ns at the slow corner), so every view is a trial view: the
-   outline, pins and supply pins are as they will stay, the timing views
-   are not. The outline is derived again at RTL freeze from the routed
-   block. The insertion delay and power figures below are estimates until a
-   routed block that passes replaces them.
+   The routed block of run 030 (ECO variant r022zda) passes the sign-off
+   command (SIGNOFF PASS, ``signoff run signoff/trk.toml -D
+   variant=r022zda``), and ``make handoff VARIANT=r022zda`` wrote the views
+   below from it. Our own checks still miss on that block: the clock tree
+   at the slow corner (insertion 2.943 ns, skew 1.024 ns, against the 2.7
+   and 0.6 ns below), utilization (56.2% against 54%) and the placed cell
+   count. RTL freeze is not declared, so the views may still change; the
+   outline, pins and supply pins are as they will stay.
 
 Pins
 ----
@@ -76,8 +76,10 @@ Clocks
 * ``fab_clk`` (10.0 ns, 100 MHz) enters on the north edge and is
   asynchronous to ``core_clk``. It needs no balance with anything outside
   the packet path.
-* We plan no useful skew, so the insertion delay in our Liberty model applies
-  to every port register alike.
+* The routed block's ECO delays the clocks of some internal registers for
+  setup (useful skew), never of a register on a port path, so the
+  insertion delay in our Liberty model applies to every port register
+  alike.
 
 Port budgets
 ------------
@@ -182,10 +184,9 @@ Power
 * Our share of the static IR drop is 3% on each rail (36 mV at 1.2 V),
   counted from our TopMetal1 pins to the cells. The top level's drop up to
   those pins adds to ours, so the chip's IR limit less our 3% is what the top
-  level's grid may drop. On run 011's routed block the sign-off run read
-  43.2 mW at the workload's activity (clock tree 19.5 mW) and a static drop
-  of 0.095% (1.14 mV), fed over the TopMetal1 pins; the block does not meet
-  timing yet, so these are trial figures.
+  level's grid may drop. On run 030's routed block (r022zda) the sign-off
+  run read 44.51 mW at the workload's activity and a static drop of 0.153%
+  (1.83 mV, the worse rail), fed over the TopMetal1 pins.
 
 Scan
 ----
@@ -229,24 +230,24 @@ Hand-off views
      - state
    * - GDS
      - full layout, TopMetal2 left empty
-     - trial view from run 011
+     - run 030 (r022zda)
    * - LEF abstract
      - outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1,
        obstructions on Metal1 to TopMetal1
-     - trial view from run 011
+     - run 030 (r022zda)
    * - Liberty
      - one file per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
        1.32 V -40 C)
-     - trial view from run 011
+     - run 030 (r022zda)
    * - netlist
      - Verilog after scan insertion and routing
-     - trial view from run 011
+     - run 030 (r022zda)
    * - SPEF
      - one file, extracted by OpenRCX with the platform's rules
-     - trial view from run 011
+     - run 030 (r022zda)
    * - SDC
      - ``func`` and ``shift``, clocks named as their ports
-     - trial view from run 011
+     - run 030 (r022zda)
    * - stage-delay figures and clone record
      - worst delay of each lane stage, each cloned driver's fanout and slack
        before and after
@@ -254,8 +255,9 @@ Hand-off views
        placement
 
 ``make handoff VARIANT=name`` writes all of these from a finished flow
-variant into ``build/handoff``. It ran once, on run 011's routed block
-(``make handoff VARIANT=r015``); those views do not meet timing. Each Liberty file is written in a session that loads only its own corner,
+variant into ``build/handoff``; the views of the table were written by
+``make handoff VARIANT=r022zda`` (run 030) and are not kept in the
+repository. Each Liberty file is written in a session that loads only its own corner,
 from an SDC without ``set_driving_cell``. With several corners loaded, every
 view would get the slow clock-to-output. With a driving cell on the clock
 port, that cell's delay would be counted into every arc, and the top level
