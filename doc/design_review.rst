@@ -148,8 +148,8 @@ repository cannot make yet.
        placed run (D1). The specification uses the 1.03 ns hold.
      - * ``scripts/check_floorplan.sh``, utilization and outline on the
          placed block (runs 002 to 004)
-       * the same check on the routed block, and the die area at RTL
-         freeze, not run yet
+       * the same check on the routed block: 54.5% on run 031's block
+         (r022zi), and the die area kept at RTL freeze (run 031)
    * - R11
      - The macro column leaves about 0.95 mm2 west of it. With all logic
        there, the west strip runs at 68% at synthesis and 82% after the tree

@@ -10,14 +10,14 @@ specification.
 
 .. note::
 
-   The routed block of run 030 (ECO variant r022zda) passes the sign-off
+   The routed block of run 031 (ECO variant r022zi) passes the sign-off
    command (SIGNOFF PASS, ``signoff run signoff/trk.toml -D
-   variant=r022zda``), and ``make handoff VARIANT=r022zda`` wrote the views
-   below from it. Our own checks still miss on that block: the clock tree
-   at the slow corner (insertion 2.943 ns, skew 1.024 ns, against the 2.7
-   and 0.6 ns below), utilization (56.2% against 54%) and the placed cell
-   count. RTL freeze is not declared, so the views may still change; the
-   outline, pins and supply pins are as they will stay.
+   variant=r022zi``) and our own clock tree and utilization checks, and
+   ``make handoff VARIANT=r022zi`` wrote the views below from it. RTL
+   freeze is declared (RTL of commit 41c26f0); the outline, pins and
+   supply pins are as they will stay. Open on that block: one clock gate
+   cloned by placement repair, and 60,576 placed instances against the
+   planned 33,000.
 
 Pins
 ----
@@ -67,7 +67,8 @@ Clocks
 
 * ``core_clk`` (6.982 ns, 143.22 MHz) enters at the middle of the west edge.
   Our insertion delay from the pin to the registers is at most 2.7 ns, with
-  at most 0.6 ns of skew, at every corner.
+  at most 0.6 ns of skew, at every corner (run 031's block: 2.066 to 2.665
+  ns at the slow corner, 0.855 to 1.208 ns at the fast one).
 * The correlator bank's registers that face our dump and command ports must
   see ``core_clk`` at the same mean arrival as ours. The top therefore
   balances the bank's tree against our pin arrival plus our insertion
@@ -184,9 +185,10 @@ Power
 * Our share of the static IR drop is 3% on each rail (36 mV at 1.2 V),
   counted from our TopMetal1 pins to the cells. The top level's drop up to
   those pins adds to ours, so the chip's IR limit less our 3% is what the top
-  level's grid may drop. On run 030's routed block (r022zda) the sign-off
-  run read 44.51 mW at the workload's activity and a static drop of 0.153%
-  (1.83 mV, the worse rail), fed over the TopMetal1 pins.
+  level's grid may drop. On run 031's routed block (r022zi) the sign-off
+  run read 39.13 mW at the workload's activity (clock tree 13.94 mW) and a
+  static drop of 0.129% (1.54 mV, the worse rail), fed over the TopMetal1
+  pins.
 
 Scan
 ----
@@ -230,24 +232,24 @@ Hand-off views
      - state
    * - GDS
      - full layout, TopMetal2 left empty
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - LEF abstract
      - outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1,
        obstructions on Metal1 to TopMetal1
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - Liberty
      - one file per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
        1.32 V -40 C)
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - netlist
      - Verilog after scan insertion and routing
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - SPEF
      - one file, extracted by OpenRCX with the platform's rules
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - SDC
      - ``func`` and ``shift``, clocks named as their ports
-     - run 030 (r022zda)
+     - run 031 (r022zi)
    * - stage-delay figures and clone record
      - worst delay of each lane stage, each cloned driver's fanout and slack
        before and after
@@ -256,7 +258,7 @@ Hand-off views
 
 ``make handoff VARIANT=name`` writes all of these from a finished flow
 variant into ``build/handoff``; the views of the table were written by
-``make handoff VARIANT=r022zda`` (run 030) and are not kept in the
+``make handoff VARIANT=r022zi`` (run 031) and are not kept in the
 repository. Each Liberty file is written in a session that loads only its own corner,
 from an SDC without ``set_driving_cell``. With several corners loaded, every
 view would get the slow clock-to-output. With a driving cell on the clock

@@ -887,6 +887,13 @@ derived again from the measured cell area (run 002).
 * The placed cell count is still well above the planned 33,000: run 008
   placed 50,707 instances with two lanes (44,318 logic cells at synthesis).
   The outline is derived again at RTL freeze from the routed block.
+* RTL freeze is declared on the RTL of commit 41c26f0 (unchanged since).
+  Derived again from run 031's routed block (ECO variant r022zi), which
+  fills the core to 54.5% (``scripts/check_floorplan.sh``, target 54%
+  within one point), the outline stays 1,471.68 x 2,207.52 um. That block
+  has 60,576 placed instances; the planned 33,000 is not met at freeze
+  (8,909 scan flip-flops, about 5,000 buffers for Liberty's fanout limit
+  of 8, the clock tree, hold and tie cells).
 
 Macros
 ~~~~~~

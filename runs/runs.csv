@@ -42,3 +42,8 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 030,030-second-pass.rst,ECO r022ze (late subtrees moved; early clock sinks; ECO extraction; not signed off),1471.68x2207.52,2,,,,,-0.030,-0.03,0.049,0,0,
 030,030-second-pass.rst,antenna rounds and full sign-off r022zda (SIGNOFF PASS),1471.68x2207.52,2,,60128,,56.3,0.033,0.00,0.046,0,0,
 030,030-second-pass.rst,ECO r022zf (third pass on r022ze; routed to 0 violations; stopped in its first antenna round; repair +0.038),1471.68x2207.52,2,,,,,,,,0,0,
+031,031-leaf-buffers.rst,ECO r022zf finished (antenna rounds; setup -0.075; two SRAM output nets over Liberty's capacitance),1471.68x2207.52,2,,,,,-0.075,-0.08,0.043,0,0,
+031,031-leaf-buffers.rst,ECO r022zg (leaf clock buffers sized down; routed; slow tree 2.060-2.726 ns; stopped in antenna rounds),1471.68x2207.52,2,,,,54.5,,,,0,0,
+031,031-leaf-buffers.rst,ECO r022zh (no leaf step; routed; slow tree skew 0.616 ns; stopped in antenna rounds),1471.68x2207.52,2,,,,,,,,0,0,
+031,031-leaf-buffers.rst,ECO GDS and full sign-off r022zi (leaf buffers; late leaves sized up again; SIGNOFF PASS; clock tree and utilization pass),1471.68x2207.52,2,,60576,1122018,54.6,0.035,0.00,0.030,0,0,
+031,031-leaf-buffers.rst,ECO r022zj (floor 2.10 ns; cap 2.62 ns; slow tree 2.083-2.662 ns; one antenna net after four rounds; not signed off),1471.68x2207.52,2,,,,,,,,0,0,

@@ -13,40 +13,41 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 030](doc/img/routed.png)
+![Routed block, run 031](doc/img/routed.png)
 
-The picture shows the routed block of run 030 (ECO variant r022zda: two
-passes of the scripted ECO on run 019's block and three more antenna
-rounds), as the flow's final report step writes it: the macro column on the
-east edge, south to north the two dump RAMs, the three covariance RAMs and
-the state RAM (mirrored, its pins facing north), with 120 um gaps (40 um
-under the state RAM) and a 30 um capture band under each two-port macro;
-the logic in the west strip and in the north band, which spans the core
-above the column. `doc/img/placed.png` shows run 010 after global routing,
-written by `scripts/layout_picture.tcl`.
+The picture shows the routed block of run 031 (ECO variant r022zi: four
+passes of the scripted ECO on run 019's block, the last with smaller leaf
+clock buffers), as the flow's final report step writes it: the macro column
+on the east edge, south to north the two dump RAMs, the three covariance
+RAMs and the state RAM (mirrored, its pins facing north), with 120 um gaps
+(40 um under the state RAM) and a 30 um capture band under each two-port
+macro; the logic in the west strip and in the north band, which spans the
+core above the column. `doc/img/placed.png` shows run 010 after global
+routing, written by `scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 030 (`runs/030-second-pass.rst`): ECO
-variant r022zda, built on the routed block of run 019 (flow variant r022,
+The figures below come from run 031 (`runs/031-leaf-buffers.rst`): ECO
+variant r022zi, built on the routed block of run 019 (flow variant r022,
 the RTL of commit 41c26f0 with the flow files of commit dd2e98d) by the
-first ECO pass of run 029 (r022za, commit bd2e40e), a second pass (r022zd,
-commit f09345f, the macros' clock buffers of `u_dump_ram_hi` and
-`u_cov_ram_0` moved up the tree with `ECO_REPARENT`) and three antenna
-rounds (`flow/eco.sh r022zd r022zda antenna`, commit c02ce9a), and from its
-sign-off run (`signoff run signoff/trk.toml -D variant=r022zda --record
--j 14`), unless a row names another source. The block is one level, so the
+ECO passes of run 029 (r022za, commit bd2e40e), run 030 (r022ze and its
+third pass r022zf, commit f09345f; r022zf's antenna rounds finished in run
+031 with commit c02ce9a's scripts) and run 031 (r022zi, commit 1a0e557:
+leaf clock buffers sized down, split buffers of SRAM outputs checked after
+legalisation), and from its sign-off
+run (`signoff run signoff/trk.toml -D variant=r022zi --record -j 8`),
+unless a row names another source. The block is one level, so the
 command's timing is its flat timing.
 
 The sign-off command reads SIGNOFF PASS trk: 29 passed; frozen, rebuilt,
-levels, faults and record had nothing to judge. Our own checks still miss
-on three rows of `signoff/pending`: the clock tree at the slow corner
-(insertion 2.943 ns and skew 1.024 ns against 2.7 and 0.6 ns), utilization
-(56.2% against 54%) with one cloned clock gate, and the placed cell count
-(60,128 against about 33,000); timing at placement misses our goal. RTL
-freeze is not declared. r022ze (run 030, not signed off) showed that the
-ECO can bring the slow clock tree to 2.043 to 2.754 ns (skew 0.711 ns), at
--0.030 ns of setup; its next pass (r022zf) was stopped unrouted.
+levels, faults and record had nothing to judge. Our own clock tree check
+now passes at both corners (slow 2.066 to 2.665 ns, skew 0.5996 ns against
+0.6 ns: 0.4 ps of margin), and utilization passes (54.5%). Two rows of
+`signoff/pending` stay open: one cloned clock gate (219 against 218 at
+synthesis) and the placed cell count (60,576 against about 33,000); timing
+at placement misses our goal. RTL freeze is declared on the RTL of commit
+41c26f0, unchanged since, with the outline of 1,471.68 x 2,207.52 um,
+which the routed block fills to 54.5%.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
@@ -71,20 +72,35 @@ Closed:
   up the tree by name (`ECO_REPARENT`), core_clk registers that arrive
   before a floor get a delay cell (`ECO_SKEW_FLOOR`,
   `flow/early_sinks.tcl`), and `flow/eco.sh SOURCE ECO antenna` gives a
-  finished ECO variant more antenna rounds (run 030).
-- Sign-off of run 030 (r022zda): SIGNOFF PASS trk, 29 classes passed (lock,
+  finished ECO variant more antenna rounds (run 030). Leaf clock buffers
+  are sized down to the smallest that keeps the clock-pin slew under
+  `ECO_LEAF_SLEW`, and up again where a register would arrive after the
+  insertion cap; cells can be moved by name (`ECO_MOVE`), and a split
+  buffer that legalisation puts over `ECO_SPLIT_MOVE` from its spot is
+  taken out again (run 031).
+- Sign-off of run 031 (r022zi): SIGNOFF PASS trk, 29 classes passed (lock,
   design, bench, placement, size, structure, grid, antenna, macros,
   crossings, coverage, equiv, parasitics, electrical, corners, slack,
   mutants, gatesim, constrained, clocks, exceptions, sdc, power, ir,
   routing, rtl, lvs with the SRAMs as the kit's black boxes, drc with
   density not checked, goals); frozen, rebuilt, levels, faults and record
-  had nothing to judge. Power 44.51 mW, static IR drop 0.153%.
-- Clock tree at the fast corner: 0.824 to 1.353 ns, skew 0.529 ns (passes;
-  `scripts/clock_tree.tcl` on r022zd).
-- Hand-off views of r022zda from `make handoff VARIANT=r022zda` (run 030): GDS, LEF,
-  netlist, SPEF, SDC per mode, Liberty for three corners (each corner in a
-  session of its own), the lane stage figures and the clone record
-  (`build/handoff/r022zda`, not committed).
+  had nothing to judge. Power 39.13 mW (clock 13.94 mW), static IR drop
+  0.129%. Run 030's r022zda also passed (44.51 mW).
+- Clock tree (`scripts/clock_tree.tcl` on r022zi, one corner a session):
+  core_clk slow 2.066 to 2.665 ns, skew 0.5996 ns; fast 0.855 to 1.208 ns,
+  skew 0.353 ns; fab_clk slow 1.139 to 1.243 ns, fast 0.483 to 0.528 ns
+  (pass; `runs/reports/031/clock_tree.txt`). The slow skew has 0.4 ps of
+  margin.
+- Utilization 54.5% on the routed block, region densities west strip
+  46.3% and north band 56.9% (`scripts/check_floorplan.sh` on r022zi;
+  `runs/reports/031/floorplan_routed.txt`).
+- RTL freeze: the RTL of commit 41c26f0, unchanged since, with the outline
+  1,471.68 x 2,207.52 um (run 031).
+- Hand-off views of r022zi from `make handoff VARIANT=r022zi` (run 031):
+  GDS, LEF, netlist, SPEF, SDC per mode, Liberty for three corners (each
+  corner in a session of its own, from an SDC without `set_driving_cell`),
+  the lane stage figures and the clone record (`build/handoff/r022zi`, not
+  committed).
 - CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
   commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
   beside a flow run of seven threads) on a clean clone of commit 5063c61
@@ -94,17 +110,15 @@ Closed:
   estimates.
 
 Open (the next work):
-- Clock tree at the slow corner (`scripts/clock_tree.tcl` on r022zda): 1.919
-  to 2.943 ns, skew 1.024 ns (limits 2.7 and 0.6 ns: miss; r022ze 2.043 to
-  2.754 ns, 0.711 ns); the fast corner passes (r022zd: 0.824 to 1.353 ns,
-  skew 0.529 ns).
-- Utilization 56.2% on the routed block (target 54%); one clock gate cloned
-  by run 019's placement repair (the flow since commit 0070b97 keeps clock
-  gates from it; not yet in a routed block).
-- The placed cell count, 60,128, against the planned 33,000.
+- One clock gate cloned by run 019's placement repair (219 against 218 at
+  synthesis; the flow since commit 0070b97 keeps clock gates from it, not
+  yet in a routed block).
+- The placed cell count, 60,576, against the planned 33,000. The frozen
+  RTL has 8,909 scan flip-flops, and Liberty's fanout limit of 8 brings
+  about 5,000 fanout buffers; the count stands as a miss at freeze.
 - Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
-- RTL freeze is not declared: the outline that it fixes would lock in the
-  utilization miss.
+- The slow corner's clock skew passes by 0.4 ps; r022zj (floor 2.10 ns,
+  cap 2.62 ns) was built for more margin and kept one antenna net.
 
 
 ## Targets and results
@@ -121,19 +135,19 @@ Open (the next work):
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
 | core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func +0.033, +2.592, +3.216 ns at slow, typical, fast; shift +3.606, +4.990, +5.745 ns (pass) | sign-off `slack`, run 030 (r022zda) |
-| hold, routed, extracted | slack at least 0 | func +0.098, +0.092, +0.046 ns at slow, typical, fast; shift the same (pass) | sign-off `slack`, run 030 (r022zda) |
-| insertion delay | at most 2.7 ns | slow 1.919 to 2.943 ns (miss; r022ze 2.754 ns), fast 0.824 to 1.353 ns (r022zd) | `scripts/clock_tree.tcl`, run 030 |
-| skew | at most 0.6 ns | 1.024 ns slow (miss; r022ze 0.711 ns), 0.529 ns fast (r022zd) | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | pass | sign-off `electrical`, run 030 (r022zda) |
-| clock-pin slew | at most 150 ps at the typical corner | pass | sign-off `clocks`, run 030 (r022zda) |
-| placed cells | about 33,000 | 60,128 (run 019: 59,637) (miss) | sign-off `placement`, run 030 (r022zda) |
-| utilization | 54% on the routed block | 56.3% by sign-off, 56.2% by `scripts/check_floorplan.sh` on r022zd (west strip 48.4%, north band 59.8%, limit 65%) (miss) | run 030 |
-| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 030 (r022zda), sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 030 (r022zda) |
-| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 019 |
-| static IR drop | 3% per rail | 0.153% (1.83 mV), the worse rail | sign-off `ir`, run 030 (r022zda) |
-| power (workload) | not specified | 44.51 mW | sign-off `power`, run 030 (r022zda) |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func +0.035, +2.611, +3.232 ns at slow, typical, fast; shift +3.479, +4.924, +5.702 ns; TNS 0 (pass) | sign-off `slack`, run 031 (r022zi) |
+| hold, routed, extracted | slack at least 0 | func +0.111, +0.082, +0.030 ns at slow, typical, fast; shift the same (pass) | sign-off `slack`, run 031 (r022zi) |
+| insertion delay | at most 2.7 ns | core_clk slow 2.066 to 2.665 ns, fast 0.855 to 1.208 ns; fab_clk slow 1.139 to 1.243 ns (pass) | `scripts/clock_tree.tcl`, run 031 (r022zi) |
+| skew | at most 0.6 ns | core_clk 0.5996 ns slow (pass by 0.4 ps), 0.353 ns fast | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | pass | sign-off `electrical`, run 031 (r022zi) |
+| clock-pin slew | at most 150 ps at the typical corner | 86 ps (pass) | sign-off `clocks`, run 031 (r022zi) |
+| placed cells | about 33,000 | 60,576 (run 019: 59,637) (miss) | sign-off `placement`, run 031 (r022zi) |
+| utilization | 54% on the routed block | 54.6% by sign-off, 54.5% by `scripts/check_floorplan.sh` (west strip 46.3%, north band 56.9%, limit 65%) (pass) | run 031 (r022zi) |
+| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 031 (r022zi), sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 031 (r022zi) |
+| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1), kept at RTL freeze | runs 007 to 019, run 031 |
+| static IR drop | 3% per rail | 0.129% (1.54 mV), the worse rail | sign-off `ir`, run 031 (r022zi) |
+| power (workload) | not specified | 39.13 mW (clock 13.94 mW) | sign-off `power`, run 031 (r022zi) |
 | scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
 | reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
 
