@@ -135,9 +135,10 @@ on), for more than r022zi's margin: 3 registers stayed after 2.62 ns once
 the leaves were back at ``sg13g2_buf_16``; 85 of 97 early pins delayed;
 repair +0.040 ns. Detailed route 0 violations. Clock tree on its routed
 database: slow 2.083 to 2.662 ns, skew 0.579 ns; fast 0.854 to 1.197 ns.
-One antenna net stayed through its first four antenna rounds (of six;
-the rounds were still running when this record was written), so it was
-not signed off in this run.
+After the ECO, in its own extraction: slow setup +0.072 ns, hold +0.107
+ns slow and +0.038 ns fast. One antenna net stayed through all six
+antenna rounds (``eco: antenna violations remain after 6 rounds``), so it
+was not signed off.
 
 RTL freeze
 ----------
@@ -152,5 +153,6 @@ Next
 - The cloned clock gate goes only with a new flow run from the current
   flow files (commit 0070b97 on), which keep clock gates out of placement
   repair, and the ECO passes after it.
-- More margin on the slow corner's skew: r022zj's settings, with its last
-  antenna net repaired (``flow/eco.sh r022zj NEW antenna``).
+- More margin on the slow corner's skew: r022zj (skew 0.579 ns, setup
+  +0.072 ns), with its last antenna net repaired (``flow/eco.sh r022zj NEW
+  antenna``, or a diode placed by hand in a scripted stage) and signed off.

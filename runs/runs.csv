@@ -46,4 +46,4 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 031,031-leaf-buffers.rst,ECO r022zg (leaf clock buffers sized down; routed; slow tree 2.060-2.726 ns; stopped in antenna rounds),1471.68x2207.52,2,,,,54.5,,,,0,0,
 031,031-leaf-buffers.rst,ECO r022zh (no leaf step; routed; slow tree skew 0.616 ns; stopped in antenna rounds),1471.68x2207.52,2,,,,,,,,0,0,
 031,031-leaf-buffers.rst,ECO GDS and full sign-off r022zi (leaf buffers; late leaves sized up again; SIGNOFF PASS; clock tree and utilization pass),1471.68x2207.52,2,,60576,1122018,54.6,0.035,0.00,0.030,0,0,
-031,031-leaf-buffers.rst,ECO r022zj (floor 2.10 ns; cap 2.62 ns; slow tree 2.083-2.662 ns; one antenna net after four rounds; not signed off),1471.68x2207.52,2,,,,,,,,0,0,
+031,031-leaf-buffers.rst,ECO r022zj (floor 2.10 ns; cap 2.62 ns; slow tree 2.083-2.662 ns; setup +0.072; one antenna net after six rounds; not signed off),1471.68x2207.52,2,,,,,,,,0,0,

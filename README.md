@@ -105,7 +105,9 @@ Closed:
   commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
   beside a flow run of seven threads) on a clean clone of commit 5063c61
   with an empty HOME on a new machine, and again (exit 0, 17 of 17, 14
-  minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029). At placement `make test`
+  minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029),
+  and again (exit 0, 17 of 17, 11 minutes, beside an ECO run of seven
+  threads) on a clean clone of commit 9525330 with an empty HOME (run 031). At placement `make test`
   read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
   estimates.
 
@@ -118,7 +120,8 @@ Open (the next work):
   about 5,000 fanout buffers; the count stands as a miss at freeze.
 - Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
 - The slow corner's clock skew passes by 0.4 ps; r022zj (floor 2.10 ns,
-  cap 2.62 ns) was built for more margin and kept one antenna net.
+  cap 2.62 ns: skew 0.579 ns, setup +0.072 ns on its own extraction) was
+  built for more margin and kept one antenna net after six rounds.
 
 
 ## Targets and results
