@@ -79,7 +79,7 @@ export PLACE_DENSITY ?= 0.65
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(TRK_ROOT)/flow/ties.tcl
-export PRE_RESIZE_TCL = $(TRK_ROOT)/flow/fanout_trees.tcl
+export PRE_RESIZE_TCL = $(TRK_ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL = $(TRK_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(TRK_ROOT)/flow/placed.tcl
 

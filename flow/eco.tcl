@@ -502,19 +502,8 @@ proc eco_violators {kind} {
   close $f
   return [lsort -unique $pins]
 }
-proc eco_stronger {cell_name} {
-  if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
-    return {}
-  }
-  foreach next {2 4 8 16} {
-    if {$next <= $drive} continue
-    set lib_cell [get_lib_cells -quiet */${base}_$next]
-    if {[llength $lib_cell] && ![get_property [lindex $lib_cell 0] dont_use]} {
-      return [get_name [lindex $lib_cell 0]]
-    }
-  }
-  return {}
-}
+# eco_stronger, the next drive of a cell's function: flow/weak_drivers.tcl.
+source $::env(TRK_ROOT)/flow/weak_drivers.tcl
 # The driver pin and net of a violating pin, or {} for nets that are left
 # alone (ports, antenna diodes, clock gates).
 proc eco_driver {pin_name} {
@@ -545,7 +534,6 @@ proc eco_xy {pin} {
 # than ECO_WEAK_MARGIN (default 0.5 ns) of setup slack is sized up or
 # buffered, where its net carries more than ECO_WEAK_CAP (default 0.03 pF) and its hold slack is at least 0.1 ns.
 if {[info exists ::env(ECO_WEAK_SLEW)]} {
-  source $::env(TRK_ROOT)/flow/weak_drivers.tcl
   ::eco_weak_drivers $::eco_prefix \
     [expr {[info exists ::env(ECO_WEAK_MARGIN)] ? $::env(ECO_WEAK_MARGIN) : 0.5}] \
     $::env(ECO_WEAK_SLEW) \

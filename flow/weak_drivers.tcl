@@ -22,6 +22,21 @@
 # have no extraction, so the figures that follow it do not show its effect
 # until the block is routed and extracted again.
 
+# The next drive of a cell's function in the kit, or {} where it has none.
+proc eco_stronger {cell_name} {
+  if {![regexp {^(.*)_([0-9]+)$} $cell_name -> base drive]} {
+    return {}
+  }
+  foreach next {2 4 8 16} {
+    if {$next <= $drive} continue
+    set lib_cell [get_lib_cells -quiet */${base}_$next]
+    if {[llength $lib_cell] && ![get_property [lindex $lib_cell 0] dont_use]} {
+      return [get_name [lindex $lib_cell 0]]
+    }
+  }
+  return {}
+}
+
 proc ::eco_weak_paths {margin file} {
   report_checks -path_delay max -scene slow -slack_max $margin \
     -group_path_count 5000 -endpoint_path_count 1 -fields {fanout cap slew} -digits 4 > $file
@@ -81,11 +96,14 @@ proc ::eco_weak_drivers {prefix margin slew_limit cap_min hold_min} {
     # Clock gates, antenna diodes and hold delay cells are left as they are.
     if {[string match *lgcp* $ref] || [string match *antenna* $ref] || [string match *dlygate* $ref]} continue
     if {[llength [get_ports -quiet -of_objects [get_nets [$net getName]]]]} continue
-    set hold [expr {min([::skew_pin_slack [list -through $pin] min slow], [::skew_pin_slack [list -through $pin] min fast])}]
-    if {$hold < $hold_min} {
-      puts [format "eco weak driver: %s (%s) %.1f fF, %.3f ns slew: left, hold slack %.3f ns" $pin_name $ref [expr {$cap * 1000}] $slew $hold]
-      incr skipped
-      continue
+    # An empty HOLD_MIN skips the hold test (placement, before the tree).
+    if {$hold_min ne {}} {
+      set hold [expr {min([::skew_pin_slack [list -through $pin] min slow], [::skew_pin_slack [list -through $pin] min fast])}]
+      if {$hold < $hold_min} {
+        puts [format "eco weak driver: %s (%s) %.1f fF, %.3f ns slew: left, hold slack %.3f ns" $pin_name $ref [expr {$cap * 1000}] $slew $hold]
+        incr skipped
+        continue
+      }
     }
     set stronger [eco_stronger $ref]
     if {$stronger ne {}} {
