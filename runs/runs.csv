@@ -47,3 +47,7 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 031,031-leaf-buffers.rst,ECO r022zh (no leaf step; routed; slow tree skew 0.616 ns; stopped in antenna rounds),1471.68x2207.52,2,,,,,,,,0,0,
 031,031-leaf-buffers.rst,ECO GDS and full sign-off r022zi (leaf buffers; late leaves sized up again; SIGNOFF PASS; clock tree and utilization pass),1471.68x2207.52,2,,60576,1122018,54.6,0.035,0.00,0.030,0,0,
 031,031-leaf-buffers.rst,ECO r022zj (floor 2.10 ns; cap 2.62 ns; slow tree 2.083-2.662 ns; setup +0.072; one antenna net after six rounds; not signed off),1471.68x2207.52,2,,,,,,,,0,0,
+032,032-placement-repair.rst,placed pl1 (CI's global placement of 9525330; constraints read again after stitching; 3 repair passes),1471.68x2207.52,2,,,,,-1.068,-16.16,,,,
+032,032-placement-repair.rst,placed pl2 (as pl1; 20 repair passes),1471.68x2207.52,2,,,,,-0.506,-4.69,,,,
+032,032-placement-repair.rst,placed pl5 (as pl2; weak drivers not legalised before the second repair),1471.68x2207.52,2,,,,,-0.861,-1.99,,,,
+032,032-placement-repair.rst,placed pl8 (commit 4ec6fea: weak drivers; legalised; repaired again; eight threads),1471.68x2207.52,2,,54389,,51.3,-0.262,-1.55,-0.670,,,

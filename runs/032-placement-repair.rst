@@ -1,0 +1,125 @@
+Timing at placement: constraints of the stitched netlist, full repair, weak drivers (variants pl1 to pl8, r032)
+==============================================================================================================
+
+Timing at placement had read WNS -1.042 ns, TNS -18.08 ns at the slow
+corner since commit e2bdaff (``make test``; CI on commit 9525330 read the
+same), against our goal of -0.35 ns. The RTL is frozen (run 031), so this
+run looks for the cause in the flow between global placement and the
+placed database. Every variant pl1 to pl8 starts from the global placement
+``3_3_place_gp.odb`` of CI's run on a clean clone of commit 9525330 (the
+RTL of commit 41c26f0) and runs the resize stage, detailed placement and
+``flow/timing.tcl`` again; only the hooks of the resize stage differ.
+Four threads a variant unless stated.
+
+Cause 1: the lockup latch's hop had no bound
+--------------------------------------------
+The resize stage's log (CI, commit 9525330) ends its setup repair with::
+
+  final | 9 | 260 | 155 | 0 | 152 | +0.2% | -1.471 | -61.0 | -19.0 | 53 | u_packet.u_out_write.g_entry\[13\].entry_word\[20\]$_DFF_P_/SCD
+  [WARNING RSZ-0062] Unable to repair all setup violations.
+
+``flow/timing.tcl`` on the same placed block does not list that endpoint.
+Timed with the stage's own SDC (``report_checks`` in a script of our own),
+the path starts at ``scan_lockup_0`` (negative level latch, fab_clk fall
+edge at 775.000 ns) and ends on the SCD pin, captured by core_clk at
+775.002 ns: slack -1.437 ns. The functional constraints bound that hop
+with ``set_max_delay 6.982`` only where ``scan_lockup_*`` exists; the
+latch is made by scan stitching after the first global placement, but the
+placement stages load ``2_floorplan.sdc``, written before it. So the
+repair worked on a path that the constraints do not time. Commit 4ec6fea:
+``flow/stitched_sdc.tcl`` clears the timer's constraints and reads
+``constraints/trk_func.sdc`` again at the start of the resize stage
+(``flow/pre_resize.tcl``), and fails if the netlist has no lockup latch.
+Seen to fail on ``2_floorplan.odb`` (before stitching: ``stitched_sdc: no
+lockup latch in the stitched netlist``) and to pass on
+``3_3_place_gp.odb``.
+
+Cause 2: too few passes, and weak gates on long nets
+----------------------------------------------------
+With the constraints right (pl1) the repair reaches the real worst path
+and still stops at -1.068 ns after its three passes. The path
+(``flow/timing.tcl``'s report) ends in::
+
+  1  0.099  1.788  1.676  7.058 v _090733_/Y (sg13g2_nand4_1)
+                1.789  0.050  7.109 v u_sequencer.u_rom.g_lanes2.operand_1_code[1]$_DFF_PN0_/D
+
+``sg13g2_nand4_1`` has no stronger drive in the kit, and its 1.79 ns slew
+is inside Liberty's 2.5 ns limit (2.0 ns with the flow's 20% margin), so
+neither sizing nor ``repair_design`` touches it. The routed ECO handles
+such drivers with ``flow/weak_drivers.tcl`` (run 027); the placement
+repair did not.
+
+.. list-table:: Placed timing at the slow corner (``flow/timing.tcl`` on ``3_place.odb``)
+   :header-rows: 1
+
+   * - variant
+     - resize stage hooks
+     - WNS
+     - TNS
+   * - CI, 9525330
+     - stage SDC, 3 passes
+     - -1.042 ns
+     - -18.08 ns
+   * - pl1
+     - constraints read again, 3 passes
+     - -1.068 ns
+     - -16.16 ns
+   * - pl2
+     - as pl1, 20 passes (the repair stops after 10)
+     - -0.506 ns
+     - -4.69 ns
+   * - pl3
+     - as pl2, sizes outside the cell footprint allowed
+     - (the repair's figures equal pl2's: -0.692 ns at the stage's end)
+     -
+   * - pl4
+     - as pl2, weak drivers (margin 0.3 ns, slew 0.5 ns, 30 fF), repaired again
+     - -0.199 ns
+     - -1.24 ns
+   * - pl5
+     - as pl4 with margin 0.5 ns, slew 0.4 ns, 20 fF
+     - -0.861 ns
+     - -1.99 ns
+   * - pl6
+     - as pl4, legalised before the second repair
+     - -0.291 ns
+     - -2.11 ns
+   * - pl7
+     - as pl5, legalised before the second repair
+     - -0.262 ns
+     - -1.55 ns
+   * - pl8
+     - pl7's settings as committed (4ec6fea), eight threads
+     - -0.262 ns
+     - -1.55 ns
+
+pl4 and pl6 sized up 76 drivers and buffered 95; pl5 and pl7 sized up 152
+and buffered 165. pl5 shows why the legalisation
+step is needed: the buffers are inserted on their drivers, and detailed
+placement then moved cells up to 163.7 um (mean 3.6 um). On pl5's worst
+path ``place_weak_648321`` stood at 936 / 639 um, 250 um from its driver
+``_156068_`` at 936 / 888 um, and ``cov_wr_addr[7]`` read -0.861 ns
+where the repair had ended at -0.204 ns. With ``detailed_placement``
+before the second repair (pl6, pl7) the repair's own figure is close to
+the placed one (-0.354 ns and -0.262 ns for pl7). pl7's settings are
+committed: more drivers fixed, better WNS and TNS than pl6.
+
+Result
+------
+A full flow run from synthesis with commit 4ec6fea (variant r032, eight
+threads, worktree of the commit) repeats pl8 exactly: WNS -0.262 ns,
+TNS -1.55 ns at the slow corner, hold -0.670 ns before the tree, fast
+corner setup +3.293 ns. The worst paths left are inside the lanes::
+
+  -0.262  g_lane[1].u_lane.stage1_shift[0] -> g_lane[1].u_lane.stage2_sum_one[24]
+  -0.170  g_lane[1].u_lane.stage2_negative[2] -> g_lane[1].u_lane.stage3_sticky
+  -0.164  g_lane[1].u_lane.stage1_shift[0] -> g_lane[1].u_lane.stage2_negative[1]
+
+The placed block holds 54,389 cells (53,976 before), utilization 51.3%
+when placed (46.0% to 52.4% expected for 54% routed), west strip 42.9%,
+north band 51.8% (``scripts/check_floorplan.sh`` on pl8: passed, 218
+clock gates against 218 at synthesis). ``signoff run --early`` on pl8's
+placed block: lock, constrained, exceptions and sdc pass.
+
+Excerpts: ``runs/reports/032/placement_timing.txt`` (pl8) and
+``runs/reports/032/placement_timing_before.txt`` (CI, 9525330).

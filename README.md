@@ -44,8 +44,9 @@ levels, faults and record had nothing to judge. Our own clock tree check
 now passes at both corners (slow 2.066 to 2.665 ns, skew 0.5996 ns against
 0.6 ns: 0.4 ps of margin), and utilization passes (54.5%). Two rows of
 `signoff/pending` stay open: one cloned clock gate (219 against 218 at
-synthesis) and the placed cell count (60,576 against about 33,000); timing
-at placement misses our goal. RTL freeze is declared on the RTL of commit
+synthesis) and the placed cell count (60,576 against about 33,000). Timing
+at placement meets our goal since run 032 (WNS -0.262 ns with the flow of
+commit 4ec6fea; that flow has not yet made a signed-off block). RTL freeze is declared on the RTL of commit
 41c26f0, unchanged since, with the outline of 1,471.68 x 2,207.52 um,
 which the routed block fills to 54.5%.
 
@@ -107,9 +108,16 @@ Closed:
   with an empty HOME on a new machine, and again (exit 0, 17 of 17, 14
   minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029),
   and again (exit 0, 17 of 17, 11 minutes, beside an ECO run of seven
-  threads) on a clean clone of commit 9525330 with an empty HOME (run 031). At placement `make test`
-  read WNS -1.042 ns, TNS -18.08 ns at the slow corner with the fitted
-  estimates.
+  threads) on a clean clone of commit 9525330 with an empty HOME (run 031).
+- Timing at placement (run 032, commit 4ec6fea): WNS -0.262 ns, TNS
+  -1.55 ns at the slow corner with the fitted estimates, scan flops, clock
+  gates, OCV and uncertainty in (`flow/timing.tcl` on `3_place.odb` of a
+  full flow run from synthesis, variant r032), against our goal of
+  -0.35 ns. The flow had read -1.042 ns there (CI on commit 9525330): the
+  resize stage timed the lockup latch's hop without its bound, and three
+  repair passes left weak gates on long nets (`flow/place_repair.tcl`).
+  The RTL is unchanged; the worst paths left are the lane's stage 1 to 2
+  and 2 to 3 paths.
 
 Open (the next work):
 - One clock gate cloned by run 019's placement repair (219 against 218 at
@@ -118,7 +126,6 @@ Open (the next work):
 - The placed cell count, 60,576, against the planned 33,000. The frozen
   RTL has 8,909 scan flip-flops, and Liberty's fanout limit of 8 brings
   about 5,000 fanout buffers; the count stands as a miss at freeze.
-- Timing at placement: WNS -1.042 ns against our goal of -0.35 ns.
 - The slow corner's clock skew passes by 0.4 ps; r022zj (floor 2.10 ns,
   cap 2.62 ns: skew 0.579 ns, setup +0.072 ns on its own extraction) was
   built for more margin and kept one antenna net after six rounds.
@@ -136,7 +143,7 @@ Open (the next work):
 | bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench |
 | coverage | 90% of lines and branches | 98.8% of lines, 95.8% of branches | sign-off `coverage`, run 025 |
 | mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -1.042 ns, TNS -18.08 ns with the fitted estimates (miss) | `make test`, commit e2bdaff |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.262 ns, TNS -1.55 ns with the fitted estimates (pass; -1.042 ns before run 032) | `flow/timing.tcl` on run 032's `3_place.odb`, commit 4ec6fea |
 | core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
 | setup, routed, extracted | slack at least 0 in every mode and corner | func +0.035, +2.611, +3.232 ns at slow, typical, fast; shift +3.479, +4.924, +5.702 ns; TNS 0 (pass) | sign-off `slack`, run 031 (r022zi) |
 | hold, routed, extracted | slack at least 0 | func +0.111, +0.082, +0.030 ns at slow, typical, fast; shift the same (pass) | sign-off `slack`, run 031 (r022zi) |
