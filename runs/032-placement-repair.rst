@@ -121,5 +121,18 @@ north band 51.8% (``scripts/check_floorplan.sh`` on pl8: passed, 218
 clock gates against 218 at synthesis). ``signoff run --early`` on pl8's
 placed block: lock, constrained, exceptions and sdc pass.
 
+CI (``.ci/run``, which calls ``make test``) on a clean clone of commit
+296fc24 with an empty HOME, beside r032's detailed route of eight threads:
+every step passed (17 of 17 scan checks) in 13 min 3 s; its
+``flow/timing.tcl`` on the placed block read WNS -0.262 ns, TNS -1.55 ns,
+and the floorplan check and ``signoff run --early`` passed.
+
+r022zja (``ECO_ANTENNA_ROUNDS=4 flow/eco.sh r022zj r022zja antenna``,
+commit 1a0e557's scripts, seven threads, from 19:58), meant to sign off
+r022zj of run 031 for more skew margin: its first antenna round's
+detailed route began with 1,160 violations (716 Metal1 spacing) and was in
+its sixth iteration (49 violations) after an hour; stopped to free the
+cores for CI and r032.
+
 Excerpts: ``runs/reports/032/placement_timing.txt`` (pl8) and
 ``runs/reports/032/placement_timing_before.txt`` (CI, 9525330).

@@ -108,7 +108,10 @@ Closed:
   with an empty HOME on a new machine, and again (exit 0, 17 of 17, 14
   minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029),
   and again (exit 0, 17 of 17, 11 minutes, beside an ECO run of seven
-  threads) on a clean clone of commit 9525330 with an empty HOME (run 031).
+  threads) on a clean clone of commit 9525330 with an empty HOME (run 031),
+  and again (every step passed, 17 of 17, 13 minutes, beside a flow run of
+  eight threads) on a clean clone of commit 296fc24 with an empty HOME
+  (run 032).
 - Timing at placement (run 032, commit 4ec6fea): WNS -0.262 ns, TNS
   -1.55 ns at the slow corner with the fitted estimates, scan flops, clock
   gates, OCV and uncertainty in (`flow/timing.tcl` on `3_place.odb` of a
