@@ -147,3 +147,43 @@ few picoseconds. Its worst setup paths at placement, slow corner::
 
 The operand select path went from -4.43 ns (r009, before repair) to
 -0.123 ns. The copies and the trees were not measured apart in the block.
+
+Clock gate copied by the clock tree builder
+-------------------------------------------
+
+The flow copies no clock gate on purpose, but ``clock_tree_synthesis``
+copies one before any repair runs: the tree stage's log names the net
+``clonenet_1_u_ingest.divide_clk`` and the cell
+``clone_1_u_ingest.u_divide_gate.u_cell`` (runs 019 and 032). The placed
+block has 218 gates; the tree stage's block has 219. Figures from a script
+of our own on the databases of run 032 (flow variant r032) and of the
+signed-off block (r022zi, run 031):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - where the registers lie (um)
+     - gate at (um)
+   * - ``u_ingest.u_divide_gate``, placed (r032, before the tree)
+     - 34
+     - x 529 to 1,007, y 110 to 2,181
+     - 743 / 113
+   * - ``u_ingest.u_divide_gate``, routed (r032; r022zi the same)
+     - 19
+     - x 529 to 718, y 110 to 730
+     - 614 / 397 (r022zi: 635 / 404)
+   * - ``clone_1_u_ingest.u_divide_gate``, routed (r032)
+     - 15
+     - x 902 to 1,007, y 2,143 to 2,181
+     - 964 / 2,158 (r022zi: 959 / 2,158)
+
+The copy's enable input is driven from the south across the block, and it
+was the worst endpoint of r032 after the tree: -6.015 ns before the tree
+repair and -0.884 ns after it (slow corner, the repair's own log). In the
+signed-off block r022zi it meets timing, as every endpoint does (sign-off
+``slack``, run 031). The enable slack of the gate before the copy was not
+measured with a built tree, and the command lists no switch that turns the
+copying off, so the two cases were not compared. The floorplan check counts
+219 gates against 218 at synthesis and fails on it (``signoff/pending``).

@@ -13,9 +13,9 @@
 # the kit has no stronger nand4, and the slew is inside Liberty's 2.5 ns
 # limit, so repair_design leaves it too.
 estimate_parasitics -placement
-# Clock gates are kept out of this repair: in run 019 (flow variant r022) its
-# gate cloning copied u_ingest.u_divide_gate, which left the block with 219
-# gates against 218 at synthesis and split one gated net in two.
+# Clock gates are kept out of this repair, so that its gate cloning cannot
+# copy them. (Run 019's copy of u_ingest.u_divide_gate, first blamed on this
+# repair, is made by the clock tree builder: run 032.)
 set gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match *lgcp* [[$inst getMaster] getName]]} {

@@ -134,5 +134,45 @@ detailed route began with 1,160 violations (716 Metal1 spacing) and was in
 its sixth iteration (49 violations) after an hour; stopped to free the
 cores for CI and r032.
 
+Full flow r032 after placement
+------------------------------
+r032 (commit 4ec6fea, eight threads) went on to GDS from 20:25 to 22:04.
+After the tree (the tree repair's figures): slow setup -0.824 ns, TNS
+-6.15 ns, hold +0.121 ns slow and +0.036 ns fast (run 019: -0.943 ns,
+-25.81 ns). After global route and its repair: slow setup -0.877 ns, TNS
+-42.33 ns (run 019: -0.937 ns, -102.74 ns), no overflow, 5,964,256 um of
+wire. Detailed route reached 0 violations, with 26 antenna nets repaired.
+``scripts/check_floorplan.sh`` on its ``6_final.odb``: utilization 56.6%
+(target 54%; the ECO's leaf buffer sizing took run 031's block from 56.2%
+to 54.5%), west strip 48.8%, north band 60.3%, and 219 clock gates
+against 218 at synthesis.
+
+The cloned clock gate is the clock tree builder's
+--------------------------------------------------
+r032's placed block has 218 clock gates and its tree stage's block 219:
+``clock_tree_synthesis`` copies ``u_ingest.u_divide_gate`` (its log lists
+``clonenet_1_u_ingest.divide_clk`` with 15 sinks before any repair runs).
+Run 019's tree stage log has the same line. ``repair_clock_inverters``,
+run alone on r032's placed block, leaves 218. So the reading of runs 030
+and 031, a copy by the placement repair, was wrong, and commit 0070b97's
+exclusion of clock gates from that repair does not remove it. The gate's
+34 registers lie in two groups 1.7 mm apart (``doc/clones.rst``). The
+command's help lists no switch for the copying; the floorplan row stays
+open with the cause corrected.
+
+ECO passes on r032
+------------------
+Two first passes on r032, seven threads each, from 22:08 (commit 4ec6fea's
+scripts)::
+
+  NUM_CORES=7 ECO_FAR_SINKS=0 ECO_GATE_SLEW=0.3 ECO_TREE_MAX=2.6
+  ECO_INSERTION_CAP=2.64 ECO_WEAK_SLEW=0.4 ECO_WEAK_MARGIN=0.6
+  ECO_MACRO_CAP=0.05 ECO_PREFIX=eco ECO_TARGET=0.15 ECO_HOLD_MARGIN=0.05
+  ECO_BOX_SPAN=300 ECO_ANTENNA_ROUNDS=6 flow/eco.sh r032 VARIANT
+
+r032a adds ``ECO_SKEW_FLOOR=2.08 ECO_LEAF_SLEW=0.12`` (run 031's clock
+settings); r032b has neither. A first start at 22:04 was stopped after a
+few minutes while the cloned gate was read, and started again.
+
 Excerpts: ``runs/reports/032/placement_timing.txt`` (pl8) and
 ``runs/reports/032/placement_timing_before.txt`` (CI, 9525330).

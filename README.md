@@ -123,9 +123,13 @@ Closed:
   and 2 to 3 paths.
 
 Open (the next work):
-- One clock gate cloned by run 019's placement repair (219 against 218 at
-  synthesis; the flow since commit 0070b97 keeps clock gates from it, not
-  yet in a routed block).
+- One clock gate cloned by the clock tree builder (219 against 218 at
+  synthesis): `clock_tree_synthesis` copies `u_ingest.u_divide_gate`,
+  whose 34 registers lie in two groups 1.7 mm apart, before any repair
+  runs (its log names `clonenet_1_u_ingest.divide_clk` in runs 019 and
+  032). The earlier reading, a copy by the placement repair, was wrong;
+  keeping gates out of that repair (commit 0070b97) does not remove it.
+  The command lists no switch for it; the copy is in `doc/clones.rst`.
 - The placed cell count, 60,576, against the planned 33,000. The frozen
   RTL has 8,909 scan flip-flops, and Liberty's fanout limit of 8 brings
   about 5,000 fanout buffers; the count stands as a miss at freeze.
