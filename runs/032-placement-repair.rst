@@ -174,5 +174,33 @@ r032a adds ``ECO_SKEW_FLOOR=2.08 ECO_LEAF_SLEW=0.12`` (run 031's clock
 settings); r032b has neither. A first start at 22:04 was stopped after a
 few minutes while the cloned gate was read, and started again.
 
+Before the ECO (its own extraction of r032's routed block): slow setup
+-0.748 ns, TNS -11.94 ns, hold -0.023 ns slow and -0.288 ns fast (run
+019's block in run 029: -0.398 ns, -17.80 ns, -0.313 ns, -0.217 ns).
+
+r032b finished at 00:05: after its repair with the extracted wires kept,
+slow setup +0.009 ns and hold +0.090 / +0.012 ns; after the reroute (0
+violations) and antenna rounds (14 nets, then 0), in its own extraction,
+slow setup -0.155 ns, TNS -0.15 ns, hold +0.104 / +0.040 ns. Sign-off
+(``signoff run signoff/trk.toml -D variant=r032b --record -j 7``):
+SIGNOFF FAIL, 27 passed, failed slack and electrical:
+
+- slack: setup func slow -0.155 ns, one endpoint of 18,438,
+  ``u_sequencer.u_rom.g_lanes2.cov_write_0_code[5]`` to
+  ``u_sequencer.cov_wr_addr[6]`` (the path that also led run 032's
+  placement before the repair); every other mode and corner passes, hold
+  +0.040 ns at worst.
+- electrical: two pins over Liberty's capacitance at the slow corner,
+  ``g_lane[1].u_lane.result[30]`` 604.2 fF (600) and
+  ``u_regfile.g_port[2].value[29]`` 301.4 fF (300).
+- Power 47.64 mW, IR drop 0.146%, DRC 0, LVS clean, antenna 0, placed
+  cells 60,329, utilization 56.8%.
+
+Own clock tree check (slow corner): core_clk 1.784 to 2.781 ns, skew
+0.997 ns, both over the limits (2.7 ns, 0.6 ns); fab_clk 1.109 to 1.223 ns.
+The floorplan check fails on utilization 56.7% and 219 clock gates. The
+sign-off's recorded figures were put back to run 031's signed-off block in
+``runs/signoff.csv``. Excerpt: ``runs/reports/032/signoff_r032b.txt``.
+
 Excerpts: ``runs/reports/032/placement_timing.txt`` (pl8) and
 ``runs/reports/032/placement_timing_before.txt`` (CI, 9525330).

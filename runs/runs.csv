@@ -51,3 +51,5 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 032,032-placement-repair.rst,placed pl2 (as pl1; 20 repair passes),1471.68x2207.52,2,,,,,-0.506,-4.69,,,,
 032,032-placement-repair.rst,placed pl5 (as pl2; weak drivers not legalised before the second repair),1471.68x2207.52,2,,,,,-0.861,-1.99,,,,
 032,032-placement-repair.rst,placed pl8 (commit 4ec6fea: weak drivers; legalised; repaired again; eight threads),1471.68x2207.52,2,,54389,,51.3,-0.262,-1.55,-0.670,,,
+032,032-placement-repair.rst,GDS r032 (full flow of commit 4ec6fea; the ECO's extraction; utilization 56.6%; 219 clock gates),1471.68x2207.52,2,,,,56.6,-0.748,-11.94,-0.288,0,0,99
+032,032-placement-repair.rst,ECO GDS and full sign-off r032b (first pass on r032; no clock settings; SIGNOFF FAIL slack and electrical; slow tree skew 0.997 ns),1471.68x2207.52,2,,60329,1188189,56.8,-0.155,-0.15,0.040,0,0,
