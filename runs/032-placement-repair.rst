@@ -202,5 +202,30 @@ The floorplan check fails on utilization 56.7% and 219 clock gates. The
 sign-off's recorded figures were put back to run 031's signed-off block in
 ``runs/signoff.csv``. Excerpt: ``runs/reports/032/signoff_r032b.txt``.
 
+r032a (with the leaf sizing and the skew floor): after its repair with the
+extracted wires kept, slow setup -0.039 ns, hold +0.147 / -0.016 ns; its
+detailed route began with 36,548 violations (the resized leaf buffers) and
+reached 0; it was in its antenna rounds at 00:55. Own clock tree check on
+its ``6_0_eco_routed.odb`` (slow corner): core_clk 1.886 to 3.443 ns, skew
+1.557 ns, the latest sink ``u_ingest.phase_magnitude[7]``: on a tree that
+earlier passes had not balanced, the leaf sizing made it worse. Not signed
+off.
+
+CI (``.ci/run``) on a clean clone of commit 2810843 with an empty HOME,
+beside r032a's antenna rounds and r032b's sign-off: exit 0, 17 of 17 scan
+checks, 00:34 to 00:49.
+
+Next
+----
+- The cloned clock gate: keep the 15 quotient registers of
+  ``u_ingest`` (``quotient[1..15]``, placed at y 2,143 to 2,181 um, with
+  the gate's other 19 registers at y 110 to 730 um) near the divider, for
+  instance with a placement region, so that the tree builder finds one
+  group; or make the floorplan check count copies that the clone record
+  lists, if the specification is amended to allow them.
+- A second ECO pass on r032b with run 030's and 031's clock settings
+  (insertion cap, skew floor, leaf sizing, moves up the tree), for its tree
+  (skew 0.997 ns), its one setup endpoint and its two capacitance pins.
+
 Excerpts: ``runs/reports/032/placement_timing.txt`` (pl8) and
 ``runs/reports/032/placement_timing_before.txt`` (CI, 9525330).

@@ -111,7 +111,8 @@ Closed:
   threads) on a clean clone of commit 9525330 with an empty HOME (run 031),
   and again (every step passed, 17 of 17, 13 minutes, beside a flow run of
   eight threads) on a clean clone of commit 296fc24 with an empty HOME
-  (run 032).
+  (run 032), and on a clean clone of commit 2810843 (exit 0, 17 of 17,
+  15 minutes; run 032).
 - Timing at placement (run 032, commit 4ec6fea): WNS -0.262 ns, TNS
   -1.55 ns at the slow corner with the fitted estimates, scan flops, clock
   gates, OCV and uncertainty in (`flow/timing.tcl` on `3_place.odb` of a
@@ -130,6 +131,11 @@ Open (the next work):
   032). The earlier reading, a copy by the placement repair, was wrong;
   keeping gates out of that repair (commit 0070b97) does not remove it.
   The command lists no switch for it; the copy is in `doc/clones.rst`.
+- A block from the current flow: run 032's r032 (placement of commit
+  4ec6fea, WNS -0.262 ns) with one ECO pass, r032b, fails sign-off on one
+  setup endpoint (-0.155 ns) and two pins 0.5% over Liberty's capacitance,
+  and its clock tree misses (slow skew 0.997 ns, insertion 2.781 ns). It
+  has the cloned gate too. Further ECO passes are the next work.
 - The placed cell count, 60,576, against the planned 33,000. The frozen
   RTL has 8,909 scan flip-flops, and Liberty's fanout limit of 8 brings
   about 5,000 fanout buffers; the count stands as a miss at freeze.
