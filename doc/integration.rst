@@ -137,8 +137,9 @@ released inside the block through a synchronizer in their own domain.
   counts as truncated, so ``truncated_count`` reads 1 after a core reset
   that cut an inbound packet.
 * At power-up, assert both resets together and release them in either order.
-  ``dump_ready``, ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` stay
-  low until both are released.
+  ``pkt_in_ready`` and ``pkt_out_valid`` stay low until both are released. The
+  dump and command ports open once ``core_rst_n`` is released, as with a
+  fabric reset alone.
 
 Start-up after a core reset:
 
@@ -147,8 +148,9 @@ Start-up after a core reset:
   and not used, and each set still ends with a marker.
 * The processor writes the 33 configuration registers and then hands the
   satellites over. With no epoch in progress the packet engine commits each
-  packet's work within 12 core cycles of its last word, so a configuration
-  and handovers sent before the first dump are in force for it. An epoch
+  packet's work within 12 core cycles of its last word, so that a
+  configuration and handovers whose last word is taken at least 60 core
+  cycles (0.42 us) before the first end-of-dump marker are in force for it. An epoch
   takes 86.8 us of each 1 ms dump period (``test=workload``), so at other
   times most writes also commit at once.
 * During an epoch, configuration writes wait in a four-entry pending table

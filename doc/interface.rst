@@ -212,8 +212,9 @@ Dump outcomes
   port, so there is no overrun.
 * ``dump_ready`` is also low in the cycle after every end-of-dump marker is
   taken.
-* ``dump_ready`` is low while ``core_rst_n`` is asserted and until the reset
-  has been released in both domains.
+* ``dump_ready`` and ``cmd_valid`` are low while ``core_rst_n`` is asserted.
+  ``dump_ready`` rises within four ``core_clk`` cycles of its release, whatever
+  the state of ``fab_rst_n``.
 
 Command word
 ------------
@@ -260,8 +261,9 @@ Command sender outcomes
   progress.
 * ``cmd_dropped_count`` counts every dropped word, also when a marker's
   field has saturated at 255.
-* ``cmd_valid`` is low while ``core_rst_n`` is asserted and until the reset has
-  been released in both domains.
+* ``dump_ready`` and ``cmd_valid`` are low while ``core_rst_n`` is asserted.
+  ``dump_ready`` rises within four ``core_clk`` cycles of its release, whatever
+  the state of ``fab_rst_n``.
 
 Echo check
 ~~~~~~~~~~
@@ -420,15 +422,18 @@ Inbound outcomes
   A release of an untracked channel cancels a complete handover that waits for
   the boundary, and otherwise has no effect.
 * A status read is answered by a status reply. Requests of any kind are handled
-  in arrival order.
+  in arrival order. A status reply shows the registers when it is built, which
+  can be before the commit of an earlier packet lands.
 * Work that a packet asks for takes effect at the boundary step of the epoch
   in progress when its last word is taken by the packet engine. A packet whose
   last word is taken in the cycle where the boundary step starts, or later,
-  waits for the next one. With no epoch in progress the commit is made at once,
-  within 12 core cycles of the last word, so that configuration and handovers
-  sent before the first dump are in force for it. For a packet whose last word
-  is taken within 12 core cycles before the end-of-dump marker that starts an
-  epoch, the order is free: it commits at that epoch's start or at its
+  waits for the next one, or, when no epoch starts as the step ends, commits
+  within 12 core cycles of the step's end. With no epoch in progress the
+  commit is made at once, within 12 core cycles of the last word. With no
+  epoch in progress, a packet whose last word ``pkt_in`` takes 60 or more core
+  cycles before the end-of-dump marker that starts an epoch is in force for
+  that epoch. For a packet whose last word is taken later, but before that
+  marker, the order is free: it commits at that epoch's start or at its
   boundary step.
 
 Outbound outcomes
@@ -560,9 +565,12 @@ Resets
 
 * ``core_rst_n`` alone: the filter stops, every channel becomes untracked,
   pending configuration, handovers and releases are discarded, configuration
-  and status registers clear, and both packet FIFOs are emptied. ``dump_ready``,
-  ``cmd_valid``, ``pkt_in_ready`` and ``pkt_out_valid`` are low until the reset
-  has been released in both domains. RAM contents are kept but unused.
+  and status registers clear, and both packet FIFOs are emptied.
+  ``dump_ready`` and ``cmd_valid`` are low while ``core_rst_n`` is asserted.
+  ``dump_ready`` rises within four ``core_clk`` cycles of its release, whatever
+  the state of ``fab_rst_n``. ``pkt_in_ready`` and ``pkt_out_valid`` stay low
+  until the reset has been released in both domains and both FIFO halves are
+  clear. RAM contents are kept but unused.
   A packet cut by the reset is counted as truncated after the counters clear,
   so ``truncated_count`` reads 1 after such a reset.
 * ``fab_rst_n`` alone: tracking and commands go on. Both packet FIFOs are

@@ -59,8 +59,10 @@ An epoch is the processing of one dump. For dump N it runs as follows.
 * The sequencer runs one fixed table per channel: prediction, six scalar
   updates, the command values and the state writes. Every channel takes its
   slot. The RAM accesses and NCO strobes of an untracked channel are
-  suppressed, so the epoch length does not depend on how many channels are
-  tracked.
+  suppressed. The epoch is longest, 12,425 cycles at ``LANES`` = 2 from the
+  end-of-dump marker to the command-set marker with no epoch in progress when
+  the marker is taken, when channels 0 and 35 are tracked. An untracked channel 0 shortens it by about
+  111 cycles and an untracked channel 35 by about 23.
 * The NCO unit rounds each command value, adds it to the NCO word in force and
   writes the new word to the state RAM. The command sender reads the words
   back, sends them and closes set N with its marker.
@@ -325,7 +327,8 @@ seven bits of the fraction f. The table entry is
 ``y0 = (-1)^s * 2^(253-E-127) * t(i) / 128``, that is sign s, biased exponent
 253 - E and fraction ``(t(i) - 128) << 16``. The seed is +0 when E is 0 (S is
 zero or flushed) or when 253 - E is 0 or less, and then the Newton steps leave
-it at 0. Each Newton step is two dependent operations:
+it at 0 for a finite S. For an infinite or NaN S they give the quiet NaN.
+Each Newton step is two dependent operations:
 ``e = fma(S, y, 1.0, na=1)`` then ``y = fma(y, e, y)``.
 
 Ingest
@@ -371,7 +374,11 @@ Filter
 
 Each channel has the state ``x = (r, v, a, I, b2, b5)``: range, range-rate and
 acceleration errors of the replica in force, ionospheric divergence on L1, and
-the L2 and L5 inter-band biases, in metres and seconds. ``P`` is its
+the L2 and L5 inter-band biases, in metres and seconds. All six states are
+errors of the replicas in force. The code measurement of band k is
+r + g(k) I + b(k) and the carrier measurement r - g(k) I + b(k) (no bias on
+L1), so a handover whose code and carrier replicas are aligned with their
+signals gives I, b2 and b5 as 0. ``P`` is its
 covariance, 21 words. ``dp`` is the applied rate correction of the last set
 sent for the channel.
 
