@@ -73,7 +73,9 @@
       "+test=errors",
       "+test=fabreset",
       "+test=corereset",
-      "+test=fabcut"
+      "+test=fabcut",
+      "+test=releaserace",
+      "+test=handoverbusy"
     ]
   },
   "spec": "doc/spec.rst",

@@ -414,6 +414,12 @@ Inbound outcomes
   committed in arrival order at the next epoch boundary step.
 * A handover to a tracked channel is refused, all its words are dropped, and
   ``handover_refused_count`` counts it. Release the channel first.
+* A handover is refused in the same way while the channel's report of the last
+  epoch it was tracked in is still waiting or being written, or while command
+  words of that epoch's set are still to be sent for it. The words of a
+  released channel therefore stay those of its last epoch until its report and
+  its command words have left. A handover sent once both have been seen at the
+  ports is accepted.
 * A handover to an untracked channel is written into that channel's RAM words
   as it arrives. The channel becomes tracked at the next boundary step only if
   the whole packet arrived. A new handover header for the same channel clears
@@ -422,8 +428,9 @@ Inbound outcomes
   A release of an untracked channel cancels a complete handover that waits for
   the boundary, and otherwise has no effect.
 * A status read is answered by a status reply. Requests of any kind are handled
-  in arrival order. A status reply shows the registers when it is built, which
-  can be before the commit of an earlier packet lands.
+  in arrival order. While the reply waits for room in the outbound FIFO, the
+  packets behind the read wait too. A status reply shows the registers when it
+  is built, which can be before the commit of an earlier packet lands.
 * Work that a packet asks for takes effect at the boundary step of the epoch
   in progress when its last word is taken by the packet engine. A packet whose
   last word is taken in the cycle where the boundary step starts, or later,
@@ -434,7 +441,8 @@ Inbound outcomes
   cycles before the end-of-dump marker that starts an epoch is in force for
   that epoch. For a packet whose last word is taken later, but before that
   marker, the order is free: it commits at that epoch's start or at its
-  boundary step.
+  boundary step. Either way a channel is tracked for the whole of that epoch
+  or not at all.
 
 Outbound outcomes
 ~~~~~~~~~~~~~~~~~
@@ -443,9 +451,14 @@ Outbound outcomes
   ``pkt_out_data`` with ``pkt_out_valid`` = 1, so up to 17 words are held
   at the port.
 * A report (9 words with its header) or status reply (14 words) is written to
-  the outbound FIFO whole, or not at all. It is written only when the FIFO has
-  room for the whole packet. Otherwise the packet is dropped and
-  ``report_dropped_count`` counts it. Commands never wait on reports.
+  the outbound FIFO whole, or not at all. It waits until the FIFO has room for
+  the whole packet, so with ``pkt_out_ready`` held at 1 no report and no reply
+  is dropped. Commands never wait on reports.
+* One report can wait. A report that falls due while another waits is
+  dropped, and so is a report still waiting when the next epoch starts.
+  A report or reply waiting while the FIFO is held clear by a reset is
+  dropped. ``report_dropped_count`` counts every dropped report and reply.
+* A report that waits comes before a status reply that waits.
 * A receiver recognizes a packet cut by a reset because the next word with
   ``pkt_out_first`` = 1 arrives before the length of the cut packet has been
   received.

@@ -68,9 +68,10 @@ An epoch is the processing of one dump. For dump N it runs as follows.
   back, sends them and closes set N with its marker.
 * After each channel's state is written, the packet engine reads it and
   queues the channel's report on the outbound FIFO.
-* After the last channel's NCO words and report are written, the boundary
-  step commits pending configuration writes, handovers, releases and the
-  tracked bits.
+* After the last channel's NCO words are written and its report is queued,
+  the boundary step commits pending configuration writes, handovers, releases
+  and the tracked bits. A released channel's words stay those of the epoch
+  until its report and command words have been read.
 
 The time from the acceptance of the end-of-dump marker to the acceptance of
 the command-set marker must stay within the 100 us (14,322 cycles) in which

@@ -13,6 +13,9 @@ A scenario is the ordered list of events that the testbench applies:
     ("cut_check", channels)               after the next status reply, the truncated count may
                                           have risen since the reply before it by at most the
                                           number of these channels (a bit mask) left untracked
+    ("busy", channels)                    from now on these channels still have a report or
+                                          command words of the last epoch to be read, so a
+                                          handover header for one of them is refused
 
 Packets between a dump and its process event were taken during that epoch and
 commit at its boundary; those after a process event and before the next dump
@@ -135,6 +138,7 @@ class TrkModel:
         self.channels = [None] * CHANNELS
         self.pending_handover = {}
         self.pending_release = set()
+        self.busy = set()
         self.counters = [0] * STATUS_REGISTERS
         self.epochs_completed = 0
         self.last_epoch = 0
@@ -204,7 +208,7 @@ class TrkModel:
                 TYPE_RELEASE: "release", TYPE_STATUS: "status"}[packet_type]
         packet = {"kind": kind, "index": index, "length": length, "payload": []}
         if kind == "handover":
-            if self.tracked[index]:
+            if self.tracked[index] or index in self.busy:
                 self._count(HANDOVER_REFUSED)
                 packet["kind"] = "refused"
             else:
@@ -414,6 +418,8 @@ class TrkModel:
                 self.next_status_window = event[1]
             elif kind == "cut_check":
                 self.pending_check = event[1]
+            elif kind == "busy":
+                self.busy = set(event[1])
             else:
                 raise ValueError("unknown event %r" % (kind,))
         return self

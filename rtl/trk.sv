@@ -87,6 +87,7 @@ module trk #(
     logic [2:0]       meas_present;
 
     logic [35:0]   tracked;
+    logic [35:0]   tracked_next;
     logic [35:0]   echo_skip;
     logic [1055:0] configuration;
 
@@ -113,6 +114,7 @@ module trk #(
     logic [7:0]  set_number;
     logic [35:0] epoch_tracked;
     logic        nco_busy;
+    logic [35:0] send_pending;
 
     logic [2:0]       cov_rd_en;
     logic [2:0][7:0]  cov_rd_addr;
@@ -244,7 +246,7 @@ module trk #(
         .bank_present       (bank_present),
         .bank_expected_echo (bank_expected_echo),
         .bank_echo_check    (bank_echo_check),
-        .tracked            (tracked),
+        .tracked            (epoch_tracked),
         .echo_skip          (echo_skip),
         .power_threshold    (configuration[32*32 +: 32]),
         .ram_rd_en          (dump_rd_en),
@@ -277,7 +279,7 @@ module trk #(
         .meas_phase   (meas_phase),
         .meas_present (meas_present),
         .config_values(configuration),
-        .tracked      (tracked),
+        .tracked      (tracked_next),
         .epoch_busy   (epoch_busy),
         .boundary     (boundary),
         .epoch_number (epoch_number),
@@ -363,6 +365,7 @@ module trk #(
         .set_end          (set_end),
         .epoch_tracked    (epoch_tracked),
         .nco_busy         (nco_busy),
+        .send_pending     (send_pending),
         .update_req       (update_req),
         .update_we        (update_we),
         .update_addr      (update_addr),
@@ -459,6 +462,7 @@ module trk #(
         .sat_done              (sat_done),
         .sat_channel           (sat_channel),
         .sat_present           (sat_present),
+        .send_pending          (send_pending),
         .state_req             (packet_state_req),
         .state_we              (packet_state_we),
         .state_addr            (packet_state_addr),
@@ -478,6 +482,7 @@ module trk #(
         .count_cmd_dropped     (count_cmd_dropped),
         .count_absent          (count_absent),
         .tracked               (tracked),
+        .tracked_next          (tracked_next),
         .echo_skip             (echo_skip),
         .configuration         (configuration)
     );

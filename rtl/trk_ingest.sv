@@ -246,8 +246,8 @@ module trk_ingest (
     end
 
     // SIGNAL SELECT
-    // The tracked bit is still taken from the live input in every SELECT
-    // cycle, through the one-hot channel and an OR tree.
+    // The tracked bits are the sequencer's copy taken with the bank, read
+    // through the one-hot channel and an OR tree.
     assign signal = 7'(band) * 7'(CHANNELS) + 7'(channel);
     assign channel_tracked = |(tracked & channel_select);
     assign signal_present = epoch_present[band == 2'd0 ? 0 : (band == 2'd1 ? CHANNELS : 2 * CHANNELS)];

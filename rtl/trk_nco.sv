@@ -14,6 +14,7 @@ module trk_nco (
     input  logic        set_end,
     input  logic [35:0] epoch_tracked,
     output logic        nco_busy,
+    output logic [35:0] send_pending,
 
     // state RAM client 1, word update
     output logic        update_req,
@@ -738,6 +739,25 @@ module trk_nco (
     end
 
     assign head_ended = set_ended[head];
+
+    // PENDING CHANNELS
+    // Channels with words of a queued set still to be read. The packet parser
+    // refuses a handover of such a channel, whose words the RAM must keep
+    // until they are sent.
+    logic [SETS-1:0][35:0] set_pending;
+    logic [SETS-1:0]       set_queued;
+
+    for (genvar slot = 0; slot < SETS; slot++) begin : g_pending
+        assign set_queued[slot] = (3'(2'(slot) - head) < set_count) && !set_superseded[slot];
+        assign set_pending[slot] = (loaded && head_select[slot]) ? remaining : g_set[slot].tracked;
+    end
+
+    always_comb begin
+        send_pending = '0;
+        for (int slot = 0; slot < SETS; slot++) begin
+            send_pending = send_pending | (set_pending[slot] & {36{set_queued[slot]}});
+        end
+    end
 
     // MARKER REPLACEMENT
     // A marker that still waits is replaced when the next set's marker is

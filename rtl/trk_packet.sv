@@ -24,6 +24,7 @@ module trk_packet (
     input  logic           sat_done,
     input  logic [5:0]     sat_channel,
     input  logic [2:0]     sat_present,
+    input  logic [35:0]    send_pending,
 
     output logic           state_req,
     output logic           state_we,
@@ -47,6 +48,7 @@ module trk_packet (
     input  logic           count_absent,
 
     output logic [35:0]    tracked,
+    output logic [35:0]    tracked_next,
     output logic [35:0]    echo_skip,
     output logic [1055:0]  configuration
 );
@@ -87,16 +89,22 @@ module trk_packet (
     // BOUNDARY
     logic boundary_late;
     logic epoch_step_late;
+    logic epoch_busy_late;
+    logic epoch_begin;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             boundary_late   <= 1'b0;
             epoch_step_late <= 1'b0;
+            epoch_busy_late <= 1'b0;
         end else begin
             boundary_late   <= boundary;
             epoch_step_late <= boundary && epoch_busy;
+            epoch_busy_late <= epoch_busy;
         end
     end
+
+    assign epoch_begin = epoch_busy && !epoch_busy_late;
 
     // INBOUND
     logic        head_valid;
@@ -118,6 +126,7 @@ module trk_packet (
     );
 
     // PARSER
+    logic [35:0] report_pending;
     logic        status_done;
     logic        parser_write_req;
     logic [7:0]  parser_write_addr;
@@ -146,6 +155,7 @@ module trk_packet (
         .head_pop              (head_pop),
         .hold                  (boundary || boundary_late),
         .tracked               (tracked),
+        .busy                  (report_pending | send_pending),
         .status_done           (status_done),
         .state_write_req       (parser_write_req),
         .state_write_addr      (parser_write_addr),
@@ -187,6 +197,7 @@ module trk_packet (
         .config_address (config_address),
         .config_data    (config_data),
         .tracked        (tracked),
+        .tracked_next   (tracked_next),
         .echo_skip      (echo_skip),
         .configuration         (configuration),
         .config_refused (config_refused)
@@ -207,6 +218,7 @@ module trk_packet (
         .rst_n         (rst_n),
         .scan_en       (scan_en),
         .closed        (closed),
+        .epoch_begin   (epoch_begin),
         .sat_done      (sat_done),
         .sat_channel   (sat_channel),
         .sat_present   (sat_present),
@@ -223,7 +235,8 @@ module trk_packet (
         .read_valid    (state_rd_valid),
         .status_index  (status_index),
         .status_data   (status_data),
-        .count_dropped (count_report_dropped)
+        .count_dropped (count_report_dropped),
+        .report_pending(report_pending)
     );
 
     // STATE RAM CLIENT

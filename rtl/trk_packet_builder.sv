@@ -4,6 +4,7 @@ module trk_packet_builder (
     input  logic         rst_n,
     input  logic         scan_en,
     input  logic         closed,
+    input  logic         epoch_begin,
 
     input  logic         sat_done,
     input  logic [5:0]   sat_channel,
@@ -25,7 +26,8 @@ module trk_packet_builder (
     output logic [3:0]   status_index,
     input  logic [31:0]  status_data,
 
-    output logic [1:0]   count_dropped
+    output logic [1:0]   count_dropped,
+    output logic [35:0]  report_pending
 );
 
     typedef enum logic [3:0] {
@@ -57,10 +59,16 @@ module trk_packet_builder (
     logic        accept_report;
     logic        waiting_clk;
 
-    assign take_report   = state == IDLE && report_waiting;
-    assign take_status   = state == IDLE && !report_waiting && status_request;
-    assign start_report  = take_report && !closed && fifo_free >= 5'd9;
-    assign start_status  = take_status && !closed && fifo_free >= 5'd14;
+    // A report or status reply waits in IDLE until the FIFO has room for all
+    // of it. A report still waiting when the next epoch starts is dropped,
+    // because that epoch's filter update overwrites its channel's words.
+    logic expire_report;
+
+    assign take_report   = state == IDLE && report_waiting && (closed || fifo_free >= 5'd9);
+    assign take_status   = state == IDLE && !report_waiting && status_request && (closed || fifo_free >= 5'd14);
+    assign start_report  = take_report && !closed;
+    assign start_status  = take_status && !closed;
+    assign expire_report = report_waiting && !take_report && epoch_begin;
     assign accept_report = sat_done && (!report_waiting || take_report);
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -68,7 +76,7 @@ module trk_packet_builder (
             report_waiting <= 1'b0;
         end else if (accept_report) begin
             report_waiting <= 1'b1;
-        end else if (take_report) begin
+        end else if (take_report || expire_report) begin
             report_waiting <= 1'b0;
         end
     end
@@ -92,20 +100,19 @@ module trk_packet_builder (
         end
     end
 
-    // A report or reply is dropped when the FIFO lacks room for all of it,
-    // when the FIFO is held clear, or when a clear cuts it while it is written.
+    // DROPS
     logic drop_waiting;
     logic drop_active;
     logic drop_new;
 
-    assign drop_waiting  = (take_report && !start_report) || (take_status && !start_status);
+    assign drop_waiting  = (take_report && closed) || (take_status && closed) || expire_report;
     assign drop_active   = state != IDLE && closed;
     assign drop_new      = sat_done && !accept_report;
     assign count_dropped = {1'b0, drop_waiting} + {1'b0, drop_active} + {1'b0, drop_new};
 
     // The status read stays pending in the parser until its reply is written
     // or dropped, so that no later packet changes the registers it returns.
-    assign status_done = (take_status && !start_status)
+    assign status_done = (take_status && closed)
                       || ((state == STATUS_HEADER || state == STATUS_WORD) && closed)
                       || (state == STATUS_WORD && step == 4'd12);
 
@@ -133,6 +140,16 @@ module trk_packet_builder (
             epoch   <= waiting_epoch;
         end
     end
+
+    // PENDING CHANNELS
+    // The channel of a waiting or active report, whose state words and dp a
+    // handover must not overwrite before they are read.
+    logic report_active;
+
+    assign report_active  = state == REPORT_HEADER || state == REPORT_INFO || state == READ
+                         || state == WAIT || state == PUSH_LOW || state == PUSH_HIGH;
+    assign report_pending = ({36{report_waiting}} & (36'd1 << waiting_channel))
+                          | ({36{report_active}} & (36'd1 << channel));
 
     // SEQUENCE
     logic       progress_clk;

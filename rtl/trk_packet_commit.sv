@@ -15,6 +15,7 @@ module trk_packet_commit (
     input  logic [31:0]    config_data,
 
     output logic [35:0]    tracked,
+    output logic [35:0]    tracked_next,
     output logic [35:0]    echo_skip,
     output logic [1055:0]  configuration,
     output logic           config_refused
@@ -31,6 +32,10 @@ module trk_packet_commit (
 
     assign channel_select = 36'd1 << effect_channel;
 
+    // The sequencer copies the bits that a commit in this cycle leaves, so
+    // that an idle commit landing as an epoch starts is in that epoch's copy.
+    assign tracked_next = boundary ? (tracked | pending_track) & ~pending_release : tracked;
+
     trk_clock_gate u_channel_gate (
         .clk        (clk),
         .enable     (boundary),
@@ -44,11 +49,11 @@ module trk_packet_commit (
             skip_first  <= '0;
             skip_second <= '0;
         end else if (epoch_step) begin
-            tracked     <= (tracked | pending_track) & ~pending_release;
+            tracked     <= tracked_next;
             skip_first  <= pending_track;
             skip_second <= skip_first & ~pending_release;
         end else begin
-            tracked     <= (tracked | pending_track) & ~pending_release;
+            tracked     <= tracked_next;
             skip_first  <= (skip_first | pending_track) & ~pending_release;
             skip_second <= skip_second & ~pending_release;
         end

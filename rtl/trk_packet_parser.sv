@@ -11,6 +11,7 @@ module trk_packet_parser (
 
     input  logic          hold,
     input  logic [35:0]   tracked,
+    input  logic [35:0]   busy,
     input  logic          status_done,
 
     output logic          state_write_req,
@@ -102,7 +103,7 @@ module trk_packet_parser (
     logic [1:0]   action_bank;
     logic         action_last;
     logic         action_done;
-    logic         header_tracked;
+    logic         header_refused;
 
     // DECODE
     logic         decode;
@@ -249,7 +250,10 @@ module trk_packet_parser (
     assign count_truncated = (decode_header || clear) && in_packet;
 
     // ACTION
-    assign header_tracked = tracked[action_channel];
+    // A handover is refused while its channel is tracked, and also while the
+    // channel's report or command words of the last epoch are still to be
+    // read from the RAMs that the handover writes.
+    assign header_refused = tracked[action_channel] || busy[action_channel];
 
     // A status read completes whenever its reply is done, also under hold,
     // because the builder answers it only once and a lost completion would
@@ -260,7 +264,7 @@ module trk_packet_parser (
             action_done = status_done;
         end else if (action_valid && !hold) begin
             case (action_kind)
-                ACTION_HEADER: action_done = header_tracked || state_write_gnt;
+                ACTION_HEADER: action_done = header_refused || state_write_gnt;
                 ACTION_STATE:  action_done = state_write_gnt;
                 ACTION_COV:    action_done = ho_cov_gnt;
                 default:       action_done = 1'b1;
@@ -309,14 +313,14 @@ module trk_packet_parser (
         if (!rst_n) begin
             accepted <= 1'b0;
         end else if (action_done && action_kind == ACTION_HEADER) begin
-            accepted <= !header_tracked;
+            accepted <= !header_refused;
         end
     end
 
     // REQUESTS AND EFFECTS
     assign state_write_req    = action_valid && !hold
                              && (action_kind == ACTION_STATE
-                                 || (action_kind == ACTION_HEADER && !header_tracked));
+                                 || (action_kind == ACTION_HEADER && !header_refused));
     assign state_write_addr   = action_addr;
     assign state_write_data   = action_data;
     assign state_write_halves = action_halves;
@@ -326,7 +330,7 @@ module trk_packet_parser (
     assign ho_cov_addr = action_addr;
     assign ho_cov_data = action_data;
 
-    assign count_handover_refused = action_done && action_kind == ACTION_HEADER && header_tracked;
+    assign count_handover_refused = action_done && action_kind == ACTION_HEADER && header_refused;
     assign status_request         = action_valid && action_kind == ACTION_STATUS;
 
     // Effects act one cycle after the completion, which keeps the RAM grants
@@ -340,7 +344,7 @@ module trk_packet_parser (
             release_request <= 1'b0;
             config_write    <= 1'b0;
         end else begin
-            handover_open   <= action_done && action_kind == ACTION_HEADER && !header_tracked;
+            handover_open   <= action_done && action_kind == ACTION_HEADER && !header_refused;
             handover_done   <= action_done && action_last
                             && (action_kind == ACTION_STATE || action_kind == ACTION_COV);
             release_request <= action_done && action_kind == ACTION_RELEASE;

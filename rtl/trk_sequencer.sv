@@ -212,8 +212,10 @@ module trk_sequencer #(
     assign set_number = epoch_number;
 
     // Pending packet work also commits whenever no epoch is in progress. The
-    // cycle in which an epoch starts is excluded, so that a commit is seen in
-    // the tracked bits taken with the bank.
+    // packet engine commits one cycle after the strobe, so a strobe in the
+    // last idle cycle lands as the epoch starts. The tracked input carries
+    // the bits that commit leaves, which keeps the copy and the live bits
+    // equal for the whole epoch.
     assign boundary = boundary_first || (phase == IDLE && !bank_ready);
 
     always_ff @(posedge clk or negedge rst_n) begin

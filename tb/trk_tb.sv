@@ -8,7 +8,7 @@ module trk_tb;
     localparam int CTL_LINES  = 512;
     localparam int CMD_LINES  = 4096;
     localparam int REP_LINES  = 8192;
-    localparam int STA_LINES  = 1024;
+    localparam int STA_LINES  = 4096;
 
     localparam logic [3:0] OP_END       = 4'd0;
     localparam logic [3:0] OP_WORD      = 4'd1;
@@ -30,6 +30,7 @@ module trk_tb;
     localparam logic [3:0] KIND_HEADER  = 4'd1;
     localparam logic [3:0] KIND_PAYLOAD = 4'd2;
     localparam logic [3:0] KIND_CHECK   = 4'd4;     // status: truncated count against untracked channels
+    localparam logic [3:0] KIND_OPTION  = 4'd5;     // command word or report header of an outcome group
 
     localparam int READY_LOW    = 0;
     localparam int READY_HIGH   = 1;
@@ -41,6 +42,13 @@ module trk_tb;
     localparam int SKIP_WINDOW   = 3000;     // fab cycles after a fab reset in which reports may be missing
     localparam int STALL_LIMIT   = 60000;    // core cycles without any transfer
     localparam int SYNC_EDGES    = 3;        // fab edges for the core reset to close the packet ports
+    localparam int RACE_WINDOW   = 12;       // core cycles from an inbound word to an end-of-dump marker
+    localparam int HEADER_WINDOW = 64;       // core cycles from an inbound header to a command-set marker
+    localparam int GROUPS        = 256;
+
+    localparam int OUTCOME_OPEN    = 0;
+    localparam int OUTCOME_TAKEN   = 1;
+    localparam int OUTCOME_SKIPPED = 2;
 
     logic [95:0] core_prog [CORE_LINES];
     logic [71:0] fab_prog  [FAB_LINES];
@@ -197,6 +205,54 @@ module trk_tb;
         return position;
     endfunction
 
+    // OUTCOME GROUPS
+    // A run of option lines in the command or report expectations is one
+    // outcome that comes whole or not at all. The first word or report at the
+    // group decides, by its tag or header, and the n-th group of the command
+    // stream must be decided as the n-th group of the report stream. The
+    // order of a packet and an end-of-dump marker is free only within the
+    // race window, so a run has no more groups than such races.
+    int unsigned races = 0;
+    int          cmd_outcome [GROUPS];
+    int          rep_outcome [GROUPS];
+    int unsigned cmd_groups = 0;
+    int unsigned rep_groups = 0;
+    logic        cmd_in_group = 1'b0;
+    logic        rep_in_group = 1'b0;
+
+    initial begin
+        for (int i = 0; i < GROUPS; i++) begin
+            cmd_outcome[i] = OUTCOME_OPEN;
+            rep_outcome[i] = OUTCOME_OPEN;
+        end
+    end
+
+    function automatic string outcome_name(input int outcome);
+        return outcome == OUTCOME_TAKEN ? "came" : "did not come";
+    endfunction
+
+    task automatic decide_cmd_group(input int outcome);
+        if (cmd_groups >= GROUPS)
+            fail($sformatf("cmd line %0d: more than %0d outcome groups", cmd_index, GROUPS));
+        cmd_outcome[cmd_groups] = outcome;
+        $display("outcome group %0d: command words %s", cmd_groups, outcome_name(outcome));
+        if (rep_outcome[cmd_groups] != OUTCOME_OPEN && rep_outcome[cmd_groups] != outcome)
+            fail($sformatf("outcome group %0d: command words %s, but the report %s", cmd_groups,
+                           outcome_name(outcome), outcome_name(rep_outcome[cmd_groups])));
+        cmd_groups = cmd_groups + 1;
+    endtask
+
+    task automatic decide_rep_group(input int outcome);
+        if (rep_groups >= GROUPS)
+            fail($sformatf("rep line %0d: more than %0d outcome groups", rep_index, GROUPS));
+        rep_outcome[rep_groups] = outcome;
+        $display("outcome group %0d: report %s", rep_groups, outcome_name(outcome));
+        if (cmd_outcome[rep_groups] != OUTCOME_OPEN && cmd_outcome[rep_groups] != outcome)
+            fail($sformatf("outcome group %0d: report %s, but the command words %s", rep_groups,
+                           outcome_name(outcome), outcome_name(cmd_outcome[rep_groups])));
+        rep_groups = rep_groups + 1;
+    endtask
+
     // LOAD THE RUN
     initial begin
         string directory;
@@ -256,6 +312,10 @@ module trk_tb;
     logic [63:0] cmd_held_data = 64'h0;
     int unsigned eod_cycle [256];
     logic        eod_cycle_valid [256];
+    int unsigned in_word_cycle = 0;
+    int unsigned in_header_cycle = 0;
+    logic        in_word_seen = 1'b0;
+    logic        in_header_seen = 1'b0;
 
     // An end-of-dump marker is not first shown in a cycle where a command-set
     // marker is taken, because the echo rule orders the two.
@@ -303,6 +363,11 @@ module trk_tb;
             dump_count = dump_count + 1;
             if (drv_eod) begin
                 eod_count = eod_count + 1;
+                if (in_word_seen && core_cycles - in_word_cycle <= RACE_WINDOW) begin
+                    races = races + 1;
+                    $display("dump %0d: end-of-dump marker %0d core cycles after an inbound word",
+                             dump_data[7:0], core_cycles - in_word_cycle);
+                end
                 eod_cycle[dump_data[7:0]] = core_cycles;
                 eod_cycle_valid[dump_data[7:0]] = 1'b1;
                 echo_base = marker_seen ? last_marker : 8'h00;
@@ -323,7 +388,22 @@ module trk_tb;
                            cmd_held_tag, cmd_held_data));
         if (core_rst_n && cmd_valid === 1'b1 && cmd_ready) begin
             last_progress = core_cycles;
+            if (verbose)
+                $display("command tag %02x data %016x at core cycle %0d", cmd_tag, cmd_data, core_cycles);
             expect_line = cmd_exp[cmd_index];
+            if (expect_line[79:76] != KIND_OPTION) begin
+                cmd_in_group = 1'b0;
+            end else if (!cmd_in_group) begin
+                if (cmd_tag === expect_line[71:64]) begin
+                    cmd_in_group = 1'b1;
+                    decide_cmd_group(OUTCOME_TAKEN);
+                end else begin
+                    while (cmd_index < CMD_LINES - 1 && cmd_exp[cmd_index][79:76] == KIND_OPTION)
+                        cmd_index = cmd_index + 1;
+                    expect_line = cmd_exp[cmd_index];
+                    decide_cmd_group(OUTCOME_SKIPPED);
+                end
+            end
             if (expect_line[79:76] == KIND_END || expect_line[79:76] == KIND_SEGMENT)
                 fail($sformatf("cmd line %0d: unexpected command tag %02x data %016x", cmd_index,
                                cmd_tag, cmd_data));
@@ -334,6 +414,9 @@ module trk_tb;
                 marker_count = marker_count + 1;
                 last_marker = cmd_data[7:0];
                 marker_seen = 1'b1;
+                if (in_header_seen && core_cycles - in_header_cycle <= HEADER_WINDOW)
+                    $display("set %0d: marker %0d core cycles after an inbound header", cmd_data[7:0],
+                             core_cycles - in_header_cycle);
                 if (eod_cycle_valid[cmd_data[7:0]]) begin
                     $display("set %0d: marker %0d cycles after its end-of-dump marker, %0d words dropped",
                              cmd_data[7:0], core_cycles - eod_cycle[cmd_data[7:0]], cmd_data[15:8]);
@@ -489,6 +572,19 @@ module trk_tb;
                                        rep_index, rx_words[0], rx_words[1]));
                     rep_index = position + REPORT_LENGTH;
                 end else begin
+                    if (rep_exp[rep_index][71:68] != KIND_OPTION) begin
+                        rep_in_group = 1'b0;
+                    end else if (!rep_in_group) begin
+                        if (rx_words[0] === rep_exp[rep_index][31:0]) begin
+                            rep_in_group = 1'b1;
+                            decide_rep_group(OUTCOME_TAKEN);
+                        end else begin
+                            while (rep_index < REP_LINES - REPORT_LENGTH
+                                   && rep_exp[rep_index][71:68] == KIND_OPTION)
+                                rep_index = rep_index + REPORT_LENGTH;
+                            decide_rep_group(OUTCOME_SKIPPED);
+                        end
+                    end
                     for (int i = 0; i < REPORT_LENGTH; i++)
                         if (rep_exp[rep_index + i][71:68] == KIND_END
                             || rep_exp[rep_index + i][71:68] == KIND_SEGMENT)
@@ -571,6 +667,14 @@ module trk_tb;
         if (pkt_in_valid && pkt_in_ready === 1'b1 && fab_rst_n && core_rst_n) begin
             last_progress = core_cycles;
             pkt_in_count = pkt_in_count + 1;
+            in_word_cycle = core_cycles;
+            in_word_seen = 1'b1;
+            if (pkt_in_first) begin
+                in_header_cycle = core_cycles;
+                in_header_seen = 1'b1;
+                if (verbose)
+                    $display("inbound header %08x at core cycle %0d", pkt_in_data, core_cycles);
+            end
             pkt_driving = 1'b0;
             fab_gap_taken = 1'b0;
             fab_pc = fab_pc + 1;
@@ -751,12 +855,21 @@ module trk_tb;
                         fail($sformatf("sta line %0d: expected status replies did not come", sta_index));
                     if (rx_active)
                         fail("an outbound packet is incomplete at the end of the run");
-                    $display("run %s: %0d dumps, %0d command items, %0d report lines, %0d status lines, largest epoch %0d cycles",
-                             test, eod_count, cmd_index, rep_index, sta_index, epoch_cycles_max);
-                    if (figure_on)
-                        $display("FIGURE epoch_cycles %0d", epoch_cycles_max);
-                    finished = 1'b1;
-                    $display("BENCH PASS");
+                    if (cmd_groups != rep_groups)
+                        fail($sformatf("%0d outcome groups decided in the command words, %0d in the reports",
+                                       cmd_groups, rep_groups));
+                    if (cmd_groups > races)
+                        fail($sformatf("%0d outcome groups, but only %0d end-of-dump markers within %0d core cycles of an inbound word",
+                                       cmd_groups, races, RACE_WINDOW));
+                    // fail() ends the run only once this process has stopped
+                    if (!finished) begin
+                        $display("run %s: %0d dumps, %0d command items, %0d report lines, %0d status lines, largest epoch %0d cycles",
+                                 test, eod_count, cmd_index, rep_index, sta_index, epoch_cycles_max);
+                        if (figure_on)
+                            $display("FIGURE epoch_cycles %0d", epoch_cycles_max);
+                        finished = 1'b1;
+                        $display("BENCH PASS");
+                    end
                     $finish;
                 end
                 default:

@@ -2,6 +2,7 @@
 """Generate the testbench runs of trk under tests/cases/ with their expected outputs."""
 
 import argparse
+import copy
 import json
 import math
 import os
@@ -27,6 +28,8 @@ WAVELENGTH = tuple(LIGHT / f for f in CARRIER_HZ)
 CHIP_LENGTH = tuple(LIGHT / f for f in CHIP_HZ)
 NOISE = 4.0                               # correlator noise per component, raw units
 EPOCH_S = 1e-3
+CORE_NS = 6.982
+FAB_NS = 10.0
 
 
 def load_config():
@@ -221,7 +224,7 @@ OP_END, OP_WORD, OP_EOD, OP_WAIT, OP_DELAY, OP_GAP = 0, 1, 2, 3, 4, 5
 OP_CMD_READY, OP_OUT_READY, OP_CORE_RESET, OP_FAB_RESET, OP_FIGURE, OP_LIMIT = 6, 7, 8, 9, 10, 11
 READY_LOW, READY_HIGH, READY_RANDOM, READY_COUNT = 0, 1, 2, 3
 KIND_END, KIND_WORD, KIND_MARKER, KIND_SEGMENT = 0, 1, 2, 3
-KIND_HEADER, KIND_PAYLOAD, KIND_CHECK = 1, 2, 4
+KIND_HEADER, KIND_PAYLOAD, KIND_CHECK, KIND_OPTION = 1, 2, 4, 5
 
 
 def core_line(op, tag=0, delta=0, sel=0, data=0):
@@ -255,6 +258,7 @@ class Run:
         self.epochs = []          # (epoch number, slot, log)
         self.notes = []
         self.open_epoch = False   # a dump is in the model and its epoch not yet processed
+        self.limit = 400000       # core cycles
 
     def commit_time(self, later=False):
         """Start of the first integration that a handover sent now is tracked in.
@@ -268,12 +272,16 @@ class Run:
     def event(self, *event):
         self.model.run([event])
 
+    def busy(self, channels):
+        self.event("busy", list(channels))
+
     # stream positions, as line numbers of the expected files
     def cmd_line(self):
         return len(self.model.commands)
 
     def rep_line(self):
-        return sum(len(item) if isinstance(item, list) else 1 for item in self.model.reports)
+        return sum(len(item) if isinstance(item, list) else len(item[1]) if item[0] == "option" else 1
+                   for item in self.model.reports)
 
     def sta_line(self):
         return sum(1 if item[0] in ("segment", "check") else len(item[0]) for item in self.model.status)
@@ -397,6 +405,8 @@ class Run:
             for item in stream[start:]:
                 if isinstance(item, list):
                     total += len(item)
+                elif item[0] == "option":
+                    raise SystemExit("%s: outbound words after an outcome group are not known" % self.name)
                 elif item[0] != "check":
                     total += len(item[0])
         return total
@@ -425,10 +435,10 @@ class Run:
         self.ctl.append(ctl_line(OP_FAB_RESET, phase_ps=phase_ps, reference=reference, data=level))
 
     # files
-    def write(self, root=CASES, figure=False, limit=400000):
+    def write(self, root=CASES, figure=False):
         directory = os.path.join(root, self.name)
         os.makedirs(directory, exist_ok=True)
-        ctl = [ctl_line(OP_LIMIT, data=limit)]
+        ctl = [ctl_line(OP_LIMIT, data=self.limit)]
         if figure:
             ctl.append(ctl_line(OP_FIGURE, data=1))
         ctl += self.ctl
@@ -444,15 +454,16 @@ class Run:
             if item[0] == "segment":
                 commands.append("%020x" % (KIND_SEGMENT << 76))
             else:
-                kind = KIND_WORD if item[0] == "word" else KIND_MARKER
+                kind = {"word": KIND_WORD, "marker": KIND_MARKER, "option": KIND_OPTION}[item[0]]
                 commands.append("%020x" % ((kind << 76) | (item[1] << 64) | item[2]))
         commands.append("%020x" % 0)
 
         reports = []
         for item in self.model.reports:
-            if isinstance(item, list):
-                for position, word in enumerate(item):
-                    kind = KIND_HEADER if position == 0 else KIND_PAYLOAD
+            if isinstance(item, list) or item[0] == "option":
+                first = KIND_HEADER if isinstance(item, list) else KIND_OPTION
+                for position, word in enumerate(item if isinstance(item, list) else item[1]):
+                    kind = first if position == 0 else KIND_PAYLOAD
                     reports.append("%018x" % ((kind << 68) | (0xFFFFFFFF << 32) | word))
             else:
                 reports.append("%018x" % (KIND_SEGMENT << 68))
@@ -480,7 +491,7 @@ class Run:
             "sta.hex": status,
         }
         limits = {"core.hex": 8192, "fab.hex": 8192, "ctl.hex": 512,
-                  "cmd.hex": 4096, "rep.hex": 8192, "sta.hex": 1024}
+                  "cmd.hex": 4096, "rep.hex": 8192, "sta.hex": 4096}
         for name, lines in files.items():
             if len(lines) > limits[name]:
                 raise SystemExit("%s/%s has %d lines, the testbench holds %d"
@@ -535,6 +546,53 @@ def check_first_word(run, line, log):
         raise SystemExit("%s: trigger line %d is not a word of set %d" % (run.name, line, log["epoch"]))
 
 
+def core_to_fab(cycles):
+    """Fab cycles of a delay given in core cycles."""
+    return int(round(cycles * CORE_NS / FAB_NS))
+
+
+def merge_outcome(run, other, log, first_command, first_report, channel):
+    """Make the channel's words and report of the last epoch an outcome that comes whole or not.
+
+    The run's model processed the epoch without the channel, the other model
+    with it. Everything else, in the streams and in the state after the
+    boundary step, must agree. The log's marker line moves behind the group.
+    """
+    def of_channel(item, is_report):
+        if is_report:
+            return isinstance(item, list) and item[0] & 0xFF == channel
+        return item[0] == "word" and item[1] & 0x3F == channel
+
+    for stream, first, is_report in (("commands", first_command, False), ("reports", first_report, True)):
+        without = getattr(run.model, stream)[first:]
+        with_channel = getattr(other, stream)[first:]
+        if [item for item in with_channel if not of_channel(item, is_report)] != without:
+            raise SystemExit("%s: the outcomes differ beyond channel %d" % (run.name, channel))
+        merged = []
+        for item in with_channel:
+            if of_channel(item, is_report):
+                merged.append(("option", item) if is_report else ("option",) + item[1:])
+            else:
+                merged.append(item)
+        positions = [i for i, item in enumerate(merged) if item[0] == "option"]
+        if not positions or positions[-1] + 1 >= len(merged):
+            raise SystemExit("%s: no entry follows the outcome group of channel %d" % (run.name, channel))
+        getattr(run.model, stream)[first:] = merged
+        if not is_report:
+            log["cmd_marker"] = first + [item[0] for item in merged].index("marker")
+
+    for name, value in vars(run.model).items():
+        if name in ("commands", "reports", "epoch_log", "satellite_epoch"):
+            continue
+        if name == "channels":
+            same = [(a is None and b is None) or (a is not None and b is not None and vars(a) == vars(b))
+                    for a, b in zip(value, other.channels)]
+            if not all(same):
+                raise SystemExit("%s: channel states differ between the outcomes" % run.name)
+        elif value != getattr(other, name):
+            raise SystemExit("%s: model field %s differs between the outcomes" % (run.name, name))
+
+
 # RUNS
 def build_workload(config):
     """Eight epochs of 36 satellites, back to back, after the configuration and handovers."""
@@ -577,8 +635,38 @@ def build_workload(config):
     return run
 
 
+def status_load(run, log, epochs):
+    """Status reads every 100 to 400 core cycles through the given epochs, both ports always ready.
+
+    A status reply and a report do not fit the outbound FIFO together, so
+    each often waits for the other to drain. None may be dropped.
+    """
+    # The reads stop about 2,000 core cycles before the boundary step, so that
+    # every reply in an epoch reports the same epoch register.
+    run.event("mask", tm.ABSENT, 0)
+    for epoch in epochs:
+        back_to_back_wait(run, log)
+        missing = {(run.rng.randrange(36), run.rng.randrange(3)) for _ in range(3)}
+        run.dump(epoch, missing=missing)
+        run.fab_wait(EOD_COUNT, run.eods)
+        elapsed = 0
+        while True:
+            gap = run.rng.randint(100, 400)
+            if elapsed + gap > 10400:
+                break
+            elapsed += gap
+            run.fab_delay(core_to_fab(gap))
+            run.send_status()
+        log = run.process()
+    run.event("mask", tm.ABSENT, tm.MASK32)
+    return log
+
+
 def build_overlap(config):
-    """Dumps offered as soon as dump_ready allows, so that they queue behind the filter."""
+    """Dumps offered as soon as dump_ready allows, so that they queue behind the filter.
+
+    Three more epochs follow with status reads every 100 to 400 core cycles.
+    """
     run = Run("overlap", seed=13, config=config)
     setup(run)
     mid_run = {
@@ -606,6 +694,7 @@ def build_overlap(config):
         log = run.process()
         if actions:
             check_first_word(run, trigger, log)
+    log = status_load(run, log, (6, 7, 8))
     final_status(run, log)
     return run
 
@@ -841,9 +930,11 @@ def build_errors(config):
     log = run.process()
 
     # epoch 4: a status reply read half way leaves seven words, so channel 0's
-    # report still fits and every later one is dropped. The interface gives no
-    # capacity to the word, so no report is sent to the exact limit. Dump 4
-    # waits until boundary 3 is surely over, because the reply reports it.
+    # report still fits. Channel 2's report waits for room until the port opens
+    # after the epoch, and every later one falls due while it waits and is
+    # dropped. The interface gives no capacity to the word, so no report is
+    # sent to the exact limit. Dump 4 waits until boundary 3 is surely over,
+    # because the reply reports it.
     back_to_back_wait(run, log)
     run.core_delay(400)
     run.ctl_wait(EOD_COUNT, run.eods + 1)
@@ -852,7 +943,7 @@ def build_errors(config):
     run.dump(4, channels=range(0, 36, 2))
     run.event("status_window", 3)
     run.send_status()
-    log = run.process(report_drop=range(2, 36))
+    log = run.process(report_drop=range(4, 36))
     run.ctl_wait(CMD_INDEX, run.after_marker(log))
     run.ctl_delay(300)
     run.out_ready(READY_RANDOM, 140)
@@ -1048,6 +1139,167 @@ def build_fabcut(config):
     return run
 
 
+# End-of-dump marker delays after the release is taken, in core cycles,
+# so that the release is taken 5 to 12 core cycles before the marker.
+RACE_DELAYS = (3, 4, 5, 6, 7, 8, 9, 10)
+
+
+def build_releaserace(config):
+    """A release of channel 0 taken just before the end-of-dump marker, with no epoch in progress.
+
+    Either the release is in force for the epoch and channel 0 has no words
+    and no report in it, or it waits for the boundary step and channel 0 has
+    its words and a report with every measurement present. The threshold is
+    0, so every measurement of a dump word is present.
+    """
+    config = dict(config, PTH=0)
+    run = Run("releaserace", seed=121, config=config)
+    run.limit = 600000
+    setup(run, channels=range(3))
+    run.dump(0, channels=range(3))
+    log = run.process()
+
+    for race in range(4 * len(RACE_DELAYS)):
+        if race:
+            run.fab_wait(CMD_INDEX, run.after_marker(log))
+            run.fab_delay(300)
+            run.send_handover(0, run.commit_time())
+            run.fence()
+        back_to_back_wait(run, log)
+
+        # the marker waits for the release, which waits for the dump words
+        epoch = race + 1
+        release = tm.release_packet(0)
+        hold = [core_line(OP_WAIT, sel=PKT_IN_COUNT, data=run.pkt_in_words + len(release)),
+                core_line(OP_DELAY, data=RACE_DELAYS[race % len(RACE_DELAYS)])]
+        words = run.dump(epoch, channels=range(3), before_eod=hold, model=False)
+        run.fab_wait(DUMP_COUNT, run.dump_words - 1)
+        run.send(release, model=False)
+
+        waiting = copy.deepcopy(run.model)
+        first_command, first_report = len(run.model.commands), len(run.model.reports)
+        run.event("packet", release)
+        run.event("dump", epoch, list(words))
+        waiting.run([("dump", epoch, list(words)), ("packet", release)])
+        log = run.process()
+        waiting.process()
+        merge_outcome(run, waiting, log, first_command, first_report, 0)
+
+    final_status(run, log)
+    return run
+
+
+# Delays from channel 34's last command word to the handover header of
+# channel 35, in fab cycles. The header is taken 16 to 46 core cycles before
+# the command-set marker, on both sides of the boundary step that commits
+# the release.
+HEADER_DELAYS = (206, 209, 212, 214, 216, 218, 220, 222, 224, 225, 226, 227)
+
+
+def build_handoverbusy(config):
+    """Handovers of a released channel while its report or command words of the last epoch are out.
+
+    Each is refused and counted, and the report and the command words keep
+    the values of their epoch. A handover once they are out is accepted.
+    """
+    run = Run("handoverbusy", seed=131, config=config)
+    run.limit = 600000
+    setup(run)
+    run.dump(0)
+    log = run.process()
+    epoch = 1
+
+    # headers of channel 35 swept across the end of the epoch that releases it
+    for delay in HEADER_DELAYS:
+        back_to_back_wait(run, log)
+        run.dump(epoch)
+        first = in_epoch_wait(run)
+        run.send(tm.release_packet(35))
+        run.fab_wait(CMD_INDEX, first + 35 * 3)
+        run.fab_delay(delay)
+        packet = tm.handover_packet(35, *run.sky.satellites[35].handover(run.rng))
+        run.send(packet, model=False)
+        log = run.process()
+        run.busy([35])
+        run.event("packet", packet)
+        run.busy([])
+
+        run.fab_wait(CMD_INDEX, run.after_marker(log))
+        run.fab_delay(300)
+        run.send_handover(35, run.commit_time())
+        run.fence()
+        epoch += 1
+
+    # channel 35's report waits behind a status reply that the processor holds back
+    back_to_back_wait(run, log)
+    run.dump(epoch)
+    in_epoch_wait(run)
+    run.send(tm.release_packet(35))
+    report_of_35 = run.rep_line() + 35 * 9
+    run.ctl_wait(REP_INDEX, report_of_35)
+    run.out_ready(READY_LOW)
+    run.fab_wait(REP_INDEX, report_of_35)
+    run.send_status()
+    log = run.process()
+    run.fab_wait(CMD_INDEX, run.after_marker(log))
+    run.fab_delay(300)
+    run.busy([35])
+    run.send(tm.handover_packet(35, *run.sky.satellites[35].handover(run.rng)))
+    run.busy([])
+    run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
+    run.ctl_delay(100)
+    run.out_ready(READY_HIGH)
+    run.core_wait(REP_INDEX, run.rep_line())
+    epoch += 1
+
+    # channels 1, 3 and 10 only
+    run.fab_wait(CMD_INDEX, run.after_marker(log))
+    run.fab_delay(300)
+    kept = (1, 3, 10)
+    for channel in range(36):
+        if channel not in kept and run.model.tracked[channel]:
+            run.send(tm.release_packet(channel))
+    run.fence()
+    back_to_back_wait(run, log)
+    run.dump(epoch, channels=kept)
+    log = run.process()
+    epoch += 1
+
+    # cmd_ready low through the epoch that releases channel 3, whose words
+    # of the set are unsent when its handover comes after the boundary step
+    run.ctl_wait(CMD_INDEX, run.after_marker(log))
+    run.cmd_ready(READY_LOW)
+    back_to_back_wait(run, log)
+    run.dump(epoch, channels=kept)
+    run.fab_wait(EOD_COUNT, run.eods)
+    run.fab_delay(core_to_fab(2000))
+    run.send(tm.release_packet(3))
+    log = run.process()
+    run.fab_delay(core_to_fab(12000))
+    run.busy([3])
+    run.send(tm.handover_packet(3, *run.sky.satellites[3].handover(run.rng)))
+    run.busy([])
+    run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
+    run.ctl_delay(100)
+    run.cmd_ready(READY_HIGH)
+    epoch += 1
+
+    # the next epoch without channel 3, then 3 handed over once its words are out
+    back_to_back_wait(run, log)
+    run.dump(epoch, channels=kept)
+    log = run.process()
+    epoch += 1
+    run.fab_wait(CMD_INDEX, run.after_marker(log))
+    run.fab_delay(300)
+    run.send_handover(3, run.commit_time())
+    run.fence()
+    back_to_back_wait(run, log)
+    run.dump(epoch, channels=kept)
+    log = run.process()
+    final_status(run, log)
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "overlap": build_overlap,
@@ -1059,6 +1311,8 @@ BUILDERS = {
     "fabreset": build_fabreset,
     "corereset": build_corereset,
     "fabcut": build_fabcut,
+    "releaserace": build_releaserace,
+    "handoverbusy": build_handoverbusy,
 }
 
 

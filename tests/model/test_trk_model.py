@@ -295,6 +295,19 @@ def test_handover_rules():
     assert [c for c in range(36) if model.tracked[c]] == [2]
 
 
+def test_handover_refused_while_busy():
+    model = started_model(channels=(0, 1))
+    model.dump(0, [])
+    model.packet_words(tm.release_packet(1))
+    model.process()
+    model.run([("busy", [1])])
+    model.packet_words(handover(1))
+    assert model.counters[tm.HANDOVER_REFUSED] == 1 and not model.tracked[1]
+    model.run([("busy", [])])
+    model.packet_words(handover(1))
+    assert model.counters[tm.HANDOVER_REFUSED] == 1 and model.tracked[1]
+
+
 def test_status_reply_registers():
     model = started_model(channels=(0, 33))
     model.dump(4, [])

@@ -7,7 +7,7 @@ rtl=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/packet}
 tests=${TESTS:-"config_commit config_refused boundary_timing handover handover_all handover_refused
     handover_truncated handover_cancel release malformed stray status_reply counter_saturate report
-    report_drop fab_reset_inbound core_reset_inbound fab_reset_outbound core_reset_outbound
+    report_drop report_expire handover_busy fab_reset_inbound core_reset_inbound fab_reset_outbound core_reset_outbound
     core_first_cycle overlapping_resets"}
 
 sources="$rtl/trk_sync.sv $rtl/trk_reset_sync.sv $rtl/trk_clock_gate.sv $rtl/trk_fifo_clear.sv

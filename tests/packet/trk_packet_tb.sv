@@ -65,6 +65,7 @@ module trk_packet_tb;
     logic          sat_done     = 1'b0;
     logic [5:0]    sat_channel  = '0;
     logic [2:0]    sat_present  = '0;
+    logic [35:0]   send_pending = '0;
     logic          state_req;
     logic          state_we;
     logic [7:0]    state_addr;
@@ -134,6 +135,7 @@ module trk_packet_tb;
         .sat_done              (sat_done),
         .sat_channel           (sat_channel),
         .sat_present           (sat_present),
+        .send_pending          (send_pending),
         .state_req             (state_req),
         .state_we              (state_we),
         .state_addr            (state_addr),
@@ -153,6 +155,7 @@ module trk_packet_tb;
         .count_cmd_dropped     (count_cmd_dropped),
         .count_absent          (count_absent),
         .tracked               (tracked),
+        .tracked_next          (),
         .echo_skip             (echo_skip),
         .configuration         (configuration)
     );
@@ -216,18 +219,23 @@ module trk_packet_tb;
         end
     end
 
-    // Handover writes may only touch untracked channels.
+    // Handover writes may only touch untracked channels that have no command
+    // words still to be sent.
+    logic [35:0] write_closed;
+
+    assign write_closed = tracked | send_pending;
+
     always @(posedge core_clk) begin
         if (state_req && state_gnt && state_we) begin
-            if (state_addr < 8'd216 && tracked[state_addr / 6]) begin
-                fail($sformatf("state write to tracked channel at %0d", state_addr));
+            if (state_addr < 8'd216 && write_closed[state_addr / 6]) begin
+                fail($sformatf("state write to tracked or pending channel at %0d", state_addr));
             end
-            if (state_addr >= 8'd216 && tracked[6'(state_addr - 8'd216)]) begin
-                fail($sformatf("dp write to tracked channel at %0d", state_addr));
+            if (state_addr >= 8'd216 && write_closed[6'(state_addr - 8'd216)]) begin
+                fail($sformatf("dp write to tracked or pending channel at %0d", state_addr));
             end
         end
-        if (ho_cov_req && ho_cov_gnt && tracked[ho_cov_addr / 7]) begin
-            fail($sformatf("covariance write to tracked channel at %0d", ho_cov_addr));
+        if (ho_cov_req && ho_cov_gnt && write_closed[ho_cov_addr / 7]) begin
+            fail($sformatf("covariance write to tracked or pending channel at %0d", ho_cov_addr));
         end
     end
 
@@ -476,6 +484,13 @@ module trk_packet_tb;
         epoch_done   = 1'b0;
         epoch_number = epoch_number + 8'd1;
         core_cycles(2);
+    endtask
+
+    task automatic pulse_epoch_start();
+        core_step();
+        epoch_busy = 1'b1;
+        core_step();
+        epoch_busy = 1'b0;
     endtask
 
     task automatic pulse_sat_done(input int channel, input logic [2:0] present);

@@ -401,6 +401,9 @@ task automatic test_report_drop();
     for (int channel = 1; channel <= 5; channel++) begin
         set_report_words(channel);
     end
+
+    // With the port held back, the second report and the status reply wait
+    // for room and come in that order once it opens.
     out_ready_budget = 0;
     core_cycles(4);
     pulse_sat_done(1, 3'b111);
@@ -409,13 +412,22 @@ task automatic test_report_drop();
     core_cycles(60);
     request.push_back(header(4, 0, 0));
     send_packet(request);
-    settle();
-    core_cycles(20);
+    wait_sent();
+    core_cycles(400);
     out_ready_budget = -1;
     receive_packet(words);
     check_report(words, 1, 3'b111, epoch_number);
+    receive_packet(words);
+    check_report(words, 2, 3'b111, epoch_number);
+    receive_packet(words);
+    if (words.size() != 14) begin
+        fail("status reply that waited for room missing");
+    end else begin
+        expect_equal("status reply header", words[0], header(9, 13, 0));
+        expect_equal("report_dropped_count in the reply that waited", words[12], 0);
+    end
     core_cycles(100);
-    expect_nothing_received("after the dropped packets");
+    expect_nothing_received("after the packets that waited");
 
     // Three reports in three cycles: the second waits, the third is dropped.
     core_step();
@@ -434,8 +446,94 @@ task automatic test_report_drop();
     check_report(words, 4, 3'b111, epoch_number);
     core_cycles(100);
     expect_nothing_received("after the third report");
-    counts[8] = 3;
+    counts[8] = 1;
     expect_counters(counts);
+endtask
+
+// A report still waiting for room when the next epoch starts is dropped.
+task automatic test_report_expire();
+    logic [31:0] words [$];
+    logic [31:0] counts [10] = '{default: 32'd0};
+    for (int channel = 1; channel <= 3; channel++) begin
+        set_report_words(channel);
+    end
+    out_ready_budget = 0;
+    core_cycles(4);
+    pulse_sat_done(1, 3'b111);
+    core_cycles(60);
+    pulse_sat_done(2, 3'b110);
+    core_cycles(200);
+    pulse_epoch_start();
+    core_cycles(20);
+    out_ready_budget = -1;
+    receive_packet(words);
+    check_report(words, 1, 3'b111, epoch_number);
+    core_cycles(100);
+    expect_nothing_received("after the report that expired");
+    pulse_sat_done(3, 3'b101);
+    receive_packet(words);
+    check_report(words, 3, 3'b101, epoch_number);
+    counts[8] = 1;
+    expect_counters(counts);
+endtask
+
+// HANDOVER WHILE THE LAST EPOCH'S WORDS ARE STILL READ
+task automatic test_handover_busy();
+    logic [31:0] words [$];
+    logic [31:0] counts [10] = '{default: 32'd0};
+
+    // command words of the last set still to be sent
+    track_channels(36'h80);
+    send_release(7);
+    settle();
+    boundary_step();
+    expect_equal("tracked after the release", tracked, 0);
+    send_pending = 36'h80;
+    send_handover(7);
+    settle();
+    check_memories("after a handover with command words to be sent");
+    counts[6] = 1;
+    expect_counters(counts);
+    boundary_step();
+    expect_equal("tracked after the refused handover", tracked, 0);
+    send_pending = '0;
+    send_handover(7);
+    expect_handover(7, 33);
+    settle();
+    check_memories("after the handover once the words were sent");
+    boundary_step();
+    expect_equal("tracked after the accepted handover", tracked, 36'h80);
+
+    // a report waiting for room
+    for (int channel = 8; channel <= 9; channel++) begin
+        set_report_words(channel);
+        for (int word = 0; word < 3; word++) begin
+            state_expected[channel*6+word] = state_mem[channel*6+word];
+        end
+        state_expected[216+channel] = state_mem[216+channel];
+    end
+    out_ready_budget = 0;
+    core_cycles(4);
+    pulse_sat_done(9, 3'b111);
+    core_cycles(60);
+    pulse_sat_done(8, 3'b111);
+    core_cycles(60);
+    send_handover(8);
+    settle();
+    check_memories("after a handover with its report waiting");
+    out_ready_budget = -1;
+    receive_packet(words);
+    check_report(words, 9, 3'b111, epoch_number);
+    receive_packet(words);
+    check_report(words, 8, 3'b111, epoch_number);
+    counts[6] = 2;
+    expect_counters(counts);
+    send_handover(8);
+    expect_handover(8, 33);
+    settle();
+    check_memories("after the handover once the report was out");
+    boundary_step();
+    expect_equal("tracked at the end", tracked, 36'h180);
 endtask
 
 // RESETS
@@ -731,6 +829,8 @@ task automatic run_test();
         "counter_saturate":   test_counter_saturate();
         "report":             test_report();
         "report_drop":        test_report_drop();
+        "report_expire":      test_report_expire();
+        "handover_busy":      test_handover_busy();
         "fab_reset_inbound":  test_fab_reset_inbound();
         "core_reset_inbound": test_core_reset_inbound();
         "fab_reset_outbound": test_fab_reset_outbound();

@@ -12,3 +12,5 @@ Each testbench run has a directory (`workload`, `overlap`, `cmdstall` and so on)
 | `cmd.hex` | expected command words and command-set markers |
 | `rep.hex` | expected report packets |
 | `sta.hex` | expected status replies, with a don't-care mask per word, and checks of the truncated count against untracked channels |
+
+Where the interface leaves the order of a packet and an end-of-dump marker free, one channel's command words and report of an epoch may come whole or not at all. `cmd.hex` and `rep.hex` then mark them as an outcome group (kind 5), and the testbench takes the group when its first word or report arrives and skips it otherwise. The n-th group of both files must be decided alike, and a run has no more groups than end-of-dump markers taken within 12 core cycles after an inbound word.
