@@ -16,6 +16,8 @@ A scenario is the ordered list of events that the testbench applies:
     ("busy", channels)                    from now on these channels still have a report or
                                           command words of the last epoch to be read, so a
                                           handover header for one of them is refused
+    ("status_waits",)                     the next status read finds no room in the outbound
+                                          FIFO and still waits at the next reset
 
 Packets between a dump and its process event were taken during that epoch and
 commit at its boundary; those after a process event and before the next dump
@@ -128,6 +130,7 @@ class TrkModel:
         self.epoch_log = []  # per processed epoch: what the generator and tests inspect
         self.masks = [MASK32] * STATUS_REGISTERS
         self.pending_check = None
+        self.next_status_waits = False
         self._reset_state()
 
     # RESETS
@@ -148,6 +151,7 @@ class TrkModel:
         self.next_status_window = CHANNELS
         self.unsent_previous = 0
         self.waiting_marker_drops = None
+        self.status_waiting = False
         self.current = None
         self.stray = False
 
@@ -163,6 +167,9 @@ class TrkModel:
     def fab_reset(self):
         if self.current is not None and self.current["kind"] != "malformed":
             self._count(TRUNCATED)
+        if self.status_waiting:
+            self._count(REPORT_DROPPED)
+            self.status_waiting = False
         self.current = None
         self.stray = False
 
@@ -175,6 +182,9 @@ class TrkModel:
             self._packet_word(bool(first), word & MASK32)
 
     def _packet_word(self, first, word):
+        if self.status_waiting:
+            raise ScenarioError("a packet behind a waiting status read is taken at a time "
+                                "the model does not know")
         if first:
             if self.current is not None and self.current["kind"] != "malformed":
                 self._count(TRUNCATED)
@@ -239,6 +249,10 @@ class TrkModel:
             self._commit()
 
     def _status_reply(self):
+        if self.next_status_waits:
+            self.next_status_waits = False
+            self.status_waiting = True
+            return
         if self.dumped is not None:
             self.status_in_epoch = True
             self.status_window = min(self.status_window, self.next_status_window)
@@ -420,6 +434,8 @@ class TrkModel:
                 self.pending_check = event[1]
             elif kind == "busy":
                 self.busy = set(event[1])
+            elif kind == "status_waits":
+                self.next_status_waits = True
             else:
                 raise ValueError("unknown event %r" % (kind,))
         return self

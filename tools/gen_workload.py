@@ -952,7 +952,7 @@ def build_errors(config):
 
 
 def build_fabreset(config):
-    """fab_rst_n alone at three phases: between epochs, in mid-handover and in mid-traffic."""
+    """fab_rst_n alone at four phases: twice between epochs, in mid-handover and in mid-traffic."""
     run = Run("fabreset", seed=81, config=config)
     setup(run, channels=list(range(0, 23)) + [35])
     run.dump(0)
@@ -980,16 +980,34 @@ def build_fabreset(config):
     run.fab_reset(1, 2200, reference=0)
     run.out_ready(READY_HIGH)
     run.event("fab_reset")
-    run.event("mask", tm.REPORT_DROPPED, 0)
     run.send(packet[15:])                                         # stray words
     run.send_handover(30, run.commit_time())
     run.fence()
 
-    # reset B in epoch 2: a configuration header taken, dump 3 held half way
+    # reset B between epochs: a status read waiting for room behind a reply half read
+    run.ctl_wait(STA_INDEX, run.sta_line())
+    run.out_ready(READY_COUNT, 3)
+    run.fab_wait(STA_INDEX, run.sta_line())
+    run.fab_delay(20)
+    run.send_status()
+    run.event("status_waits")
+    run.send_status()
+    run.fab_wait(FAB_RESETS, 2)
+    run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
+    run.ctl_delay(2000)
+    run.fab_reset(0, 3700, reference=0)
+    run.ctl_delay(8)
+    run.fab_reset(1, 4400, reference=1)
+    run.out_ready(READY_HIGH)
+    run.event("fab_reset")
+    run.fence()
+    run.event("mask", tm.REPORT_DROPPED, 0)
+
+    # reset C in epoch 2: a configuration header taken, dump 3 held half way
     run.dump(2)
     first = in_epoch_wait(run)
     run.send([(1, tm.header(tm.TYPE_CONFIG, 1, CONFIG_ADDRESS["QAA"]))])
-    run.fab_wait(FAB_RESETS, 2)
+    run.fab_wait(FAB_RESETS, 3)
     run.ctl_wait(CMD_INDEX, first + 8 * 3)
     run.ctl_wait(PKT_IN_COUNT, run.pkt_in_words)
     run.ctl_delay(500)
@@ -1001,15 +1019,15 @@ def build_fabreset(config):
     run.core_wait(CMD_INDEX, first + 6)
     log = run.process()
     check_first_word(run, first, log)
-    run.dump(3, split=(40, [core_line(OP_WAIT, sel=FAB_RESETS, data=2)]))
+    run.dump(3, split=(40, [core_line(OP_WAIT, sel=FAB_RESETS, data=3)]))
 
-    # reset C in epoch 3: a handover in the first cycle after it
+    # reset D in epoch 3: a handover in the first cycle after it
     first = run.cmd_line()
     run.ctl_wait(CMD_INDEX, first + 30)
     run.fab_reset(0, 6000, reference=1)
     run.ctl_delay(8)
     run.fab_reset(1, 300, reference=0)
-    run.fab_wait(FAB_RESETS, 3)
+    run.fab_wait(FAB_RESETS, 4)
     run.send_handover(24, run.commit_time(later=True))
     log = run.process()
     check_first_word(run, first, log)

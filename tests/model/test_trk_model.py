@@ -371,6 +371,30 @@ def test_fab_reset_counts_a_cut_packet():
     assert model.counters[tm.TRUNCATED] == 1 and model.counters[tm.MALFORMED] == 1
 
 
+def test_waiting_status_read_dropped_at_a_reset():
+    model = tm.TrkModel(fake_filter)
+    model.packet_words(tm.status_packet())
+    model.run([("status_waits",)])
+    model.packet_words(tm.status_packet())
+    assert len(model.status) == 1
+    with pytest.raises(tm.ScenarioError):
+        model.packet_words(tm.release_packet(0))
+
+    # fab reset drops and counts it
+    model.fab_reset()
+    model.packet_words(tm.status_packet())
+    assert len(model.status) == 2
+    assert model.status[-1][0][1 + tm.REPORT_DROPPED] == 1
+
+    # core reset discards it with the counters
+    model.run([("status_waits",)])
+    model.packet_words(tm.status_packet())
+    model.core_reset()
+    model.packet_words(tm.status_packet())
+    assert model.status[-1][0][1 + tm.REPORT_DROPPED] == 0
+    assert len([item for item in model.status if item[0] != "segment"]) == 3
+
+
 # RECORDED RUNS
 def test_recorded_runs_are_current(tmp_path):
     subprocess.run([sys.executable, os.path.join(ROOT, "tools", "gen_workload.py"), "--out", str(tmp_path)],
