@@ -51,27 +51,29 @@ scan-shift:
 	bash scripts/scan_shift/run.sh build/dft/placed.v $(CHAINS)
 
 # SIGN-OFF
-# The flow to GDS, the sign-off command, then the project's own checks on
-# the same database. Every step runs, and any failure fails the target.
+# The flow to GDS, the ECO passes, the sign-off command, then the project's
+# own checks on the same database. Every step runs, and any failure fails
+# the target.
 VARIANT ?= base
-RESULTS = build/flow/results/ihp-sg13g2/trk/$(VARIANT)
+SIGNED = $(VARIANT)_eco
+RESULTS = build/flow/results/ihp-sg13g2/trk/$(SIGNED)
 FINAL = $(RESULTS)/6_final.odb
 
 flow:
 	bash flow/run.sh FLOW_VARIANT=$(VARIANT)
 
-# ECO on the routed block of VARIANT, into flow variant VARIANT_eco
-# (flow/eco.sh; ECO_DRY=1 stops before the reroute).
-eco:
-	bash flow/eco.sh $(VARIANT) $(VARIANT)_eco
+# The ECO passes of flow/eco_passes.sh on the routed block of VARIANT, the
+# last into flow variant VARIANT_eco.
+eco: flow
+	bash flow/eco_passes.sh $(VARIANT)
 
-signoff: flow
+signoff: eco
 	status=0; \
-	signoff run signoff/trk.toml -D variant=$(VARIANT) -j $(JOBS) --out $(SIGNOFF_OUT)/$(VARIANT) || status=1; \
+	signoff run signoff/trk.toml -D variant=$(SIGNED) -j $(JOBS) --out $(SIGNOFF_OUT)/$(SIGNED) || status=1; \
 	$(MAKE) scan-shift PLACED=$(FINAL) CHAINS=$(RESULTS)/scan_chains.txt || status=1; \
 	bash scripts/reset_4state/run.sh || status=1; \
 	for corner in slow fast; do \
-	  bash flow/run.sh run FLOW_VARIANT=$(VARIANT) RUN_SCRIPT=$$PWD/scripts/clock_tree.tcl \
+	  bash flow/run.sh run FLOW_VARIANT=$(SIGNED) RUN_SCRIPT=$$PWD/scripts/clock_tree.tcl \
 	    RUN_LOG_NAME_STEM=clock_tree_$$corner TRK_CORNER=$$corner TRK_ODB=$$PWD/$(FINAL) || status=1; \
 	done; \
 	bash scripts/check_floorplan.sh $(FINAL) routed || status=1; \
@@ -80,7 +82,7 @@ signoff: flow
 
 # HAND-OFF
 handoff:
-	bash scripts/handoff/run.sh $(VARIANT)
+	bash scripts/handoff/run.sh $(SIGNED)
 
 clean:
 	rm -rf build/*

@@ -77,7 +77,11 @@ export PLACE_DENSITY ?= 0.65
 # Timing-driven placement begins by removing every buffer, the scan chains'
 # port buffers among them, so it stays off.
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 0
+# Routability-driven placement spreads the cells where the global router
+# would detour. Without it, run 033's placement routed globally with 839
+# nets over 300 um longer than their pin box (a 688 um net over 5.4 mm),
+# and repair at global route stopped at -2.7 ns.
+export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TRK_ROOT)/flow/ties.tcl
 export PRE_RESIZE_TCL = $(TRK_ROOT)/flow/pre_resize.tcl
 export POST_RESIZE_TCL = $(TRK_ROOT)/flow/place_repair.tcl

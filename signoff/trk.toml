@@ -3,7 +3,7 @@ design = "design.json"
 patience = 4
 
 [vars]
-variant = "base"                 # flow variant under build/flow/results
+variant = "base_eco"             # flow variant under build/flow/results, after the ECO passes
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/trk/$variant/1_2_yosys.v"
