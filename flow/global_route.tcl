@@ -7,3 +7,13 @@
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.35
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# HOLD AT GLOBAL ROUTE
+# Hold is left to the routed ECO, which repairs it on extracted wires. The
+# hold misses read here come from clock nets that the router detours: in
+# run 033 a gated clock whose leaf net was routed over 3.8 mm for a 1.3 mm
+# pin box read -2.11 ns at u_sequencer.u_datapath.handover_register, and
+# the buffers that repair_timing added for such misses raised congestion
+# until the incremental route stopped with GRT-0232. The margin below takes
+# no endpoint into hold repair at this stage; setup repair runs as before.
+set ::env(HOLD_SLACK_MARGIN) -10
