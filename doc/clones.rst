@@ -185,5 +185,11 @@ repair and -0.884 ns after it (slow corner, the repair's own log). In the
 signed-off block r022zi it meets timing, as every endpoint does (sign-off
 ``slack``, run 031). The enable slack of the gate before the copy was not
 measured with a built tree, and the command lists no switch that turns the
-copying off, so the two cases were not compared. The floorplan check counts
-219 gates against 218 at synthesis and fails on it (``signoff/pending``).
+copying off, so the two cases were not compared. The floorplan check counted
+219 gates against 218 at synthesis on those blocks and failed on it.
+
+In run 033 (the RTL of commit 5328539, ``make signoff``, variants base and
+base_eco) the tree stage's log names no ``clonenet`` and the routed block
+has 218 clock gates, 218 at synthesis (``scripts/check_floorplan.sh``
+passes that item). What made the builder copy the gate in runs 019 and
+032 and not in run 033 was not traced.

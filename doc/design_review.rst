@@ -149,7 +149,9 @@ repository cannot make yet.
      - * ``scripts/check_floorplan.sh``, utilization and outline on the
          placed block (runs 002 to 004)
        * the same check on the routed block: 54.5% on run 031's block
-         (r022zi), and the die area kept at RTL freeze (run 031)
+         (r022zi, the previous RTL), and the die area kept at RTL freeze
+         (run 031); 57.0% on run 033's block (base_eco), a miss that stays
+         open
    * - R11
      - The macro column leaves about 0.95 mm2 west of it. With all logic
        there, the west strip runs at 68% at synthesis and 82% after the tree

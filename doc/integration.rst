@@ -10,14 +10,16 @@ specification.
 
 .. note::
 
-   The routed block of run 031 (ECO variant r022zi) passes the sign-off
-   command (SIGNOFF PASS, ``signoff run signoff/trk.toml -D
-   variant=r022zi``) and our own clock tree and utilization checks, and
-   ``make handoff VARIANT=r022zi`` wrote the views below from it. RTL
-   freeze is declared (RTL of commit 41c26f0); the outline, pins and
-   supply pins are as they will stay. Open on that block: one clock gate
-   cloned by placement repair, and 60,576 placed instances against the
-   planned 33,000.
+   The block is not signed off. The routed block of run 033 (ECO variant
+   base_eco), which ``make signoff`` builds from a clean checkout, fails
+   the sign-off command on hold at the fast and typical corners (-0.235
+   ns at the handover registers) and its record, and our clock tree check
+   (slow core_clk 1.787 to 3.020 ns, skew 1.233 ns) and utilization
+   (57.0%); ``signoff/pending`` lists each miss. ``make handoff`` wrote
+   the views below from that block for early integration. RTL freeze
+   stands on the RTL of commit 5328539; the outline, pins and supply pins
+   are as they will stay. Run 031's r022zi, which passed the sign-off
+   command, is of the previous RTL.
 
 Pins
 ----
@@ -67,8 +69,10 @@ Clocks
 
 * ``core_clk`` (6.982 ns, 143.22 MHz) enters at the middle of the west edge.
   Our insertion delay from the pin to the registers is at most 2.7 ns, with
-  at most 0.6 ns of skew, at every corner (run 031's block: 2.066 to 2.665
-  ns at the slow corner, 0.855 to 1.208 ns at the fast one).
+  at most 0.6 ns of skew, at every corner. Run 033's block misses both:
+  1.787 to 3.020 ns at the slow corner and 0.789 to 1.425 ns at the fast
+  one, the latest sinks being the handover registers; plan the bank's
+  balance on the limits, not on these figures.
 * The correlator bank's registers that face our dump and command ports must
   see ``core_clk`` at the same mean arrival as ours. The top therefore
   balances the bank's tree against our pin arrival plus our insertion
@@ -187,9 +191,9 @@ Power
 * Our share of the static IR drop is 3% on each rail (36 mV at 1.2 V),
   counted from our TopMetal1 pins to the cells. The top level's drop up to
   those pins adds to ours, so the chip's IR limit less our 3% is what the top
-  level's grid may drop. On run 031's routed block (r022zi) the sign-off
-  run read 39.13 mW at the workload's activity (clock tree 13.94 mW) and a
-  static drop of 0.129% (1.54 mV, the worse rail), fed over the TopMetal1
+  level's grid may drop. On run 033's routed block (base_eco) the sign-off
+  run read 48.45 mW at the workload's activity (clock tree 22.49 mW) and a
+  static drop of 0.115% (1.38 mV, the worse rail), fed over the TopMetal1
   pins.
 
 Scan
@@ -234,33 +238,34 @@ Hand-off views
      - state
    * - GDS
      - full layout, TopMetal2 left empty
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - LEF abstract
      - outline, signal pins, ``VDD`` and ``VSS`` pins on TopMetal1,
        obstructions on Metal1 to TopMetal1
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - Liberty
      - one file per corner (slow 1.08 V 125 C, typical 1.2 V 25 C, fast
        1.32 V -40 C)
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - netlist
      - Verilog after scan insertion and routing
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - SPEF
      - one file, extracted by OpenRCX with the platform's rules
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - SDC
      - ``func`` and ``shift``, clocks named as their ports
-     - run 031 (r022zi)
+     - run 033 (base_eco, not signed off)
    * - stage-delay figures and clone record
      - worst delay of each lane stage, each cloned driver's fanout and slack
        before and after
      - ``doc/clones.rst`` and ``scripts/stage_balance.tcl``, with figures at
        placement
 
-``make handoff VARIANT=name`` writes all of these from a finished flow
-variant into ``build/handoff``; the views of the table were written by
-``make handoff VARIANT=r022zi`` (run 031) and are not kept in the
+``make handoff VARIANT=name`` writes all of these from the ECO variant
+``name_eco`` into ``build/handoff``; the views of the table were written by
+``make handoff VARIANT=base`` in the make-signoff clone (run 033) and are
+not kept in the
 repository. Each Liberty file is written in a session that loads only its own corner,
 from an SDC without ``set_driving_cell``. With several corners loaded, every
 view would get the slow clock-to-output. With a driving cell on the clock

@@ -895,12 +895,16 @@ derived again from the measured cell area (run 002).
 * The placed cell count is still well above the planned 33,000: run 008
   placed 50,707 instances with two lanes (44,318 logic cells at synthesis).
   The outline is derived again at RTL freeze from the routed block.
-* RTL freeze is declared on the RTL of commit 41c26f0 (unchanged since).
-  Derived again from run 031's routed block (ECO variant r022zi), which
-  fills the core to 54.5% (``scripts/check_floorplan.sh``, target 54%
-  within one point), the outline stays 1,471.68 x 2,207.52 um. That block
-  has 60,576 placed instances; the planned 33,000 is not met at freeze
-  (8,909 scan flip-flops, about 5,000 buffers for Liberty's fanout limit
+* RTL freeze was declared on the RTL of commit 41c26f0 with this outline,
+  derived again from run 031's routed block (ECO variant r022zi), which
+  filled the core to 54.5%. Three faults mended in commit 5328539 changed
+  the RTL after that; the freeze now stands on the RTL of that commit,
+  and the outline is kept. The block that ``make signoff``
+  builds from the RTL of commit 5328539 (run 033, ECO variant base_eco)
+  fills the core to 57.0% (``scripts/check_floorplan.sh``, target 54%
+  within one point: a miss; that run's ECO pass does not size the leaf
+  clock buffers down, which took run 031's block from 56.2% to 54.5%) and has 61,031 placed instances; the planned 33,000 is not met
+  (8,910 scan flip-flops, about 5,000 buffers for Liberty's fanout limit
   of 8, the clock tree, hold and tie cells).
 
 Macros
@@ -1004,8 +1008,9 @@ Logic regions
        and whatever part of the core logic the placer puts there
 
 Every region is held to a placed density of at most 65% by
-``scripts/check_floorplan.sh``. On the placed block of flow variant r022
-(run 019) the west strip holds 42.5%, the north band 51.5% and the gaps and
+``scripts/check_floorplan.sh``. On run 033's routed block (base_eco) the
+west strip holds 56.1% and the north band 56.9%. On the placed block of
+flow variant r022 (run 019) the west strip held 42.5%, the north band 51.5% and the gaps and
 bands 27.7% to 44.8% (in run 010, with the taller gaps, the west strip held
 60.0% and the north band 47.2%). Where the lane cluster (lanes, register
 file and sequencer) stands is left to the placer; it was not read for this

@@ -53,3 +53,8 @@ run,record,stage,die_um,lanes,logic_cells_synth,placed_cells,cell_area_um2,utili
 032,032-placement-repair.rst,placed pl8 (commit 4ec6fea: weak drivers; legalised; repaired again; eight threads),1471.68x2207.52,2,,54389,,51.3,-0.262,-1.55,-0.670,,,
 032,032-placement-repair.rst,GDS r032 (full flow of commit 4ec6fea; the ECO's extraction; utilization 56.6%; 219 clock gates),1471.68x2207.52,2,,,,56.6,-0.748,-11.94,-0.288,0,0,99
 032,032-placement-repair.rst,ECO GDS and full sign-off r032b (first pass on r032; no clock settings; SIGNOFF FAIL slack and electrical; slow tree skew 0.997 ns),1471.68x2207.52,2,,60329,1188189,56.8,-0.155,-0.15,0.040,0,0,
+033,033-rtl-mends-make-signoff.rst,placed r033 (RTL of commit 5328539; flow of commit 4ec6fea),1471.68x2207.52,2,,,,,-0.006,,,,,
+033,033-rtl-mends-make-signoff.rst,placed r033r and CI (routability-driven placement; commits f8a21f2 and 9ea56d5),1471.68x2207.52,2,46534,,,51.8,-0.059,-0.06,-0.523,,,
+033,033-rtl-mends-make-signoff.rst,global route base (make signoff; no hold repair there),1471.68x2207.52,2,46534,,,,-0.713,-17.62,-2.065,0,,
+033,033-rtl-mends-make-signoff.rst,GDS base (make signoff; the ECO's extraction),1471.68x2207.52,2,46534,,,,-0.398,-4.42,-0.975,0,0,132
+033,033-rtl-mends-make-signoff.rst,ECO GDS and full sign-off base_eco (make signoff; SIGNOFF FAIL slack and record; clock tree slow skew 1.233 ns),1471.68x2207.52,2,46534,61031,1197573,57.1,0.069,0,-0.235,0,0,281

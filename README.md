@@ -13,53 +13,78 @@ with OpenROAD-flow-scripts and our own Tcl hooks, for a core clock of
 143.22 MHz (6.982 ns) and a fabric clock of 100 MHz. Because the block is one
 level, the timing that the sign-off command reports is its flat timing.
 
-![Routed block, run 031](doc/img/routed.png)
+![Routed block, run 033](doc/img/routed.png)
 
-The picture shows the routed block of run 031 (ECO variant r022zi: four
-passes of the scripted ECO on run 019's block, the last with smaller leaf
-clock buffers), as the flow's final report step writes it: the macro column
-on the east edge, south to north the two dump RAMs, the three covariance
-RAMs and the state RAM (mirrored, its pins facing north), with 120 um gaps
-(40 um under the state RAM) and a 30 um capture band under each two-port
-macro; the logic in the west strip and in the north band, which spans the
-core above the column. `doc/img/placed.png` shows run 010 after global
-routing, written by `scripts/layout_picture.tcl`.
+The picture shows the routed block of run 033 (ECO variant base_eco, made
+by `make signoff` from a clean clone; not signed off), as the flow's final
+report step writes it: the macro column on the east edge, south to north
+the two dump RAMs, the three covariance RAMs and the state RAM (mirrored,
+its pins facing north), with 120 um gaps (40 um under the state RAM) and a
+30 um capture band under each two-port macro; the logic in the west strip
+and in the north band, which spans the core above the column.
+`doc/img/placed.png` shows run 010 after global routing, written by
+`scripts/layout_picture.tcl`.
 
 ## Status
 
-The figures below come from run 031 (`runs/031-leaf-buffers.rst`): ECO
-variant r022zi, built on the routed block of run 019 (flow variant r022,
-the RTL of commit 41c26f0 with the flow files of commit dd2e98d) by the
-ECO passes of run 029 (r022za, commit bd2e40e), run 030 (r022ze and its
-third pass r022zf, commit f09345f; r022zf's antenna rounds finished in run
-031 with commit c02ce9a's scripts) and run 031 (r022zi, commit 1a0e557:
-leaf clock buffers sized down, split buffers of SRAM outputs checked after
-legalisation), and from its sign-off
-run (`signoff run signoff/trk.toml -D variant=r022zi --record -j 8`),
-unless a row names another source. The block is one level, so the
-command's timing is its flat timing.
+**The block is not signed off.** The figures below come from run 033
+(`runs/033-rtl-mends-make-signoff.rst`): `make signoff JOBS=7 NUM_CORES=8`
+on a clean clone of commit 9ea56d5 with an empty HOME, brought to commit
+c868825 during its global route (that commit changes only
+`flow/eco_passes.sh`, whose passes now leave a stamp of their inputs). It
+built flow variant `base` from synthesis to GDS (the RTL of commit
+5328539, unchanged since, with the flow of commit 9ea56d5), ran the one
+ECO pass of `flow/eco_passes.sh` into `base_eco`, and checked `base_eco`
+with the sign-off command and our own scripts, in 281 minutes. A row names
+another source where it has one. The block is one level, so the command's
+timing is its flat timing.
 
-The sign-off command reads SIGNOFF PASS trk: 29 passed; frozen, rebuilt,
-levels, faults and record had nothing to judge. Our own clock tree check
-now passes at both corners (slow 2.066 to 2.665 ns, skew 0.5996 ns against
-0.6 ns: 0.4 ps of margin), and utilization passes (54.5%). Two rows of
-`signoff/pending` stay open: one cloned clock gate (219 against 218 at
-synthesis) and the placed cell count (60,576 against about 33,000). Timing
-at placement meets our goal since run 032 (WNS -0.262 ns with the flow of
-commit 4ec6fea; that flow has not yet made a signed-off block). RTL freeze is declared on the RTL of commit
-41c26f0, unchanged since, with the outline of 1,471.68 x 2,207.52 um,
-which the routed block fills to 54.5%.
+The sign-off command read SIGNOFF FAIL trk: 27 passed; failed slack (hold
+-0.235 ns at the fast corner on 28 endpoints and -0.140 ns at the typical
+one on 6, in func and shift, at the handover registers) and record
+(`runs/signoff.csv` holds the figures of the previous RTL's block). Setup
+passes (+0.069 ns at the slow corner). Our clock tree check fails (slow
+core_clk 1.787 to 3.020 ns, skew 1.233 ns; fast skew 0.635 ns) and so
+does utilization (57.0% against 54%). The scan shift and four-state reset
+simulations and the stage balance pass. `make signoff` exits 2. Each miss
+stands in `signoff/pending` with its figure. The cause of the hold and
+clock misses is one clock branch, read in the run record: the handover
+registers' clock gate stands 440 um from its driver and 330 um from its
+own tree's root.
+
+The earlier block, run 031's r022zi, which passed the sign-off command,
+is of the RTL before commit 5328539 and is no longer the design's block.
+It was made from run 019's routed block (flow variant r022, the RTL of
+commit 41c26f0 with the flow files of commit dd2e98d) by four ECO passes
+run by hand at four commits of the ECO scripts: r022za at commit bd2e40e
+(run 029), r022ze and r022zf at commit f09345f (run 030; r022zf's antenna
+rounds finished with commit c02ce9a's scripts in run 031) and r022zi at
+commit 1a0e557 (run 031). Those scripts stay in the tree (`flow/eco.sh`
+and the Tcl files it sources); each pass's settings are in its run
+record.
 
 Closed:
 - Specification, interface, review table and integration notes (`doc/`).
 - Bit-exact reference model, schedule generator (both lane counts) and the
   recorded eight-epoch, 36-satellite workload.
-- Full RTL at `LANES` = 2. The bench passes all its runs (14 items of the
-  bench check), coverage and both mutant bars pass (four survivors, below).
-  All of these run in CI.
-- The flow to GDS: scan, clock tree with an own clock buffer per SRAM and
-  clock-net repairs after the tree, global route with no overflow, detailed
-  route to 0 violations, antenna repair, fill and GDS (runs 011 to 028).
+- Full RTL at `LANES` = 2, with three faults mended in commit 5328539:
+  reports and status replies wait for room in the outbound FIFO instead of
+  being dropped while `pkt_out_ready` is 1; a release racing the
+  end-of-dump marker is in force for a whole epoch or not at all; a
+  handover is refused while the channel's last report or command words
+  are still to be read. Each has a bench run that fails on the RTL before
+  the mend and passes now (`overlap`, `releaserace`, `handoverbusy`; run
+  033). The bench passes all its runs (16 items of the bench check), coverage
+  (99.2% of lines, 97.3% of branches) and both mutant bars pass (four
+  survivors, below). All of these run in CI.
+- `make signoff` builds the block from a clean checkout: the flow to GDS,
+  the ECO passes of `flow/eco_passes.sh` with their settings, the sign-off
+  command and our own checks on the ECO variant (run 033). `make handoff`
+  writes the hand-off views of the same variant.
+- The flow to GDS: scan, routability-driven placement (commit f8a21f2),
+  clock tree with an own clock buffer per SRAM and clock-net repairs after
+  the tree, global route with no overflow and no hold repair (commit
+  9ea56d5), detailed route to 0 violations, antenna repair, fill and GDS.
 - The scripted ECO on the routed block (`flow/eco.sh`): unchanged cells
   locked, a buffer behind a slow clock gate and at slow clock pins, the
   tree trimmed of surplus delay buffers, sizing in rounds with the
@@ -79,72 +104,44 @@ Closed:
   insertion cap; cells can be moved by name (`ECO_MOVE`), and a split
   buffer that legalisation puts over `ECO_SPLIT_MOVE` from its spot is
   taken out again (run 031).
-- Sign-off of run 031 (r022zi): SIGNOFF PASS trk, 29 classes passed (lock,
-  design, bench, placement, size, structure, grid, antenna, macros,
-  crossings, coverage, equiv, parasitics, electrical, corners, slack,
-  mutants, gatesim, constrained, clocks, exceptions, sdc, power, ir,
-  routing, rtl, lvs with the SRAMs as the kit's black boxes, drc with
-  density not checked, goals); frozen, rebuilt, levels, faults and record
-  had nothing to judge. Power 39.13 mW (clock 13.94 mW), static IR drop
-  0.129%. Run 030's r022zda also passed (44.51 mW).
-- Clock tree (`scripts/clock_tree.tcl` on r022zi, one corner a session):
-  core_clk slow 2.066 to 2.665 ns, skew 0.5996 ns; fast 0.855 to 1.208 ns,
-  skew 0.353 ns; fab_clk slow 1.139 to 1.243 ns, fast 0.483 to 0.528 ns
-  (pass; `runs/reports/031/clock_tree.txt`). The slow skew has 0.4 ps of
-  margin.
-- Utilization 54.5% on the routed block, region densities west strip
-  46.3% and north band 56.9% (`scripts/check_floorplan.sh` on r022zi;
-  `runs/reports/031/floorplan_routed.txt`).
-- RTL freeze: the RTL of commit 41c26f0, unchanged since, with the outline
-  1,471.68 x 2,207.52 um (run 031).
-- Hand-off views of r022zi from `make handoff VARIANT=r022zi` (run 031):
-  GDS, LEF, netlist, SPEF, SDC per mode, Liberty for three corners (each
-  corner in a session of its own, from an SDC without `set_driving_cell`),
-  the lane stage figures and the clone record (`build/handoff/r022zi`, not
-  committed).
-- CI (`.ci/run`, which calls `make test`) passed in 863 s on the landing of
-  commit 57e85e5, again (exit 0, 17 of 17 scan checks, about 34 minutes
-  beside a flow run of seven threads) on a clean clone of commit 5063c61
-  with an empty HOME on a new machine, and again (exit 0, 17 of 17, 14
-  minutes) on a clean clone of commit b198dc9 with an empty HOME (run 029),
-  and again (exit 0, 17 of 17, 11 minutes, beside an ECO run of seven
-  threads) on a clean clone of commit 9525330 with an empty HOME (run 031),
-  and again (every step passed, 17 of 17, 13 minutes, beside a flow run of
-  eight threads) on a clean clone of commit 296fc24 with an empty HOME
-  (run 032), and on a clean clone of commit 2810843 (exit 0, 17 of 17,
-  15 minutes; run 032).
-- Timing at placement (run 032, commit 4ec6fea): WNS -0.262 ns, TNS
-  -1.55 ns at the slow corner with the fitted estimates, scan flops, clock
-  gates, OCV and uncertainty in (`flow/timing.tcl` on `3_place.odb` of a
-  full flow run from synthesis, variant r032), against our goal of
-  -0.35 ns. The flow had read -1.042 ns there (CI on commit 9525330): the
-  resize stage timed the lockup latch's hop without its bound, and three
-  repair passes left weak gates on long nets (`flow/place_repair.tcl`).
-  The RTL is unchanged; the worst paths left are the lane's stage 1 to 2
-  and 2 to 3 paths.
+- On run 033's block, these checks of the sign-off command pass: design,
+  size, placement, structure, grid, antenna, crossings, equiv, macros,
+  bench, coverage, parasitics, electrical, corners, exceptions, clocks,
+  constrained, sdc, routing, power (48.45 mW, clock 22.49 mW), gatesim,
+  ir (0.115%), lvs (the SRAMs as the kit's black boxes), mutants, rtl, drc
+  (density not checked) and goals.
+- CI (`.ci/run`, which calls `make test`) passed on a clean clone of
+  commit 9ea56d5 with an empty HOME (exit 0, 17 of 17 scan checks, 17
+  minutes, beside the make-signoff run; run 033), as it had on earlier
+  commits (runs 029 to 032).
+- Timing at placement: WNS -0.059 ns, TNS -0.06 ns at the slow corner
+  (`flow/timing.tcl` on `3_place.odb`, CI on commit 9ea56d5 and make
+  signoff alike), against our goal of -0.35 ns.
+- RTL freeze stands on the RTL of commit 5328539, unchanged since, with
+  the outline 1,471.68 x 2,207.52 um kept from run 031.
+- The clock gate copy of earlier runs: in run 033 the clock tree builder
+  copied no gate (218 gates, 218 at synthesis).
 
 Open (the next work):
-- One clock gate cloned by the clock tree builder (219 against 218 at
-  synthesis): `clock_tree_synthesis` copies `u_ingest.u_divide_gate`,
-  whose 34 registers lie in two groups 1.7 mm apart, before any repair
-  runs (its log names `clonenet_1_u_ingest.divide_clk` in runs 019 and
-  032). The earlier reading, a copy by the placement repair, was wrong;
-  keeping gates out of that repair (commit 0070b97) does not remove it.
-  The command lists no switch for it; the copy is in `doc/clones.rst`.
-- A block from the current flow: run 032's r032 (placement of commit
-  4ec6fea, WNS -0.262 ns) with one ECO pass, r032b, fails sign-off on one
-  setup endpoint (-0.155 ns) and two pins 0.5% over Liberty's capacitance,
-  and its clock tree misses (slow skew 0.997 ns, insertion 2.781 ns). It
-  has the cloned gate too. Further ECO passes are the next work.
-- The placed cell count, 60,576, against the planned 33,000. The frozen
-  RTL has 8,909 scan flip-flops, and Liberty's fanout limit of 8 brings
-  about 5,000 fanout buffers; the count stands as a miss at freeze.
-- The slow corner's clock skew passes by 0.4 ps; r022zj (floor 2.10 ns,
-  cap 2.62 ns: skew 0.579 ns, setup +0.072 ns on its own extraction) was
-  built for more margin and kept one antenna net after six rounds.
-
+- Hold at the fast and typical corners (-0.235 ns, 28 endpoints) and the
+  clock tree (slow core_clk 3.020 ns, skew 1.233 ns): the handover
+  branch. A second ECO pass by hand (base_eco2: the gate re-parented higher
+  up the tree and moved next to its tree's root) is in the run record; it
+  is not in `flow/eco_passes.sh` and has not been signed off. The earliest
+  sinks (1.787 ns) also need a skew floor.
+- Utilization 57.0% against 54%: pass 1 does not size the leaf clock
+  buffers down (`ECO_LEAF_SLEW`, which took run 031's block from 56.2% to
+  54.5%).
+- `runs/signoff.csv` still holds the previous RTL's block; it is renewed
+  with `--record` once a block of this RTL is signed off.
+- The placed cell count, 61,031, against the planned 33,000. The RTL has
+  8,910 scan flip-flops, and Liberty's fanout limit of 8 brings about
+  5,000 fanout buffers; the count stands as a miss.
 
 ## Targets and results
+
+Unless a row names another source, the figures are run 033's (`make
+signoff`, variant base_eco).
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
@@ -152,27 +149,27 @@ Open (the next work):
 | schedule epoch | at most 12,900 cycles (our limit) | 12,491 cycles (341 per satellite) | `tools/gen_schedule.py --check` |
 | lane latency | exactly 4 cycles | 4 cycles, 200,000 vectors bit-exact | `tests/lane/run.sh` |
 | covariance read to write-back | at most 7 cycles | 7 cycles | `tools/gen_schedule.py --check` |
-| lane stage balance | within 0.7 ns | 4.66, 4.59, 4.35, 4.67 ns, spread 0.326 ns, on the lane alone | `scripts/stage_balance.tcl`, commit 41c26f0 |
+| lane stage balance | within 0.7 ns | 4.66, 4.59, 4.35, 4.67 ns, spread 0.326 ns, on the lane alone | `scripts/stage_balance.tcl` in make signoff |
 | bit-exact workload | eight epochs, 36 satellites | every command, report and status word matches | bench |
-| coverage | 90% of lines and branches | 98.8% of lines, 95.8% of branches | sign-off `coverage`, run 025 |
-| mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants`, run 025 |
-| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.262 ns, TNS -1.55 ns with the fitted estimates (pass; -1.042 ns before run 032) | `flow/timing.tcl` on run 032's `3_place.odb`, commit 4ec6fea |
-| core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.943 ns, TNS -25.81 ns (fitted estimates, propagated clocks) | run 019, `flow/tree_repair.tcl` |
-| setup, routed, extracted | slack at least 0 in every mode and corner | func +0.035, +2.611, +3.232 ns at slow, typical, fast; shift +3.479, +4.924, +5.702 ns; TNS 0 (pass) | sign-off `slack`, run 031 (r022zi) |
-| hold, routed, extracted | slack at least 0 | func +0.111, +0.082, +0.030 ns at slow, typical, fast; shift the same (pass) | sign-off `slack`, run 031 (r022zi) |
-| insertion delay | at most 2.7 ns | core_clk slow 2.066 to 2.665 ns, fast 0.855 to 1.208 ns; fab_clk slow 1.139 to 1.243 ns (pass) | `scripts/clock_tree.tcl`, run 031 (r022zi) |
-| skew | at most 0.6 ns | core_clk 0.5996 ns slow (pass by 0.4 ps), 0.353 ns fast | same |
-| electrical | Liberty's slew, capacitance, fanout 8 | pass | sign-off `electrical`, run 031 (r022zi) |
-| clock-pin slew | at most 150 ps at the typical corner | 86 ps (pass) | sign-off `clocks`, run 031 (r022zi) |
-| placed cells | about 33,000 | 60,576 (run 019: 59,637) (miss) | sign-off `placement`, run 031 (r022zi) |
-| utilization | 54% on the routed block | 54.6% by sign-off, 54.5% by `scripts/check_floorplan.sh` (west strip 46.3%, north band 56.9%, limit 65%) (pass) | run 031 (r022zi) |
-| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | run 031 (r022zi), sign-off `routing` |
-| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna`, run 031 (r022zi) |
-| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1), kept at RTL freeze | runs 007 to 019, run 031 |
-| static IR drop | 3% per rail | 0.129% (1.54 mV), the worse rail | sign-off `ir`, run 031 (r022zi) |
-| power (workload) | not specified | 39.13 mW (clock 13.94 mW) | sign-off `power`, run 031 (r022zi) |
-| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the placed database | `scripts/scan_shift/run.sh` in `make test` |
-| reset behaviour | no control output unknown after reset | passes | `scripts/reset_4state/run.sh` in `make test` |
+| coverage | 90% of lines and branches | 99.2% of lines, 97.3% of branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 | 90% and 95% (four survivors, below) | sign-off `mutants` |
+| core clock, slow corner, at placement | WNS no worse than -0.35 ns (our goal) | WNS -0.059 ns, TNS -0.06 ns with the fitted estimates (pass) | `flow/timing.tcl` on `3_place.odb` |
+| core clock, slow corner, after the tree | 6.982 ns, setup uncertainty 0.21 ns, 5% derate | WNS -0.112 ns, TNS -0.57 ns (fitted estimates, propagated clocks) | `flow/tree_repair.tcl`, variant base |
+| setup, routed, extracted | slack at least 0 in every mode and corner | func +0.069, +2.683, +3.199 ns at slow, typical, fast; shift +3.770, +5.079, +5.798 ns (pass) | sign-off `slack` |
+| hold, routed, extracted | slack at least 0 | func +0.090, -0.140, -0.235 ns at slow, typical, fast; shift the same to 0.1 ps (miss: 28 endpoints at fast, TNS -2.504 ns) | sign-off `slack` |
+| insertion delay | at most 2.7 ns | core_clk slow 1.787 to 3.020 ns (miss), fast 0.789 to 1.425 ns; fab_clk slow 1.217 to 1.305 ns | `scripts/clock_tree.tcl` |
+| skew | at most 0.6 ns | core_clk 1.233 ns slow, 0.635 ns fast (miss); fab_clk 0.089 ns slow | same |
+| electrical | Liberty's slew, capacitance, fanout 8 | pass | sign-off `electrical` |
+| clock-pin slew | at most 150 ps at the typical corner | 124 ps (pass) | sign-off `clocks` |
+| placed cells | about 33,000 | 61,031 (miss) | sign-off `placement` |
+| utilization | 54% on the routed block | 57.1% by sign-off, 57.0% by `scripts/check_floorplan.sh` (miss; west strip 56.1%, north band 56.9%, limit 65%) | both |
+| routing | no overflow, no router violation | 0 overflow at global route; detailed route 0 violations; sign-off's router check passes | flow logs, sign-off `routing` |
+| DRC, LVS, antennas | clean | DRC passes (density not checked), LVS clean (SRAMs as the kit's black boxes), antennas pass | sign-off `drc`, `lvs`, `antenna` |
+| outline | 1.5:1 | die 1,471.68 x 2,207.52 um (1.50:1) | runs 007 to 033 |
+| static IR drop | 3% per rail | 0.115% (1.38 mV), the worse rail | sign-off `ir` |
+| power (workload) | not specified | 48.45 mW (clock 22.49 mW) | sign-off `power` |
+| scan | eight chains, full scan | eight chains balanced by flop count, lockup latch between the fab_clk and core_clk parts; shift simulation passes on the routed netlist (17 of 17) | `scripts/scan_shift/run.sh` in make signoff and (placed) in `make test` |
+| reset behaviour | no control output unknown after reset | passes (24 of 24) | `scripts/reset_4state/run.sh` |
 
 Known weaknesses of the filter and of the tests are listed in the
 specification (section "Known limitations"), in the run records and in
@@ -187,9 +184,9 @@ counter's saturation, which no short bench reaches.
 | --- | --- |
 | `make test` | the test command that CI runs: schedule and model checks, lane and unit tests, the four-state reset simulation, the bench, coverage and mutants through `signoff run`, the flow through placement with its checks, `signoff run --early` and the floorplan check, and the scan shift simulation |
 | `make flow VARIANT=name` | the flow to GDS into `build/flow`, in flow variant `name` (default `base`) |
-| `make signoff VARIANT=name` | the flow, then `signoff run signoff/trk.toml -D variant=name`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance |
-| `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record, into `build/handoff` |
-| `make eco VARIANT=name` | `flow/eco.sh name name_eco` |
+| `make signoff VARIANT=name` | the flow, the ECO passes of `flow/eco_passes.sh` into variant `name_eco`, then `signoff run signoff/trk.toml -D variant=name_eco`, the scan shift and four-state simulations, the clock tree check at both corners, the floorplan check on the routed block and the stage balance, all on `name_eco` |
+| `make handoff VARIANT=name` | GDS, netlist, SPEF, SDC, a Liberty view per corner, the LEF abstract, the lane stage figures and the clone record of variant `name_eco`, into `build/handoff` |
+| `make eco VARIANT=name` | the flow, then `flow/eco_passes.sh name`: each ECO pass with its settings, the last into `name_eco`; a pass whose inputs (source database, settings, flow scripts and constraints) match its `eco_pass.stamp` is skipped |
 | `flow/eco.sh source eco [finish]` | the scripted ECO on a finished variant's routed database, on its extracted wires: buffers for registers far from their clock buffer, sizing and pin swaps for setup, useful skew (`flow/useful_skew.tcl`), weak drivers on long nets near the critical paths sized up or buffered (`flow/weak_drivers.tcl`), stronger drivers for slew, split nets for capacitance (and SRAM output nets over `ECO_MACRO_CAP`), delay cells for hold; then new global routes for the touched nets, antenna diodes, every signal net routed again inside its guides, antenna rounds, fill and the flow's report and GDS steps (`ECO_DRY=1` stops before the reroute; `finish` resumes from the ECO's routed database; `antenna` runs more antenna rounds on a copy of a finished ECO variant) |
 | `flow/run.sh place` | the flow through placement into `build/flow` |
 
