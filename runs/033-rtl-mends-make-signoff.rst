@@ -271,8 +271,23 @@ wire), fast hold from -0.235 ns to -0.007 ns and the estimated core_clk
 arrivals to 1.787 to 2.605 ns. It sets no skew floor, so it cannot close
 the 0.6 ns skew on its own.
 
-At the time this record was written its detailed route was in its second
-iteration (8,587 violations); its result is not part of this record.
+With the extracted wires kept its repair read setup +0.133 ns, hold
++0.140 ns slow and +0.051 ns fast. After its reroute (0 violations; 17
+antenna nets in the first round, its later rounds not read), in its own
+extraction: slow setup +0.157 ns, but hold -0.341 ns slow (TNS -2.46 ns)
+and -0.276 ns fast (TNS -3.52 ns), worse than base_eco. Its hold
+endpoints were not read, and no sign-off or clock tree check was run on
+it, so the idea is not judged beyond this: moving and re-parenting the
+gate by hand, with the new wires estimated during the repair, did not
+hold once routed.
+
+The sign-off command again on base_eco, in the working tree with the
+pending rows of commit 73a70e8 (``signoff run signoff/trk.toml -D
+variant=base_eco -j 6 --out build/signoff/base_eco_main``, 17:35 to
+18:29; a copy of the clone's base_eco with the same ``6_final.odb``,
+sha1 44df298): SIGNOFF OPEN trk (not signed off), 28 passed; open slack
+and record with the same figures; lock passed here, since the working
+tree has the lock folder beside it.
 
 What was not done
 -----------------

@@ -47,7 +47,9 @@ passes (+0.069 ns at the slow corner). Our clock tree check fails (slow
 core_clk 1.787 to 3.020 ns, skew 1.233 ns; fast skew 0.635 ns) and so
 does utilization (57.0% against 54%). The scan shift and four-state reset
 simulations and the stage balance pass. `make signoff` exits 2. Each miss
-stands in `signoff/pending` with its figure. The cause of the hold and
+stands in `signoff/pending` with its figure; with those rows the command
+reads SIGNOFF OPEN trk, 28 passed (lock included), on the same database
+(run 033). The cause of the hold and
 clock misses is one clock branch, read in the run record: the handover
 registers' clock gate stands 440 um from its driver and 330 um from its
 own tree's root.
@@ -126,8 +128,9 @@ Open (the next work):
 - Hold at the fast and typical corners (-0.235 ns, 28 endpoints) and the
   clock tree (slow core_clk 3.020 ns, skew 1.233 ns): the handover
   branch. A second ECO pass by hand (base_eco2: the gate re-parented higher
-  up the tree and moved next to its tree's root) is in the run record; it
-  is not in `flow/eco_passes.sh` and has not been signed off. The earliest
+  up the tree and moved next to its tree's root) came out worse once
+  routed (hold -0.341 ns slow, -0.276 ns fast, its own extraction); it is
+  not in `flow/eco_passes.sh`. The earliest
   sinks (1.787 ns) also need a skew floor.
 - Utilization 57.0% against 54%: pass 1 does not size the leaf clock
   buffers down (`ECO_LEAF_SLEW`, which took run 031's block from 56.2% to
